@@ -1,0 +1,16 @@
+// Integrated clock gate, the kit's latch-based cell.
+module cfr_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,   // scan_enable, opens the gate while shifting
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
