@@ -77,6 +77,10 @@ synchronizer, and the phase counter then runs on to phase 3, where both divided 
 a complete high phase, and waits there. After release the counter leaves phase 3 two or three
 ``clk_core`` cycles after ``rst_core_n`` rises, and both divided clocks rise together.
 
+Because the divider stops only at phase 3, ``fec_clk`` and ``mac_clk`` never carry a pulse shorter
+than their nominal high or low time (941 ps for ``fec_clk`` and 1882 ps for ``mac_clk``), whatever the
+moment at which ``rst_core_n`` falls or rises.
+
 A core reset alone does the following:
 
 - ``fec_valid`` and ``mac_valid`` fall at once, because they are gated by the asynchronously asserted
@@ -572,6 +576,19 @@ throughout.
 Words leave in partition order on the valid/ready interface on ``mac_clk``. When the buffer still
 holds words of the slot before at a capture, the new slot's words are dropped whole and counted in
 ``MAC_DROPS``.
+
+Clock tree and port timing
+--------------------------
+
+The equalizer's flops sit 400 ps down its clock tree at SS. The port budgets of ``eq_sample`` and
+``eq_error`` are written against the mean clock arrival of the block's own ``clk_core`` registers,
+so they equal the equalizer's only when that mean is 400 ps. The tree is therefore built to a mean
+arrival of 400 ps at SS at the top's ``clk_core`` registers, and a script of the project times every
+``eq_*`` path at SS once more against a reference clock with exactly 400 ps of latency and fails on
+negative slack. Insertion delay is at most 595 ps on ``clk_core`` and 714 ps on the divided clocks,
+skew at most 100 ps in each domain and 60 ps at every register pair that crosses between
+``clk_core`` and a divided clock. The top delivers ``clk_core`` to each partition's clock pin early by
+the partition's own insertion delay.
 
 Throughput and latency
 ----------------------

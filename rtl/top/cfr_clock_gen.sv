@@ -4,7 +4,8 @@ module cfr_clock_gen (
   input  logic rst_core_n,    // raw reset port
   input  logic scan_mode,
   output logic clk_div2,
-  output logic clk_div4
+  output logic clk_div4,
+  output logic [1:0] div_phase   // 0 in the first clk_core cycle of each clk_div4 cycle
 );
 
   // RUN REQUEST
@@ -39,6 +40,8 @@ module cfr_clock_gen (
     div2_q <= ~phase_next[0];
     div4_q <= ~phase_next[1];
   end
+
+  assign div_phase = phase;
 
   // CLOCK BUFFERS
   logic div2_buffered;

@@ -1,0 +1,26 @@
+{
+  "top": "cfr_subcarrier",
+  "files": ["rtl/common/*.sv", "rtl/partition/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.941176, "target_ns": 0.941176}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "jaslo_cfr_tb",
+    "files": ["rtl/top/*.sv", "tb/*.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_subcarrier_0",
+    "plusargs": ["+test=workload +seed=1"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/cfr_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/cfr_subcarrier/config.mk", "sdc": ["constraints/cfr_subcarrier.func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
