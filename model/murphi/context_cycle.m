@@ -233,31 +233,38 @@ begin
 end;
 
 -- SAVE AT THE GUARD
+function moves_to(p: part_t; l: leaf_t): boolean;
+begin
+  return exists q: part_t do q != p & current[q].active & current[q].leaf = l endexists;
+end;
+
+-- Forwarded write-backs are queued ahead of the others, because a partition waits for them.
 procedure save_all();
 var a: access_t;
 begin
-  for p: part_t do
-    if partition[p].live_valid then
-      assert !write_back_queued(p) & !partition[p].save_valid "ctx_save reused before its write-back";
-      partition[p].save_valid := true;
-      partition[p].save := partition[p].live;
-      undefine a;
-      a.op := WRITE_BACK;
-      a.leaf := partition[p].live.leaf;
-      a.part := p;
-      a.forward := false;
-      for q: part_t do
-        if q != p & current[q].active & current[q].leaf = a.leaf then
-          a.forward := true;
-          a.dest := q;
-        endif;
-      endfor;
-      enqueue(bank_of(a.leaf), a);
-      if !partition[p].has_state then
+  for pass: 0..1 do
+    for p: part_t do
+      if partition[p].live_valid & !partition[p].has_state
+         & (moves_to(p, partition[p].live.leaf) = (pass = 0)) then
+        assert !write_back_queued(p) & !partition[p].save_valid "ctx_save reused before its write-back";
+        partition[p].save_valid := true;
+        partition[p].save := partition[p].live;
+        undefine a;
+        a.op := WRITE_BACK;
+        a.leaf := partition[p].live.leaf;
+        a.part := p;
+        a.forward := false;
+        for q: part_t do
+          if q != p & current[q].active & current[q].leaf = a.leaf then
+            a.forward := true;
+            a.dest := q;
+          endif;
+        endfor;
+        enqueue(bank_of(a.leaf), a);
         partition[p].live_valid := false;
         undefine partition[p].live;
       endif;
-    endif;
+    endfor;
   endfor;
 end;
 

@@ -290,30 +290,31 @@ begin
 end;
 
 -- GUARD SAVE
+-- A leaf that stays keeps its live state and is not written back.
 ruleset p: part_t do
 rule "save to ctx_save"
   partition[p].phase = FROZEN
 ==>
 var a: access_t;
 begin
-  assert !partition[p].save_valid "ctx_save reused before its write-back";
-  partition[p].save_valid := true;
-  partition[p].save := partition[p].live;
-  undefine a;
-  a.op := WRITE_BACK;
-  a.leaf := partition[p].live.leaf;
-  a.part := p;
-  a.forward := false;
-  for q: part_t do
-    if q != p & current[q].active & current[q].leaf = a.leaf then
-      a.forward := true;
-      a.dest := q;
-      assert partition[q].loads_expected = 0 "forward to a partition that awaits another load";
-      partition[q].loads_expected := 1;
-    endif;
-  endfor;
-  enqueue(bank_of(a.leaf), a);
   if !partition[p].has_state then
+    assert !partition[p].save_valid "ctx_save reused before its write-back";
+    partition[p].save_valid := true;
+    partition[p].save := partition[p].live;
+    undefine a;
+    a.op := WRITE_BACK;
+    a.leaf := partition[p].live.leaf;
+    a.part := p;
+    a.forward := false;
+    for q: part_t do
+      if q != p & current[q].active & current[q].leaf = a.leaf then
+        a.forward := true;
+        a.dest := q;
+        assert partition[q].loads_expected = 0 "forward to a partition that awaits another load";
+        partition[q].loads_expected := 1;
+      endif;
+    endfor;
+    enqueue(bank_of(a.leaf), a);
     partition[p].live_valid := false;
     undefine partition[p].live;
   endif;
