@@ -413,10 +413,14 @@ Context mailbox
 
 A write of ``CTX_COMMAND`` with bit 31 high writes ``CTX_DATA0`` to ``CTX_DATA3`` to the leaf's
 context. With bit 31 low it reads the leaf's context into ``CTX_DATA0`` to ``CTX_DATA3``. The access
-completes once the bank has done it. Mailbox accesses enter the leaf's bank queue like prefetches and
-write-backs and are served in order with them. Software writes a leaf's context only while the leaf
-is not in the schedule's next two slots. A mailbox write to a leaf that is running is overwritten by
-the leaf's next write-back, and a mailbox read of it returns the state of its last write-back.
+completes once the bank has done it. A mailbox access enters the leaf's bank queue when the arbiter
+takes it, behind every access already queued, and a read returns the stored word at that point.
+
+A mailbox write to a leaf that is in service completes with ``apb_pslverr`` and is not done. A leaf
+is in service while the current or the next slot's entry names it, while a partition holds it in its
+live state or ``ctx_next``, and while a write-back or prefetch of it is queued. An accepted write
+becomes the leaf's latest state, and the next load of the leaf delivers it. The rules are those of
+the note "Context save and restore protocol".
 
 Requests that meet
 ------------------
@@ -428,11 +432,13 @@ Requests that meet
      - Outcome
    * - two accesses to one bank in one ``clk_div4`` cycle
      - served one per cycle in queue order (write-backs of the guard, forwarded ones first, then
-       mailbox, then prefetches of the next slot)
+       prefetches of the next slot, with mailbox accesses in arrival order among them)
    * - schedule commit and sequencer read of one entry
      - commit refused with ``apb_pslverr`` for the current entry and the next three
-   * - mailbox access and prefetch or write-back of the same leaf
+   * - mailbox read and prefetch or write-back of the same leaf
      - served in queue order of its bank
+   * - mailbox write to a leaf in service
+     - refused with ``apb_pslverr``, nothing written
    * - one leaf in consecutive slots on two partitions
      - the write-back from the old partition is forwarded to the new one in the same cycle
    * - one leaf in consecutive slots on the same partition
