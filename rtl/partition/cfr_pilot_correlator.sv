@@ -1,0 +1,147 @@
+// Pilot correlation, burst detection and the pilot phase by a sequential CORDIC.
+module cfr_pilot_correlator (
+  input  logic              clk_core,
+  input  logic              rst_core_n,
+  input  logic              scan_enable,
+  input  logic [15:0]       cfg_pilot_threshold,
+  input  logic [3:0][9:0]   z,                  // E7
+  input  logic              burst_e7,
+  input  logic [5:0]        burst_index,        // j of the symbol at E7
+  input  logic              slot_clear,
+  output logic [11:0]       metric_report,      // M >> 4
+  output logic              pilot_detected,
+  output logic [23:0]       pilot_angle
+);
+
+  localparam logic [15:0] PILOT_I = 16'hB38F;
+  localparam logic [15:0] PILOT_Q = 16'h6A1D;
+  localparam logic [23:0] ANGLE [10] = '{
+    24'd2097152, 24'd1238021, 24'd654136, 24'd332050, 24'd166669,
+    24'd83416,   24'd41718,   24'd20860,  24'd10430,  24'd5215
+  };
+
+  logic [15:0]        threshold;
+  logic [15:0]        pilot_metric;        // M
+  logic               accumulate;
+  logic               correlator_clock;
+  logic signed [11:0] sum_in_phase;
+  logic signed [11:0] sum_quadrature;
+  logic signed [11:0] term_in_phase_a;
+  logic signed [11:0] term_quadrature_b;
+  logic signed [11:0] term_quadrature_a;
+  logic signed [11:0] term_in_phase_b;
+  logic signed [17:0] correlation_in_phase;    // CI
+  logic signed [17:0] correlation_quadrature;  // CQ
+  logic               pilot_ready;
+  logic               cordic_busy;
+  logic [3:0]         cordic_step;
+  logic               cordic_clock;
+  logic signed [19:0] cordic_x;
+  logic signed [19:0] cordic_y;
+  logic signed [19:0] x_shifted;
+  logic signed [19:0] y_shifted;
+  logic [17:0]        magnitude_in_phase;
+  logic [17:0]        magnitude_quadrature;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [18:0]        magnitude_sum;     // bits 1:0 fall out of M
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk_core) begin
+    threshold <= cfg_pilot_threshold;
+  end
+
+  // CORRELATION
+  // Both polarizations carry the same pilot, so they are added before the pilot signs.
+  assign accumulate     = burst_e7 && burst_index < 6'd16;
+  assign sum_in_phase   = 12'(signed'(z[0]) + signed'(z[2]));
+  assign sum_quadrature = 12'(signed'(z[1]) + signed'(z[3]));
+
+  assign term_in_phase_a   = PILOT_I[burst_index[3:0]] ? -sum_in_phase : sum_in_phase;
+  assign term_quadrature_b = PILOT_Q[burst_index[3:0]] ? -sum_quadrature : sum_quadrature;
+  assign term_quadrature_a = PILOT_I[burst_index[3:0]] ? -sum_quadrature : sum_quadrature;
+  assign term_in_phase_b   = PILOT_Q[burst_index[3:0]] ? sum_in_phase : -sum_in_phase;
+
+  cfr_clock_gate u_correlator_gate (
+    .clk         (clk_core),
+    .enable      (accumulate | slot_clear),
+    .test_enable (scan_enable),
+    .gated_clk   (correlator_clock)
+  );
+
+  always_ff @(posedge correlator_clock) begin
+    if (slot_clear) begin
+      correlation_in_phase   <= '0;
+      correlation_quadrature <= '0;
+    end else begin
+      correlation_in_phase   <= correlation_in_phase + 18'(term_in_phase_a) + 18'(term_quadrature_b);
+      correlation_quadrature <= correlation_quadrature + 18'(term_quadrature_a) + 18'(term_in_phase_b);
+    end
+  end
+
+  // SEQUENCE
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n || slot_clear) begin
+      pilot_ready <= 1'b0;
+      cordic_busy <= 1'b0;
+      cordic_step <= '0;
+    end else begin
+      pilot_ready <= accumulate && burst_index == 6'd15;
+      if (pilot_ready) begin
+        cordic_busy <= 1'b1;
+        cordic_step <= '0;
+      end else if (cordic_busy) begin
+        cordic_busy <= cordic_step != 4'd9;
+        cordic_step <= cordic_step + 4'd1;
+      end
+    end
+  end
+
+  // METRIC AND DETECTION
+  assign magnitude_in_phase   = correlation_in_phase[17] ? 18'(-correlation_in_phase) : 18'(correlation_in_phase);
+  assign magnitude_quadrature = correlation_quadrature[17] ? 18'(-correlation_quadrature) : 18'(correlation_quadrature);
+  assign magnitude_sum        = 19'(magnitude_in_phase) + 19'(magnitude_quadrature);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n || slot_clear) begin
+      pilot_metric   <= '0;
+      pilot_detected <= 1'b0;
+    end else begin
+      if (pilot_ready) begin
+        pilot_metric <= (magnitude_sum[18:2] > 17'd65535) ? 16'hffff : magnitude_sum[17:2];
+      end
+      if (cordic_busy && cordic_step == 4'd0) begin
+        pilot_detected <= pilot_metric >= threshold;
+      end
+    end
+  end
+
+  assign metric_report = pilot_metric[15:4];
+
+  // CORDIC
+  cfr_clock_gate u_cordic_gate (
+    .clk         (clk_core),
+    .enable      (pilot_ready | cordic_busy),
+    .test_enable (scan_enable),
+    .gated_clk   (cordic_clock)
+  );
+
+  assign x_shifted = cordic_x >>> cordic_step;
+  assign y_shifted = cordic_y >>> cordic_step;
+
+  always_ff @(posedge cordic_clock) begin
+    if (pilot_ready) begin
+      cordic_x    <= correlation_in_phase[17] ? -20'(correlation_in_phase) : 20'(correlation_in_phase);
+      cordic_y    <= correlation_in_phase[17] ? -20'(correlation_quadrature) : 20'(correlation_quadrature);
+      pilot_angle <= correlation_in_phase[17] ? 24'h800000 : 24'h000000;
+    end else if (!cordic_y[19]) begin
+      cordic_x    <= cordic_x + y_shifted;
+      cordic_y    <= cordic_y - x_shifted;
+      pilot_angle <= pilot_angle + ANGLE[cordic_step];
+    end else begin
+      cordic_x    <= cordic_x - y_shifted;
+      cordic_y    <= cordic_y + x_shifted;
+      pilot_angle <= pilot_angle - ANGLE[cordic_step];
+    end
+  end
+
+endmodule
