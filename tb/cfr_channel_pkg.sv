@@ -18,6 +18,7 @@ package cfr_channel_pkg;
     real carrier_phase;                           // turns, at the reference word
     real carrier_offset;                          // turns per symbol
     real noise_rms;                               // per real component, sample units
+    real amplitude;                               // scale of the nominal levels
     real rolloff;
     int span;                                     // pulse half-length in symbols
 
@@ -40,6 +41,7 @@ package cfr_channel_pkg;
       carrier_phase = 0.0;
       carrier_offset = 0.0;
       noise_rms = 0.0;
+      amplitude = 1.0;
       rolloff = 0.5;
       span = 4;
       reference_set = 0;
@@ -167,7 +169,7 @@ package cfr_channel_pkg;
             real weight;
             weight = pulse((sample_time - positions[j]) / 2.0);
             for (int r = 0; r < 4; r++)
-              value[r] += weight * real'(levels[4 * j + r] * QAM_STEP);
+              value[r] += amplitude * weight * real'(levels[4 * j + r] * QAM_STEP);
           end
           angle = 2.0 * PI * carrier_at_sample(sample_time);
           for (int p = 0; p < 2; p++) begin

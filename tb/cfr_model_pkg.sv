@@ -59,7 +59,7 @@ package cfr_model_pkg;
     bit sym_burst_start;
     logic [127:0] ctx_save;
     logic [15:0] rpt_status;
-    longint cycle_index;                          // steps since reset, from 0
+    longint cycle_index;                          // cycle of these outputs, 0 for the first step after reset
     longint error_sample_cycle;                   // cycle of the on-time sample at eq_sample, -1 for a zero error
     int error_latency;                            // cycle_index - error_sample_cycle, -1 for a zero error
     logic [23:0] view_timing_phase;
@@ -67,7 +67,10 @@ package cfr_model_pkg;
     logic [23:0] view_timing_integrator;
     logic [23:0] view_carrier_integrator;
     logic [15:0] view_lock_quality;
+    logic [15:0] view_timing_error;               // at D2
+    logic [15:0] view_carrier_error;              // at C2
     bit view_live;
+    bit load_error;                               // sticky, a ctx_load found ctx_next valid
 
     // CONFIGURATION
     protected int cfg_timing_kp;
@@ -76,6 +79,7 @@ package cfr_model_pkg;
     protected int cfg_carrier_ki;
     protected int cfg_pilot_threshold;
 
+    protected longint current_cycle;
     protected int cos_table [64];
     protected int sin_table [64];
 
@@ -294,9 +298,10 @@ package cfr_model_pkg;
 
       ctx_save = '0;
       rpt_status = '0;
-      cycle_index = -1;
+      load_error = 0;
+      current_cycle = -1;
       publish();
-      cycle_index = 0;
+      current_cycle = 0;
     endfunction
 
     // CONTEXT WORD
@@ -330,12 +335,15 @@ package cfr_model_pkg;
       sym_burst_start = e8_start;
       sym_data = e8_burst ? e8_symbol : '0;
       error_sample_cycle = e9_burst ? e9_cycle : -1;
-      error_latency = e9_burst ? int'(cycle_index - e9_cycle) : -1;
+      error_latency = e9_burst ? int'(current_cycle - e9_cycle) : -1;
+      cycle_index = current_cycle;
       view_timing_phase = 24'(timing_phase);
       view_carrier_phase = 24'(carrier_phase);
       view_timing_integrator = 24'(timing_integrator);
       view_carrier_integrator = 24'(carrier_integrator);
       view_lock_quality = 16'(lock_quality);
+      view_timing_error = 16'(timing_error);
+      view_carrier_error = 16'(carrier_error);
       view_live = live;
     endfunction
 
@@ -617,7 +625,7 @@ package cfr_model_pkg;
       e0_guard = guard;
       e0_active = slot_active;
       e0_keep = slot_keep;
-      e0_cycle = cycle_index;
+      e0_cycle = current_cycle;
 
       // LOOP REGISTERS
       timing_phase = next_timing_phase;
@@ -636,6 +644,7 @@ package cfr_model_pkg;
       end
 
       // RESUME AND LOADS
+      if (load_now && next_valid) load_error = 1;
       if (edge_index == RESUME_EDGE) begin
         if (!slot_is_active) begin
           live = 0;
@@ -667,7 +676,7 @@ package cfr_model_pkg;
       end
 
       slot_edge = edge_index;
-      cycle_index++;
+      current_cycle++;
     endfunction
 
   endclass
