@@ -103,6 +103,8 @@ package cfr_model_pkg;
     protected logic [127:0] ctx_next;
     protected bit status_late;
     protected bit status_end;
+    protected logic [127:0] save_word;
+    protected logic [15:0] status_word;
 
     // LIVE STATE
     protected int timing_phase;
@@ -296,8 +298,8 @@ package cfr_model_pkg;
       correlation_q = 0;
       clear_pilot_result();
 
-      ctx_save = '0;
-      rpt_status = '0;
+      save_word = '0;
+      status_word = '0;
       load_error = 0;
       current_cycle = -1;
       publish();
@@ -337,6 +339,8 @@ package cfr_model_pkg;
       error_sample_cycle = e9_burst ? e9_cycle : -1;
       error_latency = e9_burst ? int'(current_cycle - e9_cycle) : -1;
       cycle_index = current_cycle;
+      ctx_save = save_word;
+      rpt_status = status_word;
       view_timing_phase = 24'(timing_phase);
       view_carrier_phase = 24'(carrier_phase);
       view_timing_integrator = 24'(timing_integrator);
@@ -418,8 +422,8 @@ package cfr_model_pkg;
 
       // SAVE AND STATUS
       if (edge_index == SAVE_EDGE) begin
-        ctx_save = state_word();
-        rpt_status = {detected, status_late, status_end, format, 12'(pilot_metric >> 4)};
+        save_word = state_word();
+        status_word = {detected, status_late, status_end, format, 12'(pilot_metric >> 4)};
       end
 
       // E9 AND E8
