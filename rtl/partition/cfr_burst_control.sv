@@ -25,8 +25,8 @@ module cfr_burst_control (
   output logic               track_e7,
   output logic               correct_e7,
   output logic               slot_clear,
-  output logic               state_load,           // live state takes ctx_next at this edge
-  output logic [95:0]        load_word,            // loop fields of ctx_next
+  output logic               state_load,           // live state takes load_word at this edge
+  output logic [95:0]        load_word,            // loop fields of the state being loaded
   output logic               format,
   output logic [127:0]       ctx_save_data,
   output logic [15:0]        rpt_status
@@ -43,6 +43,9 @@ module cfr_burst_control (
   logic        next_valid;
   logic        waiting;
   logic        needs_state;
+  logic        take_next;
+  logic        take_port;
+  logic [127:0] state_word;
   logic        start_hold;
   logic [7:2]  burst_flag;       // E2 to E7
   logic [15:0] lock_quality;
@@ -85,8 +88,6 @@ module cfr_burst_control (
   end
 
   // NEXT CONTEXT
-  // ctx_next is the input register of ctx_load_data. A load that meets a late hold reaches the
-  // live state one edge after it is taken here.
   cfr_clock_gate u_next_gate (
     .clk         (clk_core),
     .enable      (ctx_load),
@@ -98,13 +99,16 @@ module cfr_burst_control (
     ctx_next <= ctx_load_data;
   end
 
-  assign load_word = ctx_next[95:0];
-
   // RESUME AND LATE HOLD
-  // A kept leaf that is still waiting for a late load goes on waiting.
-  assign needs_state = slot_active_held & (~slot_keep_held | waiting);
-  assign state_load  = next_valid & (resume ? needs_state : waiting);
-  assign start_hold  = resume & needs_state & ~next_valid;
+  // A load that meets a late hold, or arrives at the resume edge with ctx_next empty, goes
+  // straight into the live state. A hold that outlasts its slot ends with the next guard.
+  assign needs_state = slot_active_held & ~slot_keep_held;
+  assign take_next   = resume & needs_state & next_valid;
+  assign take_port   = ctx_load & (resume ? needs_state & ~next_valid : waiting & ~guard_start);
+  assign start_hold  = resume & needs_state & ~next_valid & ~ctx_load;
+  assign state_load  = take_next | take_port;
+  assign state_word  = take_port ? ctx_load_data : ctx_next;
+  assign load_word   = state_word[95:0];
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -112,12 +116,17 @@ module cfr_burst_control (
       live       <= 1'b0;
       waiting    <= 1'b0;
     end else begin
-      next_valid <= ctx_load | (next_valid & ~state_load);
+      next_valid <= (ctx_load & ~take_port) | (next_valid & ~take_next);
       if (resume) begin
-        live    <= slot_active_held & ~start_hold;
+        live <= slot_active_held & ~start_hold;
+      end else if (take_port) begin
+        live <= 1'b1;
+      end
+      if (guard_start) begin
+        waiting <= 1'b0;
+      end else if (resume) begin
         waiting <= start_hold;
-      end else if (state_load) begin
-        live    <= 1'b1;
+      end else if (take_port) begin
         waiting <= 1'b0;
       end
     end
@@ -153,10 +162,10 @@ module cfr_burst_control (
       leaf         <= '0;
       reserved     <= '0;
     end else if (state_load) begin
-      lock_quality <= ctx_next[111:96];
-      format       <= ctx_next[112];
-      leaf         <= ctx_next[121:113];
-      reserved     <= ctx_next[127:122];
+      lock_quality <= state_word[111:96];
+      format       <= state_word[112];
+      leaf         <= state_word[121:113];
+      reserved     <= state_word[127:122];
     end else if (carrier_update) begin
       lock_quality <= lock_quality - (lock_quality >> 4) + (error_magnitude >> 4);
     end
