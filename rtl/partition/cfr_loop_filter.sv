@@ -31,16 +31,8 @@ module cfr_loop_filter (
   assign rate_sum       = (25'(error_scaled) >>> kp) + 25'(integrator);
   assign integrator_sum = 25'(integrator) + (25'(error_scaled) >>> ki);
 
-  always_comb begin
-    rate_next = rate_sum[23:0];
-    if (rate_sum[24] != rate_sum[23]) begin
-      rate_next = {rate_sum[24], {23{~rate_sum[24]}}};
-    end
-    integrator_next = integrator_sum[23:0];
-    if (integrator_sum[24] != integrator_sum[23]) begin
-      integrator_next = {integrator_sum[24], {23{~integrator_sum[24]}}};
-    end
-  end
+  assign rate_next       = (rate_sum[24] == rate_sum[23]) ? rate_sum[23:0] : {rate_sum[24], {23{~rate_sum[24]}}};
+  assign integrator_next = (integrator_sum[24] == integrator_sum[23]) ? integrator_sum[23:0] : {integrator_sum[24], {23{~integrator_sum[24]}}};
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin

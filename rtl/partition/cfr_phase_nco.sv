@@ -13,6 +13,7 @@ module cfr_phase_nco (
 );
 
   logic [23:0]       step;
+  logic [1:0]        quadrant;
   logic [7:0]        magnitude_cosine;
   logic [7:0]        magnitude_sine;
   logic signed [8:0] table_cosine;
@@ -32,6 +33,8 @@ module cfr_phase_nco (
   end
 
   // TABLE STAGE
+  assign quadrant = carrier_phase[23:22];
+
   cfr_phase_table u_table (
     .index  (carrier_phase[21:16]),
     .cosine (magnitude_cosine),
@@ -39,7 +42,7 @@ module cfr_phase_nco (
   );
 
   always_comb begin
-    case (carrier_phase[23:22])
+    case (quadrant)
       2'd0: begin
         table_cosine = 9'(magnitude_cosine);
         table_sine   = 9'(magnitude_sine);

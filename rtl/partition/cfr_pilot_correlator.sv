@@ -15,10 +15,6 @@ module cfr_pilot_correlator (
 
   localparam logic [15:0] PILOT_I = 16'hB38F;
   localparam logic [15:0] PILOT_Q = 16'h6A1D;
-  localparam logic [23:0] ANGLE [10] = '{
-    24'd2097152, 24'd1238021, 24'd654136, 24'd332050, 24'd166669,
-    24'd83416,   24'd41718,   24'd20860,  24'd10430,  24'd5215
-  };
 
   logic [15:0]        threshold;
   logic [15:0]        pilot_metric;        // M
@@ -40,6 +36,7 @@ module cfr_pilot_correlator (
   logic signed [19:0] cordic_y;
   logic signed [19:0] x_shifted;
   logic signed [19:0] y_shifted;
+  logic [23:0]        step_angle;           // round(atan(2^-i) / (2 pi) * 2^24)
   logic [17:0]        magnitude_in_phase;
   logic [17:0]        magnitude_quadrature;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -125,6 +122,21 @@ module cfr_pilot_correlator (
     .gated_clk   (cordic_clock)
   );
 
+  always_comb begin
+    case (cordic_step)
+      4'd0:    step_angle = 24'd2097152;
+      4'd1:    step_angle = 24'd1238021;
+      4'd2:    step_angle = 24'd654136;
+      4'd3:    step_angle = 24'd332050;
+      4'd4:    step_angle = 24'd166669;
+      4'd5:    step_angle = 24'd83416;
+      4'd6:    step_angle = 24'd41718;
+      4'd7:    step_angle = 24'd20860;
+      4'd8:    step_angle = 24'd10430;
+      default: step_angle = 24'd5215;
+    endcase
+  end
+
   assign x_shifted = cordic_x >>> cordic_step;
   assign y_shifted = cordic_y >>> cordic_step;
 
@@ -136,11 +148,11 @@ module cfr_pilot_correlator (
     end else if (!cordic_y[19]) begin
       cordic_x    <= cordic_x + y_shifted;
       cordic_y    <= cordic_y - x_shifted;
-      pilot_angle <= pilot_angle + ANGLE[cordic_step];
+      pilot_angle <= pilot_angle + step_angle;
     end else begin
       cordic_x    <= cordic_x - y_shifted;
       cordic_y    <= cordic_y + x_shifted;
-      pilot_angle <= pilot_angle - ANGLE[cordic_step];
+      pilot_angle <= pilot_angle - step_angle;
     end
   end
 

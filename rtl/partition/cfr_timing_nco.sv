@@ -14,12 +14,7 @@ module cfr_timing_nco (
 
   assign sum = 25'(timing_phase + rate);
 
-  always_comb begin
-    phase_next = sum[23:0];
-    if (sum[24] != sum[23]) begin
-      phase_next = {sum[24], {23{~sum[24]}}};
-    end
-  end
+  assign phase_next = (sum[24] == sum[23]) ? sum[23:0] : {sum[24], {23{~sum[24]}}};
 
   assign phase_limit = (rate != '0) && (phase_next == 24'h7fffff || phase_next == 24'h800000);
 
