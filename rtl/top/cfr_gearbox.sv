@@ -1,0 +1,233 @@
+// Gearbox from the partitions' symbols on clk_core to the FEC egress on clk_div2.
+module cfr_gearbox (
+  input  logic         clk_core,
+  input  logic         clk_div2,
+  input  logic         rst_core_sync_n,
+  input  logic         rst_div2_n,
+  input  logic         scan_enable,
+  input  logic         div2_phase,       // div_phase[0], 0 in the first clk_core cycle of a clk_div2 cycle
+
+  input  logic [127:0] sym_data,         // partition p at [16p +: 16]
+  input  logic [7:0]   sym_valid,
+  input  logic [7:0]   sym_burst_start,
+
+  output logic [255:0] fec_data,
+  output logic [15:0]  fec_symbol_valid,
+  output logic [7:0]   fec_burst_start,
+  output logic         fec_valid,
+  input  logic         fec_ready,
+
+  input  logic         clear_fec_drops,  // clk_div4 pulse
+  output logic [31:0]  fec_drops
+);
+
+  localparam int DEPTH = 4;
+  localparam logic [2:0] FULL = 3'd4;
+
+  // INPUT REGISTER
+  logic [127:0] input_data;
+  logic [7:0]   input_valid;
+  logic [7:0]   input_start;
+
+  always_ff @(posedge clk_core) begin
+    input_data <= sym_data;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      input_valid <= '0;
+      input_start <= '0;
+    end else begin
+      input_valid <= sym_valid;
+      input_start <= sym_burst_start;
+    end
+  end
+
+  // PACKING
+  // The input register runs one cycle behind the partitions. The earlier symbol
+  // of a clk_div2 cycle is held at the next clk_div2 edge, and the pair is packed
+  // one clk_core edge later, so that the packed word never changes on a clk_div2
+  // edge. Sampled on a rising clk_div2 edge, it is the same in hardware and in a
+  // zero-delay simulation, where the divided clocks rise after the clk_core
+  // registers have taken their new values.
+  logic clk_hold;
+  logic clk_pack;
+  logic pack_enable;
+
+  assign pack_enable = !div2_phase;
+
+  cfr_clock_gate u_hold_gate (
+    .clk         (clk_core),
+    .enable      (div2_phase),
+    .test_enable (scan_enable),
+    .gated_clk   (clk_hold)
+  );
+
+  cfr_clock_gate u_pack_gate (
+    .clk         (clk_core),
+    .enable      (pack_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (clk_pack)
+  );
+
+  logic [127:0] hold_data;
+  logic [7:0]   hold_valid;
+  logic [7:0]   hold_start;
+
+  always_ff @(posedge clk_hold) begin
+    hold_data  <= input_data;
+    hold_valid <= input_valid;
+    hold_start <= input_start;
+  end
+
+  localparam int WORD_BITS = 280;
+
+  logic [WORD_BITS-1:0] word;     // {burst start, valid c = 1, valid c = 0, data c = 1, data c = 0}
+
+  always_ff @(posedge clk_pack) begin
+    word <= {input_start | hold_start, input_valid, hold_valid, input_data, hold_data};
+  end
+
+  // WORD ON CLK_DIV2
+  logic word_arriving;
+
+  assign word_arriving = rst_div2_n && (|word[271:256]);
+
+  // FIFO CONTROL
+  // The port register holds the head word, and the FIFO holds up to four
+  // words behind it. A word goes straight to the port register when the FIFO
+  // is empty and the register is free.
+  logic                 output_valid;
+  logic                 output_free;
+  logic [1:0]           write_pointer;
+  logic [1:0]           read_pointer;
+  logic [2:0]           count;
+  logic                 pop;
+  logic                 bypass;
+  logic                 push;
+  logic                 drop;
+
+  assign output_free = !output_valid || fec_ready;
+  assign pop = rst_div2_n && output_free && (count != 3'd0);
+  assign bypass = output_free && (count == 3'd0) && word_arriving;
+  assign push = word_arriving && !bypass && ((count != FULL) || pop);
+  assign drop = word_arriving && (count == FULL) && !pop;
+
+  always_ff @(posedge clk_div2) begin
+    if (!rst_div2_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      if (push && !pop) begin
+        count <= count + 3'd1;
+      end else if (pop && !push) begin
+        count <= count - 3'd1;
+      end
+    end
+  end
+
+  // FIFO STORAGE
+  logic [WORD_BITS-1:0] entry [DEPTH];
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic                 clk_entry;
+    logic                 entry_enable;
+    logic [WORD_BITS-1:0] stored;
+
+    assign entry_enable = push && (write_pointer == index);
+
+    cfr_clock_gate u_entry_gate (
+      .clk         (clk_div2),
+      .enable      (entry_enable),
+      .test_enable (scan_enable),
+      .gated_clk   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      stored <= word;
+    end
+
+    assign entry[index] = stored;
+  end
+
+  // PORT REGISTER
+  // The valid and burst-start bits are reset, so that no qualifier reaches the
+  // port unknown. The data bits are not.
+  logic                 clk_output;
+  logic                 output_enable;
+  logic [WORD_BITS-1:0] output_source;
+  logic [255:0]         output_data;
+  logic [23:0]          output_flags;
+
+  assign output_enable = pop || bypass || !rst_div2_n;
+  assign output_source = pop ? entry[read_pointer] : word;
+
+  cfr_clock_gate u_output_gate (
+    .clk         (clk_div2),
+    .enable      (output_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (clk_output)
+  );
+
+  always_ff @(posedge clk_output) begin
+    output_data <= output_source[255:0];
+  end
+
+  always_ff @(posedge clk_output) begin
+    if (!rst_div2_n) begin
+      output_flags <= '0;
+    end else begin
+      output_flags <= output_source[279:256];
+    end
+  end
+
+  always_ff @(posedge clk_div2) begin
+    if (!rst_div2_n) begin
+      output_valid <= 1'b0;
+    end else if (output_free) begin
+      output_valid <= pop || bypass;
+    end
+  end
+
+  assign fec_data = output_data;
+  assign fec_symbol_valid = output_flags[15:0];
+  assign fec_burst_start = output_flags[23:16];
+
+  // fec_valid falls as soon as the core reset is asserted, because the clk_div2
+  // edges that would clear output_valid stop with the divider.
+  assign fec_valid = output_valid && rst_div2_n;
+
+  // DROP COUNTER
+  // clear_fec_drops lasts two clk_div2 cycles, so only its first one is taken. A
+  // drop in the cycle of a clear is counted after it.
+  logic clear_seen;
+  logic clear;
+
+  always_ff @(posedge clk_div2) begin
+    if (!rst_div2_n) begin
+      clear_seen <= 1'b0;
+    end else begin
+      clear_seen <= clear_fec_drops;
+    end
+  end
+
+  assign clear = clear_fec_drops && !clear_seen;
+
+  always_ff @(posedge clk_div2) begin
+    if (!rst_div2_n) begin
+      fec_drops <= '0;
+    end else if (clear) begin
+      fec_drops <= {31'd0, drop};
+    end else if (drop && (fec_drops != '1)) begin
+      fec_drops <= fec_drops + 32'd1;
+    end
+  end
+
+endmodule
