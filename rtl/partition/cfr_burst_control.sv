@@ -32,30 +32,30 @@ module cfr_burst_control (
   output logic [15:0]        rpt_status
 );
 
-  logic [5:0]  guard_age;        // edges since the first guard word entered E1
-  logic        save;
-  logic        resume;
-  logic        active_port;
-  logic        keep_port;
-  logic        slot_active_held;
-  logic        slot_keep_held;
-  logic        next_clock;
-  logic        next_valid;
-  logic        waiting;
-  logic        needs_state;
-  logic        take_next;
-  logic        take_port;
-  logic [127:0] state_word;
-  logic        start_hold;
-  logic [7:2]  burst_flag;       // E2 to E7
-  logic [15:0] lock_quality;
-  logic [8:0]  leaf;
-  logic [5:0]  reserved;
-  logic [15:0] error_magnitude;
-  logic        late;
-  logic        limit_seen;
-  logic        save_clock;
+  logic [5:0]   guard_age;          // edges since the first guard word entered E1
+  logic         save;
+  logic         resume;
+  logic         active_port;
+  logic         keep_port;
+  logic         slot_active_held;
+  logic         slot_keep_held;
+  logic         next_clock;
   logic [127:0] ctx_next;
+  logic         next_valid;
+  logic         waiting;            // late hold
+  logic         needs_state;
+  logic         take_next;
+  logic         take_port;
+  logic         start_hold;
+  logic [127:0] state_word;
+  logic [7:2]   burst_flag;         // E2 to E7
+  logic [15:0]  lock_quality;
+  logic [8:0]   leaf;
+  logic [5:0]   reserved;
+  logic [15:0]  error_magnitude;
+  logic         late;
+  logic         limit_seen;
+  logic         save_clock;
 
   // SLOT TIMING
   always_ff @(posedge clk_core) begin

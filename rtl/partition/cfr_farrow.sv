@@ -29,7 +29,7 @@ module cfr_farrow #(
   // Filters 0 to 3 are on-time, 4 to 7 mid, each over streams X I, X Q, Y I, Y Q.
   for (genvar filter = 0; filter < 8; filter++) begin : g_filter
     localparam int Stream = filter % 4;
-    localparam int Early = filter / 4;
+    localparam int Mid    = filter / 4;
 
     logic        [2:0]  first;
     logic signed [7:0]  sample_a;
@@ -56,7 +56,7 @@ module cfr_farrow #(
     logic signed [9:0]  y_e5;
 
     // E2 WINDOW SELECT AND SUB-FILTERS
-    assign first    = 3'(base) + 3'(1 - Early);
+    assign first    = 3'(base) + 3'(1 - Mid);
     assign sample_a = window[Stream][first];
     assign sample_b = window[Stream][first + 3'd1];
     assign sample_c = window[Stream][first + 3'd2];
@@ -88,7 +88,7 @@ module cfr_farrow #(
       y_e5  <= (h0 > 15'sd511) ? 10'sd511 : (h0 < -15'sd512) ? -10'sd512 : h0[9:0];
     end
 
-    if (Early == 0) begin : g_on_time
+    if (Mid == 0) begin : g_on_time
       assign y[Stream] = y_e5;
     end else begin : g_mid
       assign y_mid[Stream] = y_e5;

@@ -17,7 +17,7 @@ module cfr_pilot_correlator (
   localparam logic [15:0] PILOT_Q = 16'h6A1D;
 
   logic [15:0]        threshold;
-  logic [15:0]        pilot_metric;        // M
+  logic [15:0]        pilot_metric;            // M
   logic               accumulate;
   logic               correlator_clock;
   logic signed [11:0] sum_in_phase;
@@ -36,13 +36,14 @@ module cfr_pilot_correlator (
   logic signed [19:0] cordic_y;
   logic signed [19:0] x_shifted;
   logic signed [19:0] y_shifted;
-  logic [23:0]        step_angle;           // round(atan(2^-i) / (2 pi) * 2^24)
+  logic [23:0]        step_angle;              // round(atan(2^-i) / (2 pi) * 2^24)
   logic [17:0]        magnitude_in_phase;
   logic [17:0]        magnitude_quadrature;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [18:0]        magnitude_sum;     // bits 1:0 fall out of M
+  logic [18:0]        magnitude_sum;           // bits 1:0 fall out of M
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // THRESHOLD PORT REGISTER
   always_ff @(posedge clk_core) begin
     threshold <= cfg_pilot_threshold;
   end
