@@ -118,7 +118,7 @@ package cfr_channel_pkg;
 
       for (int j = 0; j < burst_symbols; j++) begin
         longint word;
-        word = first_word + GUARD_WORDS + j;
+        word = first_word + longint'(GUARD_WORDS) + longint'(j);
         positions[j] = 2.0 * real'(word) + timing_at_word(word);
         for (int p = 0; p < 2; p++) begin
           if (j < PILOT_SYMBOLS) begin
@@ -147,7 +147,7 @@ package cfr_channel_pkg;
     function logic [63:0] next_word();
       logic [63:0] word;
       longint absolute;
-      absolute = slot_first_word + word_offset;
+      absolute = slot_first_word + longint'(word_offset);
       word = '0;
       for (int s = 0; s < 2; s++) begin
         real sample_time;
@@ -161,8 +161,10 @@ package cfr_channel_pkg;
         if (word_offset >= GUARD_WORDS) begin
           int first;
           int last;
-          first = word_offset - GUARD_WORDS - span - 2;
-          last = word_offset - GUARD_WORDS + span + 2;
+          int shift;
+          shift = $rtoi($floor(timing_at_word(absolute) / 2.0));
+          first = word_offset - GUARD_WORDS - shift - span - 2;
+          last = word_offset - GUARD_WORDS - shift + span + 2;
           if (first < 0) first = 0;
           if (last > burst_symbols - 1) last = burst_symbols - 1;
           for (int j = first; j <= last; j++) begin

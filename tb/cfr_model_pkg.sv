@@ -50,6 +50,8 @@ package cfr_model_pkg;
     return PILOT_Q[j] ? -1 : 1;
   endfunction
 
+  // The class holds no handles and no dynamic arrays, so a shallow copy (new original) is an
+  // independent partition that the testbench can step on its own.
   class cfr_partition_model;
 
     // OUTPUTS FOR THE CURRENT CYCLE
@@ -394,8 +396,8 @@ package cfr_model_pkg;
     endfunction
 
     // Inputs are those of the current cycle: the word at the top's eq_sample port with its
-    // slot flags, and the partition's ctx_load pin. Outputs are published for this cycle
-    // first, then the rising edge at its end is applied.
+    // slot flags, and the partition's ctx_load pin. The E0 register is part of the model.
+    // Outputs are published for this cycle first, then the rising edge at its end is applied.
     function void step(logic [63:0] sample_word, bit guard, bit slot_active, bit slot_keep,
                        bit load_now, logic [127:0] load_word);
       int edge_index;
@@ -421,6 +423,8 @@ package cfr_model_pkg;
       else edge_index = slot_edge;
 
       // SAVE AND STATUS
+      // The save is taken at every guard, after an idle slot too, and the top decides
+      // whether to write it back.
       if (edge_index == SAVE_EDGE) begin
         save_word = state_word();
         status_word = {detected, status_late, status_end, format, 12'(pilot_metric >> 4)};
@@ -449,6 +453,8 @@ package cfr_model_pkg;
       for (int r = 0; r < 4; r++) e8_symbol[4 * r +: 4] = 4'(sat(e7_z[r] >>> 5, 4));
 
       // PILOT CORRELATOR
+      // Any symbol that is not a burst symbol clears the sums. The metric, angle and detection
+      // stay until the save has reported them.
       if (!e7_burst) begin
         correlation_i = 0;
         correlation_q = 0;
@@ -522,6 +528,8 @@ package cfr_model_pkg;
 
       // TIMING NCO AND LOOP FILTER
       next_timing_phase = sat(timing_phase + timing_rate, 24);
+      // An end is counted as reached when a nonzero rate leaves the phase on it, so a frozen
+      // phase that rests on an end does not set the flag again.
       if (timing_rate != 0 && (next_timing_phase == PHASE_MAX || next_timing_phase == PHASE_MIN))
         status_end = 1;
 
@@ -619,6 +627,7 @@ package cfr_model_pkg;
       window_guard[0] = e0_guard;
       window_cycle[0] = e0_cycle;
 
+      // A hold that no load ended closes at the next guard, so a load there goes to ctx_next.
       if (edge_index == 0) begin
         slot_is_active = e0_active;
         slot_is_kept = e0_keep;
@@ -659,7 +668,8 @@ package cfr_model_pkg;
           next_valid = 0;
           live = 1;
         end else if (load_now) begin
-          // A load in the resume cycle itself is taken as on time.
+          // A load in the resume cycle itself has arrived by the resume edge: it is taken
+          // straight into the live state and is not counted as late.
           load_state(load_word);
           load_now = 0;
           live = 1;
