@@ -1,0 +1,311 @@
+// Slot timer: counts words at E0 and drives the slot inputs of the partitions.
+module cfr_slot_timer (
+  input  logic        clk_core,
+  input  logic        clk_div4,
+  input  logic        rst_core_sync_n,
+  input  logic        rst_div4_n,
+
+  input  logic        slot_start,         // eq_slot_start at E0
+
+  // SCHEDULE, CLK_DIV4 REGISTERS
+  input  logic        start_ready,        // entry 0 checked and its prefetches queued
+  input  logic        stop_request,       // open a stop guard with the slot inputs below
+  input  logic [7:0]  next_active,
+  input  logic [7:0]  next_keep,
+  input  logic [15:0] next_length,
+
+  // PARTITIONS
+  output logic [7:0]  slot_guard,
+  output logic [7:0]  slot_active,
+  output logic [7:0]  slot_keep,
+
+  // EVENTS FOR CLK_DIV4
+  output logic [2:0]  guard_events,
+  output logic        guard_stop,         // the latest guard was opened by a stop
+  output logic [2:0]  save_events,        // partitions saved at G+11
+  output logic [2:0]  resume_events,      // counted at G+31 for a resume at G+33
+  output logic        running,
+  output logic [15:0] slot_count,
+  output logic [3:0]  report_slot,        // slot whose leaves the partitions hold
+
+  // ALIGN_ERRORS
+  input  logic        clear_align_errors,
+  output logic [31:0] align_errors
+);
+
+  typedef enum logic [1:0] {
+    STOPPED,
+    WAITING,
+    RUNNING
+  } mode_t;
+
+  mode_t       mode;
+  mode_t       mode_next;
+  logic        guard;               // guard flag of the word at E0
+  logic        guard_next;
+  logic        rise_pending;        // a guard opens after a one-word gap
+  logic        rise_pending_stop;
+  logic        pending_next;
+  logic        pending_stop_next;
+  logic        stop_taken;
+  logic        stop_now;
+  logic        rise;
+  logic        rise_stop;
+  logic        slot_begin;
+  logic        first_slot;
+  logic [15:0] words_left;          // words of the slot after the one at E0
+  logic [15:0] words_left_next;
+  logic [4:0]  guard_left;          // guard words after the one at E0
+  logic [4:0]  guard_left_next;
+  logic        first_word;          // the word at E0 opens a running slot
+  logic        first_word_next;
+  logic [15:0] first_length;
+  logic [5:0]  since_rise;
+  logic        guard_e1;
+  logic        guard_h1;
+  logic [5:0]  partition_age;
+  logic        save_edge;
+  logic        resume_edge;
+  logic        misaligned;
+  logic [2:0]  align_events;
+
+  // SEQUENCING
+  // A guard must rise to open a slot, because the partitions take slot_active
+  // and slot_keep with a rising guard flag only. A stop or a start that finds the
+  // guard high drops it for one word first.
+  assign stop_now = stop_request && !stop_taken;
+
+  always_comb begin
+    mode_next = mode;
+    guard_next = guard;
+    pending_next = rise_pending;
+    pending_stop_next = rise_pending_stop;
+    rise = 1'b0;
+    rise_stop = 1'b0;
+    slot_begin = 1'b0;
+    first_slot = 1'b0;
+    words_left_next = words_left;
+    guard_left_next = guard_left;
+    first_word_next = 1'b0;
+
+    if (stop_now) begin
+      mode_next = STOPPED;
+      if (guard) begin
+        guard_next = 1'b0;
+        pending_next = 1'b1;
+        pending_stop_next = 1'b1;
+      end else begin
+        rise = 1'b1;
+        rise_stop = 1'b1;
+        pending_next = 1'b0;
+      end
+    end else if (rise_pending) begin
+      rise = 1'b1;
+      rise_stop = rise_pending_stop;
+      pending_next = 1'b0;
+    end else begin
+      case (mode)
+        STOPPED: begin
+          if (start_ready && !stop_request) begin
+            mode_next = WAITING;
+            if (guard) begin
+              guard_next = 1'b0;
+              pending_next = 1'b1;
+              pending_stop_next = 1'b0;
+            end else begin
+              rise = 1'b1;
+            end
+          end
+        end
+        WAITING: begin
+          // The guard has been high since the prefetch of entry 0, so the
+          // word carrying eq_slot_start is already a guard word.
+          if (slot_start && guard) begin
+            mode_next = RUNNING;
+            slot_begin = 1'b1;
+            first_slot = 1'b1;
+            words_left_next = first_length - 16'd2;
+            guard_left_next = 5'd30;
+          end
+        end
+        RUNNING: begin
+          if (words_left == '0) begin
+            rise = 1'b1;
+            slot_begin = 1'b1;
+            words_left_next = next_length - 16'd1;
+            guard_left_next = 5'd31;
+            first_word_next = 1'b1;
+          end else begin
+            words_left_next = words_left - 16'd1;
+            guard_next = guard_left != '0;
+            if (guard_left != '0) begin
+              guard_left_next = guard_left - 5'd1;
+            end
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    if (rise) begin
+      guard_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      mode <= STOPPED;
+      guard <= 1'b0;
+      rise_pending <= 1'b0;
+      rise_pending_stop <= 1'b0;
+      stop_taken <= 1'b0;
+      words_left <= '0;
+      guard_left <= '0;
+      first_word <= 1'b0;
+      running <= 1'b0;
+    end else begin
+      mode <= mode_next;
+      guard <= guard_next;
+      rise_pending <= pending_next;
+      rise_pending_stop <= pending_stop_next;
+      stop_taken <= stop_request && (stop_taken || stop_now);
+      words_left <= words_left_next;
+      guard_left <= guard_left_next;
+      first_word <= first_word_next;
+      running <= mode_next == RUNNING;
+    end
+  end
+
+  // SLOT INPUTS
+  // One register of each per partition, so that the two columns never share a driver.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      slot_guard <= '0;
+      slot_active <= '0;
+      slot_keep <= '0;
+    end else begin
+      slot_guard <= {8{guard_next}};
+      if (rise) begin
+        slot_active <= next_active;
+        slot_keep <= next_keep;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      first_length <= 16'd128;
+    end else if (rise && !rise_stop) begin
+      first_length <= next_length;
+    end
+  end
+
+  // SAVE AND RESUME EDGES
+  // The partition's own guard age is repeated here, so that a guard cut short by
+  // a stop gives a save exactly when the partitions take one.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      guard_e1 <= 1'b0;
+      guard_h1 <= 1'b0;
+      partition_age <= '0;
+      since_rise <= '0;
+    end else begin
+      guard_e1 <= guard;
+      guard_h1 <= guard_e1;
+      if (guard_e1 && !guard_h1) begin
+        partition_age <= 6'd1;
+      end else if (partition_age == 6'd32) begin
+        partition_age <= '0;
+      end else if (partition_age != '0) begin
+        partition_age <= partition_age + 6'd1;
+      end
+      if (rise) begin
+        since_rise <= '0;
+      end else if (since_rise != '1) begin
+        since_rise <= since_rise + 6'd1;
+      end
+    end
+  end
+
+  // The resume is reported two edges early, so that clk_div4 sees it exactly when
+  // a load it registers can no longer reach the partition by G+33.
+  assign save_edge = partition_age == 6'd10;
+  assign resume_edge = since_rise == 6'd31;
+
+  // EVENTS
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      guard_events <= '0;
+      guard_stop <= 1'b0;
+      save_events <= '0;
+      resume_events <= '0;
+    end else begin
+      if (rise) begin
+        guard_events <= guard_events + 3'd1;
+        guard_stop <= rise_stop;
+      end
+      if (save_edge) begin
+        save_events <= save_events + 3'd1;
+      end
+      if (resume_edge) begin
+        resume_events <= resume_events + 3'd1;
+      end
+    end
+  end
+
+  // SLOT COUNT
+  // The count restarts when the first guard after ARM rises, and the first slot is slot 1.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      slot_count <= '0;
+      report_slot <= '0;
+    end else begin
+      if (mode == STOPPED && mode_next == WAITING) begin
+        slot_count <= '0;
+      end else if (slot_begin) begin
+        slot_count <= slot_count + 16'd1;
+      end
+      if (first_slot) begin
+        report_slot <= 4'd1;
+      end else if (resume_edge) begin
+        report_slot <= slot_count[3:0];
+      end
+    end
+  end
+
+  // ALIGNMENT
+  assign misaligned = mode == RUNNING && slot_start && !first_word;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      align_events <= '0;
+    end else if (misaligned) begin
+      align_events <= align_events + 3'd1;
+    end
+  end
+
+  logic [2:0] align_seen;
+  logic [2:0] align_step;
+
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      align_seen <= '0;
+    end else begin
+      align_seen <= align_events;
+    end
+  end
+
+  assign align_step = align_events - align_seen;
+
+  cfr_event_counter #(
+    .STEP_WIDTH (3)
+  ) u_align_errors (
+    .clk   (clk_div4),
+    .rst_n (rst_div4_n),
+    .clear (clear_align_errors),
+    .step  (align_step),
+    .count (align_errors)
+  );
+
+endmodule
