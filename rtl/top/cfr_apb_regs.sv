@@ -45,6 +45,7 @@ module cfr_apb_regs (
   output logic [8:0]     mbx_leaf,
   output logic [127:0]   mbx_write_data,
   input  logic           mbx_done,
+  input  logic           mbx_refused,
   input  logic [127:0]   mbx_read_data,
 
   // STATUS AND COUNTERS, CLK_DIV4 AND CLK_DIV2
@@ -119,6 +120,7 @@ module cfr_apb_regs (
     .mbx_write              (mbx_write),
     .mbx_leaf               (mbx_leaf),
     .mbx_done               (mbx_done),
+    .mbx_refused            (mbx_refused),
     .mbx_read_data          (mbx_read_data),
     .timer_running          (timer_running),
     .timer_armed            (timer_armed),

@@ -43,6 +43,7 @@ module cfr_core_regs (
   output logic           mbx_write,
   output logic [8:0]     mbx_leaf,
   input  logic           mbx_done,
+  input  logic           mbx_refused,         // valid with mbx_done
   input  logic [127:0]   mbx_read_data,
 
   // STATUS AND COUNTERS
@@ -143,6 +144,11 @@ module cfr_core_regs (
           end else if (!mailbox_command) begin
             state <= SETTLE;
             settle_count <= command_write ? 3'd5 : 3'd0;
+          end
+        end
+        MAILBOX: begin
+          if (mbx_done) begin
+            response_error <= mbx_refused;
           end
         end
         SETTLE: begin

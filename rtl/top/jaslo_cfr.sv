@@ -561,6 +561,7 @@ module jaslo_cfr (
   logic [8:0]   mbx_leaf;
   logic [127:0] mbx_write_data;
   logic         mbx_done;
+  logic         mbx_refused;
   logic [127:0] mbx_read_data;
   logic         timer_running;
   logic         timer_armed;
@@ -610,6 +611,7 @@ module jaslo_cfr (
     .mbx_leaf             (mbx_leaf),
     .mbx_write_data       (mbx_write_data),
     .mbx_done             (mbx_done),
+    .mbx_refused          (mbx_refused),
     .mbx_read_data        (mbx_read_data),
     .timer_running        (timer_running),
     .timer_armed          (timer_armed),
@@ -656,6 +658,7 @@ module jaslo_cfr (
     .mbx_leaf             (mbx_leaf),
     .mbx_write_data       (mbx_write_data),
     .mbx_done             (mbx_done),
+    .mbx_refused          (mbx_refused),
     .mbx_read_data        (mbx_read_data),
     .timer_running        (timer_running),
     .timer_armed          (timer_armed),
