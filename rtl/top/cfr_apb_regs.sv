@@ -170,12 +170,15 @@ module cfr_apb_regs (
 
   // COMMIT WINDOW
   // A bit caught in mid-change lasts one pclk cycle at the synchronizer's
-  // output, so the window takes the state only when two samples in a row agree.
-  // That covers the wrap of entry_gray from SCHED_LAST to 0, which may change
-  // several bits, and the first cycles after a core reset, before the timer
-  // state is cleared.
+  // output, so a new state is taken only once two samples in a row agree, and
+  // the last agreed state stands in between. That covers the wrap of entry_gray
+  // from SCHED_LAST to 0, which may change several bits, and the first cycles
+  // after a core reset, before the timer state is cleared.
   logic [15:0] state_previous;
   logic [15:0] state_stable;
+  logic [15:0] window_state;
+
+  assign window_state = (core_state_seen == state_previous) ? core_state_seen : state_stable;
 
   always_ff @(posedge pclk) begin
     if (!rst_pclk_n) begin
@@ -183,9 +186,7 @@ module cfr_apb_regs (
       state_stable <= '0;
     end else begin
       state_previous <= core_state_seen;
-      if (core_state_seen == state_previous) begin
-        state_stable <= core_state_seen;
-      end
+      state_stable <= window_state;
     end
   end
 
@@ -193,13 +194,13 @@ module cfr_apb_regs (
   logic [6:0] last_seen;
   logic [6:0] window_entry [4];
 
-  assign window_active = state_stable[15] && state_stable[14] && !core_in_reset;
-  assign last_seen = state_stable[13:7];
+  assign window_active = window_state[15] && window_state[14] && !core_in_reset;
+  assign last_seen = window_state[13:7];
 
   always_comb begin
-    window_entry[0][6] = state_stable[6];
+    window_entry[0][6] = window_state[6];
     for (int bit_index = 5; bit_index >= 0; bit_index--) begin
-      window_entry[0][bit_index] = window_entry[0][bit_index + 1] ^ state_stable[bit_index];
+      window_entry[0][bit_index] = window_entry[0][bit_index + 1] ^ window_state[bit_index];
     end
     for (int step = 1; step < 4; step++) begin
       if (window_entry[step - 1] == last_seen) begin
