@@ -103,6 +103,7 @@ module cfr_schedule (
 
   // CONTROL STATE
   logic       armed;
+  logic       arm_pending;           // ARM waits for the arbiter to be quiet
   logic       stopping;
   logic       arm_accept;
   logic       stop_accept;
@@ -111,7 +112,7 @@ module cfr_schedule (
   logic       guard_open;            // a guard of the schedule rose (first or regular)
   logic       guard_closing;         // the stop guard rose
 
-  assign arm_accept = ctrl_arm && !armed && !timer_running && !stopping;
+  assign arm_accept = arm_pending && quiet && !ctrl_stop;
   assign stop_accept = ctrl_stop && (armed || timer_running) && !stopping;
   assign halt = stop_accept || stopping;
   assign guard_now = guard_events != guard_seen;
@@ -121,13 +122,21 @@ module cfr_schedule (
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
       guard_seen <= '0;
+      arm_pending <= 1'b0;
       armed <= 1'b0;
       stopping <= 1'b0;
       stop_request <= 1'b0;
       timer_running <= 1'b0;
+      timer_armed <= 1'b0;
     end else begin
       guard_seen <= guard_events;
       timer_running <= timer_run;
+      timer_armed <= armed || arm_pending;
+      if (ctrl_arm && !armed && !timer_running && !stopping) begin
+        arm_pending <= 1'b1;
+      end else if (arm_accept || ctrl_stop) begin
+        arm_pending <= 1'b0;
+      end
       if (arm_accept) begin
         armed <= 1'b1;
       end else if (stop_accept || timer_run) begin
@@ -145,8 +154,6 @@ module cfr_schedule (
       end
     end
   end
-
-  assign timer_armed = armed;
 
   // ENTRY PIPELINE
   // current is the slot opened by the latest guard, next the one the timer opens

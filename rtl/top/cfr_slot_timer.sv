@@ -4,6 +4,7 @@ module cfr_slot_timer (
   input  logic        clk_div4,
   input  logic        rst_core_sync_n,
   input  logic        rst_div4_n,
+  input  logic [1:0]  div_phase,
 
   input  logic        slot_start,         // eq_slot_start at E0
 
@@ -234,21 +235,46 @@ module cfr_slot_timer (
   assign resume_edge = since_rise == 6'd31;
 
   // EVENTS
+  // An event that falls on a clk_div4 edge is counted one clk_core edge later.
+  // clk_div4 sees it at the same edge either way, and a simulation, in which the
+  // divided clock rises after the clk_core registers have changed, agrees.
+  logic div4_edge;
+  logic guard_late;
+  logic guard_late_stop;
+  logic save_late;
+  logic resume_late;
+  logic guard_count;
+  logic save_count;
+  logic resume_count;
+
+  assign div4_edge = div_phase == 2'd3;
+  assign guard_count = (rise && !div4_edge) || guard_late;
+  assign save_count = (save_edge && !div4_edge) || save_late;
+  assign resume_count = (resume_edge && !div4_edge) || resume_late;
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_sync_n) begin
+      guard_late <= 1'b0;
+      guard_late_stop <= 1'b0;
+      save_late <= 1'b0;
+      resume_late <= 1'b0;
       guard_events <= '0;
       guard_stop <= 1'b0;
       save_events <= '0;
       resume_events <= '0;
     end else begin
-      if (rise) begin
+      guard_late <= rise && div4_edge;
+      guard_late_stop <= rise_stop;
+      save_late <= save_edge && div4_edge;
+      resume_late <= resume_edge && div4_edge;
+      if (guard_count) begin
         guard_events <= guard_events + 3'd1;
-        guard_stop <= rise_stop;
+        guard_stop <= guard_late ? guard_late_stop : rise_stop;
       end
-      if (save_edge) begin
+      if (save_count) begin
         save_events <= save_events + 3'd1;
       end
-      if (resume_edge) begin
+      if (resume_count) begin
         resume_events <= resume_events + 3'd1;
       end
     end

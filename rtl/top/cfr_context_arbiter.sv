@@ -1,0 +1,712 @@
+// Bank queues, crossbar and load strobes of the context store.
+module cfr_context_arbiter (
+  input  logic          clk_core,
+  input  logic          clk_div4,
+  input  logic          rst_core_sync_n,
+  input  logic          rst_div4_n,
+  input  logic          scan_enable,
+  input  logic [1:0]    div_phase,
+
+  // SLOT TIMER, CLK_CORE REGISTERS
+  input  logic [2:0]    guard_events,
+  input  logic [2:0]    save_events,
+  input  logic [2:0]    resume_events,
+
+  // SCHEDULE
+  input  logic          halt,
+  input  logic          timer_armed,
+  input  logic          timer_running,
+  input  logic [7:0]    next_active,
+  input  logic [7:0]    next_keep,
+  input  logic [71:0]   next_leaf,
+  input  logic [63:0]   next_match,
+  input  logic          next_valid,
+  input  logic          next_flush,
+  input  logic [7:0]    current_active,
+  input  logic [71:0]   current_leaf,
+  input  logic          prefetch_launch,
+  input  logic [7:0]    prefetch_mask,
+  output logic [7:0]    flush_mask,
+  output logic          save_done,
+  output logic          quiet,
+
+  // CONTEXT STORE
+  output logic [3:0]    bank_enable,
+  output logic [3:0]    bank_write,
+  output logic [27:0]   bank_row,
+  output logic [511:0]  bank_write_data,
+  input  logic [511:0]  bank_read_data,
+
+  // PARTITIONS
+  output logic [7:0]    ctx_load,
+  output logic [1023:0] ctx_load_data,
+  input  logic [1023:0] ctx_save_data,
+
+  // MAC REPORT
+  output logic          capture,
+  output logic [7:0]    capture_mask,
+
+  // MAILBOX
+  input  logic          mbx_request,
+  input  logic          mbx_write,
+  input  logic [8:0]    mbx_leaf,
+  input  logic [127:0]  mbx_write_data,
+  output logic          mbx_done,
+  output logic          mbx_refused,
+  output logic [127:0]  mbx_read_data,
+
+  // STATUS
+  output logic          clear_busy,
+  input  logic          clear_bank_conflicts,
+  output logic [31:0]   bank_conflicts
+);
+
+  // TIMER EVENTS
+  // The counters are clk_core registers read as single-cycle paths. A save is
+  // acted on in the cycle in which it is first seen, because forwarded
+  // write-backs use that cycle of the resume window.
+  logic [2:0] guard_seen;
+  logic [2:0] save_seen;
+  logic [2:0] resume_seen;
+  logic       guard_now;
+  logic       save_now;
+  logic       resume_now;
+
+  assign guard_now = guard_events != guard_seen;
+  assign save_now = save_events != save_seen;
+  assign resume_now = resume_events != resume_seen;
+
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      guard_seen <= '0;
+      save_seen <= '0;
+      resume_seen <= '0;
+    end else begin
+      guard_seen <= guard_events;
+      save_seen <= save_events;
+      resume_seen <= resume_events;
+    end
+  end
+
+  // PARTITION STATE
+  // A copy of what each partition holds, kept from the events and the loads sent.
+  logic [7:0]       open_active;       // slot opened by the latest guard
+  logic [7:0]       open_keep;
+  logic [7:0][8:0]  open_leaf;
+  logic             open_flush;
+  logic [7:0][7:0]  forward_match;     // [q][p]: leaf of q in the open slot ran on p
+  logic [7:0]       live_valid;        // live state holds a leaf received for its slot
+  logic [7:0][8:0]  live_leaf;
+  logic [7:0]       written;           // that leaf has been written back since it was taken
+  logic [7:0]       reported;          // and reported to the MAC since it last resumed
+  logic [7:0]       next_full;         // ctx_next valid flag
+  logic [7:0][8:0]  held_leaf;
+  logic [7:0]       load_busy;         // a load is queued or on its way
+  logic [7:0][8:0]  load_leaf;
+  logic [7:0]       hold;              // late hold, waiting for its load
+  logic             settled;           // the latest guard's resume has passed
+  logic             ran;               // the timer ran since ARM
+
+  // QUEUES
+  // One request bit per partition and kind. Each bank serves its own requests in
+  // queue order: forwarded write-backs, other write-backs, then prefetches, which
+  // are only queued after the guard's write-backs.
+  logic [7:0]       writeback_request;
+  logic [7:0][8:0]  writeback_leaf;
+  logic [7:0]       writeback_forward;
+  logic [7:0][2:0]  writeback_target;
+  logic [7:0]       prefetch_request;
+  logic [7:0][8:0]  prefetch_leaf;
+  logic [7:0]       prefetch_wait;     // launched, waiting for its partition
+  logic [7:0][8:0]  prefetch_wait_leaf;
+
+  // SAVE
+  logic             suppress;
+  logic [7:0]       writeback_new;
+  logic [7:0]       forward_new;
+  logic [7:0][7:0]  target_hit;        // [p][q]
+  logic [7:0][2:0]  target_new;
+  logic [7:0]       fallback;
+  logic [7:0]       planned;
+  logic [7:0]       forwarded_to;
+
+  // A stop that cuts a guard before its resume leaves the old leaves live, and
+  // the one-word gap before the stop guard is a burst symbol for them. The stop
+  // guard's save therefore writes every live leaf back again.
+  assign suppress = halt || guard_now || open_flush;
+  assign planned = next_full | load_busy | prefetch_request | prefetch_wait;
+
+  always_comb begin
+    forwarded_to = '0;
+    for (int p = 0; p < 8; p++) begin
+      writeback_new[p] = save_now && live_valid[p] && !open_keep[p] && (!written[p] || open_flush)
+                         && !writeback_request[p];
+      target_new[p] = '0;
+      for (int q = 0; q < 8; q++) begin
+        target_hit[p][q] = writeback_new[p] && !suppress && q != p && forward_match[q][p]
+                           && open_active[q] && !open_keep[q];
+        if (target_hit[p][q]) begin
+          target_new[p] = 3'(q);
+          forwarded_to[q] = 1'b1;
+        end
+      end
+      forward_new[p] = target_hit[p] != '0;
+    end
+  end
+
+  // A leaf that should move but whose old partition never received it is read
+  // from its bank instead, behind the guard's write-backs.
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      fallback[q] = save_now && !suppress && open_active[q] && !open_keep[q]
+                    && !planned[q] && !forwarded_to[q];
+    end
+  end
+
+  // WRITE-BACKS OF THIS CYCLE
+  logic [7:0]       writeback_any;
+  logic [7:0][8:0]  writeback_leaf_any;
+  logic [7:0]       writeback_forward_any;
+  logic [7:0][2:0]  writeback_target_any;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      writeback_any[p] = writeback_request[p] || writeback_new[p];
+      writeback_leaf_any[p] = writeback_request[p] ? writeback_leaf[p] : live_leaf[p];
+      writeback_forward_any[p] = writeback_request[p] ? writeback_forward[p] : forward_new[p];
+      writeback_target_any[p] = writeback_request[p] ? writeback_target[p] : target_new[p];
+    end
+  end
+
+  // MAILBOX TAKE
+  logic             mbx_taken;         // held until mbx_request falls
+  logic             mbx_queued;
+  logic [7:0]       mbx_ahead_writeback;
+  logic [7:0]       mbx_ahead_prefetch;
+  logic             mbx_take;
+  logic             in_service;
+
+  assign mbx_take = mbx_request && !mbx_taken && !clear_busy;
+
+  always_comb begin
+    in_service = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      if (current_active[p] && current_leaf[9*p +: 9] == mbx_leaf) begin
+        in_service = 1'b1;
+      end
+      if (next_valid && !next_flush && next_active[p] && next_leaf[9*p +: 9] == mbx_leaf) begin
+        in_service = 1'b1;
+      end
+      if (live_valid[p] && live_leaf[p] == mbx_leaf) begin
+        in_service = 1'b1;
+      end
+      if (next_full[p] && held_leaf[p] == mbx_leaf) begin
+        in_service = 1'b1;
+      end
+      if (load_busy[p] && load_leaf[p] == mbx_leaf) begin
+        in_service = 1'b1;
+      end
+      if (writeback_any[p] && writeback_leaf_any[p] == mbx_leaf) begin
+        in_service = 1'b1;
+      end
+      if (prefetch_request[p] && prefetch_leaf[p] == mbx_leaf) begin
+        in_service = 1'b1;
+      end
+      if (prefetch_wait[p] && prefetch_wait_leaf[p] == mbx_leaf) begin
+        in_service = 1'b1;
+      end
+    end
+  end
+
+  // BANK GRANTS
+  // A queued mailbox access waits only for the requests that were queued before
+  // it, and everything queued later waits for the mailbox.
+  logic [3:0]       grant_writeback;
+  logic [3:0]       grant_prefetch;
+  logic [3:0]       grant_mailbox;
+  logic [3:0][2:0]  grant_index;
+  logic [7:0]       writeback_granted;
+  logic [7:0]       prefetch_granted;
+  logic [3:0][8:0]  grant_leaf;
+
+  always_comb begin
+    writeback_granted = '0;
+    prefetch_granted = '0;
+    for (int b = 0; b < 4; b++) begin
+      logic       mailbox_here;
+      logic [7:0] forward_candidates;
+      logic [7:0] writeback_candidates;
+      logic [7:0] prefetch_candidates;
+
+      mailbox_here = mbx_queued && mbx_leaf[1:0] == 2'(b);
+      for (int p = 0; p < 8; p++) begin
+        forward_candidates[p] = writeback_any[p] && writeback_forward_any[p]
+                                && writeback_leaf_any[p][1:0] == 2'(b)
+                                && (!mailbox_here || mbx_ahead_writeback[p]);
+        writeback_candidates[p] = writeback_any[p] && !writeback_forward_any[p]
+                                  && writeback_leaf_any[p][1:0] == 2'(b)
+                                  && (!mailbox_here || mbx_ahead_writeback[p]);
+        prefetch_candidates[p] = prefetch_request[p] && prefetch_leaf[p][1:0] == 2'(b)
+                                 && (!mailbox_here || mbx_ahead_prefetch[p]);
+      end
+
+      grant_writeback[b] = 1'b0;
+      grant_prefetch[b] = 1'b0;
+      grant_mailbox[b] = 1'b0;
+      grant_index[b] = '0;
+      grant_leaf[b] = mbx_leaf;
+      if (!clear_busy) begin
+        if (forward_candidates != '0) begin
+          grant_writeback[b] = 1'b1;
+          for (int p = 7; p >= 0; p--) begin
+            if (forward_candidates[p]) begin
+              grant_index[b] = 3'(p);
+            end
+          end
+        end else if (writeback_candidates != '0) begin
+          grant_writeback[b] = 1'b1;
+          for (int p = 7; p >= 0; p--) begin
+            if (writeback_candidates[p]) begin
+              grant_index[b] = 3'(p);
+            end
+          end
+        end else if (prefetch_candidates != '0) begin
+          grant_prefetch[b] = 1'b1;
+          for (int p = 7; p >= 0; p--) begin
+            if (prefetch_candidates[p]) begin
+              grant_index[b] = 3'(p);
+            end
+          end
+        end else if (mailbox_here) begin
+          grant_mailbox[b] = 1'b1;
+        end
+      end
+
+      if (grant_writeback[b]) begin
+        grant_leaf[b] = writeback_leaf_any[grant_index[b]];
+        writeback_granted[grant_index[b]] = 1'b1;
+      end
+      if (grant_prefetch[b]) begin
+        grant_leaf[b] = prefetch_leaf[grant_index[b]];
+        prefetch_granted[grant_index[b]] = 1'b1;
+      end
+    end
+  end
+
+  // CONTEXT CLEAR
+  logic [6:0] clear_row;
+
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      clear_busy <= 1'b1;
+      clear_row <= '0;
+    end else if (clear_busy) begin
+      clear_row <= clear_row + 7'd1;
+      if (clear_row == 7'd127) begin
+        clear_busy <= 1'b0;
+      end
+    end
+  end
+
+  // BANK PORTS
+  logic [3:0][7:0] write_select;      // [b][p]: bank b writes ctx_save_data of p
+
+  always_comb begin
+    bank_write_data = '0;
+    for (int b = 0; b < 4; b++) begin
+      bank_enable[b] = clear_busy || grant_writeback[b] || grant_prefetch[b] || grant_mailbox[b];
+      bank_write[b] = clear_busy || grant_writeback[b] || (grant_mailbox[b] && mbx_write);
+      bank_row[7*b +: 7] = clear_busy ? clear_row : grant_leaf[b][8:2];
+      for (int p = 0; p < 8; p++) begin
+        write_select[b][p] = grant_writeback[b] && grant_index[b] == 3'(p);
+        if (write_select[b][p]) begin
+          bank_write_data[128*b +: 128] = bank_write_data[128*b +: 128] | ctx_save_data[128*p +: 128];
+        end
+      end
+      if (grant_mailbox[b] && mbx_write) begin
+        bank_write_data[128*b +: 128] = bank_write_data[128*b +: 128] | mbx_write_data;
+      end
+    end
+  end
+
+  // READS IN FLIGHT
+  logic [3:0]      read_pending;
+  logic [3:0]      read_mailbox;
+  logic [3:0][2:0] read_target;
+
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      read_pending <= '0;
+      read_mailbox <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        read_pending[b] <= grant_prefetch[b] || (grant_mailbox[b] && !mbx_write);
+        read_mailbox[b] <= grant_mailbox[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_div4) begin
+    for (int b = 0; b < 4; b++) begin
+      if (grant_prefetch[b]) begin
+        read_target[b] <= grant_index[b];
+      end
+    end
+  end
+
+  // DELIVERIES
+  // A forwarded write-back reaches its partition in the cycle of the write, a
+  // read one cycle after it.
+  logic [7:0]       deliver;
+  logic [7:0][8:0]  deliver_leaf;
+  logic [7:0][3:0]  deliver_read;      // [q][b]
+  logic [7:0][3:0]  deliver_forward;   // [q][b]
+
+  always_comb begin
+    deliver = '0;
+    deliver_read = '0;
+    deliver_forward = '0;
+    for (int q = 0; q < 8; q++) begin
+      deliver_leaf[q] = load_leaf[q];
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (read_pending[b] && !read_mailbox[b]) begin
+        deliver[read_target[b]] = 1'b1;
+        deliver_read[read_target[b]][b] = 1'b1;
+      end
+      if (grant_writeback[b] && writeback_forward_any[grant_index[b]]) begin
+        deliver[writeback_target_any[grant_index[b]]] = 1'b1;
+        deliver_forward[writeback_target_any[grant_index[b]]][b] = 1'b1;
+        deliver_leaf[writeback_target_any[grant_index[b]]] = writeback_leaf_any[grant_index[b]];
+      end
+    end
+  end
+
+  // A load is late when the partition has passed its resume edge without it. A
+  // guard that has risen since ends the hold, and the load then goes to ctx_next.
+  logic [7:0] late;
+  logic [7:0] needs_state;
+  logic [3:0] late_count;
+
+  always_comb begin
+    late_count = '0;
+    for (int q = 0; q < 8; q++) begin
+      needs_state[q] = open_active[q] && !open_keep[q];
+      late[q] = deliver[q] && !guard_now && (hold[q] || (resume_now && needs_state[q] && !next_full[q]));
+      if (late[q] && !open_flush) begin
+        late_count = late_count + 4'd1;
+      end
+    end
+  end
+
+  cfr_event_counter #(
+    .STEP_WIDTH (4)
+  ) u_bank_conflicts (
+    .clk   (clk_div4),
+    .rst_n (rst_div4_n),
+    .clear (clear_bank_conflicts),
+    .step  (late_count),
+    .count (bank_conflicts)
+  );
+
+  // LOAD REGISTERS
+  // One gated register of 128 bits per partition, stable for the whole clk_div4
+  // cycle around the one-cycle ctx_load strobe.
+  logic [7:0] load_fire;
+
+  for (genvar q = 0; q < 8; q++) begin : g_load
+    logic         load_clock;
+    logic [127:0] load_word;
+    logic [127:0] load_register;
+
+    always_comb begin
+      load_word = '0;
+      for (int b = 0; b < 4; b++) begin
+        if (deliver_read[q][b]) begin
+          load_word = load_word | bank_read_data[128*b +: 128];
+        end
+        if (deliver_forward[q][b]) begin
+          load_word = load_word | bank_write_data[128*b +: 128];
+        end
+      end
+    end
+
+    cfr_clock_gate u_load_gate (
+      .clk         (clk_div4),
+      .enable      (deliver[q]),
+      .test_enable (scan_enable),
+      .gated_clk   (load_clock)
+    );
+
+    always_ff @(posedge load_clock) begin
+      load_register <= load_word;
+    end
+
+    assign ctx_load_data[128*q +: 128] = load_register;
+  end
+
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      load_fire <= '0;
+    end else begin
+      load_fire <= deliver;
+    end
+  end
+
+  // The strobe is taken in the first clk_core cycle of the clk_div4 cycle, so
+  // each load reaches its partition once.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      ctx_load <= '0;
+    end else begin
+      ctx_load <= load_fire & {8{div_phase == 2'd0}};
+    end
+  end
+
+  // STATE UPDATE
+  logic [7:0] free;
+
+  assign free = ~(next_full | load_busy | prefetch_request | hold);
+
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      open_active <= '0;
+      open_keep <= '0;
+      open_flush <= 1'b0;
+      forward_match <= '0;
+      live_valid <= '0;
+      written <= '0;
+      reported <= '0;
+      next_full <= '0;
+      load_busy <= '0;
+      hold <= '0;
+      settled <= 1'b1;
+      ran <= 1'b0;
+      writeback_request <= '0;
+      writeback_forward <= '0;
+      prefetch_request <= '0;
+      prefetch_wait <= '0;
+    end else begin
+      if (timer_running) begin
+        ran <= 1'b1;
+      end else if (timer_armed) begin
+        ran <= 1'b0;
+      end
+
+      if (guard_now) begin
+        settled <= 1'b0;
+      end else if (resume_now) begin
+        settled <= 1'b1;
+      end
+
+      // guard: the partitions take the slot inputs and end any hold
+      if (guard_now) begin
+        open_active <= next_active;
+        open_keep <= next_keep;
+        open_flush <= next_flush;
+        for (int q = 0; q < 8; q++) begin
+          open_leaf[q] <= next_leaf[9*q +: 9];
+          forward_match[q] <= next_match[8*q +: 8];
+        end
+      end
+
+      for (int q = 0; q < 8; q++) begin
+        // resume
+        if (resume_now) begin
+          reported[q] <= 1'b0;
+          if (!open_active[q]) begin
+            live_valid[q] <= 1'b0;
+            hold[q] <= 1'b0;
+          end else if (needs_state[q] && next_full[q]) begin
+            live_valid[q] <= !open_flush;
+            live_leaf[q] <= held_leaf[q];
+            written[q] <= 1'b0;
+            next_full[q] <= 1'b0;
+          end else if (needs_state[q]) begin
+            live_valid[q] <= 1'b0;
+            hold[q] <= 1'b1;
+          end
+        end
+
+        // save
+        if (writeback_new[q]) begin
+          written[q] <= 1'b1;
+        end
+        if (save_now) begin
+          reported[q] <= 1'b1;
+        end
+
+        // delivery
+        if (deliver[q]) begin
+          load_busy[q] <= 1'b0;
+          if (late[q]) begin
+            live_valid[q] <= !open_flush;
+            live_leaf[q] <= deliver_leaf[q];
+            written[q] <= 1'b0;
+            reported[q] <= 1'b0;
+            hold[q] <= 1'b0;
+          end else begin
+            next_full[q] <= 1'b1;
+            held_leaf[q] <= deliver_leaf[q];
+          end
+        end
+
+        if (guard_now) begin
+          hold[q] <= 1'b0;
+        end
+
+        // loads planned: forwards at the save, prefetches when granted
+        if (prefetch_granted[q]) begin
+          load_busy[q] <= 1'b1;
+          load_leaf[q] <= prefetch_leaf[q];
+        end else if (forwarded_to[q]) begin
+          load_busy[q] <= !deliver[q];
+          load_leaf[q] <= open_leaf[q];
+        end
+
+        // write-back queue
+        if (writeback_granted[q]) begin
+          writeback_request[q] <= 1'b0;
+        end else if (writeback_new[q]) begin
+          writeback_request[q] <= 1'b1;
+          writeback_leaf[q] <= live_leaf[q];
+          writeback_forward[q] <= forward_new[q];
+          writeback_target[q] <= target_new[q];
+        end
+
+        // prefetch queue
+        if (prefetch_granted[q] || halt) begin
+          prefetch_request[q] <= 1'b0;
+        end else if (fallback[q]) begin
+          prefetch_request[q] <= 1'b1;
+          prefetch_leaf[q] <= open_leaf[q];
+        end else if (prefetch_launch && prefetch_mask[q] && free[q]) begin
+          prefetch_request[q] <= 1'b1;
+          prefetch_leaf[q] <= next_leaf[9*q +: 9];
+        end else if (prefetch_wait[q] && free[q]) begin
+          prefetch_request[q] <= 1'b1;
+          prefetch_leaf[q] <= prefetch_wait_leaf[q];
+        end
+
+        if (halt) begin
+          prefetch_wait[q] <= 1'b0;
+        end else if (prefetch_launch && prefetch_mask[q] && !free[q]) begin
+          prefetch_wait[q] <= 1'b1;
+          prefetch_wait_leaf[q] <= next_leaf[9*q +: 9];
+        end else if (prefetch_wait[q] && free[q]) begin
+          prefetch_wait[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign flush_mask = next_full | load_busy;
+  assign quiet = !clear_busy && settled && writeback_request == '0 && load_busy == '0
+                 && prefetch_request == '0 && prefetch_wait == '0;
+
+  // SAVE RESULTS
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      save_done <= 1'b0;
+      capture <= 1'b0;
+      capture_mask <= '0;
+    end else begin
+      save_done <= save_now;
+      capture <= save_now;
+      capture_mask <= live_valid & ~reported & {8{ran}};
+    end
+  end
+
+  // MAILBOX
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      mbx_taken <= 1'b0;
+      mbx_queued <= 1'b0;
+      mbx_done <= 1'b0;
+      mbx_refused <= 1'b0;
+    end else begin
+      mbx_done <= 1'b0;
+      if (mbx_take) begin
+        mbx_taken <= 1'b1;
+      end else if (!mbx_request) begin
+        mbx_taken <= 1'b0;
+      end
+
+      if (mbx_take) begin
+        if (mbx_write && in_service) begin
+          mbx_done <= 1'b1;
+          mbx_refused <= 1'b1;
+        end else begin
+          mbx_queued <= 1'b1;
+          mbx_refused <= 1'b0;
+        end
+      end
+
+      for (int b = 0; b < 4; b++) begin
+        if (grant_mailbox[b]) begin
+          mbx_queued <= 1'b0;
+          if (mbx_write) begin
+            mbx_done <= 1'b1;
+          end
+        end
+        if (read_pending[b] && read_mailbox[b]) begin
+          mbx_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Accesses queued before the mailbox, and still queued, go before it.
+  always_ff @(posedge clk_div4) begin
+    if (mbx_take) begin
+      mbx_ahead_writeback <= writeback_any & ~writeback_granted;
+      mbx_ahead_prefetch <= prefetch_request & ~prefetch_granted;
+    end else begin
+      mbx_ahead_writeback <= mbx_ahead_writeback & ~writeback_granted;
+      mbx_ahead_prefetch <= mbx_ahead_prefetch & ~prefetch_granted;
+    end
+  end
+
+  logic       mailbox_read_clock;
+  logic       mailbox_read_done;
+  logic [1:0] mailbox_read_bank;
+
+  always_comb begin
+    mailbox_read_done = 1'b0;
+    mailbox_read_bank = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (read_pending[b] && read_mailbox[b]) begin
+        mailbox_read_done = 1'b1;
+        mailbox_read_bank = 2'(b);
+      end
+    end
+  end
+
+  cfr_clock_gate u_mailbox_gate (
+    .clk         (clk_div4),
+    .enable      (mailbox_read_done),
+    .test_enable (scan_enable),
+    .gated_clk   (mailbox_read_clock)
+  );
+
+  always_ff @(posedge mailbox_read_clock) begin
+    mbx_read_data <= bank_read_data[128*mailbox_read_bank +: 128];
+  end
+
+  // PROTOCOL CHECKS
+  for (genvar q = 0; q < 8; q++) begin : g_check
+    // A load never meets a full ctx_next.
+    assert property (@(posedge clk_div4) disable iff (!rst_div4_n) deliver[q] |-> !next_full[q]);
+
+    // Every load was planned, and a partition gets one load at a time.
+    assert property (@(posedge clk_div4) disable iff (!rst_div4_n) deliver[q] |-> load_busy[q] || forwarded_to[q]);
+    assert property (@(posedge clk_div4) disable iff (!rst_div4_n) $onehot0({deliver_read[q], deliver_forward[q]}));
+
+    // A regular save never meets a write-back of the last guard still queued.
+    assert property (@(posedge clk_div4) disable iff (!rst_div4_n) save_now && !open_flush && live_valid[q] && !written[q] |-> !writeback_request[q]);
+
+    // No prefetch is queued for a partition that still waits for its state.
+    assert property (@(posedge clk_div4) disable iff (!rst_div4_n) prefetch_granted[q] |-> !hold[q] || fallback[q] || prefetch_leaf[q] == open_leaf[q]);
+  end
+
+endmodule
