@@ -276,6 +276,11 @@ module cfr_apb_regs (
   // pclk register completes in the access phase with nothing combinational
   // between the APB inputs and outputs. A core access raises request only
   // once the acknowledge of the access before it has fallen.
+  //
+  // An access is started from any cycle with apb_psel high while the sequencer
+  // is idle, not only from the setup phase. The reset synchronizer holds the
+  // sequencer for two edges after presetn rises, and a setup phase in that time
+  // would otherwise be missed and the access would never complete.
   typedef enum logic [1:0] {
     IDLE,
     REQUEST,
@@ -284,12 +289,12 @@ module cfr_apb_regs (
   } state_t;
 
   state_t state;
-  logic   setup;
+  logic   start;
   logic   load_request;
   logic   respond_error;
 
-  assign setup = apb_psel && !apb_penable;
-  assign load_request = (state == IDLE) && setup && core_hit && !core_refused;
+  assign start = (state == IDLE) && apb_psel;
+  assign load_request = start && core_hit && !core_refused;
   assign respond_error = (state == REQUEST || state == WAIT) && core_in_reset;
 
   always_ff @(posedge pclk) begin
@@ -304,7 +309,7 @@ module cfr_apb_regs (
         IDLE: begin
           if (load_request) begin
             state <= REQUEST;
-          end else if (setup) begin
+          end else if (start) begin
             state <= RESPOND;
             apb_pready <= 1'b1;
             apb_pslverr <= !local_hit || (sched_commit_hit && apb_pwrite && commit_refused);
