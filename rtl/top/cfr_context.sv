@@ -111,8 +111,8 @@ module cfr_context (
   logic [63:0] next_match;
   logic        next_valid;
   logic        next_flush;
-  logic [7:0]  current_active;
   logic [71:0] current_leaf;
+  logic [15:0] named;
   logic        prefetch_launch;
   logic [7:0]  prefetch_mask;
 
@@ -143,8 +143,8 @@ module cfr_context (
     .next_match         (next_match),
     .next_valid         (next_valid),
     .next_flush         (next_flush),
-    .current_active     (current_active),
     .current_leaf       (current_leaf),
+    .named              (named),
     .prefetch_launch    (prefetch_launch),
     .prefetch_mask      (prefetch_mask),
     .timer_running      (timer_running),
@@ -193,8 +193,8 @@ module cfr_context (
     .next_match           (next_match),
     .next_valid           (next_valid),
     .next_flush           (next_flush),
-    .current_active       (current_active),
     .current_leaf         (current_leaf),
+    .named                (named),
     .prefetch_launch      (prefetch_launch),
     .prefetch_mask        (prefetch_mask),
     .flush_mask           (flush_mask),

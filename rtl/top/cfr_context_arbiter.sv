@@ -22,8 +22,8 @@ module cfr_context_arbiter (
   input  logic [63:0]   next_match,
   input  logic          next_valid,
   input  logic          next_flush,
-  input  logic [7:0]    current_active,
   input  logic [71:0]   current_leaf,
+  input  logic [15:0]   named,
   input  logic          prefetch_launch,
   input  logic [7:0]    prefetch_mask,
   output logic [7:0]    flush_mask,
@@ -100,9 +100,7 @@ module cfr_context_arbiter (
   logic [7:0]       written;           // that leaf has been written back since it was taken
   logic [7:0]       reported;          // and reported to the MAC since it last resumed
   logic [7:0]       next_full;         // ctx_next valid flag
-  logic [7:0][8:0]  held_leaf;
   logic [7:0]       load_busy;         // a load is queued or on its way
-  logic [7:0][8:0]  load_leaf;
   logic [7:0]       hold;              // late hold, waiting for its load
   logic             settled;           // the latest guard's resume has passed
   logic             ran;               // the timer ran since ARM
@@ -188,31 +186,22 @@ module cfr_context_arbiter (
 
   assign mbx_take = mbx_request && !mbx_taken && !clear_busy;
 
+  // Loads and prefetches carry leaves that the current or the next entry names,
+  // and ctx_next holds one of those as well. An entry in error still names its
+  // leaves.
   always_comb begin
     in_service = 1'b0;
     for (int p = 0; p < 8; p++) begin
-      if (current_active[p] && current_leaf[9*p +: 9] == mbx_leaf) begin
+      if (named[p] && current_leaf[9*p +: 9] == mbx_leaf) begin
         in_service = 1'b1;
       end
-      if (next_valid && !next_flush && next_active[p] && next_leaf[9*p +: 9] == mbx_leaf) begin
+      if (next_valid && named[8 + p] && next_leaf[9*p +: 9] == mbx_leaf) begin
         in_service = 1'b1;
       end
       if (live_valid[p] && live_leaf[p] == mbx_leaf) begin
         in_service = 1'b1;
       end
-      if (next_full[p] && held_leaf[p] == mbx_leaf) begin
-        in_service = 1'b1;
-      end
-      if (load_busy[p] && load_leaf[p] == mbx_leaf) begin
-        in_service = 1'b1;
-      end
       if (writeback_any[p] && writeback_leaf_any[p] == mbx_leaf) begin
-        in_service = 1'b1;
-      end
-      if (prefetch_request[p] && prefetch_leaf[p] == mbx_leaf) begin
-        in_service = 1'b1;
-      end
-      if (prefetch_wait[p] && prefetch_wait_leaf[p] == mbx_leaf) begin
         in_service = 1'b1;
       end
     end
@@ -221,6 +210,9 @@ module cfr_context_arbiter (
   // BANK GRANTS
   // A queued mailbox access waits only for the requests that were queued before
   // it, and everything queued later waits for the mailbox.
+  logic [3:0]       read_pending;      // the bank read in the last cycle
+  logic [3:0]       read_mailbox;
+  logic [3:0][2:0]  read_target;
   logic [3:0]       grant_writeback;
   logic [3:0]       grant_prefetch;
   logic [3:0]       grant_mailbox;
@@ -255,7 +247,9 @@ module cfr_context_arbiter (
       grant_mailbox[b] = 1'b0;
       grant_index[b] = '0;
       grant_leaf[b] = mbx_leaf;
-      if (!clear_busy) begin
+      // The load path of a bank carries either its read data or its write data,
+      // so a forward waits one cycle behind a read that returns now.
+      if (!clear_busy && !(read_pending[b] && forward_candidates != '0)) begin
         if (forward_candidates != '0) begin
           grant_writeback[b] = 1'b1;
           for (int p = 7; p >= 0; p--) begin
@@ -330,10 +324,6 @@ module cfr_context_arbiter (
   end
 
   // READS IN FLIGHT
-  logic [3:0]      read_pending;
-  logic [3:0]      read_mailbox;
-  logic [3:0][2:0] read_target;
-
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
       read_pending <= '0;
@@ -358,27 +348,24 @@ module cfr_context_arbiter (
   // A forwarded write-back reaches its partition in the cycle of the write, a
   // read one cycle after it.
   logic [7:0]       deliver;
-  logic [7:0][8:0]  deliver_leaf;
-  logic [7:0][3:0]  deliver_read;      // [q][b]
-  logic [7:0][3:0]  deliver_forward;   // [q][b]
+  logic [7:0][3:0]  deliver_bank;      // [q][b]
+  logic [3:0]       forwarding;
+  logic [511:0]     bank_data;
 
   always_comb begin
     deliver = '0;
-    deliver_read = '0;
-    deliver_forward = '0;
-    for (int q = 0; q < 8; q++) begin
-      deliver_leaf[q] = load_leaf[q];
-    end
+    deliver_bank = '0;
     for (int b = 0; b < 4; b++) begin
+      forwarding[b] = grant_writeback[b] && writeback_forward_any[grant_index[b]];
       if (read_pending[b] && !read_mailbox[b]) begin
         deliver[read_target[b]] = 1'b1;
-        deliver_read[read_target[b]][b] = 1'b1;
+        deliver_bank[read_target[b]][b] = 1'b1;
       end
-      if (grant_writeback[b] && writeback_forward_any[grant_index[b]]) begin
+      if (forwarding[b]) begin
         deliver[writeback_target_any[grant_index[b]]] = 1'b1;
-        deliver_forward[writeback_target_any[grant_index[b]]][b] = 1'b1;
-        deliver_leaf[writeback_target_any[grant_index[b]]] = writeback_leaf_any[grant_index[b]];
+        deliver_bank[writeback_target_any[grant_index[b]]][b] = 1'b1;
       end
+      bank_data[128*b +: 128] = forwarding[b] ? bank_write_data[128*b +: 128] : bank_read_data[128*b +: 128];
     end
   end
 
@@ -422,11 +409,8 @@ module cfr_context_arbiter (
     always_comb begin
       load_word = '0;
       for (int b = 0; b < 4; b++) begin
-        if (deliver_read[q][b]) begin
-          load_word = load_word | bank_read_data[128*b +: 128];
-        end
-        if (deliver_forward[q][b]) begin
-          load_word = load_word | bank_write_data[128*b +: 128];
+        if (deliver_bank[q][b]) begin
+          load_word = load_word | bank_data[128*b +: 128];
         end
       end
     end
@@ -519,7 +503,7 @@ module cfr_context_arbiter (
             hold[q] <= 1'b0;
           end else if (needs_state[q] && next_full[q]) begin
             live_valid[q] <= !open_flush;
-            live_leaf[q] <= held_leaf[q];
+            live_leaf[q] <= open_leaf[q];
             written[q] <= 1'b0;
             next_full[q] <= 1'b0;
           end else if (needs_state[q]) begin
@@ -541,13 +525,12 @@ module cfr_context_arbiter (
           load_busy[q] <= 1'b0;
           if (late[q]) begin
             live_valid[q] <= !open_flush;
-            live_leaf[q] <= deliver_leaf[q];
+            live_leaf[q] <= open_leaf[q];
             written[q] <= 1'b0;
             reported[q] <= 1'b0;
             hold[q] <= 1'b0;
           end else begin
             next_full[q] <= 1'b1;
-            held_leaf[q] <= deliver_leaf[q];
           end
         end
 
@@ -558,10 +541,8 @@ module cfr_context_arbiter (
         // loads planned: forwards at the save, prefetches when granted
         if (prefetch_granted[q]) begin
           load_busy[q] <= 1'b1;
-          load_leaf[q] <= prefetch_leaf[q];
         end else if (forwarded_to[q]) begin
           load_busy[q] <= !deliver[q];
-          load_leaf[q] <= open_leaf[q];
         end
 
         // write-back queue
@@ -642,14 +623,10 @@ module cfr_context_arbiter (
         end
       end
 
+      // The read word stands at the bank's output for the whole cycle of mbx_done.
       for (int b = 0; b < 4; b++) begin
         if (grant_mailbox[b]) begin
           mbx_queued <= 1'b0;
-          if (mbx_write) begin
-            mbx_done <= 1'b1;
-          end
-        end
-        if (read_pending[b] && read_mailbox[b]) begin
           mbx_done <= 1'b1;
         end
       end
@@ -667,46 +644,34 @@ module cfr_context_arbiter (
     end
   end
 
-  logic       mailbox_read_clock;
-  logic       mailbox_read_done;
-  logic [1:0] mailbox_read_bank;
+  logic [1:0] mailbox_bank;
 
-  always_comb begin
-    mailbox_read_done = 1'b0;
-    mailbox_read_bank = '0;
-    for (int b = 0; b < 4; b++) begin
-      if (read_pending[b] && read_mailbox[b]) begin
-        mailbox_read_done = 1'b1;
-        mailbox_read_bank = 2'(b);
-      end
+  always_ff @(posedge clk_div4) begin
+    if (mbx_take) begin
+      mailbox_bank <= mbx_leaf[1:0];
     end
   end
 
-  cfr_clock_gate u_mailbox_gate (
-    .clk         (clk_div4),
-    .enable      (mailbox_read_done),
-    .test_enable (scan_enable),
-    .gated_clk   (mailbox_read_clock)
-  );
-
-  always_ff @(posedge mailbox_read_clock) begin
-    mbx_read_data <= bank_read_data[128*mailbox_read_bank +: 128];
-  end
+  assign mbx_read_data = bank_read_data[128*mailbox_bank +: 128];
 
   // PROTOCOL CHECKS
-  for (genvar q = 0; q < 8; q++) begin : g_check
-    // A load never meets a full ctx_next.
-    assert property (@(posedge clk_div4) disable iff (!rst_div4_n) deliver[q] |-> !next_full[q]);
+  always_ff @(posedge clk_div4) begin
+    if (rst_div4_n) begin
+      for (int q = 0; q < 8; q++) begin
+        // A load never meets a full ctx_next.
+        assert (!(deliver[q] && next_full[q]));
 
-    // Every load was planned, and a partition gets one load at a time.
-    assert property (@(posedge clk_div4) disable iff (!rst_div4_n) deliver[q] |-> load_busy[q] || forwarded_to[q]);
-    assert property (@(posedge clk_div4) disable iff (!rst_div4_n) $onehot0({deliver_read[q], deliver_forward[q]}));
+        // Every load was planned, and a partition gets one load at a time.
+        assert (!deliver[q] || load_busy[q] || forwarded_to[q]);
+        assert ((deliver_bank[q] & (deliver_bank[q] - 4'd1)) == '0);
 
-    // A regular save never meets a write-back of the last guard still queued.
-    assert property (@(posedge clk_div4) disable iff (!rst_div4_n) save_now && !open_flush && live_valid[q] && !written[q] |-> !writeback_request[q]);
+        // A regular save never meets a write-back of the last guard still queued.
+        assert (!(save_now && !open_flush && live_valid[q] && !written[q] && writeback_request[q]));
 
-    // No prefetch is queued for a partition that still waits for its state.
-    assert property (@(posedge clk_div4) disable iff (!rst_div4_n) prefetch_granted[q] |-> !hold[q] || fallback[q] || prefetch_leaf[q] == open_leaf[q]);
+        // A prefetch goes only to a partition that has taken its state for the open slot.
+        assert (!(prefetch_granted[q] && hold[q] && prefetch_leaf[q] != open_leaf[q]));
+      end
+    end
   end
 
 endmodule

@@ -34,8 +34,8 @@ module cfr_schedule (
   output logic [63:0]  next_match,         // bit 8q+p: leaf of q in the next slot runs on p now
   output logic         next_valid,
   output logic         next_flush,
-  output logic [7:0]   current_active,
   output logic [71:0]  current_leaf,
+  output logic [15:0]  named,              // active bits of next and current as written, for the mailbox
   output logic         prefetch_launch,
   output logic [7:0]   prefetch_mask,
 
@@ -101,6 +101,8 @@ module cfr_schedule (
     fetch_error = fetch_duplicate || fetch_length < MIN_LENGTH;
   end
 
+  logic [7:0] current_active;
+
   // CONTROL STATE
   logic       armed;
   logic       arm_pending;           // ARM waits for the arbiter to be quiet
@@ -156,24 +158,20 @@ module cfr_schedule (
   end
 
   // ENTRY PIPELINE
-  // current is the slot opened by the latest guard, next the one the timer opens
-  // next, ahead the one after. A read returns data one cycle later.
+  // current is the slot opened by the latest guard and next the one the timer
+  // opens next. The entry after next is read when a guard moves next to current,
+  // and its data arrives one cycle later.
   logic         fetch_valid;
   logic [6:0]   fetch_index;
   logic [6:0]   read_index;
-  logic         ahead_valid;
-  logic [7:0]   ahead_active;
-  logic [71:0]  ahead_leaf;
-  logic [15:0]  ahead_length;
-  logic         ahead_error;
-  logic [6:0]   ahead_index;
   logic [7:0]   next_active_raw;
+  logic [7:0]   next_named;
+  logic [7:0]   current_named;
   logic         next_error;
   logic [6:0]   next_index;
   logic         next_load;
   logic         flush_load;
   logic         fetch_to_next;
-  logic         fetch_to_ahead;
   logic         sequencing;
 
   function automatic logic [6:0] after(input logic [6:0] index, input logic [6:0] last);
@@ -181,12 +179,9 @@ module cfr_schedule (
   endfunction
 
   assign sequencing = (armed || timer_running) && !halt;
-  assign read = arm_accept || (sequencing && !fetch_valid && (!next_valid || !ahead_valid) && !guard_open);
+  assign read = arm_accept || (sequencing && !fetch_valid && (!next_valid || guard_open));
   assign read_address = arm_accept ? 7'd0 : read_index;
-
-  // With a guard, next moves to current and ahead (or the data just read) to next.
-  assign fetch_to_next = fetch_valid && sequencing && (guard_open ? !ahead_valid : !next_valid);
-  assign fetch_to_ahead = fetch_valid && sequencing && !fetch_to_next;
+  assign fetch_to_next = fetch_valid && sequencing;
   assign flush_load = stopping && !stop_request;
   assign next_load = guard_open || fetch_to_next || flush_load || arm_accept;
 
@@ -207,14 +202,16 @@ module cfr_schedule (
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
       next_valid <= 1'b0;
-      ahead_valid <= 1'b0;
       next_flush <= 1'b0;
       current_active <= '0;
+      current_named <= '0;
     end else begin
       if (arm_accept) begin
         current_active <= '0;
-        end else if (guard_now) begin
+        current_named <= '0;
+      end else if (guard_now) begin
         current_active <= next_flush ? '0 : next_active_raw;
+        current_named <= next_named;
       end
 
       if (arm_accept) begin
@@ -223,18 +220,10 @@ module cfr_schedule (
       end else if (flush_load) begin
         next_valid <= 1'b1;
         next_flush <= 1'b1;
-      end else if (guard_open) begin
-        next_valid <= ahead_valid || fetch_to_next;
       end else if (fetch_to_next) begin
         next_valid <= 1'b1;
-      end
-
-      if (arm_accept || halt) begin
-        ahead_valid <= 1'b0;
-      end else if (fetch_to_ahead) begin
-        ahead_valid <= 1'b1;
       end else if (guard_open) begin
-        ahead_valid <= 1'b0;
+        next_valid <= 1'b0;
       end
     end
   end
@@ -248,20 +237,17 @@ module cfr_schedule (
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
       next_active_raw <= '0;
+      next_named <= '0;
       next_length <= MIN_LENGTH;
       next_error <= 1'b0;
     end else if (flush_load) begin
       next_active_raw <= flush_mask;
+      next_named <= '0;
       next_length <= MIN_LENGTH;
       next_error <= 1'b0;
-    end else if (guard_open && ahead_valid) begin
-      next_active_raw <= ahead_active;
-      next_leaf <= ahead_leaf;
-      next_length <= ahead_length;
-      next_error <= ahead_error;
-      next_index <= ahead_index;
     end else if (fetch_to_next) begin
       next_active_raw <= fetch_error ? '0 : fetch_active;
+      next_named <= fetch_active;
       next_leaf <= fetch_leaf;
       next_length <= fetch_length < MIN_LENGTH ? MIN_LENGTH : fetch_length;
       next_error <= fetch_error;
@@ -269,17 +255,8 @@ module cfr_schedule (
     end
   end
 
-  always_ff @(posedge clk_div4) begin
-    if (fetch_to_ahead) begin
-      ahead_active <= fetch_error ? '0 : fetch_active;
-      ahead_leaf <= fetch_leaf;
-      ahead_length <= fetch_length < MIN_LENGTH ? MIN_LENGTH : fetch_length;
-      ahead_error <= fetch_error;
-      ahead_index <= fetch_index;
-    end
-  end
-
   assign next_active = next_active_raw;
+  assign named = {next_named, current_named};
 
   // LEAF MATCHES
   // Computed one cycle after next changes. The diagonal is slot_keep, a row with
@@ -344,7 +321,7 @@ module cfr_schedule (
       end else if (save_done) begin
         saved <= 1'b1;
       end
-      start_ready <= armed && !halt && !guard_now && launched && !next_load && ahead_valid && quiet && !start_ready_taken;
+      start_ready <= armed && !halt && !guard_now && launched && !next_load && !start_ready_taken;
     end
   end
 
