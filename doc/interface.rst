@@ -324,19 +324,19 @@ high.
      - ``TIMING_GAIN``
      - core
      - RW
-     - 0x86
+     - 0x91
      - bits 3:0 ``kp`` and bits 7:4 ``ki`` of the timing loop
    * - 0x014
      - ``CARRIER_GAIN``
      - core
      - RW
-     - 0x74
+     - 0x81
      - bits 3:0 ``kp`` and bits 7:4 ``ki`` of the carrier loop
    * - 0x018
      - ``PILOT_THRESHOLD``
      - core
      - RW
-     - 0x0800
+     - 0x0400
      - bits 15:0, the burst detection threshold on M
    * - 0x020
      - ``BANK_CONFLICTS``

@@ -279,7 +279,8 @@ c and s are ``s9``. The derotator multiplies each polarization by the conjugate 
 - E7: zI = sat_10((yI*c + yQ*s) >>> 8) and zQ = sat_10((yQ*c - yI*s) >>> 8)
 
 The decision of each of the four real values of z is a level k, formed at E7 from z of the same
-stage. For QPSK k = 2 when z >= 0 and -2 otherwise. For 16-QAM k = 3 when z >= 128, 1 when
+stage. The pilot symbols (j below 16) are decided by the QPSK rule whatever the leaf's format,
+because the QPSK level lies on a 16-QAM threshold. For QPSK k = 2 when z >= 0 and -2 otherwise. For 16-QAM k = 3 when z >= 128, 1 when
 0 <= z < 128, -1 when -128 <= z < 0 and -3 when z < -128. A level k stands for 64 k in the units of
 z. The format comes from the leaf's context.
 
@@ -364,7 +365,11 @@ The burst is detected when M >= ``cfg_pilot_threshold``. When it is, the carrier
 ``carrier_rate`` (which is zero there). Symbols from j = 38 on are derotated with the corrected phase,
 and the carrier loop tracks from j = 40.
 
-The index j counts burst symbols at E7 from 0 and stops at 63.
+The index j counts the symbols at E7 from the first one after the guard, whether or not they are
+burst symbols, and stops at 63. A partition that holds for a late load therefore keeps the pilot
+aligned, and the held symbols add nothing to the correlation. The correlation sums are cleared by
+every symbol that is not a burst symbol before j = 0. The metric, the angle and the detection flag are
+cleared after the save.
 
 Loop filters and NCOs of the partition
 --------------------------------------
@@ -451,8 +456,14 @@ Let edge G be the one at which the first guard word enters E1. The partition the
    - otherwise the load is late. The partition holds (``live`` low) until ``ctx_load`` arrives, and
      then takes ``ctx_load_data`` straight into the live state at that edge.
 
+A load whose strobe is sampled at the resume edge itself is on time. A hold that no load ends closes
+at the next guard.
+
 ``ctx_load`` is a one-cycle strobe. Outside a late hold it writes ``ctx_load_data`` into ``ctx_next``
 and sets its valid flag. The arbiter never sends a second load before the first is consumed.
+
+With ``slot_keep`` high the partition is live whatever happened in the slot before. The save and the
+status capture happen at every guard, after an idle slot too.
 
 In every slot the rates start at zero, the pilot correlator and the burst index are cleared, and
 symbols from j = 0 are burst symbols once ``live`` is high.
@@ -472,7 +483,7 @@ Partition status
    * - 12
      - format of the leaf
    * - 13
-     - ``timing_phase`` reached an end of its range
+     - ``timing_phase`` was held at an end of its range by a nonzero ``timing_rate``
    * - 14
      - the load was late
    * - 15
