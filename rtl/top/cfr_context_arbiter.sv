@@ -90,43 +90,43 @@ module cfr_context_arbiter (
 
   // PARTITION STATE
   // A copy of what each partition holds, kept from the events and the loads sent.
-  logic [7:0]       open_active;       // slot opened by the latest guard
-  logic [7:0]       open_keep;
-  logic [7:0][8:0]  open_leaf;
-  logic             open_flush;
-  logic [7:0][7:0]  forward_match;     // [q][p]: leaf of q in the open slot ran on p
-  logic [7:0]       live_valid;        // live state holds a leaf received for its slot
-  logic [7:0][8:0]  live_leaf;
-  logic [7:0]       written;           // that leaf has been written back since it was taken
-  logic [7:0]       reported;          // and reported to the MAC since it last resumed
-  logic [7:0]       next_full;         // ctx_next valid flag
-  logic [7:0]       load_busy;         // a load is queued or on its way
-  logic [7:0]       hold;              // late hold, waiting for its load
-  logic             settled;           // the latest guard's resume has passed
-  logic             ran;               // the timer ran since ARM
+  logic [7:0]  open_active;     // slot opened by the latest guard
+  logic [7:0]  open_keep;
+  logic [71:0] open_leaf;
+  logic        open_flush;
+  logic [63:0] forward_match;   // bit 8q+p: leaf of q in the open slot ran on p
+  logic [7:0]  live_valid;      // live state holds a leaf received for its slot
+  logic [71:0] live_leaf;
+  logic [7:0]  written;         // that leaf has been written back since it was taken
+  logic [7:0]  reported;        // and reported to the MAC since it last resumed
+  logic [7:0]  next_full;       // ctx_next valid flag
+  logic [7:0]  load_busy;       // a load is queued or on its way
+  logic [7:0]  hold;            // late hold, waiting for its load
+  logic        settled;         // the latest guard's resume has passed
+  logic        ran;             // the timer ran since ARM
 
   // QUEUES
   // One request bit per partition and kind. Each bank serves its own requests in
   // queue order: forwarded write-backs, other write-backs, then prefetches, which
   // are only queued after the guard's write-backs.
-  logic [7:0]       writeback_request;
-  logic [7:0][8:0]  writeback_leaf;
-  logic [7:0]       writeback_forward;
-  logic [7:0][2:0]  writeback_target;
-  logic [7:0]       prefetch_request;
-  logic [7:0][8:0]  prefetch_leaf;
-  logic [7:0]       prefetch_wait;     // launched, waiting for its partition
-  logic [7:0][8:0]  prefetch_wait_leaf;
+  logic [7:0]  writeback_request;
+  logic [71:0] writeback_leaf;
+  logic [7:0]  writeback_forward;
+  logic [23:0] writeback_target;
+  logic [7:0]  prefetch_request;
+  logic [71:0] prefetch_leaf;
+  logic [7:0]  prefetch_wait;        // launched, waiting for its partition
+  logic [71:0] prefetch_wait_leaf;
 
   // SAVE
-  logic             suppress;
-  logic [7:0]       writeback_new;
-  logic [7:0]       forward_new;
-  logic [7:0][7:0]  target_hit;        // [p][q]
-  logic [7:0][2:0]  target_new;
-  logic [7:0]       fallback;
-  logic [7:0]       planned;
-  logic [7:0]       forwarded_to;
+  logic        suppress;
+  logic [7:0]  writeback_new;
+  logic [7:0]  forward_new;
+  logic [63:0] target_hit;     // bit 8p+q: p forwards to q
+  logic [23:0] target_new;
+  logic [7:0]  fallback;
+  logic [7:0]  planned;
+  logic [7:0]  forwarded_to;
 
   // A stop that cuts a guard before its resume leaves the old leaves live, and
   // the one-word gap before the stop guard is a burst symbol for them. The stop
@@ -139,16 +139,16 @@ module cfr_context_arbiter (
     for (int p = 0; p < 8; p++) begin
       writeback_new[p] = save_now && live_valid[p] && !open_keep[p] && (!written[p] || open_flush)
                          && !writeback_request[p];
-      target_new[p] = '0;
+      target_new[3*p +: 3] = '0;
       for (int q = 0; q < 8; q++) begin
-        target_hit[p][q] = writeback_new[p] && !suppress && q != p && forward_match[q][p]
+        target_hit[8*p + q] = writeback_new[p] && !suppress && q != p && forward_match[8*q + p]
                            && open_active[q] && !open_keep[q];
-        if (target_hit[p][q]) begin
-          target_new[p] = 3'(q);
+        if (target_hit[8*p + q]) begin
+          target_new[3*p +: 3] = 3'(q);
           forwarded_to[q] = 1'b1;
         end
       end
-      forward_new[p] = target_hit[p] != '0;
+      forward_new[p] = target_hit[8*p +: 8] != '0;
     end
   end
 
@@ -162,27 +162,27 @@ module cfr_context_arbiter (
   end
 
   // WRITE-BACKS OF THIS CYCLE
-  logic [7:0]       writeback_any;
-  logic [7:0][8:0]  writeback_leaf_any;
-  logic [7:0]       writeback_forward_any;
-  logic [7:0][2:0]  writeback_target_any;
+  logic [7:0]  writeback_any;
+  logic [71:0] writeback_leaf_any;
+  logic [7:0]  writeback_forward_any;
+  logic [23:0] writeback_target_any;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       writeback_any[p] = writeback_request[p] || writeback_new[p];
-      writeback_leaf_any[p] = writeback_request[p] ? writeback_leaf[p] : live_leaf[p];
+      writeback_leaf_any[9*p +: 9] = writeback_request[p] ? writeback_leaf[9*p +: 9] : live_leaf[9*p +: 9];
       writeback_forward_any[p] = writeback_request[p] ? writeback_forward[p] : forward_new[p];
-      writeback_target_any[p] = writeback_request[p] ? writeback_target[p] : target_new[p];
+      writeback_target_any[3*p +: 3] = writeback_request[p] ? writeback_target[3*p +: 3] : target_new[3*p +: 3];
     end
   end
 
   // MAILBOX TAKE
-  logic             mbx_taken;         // held until mbx_request falls
-  logic             mbx_queued;
-  logic [7:0]       mbx_ahead_writeback;
-  logic [7:0]       mbx_ahead_prefetch;
-  logic             mbx_take;
-  logic             in_service;
+  logic       mbx_taken;             // held until mbx_request falls
+  logic       mbx_queued;
+  logic [7:0] mbx_ahead_writeback;
+  logic [7:0] mbx_ahead_prefetch;
+  logic       mbx_take;
+  logic       in_service;
 
   assign mbx_take = mbx_request && !mbx_taken && !clear_busy;
 
@@ -198,10 +198,10 @@ module cfr_context_arbiter (
       if (next_valid && named[8 + p] && next_leaf[9*p +: 9] == mbx_leaf) begin
         in_service = 1'b1;
       end
-      if (live_valid[p] && live_leaf[p] == mbx_leaf) begin
+      if (live_valid[p] && live_leaf[9*p +: 9] == mbx_leaf) begin
         in_service = 1'b1;
       end
-      if (writeback_any[p] && writeback_leaf_any[p] == mbx_leaf) begin
+      if (writeback_any[p] && writeback_leaf_any[9*p +: 9] == mbx_leaf) begin
         in_service = 1'b1;
       end
     end
@@ -210,16 +210,16 @@ module cfr_context_arbiter (
   // BANK GRANTS
   // A queued mailbox access waits only for the requests that were queued before
   // it, and everything queued later waits for the mailbox.
-  logic [3:0]       read_pending;      // the bank read in the last cycle
-  logic [3:0]       read_mailbox;
-  logic [3:0][2:0]  read_target;
-  logic [3:0]       grant_writeback;
-  logic [3:0]       grant_prefetch;
-  logic [3:0]       grant_mailbox;
-  logic [3:0][2:0]  grant_index;
-  logic [7:0]       writeback_granted;
-  logic [7:0]       prefetch_granted;
-  logic [3:0][8:0]  grant_leaf;
+  logic [3:0]  read_pending;       // the bank read in the last cycle
+  logic [3:0]  read_mailbox;
+  logic [11:0] read_target;
+  logic [3:0]  grant_writeback;
+  logic [3:0]  grant_prefetch;
+  logic [3:0]  grant_mailbox;
+  logic [11:0] grant_index;
+  logic [7:0]  writeback_granted;
+  logic [7:0]  prefetch_granted;
+  logic [35:0] grant_leaf;
 
   always_comb begin
     writeback_granted = '0;
@@ -233,20 +233,20 @@ module cfr_context_arbiter (
       mailbox_here = mbx_queued && mbx_leaf[1:0] == 2'(b);
       for (int p = 0; p < 8; p++) begin
         forward_candidates[p] = writeback_any[p] && writeback_forward_any[p]
-                                && writeback_leaf_any[p][1:0] == 2'(b)
+                                && writeback_leaf_any[9*p +: 2] == 2'(b)
                                 && (!mailbox_here || mbx_ahead_writeback[p]);
         writeback_candidates[p] = writeback_any[p] && !writeback_forward_any[p]
-                                  && writeback_leaf_any[p][1:0] == 2'(b)
+                                  && writeback_leaf_any[9*p +: 2] == 2'(b)
                                   && (!mailbox_here || mbx_ahead_writeback[p]);
-        prefetch_candidates[p] = prefetch_request[p] && prefetch_leaf[p][1:0] == 2'(b)
+        prefetch_candidates[p] = prefetch_request[p] && prefetch_leaf[9*p +: 2] == 2'(b)
                                  && (!mailbox_here || mbx_ahead_prefetch[p]);
       end
 
       grant_writeback[b] = 1'b0;
       grant_prefetch[b] = 1'b0;
       grant_mailbox[b] = 1'b0;
-      grant_index[b] = '0;
-      grant_leaf[b] = mbx_leaf;
+      grant_index[3*b +: 3] = '0;
+      grant_leaf[9*b +: 9] = mbx_leaf;
       // The load path of a bank carries either its read data or its write data,
       // so a forward waits one cycle behind a read that returns now.
       if (!clear_busy && !(read_pending[b] && forward_candidates != '0)) begin
@@ -254,21 +254,21 @@ module cfr_context_arbiter (
           grant_writeback[b] = 1'b1;
           for (int p = 7; p >= 0; p--) begin
             if (forward_candidates[p]) begin
-              grant_index[b] = 3'(p);
+              grant_index[3*b +: 3] = 3'(p);
             end
           end
         end else if (writeback_candidates != '0) begin
           grant_writeback[b] = 1'b1;
           for (int p = 7; p >= 0; p--) begin
             if (writeback_candidates[p]) begin
-              grant_index[b] = 3'(p);
+              grant_index[3*b +: 3] = 3'(p);
             end
           end
         end else if (prefetch_candidates != '0) begin
           grant_prefetch[b] = 1'b1;
           for (int p = 7; p >= 0; p--) begin
             if (prefetch_candidates[p]) begin
-              grant_index[b] = 3'(p);
+              grant_index[3*b +: 3] = 3'(p);
             end
           end
         end else if (mailbox_here) begin
@@ -277,12 +277,12 @@ module cfr_context_arbiter (
       end
 
       if (grant_writeback[b]) begin
-        grant_leaf[b] = writeback_leaf_any[grant_index[b]];
-        writeback_granted[grant_index[b]] = 1'b1;
+        grant_leaf[9*b +: 9] = writeback_leaf_any[9*(grant_index[3*b +: 3]) +: 9];
+        writeback_granted[grant_index[3*b +: 3]] = 1'b1;
       end
       if (grant_prefetch[b]) begin
-        grant_leaf[b] = prefetch_leaf[grant_index[b]];
-        prefetch_granted[grant_index[b]] = 1'b1;
+        grant_leaf[9*b +: 9] = prefetch_leaf[9*(grant_index[3*b +: 3]) +: 9];
+        prefetch_granted[grant_index[3*b +: 3]] = 1'b1;
       end
     end
   end
@@ -303,17 +303,17 @@ module cfr_context_arbiter (
   end
 
   // BANK PORTS
-  logic [3:0][7:0] write_select;      // [b][p]: bank b writes ctx_save_data of p
+  logic [31:0] write_select;   // bit 8b+p: bank b writes ctx_save_data of p
 
   always_comb begin
     bank_write_data = '0;
     for (int b = 0; b < 4; b++) begin
       bank_enable[b] = clear_busy || grant_writeback[b] || grant_prefetch[b] || grant_mailbox[b];
       bank_write[b] = clear_busy || grant_writeback[b] || (grant_mailbox[b] && mbx_write);
-      bank_row[7*b +: 7] = clear_busy ? clear_row : grant_leaf[b][8:2];
+      bank_row[7*b +: 7] = clear_busy ? clear_row : grant_leaf[9*b + 2 +: 7];
       for (int p = 0; p < 8; p++) begin
-        write_select[b][p] = grant_writeback[b] && grant_index[b] == 3'(p);
-        if (write_select[b][p]) begin
+        write_select[8*b + p] = grant_writeback[b] && grant_index[3*b +: 3] == 3'(p);
+        if (write_select[8*b + p]) begin
           bank_write_data[128*b +: 128] = bank_write_data[128*b +: 128] | ctx_save_data[128*p +: 128];
         end
       end
@@ -339,7 +339,7 @@ module cfr_context_arbiter (
   always_ff @(posedge clk_div4) begin
     for (int b = 0; b < 4; b++) begin
       if (grant_prefetch[b]) begin
-        read_target[b] <= grant_index[b];
+        read_target[3*b +: 3] <= grant_index[3*b +: 3];
       end
     end
   end
@@ -347,23 +347,23 @@ module cfr_context_arbiter (
   // DELIVERIES
   // A forwarded write-back reaches its partition in the cycle of the write, a
   // read one cycle after it.
-  logic [7:0]       deliver;
-  logic [7:0][3:0]  deliver_bank;      // [q][b]
-  logic [3:0]       forwarding;
-  logic [511:0]     bank_data;
+  logic [7:0]   deliver;
+  logic [31:0]  deliver_bank;   // bit 4q+b: partition q loads from bank b
+  logic [3:0]   forwarding;
+  logic [511:0] bank_data;
 
   always_comb begin
     deliver = '0;
     deliver_bank = '0;
     for (int b = 0; b < 4; b++) begin
-      forwarding[b] = grant_writeback[b] && writeback_forward_any[grant_index[b]];
+      forwarding[b] = grant_writeback[b] && writeback_forward_any[grant_index[3*b +: 3]];
       if (read_pending[b] && !read_mailbox[b]) begin
-        deliver[read_target[b]] = 1'b1;
-        deliver_bank[read_target[b]][b] = 1'b1;
+        deliver[read_target[3*b +: 3]] = 1'b1;
+        deliver_bank[4*(read_target[3*b +: 3]) + b] = 1'b1;
       end
       if (forwarding[b]) begin
-        deliver[writeback_target_any[grant_index[b]]] = 1'b1;
-        deliver_bank[writeback_target_any[grant_index[b]]][b] = 1'b1;
+        deliver[writeback_target_any[3*(grant_index[3*b +: 3]) +: 3]] = 1'b1;
+        deliver_bank[4*(writeback_target_any[3*(grant_index[3*b +: 3]) +: 3]) + b] = 1'b1;
       end
       bank_data[128*b +: 128] = forwarding[b] ? bank_write_data[128*b +: 128] : bank_read_data[128*b +: 128];
     end
@@ -409,7 +409,7 @@ module cfr_context_arbiter (
     always_comb begin
       load_word = '0;
       for (int b = 0; b < 4; b++) begin
-        if (deliver_bank[q][b]) begin
+        if (deliver_bank[4*q + b]) begin
           load_word = load_word | bank_data[128*b +: 128];
         end
       end
@@ -489,8 +489,8 @@ module cfr_context_arbiter (
         open_keep <= next_keep;
         open_flush <= next_flush;
         for (int q = 0; q < 8; q++) begin
-          open_leaf[q] <= next_leaf[9*q +: 9];
-          forward_match[q] <= next_match[8*q +: 8];
+          open_leaf[9*q +: 9] <= next_leaf[9*q +: 9];
+          forward_match[8*q +: 8] <= next_match[8*q +: 8];
         end
       end
 
@@ -503,7 +503,7 @@ module cfr_context_arbiter (
             hold[q] <= 1'b0;
           end else if (needs_state[q] && next_full[q]) begin
             live_valid[q] <= !open_flush;
-            live_leaf[q] <= open_leaf[q];
+            live_leaf[9*q +: 9] <= open_leaf[9*q +: 9];
             written[q] <= 1'b0;
             next_full[q] <= 1'b0;
           end else if (needs_state[q]) begin
@@ -525,7 +525,7 @@ module cfr_context_arbiter (
           load_busy[q] <= 1'b0;
           if (late[q]) begin
             live_valid[q] <= !open_flush;
-            live_leaf[q] <= open_leaf[q];
+            live_leaf[9*q +: 9] <= open_leaf[9*q +: 9];
             written[q] <= 1'b0;
             reported[q] <= 1'b0;
             hold[q] <= 1'b0;
@@ -550,9 +550,9 @@ module cfr_context_arbiter (
           writeback_request[q] <= 1'b0;
         end else if (writeback_new[q]) begin
           writeback_request[q] <= 1'b1;
-          writeback_leaf[q] <= live_leaf[q];
+          writeback_leaf[9*q +: 9] <= live_leaf[9*q +: 9];
           writeback_forward[q] <= forward_new[q];
-          writeback_target[q] <= target_new[q];
+          writeback_target[3*q +: 3] <= target_new[3*q +: 3];
         end
 
         // prefetch queue
@@ -560,20 +560,20 @@ module cfr_context_arbiter (
           prefetch_request[q] <= 1'b0;
         end else if (fallback[q]) begin
           prefetch_request[q] <= 1'b1;
-          prefetch_leaf[q] <= open_leaf[q];
+          prefetch_leaf[9*q +: 9] <= open_leaf[9*q +: 9];
         end else if (prefetch_launch && prefetch_mask[q] && free[q]) begin
           prefetch_request[q] <= 1'b1;
-          prefetch_leaf[q] <= next_leaf[9*q +: 9];
+          prefetch_leaf[9*q +: 9] <= next_leaf[9*q +: 9];
         end else if (prefetch_wait[q] && free[q]) begin
           prefetch_request[q] <= 1'b1;
-          prefetch_leaf[q] <= prefetch_wait_leaf[q];
+          prefetch_leaf[9*q +: 9] <= prefetch_wait_leaf[9*q +: 9];
         end
 
         if (halt) begin
           prefetch_wait[q] <= 1'b0;
         end else if (prefetch_launch && prefetch_mask[q] && !free[q]) begin
           prefetch_wait[q] <= 1'b1;
-          prefetch_wait_leaf[q] <= next_leaf[9*q +: 9];
+          prefetch_wait_leaf[9*q +: 9] <= next_leaf[9*q +: 9];
         end else if (prefetch_wait[q] && free[q]) begin
           prefetch_wait[q] <= 1'b0;
         end
@@ -663,13 +663,13 @@ module cfr_context_arbiter (
 
         // Every load was planned, and a partition gets one load at a time.
         assert (!deliver[q] || load_busy[q] || forwarded_to[q]);
-        assert ((deliver_bank[q] & (deliver_bank[q] - 4'd1)) == '0);
+        assert ((deliver_bank[4*q +: 4] & (deliver_bank[4*q +: 4] - 4'd1)) == '0);
 
         // A regular save never meets a write-back of the last guard still queued.
         assert (!(save_now && !open_flush && live_valid[q] && !written[q] && writeback_request[q]));
 
         // A prefetch goes only to a partition that has taken its state for the open slot.
-        assert (!(prefetch_granted[q] && hold[q] && prefetch_leaf[q] != open_leaf[q]));
+        assert (!(prefetch_granted[q] && hold[q] && prefetch_leaf[9*q +: 9] != open_leaf[9*q +: 9]));
       end
     end
   end

@@ -20,14 +20,14 @@ module cfr_mac_report (
   // BUFFER
   // The eight words are taken whole through one clock gate. Words of partitions
   // that did not run are written too and never marked pending.
-  logic [7:0]      pending;
-  logic            taken;
-  logic            holding;
-  logic            accept;
-  logic            drop;
-  logic            buffer_clock;
-  logic [7:0][56:0] buffer;          // leaf, carrier_integrator[23:8], lock_quality, rpt_status
-  logic [3:0]      buffer_slot;
+  logic [7:0]   pending;
+  logic         taken;
+  logic         holding;
+  logic         accept;
+  logic         drop;
+  logic         buffer_clock;
+  logic [455:0] buffer;      // leaf, carrier_integrator[23:8], lock_quality, rpt_status
+  logic [3:0]   buffer_slot;
 
   assign taken = mac_valid_raw && mac_ready;
   assign holding = pending != '0 || (mac_valid_raw && !taken);
@@ -43,7 +43,7 @@ module cfr_mac_report (
 
   always_ff @(posedge buffer_clock) begin
     for (int p = 0; p < 8; p++) begin
-      buffer[p] <= {ctx_save_data[128*p + 113 +: 9],
+      buffer[57*p +: 57] <= {ctx_save_data[128*p + 113 +: 9],
                     ctx_save_data[128*p + 80 +: 16],
                     ctx_save_data[128*p + 96 +: 16],
                     rpt_status[16*p +: 16]};
@@ -91,7 +91,7 @@ module cfr_mac_report (
     if (!rst_div4_n) begin
       mac_report <= '0;
     end else if (refill && found) begin
-      mac_report <= {buffer_slot, first, buffer[first]};
+      mac_report <= {buffer_slot, first, buffer[57*first +: 57]};
     end
   end
 
