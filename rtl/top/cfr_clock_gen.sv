@@ -26,9 +26,21 @@ module cfr_clock_gen (
   logic [1:0] phase_next;
   logic       div2_q;
   logic       div4_q;
+  logic [2:0] run_history;
+  logic       stopped;
+
+  // Once run has been low for four cycles the count is at phase 3 already. Loading
+  // it there gives the counter a defined state after power-up without cutting a pulse.
+  always_ff @(posedge clk_core) begin
+    run_history <= {run_history[1:0], run};
+  end
+
+  assign stopped = !(run || (|run_history));
 
   always_comb begin
-    if (!run && phase == 2'd3) begin
+    if (stopped) begin
+      phase_next = 2'd3;
+    end else if (!run && phase == 2'd3) begin
       phase_next = 2'd3;
     end else begin
       phase_next = phase + 2'd1;
