@@ -497,7 +497,14 @@ The slot timer counts words at E0. Software programs the schedule, sets ``SCHED_
 the first guard word of schedule entry 0, and counts slots from the schedule's lengths from then on.
 The entries run from 0 to ``SCHED_LAST`` and wrap. While the timer runs, a word with
 ``eq_slot_start`` high that is not the first word of a slot counts in ``ALIGN_ERRORS`` and changes
-nothing. ``CONTROL.STOP`` stops the timer at once. Every partition is then idle.
+nothing. ``CONTROL.STOP`` stops the timer at once. While the timer is stopped or armed, ``slot_guard`` is high
+for every partition, so the guard of entry 0 is already high when its first word arrives and runs to
+its word 31. STOP opens such a guard at once (after one word with the guard low, if it was high), so
+the leaves that were running are saved, written back and reported at its save. A partition whose
+``ctx_next`` still holds an unused load is given ``slot_active`` in that guard and uses it up, so
+that no later load meets a full ``ctx_next``. ARM clears the slot count, the first slot after ARM is
+slot 1, and a MAC report word carries the number of the slot that it describes. ARM is ignored while
+the timer is armed or running.
 
 Schedule entry
 ~~~~~~~~~~~~~~
