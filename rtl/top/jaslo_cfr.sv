@@ -123,7 +123,8 @@ module jaslo_cfr (
   // PARTITIONS
   // Every partition input comes from a register of its own in the top, so that
   // the two columns never share a driver. The reset and configuration copies
-  // are in cfr_partition_drive, one instance for each partition.
+  // are in cfr_partition_drive, one instance for each partition, because
+  // synthesis merges identical registers that share a module.
   logic [7:0]    slot_guard;
   logic [7:0]    slot_active;
   logic [7:0]    slot_keep;
