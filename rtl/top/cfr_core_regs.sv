@@ -273,9 +273,9 @@ module cfr_core_regs (
   always_ff @(posedge clk_config) begin
     if (!rst_div4_n) begin
       cfg_sched_last <= '0;
-      cfg_timing_gain <= 8'h86;
-      cfg_carrier_gain <= 8'h74;
-      cfg_pilot_threshold <= 16'h0800;
+      cfg_timing_gain <= 8'h91;
+      cfg_carrier_gain <= 8'h81;
+      cfg_pilot_threshold <= 16'h0400;
     end else begin
       if (command_select == SELECT_SCHED_LAST) begin
         cfg_sched_last <= command_data[6:0];
