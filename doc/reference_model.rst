@@ -58,7 +58,7 @@ ends cycle s+1 and the model gives:
      - s+13
    * - resume edge (G+33), the last cycle in which a load is on time
      - s+34
-   * - a late load in cycle s+d gives its first ``sym_valid``
+   * - a late load in cycle s+d gives its first ``sym_valid``, with burst index j = d-34
      - s+d+8
    * - first ``sym_valid`` and ``sym_burst_start`` of an on-time burst
      - s+42
@@ -76,6 +76,8 @@ What the model reproduces
   the phase table, the derotator, decisions, the error in the equalizer's frame and the soft symbols.
 - The Gardner detector, both loop filters and NCOs with their saturation, the loop delays of 8 and
   7 registers, and ``lock_quality``.
+- The burst index j, which counts every symbol after the guard, so a late hold keeps the pilot
+  aligned. Pilot symbols are decided by the QPSK rule in both formats.
 - The pilot correlator, metric, CORDIC angle, detection, the correction at the loop filter edge of
   burst symbol 32 and tracking from j = 40.
 - Guard and live flags, the save at G+11, the resume at G+33 with idle, keep, ``ctx_next`` and the
@@ -92,24 +94,27 @@ The model does not contain the following:
   forms it as burst symbol 15 leaves E7.
 - The register on the ``cfg_*`` pins. ``set_config()`` acts at the edge of the next ``step()``, one
   edge before the partition would. Software changes the configuration only while the timer is
-  stopped.
+  stopped. A new model starts with the register reset values (``TIMING_GAIN`` 0x91,
+  ``CARRIER_GAIN`` 0x81, ``PILOT_THRESHOLD`` 0x0400).
 
 Readings of the specification
 -----------------------------
 
-Where the specification leaves a choice, the model takes the reading below. Each one is also noted
-in the code.
+The specification now settles the load at the resume edge, the hold that no load ends, the save
+after an idle slot and the state after ``slot_keep``. Where it still leaves a choice, the model takes
+the reading below, and each one is also noted in the code.
 
-- A ``ctx_load`` in the cycle of the resume edge has arrived by that edge. It goes straight into the
-  live state and does not set the late bit.
-- A hold that no load ends closes at the next guard (edge G), and a later load goes to ``ctx_next``.
-- ``rpt_status`` bit 13 is set when a nonzero ``timing_rate`` leaves ``timing_phase`` on 0x7FFFFF or
-  0x800000. It is cleared after the save, so a phase that rests on an end while frozen does not set
-  it again.
-- The save and the status capture happen at every guard, also after an idle slot.
-- The correlator sums are cleared by every symbol at E7 that is not a burst symbol. The metric,
-  angle and detection stay until the save has reported them, and are then cleared.
-- After ``slot_keep`` the partition is live, whatever happened in the slot before.
+- A hold that no load ends closes at edge G. A load sampled at that same edge goes to ``ctx_next``
+  and does not end the old hold.
+- ``rpt_status`` bit 13 is set when the saturation clamps ``timing_phase`` + ``timing_rate``. A
+  phase that lands exactly on 0x7FFFFF or 0x800000 does not set it, nor does a frozen phase that
+  rests on an end.
+- Guard symbols clear the correlator sums. Held symbols with j below 16 leave them unchanged. The
+  metric is formed only when symbol 15 is a burst symbol, so a hold that lasts past the pilot
+  reports M = 0 and no detection, whatever ``cfg_pilot_threshold`` is.
+- ``sym_burst_start`` marks the first burst symbol of the slot, which after a late load has j above 0.
+- Guard symbols are decided with j = 0, that is by the QPSK rule. Only ``view_carrier_error`` shows
+  this, because their error is zero and both loops are frozen.
 
 Leaf transmitter
 ----------------
@@ -261,6 +266,84 @@ regions up to about 1e-3 turn per symbol, and -1.5e-3 failed with every gain pai
 
 A clean pilot gives M = 2032 on an axis and up to 2896 at 45 degrees. Half that amplitude gives at
 least 1008, and noise alone of 16 LSB rms gives at most 192. With 0x0800 a pilot at 0, 90, 180 or 270
-degrees is never detected, and at 90 degrees every QPSK decision of the burst is then wrong. We
-propose the reset values ``TIMING_GAIN`` = 0x91, ``CARRIER_GAIN`` = 0x81 and ``PILOT_THRESHOLD`` =
-0x0400.
+degrees is never detected, and at 90 degrees every QPSK decision of the burst is then wrong. The
+specification has since taken 0x91, 0x81 and 0x0400 as reset values. The runs above were repeated
+with a model built on those defaults and give the same settling points and status words.
+
+Pilot decisions and late loads
+------------------------------
+
+Before the pilot rule, a 16-QAM leaf's pilot symbols were decided by the 16-QAM thresholds. Their
+level of 128 sits on the threshold at 128, so each decision fell on level 1 or 3 and every pilot
+error component was close to 64 in magnitude. The loops do not use these decisions, so ``ctx_save``
+is the same under both rules. The bursts below are clean, at zero carrier phase and seed 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Burst
+     - Largest pilot error, before
+     - Largest pilot error, after
+     - Components of 48 or more, before and after
+   * - QPSK
+     - 3
+     - 3
+     - 0 and 0
+   * - 16-QAM
+     - 65
+     - 3
+     - 64 of 64 and 0
+
+Before the burst index change, j started at the first burst symbol, so a load d cycles after the
+resume cycle moved j = 0 onto pilot symbol d and the pilot was never detected. Now held symbols keep
+their index and only drop out of the correlation. The table gives a 16-QAM burst at 0.3 turn, 0.2
+sample and noise 2 under the new reset values, with 2112 decisions from j = 40 to its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load, cycles after the resume cycle
+     - ``rpt_status`` before
+     - Wrong decisions after j = 40, before
+     - ``rpt_status`` after
+     - Wrong decisions after j = 40, after
+   * - 0
+     - 0x909B
+     - 0
+     - 0x909B
+     - 0
+   * - 1
+     - 0x5030
+     - 1609
+     - 0xD091
+     - 0
+   * - 4
+     - 0x5035
+     - 1609
+     - 0xD073
+     - 0
+   * - 8
+     - 0x501A
+     - 1611
+     - 0xD04D
+     - 0
+   * - 9
+     - 0x5014
+     - 1611
+     - 0xD043
+     - 0
+   * - 10
+     - 0x5007
+     - 1611
+     - 0x5039
+     - 1607
+
+M falls by about one sixteenth of its full value for each held pilot symbol. With the threshold at
+0x0400, a clean QPSK pilot on an axis is detected up to seven cycles late (``rpt_status`` 0xC047) and
+missed at eight (0x403F), where M is about 1016.
+
+The Python mirror now follows both rules. Four runs with loads 0, 3, 8 and 22 cycles after the
+resume cycle were added to its six, and all ten match the model. Against the model before the change
+the mirror reports 4033 mismatches in the 16-QAM and late-load runs. The directed slot run also
+checks one ``sym_burst_start`` for each burst, a hold that no load ends, a kept slot after it, and a
+load at edge G after such a hold, which is on time.

@@ -8,8 +8,6 @@ package cfr_model_pkg;
   localparam int CORRECTION_INDEX = 32;
   localparam int TRACKING_INDEX = 40;
   localparam int BURST_INDEX_LAST = 63;
-  localparam int PHASE_MAX = 32'h007F_FFFF;
-  localparam int PHASE_MIN = -32'sh0080_0000;
 
   localparam int CORDIC_ANGLE [10] = '{2097152, 1238021, 654136, 332050, 166669,
                                        83416, 41718, 20860, 10430, 5215};
@@ -122,6 +120,7 @@ package cfr_model_pkg;
 
     // E2 TO E5, filter f is on-time rail f for f < 4 and mid rail f - 4 otherwise
     protected bit e2_burst;
+    protected bit e2_guard;
     protected longint e2_cycle;
     protected int e2_mu;
     protected int e2_d0 [8];
@@ -129,17 +128,20 @@ package cfr_model_pkg;
     protected int e2_d2 [8];
     protected int e2_d3 [8];
     protected bit e3_burst;
+    protected bit e3_guard;
     protected longint e3_cycle;
     protected int e3_mu;
     protected int e3_d0 [8];
     protected int e3_d1 [8];
     protected int e3_h2 [8];
     protected bit e4_burst;
+    protected bit e4_guard;
     protected longint e4_cycle;
     protected int e4_mu;
     protected int e4_d0 [8];
     protected int e4_h1 [8];
     protected bit e5_burst;
+    protected bit e5_guard;
     protected longint e5_cycle;
     protected int e5_y [8];
     protected int table_c;
@@ -147,14 +149,16 @@ package cfr_model_pkg;
 
     // DEROTATOR, DECISIONS AND OUTPUT
     protected bit e6_burst;
+    protected bit e6_guard;
     protected longint e6_cycle;
     protected int e6_y [4];
     protected int e6_c;
     protected int e6_s;
     protected int e6_product [4][4];              // per polarization: yI*c, yQ*s, yQ*c, yI*s
     protected bit e7_burst;
+    protected bit e7_guard;
     protected longint e7_cycle;
-    protected int e7_index;
+    protected int e7_index;                       // burst index j, 0 for a guard symbol
     protected int e7_y [4];
     protected int e7_c;
     protected int e7_s;
@@ -184,8 +188,9 @@ package cfr_model_pkg;
     protected int c2_index;
     protected int carrier_error;
 
-    // PILOT CORRELATOR
-    protected int burst_count;
+    // BURST INDEX AND PILOT CORRELATOR
+    protected int symbol_count;                   // j of the next symbol after the guard
+    protected bit burst_seen;                     // a burst symbol has left E7 in this slot
     protected int correlation_i;
     protected int correlation_q;
     protected int pilot_metric;
@@ -197,7 +202,7 @@ package cfr_model_pkg;
         cos_table[j] = $rtoi($floor(255.0 * $cos(2.0 * 3.14159265358979323846 * j / 256.0) + 0.5));
         sin_table[j] = $rtoi($floor(255.0 * $sin(2.0 * 3.14159265358979323846 * j / 256.0) + 0.5));
       end
-      set_config(6, 8, 4, 7, 'h0800);
+      set_config(1, 9, 1, 8, 'h0400);
       reset();
     endfunction
 
@@ -241,6 +246,12 @@ package cfr_model_pkg;
       e7_burst = 0;
       e8_burst = 0;
       e9_burst = 0;
+      e2_guard = 0;
+      e3_guard = 0;
+      e4_guard = 0;
+      e5_guard = 0;
+      e6_guard = 0;
+      e7_guard = 0;
       e2_cycle = -1;
       e3_cycle = -1;
       e4_cycle = -1;
@@ -295,7 +306,8 @@ package cfr_model_pkg;
       c2_index = 0;
       carrier_error = 0;
 
-      burst_count = 0;
+      symbol_count = 0;
+      burst_seen = 0;
       correlation_i = 0;
       correlation_q = 0;
       clear_pilot_result();
@@ -353,9 +365,10 @@ package cfr_model_pkg;
       view_live = live;
     endfunction
 
-    // 16-QAM decisions use the thresholds at 0 and +-128, QPSK the sign alone.
-    protected function int decide(int z);
-      if (!format) return (z >= 0) ? 2 : -2;
+    // Pilot symbols take the QPSK rule in either format, because their level of 128 lies on a
+    // 16-QAM threshold.
+    protected function int decide(int z, int index);
+      if (!format || index < PILOT_SYMBOLS) return (z >= 0) ? 2 : -2;
       if (z >= 128) return 3;
       if (z >= 0) return 1;
       if (z >= -128) return -1;
@@ -436,7 +449,9 @@ package cfr_model_pkg;
       e9_error = e8_error;
 
       e8_burst = e7_burst;
-      e8_start = e7_burst && (e7_index == 0);
+      e8_start = e7_burst && !burst_seen;
+      if (e7_guard) burst_seen = 0;
+      else if (e7_burst) burst_seen = 1;
       e8_cycle = e7_cycle;
       for (int p = 0; p < 2; p++) begin
         int level_i;
@@ -453,12 +468,13 @@ package cfr_model_pkg;
       for (int r = 0; r < 4; r++) e8_symbol[4 * r +: 4] = 4'(sat(e7_z[r] >>> 5, 4));
 
       // PILOT CORRELATOR
-      // Any symbol that is not a burst symbol clears the sums. The metric, angle and detection
-      // stay until the save has reported them.
-      if (!e7_burst) begin
+      // Guard symbols clear the sums, and held pilot symbols leave them as they are. The metric
+      // is formed only when j = 15 is a burst symbol, so a hold past the pilot reports M = 0 and
+      // no detection. The result stays until the save has reported it.
+      if (e7_guard) begin
         correlation_i = 0;
         correlation_q = 0;
-      end else if (e7_index < PILOT_SYMBOLS) begin
+      end else if (e7_burst && e7_index < PILOT_SYMBOLS) begin
         for (int p = 0; p < 2; p++) begin
           correlation_i += e7_z[2 * p] * pilot_a(e7_index) + e7_z[2 * p + 1] * pilot_b(e7_index);
           correlation_q += e7_z[2 * p + 1] * pilot_a(e7_index) - e7_z[2 * p] * pilot_b(e7_index);
@@ -499,9 +515,11 @@ package cfr_model_pkg;
 
       // E7 SUMS AND DECISIONS
       e7_burst = e6_burst;
+      e7_guard = e6_guard;
       e7_cycle = e6_cycle;
-      e7_index = e6_burst ? burst_count : 0;
-      burst_count = !e6_burst ? 0 : (burst_count < BURST_INDEX_LAST) ? burst_count + 1 : burst_count;
+      e7_index = e6_guard ? 0 : symbol_count;
+      if (e6_guard) symbol_count = 0;
+      else if (symbol_count < BURST_INDEX_LAST) symbol_count++;
       e7_c = e6_c;
       e7_s = e6_s;
       for (int p = 0; p < 2; p++) begin
@@ -510,10 +528,11 @@ package cfr_model_pkg;
         e7_z[2 * p] = sat((e6_product[p][0] + e6_product[p][1]) >>> 8, 10);
         e7_z[2 * p + 1] = sat((e6_product[p][2] - e6_product[p][3]) >>> 8, 10);
       end
-      for (int r = 0; r < 4; r++) e7_level[r] = decide(e7_z[r]);
+      for (int r = 0; r < 4; r++) e7_level[r] = decide(e7_z[r], e7_index);
 
       // E6 PRODUCTS
       e6_burst = e5_burst;
+      e6_guard = e5_guard;
       e6_cycle = e5_cycle;
       e6_c = table_c;
       e6_s = table_s;
@@ -527,11 +546,11 @@ package cfr_model_pkg;
       end
 
       // TIMING NCO AND LOOP FILTER
-      next_timing_phase = sat(timing_phase + timing_rate, 24);
-      // An end is counted as reached when a nonzero rate leaves the phase on it, so a frozen
-      // phase that rests on an end does not set the flag again.
-      if (timing_rate != 0 && (next_timing_phase == PHASE_MAX || next_timing_phase == PHASE_MIN))
-        status_end = 1;
+      // Bit 13 is set only when the saturation clamps the sum. A phase that lands exactly on an
+      // end, or rests there while frozen, does not set it.
+      sum = timing_phase + timing_rate;
+      next_timing_phase = sat(sum, 24);
+      if (next_timing_phase != sum) status_end = 1;
 
       next_timing_integrator = timing_integrator;
       if (d2_burst) begin
@@ -570,10 +589,12 @@ package cfr_model_pkg;
 
       // E5, E4, E3 HORNER STEPS
       e5_burst = e4_burst;
+      e5_guard = e4_guard;
       e5_cycle = e4_cycle;
       for (int f = 0; f < 8; f++) e5_y[f] = sat(e4_d0[f] + ((e4_h1[f] * e4_mu) >>> 8), 10);
 
       e4_burst = e3_burst;
+      e4_guard = e3_guard;
       e4_cycle = e3_cycle;
       e4_mu = e3_mu;
       for (int f = 0; f < 8; f++) begin
@@ -582,6 +603,7 @@ package cfr_model_pkg;
       end
 
       e3_burst = e2_burst;
+      e3_guard = e2_guard;
       e3_cycle = e2_cycle;
       e3_mu = e2_mu;
       for (int f = 0; f < 8; f++) begin
@@ -599,6 +621,7 @@ package cfr_model_pkg;
           window[r][2 * w + 1] = word_sample(window_word[3 - w], r, 1);
         end
       e2_burst = select_burst;
+      e2_guard = window_guard[1];
       e2_cycle = (i >= 0) ? window_cycle[1] : window_cycle[2];
       e2_mu = (timing_phase >> 14) & 255;
       for (int f = 0; f < 8; f++) begin
@@ -668,8 +691,6 @@ package cfr_model_pkg;
           next_valid = 0;
           live = 1;
         end else if (load_now) begin
-          // A load in the resume cycle itself has arrived by the resume edge: it is taken
-          // straight into the live state and is not counted as late.
           load_state(load_word);
           load_now = 0;
           live = 1;
