@@ -200,7 +200,8 @@ m+2 (W[i+3] to W[i+6]). The mid interpolant lies one sample earlier, at m - 1 + 
 m-2 to m+1 (W[i+2] to W[i+5]).
 
 The window never wraps. p saturates at both ends of its range, so every symbol is output exactly once
-and no symbol is repeated. ``rpt_status`` reports a slot in which p reached either end. A leaf's first
+and no symbol is repeated. ``rpt_status`` reports a slot in which the saturation held p at either
+end. A leaf's first
 burst starts at p = 0, the middle of the range, where the window can follow a drift of two samples
 either way.
 
