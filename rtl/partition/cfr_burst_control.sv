@@ -7,8 +7,10 @@ module cfr_burst_control (
   input  logic               slot_keep,
   input  logic               ctx_load,
   input  logic [127:0]       ctx_load_data,
+  input  logic               guard_arrives,        // first guard word enters E1 at this edge (G)
   input  logic               guard_start,          // first guard word is at E1
-  input  logic               symbol_burst,         // flag of the symbol entering E2
+  input  logic               symbol_guard,         // flags of the symbol entering E2
+  input  logic               symbol_burst,
   input  logic [23:0]        timing_phase,
   input  logic [23:0]        timing_integrator,
   input  logic [23:0]        carrier_phase,
@@ -19,21 +21,21 @@ module cfr_burst_control (
   input  logic [11:0]        metric_report,        // M >> 4
   input  logic               pilot_detected,
   output logic               live,
+  output logic               save,                 // edge G+11
+  output logic               guard_e7,
   output logic               burst_e7,
   output logic [5:0]         burst_index,          // j of the symbol at E7
   output logic               first_e7,
   output logic               track_e7,
   output logic               correct_e7,
-  output logic               slot_clear,
+  output logic               qpsk_rule,            // the symbol entering E7 is decided as QPSK
   output logic               state_load,           // live state takes load_word at this edge
   output logic [95:0]        load_word,            // loop fields of the state being loaded
-  output logic               format,
   output logic [127:0]       ctx_save_data,
   output logic [15:0]        rpt_status
 );
 
-  logic [5:0]   guard_age;          // edges since the first guard word entered E1
-  logic         save;
+  logic [5:0]   guard_age;          // edges since G
   logic         resume;
   logic         active_port;
   logic         keep_port;
@@ -48,8 +50,12 @@ module cfr_burst_control (
   logic         take_port;
   logic         start_hold;
   logic [127:0] state_word;
-  logic [7:2]   burst_flag;         // E2 to E7
+  logic [7:2]   guard_flag;         // E2 to E7
+  logic [7:2]   burst_flag;
+  logic [5:0]   symbol_count;       // j of the next symbol after the guard to reach E7
+  logic         burst_seen;
   logic [15:0]  lock_quality;
+  logic         format;
   logic [8:0]   leaf;
   logic [5:0]   reserved;
   logic [15:0]  error_magnitude;
@@ -70,9 +76,9 @@ module cfr_burst_control (
     end
   end
 
-  assign save       = guard_age == 6'd10;   // edge G+11
-  assign resume     = guard_age == 6'd32;   // edge G+33
-  assign slot_clear = resume;
+  // A guard that a stop opens can fall on either edge, and then it takes its place.
+  assign save   = guard_age == 6'd10 && !guard_arrives;   // G+11
+  assign resume = guard_age == 6'd32 && !guard_arrives;   // G+33
 
   // SLOT INPUTS
   always_ff @(posedge clk_core) begin
@@ -101,10 +107,10 @@ module cfr_burst_control (
 
   // RESUME AND LATE HOLD
   // A load that meets a late hold, or arrives at the resume edge with ctx_next empty, goes
-  // straight into the live state. A hold that outlasts its slot ends with the next guard.
+  // straight into the live state. A hold that no load ends closes at the next guard.
   assign needs_state = slot_active_held & ~slot_keep_held;
   assign take_next   = resume & needs_state & next_valid;
-  assign take_port   = ctx_load & (resume ? needs_state & ~next_valid : waiting & ~guard_start);
+  assign take_port   = ctx_load & (resume ? needs_state & ~next_valid : waiting & ~guard_arrives);
   assign start_hold  = resume & needs_state & ~next_valid & ~ctx_load;
   assign state_load  = take_next | take_port;
   assign state_word  = take_port ? ctx_load_data : ctx_next;
@@ -122,35 +128,51 @@ module cfr_burst_control (
       end else if (take_port) begin
         live <= 1'b1;
       end
-      if (guard_start) begin
-        waiting <= 1'b0;
-      end else if (resume) begin
+      if (resume) begin
         waiting <= start_hold;
-      end else if (take_port) begin
+      end else if (guard_arrives || take_port) begin
         waiting <= 1'b0;
       end
     end
   end
 
-  // SYMBOL FLAGS AND BURST INDEX
+  // SYMBOL FLAGS AND INDEX
+  // j counts every symbol after the guard, held ones too, so that a late load keeps the pilot
+  // in place.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      burst_flag  <= '0;
-      burst_index <= '0;
+      guard_flag   <= '0;
+      burst_flag   <= '0;
+      symbol_count <= '0;
+      burst_index  <= '0;
+      burst_seen   <= 1'b0;
     end else begin
+      guard_flag <= {guard_flag[6:2], symbol_guard};
       burst_flag <= {burst_flag[6:2], symbol_burst};
-      if (slot_clear) begin
-        burst_index <= '0;
-      end else if (burst_e7 && burst_index != 6'd63) begin
-        burst_index <= burst_index + 6'd1;
+      if (guard_flag[6]) begin
+        symbol_count <= '0;
+        burst_index  <= '0;
+      end else begin
+        symbol_count <= (symbol_count == 6'd63) ? symbol_count : symbol_count + 6'd1;
+        burst_index  <= symbol_count;
+      end
+      if (guard_e7) begin
+        burst_seen <= 1'b0;
+      end else if (burst_e7) begin
+        burst_seen <= 1'b1;
       end
     end
   end
 
+  assign guard_e7   = guard_flag[7];
   assign burst_e7   = burst_flag[7];
-  assign first_e7   = burst_e7 && burst_index == 6'd0;
+  assign first_e7   = burst_e7 && !burst_seen;
   assign correct_e7 = burst_e7 && burst_index == 6'd32;
   assign track_e7   = burst_e7 && burst_index >= 6'd40;
+
+  // Pilot symbols take the QPSK rule in either format, because their level lies on a 16-QAM
+  // threshold.
+  assign qpsk_rule = !format || guard_flag[6] || symbol_count < 6'd16;
 
   // LEAF FIELDS AND LOCK QUALITY
   assign error_magnitude = carrier_error[15] ? 16'(-carrier_error) : carrier_error;

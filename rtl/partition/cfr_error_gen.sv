@@ -7,7 +7,7 @@ module cfr_error_gen (
   input  logic [3:0][9:0]   y_delayed,        // E7
   input  logic signed [8:0] cosine_delayed,   // E7
   input  logic signed [8:0] sine_delayed,
-  input  logic              format,           // 0 QPSK, 1 16-QAM
+  input  logic              qpsk_rule,        // the symbol entering E7 is decided as QPSK
   input  logic              burst_e7,
   input  logic              first_e7,
   output logic [3:0][2:0]   levels,           // E7, decision k of each real value
@@ -27,7 +27,7 @@ module cfr_error_gen (
     assign value = z_next[stream];
 
     always_ff @(posedge clk_core) begin
-      if (!format) begin
+      if (qpsk_rule) begin
         levels[stream] <= (value >= 0) ? 3'sd2 : -3'sd2;
       end else if (value >= 10'sd128) begin
         levels[stream] <= 3'sd3;
@@ -47,8 +47,8 @@ module cfr_error_gen (
     logic signed [2:0]  level_quadrature;
     logic signed [9:0]  y_in_phase;
     logic signed [9:0]  y_quadrature;
-    logic signed [12:0] turned_in_phase;
-    logic signed [12:0] turned_quadrature;
+    logic signed [13:0] sum_in_phase;
+    logic signed [13:0] sum_quadrature;
     logic signed [11:0] error_in_phase;
     logic signed [11:0] error_quadrature;
 
@@ -57,11 +57,12 @@ module cfr_error_gen (
     assign y_in_phase       = y_delayed[2*polarization];
     assign y_quadrature     = y_delayed[2*polarization+1];
 
-    // Decision turned back by the phasor, r = k (c + js) / 4
-    assign turned_in_phase   = 13'((level_in_phase * cosine_delayed - level_quadrature * sine_delayed) >>> 2);
-    assign turned_quadrature = 13'((level_in_phase * sine_delayed + level_quadrature * cosine_delayed) >>> 2);
-    assign error_in_phase    = 12'(y_in_phase - turned_in_phase);
-    assign error_quadrature  = 12'(y_quadrature - turned_quadrature);
+    // The decision turned back by the phasor is r = (k (c + js)) >>> 2. y - (d >>> 2) is formed as
+    // (4y - d + 3) >>> 2, the same number, so that one adder tree serves the whole stage.
+    assign sum_in_phase     = 14'sd4 * 14'(y_in_phase) - 14'(level_in_phase) * 14'(cosine_delayed) + 14'(level_quadrature) * 14'(sine_delayed) + 14'sd3;
+    assign sum_quadrature   = 14'sd4 * 14'(y_quadrature) - 14'(level_in_phase) * 14'(sine_delayed) - 14'(level_quadrature) * 14'(cosine_delayed) + 14'sd3;
+    assign error_in_phase   = 12'(sum_in_phase >>> 2);
+    assign error_quadrature = 12'(sum_quadrature >>> 2);
 
     assign error_word[20*polarization +: 10]    = (error_in_phase > 12'sd511) ? 10'h1ff : (error_in_phase < -12'sd512) ? 10'h200 : error_in_phase[9:0];
     assign error_word[20*polarization+10 +: 10] = (error_quadrature > 12'sd511) ? 10'h1ff : (error_quadrature < -12'sd512) ? 10'h200 : error_quadrature[9:0];

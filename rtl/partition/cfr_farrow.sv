@@ -44,14 +44,14 @@ module cfr_farrow #(
     logic signed [9:0]  d1_e2;
     logic signed [12:0] d2_e2;
     logic signed [12:0] d3_e2;
-    logic signed [21:0] product_e3;
+    logic signed [22:0] sum_e3;
     logic signed [13:0] h2_e3;
     logic signed [9:0]  d1_e3;
     logic signed [9:0]  d0_e3;
-    logic signed [22:0] product_e4;
+    logic signed [23:0] sum_e4;
     logic signed [13:0] h1_e4;
     logic signed [9:0]  d0_e4;
-    logic signed [22:0] product_e5;
+    logic signed [23:0] sum_e5;
     logic signed [14:0] h0;
     logic signed [9:0]  y_e5;
 
@@ -74,16 +74,18 @@ module cfr_farrow #(
     end
 
     // E3 TO E5 HORNER STEPS
-    assign product_e3 = d3_e2 * signed'({1'b0, mu_e2});
-    assign product_e4 = h2_e3 * signed'({1'b0, mu_e3});
-    assign product_e5 = h1_e4 * signed'({1'b0, mu_e4});
-    assign h0         = 15'(d0_e4 + (product_e5 >>> 8));
+    // d + ((h * mu) >>> 8) is formed as ((d <<< 8) + h * mu) >>> 8, which is the same number,
+    // so that the addend joins the partial products.
+    assign sum_e3 = (23'(d2_e2) <<< 8) + d3_e2 * signed'({1'b0, mu_e2});
+    assign sum_e4 = (24'(d1_e3) <<< 8) + h2_e3 * signed'({1'b0, mu_e3});
+    assign sum_e5 = (24'(d0_e4) <<< 8) + h1_e4 * signed'({1'b0, mu_e4});
+    assign h0     = 15'(sum_e5 >>> 8);
 
     always_ff @(posedge clk_core) begin
-      h2_e3 <= 14'(d2_e2 + (product_e3 >>> 8));
+      h2_e3 <= 14'(sum_e3 >>> 8);
       d1_e3 <= d1_e2;
       d0_e3 <= d0_e2;
-      h1_e4 <= 14'(d1_e3 + (product_e4 >>> 8));
+      h1_e4 <= 14'(sum_e4 >>> 8);
       d0_e4 <= d0_e3;
       y_e5  <= (h0 > 15'sd511) ? 10'sd511 : (h0 < -15'sd512) ? -10'sd512 : h0[9:0];
     end

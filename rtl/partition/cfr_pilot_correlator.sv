@@ -5,9 +5,10 @@ module cfr_pilot_correlator (
   input  logic              scan_enable,
   input  logic [15:0]       cfg_pilot_threshold,
   input  logic [3:0][9:0]   z,                  // E7
+  input  logic              guard_e7,
   input  logic              burst_e7,
   input  logic [5:0]        burst_index,        // j of the symbol at E7
-  input  logic              slot_clear,
+  input  logic              save,
   output logic [11:0]       metric_report,      // M >> 4
   output logic              pilot_detected,
   output logic [23:0]       pilot_angle
@@ -20,12 +21,12 @@ module cfr_pilot_correlator (
   logic [15:0]        pilot_metric;            // M
   logic               accumulate;
   logic               correlator_clock;
-  logic signed [11:0] sum_in_phase;
-  logic signed [11:0] sum_quadrature;
-  logic signed [11:0] term_in_phase_a;
-  logic signed [11:0] term_quadrature_b;
-  logic signed [11:0] term_quadrature_a;
-  logic signed [11:0] term_in_phase_b;
+  logic               sign_a;                  // aj is -1
+  logic               sign_b;                  // bj is -1
+  logic signed [9:0]  z_in_phase [2];
+  logic signed [9:0]  z_quadrature [2];
+  logic signed [17:0] step_in_phase;
+  logic signed [17:0] step_quadrature;
   logic signed [17:0] correlation_in_phase;    // CI
   logic signed [17:0] correlation_quadrature;  // CQ
   logic               pilot_ready;
@@ -43,42 +44,55 @@ module cfr_pilot_correlator (
   logic [18:0]        magnitude_sum;           // bits 1:0 fall out of M
   /* verilator lint_on UNUSEDSIGNAL */
 
+  function automatic logic signed [17:0] term(input logic signed [9:0] value, input logic negate);
+    logic signed [9:0] flipped;
+    flipped = value ^ {10{negate}};
+    return 18'(flipped);
+  endfunction
+
   // THRESHOLD PORT REGISTER
   always_ff @(posedge clk_core) begin
     threshold <= cfg_pilot_threshold;
   end
 
   // CORRELATION
-  // Both polarizations carry the same pilot, so they are added before the pilot signs.
-  assign accumulate     = burst_e7 && burst_index < 6'd16;
-  assign sum_in_phase   = 12'(signed'(z[0]) + signed'(z[2]));
-  assign sum_quadrature = 12'(signed'(z[1]) + signed'(z[3]));
+  // A negated term is added as its complement, and the ones are added as one constant, so that
+  // the four terms and the accumulator form a single adder tree.
+  assign accumulate      = burst_e7 && burst_index < 6'd16;
+  assign sign_a          = PILOT_I[burst_index[3:0]];
+  assign sign_b          = PILOT_Q[burst_index[3:0]];
+  assign z_in_phase[0]   = z[0];
+  assign z_quadrature[0] = z[1];
+  assign z_in_phase[1]   = z[2];
+  assign z_quadrature[1] = z[3];
 
-  assign term_in_phase_a   = PILOT_I[burst_index[3:0]] ? -sum_in_phase : sum_in_phase;
-  assign term_quadrature_b = PILOT_Q[burst_index[3:0]] ? -sum_quadrature : sum_quadrature;
-  assign term_quadrature_a = PILOT_I[burst_index[3:0]] ? -sum_quadrature : sum_quadrature;
-  assign term_in_phase_b   = PILOT_Q[burst_index[3:0]] ? sum_in_phase : -sum_in_phase;
+  assign step_in_phase   = term(z_in_phase[0], sign_a) + term(z_in_phase[1], sign_a)
+                         + term(z_quadrature[0], sign_b) + term(z_quadrature[1], sign_b)
+                         + 18'({sign_a, 1'b0}) + 18'({sign_b, 1'b0});
+  assign step_quadrature = term(z_quadrature[0], sign_a) + term(z_quadrature[1], sign_a)
+                         + term(z_in_phase[0], ~sign_b) + term(z_in_phase[1], ~sign_b)
+                         + 18'({sign_a, 1'b0}) + 18'({~sign_b, 1'b0});
 
   cfr_clock_gate u_correlator_gate (
     .clk         (clk_core),
-    .enable      (accumulate | slot_clear),
+    .enable      (accumulate | guard_e7),
     .test_enable (scan_enable),
     .gated_clk   (correlator_clock)
   );
 
   always_ff @(posedge correlator_clock) begin
-    if (slot_clear) begin
+    if (guard_e7) begin
       correlation_in_phase   <= '0;
       correlation_quadrature <= '0;
     end else begin
-      correlation_in_phase   <= correlation_in_phase + 18'(term_in_phase_a) + 18'(term_quadrature_b);
-      correlation_quadrature <= correlation_quadrature + 18'(term_quadrature_a) + 18'(term_in_phase_b);
+      correlation_in_phase   <= correlation_in_phase + step_in_phase;
+      correlation_quadrature <= correlation_quadrature + step_quadrature;
     end
   end
 
   // SEQUENCE
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n || slot_clear) begin
+    if (!rst_core_n || save) begin
       pilot_ready <= 1'b0;
       cordic_busy <= 1'b0;
       cordic_step <= '0;
@@ -100,7 +114,7 @@ module cfr_pilot_correlator (
   assign magnitude_sum        = 19'(magnitude_in_phase) + 19'(magnitude_quadrature);
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n || slot_clear) begin
+    if (!rst_core_n || save) begin
       pilot_metric   <= '0;
       pilot_detected <= 1'b0;
     end else begin

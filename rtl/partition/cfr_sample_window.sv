@@ -5,9 +5,11 @@ module cfr_sample_window (
   input  logic [63:0]          eq_sample,
   input  logic                 slot_guard,
   input  logic                 live,
-  output logic [3:0][7:0][7:0] window,        // stream (X I, X Q, Y I, Y Q), W[0] to W[7]
-  output logic                 guard_start,   // first guard word is at E1
-  output logic                 symbol_burst   // word in the first history register carries a burst symbol
+  output logic [3:0][7:0][7:0] window,         // stream (X I, X Q, Y I, Y Q), W[0] to W[7]
+  output logic                 guard_arrives,  // first guard word enters E1 at this edge
+  output logic                 guard_start,    // first guard word is at E1
+  output logic                 symbol_guard,   // word in the first history register is a guard word
+  output logic                 symbol_burst    // word in the first history register carries a burst symbol
 );
 
   logic [63:0]      word_e1;
@@ -33,8 +35,10 @@ module cfr_sample_window (
     end
   end
 
-  assign guard_start  = guard_e1 & ~guard_h1;
-  assign symbol_burst = ~guard_h1 & live;
+  assign guard_arrives = slot_guard & ~guard_e1;
+  assign guard_start   = guard_e1 & ~guard_h1;
+  assign symbol_guard  = guard_h1;
+  assign symbol_burst  = ~guard_h1 & live;
 
   // WINDOW
   assign words = {word_e1, history[0], history[1], history[2]};

@@ -29,7 +29,9 @@ module cfr_subcarrier #(
 );
 
   logic [3:0][7:0][7:0] window;
+  logic                 guard_arrives;
   logic                 guard_start;
+  logic                 symbol_guard;
   logic                 symbol_burst;
   logic                 live;
   logic [3:0][9:0]      y;
@@ -56,28 +58,31 @@ module cfr_subcarrier #(
   logic [11:0]          metric_report;
   logic                 pilot_detected;
   logic [23:0]          pilot_angle;
+  logic                 save;
+  logic                 guard_e7;
   logic                 burst_e7;
   logic [5:0]           burst_index;
   logic                 first_e7;
   logic                 track_e7;
   logic                 correct_e7;
-  logic                 slot_clear;
+  logic                 qpsk_rule;
   logic                 state_load;
   logic [95:0]          load_word;
-  logic                 format;
 
   assign scan_out = '0;
 
   // INTERPOLATOR
   cfr_sample_window u_sample_window (
-    .clk_core     (clk_core),
-    .rst_core_n   (rst_core_n),
-    .eq_sample    (eq_sample),
-    .slot_guard   (slot_guard),
-    .live         (live),
-    .window       (window),
-    .guard_start  (guard_start),
-    .symbol_burst (symbol_burst)
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .eq_sample     (eq_sample),
+    .slot_guard    (slot_guard),
+    .live          (live),
+    .window        (window),
+    .guard_arrives (guard_arrives),
+    .guard_start   (guard_start),
+    .symbol_guard  (symbol_guard),
+    .symbol_burst  (symbol_burst)
   );
 
   cfr_farrow #(
@@ -156,7 +161,7 @@ module cfr_subcarrier #(
     .y_delayed       (y_delayed),
     .cosine_delayed  (cosine_delayed),
     .sine_delayed    (sine_delayed),
-    .format          (format),
+    .qpsk_rule       (qpsk_rule),
     .burst_e7        (burst_e7),
     .first_e7        (first_e7),
     .levels          (levels),
@@ -199,9 +204,10 @@ module cfr_subcarrier #(
     .scan_enable         (scan_enable),
     .cfg_pilot_threshold (cfg_pilot_threshold),
     .z                   (z),
+    .guard_e7            (guard_e7),
     .burst_e7            (burst_e7),
     .burst_index         (burst_index),
-    .slot_clear          (slot_clear),
+    .save                (save),
     .metric_report       (metric_report),
     .pilot_detected      (pilot_detected),
     .pilot_angle         (pilot_angle)
@@ -215,7 +221,9 @@ module cfr_subcarrier #(
     .slot_keep          (slot_keep),
     .ctx_load           (ctx_load),
     .ctx_load_data      (ctx_load_data),
+    .guard_arrives      (guard_arrives),
     .guard_start        (guard_start),
+    .symbol_guard       (symbol_guard),
     .symbol_burst       (symbol_burst),
     .timing_phase       (timing_phase),
     .timing_integrator  (timing_integrator),
@@ -227,15 +235,16 @@ module cfr_subcarrier #(
     .metric_report      (metric_report),
     .pilot_detected     (pilot_detected),
     .live               (live),
+    .save               (save),
+    .guard_e7           (guard_e7),
     .burst_e7           (burst_e7),
     .burst_index        (burst_index),
     .first_e7           (first_e7),
     .track_e7           (track_e7),
     .correct_e7         (correct_e7),
-    .slot_clear         (slot_clear),
+    .qpsk_rule          (qpsk_rule),
     .state_load         (state_load),
     .load_word          (load_word),
-    .format             (format),
     .ctx_save_data      (ctx_save_data),
     .rpt_status         (rpt_status)
   );

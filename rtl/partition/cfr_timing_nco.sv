@@ -6,7 +6,7 @@ module cfr_timing_nco (
   input  logic               load,
   input  logic [23:0]        load_phase,
   output logic signed [23:0] timing_phase,   // 22 fraction bits
-  output logic               phase_limit     // this edge leaves timing_phase at an end of its range
+  output logic               phase_limit     // the saturation clamps the sum at this edge
 );
 
   logic signed [24:0] sum;
@@ -14,9 +14,8 @@ module cfr_timing_nco (
 
   assign sum = 25'(timing_phase + rate);
 
-  assign phase_next = (sum[24] == sum[23]) ? sum[23:0] : {sum[24], {23{~sum[24]}}};
-
-  assign phase_limit = (rate != '0) && (phase_next == 24'h7fffff || phase_next == 24'h800000);
+  assign phase_next  = (sum[24] == sum[23]) ? sum[23:0] : {sum[24], {23{~sum[24]}}};
+  assign phase_limit = sum[24] != sum[23];
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
