@@ -457,6 +457,13 @@ Let edge G be the one at which the first guard word enters E1. The partition the
    - otherwise the load is late. The partition holds (``live`` low) until ``ctx_load`` arrives, and
      then takes ``ctx_load_data`` straight into the live state at that edge.
 
+The save (G+11) and the resume (G+33) come from a counter started at G that runs whatever
+``slot_guard`` does afterwards, so the resume also falls inside the long guard while the timer is
+stopped or armed. A new G that falls exactly on a save or resume edge cancels that edge.
+``ctx_save_data`` and ``rpt_status`` reset to zero, and the late and end-of-range flags clear at the
+save. ``sym_burst_start`` marks the first burst symbol of the slot, which follows j = 0 when the load
+was late.
+
 A load whose strobe is sampled at the resume edge itself is on time. A hold that no load ends closes
 at the next guard.
 
