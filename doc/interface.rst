@@ -279,7 +279,11 @@ complete in the access phase without wait states. Registers marked *core* live i
 domain, and an access to them is carried by a four-phase request and acknowledge through
 synchronizers, with wait states until it is done (about 10 ``pclk`` cycles). Reserved bits read as
 zero and ignore writes. An address that is not listed reads zero and completes with
-``apb_pslverr``.
+``apb_pslverr``. Reading a write-only register returns zero and starts nothing, and a write to a
+read-only register is ignored, both without error. An access starts on any idle ``pclk`` cycle with
+``apb_psel`` high. A core read takes five wait states and a core write seven, and a write completes
+only once its effect (ARM, STOP, a new ``SCHED_LAST``) is visible to the commit check. When ARM and
+STOP are written together, only STOP takes effect.
 
 A *core* access completes at once with ``apb_pslverr``, and with no effect, while the core reset is
 active as seen in the ``pclk`` domain. A mailbox command also does so while ``STATUS.CLEAR_BUSY`` is
@@ -401,12 +405,13 @@ Schedule commit
 ~~~~~~~~~~~~~~~
 
 ``SCHED_COMMIT`` writes the 128-bit staging register into both schedule macros in one ``pclk``
-cycle. While the timer runs, a commit to the current entry or to one of the next three (modulo
+cycle. While the timer is armed or runs, a commit to the current entry or to one of the next three (modulo
 ``SCHED_LAST`` + 1) completes with ``apb_pslverr`` and writes nothing, because the sequencer may be
 reading that row. The current entry is seen in the ``pclk`` domain through a Gray-coded count and a
 synchronizer, so it can lag by one slot, and the window of four entries covers that lag and the two
 entries that the sequencer reads ahead. Any other commit, and every commit while the timer is stopped,
-is written.
+is written. Because the sequencer reads entries 0 to 2 as soon as it is armed, the window also
+applies while armed.
 
 Context mailbox
 ~~~~~~~~~~~~~~~

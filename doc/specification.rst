@@ -92,8 +92,8 @@ A core reset alone does the following:
   one row of every bank in each ``clk_div4`` cycle (128 cycles), and ``STATUS.CLEAR_BUSY`` is high
   until it ends.
 - The schedule macros keep their contents, since they are written from ``pclk``.
-- APB accesses that need the core family (every register outside the schedule and mailbox staging
-  windows) complete with ``apb_pslverr`` and no effect while the core reset, as seen through a
+- APB accesses that need the core family (the registers marked *core* in the interface note)
+  complete with ``apb_pslverr`` and no effect while the core reset, as seen through a
   synchronizer in the ``pclk`` domain, is active. Mailbox commands also complete with
   ``apb_pslverr`` until the context clear has ended.
 
@@ -570,8 +570,10 @@ valid symbol is not sent.
 
 Words pass through a four-word FIFO to the valid/ready interface on ``fec_clk``. A word is taken on a
 ``fec_clk`` edge with ``fec_valid`` and ``fec_ready`` high. ``fec_ready`` may be low for at most four
-``clk_div2`` cycles in a slot. A word that finds the FIFO full is dropped whole and counted in
-``FEC_DROPS``.
+``clk_div2`` cycles in a slot. The output register holds one word beyond the FIFO, so with every
+partition in a burst four low cycles drop nothing and each further low cycle drops one word. A word
+that finds the FIFO full is dropped whole and counted in ``FEC_DROPS``. Without back-pressure a word
+reaches ``fec_data`` one ``clk_div2`` cycle after the two ``clk_core`` cycles that it packs.
 
 MAC report
 ----------
