@@ -10,7 +10,7 @@ module cfr_tb_apb (
   input  logic        apb_pready,
   input  logic        apb_pslverr
 );
-  import cfr_tb_pkg::*;
+  import cfr_tb_common_pkg::*;
 
   localparam int WAIT_LIMIT = 400;     // pclk cycles before an access counts as hung
   localparam real DRIVE_DELAY_NS = 1.0;

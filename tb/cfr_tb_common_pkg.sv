@@ -1,4 +1,4 @@
-package cfr_tb_pkg;
+package cfr_tb_common_pkg;
 
   // SIZES
   localparam int PARTITIONS = 8;
@@ -26,9 +26,9 @@ package cfr_tb_pkg;
   localparam logic [11:0] ADDR_CTX_COMMAND     = 12'h210;
 
   localparam logic [31:0] ID_VALUE = 32'h4A43_0001;
-  localparam logic [31:0] TIMING_GAIN_RESET = 32'h86;
-  localparam logic [31:0] CARRIER_GAIN_RESET = 32'h74;
-  localparam logic [31:0] PILOT_THRESHOLD_RESET = 32'h0800;
+  localparam logic [31:0] TIMING_GAIN_RESET = 32'h91;
+  localparam logic [31:0] CARRIER_GAIN_RESET = 32'h81;
+  localparam logic [31:0] PILOT_THRESHOLD_RESET = 32'h0400;
 
   localparam logic [31:0] CONTROL_ARM = 32'h1;
   localparam logic [31:0] CONTROL_STOP = 32'h2;
@@ -71,6 +71,13 @@ package cfr_tb_pkg;
 
   function automatic void note(string message);
     $display("NOTE cycle %0d: %s", core_cycle, message);
+  endfunction
+
+  bit verbose = 0;
+
+  function automatic void trace(string message);
+    if (verbose)
+      $display("TRACE cycle %0d: %s", core_cycle, message);
   endfunction
 
   // RANDOM NUMBERS

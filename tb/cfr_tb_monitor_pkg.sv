@@ -1,5 +1,5 @@
 package cfr_tb_monitor_pkg;
-  import cfr_tb_pkg::*;
+  import cfr_tb_common_pkg::*;
 
   // FEC EGRESS
   // The gearbox pairs the two clk_core cycles of one clk_div2 cycle. Which fec_clk level marks
@@ -14,10 +14,14 @@ package cfr_tb_monitor_pkg;
     fec_word_t first [2];
 
     bit drops_allowed = 0;
+    bit closed = 0;
+    bit backlog = 0;             // fec_ready was low since the FIFO was last seen empty
+    int late_words = 0;
     int dropped = 0;
     int delivered = 0;
     int delivered_symbols = 0;
     int mismatches = 0;
+    longint start_marks [$];     // delivered symbols before each word that starts a burst on partition 0
 
     // Port state of the previous clk_core cycle
     bit last_clock = 0;
@@ -39,6 +43,8 @@ package cfr_tb_monitor_pkg;
     // fec_clk level seen after the same edge.
     function void add_cycle(bit level, logic [7:0] valid, logic [127:0] data, logic [7:0] start,
                             longint cycle);
+      if (closed)
+        return;
       for (int pairing = 0; pairing < 2; pairing++) begin
         if (level == pairing[0]) begin
           has_first[pairing] = 1;
@@ -60,6 +66,8 @@ package cfr_tb_monitor_pkg;
           end
           word.cycle = cycle;
           if (word.symbol_valid != 0) begin
+            if (pair_level == pairing)
+              trace($sformatf("FEC word expected from cycle %0d: %s", cycle, fec_word_text(word)));
             if (pair_level < 0)
               candidate[pairing].push_back(word);
             else if (pairing == pair_level)
@@ -75,6 +83,8 @@ package cfr_tb_monitor_pkg;
     function void sample(bit clock, bit valid, bit ready, logic [255:0] data, logic [15:0] symbol_valid,
                          logic [7:0] burst_start, bit reset_active);
       fec_word_t word;
+      if (closed)
+        return;
       word.data = data;
       word.symbol_valid = symbol_valid;
       word.burst_start = burst_start;
@@ -84,9 +94,15 @@ package cfr_tb_monitor_pkg;
       if (clock && !last_clock && !reset_active) begin
         if (last_valid && last_ready) begin
           observed.push_back(last_word);
+          trace($sformatf("FEC word %0d taken: %s", delivered, fec_word_text(last_word)));
           delivered++;
+          if (last_word.burst_start[0])
+            start_marks.push_back(delivered_symbols);
           delivered_symbols += count_ones16(last_word.symbol_valid);
-        end else if (last_valid) begin
+        end
+        if (!last_ready)
+          backlog = 1;
+        if (last_valid && !last_ready) begin
           if (valid !== 1'b1)
             fail("fec_valid fell before its word was taken");
           else if (!same(word, last_word))
@@ -136,9 +152,21 @@ package cfr_tb_monitor_pkg;
 
       while (expected.size() > 0 && observed.size() > 0) begin
         int found = -1;
+        // Without back-pressure a word is on fec_data in the clk_div2 cycle after the two cycles
+        // that it packs, and is taken at the end of it.
         if (same(expected[0], observed[0])) begin
+          if (!backlog && observed[0].cycle != expected[0].cycle + 2) begin
+            late_words++;
+            if (late_words == 1)
+              fail($sformatf("FEC word %s taken %0d clk_core cycles after its later symbol, expected 2 (reported once)",
+                             fec_word_text(observed[0]), observed[0].cycle - expected[0].cycle));
+            else
+              error_count++;
+          end
           void'(expected.pop_front());
           void'(observed.pop_front());
+          if (expected.size() == 0)
+            backlog = 0;
           continue;
         end
         if (drops_allowed)
@@ -146,13 +174,18 @@ package cfr_tb_monitor_pkg;
             if (same(expected[i], observed[0]))
               found = i;
         if (found > 0) begin
+          trace($sformatf("FEC monitor skips %0d expected words as dropped, first %s", found,
+                          fec_word_text(expected[0])));
           dropped += found;
           for (int i = 0; i < found; i++)
             void'(expected.pop_front());
           continue;
         end
-        if (drops_allowed && expected.size() < 64)
+        if (drops_allowed && expected.size() < 64) begin
+          trace($sformatf("FEC monitor waits: seen %s, expected %s from cycle %0d", fec_word_text(observed[0]),
+                          fec_word_text(expected[0]), expected[0].cycle));
           return;
+        end
         mismatches++;
         fail($sformatf("FEC word %0d: expected %s (partition cycle %0d), seen %s", delivered,
                        fec_word_text(expected[0]), expected[0].cycle, fec_word_text(observed[0])));
@@ -161,33 +194,35 @@ package cfr_tb_monitor_pkg;
       end
     endfunction
 
-    // At the end of a run, words still expected were never delivered unless they were dropped.
-    function void final_check(string where);
+    // Words older than the cutoff must have been delivered or, where drops are allowed, dropped.
+    function void final_check(string where, longint cutoff);
+      int late = 0;
       match();
       if (observed.size() > 0)
         fail($sformatf("%s: %0d FEC words delivered that no partition produced, first %s", where,
                        observed.size(), fec_word_text(observed[0])));
-      if (expected.size() > 0 && !drops_allowed)
-        fail($sformatf("%s: %0d FEC words never delivered, first %s from cycle %0d", where,
-                       expected.size(), fec_word_text(expected[0]), expected[0].cycle));
+      foreach (expected[i])
+        if (expected[i].cycle < cutoff)
+          late++;
+      if (late > 0 && !drops_allowed)
+        fail($sformatf("%s: %0d FEC words never delivered, first %s from cycle %0d", where, late,
+                       fec_word_text(expected[0]), expected[0].cycle));
       if (drops_allowed)
-        dropped += expected.size();
+        dropped += late;
       expected.delete();
       observed.delete();
+      closed = 1;
     endfunction
   endclass
 
   // MAC REPORT
-  // The four-bit slot count of a report word is read as the count of the slot that the word
-  // describes. The first word fixes the offset between that count and the bench's slot numbers,
-  // and every later word must keep it.
   class cfr_tb_mac_monitor;
     mac_group_t expected [$];
     logic [63:0] observed [$];
     int word_in_group = 0;
-    int slot_offset = 99;
 
     bit drops_allowed = 0;
+    bit closed = 0;
     int dropped_slots = 0;
     int delivered = 0;
 
@@ -204,15 +239,21 @@ package cfr_tb_monitor_pkg;
     endfunction
 
     function void add_group(mac_group_t group);
+      if (closed)
+        return;
+      trace($sformatf("MAC group of slot %0d expected with %0d words", group.slot, group.words.size()));
       if (group.words.size() > 0)
         expected.push_back(group);
       match();
     endfunction
 
     function void sample(bit clock, bit valid, bit ready, logic [63:0] word, bit reset_active);
+      if (closed)
+        return;
       if (clock && !last_clock && !reset_active) begin
         if (last_valid && last_ready) begin
           observed.push_back(last_word);
+          trace($sformatf("MAC word %0d taken: %s", delivered, word_text(last_word)));
           delivered++;
         end else if (last_valid) begin
           if (valid !== 1'b1)
@@ -240,25 +281,15 @@ package cfr_tb_monitor_pkg;
                        word, word[63:60], word[59:57], word[56:48], word[47:32], word[31:16], word[15:0]);
     endfunction
 
-    function bit same(logic [63:0] expected_word, int slot, logic [63:0] seen);
-      if (slot_offset == 99)
-        return expected_word[59:0] === seen[59:0] &&
-               (int'(seen[63:60]) - slot) % 16 inside {0, 1, 15, -1, -15};
-      return expected_word[59:0] === seen[59:0] && seen[63:60] === 4'(slot + slot_offset);
+    function bit same(logic [63:0] expected_word, logic [63:0] seen);
+      return expected_word === seen;
     endfunction
 
     function void match();
       while (expected.size() > 0 && observed.size() > 0) begin
         logic [63:0] want = expected[0].words[word_in_group];
         int slot = expected[0].slot;
-        if (same(want, slot, observed[0])) begin
-          if (slot_offset == 99) begin
-            slot_offset = (int'(observed[0][63:60]) - slot + 16) % 16;
-            if (slot_offset == 15)
-              slot_offset = -1;
-            note($sformatf("MAC report slot count is the bench's slot number %s %0d",
-                           slot_offset < 0 ? "minus" : "plus", slot_offset < 0 ? -slot_offset : slot_offset));
-          end
+        if (same(want, observed[0])) begin
           void'(observed.pop_front());
           word_in_group++;
           if (word_in_group == expected[0].words.size()) begin
@@ -269,6 +300,7 @@ package cfr_tb_monitor_pkg;
         end
         // A dropped slot goes whole, so a skip starts only at the first word of a group.
         if (drops_allowed && word_in_group == 0 && expected.size() > 1) begin
+          trace($sformatf("MAC monitor takes the report of slot %0d as dropped", expected[0].slot));
           void'(expected.pop_front());
           dropped_slots++;
           continue;
@@ -286,19 +318,24 @@ package cfr_tb_monitor_pkg;
       end
     endfunction
 
-    function void final_check(string where);
+    function void final_check(string where, longint cutoff);
+      int late = 0;
       match();
       if (observed.size() > 0)
         fail($sformatf("%s: %0d MAC report words that no save produced, first %s", where,
                        observed.size(), word_text(observed[0])));
-      if (expected.size() > 0 && !drops_allowed)
+      foreach (expected[i])
+        if (expected[i].cycle < cutoff)
+          late++;
+      if (late > 0 && !drops_allowed)
         fail($sformatf("%s: MAC report of slot %0d never delivered (%0d groups left)", where,
-                       expected[0].slot, expected.size()));
+                       expected[0].slot, late));
       if (drops_allowed && word_in_group == 0)
-        dropped_slots += expected.size();
+        dropped_slots += late;
       expected.delete();
       observed.delete();
       word_in_group = 0;
+      closed = 1;
     endfunction
   endclass
 

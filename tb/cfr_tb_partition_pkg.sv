@@ -1,5 +1,5 @@
 package cfr_tb_partition_pkg;
-  import cfr_tb_pkg::*;
+  import cfr_tb_common_pkg::*;
   import cfr_model_pkg::*;
 
   typedef struct {
@@ -95,6 +95,8 @@ package cfr_tb_partition_pkg;
           if (spawning) begin
             cfr_partition_model loaded = new candidate.model;
             cfr_tb_candidate spawned = new(loaded, cycle);
+            spawned.symbols = candidate.symbols;
+            spawned.latencies = candidate.latencies;
             loaded.step(sample_word, guard, slot_active, slot_keep, 1, late_word);
             record(spawned, cycle);
             candidates.push_back(spawned);
@@ -120,6 +122,10 @@ package cfr_tb_partition_pkg;
     function bit check(logic [39:0] seen, longint cycle, output logic [39:0] expected);
       cfr_tb_candidate kept [$];
       expected = candidates[0].model.eq_error;
+      if (candidates[0].model.load_error) begin
+        fail($sformatf("partition %0d: the bench loaded a full ctx_next", index));
+        candidates[0].model.load_error = 0;
+      end
       if (resolved())
         return seen === expected;
 

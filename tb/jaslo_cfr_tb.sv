@@ -1,5 +1,5 @@
 module jaslo_cfr_tb;
-  import cfr_tb_pkg::*;
+  import cfr_tb_common_pkg::*;
   import cfr_tb_monitor_pkg::*;
   import cfr_tb_partition_pkg::*;
   import cfr_channel_pkg::cfr_leaf_transmitter;
@@ -88,7 +88,7 @@ module jaslo_cfr_tb;
   cfr_tb_random rng;
 
   localparam real WATCHDOG_NS = 400_000.0;
-  localparam int SAVE_WORD = 12;          // steps after the first guard word: G+11 has been applied
+  localparam int SAVE_WORD = 13;          // steps after the first guard word: ctx_save of G+11 is published
   localparam int LOAD_WORD = 33;          // on-time loads are given to the model here
   localparam int RESUME_WORD = 34;        // the resume edge G+33 ends this step
   localparam int LATE_FORWARDS = 3;       // forwarded write-backs in one bank that may push a load late
@@ -102,6 +102,7 @@ module jaslo_cfr_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.941176;
+    verbose = $test$plusargs("verbose");
     rng = new(longint'(seed));
     pclk_phase_ns = real'(rng.range(0, 9999)) / 1000.0;
     test_name = test;
@@ -165,6 +166,7 @@ module jaslo_cfr_tb;
   bit start_request = 0;
   bit misplaced_request = 0;
   bit omit_slot_start = 0;
+  bit stop_gap = 0;
   int entry_index = 0;
   int word_index = 0;
   int slot_words = 0;
@@ -276,7 +278,13 @@ module jaslo_cfr_tb;
     end
 
     // SAMPLES
-    guard = timer_running && word_index < GUARD_WORDS;
+    // The guard is high while the timer is stopped, and STOP reopens it after one low word. While
+    // the timer is armed it is taken as low, so that the first word of entry 0 opens the guard
+    // whose resume edge takes the prefetched leaves.
+    guard = timer_running ? word_index < GUARD_WORDS : !timer_armed;
+    if (stop_gap)
+      guard = 0;
+    stop_gap = 0;
     for (int p = 0; p < PARTITIONS; p++) begin
       if (timer_running && !entry_has_error(slot_entry) && slot_entry.active[p])
         words[p] = transmitter_word(slot_entry.leaf[p]);
@@ -350,6 +358,8 @@ module jaslo_cfr_tb;
     end
     status.set(core_cycle, {entry_index[6:0], 8'h01});
     slot_count.set(core_cycle, slot_number);
+    trace($sformatf("slot %0d begins with entry %0d, %0d words%s", slot_number, entry_index, slot_words,
+                    entry_has_error(slot_entry) ? ", schedule error" : ""));
     if (entry_has_error(slot_entry))
       sched_errors.add(core_cycle);
 
@@ -517,6 +527,7 @@ module jaslo_cfr_tb;
   end
 
   always @(negedge rst_core_n) begin
+    trace("rst_core_n falls");
     core_fall_ns = $realtime;
     edges_in_reset = 0;
     core_reset_seen = 1;
@@ -527,14 +538,17 @@ module jaslo_cfr_tb;
   end
 
   always @(posedge rst_core_n) begin
+    trace("rst_core_n rises");
     core_rise_ns = $realtime;
     edges_since_release = 0;
     clear_start_cycle = core_cycle;
     store.clear(core_cycle);
   end
 
-  always @(negedge presetn)
+  always @(negedge presetn) begin
+    trace("presetn falls");
     pclk_fall_ns = $realtime;
+  end
 
   always @(posedge presetn)
     pclk_rise_ns = $realtime;
@@ -618,34 +632,47 @@ module jaslo_cfr_tb;
   endtask
 
   // APB
-  // What a core access must return, from the resets around its window: 0 completes, 1 refused
-  // with apb_pslverr, 2 either.
+  // What a core access must return, from the last core reset around its window: 0 completes, 1
+  // refused with apb_pslverr, 2 either. The pclk side sees the reset through a synchronizer, and
+  // after the release the core side and, for the mailbox, the context clear still need time.
   function automatic int core_access_outcome(real setup_ns, real done_ns, bit mailbox);
-    real settle_ns = 4.0 * 10.0;
-    if (!rst_core_n && core_fall_ns < setup_ns - settle_ns)
+    real seen_ns = 40.0;
+    real ready_ns = mailbox ? 512.0 * period_ns + 300.0 : 300.0;
+    bit low_now = core_fall_ns > core_rise_ns;
+    real rise_ns = low_now ? 1.0e18 : core_rise_ns;
+    if (core_fall_ns < setup_ns - seen_ns && rise_ns > done_ns)
       return 1;
-    if (core_rise_ns > core_fall_ns && core_fall_ns < done_ns && core_rise_ns > setup_ns - settle_ns)
-      return core_rise_ns < done_ns - 200.0 ? 2 : 1;
-    if (core_fall_ns > setup_ns - settle_ns && core_fall_ns < done_ns)
-      return 2;
-    if (mailbox && core_rise_ns > core_fall_ns) begin
-      real clear_ns = 512.0 * period_ns;
-      if (done_ns < core_rise_ns + clear_ns)
-        return 1;
-      if (setup_ns < core_rise_ns + clear_ns + 200.0)
-        return 2;
-    end
-    if (core_rise_ns > setup_ns - 200.0)
-      return 2;
-    return 0;
+    if (mailbox && !low_now && rise_ns < setup_ns && done_ns < rise_ns + 512.0 * period_ns)
+      return 1;
+    if (core_fall_ns > done_ns || rise_ns + ready_ns < setup_ns)
+      return 0;
+    return 2;
   endfunction
 
   real access_setup_ns;
 
+  // Wait states: none in the pclk domain, five for a core read and seven for a core write. A core
+  // access refused in reset completes at once. Mailbox commands wait for their bank.
   task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
                             output bit error);
+    logic [11:0] word_addr = {addr[11:2], 2'b00};
+    int expected_waits = -1;
     access_setup_ns = $realtime;
     apb.access(write, addr, wdata, rdata, error);
+    if (apb.abandoned || !is_listed_address(addr) || access_setup_ns < pclk_rise_ns + 400.0)
+      return;
+    if (!is_core_address(addr))
+      expected_waits = 0;
+    else if (word_addr != ADDR_CTX_COMMAND && !(word_addr == ADDR_CONTROL && !write)) begin
+      int outcome = core_access_outcome(access_setup_ns, $realtime, 0);
+      if (outcome == 0)
+        expected_waits = write ? 7 : 5;
+      else if (outcome == 1)
+        expected_waits = 0;
+    end
+    if (expected_waits >= 0 && apb.wait_states != expected_waits)
+      fail($sformatf("%s of 0x%03h took %0d wait states, expected %0d", write ? "write" : "read", addr,
+                     apb.wait_states, expected_waits));
   endtask
 
   // A register read whose value is known: ID, configuration and reset values.
@@ -759,9 +786,8 @@ module jaslo_cfr_tb;
     check_counter(ADDR_ALIGN_ERRORS, align_errors);
   endtask
 
-  // STATUS: RUNNING, ARMED and the entry against the timer, CLEAR_BUSY against the clear, and
-  // the slot count against the bench's slot numbers with an offset fixed by the first read.
-  int status_slot_offset = 99;
+  // STATUS: RUNNING, ARMED, the entry and the slot count against the timer, CLEAR_BUSY against
+  // the clear.
 
   task automatic check_status();
     logic [31:0] data;
@@ -788,21 +814,9 @@ module jaslo_cfr_tb;
     if (!data[2] && stop - clear_start_cycle < 500)
       fail($sformatf("STATUS.CLEAR_BUSY low %0d clk_core cycles after the core reset, before the clear can end",
                      stop - clear_start_cycle));
-    if (data[0]) begin
-      int offset = 99;
-      for (int candidate = -1; candidate <= 1; candidate++)
-        if (slot_count.allowed(longint'(int'(data[31:16]) - candidate), start - READ_MARGIN, stop + 8))
-          offset = candidate;
-      if (status_slot_offset == 99 && offset != 99) begin
-        status_slot_offset = offset;
-        note($sformatf("STATUS slot count is the bench's slot number %s %0d", offset < 0 ? "minus" : "plus",
-                       offset < 0 ? -offset : offset));
-      end
-      if (offset == 99 || !slot_count.allowed(longint'(int'(data[31:16]) - status_slot_offset),
-                                              start - READ_MARGIN, stop + 8))
-        fail($sformatf("STATUS slot count %0d does not follow the slots%s", data[31:16],
-                       slot_count.text(start - READ_MARGIN, stop + 8)));
-    end
+    if (!slot_count.allowed(longint'(data[31:16]), start - READ_MARGIN, stop + 8))
+      fail($sformatf("STATUS slot count: expected%s, seen %0d", slot_count.text(start - READ_MARGIN, stop + 8),
+                     data[31:16]));
   endtask
 
   task automatic wait_clear_done();
@@ -901,6 +915,8 @@ module jaslo_cfr_tb;
     int entries = sched_last + 1;
     int lowest = 99;
     int highest = -1;
+    if (timer_armed)
+      return index <= 3 ? 1 : 0;
     if (!timer_running)
       return 0;
     for (int i = 0; i < slot_start_cycles.size(); i++)
@@ -958,6 +974,7 @@ module jaslo_cfr_tb;
     write_config(ADDR_SCHED_LAST, 32'(entries.size() - 1));
   endtask
 
+  // ARM is ignored while the timer is armed or running. It clears the slot count.
   task automatic arm();
     logic [31:0] data;
     bit error;
@@ -966,10 +983,28 @@ module jaslo_cfr_tb;
       fail("write of CONTROL.ARM completed with apb_pslverr");
       return;
     end
+    if (timer_armed || timer_running)
+      return;
     timer_armed = 1;
+    slot_number = 0;
     status.set(core_cycle, 32'h2);
+    slot_count.set(core_cycle, 0);
     for (int p = 0; p < PARTITIONS; p++)
       ran_leaf[p] = -1;
+  endtask
+
+  task automatic stop();
+    logic [31:0] data;
+    bit error;
+    apb_access(1, ADDR_CONTROL, CONTROL_STOP, data, error);
+    if (error) begin
+      fail("write of CONTROL.STOP completed with apb_pslverr");
+      return;
+    end
+    timer_armed = 0;
+    timer_running = 0;
+    stop_gap = 1;
+    status.set(core_cycle, 0);
   endtask
 
   // Arms the timer and starts it with eq_slot_start once the first slot's prefetches are done.
@@ -1018,14 +1053,28 @@ module jaslo_cfr_tb;
   endtask
 
   // FEC AND MAC READY
-  // fec_ready falls after a fec_clk edge and rises again after the given number of edges.
+  // The readies change a quarter period after a clk_core edge, so that the monitors, which
+  // sample between edges, see the value that the next fec_clk or mac_clk edge takes.
+  task automatic set_mac_ready(bit value);
+    @(posedge clk_core);
+    #(period_ns / 4.0);
+    mac_ready = value;
+  endtask
+
+  task automatic set_fec_ready(bit value);
+    @(posedge clk_core);
+    #(period_ns / 4.0);
+    fec_ready = value;
+  endtask
+
+  // fec_ready is low for exactly the given number of fec_clk edges.
   task automatic fec_stall(int edges);
-    @(negedge clk_core iff fec_clk);
+    @(posedge fec_clk);
+    #(period_ns / 4.0);
     fec_ready = 0;
-    repeat (edges) begin
-      @(negedge clk_core iff !fec_clk);
-      @(negedge clk_core iff fec_clk);
-    end
+    repeat (edges)
+      @(posedge fec_clk);
+    #(period_ns / 4.0);
     fec_ready = 1;
   endtask
 
@@ -1035,8 +1084,8 @@ module jaslo_cfr_tb;
   endtask
 
   task automatic final_checks();
-    fec.final_check("end of run");
-    mac.final_check("end of run");
+    fec.final_check("end of run", core_cycle - 64);
+    mac.final_check("end of run", core_cycle - 240);
   endtask
 
   task automatic finish_run();
@@ -1055,7 +1104,625 @@ module jaslo_cfr_tb;
     finish_run();
   end
 
-  // TESTS
+
+  // TRAFFIC
+  task automatic bring_up(int timing = 'h86, int carrier = 'h74, int threshold = 'h0400);
+    power_on();
+    wait_clear_done();
+    configure(timing, carrier, threshold);
+  endtask
+
+  // Leaves spread over the four banks, each with its own transmitter.
+  function automatic void make_pool(int count, int qam_percent, int drift_ppm, int carrier_micro,
+                                    output int leaves [$]);
+    bit used [LEAVES];
+    leaves.delete();
+    for (int i = 0; i < count; i++) begin
+      int leaf;
+      do
+        leaf = 4 * rng.range(0, 127) + (i % 4);
+      while (used[leaf]);
+      used[leaf] = 1;
+      leaves.push_back(leaf);
+      make_leaf(leaf, rng.chance(qam_percent), real'(rng.range(-drift_ppm, drift_ppm)),
+                real'(rng.range(-carrier_micro, carrier_micro)) * 1.0e-6, 1.5);
+    end
+  endfunction
+
+  // Leaves that moved to another partition between two entries, counted by bank.
+  function automatic int most_forwards(entry_t earlier, entry_t later);
+    int forwards [4] = '{0, 0, 0, 0};
+    int most = 0;
+    for (int p = 0; p < PARTITIONS; p++)
+      if (entry_runs(later, p)) begin
+        int from = entry_partition_of(earlier, later.leaf[p]);
+        if (from >= 0 && from != p)
+          forwards[later.leaf[p] % 4]++;
+      end
+    foreach (forwards[b])
+      if (forwards[b] > most)
+        most = forwards[b];
+    return most;
+  endfunction
+
+  // Every partition busy in every slot. Leaves stay, move or come from the pool, with at most
+  // two moves into one bank at a guard so that every load is on time.
+  function automatic void busy_schedule(int leaves [$], int count, int shortest, int longest,
+                                        output entry_t entries [$]);
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      entries.delete();
+      for (int e = 0; e < count; e++) begin
+        entry_t entry = idle_entry(rng.range(shortest, longest));
+        bit taken [LEAVES];
+        for (int p = 0; p < PARTITIONS; p++) begin
+          int leaf = -1;
+          entry.active[p] = 1;
+          if (e > 0 && rng.chance(40) && !taken[entries[e - 1].leaf[p]])
+            leaf = entries[e - 1].leaf[p];
+          else if (e > 0 && rng.chance(15)) begin
+            int q = rng.range(0, PARTITIONS - 1);
+            if (q != p && !taken[entries[e - 1].leaf[q]])
+              leaf = entries[e - 1].leaf[q];
+          end
+          while (leaf < 0) begin
+            int pick = leaves[rng.range(0, leaves.size() - 1)];
+            if (!taken[pick] && (e == 0 || !entry_names(entries[e - 1], pick)))
+              leaf = pick;
+          end
+          taken[leaf] = 1;
+          entry.leaf[p] = leaf;
+        end
+        entries.push_back(entry);
+      end
+      begin
+        bit legal = 1;
+        for (int e = 0; e < count; e++)
+          if (most_forwards(entries[e], entries[(e + 1) % count]) > 2)
+            legal = 0;
+        if (legal)
+          return;
+      end
+    end
+    fail("no legal busy schedule found");
+  endfunction
+
+  task automatic start_traffic(entry_t entries [$], int leaves [$]);
+    load_leaves(leaves);
+    program_schedule(entries);
+    start_timer();
+  endtask
+
+  // Mailbox reads of leaves that no slot near the current one names.
+  task automatic check_idle_leaves(int leaves [$], int count);
+    int checked = 0;
+    foreach (leaves[i]) begin
+      if (checked == count)
+        break;
+      if (mailbox_write_outcome(leaves[i], core_cycle, core_cycle + 400) == 0) begin
+        check_leaf(leaves[i]);
+        checked++;
+      end
+    end
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int leaves [$];
+    entry_t entries [$];
+    int first_mark = 1;
+    longint symbols;
+    longint cycles = 0;
+
+    bring_up();
+    make_pool(32, 50, 40, 60, leaves);
+    busy_schedule(leaves, 8, 560, 1003, entries);
+    start_traffic(entries, leaves);
+    wait_slots(9);
+    wait_word(400);
+    check_idle_leaves(leaves, 3);
+    check_counters();
+    check_status();
+    drain();
+    final_checks();
+
+    // Throughput over whole bursts, from the second burst on partition 0 to the last delivered
+    if (fec.start_marks.size() > first_mark + 1) begin
+      int last_mark = fec.start_marks.size() - 1;
+      symbols = fec.start_marks[last_mark] - fec.start_marks[first_mark];
+      for (int k = first_mark; k < last_mark; k++)
+        cycles += burst_cycles[k];
+      $display("FIGURE symbols_per_cycle %0.3f", real'(symbols) / real'(cycles));
+      note($sformatf("%0d symbols over %0d burst cycles of %0d slots", symbols, cycles, last_mark - first_mark));
+    end else
+      fail("too few bursts reached the FEC egress to measure symbols_per_cycle");
+  endtask
+
+  // TRACKING
+  // Long slots with leaves that drift: one whose drift makes mu wrap within a burst, one that
+  // runs the timing phase into its end, and carrier offsets that the loop must follow.
+  bit seen_wrap = 0;
+  bit seen_end = 0;
+  int last_integer [PARTITIONS];
+
+  always @(negedge clk_core)
+    if (rst_core_n && timer_running)
+      for (int p = 0; p < PARTITIONS; p++)
+        if (partition[p].resolved() && partition[p].model().view_live) begin
+          logic [23:0] phase;
+          int integer_part;
+          phase = partition[p].model().view_timing_phase;
+          integer_part = int'($signed(phase[23:22]));
+          if (last_integer[p] != 99 && integer_part != last_integer[p] && word_index > GUARD_WORDS + 40)
+            seen_wrap = 1;
+          if (phase == 24'h7F_FFFF || phase == 24'h80_0000)
+            seen_end = 1;
+          last_integer[p] = integer_part;
+        end else
+          last_integer[p] = 99;
+
+  task automatic test_tracking();
+    int leaves [$];
+    entry_t entries [$];
+    bring_up('h76, 'h64, 'h0400);
+    make_pool(8, 50, 0, 0, leaves);
+    make_leaf(leaves[0], 0, 450.0, 0.0, 1.0);
+    make_leaf(leaves[1], 1, -450.0, 0.0, 1.0);
+    make_leaf(leaves[2], 0, 900.0, 150.0e-6, 1.0);
+    make_leaf(leaves[3], 1, -900.0, -150.0e-6, 1.0);
+    make_leaf(leaves[4], 0, 120.0, 400.0e-6, 2.0);
+    make_leaf(leaves[5], 1, -60.0, -300.0e-6, 1.0);
+    make_leaf(leaves[6], 0, 0.0, 800.0e-6, 3.0);
+    make_leaf(leaves[7], 1, 200.0, 60.0e-6, 0.5);
+    for (int e = 0; e < 3; e++) begin
+      entry_t entry = idle_entry(e == 2 ? 1500 : 2200 + 3 * e);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        entry.active[p] = 1;
+        entry.leaf[p] = leaves[e == 2 ? (p + 4) % 8 : p];
+      end
+      entries.push_back(entry);
+    end
+    start_traffic(entries, leaves);
+    wait_slots(5);
+    wait_word(600);
+    foreach (leaves[i])
+      check_leaf(leaves[i]);
+    check_counters();
+    drain();
+    final_checks();
+    if (!seen_wrap)
+      fail("no burst drifted far enough for mu to wrap");
+    if (!seen_end)
+      fail("no burst reached an end of the timing phase range");
+  endtask
+
+  // CONTEXT SWITCHING
+  // Entries in order: 1000 to 1003 words, a minimum slot and three more. They hold a leaf that
+  // stays, pairs that swap across banks and inside one bank, a leaf that returns after one absent
+  // slot on another partition, and idle partitions that become active, at start and later.
+  task automatic test_context();
+    int leaves [$];
+    entry_t entries [$];
+    int lengths [8] = '{1000, 1001, 1002, 1003, 128, 700, 1002, 520};
+    int plan [8][PARTITIONS];
+    make_pool(24, 50, 30, 40, leaves);
+    // -1 is an idle partition, other numbers index the pool
+    plan[0] = '{ 0,  1, -1,  2,  5,  6,  7, -1};
+    plan[1] = '{ 0,  2,  9,  1, -1,  6, 10, -1};
+    plan[2] = '{ 0,  2,  9,  1, 13,  6, 10,  5};
+    plan[3] = '{17,  2,  9,  1, 13, 10,  6,  5};
+    plan[4] = '{17,  2,  9,  1, 13,  6, 10,  5};
+    plan[5] = '{17,  1,  9,  2, -1,  6, 14,  5};
+    plan[6] = '{ 0, 18,  9,  2, 21,  6, 14, -1};
+    plan[7] = '{ 0, 18, -1,  3, 21,  7, 14,  4};
+    for (int e = 0; e < 8; e++) begin
+      entry_t entry = idle_entry(lengths[e]);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        entry.active[p] = plan[e][p] >= 0;
+        entry.leaf[p] = plan[e][p] >= 0 ? leaves[plan[e][p]] : leaves[23];
+      end
+      entries.push_back(entry);
+    end
+
+    bring_up();
+    start_traffic(entries, leaves);
+    for (int s = 0; s < 11; s++) begin
+      int leaf;
+      wait_word(slot_words > 600 ? 300 : 90);
+      // a leaf written back at this guard
+      for (int p = 0; p < PARTITIONS; p++)
+        if (s > 0 && plan[(entry_index + 7) % 8][p] >= 0 && (plan[entry_index][p] != plan[(entry_index + 7) % 8][p])) begin
+          check_leaf(leaves[plan[(entry_index + 7) % 8][p]]);
+          break;
+        end
+      // a leaf that left in the last slot, written in the first clk_div4 cycles of the next
+      if (s >= 2 && s <= 9) begin
+        leaf = leaves[11 + s];
+        wait_slots(1);
+        repeat (4 * (s - 2)) @(posedge clk_core);
+        write_leaf(leaf, initial_context(leaf));
+        wait_word(slot_words > 600 ? 500 : 110);
+        check_leaf(leaf);
+      end
+    end
+    check_counters();
+    drain();
+    final_checks();
+  endtask
+
+  // BANK CONFLICTS
+  // Leaves of bank 0 rotate over the partitions: three, four, six and eight move at one guard,
+  // and two swap in a minimum-length slot.
+  task automatic test_conflicts();
+    int leaves [$];
+    entry_t entries [$];
+    int rotate [6] = '{3, 4, 6, 8, 2, 0};
+    int lengths [6] = '{1000, 1001, 1002, 128, 1003, 700};
+    make_pool(8, 50, 20, 30, leaves);
+    for (int i = 0; i < 8; i++) begin
+      int leaf = 4 * (10 + 7 * i);
+      leaves[i] = leaf;
+      make_leaf(leaf, rng.chance(50), real'(rng.range(-20, 20)), 0.0, 1.5);
+    end
+    for (int e = 0; e < 6; e++) begin
+      entry_t entry = idle_entry(lengths[e]);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        int moved = rotate[e];
+        entry.active[p] = 1;
+        if (e == 0)
+          entry.leaf[p] = leaves[p];
+        else if (p < moved)
+          entry.leaf[p] = entries[e - 1].leaf[(p + 1) % moved];
+        else
+          entry.leaf[p] = entries[e - 1].leaf[p];
+      end
+      entries.push_back(entry);
+    end
+    bring_up();
+    start_traffic(entries, leaves);
+    wait_slots(8);
+    wait_word(300);
+    check_counters();
+    foreach (leaves[i])
+      if (mailbox_write_outcome(leaves[i], core_cycle, core_cycle + 400) == 0)
+        check_leaf(leaves[i]);
+    drain();
+    check_counters();
+    final_checks();
+    if (late_loads_seen == 0)
+      fail("no load arrived after its resume edge, so the hold was not exercised");
+    else
+      note($sformatf("%0d late loads held and released", late_loads_seen));
+  endtask
+
+  // CORE RESET
+  task automatic test_reset_core();
+    int leaves [$];
+    entry_t entries [$];
+    logic [31:0] data;
+    bit error;
+
+    bring_up();
+    make_pool(24, 50, 30, 40, leaves);
+    busy_schedule(leaves, 4, 400, 700, entries);
+    start_traffic(entries, leaves);
+    wait_slots(2);
+
+    // Under back-pressure in mid-burst, with report words waiting
+    wait_word(12);
+    set_mac_ready(0);
+    wait_word(200);
+    fork
+      fec_stall(4);
+    join_none
+    repeat (5) @(posedge clk_core);
+    if (fec_valid !== 1'b1 || mac_valid !== 1'b1)
+      fail($sformatf("the core reset found fec_valid %b and mac_valid %b, not both waiting", fec_valid,
+                     mac_valid));
+    core_reset(64 + rng.range(0, 40), real'(rng.range(10, 90)) / 100.0);
+    #(period_ns / 4.0);
+    mac_ready = 1;
+    fec_ready = 1;
+
+    // An access in the first pclk cycle after the release
+    apb_access(1, ADDR_CTX_COMMAND, MAILBOX_WRITE | 32'(leaves[0]), data, error);
+    if (!error)
+      fail("mailbox write in the first pclk cycle after the core reset completed without apb_pslverr");
+    expect_read(ADDR_TIMING_GAIN, TIMING_GAIN_RESET, "TIMING_GAIN after the core reset");
+    check_status();
+    wait_clear_done();
+    check_counters();
+    expect_read(ADDR_SCHED_LAST, '0, "SCHED_LAST after the core reset");
+
+    // The schedule macros kept their entries
+    configure('h86, 'h74, 'h0400);
+    write_config(ADDR_SCHED_LAST, 32'(entries.size() - 1));
+    start_timer();
+    wait_slots(2);
+    wait_word(300);
+
+    // Minimum length at each divider phase, released at each phase of the four
+    for (int phase = 0; phase < 4; phase++)
+      for (int extra = 0; extra < 4; extra++) begin
+        @(negedge clk_core iff divider_phase == phase);
+        core_reset(64 + extra, real'(rng.range(10, 90)) / 100.0);
+        repeat (rng.range(8, 40)) @(posedge clk_core);
+        expect_read(ADDR_CARRIER_GAIN, CARRIER_GAIN_RESET, "CARRIER_GAIN after a minimum core reset");
+      end
+
+    wait_clear_done();
+    configure('h86, 'h74, 'h0400);
+    write_config(ADDR_SCHED_LAST, 32'(entries.size() - 1));
+    start_timer();
+    wait_slots(2);
+    wait_word(300);
+    check_counters();
+    drain();
+    final_checks();
+  endtask
+
+  // APB RESET
+  task automatic test_reset_pclk();
+    int leaves [$];
+    entry_t entries [$];
+    logic [31:0] data;
+    bit error;
+
+    bring_up();
+    make_pool(24, 50, 30, 40, leaves);
+    busy_schedule(leaves, 4, 400, 900, entries);
+    start_traffic(entries, leaves);
+    wait_slots(1);
+
+    for (int k = 0; k < 12; k++) begin
+      int leaf = 4 * rng.range(100, 127) + rng.range(0, 3);
+      apb_access(1, ADDR_SCHED_DATA0, rng.next(), data, error);
+      apb_access(1, ADDR_CTX_DATA0, rng.next(), data, error);
+      fork
+        begin
+          case (k % 3)
+            0: apb_access(0, ADDR_STATUS, '0, data, error);
+            1: apb_access(0, ADDR_CTX_COMMAND, 32'(leaf), data, error);
+            default: apb_access(1, ADDR_CTX_COMMAND, MAILBOX_WRITE | 32'(leaf), data, error);
+          endcase
+        end
+        begin
+          @(posedge pclk);
+          repeat (k) @(posedge pclk);
+          #(real'(rng.range(1, 9)));
+          pclk_reset(40.0);
+        end
+      join
+      // An access in the first pclk cycle after the release
+      check_status();
+      expect_read(ADDR_SCHED_DATA0, '0, "SCHED_DATA0 after the APB reset");
+      expect_read(ADDR_CTX_DATA0, '0, "CTX_DATA0 after the APB reset");
+      if (k % 3 == 2) begin
+        // The abandoned write may or may not have been done.
+        store.write(leaf, store.latest_word(leaf), core_cycle, core_cycle);
+        check_leaf(leaf);
+      end
+    end
+    wait_slots(1);
+    wait_word(300);
+    check_counters();
+    drain();
+    final_checks();
+  endtask
+
+  // MINIMUM RESETS
+  // Each reset at its minimum length, alone and both together, asserted in every pclk cycle of a
+  // core access and from a random state of the timer and the interfaces.
+  task automatic test_reset_min();
+    int leaves [$];
+    entry_t entries [$];
+    logic [31:0] data;
+    bit error;
+
+    bring_up();
+    make_pool(16, 50, 30, 40, leaves);
+    busy_schedule(leaves, 3, 300, 400, entries);
+    load_leaves(leaves);
+    program_schedule(entries);
+
+    for (int k = 0; k < 12; k++)
+      for (int kind = 0; kind < 3; kind++) begin
+        int state = rng.range(0, 2);
+        if (state >= 1 && !timer_running && !timer_armed) begin
+          write_config(ADDR_SCHED_LAST, 32'(entries.size() - 1));
+          if (state == 2)
+            start_timer(rng.range(80, 200));
+          else
+            arm();
+        end
+        set_fec_ready(rng.chance(70));
+        set_mac_ready(rng.chance(70));
+        fork
+          begin
+            case (k % 3)
+              0: apb_access(0, ADDR_STATUS, '0, data, error);
+              1: apb_access(1, ADDR_ALIGN_ERRORS, rng.next(), data, error);
+              default: apb_access(1, ADDR_CTX_COMMAND, MAILBOX_WRITE | 32'(4 * rng.range(100, 127)), data, error);
+            endcase
+          end
+          begin
+            @(posedge pclk);
+            repeat (k) @(posedge pclk);
+            #(real'(rng.range(1, 9)));
+            case (kind)
+              0: pclk_reset(40.0);
+              1: core_reset(64, real'(rng.range(10, 90)) / 100.0);
+              default: begin
+                fork
+                  pclk_reset(40.0);
+                  core_reset(64, real'(rng.range(10, 90)) / 100.0);
+                join
+              end
+            endcase
+          end
+        join
+        set_fec_ready(1);
+        set_mac_ready(1);
+        // The interrupted write may or may not have cleared the counter.
+        if (k % 3 == 1 && kind == 0)
+          write_config(ADDR_ALIGN_ERRORS, '0);
+        expect_read(ADDR_ID, ID_VALUE, "ID after a minimum reset");
+        expect_read(ADDR_SCHED_DATA0, '0, "SCHED_DATA0 after a minimum reset");
+        if (kind >= 1) begin
+          expect_read(ADDR_TIMING_GAIN, TIMING_GAIN_RESET, "TIMING_GAIN after a minimum core reset");
+          wait_clear_done();
+          check_status();
+          check_counters();
+          configure('h86, 'h74, 'h0400);
+          load_leaves(leaves);
+        end
+      end
+    drain();
+    final_checks();
+  endtask
+
+  // BACK-PRESSURE
+  task automatic test_backpressure();
+    int leaves [$];
+    entry_t entries [$];
+
+    bring_up();
+    make_pool(24, 50, 30, 40, leaves);
+    busy_schedule(leaves, 4, 400, 800, entries);
+    start_traffic(entries, leaves);
+    wait_slots(1);
+
+    // Four clk_div2 cycles of fec_ready low, somewhere in each burst
+    for (int s = 0; s < 3; s++) begin
+      wait_word(rng.range(40, 300));
+      fec_stall(4);
+      wait_slots(1);
+    end
+    check_counter(ADDR_FEC_DROPS, fec_drops);
+
+    // mac_ready low across one save, then across two
+    wait_word(2);
+    set_mac_ready(0);
+    wait_word(120);
+    set_mac_ready(1);
+    wait_slots(1);
+    check_counter(ADDR_MAC_DROPS, mac_drops);
+    mac.drops_allowed = 1;
+    wait_word(2);
+    set_mac_ready(0);
+    wait_slots(1);
+    wait_word(120);
+    set_mac_ready(1);
+
+    // With every partition in a burst, a fifth low cycle drops exactly one word.
+    fec.drops_allowed = 1;
+    for (int s = 0; s < 3; s++) begin
+      int dropped_before;
+      wait_word(rng.range(60, 300));
+      dropped_before = fec.dropped;
+      fec_stall(5);
+      repeat (40) @(posedge clk_core);
+      if (fec.dropped != dropped_before + 1)
+        fail($sformatf("five cycles of fec_ready low in a burst dropped %0d words, expected 1",
+                       fec.dropped - dropped_before));
+      wait_slots(1);
+    end
+    check_counter(ADDR_FEC_DROPS, fec_drops);
+
+    // Random ready on both interfaces within the four-cycle rule
+    fork
+      repeat (400)
+        set_mac_ready(rng.chance(60));
+    join_none
+    wait_word(300);
+    fec_stall(rng.range(1, 4));
+    wait_slots(1);
+    set_mac_ready(1);
+    wait_word(300);
+    drain();
+    check_counters();
+    final_checks();
+    if (mac.dropped_slots == 0)
+      fail("mac_ready low across two saves dropped no report");
+    note($sformatf("FEC words dropped %0d, MAC report slots dropped %0d", fec.dropped, mac.dropped_slots));
+  endtask
+
+  // SCHEDULE
+  task automatic test_schedule();
+    int leaves [$];
+    entry_t entries [$];
+    logic [31:0] data;
+    bit error;
+    bit written;
+
+    // Mailbox write in the first pclk cycle after the core reset and during the clear
+    rst_core_n = 0;
+    presetn = 0;
+    repeat (80) @(posedge clk_core);
+    presetn = 1;
+    for (int i = 0; i < 4; i++)
+      apb_access(1, ADDR_CTX_DATA0 + 12'(4 * i), rng.next(), data, error);
+    #(real'(rng.range(0, 9)));
+    rst_core_n = 1;
+    apb_access(1, ADDR_CTX_COMMAND, MAILBOX_WRITE | 32'd4, data, error);
+    if (!error)
+      fail("mailbox write in the first pclk cycle after the core reset completed without apb_pslverr");
+    repeat (200) @(posedge clk_core);
+    write_leaf(8, rng.word128(), 1);
+    wait_clear_done();
+    configure('h86, 'h74, 'h0400);
+
+    // Misplaced eq_slot_start before the timer is armed counts nothing
+    misplaced_request = 1;
+    repeat (20) @(posedge clk_core);
+
+    // Minimum-length slots with two partitions busy, and two entries with errors
+    make_pool(16, 50, 20, 20, leaves);
+    for (int e = 0; e < 8; e++) begin
+      entry_t entry = idle_entry(128 + rng.range(0, 3));
+      entry.active[e % 4] = 1;
+      entry.leaf[e % 4] = leaves[e];
+      entry.active[4 + e % 4] = 1;
+      entry.leaf[4 + e % 4] = leaves[8 + e];
+      entries.push_back(entry);
+    end
+    entries[3].active[7] = 1;
+    entries[3].leaf[7] = entries[3].leaf[3];
+    entries[6].length = 100;
+    start_traffic(entries, leaves);
+
+    // Misplaced and missing slot starts while running
+    for (int i = 0; i < 4; i++) begin
+      wait_word(rng.range(1, 120));
+      misplaced_request = 1;
+    end
+    omit_slot_start = 1;
+    wait_slots(2);
+    omit_slot_start = 0;
+    check_counter(ADDR_ALIGN_ERRORS, align_errors);
+    check_counter(ADDR_SCHED_ERRORS, sched_errors);
+
+    // Commits from the current entry to four ahead, at random pclk phases
+    for (int i = 0; i < 40; i++) begin
+      int offset = i % 5;
+      int target;
+      entry_t entry = idle_entry(128 + rng.range(0, 3));
+      int leaf_index = rng.range(0, 15);
+      entry.active[rng.range(0, 7)] = 1;
+      for (int p = 0; p < PARTITIONS; p++)
+        entry.leaf[p] = leaves[(leaf_index + p) % 16];
+      repeat (rng.range(0, 12)) @(posedge pclk);
+      #(real'(rng.range(0, 9)));
+      target = (entry_index + offset) % (sched_last + 1);
+      commit_entry(target, entry, written);
+    end
+    wait_slots(3);
+    check_counter(ADDR_SCHED_ERRORS, sched_errors);
+    check_counter(ADDR_ALIGN_ERRORS, align_errors);
+    check_counters();
+    drain();
+    final_checks();
+  endtask
+
   // REGISTERS
   task automatic test_registers();
     logic [31:0] data;
@@ -1074,13 +1741,13 @@ module jaslo_cfr_tb;
       expect_read(ADDR_SCHED_DATA0 + 12'(4 * i), '0, $sformatf("SCHED_DATA%0d", i));
       expect_read(ADDR_CTX_DATA0 + 12'(4 * i), '0, $sformatf("CTX_DATA%0d", i));
     end
+    write_leaf(rng.range(0, LEAVES - 1), rng.word128(), 1);
     expect_read(ADDR_SCHED_LAST, '0, "SCHED_LAST");
     expect_read(ADDR_TIMING_GAIN, TIMING_GAIN_RESET, "TIMING_GAIN");
     expect_read(ADDR_CARRIER_GAIN, CARRIER_GAIN_RESET, "CARRIER_GAIN");
     expect_read(ADDR_PILOT_THRESHOLD, PILOT_THRESHOLD_RESET, "PILOT_THRESHOLD");
     check_counters();
     check_status();
-    write_leaf(rng.range(0, LEAVES - 1), rng.word128(), 1);
     wait_clear_done();
     check_status();
 
@@ -1118,10 +1785,14 @@ module jaslo_cfr_tb;
     end
     check_counters();
 
-    // Read-only registers keep their value when written
+    // Read-only registers ignore writes, without error
     apb_access(1, ADDR_ID, rng.next(), data, error);
+    if (error)
+      fail("write of ID completed with apb_pslverr");
     expect_read(ADDR_ID, ID_VALUE, "ID after a write");
     apb_access(1, ADDR_STATUS, 32'hFFFF_FFFF, data, error);
+    if (error)
+      fail("write of STATUS completed with apb_pslverr");
     check_status();
 
     // Addresses that are not listed
@@ -1135,11 +1806,7 @@ module jaslo_cfr_tb;
     write_config(ADDR_SCHED_LAST, 32'h3);
     arm();
     check_status();
-    apb_access(1, ADDR_CONTROL, CONTROL_STOP, data, error);
-    if (error)
-      fail("write of CONTROL.STOP completed with apb_pslverr");
-    timer_armed = 0;
-    status.set(core_cycle, 0);
+    stop();
     check_status();
 
     // Mailbox in every bank, reserved bits carried
@@ -1160,9 +1827,7 @@ module jaslo_cfr_tb;
       word[32 * i +: 32] = rng.next();
     for (int i = 0; i < 4; i++)
       apb_access(1, ADDR_CTX_DATA0 + 12'(4 * i), word[32 * i +: 32], data, error);
-    apb_access(0, ADDR_CTX_COMMAND, '0, data, error);
-    if (!error && data !== '0)
-      fail($sformatf("read of CTX_COMMAND: apb_prdata expected 0, seen 0x%08h", data));
+    expect_read(ADDR_CTX_COMMAND, '0, "CTX_COMMAND");
     for (int i = 0; i < 4; i++)
       expect_read(ADDR_CTX_DATA0 + 12'(4 * i), word[32 * i +: 32], "CTX_DATA after a read of CTX_COMMAND");
 
@@ -1170,10 +1835,21 @@ module jaslo_cfr_tb;
   endtask
 
   initial begin
+    for (int p = 0; p < PARTITIONS; p++)
+      last_integer[p] = 99;
     #0.01;
     $display("test %s seed %0d clk_core period %0.6f ns pclk phase %0.3f ns", test, seed, period_ns,
              pclk_phase_ns);
     case (test)
+      "workload": test_workload();
+      "tracking": test_tracking();
+      "context": test_context();
+      "conflicts": test_conflicts();
+      "reset_core": test_reset_core();
+      "reset_pclk": test_reset_pclk();
+      "reset_min": test_reset_min();
+      "backpressure": test_backpressure();
+      "schedule": test_schedule();
       "registers": test_registers();
       default: begin
         fail($sformatf("unknown test %s", test));
