@@ -1,0 +1,87 @@
+source $::env(PROJECT_ROOT)/flow/lib/pins.tcl
+source $::env(PROJECT_ROOT)/flow/lib/scan.tcl
+
+# SCAN
+set ::scan_enable_port scan_enable
+set ::scan_partition_chains 4
+set ::scan_top_chains {32 33 34 35}
+# Synchronizer stages stay plain flops, so that no chain starts or ends on one.
+set ::scan_keep {*_sync*stage1* *_sync*stage2*}
+
+# FLOORPLAN
+set ::partition_master cfr_subcarrier
+set ::partition_count 8
+set ::context_master fakeram7_128x64
+set ::schedule_master fakeregfile_128x64
+
+set ::west_strip 3.024          ;# equalizer port registers
+set ::east_strip 1.08           ;# FEC port buffers
+set ::channel 1.35              ;# between partitions, no rows
+set ::clock_zone 21.6           ;# clock root, dividers and gearbox at mid-height
+set ::pin_keepout 1.08          ;# pin side of every SRAM
+set ::macro_keepout 0.54        ;# other sides, and between stacked SRAMs
+set ::schedule_gap 6.48         ;# logic beside the second schedule macro's pins
+
+# Site and row grid of the kit, in um.
+set ::site_width 0.054
+set ::row_height 0.27
+
+proc snap {value grid} {
+    return [expr {round($value / $grid) * $grid}]
+}
+
+proc snap_down {value grid} {
+    return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc insts_of_master {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+
+proc master_size {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+        utl::error FLW 920 "No master $master is loaded."
+    }
+    return [list [expr {[$cell getWidth] / double($dbu)}] [expr {[$cell getHeight] / double($dbu)}]]
+}
+
+# PARTITION GRID
+# Two columns of four, the stack centred in the die height on the row grid.
+# Returns the x of the west and east columns and the y of rows 0 to 3, row 0
+# at the north.
+proc partition_grid {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set die_width [expr {[$die dx] / double($dbu)}]
+    set die_height [expr {[$die dy] / double($dbu)}]
+    lassign [master_size $::partition_master] width height
+
+    set west_x [snap $::west_strip $::site_width]
+    set east_x [snap_down [expr {$die_width - $::east_strip - $width}] $::site_width]
+    set stack [expr {4 * $height + 3 * $::channel}]
+    set bottom [snap_down [expr {($die_height - $stack) / 2}] $::row_height]
+    if {$bottom < 0 || $east_x - $west_x - $width < 0} {
+        utl::error FLW 921 "Partitions of $width x $height um do not fit the die."
+    }
+
+    set rows {}
+    for {set row 0} {$row < 4} {incr row} {
+        lappend rows [expr {$bottom + (3 - $row) * ($height + $::channel)}]
+    }
+    return [list $west_x $east_x $rows $width $height]
+}
+
+# Partition p sits in row p/2, west when p is even. The equalizer bits then
+# leave the west edge in bit order beside the row that uses them.
+proc partition_slot {index} {
+    return [list [expr {$index / 2}] [expr {$index % 2 ? "east" : "west"}]]
+}
