@@ -20,10 +20,11 @@ $(TOP_LIB_COPIES)/%_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	mkdir -p $(@D)
 	sed 's/^library(\(.*\))/library(\1_fast)/' $< > $@
 
-# ORFS tracks the hook scripts that it is given, but not the settings and
-# procedures that they source, so a change there starts the floorplan afresh.
+# ORFS tracks the hook scripts that it is given, but not the config's
+# values or the settings and procedures that the hooks source, so a change
+# there starts the floorplan afresh.
 TOP_SETTINGS := $(TOP_WORK)/settings.stamp
-$(TOP_SETTINGS): flow/jaslo_cfr/setup.tcl flow/lib/pins.tcl flow/lib/scan.tcl
+$(TOP_SETTINGS): flow/jaslo_cfr/config.mk flow/jaslo_cfr/setup.tcl flow/lib/pins.tcl flow/lib/scan.tcl
 	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	mkdir -p $(@D)
 	touch $@
