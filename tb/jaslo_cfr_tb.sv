@@ -1524,6 +1524,11 @@ module jaslo_cfr_tb;
     load_leaves(leaves);
     program_schedule(entries);
 
+    // The random ready states may hold words back beyond the four-cycle rule, so both monitors
+    // accept drops, which the counters must still match after every core reset.
+    fec.drops_allowed = 1;
+    mac.drops_allowed = 1;
+
     for (int k = 0; k < 12; k++)
       for (int kind = 0; kind < 3; kind++) begin
         int state = rng.range(0, 2);
@@ -1802,19 +1807,38 @@ module jaslo_cfr_tb;
     end
     expect_read(ADDR_ID, ID_VALUE, "ID after unlisted accesses");
 
-    // Arm and stop
-    write_config(ADDR_SCHED_LAST, 32'h3);
-    arm();
-    check_status();
-    stop();
-    check_status();
-
-    // Mailbox in every bank, reserved bits carried
+    // Mailbox in every bank, reserved bits carried, before the timer was ever armed
     for (int b = 0; b < 4; b++) begin
       int leaf = 4 * rng.range(0, 127) + b;
       leaves.push_back(leaf);
       write_leaf(leaf, rng.word128(), 0);
+      check_leaf(leaf);
     end
+
+    // Arm, arm again, the commit window while armed, stop; ARM with STOP is a STOP
+    for (int e = 0; e < 8; e++) begin
+      entry_t entry = idle_entry(MIN_SLOT_WORDS + e);
+      bit written;
+      commit_entry(e, entry, written);
+    end
+    write_config(ADDR_SCHED_LAST, 32'h7);
+    arm();
+    check_status();
+    arm();
+    check_status();
+    for (int e = 0; e < 8; e++) begin
+      entry_t entry = idle_entry(MIN_SLOT_WORDS + 8 + e);
+      bit written;
+      commit_entry(e, entry, written);
+    end
+    stop();
+    check_status();
+    apb_access(1, ADDR_CONTROL, CONTROL_ARM | CONTROL_STOP, data, error);
+    if (error)
+      fail("write of CONTROL with ARM and STOP completed with apb_pslverr");
+    check_status();
+
+    // Mailbox again after the timer ran its stop guard
     leaves.push_back(0);
     leaves.push_back(LEAVES - 1);
     write_leaf(0, rng.word128(), 0);
