@@ -1,0 +1,205 @@
+Constraints
+===========
+
+The block is constrained at two levels and in two modes. Each level has one SDC
+file per mode in ``constraints/``, and sign-off reads them as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Level
+     - Mode
+   * - ``cfr_subcarrier.func.sdc``
+     - partition
+     - ``func``, and the partition's flow
+   * - ``cfr_subcarrier.shift.sdc``
+     - partition
+     - ``shift``
+   * - ``jaslo_cfr.func.sdc``
+     - top
+     - ``func``, and the top's flow
+   * - ``jaslo_cfr.shift.sdc``
+     - top
+     - ``shift``
+
+Times are in ps and capacitances in fF, the units of the kit's Liberty files.
+Every file sets 5% OCV derates early and late on cells and nets, drives every
+input (clocks included) from ``BUFx4_ASAP7_75t_R`` and loads every output with
+5 fF. Setup uncertainty is 3% of each clock's period, rounded up to 0.1 ps, and
+hold uncertainty is 8 ps.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Defined on
+     - ``func``
+     - ``shift``
+   * - ``clk_core``
+     - port ``clk_core``
+     - 941.176 ps
+     - 10 ns
+   * - ``clk_div2``
+     - ``u_clock_gen/u_div2_buffer/u_cell/Y``, divided by 2
+     - 1882.353 ps
+     - not defined
+   * - ``clk_div4``
+     - ``u_clock_gen/u_div4_buffer/u_cell/Y``, divided by 4
+     - 3764.706 ps
+     - not defined
+   * - ``fec_clk``
+     - port ``fec_clk``, from ``clk_div2``
+     - 1882.353 ps
+     - 10 ns, from ``clk_core``
+   * - ``mac_clk``
+     - port ``mac_clk``, from ``clk_div4``
+     - 3764.706 ps
+     - 10 ns, from ``clk_core``
+   * - ``pclk``
+     - port ``pclk``
+     - 10 ns
+     - 10 ns
+
+The divided clocks are defined on the buffers after their divider registers,
+ahead of the scan bypass muxes. ``scan_mode`` is held at 0 in ``func`` and at 1
+in ``shift``, so each mux passes exactly one clock. In ``shift`` the divided
+domains run on ``clk_core`` and the forwarded clock ports carry it.
+
+``clk_core``, ``clk_div2`` and ``clk_div4`` are timed together with no
+exception. Since every divided edge coincides with a ``clk_core`` edge, each
+crossing is checked as a single-cycle path of the faster clock.
+
+Top-level ports
+---------------
+
+The ``eq_*`` and ``apb_*`` budgets count from the mean clock arrival at the
+registers (``at_mean_arrival``), the ``fec_*`` and ``mac_*`` budgets from the
+forwarded clocks at their pins. Minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` in and out
+     - ``shift`` in and out
+   * - ``eq_sample``, ``eq_slot_start``, ``eq_error``
+     - ``clk_core``
+     - 612 ps
+     - 5 ns
+   * - ``fec_*``
+     - ``fec_clk``
+     - 847 ps
+     - 5 ns
+   * - ``mac_*``
+     - ``mac_clk``
+     - 1.5 ns
+     - 5 ns
+   * - ``apb_*``
+     - ``pclk``
+     - 5 ns
+     - 5 ns
+   * - ``scan_enable``, ``scan_in``, ``scan_out``
+     - ``clk_core`` (chain 35 on ``pclk`` in ``shift``)
+     - 0
+     - 5 ns
+
+In ``func`` the chains carry nothing, and ``scan_enable`` is held at 0. The scan
+ports are still timed against ``clk_core``, with no outside budget, so that they
+need no exception.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Constraint
+     - Reason
+   * - from ``rst_core_n``
+     - max 941.176 ps, no hold
+     - asynchronous assertion into the reset and divider synchronizers
+   * - from ``presetn``
+     - max 10 ns, no hold
+     - asynchronous assertion into the ``pclk`` reset synchronizer
+   * - ``clk_core`` to ``pclk``
+     - max 941.176 ps, clock latency ignored, no hold
+     - the core's reset state, synchronized in the ``pclk`` domain
+   * - ``pclk`` to and from ``clk_div4``
+     - max 3764.706 ps, clock latency ignored, no hold
+     - handshakes with held data, the Gray-coded slot count and the two-clock
+       schedule macros
+   * - ``pclk`` to and from ``clk_core``, in ``shift``
+     - max 10 ns, clock latency ignored, no hold
+     - ``pclk`` stays asynchronous while shifting
+   * - bypass mux input ``B1`` (``func``) or ``A1`` (``shift``) to ``Y``
+     - disabled arc
+     - the timer does not cut a mux's unselected input under case analysis
+
+No path has a false path for setup, a multicycle path or a clock group.
+
+``fec_valid`` and ``mac_valid`` are gated low by the asynchronous clear of their
+domain's reset synchronizer. The timer does not trace a path through a clear
+pin, so the assertion is not timed. The bound on ``rst_core_n`` covers its way
+to the clear pins, and the release is timed from the synchronizer to the port
+against the forwarded clock.
+
+Partition budgets
+-----------------
+
+Every partition port faces a top-level ``clk_core`` register, and the partition
+registers its side of every port. The top delivers ``clk_core`` to the
+partition's clock pin early by the partition's own insertion delay (about 150 to
+200 ps), so that the partition's registers, the top's ``clk_core`` registers and
+the divided domains all clock at about 400 ps at SS. Both ends of a boundary
+path then clock at the same mean arrival, and a port budget counted from the
+partition's mean is the top's share of one period.
+
+The top's share of an input path at SS, from figures of the LVT cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ps
+   * - skew between the launching top register and the partition's mean, at most
+     - 100
+   * - clock to output of ``SDFHx1`` with a short load
+     - 65
+   * - up to 120 um of M6 to the east column, four ``BUFx4`` stages with wire
+     - 160
+   * - 5% late derate on the two above
+     - 11
+   * - total
+     - 336
+
+We give the top 500 ps, which leaves it 164 ps of margin. The partition keeps
+941.2 - 28.3 - 500 = 413 ps for its input buffer, up to 80 um of wire to the port
+register and that register's setup (about 30 ps), which together need under
+200 ps. Outputs are split the same way: the partition has 413 ps from its
+register to its pin, and the top 500 ps from the pin to its own register. The
+partition's SDC therefore sets 500 ps of input and output delay on every port
+but the clock, counted with ``at_mean_arrival clk_core``.
+
+Minimum delays are 0, so the partition holds its inputs against its own mean
+arrival. The top's registers may clock up to the domain skew away from that
+mean, and hold across the boundary is checked at the top with the partition's
+timing model.
+
+In ``shift`` the top's ports have 5 ns each way, and its wiring to a partition
+takes at most 1 ns more. The partition's shift SDC sets 6 ns on every port,
+which leaves it 3.7 ns of the 10 ns period.
+
+Flow and sign-off
+-----------------
+
+Sign-off reads the ``func`` file with ``scan_enable`` held at 0 and the
+``shift`` file with it at 1. The flows read the ``func`` file with
+``FLOW_SCAN_FREE`` set in the environment, which leaves ``scan_enable`` free.
+Repair then sees the shift paths, which run on ``clk_core`` in both modes, and
+fixes their hold.
