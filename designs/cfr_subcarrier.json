@@ -1,26 +1,68 @@
 {
   "top": "cfr_subcarrier",
-  "files": ["rtl/common/*.sv", "rtl/partition/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/partition/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.941176, "target_ns": 0.941176}
+    {
+      "port": "clk_core",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "jaslo_cfr_tb",
-    "files": ["rtl/top/*.sv", "tb/*.sv"],
+    "files": [
+      "rtl/top/*.sv",
+      "tb/cfr_tb_common_pkg.sv",
+      "tb/cfr_model_pkg.sv",
+      "tb/cfr_channel_pkg.sv",
+      "tb/cfr_tb_partition_pkg.sv",
+      "tb/cfr_tb_monitor_pkg.sv",
+      "tb/cfr_tb_apb.sv",
+      "tb/jaslo_cfr_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_subcarrier_0",
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=tracking +seed=2",
+      "+test=context +seed=3",
+      "+test=conflicts +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_pclk +seed=6",
+      "+test=reset_min +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=schedule +seed=9",
+      "+test=registers +seed=10"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/cfr_model_pkg.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/cfr_subcarrier/config.mk", "sdc": ["constraints/cfr_subcarrier.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cfr_subcarrier/config.mk",
+    "sdc": [
+      "constraints/cfr_subcarrier.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
