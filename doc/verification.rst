@@ -134,3 +134,108 @@ Where the documents leave a choice, the bench takes the reading below.
   but that never ran is not counted.
 - Wait states are not checked for a core access that starts within 400 ns of the end of an APB
   reset, since the acknowledge of an abandoned access may still be pending.
+
+Checkers against planted faults
+-------------------------------
+
+Each checker was seen to fail once on a fault planted in a scratch copy, with the top renamed and
+wrapped in a port-level fault injector. No fault is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - First error
+   * - one bit of ``eq_error`` flipped in one cycle
+     - ``workload``
+     - ``eq_error[2]`` mismatch in that cycle
+   * - one bit of ``fec_data`` flipped for 100 cycles
+     - ``workload``
+     - FEC word mismatch
+   * - ``fec_valid`` hidden for one word
+     - ``workload``
+     - FEC word mismatch
+   * - ``fec_data`` changed while ``fec_ready`` is low
+     - ``backpressure``
+     - FEC word changed while ``fec_ready`` was low
+   * - one bit of ``mac_report`` flipped
+     - ``workload``
+     - MAC report word mismatch
+   * - one bit of ``apb_prdata`` flipped on ``TIMING_GAIN``
+     - ``registers``
+     - read data mismatch
+   * - ``apb_pslverr`` forced on ``ID``
+     - ``registers``
+     - read completed with ``apb_pslverr``
+   * - one extra wait state on ``ID``
+     - ``registers``
+     - wait states
+   * - ``fec_clk`` inverted for one cycle
+     - ``workload``
+     - divider phase sequence
+   * - ``fec_valid`` held 3 ns after ``rst_core_n`` falls
+     - ``reset_core``
+     - valids did not fall with ``rst_core_n``
+   * - ``eq_error`` nonzero in reset
+     - ``reset_core``
+     - ``eq_error`` in core reset
+   * - first ``eq_slot_start`` hidden from the block
+     - ``workload``
+     - ``eq_error`` mismatch at the first burst
+   * - ``SCHED_ERRORS`` read one high
+     - ``schedule``
+     - counter mismatch
+   * - ``BANK_CONFLICTS`` read one high
+     - ``conflicts``
+     - counter mismatch
+   * - one bit of ``CTX_DATA1`` flipped on reads
+     - ``registers``
+     - mailbox read mismatch
+   * - ``STATUS`` slot count bit flipped
+     - ``workload``
+     - ``STATUS`` slot count
+
+The checks that a run reached its purpose (mu wrap and phase end in ``tracking``, a late load in
+``conflicts``, both valids waiting in ``reset_core``) were not tried with a planted fault.
+
+Results
+-------
+
+Built with Verilator 5.046 against the committed RTL (cab8b1b). Every run fails on the first item
+below, and five fail on the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time
+     - Failures besides the FEC latency
+   * - ``workload`` (seeds 1 and 11)
+     - 0.5 s each
+     - mailbox reads
+   * - ``tracking``
+     - 0.8 s
+     - mailbox reads
+   * - ``context``
+     - 1.2 s
+     - mailbox reads
+   * - ``conflicts``, ``reset_core``, ``reset_pclk``, ``backpressure``, ``schedule``
+     - 0.3 to 0.4 s
+     - none
+   * - ``reset_min``
+     - 2.1 s
+     - none
+   * - ``registers``
+     - 0.3 s
+     - mailbox reads after the timer was armed
+
+- Every FEC word is taken 4 ``clk_core`` cycles after the later of its symbols left the partitions,
+  against 2 in the bench's reading of "FEC egress" (first at cycle 10101 of ``workload``).
+- Once the timer has been armed, a mailbox read completes without ``apb_pslverr`` but
+  ``CTX_DATA0`` to ``CTX_DATA3`` keep the last staged write (``registers`` cycle 11669, leaf 200,
+  expected 0x604d145983a41d8cbe00e30719b7c8a1, seen 0xe2fb3eda16fec038a9052275a6cc6eea). Reads
+  before the first ARM return the stored word.
+
+The figures from ``workload`` are ``symbols_per_cycle`` 8.000 and ``error_latency_cycles`` 12. All
+eleven runs take about 7 s together.

@@ -55,12 +55,14 @@ package cfr_tb_common_pkg;
   string test_name = "";
 
   localparam int PRINT_LIMIT = 40;
+  int printed_count = 0;
 
   function automatic void fail(string message);
     error_count++;
-    if (error_count <= PRINT_LIMIT)
+    printed_count++;
+    if (printed_count <= PRINT_LIMIT)
       $display("ERROR cycle %0d: %s", core_cycle, message);
-    else if (error_count == PRINT_LIMIT + 1)
+    else if (printed_count == PRINT_LIMIT + 1)
       $display("ERROR further errors are counted but not printed");
   endfunction
 

@@ -195,7 +195,7 @@ module jaslo_cfr_tb;
   longint clear_start_cycle = -100000;
 
   // Divider
-  int divider_phase = -1;
+  int divider_phase = 3;
   bit divider_left_stop = 1;
 
   // Figures
@@ -487,10 +487,6 @@ module jaslo_cfr_tb;
       2'b10: phase = 2;
       default: phase = 3;
     endcase
-    if (divider_phase < 0) begin
-      divider_phase = phase;
-      return;
-    end
     if (!rst_core_n) begin
       if (phase != (divider_phase + 1) % 4 && !(phase == 3 && divider_phase == 3))
         fail($sformatf("divider went from phase %0d to %0d in reset (fec_clk %b, mac_clk %b)",
@@ -530,17 +526,20 @@ module jaslo_cfr_tb;
     trace("rst_core_n falls");
     core_fall_ns = $realtime;
     edges_in_reset = 0;
-    core_reset_seen = 1;
     core_reset_state();
     #0.01;
     if (fec_valid !== 1'b0 || mac_valid !== 1'b0)
       fail($sformatf("fec_valid %b and mac_valid %b did not fall with rst_core_n", fec_valid, mac_valid));
   end
 
+  // The divider is followed from the first release on, when it must wait at phase 3.
   always @(posedge rst_core_n) begin
     trace("rst_core_n rises");
     core_rise_ns = $realtime;
     edges_since_release = 0;
+    core_reset_seen = 1;
+    divider_phase = 3;
+    divider_left_stop = 0;
     clear_start_cycle = core_cycle;
     store.clear(core_cycle);
   end
