@@ -44,7 +44,8 @@
       "+test=reset_min +seed=7",
       "+test=backpressure +seed=8",
       "+test=schedule +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=workload +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -111,7 +111,7 @@ Minimum reset lengths:
      - Minimum low time
      - What it must cover
    * - ``rst_core_n``
-     - 64 ``clk_core`` cycles (60.3 ns)
+     - 64 ``clk_core`` cycles (60.24 ns)
      - divider synchronizer and stop (6 cycles), the ``clk_div4`` reset synchronizer (2 ``clk_div4``
        cycles, which run until the divider stops), and the ``pclk`` side seeing the reset through its
        synchronizer and closing an access in flight (3 ``pclk`` cycles, 30 ns) before the core side
@@ -507,7 +507,10 @@ The entries run from 0 to ``SCHED_LAST`` and wrap. While the timer runs, a word 
 ``eq_slot_start`` high that is not the first word of a slot counts in ``ALIGN_ERRORS`` and changes
 nothing. ``CONTROL.STOP`` stops the timer at once. While the timer is stopped or armed, ``slot_guard`` is high
 for every partition, so the guard of entry 0 is already high when its first word arrives and runs to
-its word 31. STOP opens such a guard at once (after one word with the guard low, if it was high), so
+its word 31. ARM lowers the guard for one word and raises it again, which opens a guard with entry 0's
+``slot_active`` and ``slot_keep``, so the partitions take the prefetched leaves at its resume edge.
+The guard then stays high until the word with ``eq_slot_start``. Because an ARM write completes on
+APB only after its effect, that word comes well after the resume edge. STOP opens such a guard at once (after one word with the guard low, if it was high), so
 the leaves that were running are saved, written back and reported at its save. A partition whose
 ``ctx_next`` still holds an unused load is given ``slot_active`` in that guard and uses it up, so
 that no later load meets a full ``ctx_next``. ARM clears the slot count, the first slot after ARM is
@@ -572,8 +575,9 @@ Words pass through a four-word FIFO to the valid/ready interface on ``fec_clk``.
 ``fec_clk`` edge with ``fec_valid`` and ``fec_ready`` high. ``fec_ready`` may be low for at most four
 ``clk_div2`` cycles in a slot. The output register holds one word beyond the FIFO, so with every
 partition in a burst four low cycles drop nothing and each further low cycle drops one word. A word
-that finds the FIFO full is dropped whole and counted in ``FEC_DROPS``. Without back-pressure a word
-reaches ``fec_data`` one ``clk_div2`` cycle after the two ``clk_core`` cycles that it packs.
+that finds the FIFO full is dropped whole and counted in ``FEC_DROPS``. Without back-pressure a word is
+on ``fec_data`` four ``clk_core`` cycles (two ``clk_div2`` cycles) after the later of its two symbols
+left the partitions' output registers.
 
 MAC report
 ----------
