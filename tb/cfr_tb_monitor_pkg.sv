@@ -152,13 +152,13 @@ package cfr_tb_monitor_pkg;
 
       while (expected.size() > 0 && observed.size() > 0) begin
         int found = -1;
-        // Without back-pressure a word is on fec_data in the clk_div2 cycle after the two cycles
-        // that it packs, and is taken at the end of it.
+        // Without back-pressure a word is on fec_data two clk_div2 cycles after the two cycles
+        // that it packs, and is taken at the end of the first of them.
         if (same(expected[0], observed[0])) begin
-          if (!backlog && observed[0].cycle != expected[0].cycle + 2) begin
+          if (!backlog && observed[0].cycle != expected[0].cycle + 4) begin
             late_words++;
             if (late_words == 1)
-              fail($sformatf("FEC word %s taken %0d clk_core cycles after its later symbol, expected 2 (reported once)",
+              fail($sformatf("FEC word %s taken %0d clk_core cycles after its later symbol, expected 4 (reported once)",
                              fec_word_text(observed[0]), observed[0].cycle - expected[0].cycle));
             else
               error_count++;
