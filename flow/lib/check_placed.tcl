@@ -26,10 +26,15 @@ foreach line [split $log \n] {
 }
 
 # PLACEMENT
-if {[catch {check_placement -verbose} result]} {
-    lappend failures "placement: $result"
-} elseif {$result ne "" && $result != 0} {
-    lappend failures "placement: $result violations"
+# Cells are legal only after detailed placement. CHECK_LEGAL=0 leaves them out
+# for a globally placed database, and macros are judged either way.
+set legal [expr {![info exists ::env(CHECK_LEGAL)] || $::env(CHECK_LEGAL)}]
+if {$legal} {
+    if {[catch {check_placement -verbose} result]} {
+        lappend failures "placement: $result"
+    } elseif {$result ne "" && $result != 0} {
+        lappend failures "placement: $result violations"
+    }
 }
 
 set block [ord::get_db_block]
@@ -75,9 +80,13 @@ foreach inst [$block getInsts] {
 if {$supplies == 0} {
     lappend failures "supply: no supply pin found"
 }
+
+# Cells off their rows touch no rail, so a globally placed grid is checked as a
+# floorplan's.
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
-        if {[catch {check_power_grid -net [$net getName]} result]} {
+        set grid_options [expr {$legal ? {} : {-floorplanning}}]
+        if {[catch {check_power_grid -net [$net getName] {*}$grid_options} result]} {
             lappend failures "supply: [$net getName]: $result"
         }
     }

@@ -1,0 +1,3 @@
+# SUPPLIES
+# Repair buffers have no supply connection yet.
+global_connect

@@ -1,0 +1,81 @@
+# PARTITION FLOW
+# ORFS runs cfr_subcarrier from flow/cfr_subcarrier/config.mk into
+# build/flow/cfr_subcarrier. Each stage target leaves its database in the results
+# folder there, and the next stage starts from it.
+SUBCARRIER_CONFIG := $(abspath flow/cfr_subcarrier/config.mk)
+SUBCARRIER_WORK := $(abspath $(BUILD)/flow/cfr_subcarrier)
+SUBCARRIER_RESULTS := $(SUBCARRIER_WORK)/results/asap7/cfr_subcarrier/base
+SUBCARRIER_CORES ?= 8
+
+# DFFHQx4 has no scan twin, and RVT is kept out of mapping and repair. The
+# platform resets DONT_USE_CELLS, so the whole list is given on the command line.
+SUBCARRIER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+SUBCARRIER_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SUBCARRIER_CONFIG) \
+    WORK_HOME=$(SUBCARRIER_WORK) NUM_CORES=$(SUBCARRIER_CORES) DONT_USE_CELLS='$(SUBCARRIER_DONT_USE)'
+
+SUBCARRIER_RTL := $(wildcard rtl/partition/*.sv) rtl/common/cfr_clock_gate.sv
+SUBCARRIER_FLOORPLAN_TCL := flow/cfr_subcarrier/setup.tcl flow/cfr_subcarrier/floorplan.tcl \
+    flow/cfr_subcarrier/pdn.tcl flow/lib/pins.tcl flow/lib/scan.tcl
+SUBCARRIER_GLOBAL_TCL := flow/cfr_subcarrier/setup.tcl flow/cfr_subcarrier/place.tcl flow/lib/scan.tcl \
+    flow/lib/check_placed.tcl
+SUBCARRIER_PLACE_TCL := flow/cfr_subcarrier/resize.tcl flow/cfr_subcarrier/detail_place.tcl \
+    flow/lib/check_placed.tcl flow/lib/report_placed.tcl
+SUBCARRIER_CHECK = $(SUBCARRIER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/check_placed.tcl
+
+.PHONY: synth-cfr_subcarrier floorplan-cfr_subcarrier globalplace-cfr_subcarrier place-cfr_subcarrier \
+    early-cfr_subcarrier picture-cfr_subcarrier clean-cfr_subcarrier
+synth-cfr_subcarrier: $(SUBCARRIER_RESULTS)/1_synth.v
+floorplan-cfr_subcarrier: $(SUBCARRIER_RESULTS)/2_floorplan.odb
+globalplace-cfr_subcarrier: $(SUBCARRIER_RESULTS)/3_3_place_gp.odb
+place-cfr_subcarrier: $(SUBCARRIER_RESULTS)/3_place.odb
+
+# SYNTHESIS
+# ORFS does not track its own settings, so synthesis starts afresh whenever the
+# configuration, the RTL or the constraints change. Sign-off reads the netlist
+# as 1_synth.v.
+$(SUBCARRIER_RESULTS)/1_synth.v: $(SUBCARRIER_CONFIG) $(SUBCARRIER_RTL) constraints/cfr_subcarrier.func.sdc
+	$(SUBCARRIER_FLOW) clean_synth
+	$(SUBCARRIER_FLOW) synth
+	cp $(SUBCARRIER_RESULTS)/1_2_yosys.v $@
+
+# FLOORPLAN
+# Pins, scan flops, taps and the power grid.
+$(SUBCARRIER_RESULTS)/2_floorplan.odb: $(SUBCARRIER_RESULTS)/1_synth.v $(SUBCARRIER_FLOORPLAN_TCL)
+	$(SUBCARRIER_FLOW) do-floorplan
+
+# GLOBAL PLACEMENT
+# Global placement and scan chains, then the checks that stop the flow:
+# constraints that match nothing, unconstrained endpoints, misplaced macros and
+# unconnected supplies.
+$(SUBCARRIER_RESULTS)/3_3_place_gp.odb: $(SUBCARRIER_RESULTS)/2_floorplan.odb $(SUBCARRIER_GLOBAL_TCL)
+	$(SUBCARRIER_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(SUBCARRIER_CHECK) RUN_LOG_NAME_STEM=3_3_check CHECK_ODB=$@ CHECK_LEGAL=0 \
+	    || { mv $@ $(@:.odb=-failed.odb); exit 1; }
+
+# PLACEMENT
+# Setup repair, legalization, the same checks with legal cells, and the report.
+$(SUBCARRIER_RESULTS)/3_place.odb: $(SUBCARRIER_RESULTS)/3_3_place_gp.odb $(SUBCARRIER_PLACE_TCL)
+	$(SUBCARRIER_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(SUBCARRIER_CHECK) RUN_LOG_NAME_STEM=3_7_check CHECK_ODB=$@ \
+	    || { mv $@ $(@:.odb=-failed.odb); exit 1; }
+	$(SUBCARRIER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/report_placed.tcl RUN_LOG_NAME_STEM=3_8_report \
+	    REPORT_ODB=$@
+
+# EARLY SIGN-OFF
+# The globally placed database, with its chains and taps, against the
+# partition's constraints and tap rule, as CI runs it.
+early-cfr_subcarrier: $(SUBCARRIER_RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) run signoff/cfr_subcarrier.toml --early $<
+
+clean-cfr_subcarrier:
+	rm -rf $(SUBCARRIER_WORK)
+
+# PICTURE
+# A small PNG of the placed partition, for the run records.
+SUBCARRIER_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+
+picture-cfr_subcarrier: $(SUBCARRIER_RESULTS)/3_place.odb
+	ODB_FILE=$< DEF_FILE=$(SUBCARRIER_WORK)/placed.def openroad -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
+	$(PYTHON_EXE) flow/lib/picture.py $(SUBCARRIER_WORK)/placed.def $(SUBCARRIER_WORK)/placed.png $(SUBCARRIER_LEFS)
