@@ -889,7 +889,7 @@ module jaslo_cfr_tb;
     logic [127:0] word;
     bit error;
     longint start = core_cycle;
-    apb_access(0, ADDR_CTX_COMMAND, 32'(leaf), data, error);
+    apb_access(1, ADDR_CTX_COMMAND, 32'(leaf), data, error);
     if (apb.abandoned)
       return;
     if (error) begin
@@ -1474,13 +1474,17 @@ module jaslo_cfr_tb;
 
     for (int k = 0; k < 12; k++) begin
       int leaf = 4 * rng.range(100, 127) + rng.range(0, 3);
+      logic [31:0] staged;
+      longint issued;
       apb_access(1, ADDR_SCHED_DATA0, rng.next(), data, error);
-      apb_access(1, ADDR_CTX_DATA0, rng.next(), data, error);
+      staged = rng.next();
+      apb_access(1, ADDR_CTX_DATA0, staged, data, error);
+      issued = core_cycle;
       fork
         begin
           case (k % 3)
             0: apb_access(0, ADDR_STATUS, '0, data, error);
-            1: apb_access(0, ADDR_CTX_COMMAND, 32'(leaf), data, error);
+            1: apb_access(1, ADDR_CTX_COMMAND, 32'(leaf), data, error);
             default: apb_access(1, ADDR_CTX_COMMAND, MAILBOX_WRITE | 32'(leaf), data, error);
           endcase
         end
@@ -1497,7 +1501,7 @@ module jaslo_cfr_tb;
       expect_read(ADDR_CTX_DATA0, '0, "CTX_DATA0 after the APB reset");
       if (k % 3 == 2) begin
         // The abandoned write may or may not have been done.
-        store.write(leaf, store.latest_word(leaf), core_cycle, core_cycle);
+        store.write(leaf, {96'd0, staged}, issued, 64'd1 << 40);
         check_leaf(leaf);
       end
     end
