@@ -38,6 +38,11 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
+# The SRAMs have a typical view only, so they are derated 10% each way.
+set srams [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
+
 # DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -79,10 +84,10 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {apb_prdata* apb_pready apb_pslv
 
 # SCAN PORTS
 # The chains carry nothing in functional mode. They are timed on clk_core with
-# no outside budget, so that they stay constrained without an exception.
-set_input_delay {*}$core_edge -max 0 [get_ports {scan_enable scan_in*}]
+# a small outside budget, so that they stay constrained without an exception.
+set_input_delay {*}$core_edge -max 100 [get_ports {scan_enable scan_in*}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_enable scan_in*}]
-set_output_delay {*}$core_edge -max 0 [get_ports scan_out*]
+set_output_delay {*}$core_edge -max 100 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
 # RESETS

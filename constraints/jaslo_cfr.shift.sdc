@@ -21,6 +21,11 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_core pclk fec_clk mac_clk}]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
+# The SRAMs have a typical view only, so they are derated 10% each way.
+set srams [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
+
 # DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

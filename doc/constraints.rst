@@ -105,12 +105,14 @@ forwarded clocks at their pins. Minimum delays are 0.
      - 5 ns
    * - ``scan_enable``, ``scan_in``, ``scan_out``
      - ``clk_core`` (chain 35 on ``pclk`` in ``shift``)
-     - 0
+     - 100 ps
      - 5 ns
 
 In ``func`` the chains carry nothing, and ``scan_enable`` is held at 0. The scan
-ports are still timed against ``clk_core``, with no outside budget, so that they
-need no exception.
+ports are still timed against ``clk_core``, with a small outside budget, so that
+they need no exception.
+
+The SRAMs have a typical view only and are derated 10% each way.
 
 Exceptions
 ----------

@@ -85,7 +85,9 @@ passed after global placement and after detailed placement.
 ``signoff run --early`` on the globally placed database passed lock,
 placement, exceptions and constrained in both modes, and failed sdc only
 because the partition's sign-off configuration gives no port budgets, drivers
-or loads yet.
+or loads yet. With entries for the budgets of the constraints note (500 ps in
+``func``, 6 ns in ``shift``, ``BUFx4_ASAP7_75t_R`` and 5 fF) in a copy of that
+configuration, every early check passed.
 
 Run times
 ---------
