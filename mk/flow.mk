@@ -24,11 +24,12 @@ SUBCARRIER_PLACE_TCL := flow/cfr_subcarrier/resize.tcl flow/cfr_subcarrier/detai
 SUBCARRIER_CHECK = $(SUBCARRIER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/check_placed.tcl
 
 .PHONY: synth-cfr_subcarrier floorplan-cfr_subcarrier globalplace-cfr_subcarrier place-cfr_subcarrier \
-    early-cfr_subcarrier picture-cfr_subcarrier clean-cfr_subcarrier
+    cts-cfr_subcarrier early-cfr_subcarrier picture-cfr_subcarrier clean-cfr_subcarrier
 synth-cfr_subcarrier: $(SUBCARRIER_RESULTS)/1_synth.v
 floorplan-cfr_subcarrier: $(SUBCARRIER_RESULTS)/2_floorplan.odb
 globalplace-cfr_subcarrier: $(SUBCARRIER_RESULTS)/3_3_place_gp.odb
 place-cfr_subcarrier: $(SUBCARRIER_RESULTS)/3_place.odb
+cts-cfr_subcarrier: $(SUBCARRIER_RESULTS)/4_cts.odb
 
 # SYNTHESIS
 # ORFS does not track its own settings, so synthesis starts afresh whenever the
@@ -61,6 +62,12 @@ $(SUBCARRIER_RESULTS)/3_place.odb: $(SUBCARRIER_RESULTS)/3_3_place_gp.odb $(SUBC
 	    || { mv $@ $(@:.odb=-failed.odb); exit 1; }
 	$(SUBCARRIER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/report_placed.tcl RUN_LOG_NAME_STEM=3_8_report \
 	    REPORT_ODB=$@
+
+# CLOCK TREE
+# The tree, then setup and hold repair against the port budgets read again on
+# the built tree.
+$(SUBCARRIER_RESULTS)/4_cts.odb: $(SUBCARRIER_RESULTS)/3_place.odb flow/cfr_subcarrier/clock.tcl
+	$(SUBCARRIER_FLOW) do-cts
 
 # EARLY SIGN-OFF
 # The globally placed database, with its chains and taps, against the

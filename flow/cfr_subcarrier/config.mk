@@ -51,3 +51,8 @@ export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export POST_RESIZE_TCL = $(BLOCK_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/detail_place.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 10
