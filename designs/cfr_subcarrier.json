@@ -50,7 +50,10 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/cfr_model_pkg.sv",
-  "macros": [],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/cfr_subcarrier/config.mk",
