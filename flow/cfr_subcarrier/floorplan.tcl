@@ -5,7 +5,7 @@ source $::env(PROJECT_ROOT)/flow/cfr_subcarrier/setup.tcl
 # is mirrored). From north to south: the equalizer word and its error, the
 # slot flags, the context buses bit by bit with load and save side by side, the
 # symbol and status to the spine's gearbox and report, configuration, reset and
-# test. The clock pin sits at mid-edge, so its tree starts from the centre.
+# test. The clock pin sits at the middle of the edge, where its tree starts.
 set order [concat \
     [port_bits eq_sample*] \
     [port_bits eq_error*] \
