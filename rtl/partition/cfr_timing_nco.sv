@@ -9,13 +9,16 @@ module cfr_timing_nco (
   output logic               phase_limit     // the saturation clamps the sum at this edge
 );
 
-  logic signed [24:0] sum;
+  logic signed [23:0] sum;
+  logic signed [23:0] limit;
   logic signed [23:0] phase_next;
 
-  assign sum = 25'(timing_phase + rate);
-
-  assign phase_next  = (sum[24] == sum[23]) ? sum[23:0] : {sum[24], {23{~sum[24]}}};
-  assign phase_limit = sum[24] != sum[23];
+  // The sum overflows only when both operands have the same sign and the sum's sign differs, and
+  // the clamp then takes the operands' sign, so the clamp value does not wait for the carry chain.
+  assign sum         = timing_phase + rate;
+  assign limit       = {timing_phase[23], {23{~timing_phase[23]}}};
+  assign phase_limit = (timing_phase[23] == rate[23]) && (sum[23] != timing_phase[23]);
+  assign phase_next  = phase_limit ? limit : sum;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
