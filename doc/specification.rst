@@ -241,7 +241,9 @@ The Horner steps use ``mu8`` as an unsigned number and keep every bit, so no ste
 - E4: h1 = d1 + ((h2 * mu8) >>> 8), ``s14``
 - E5: h0 = d0 + ((h1 * mu8) >>> 8), then y = sat_10(h0)
 
-The interpolant y is ``s10`` and equals twice the sample scale. ``d1``, ``d2`` and ``d0`` are carried
+The interpolant y is ``s10`` and equals twice the sample scale. With ``s8`` samples the Horner sums
+stay within h2 of +-1531, h1 of +-597 and h0 of +-322 (rounding included), so the final saturation
+never clamps and the sums may be built to those widths. ``d1``, ``d2`` and ``d0`` are carried
 beside the Horner chain to the stage that uses them. ``mu8`` is registered at E2 and follows the
 chain.
 
