@@ -35,12 +35,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # FLOORPLAN
-# The core holds the 6,360 um2 of cells after global placement (run 01) at 58%.
-# Its aspect fills the top's height with four rows of partitions. Pins and scan
-# flops are set in FOOTPRINT_TCL, which runs ahead of the floorplan's repair
-# and keeps ORFS from placing the pins again.
-export DIE_AREA = 0 0 114.48 97.74
-export CORE_AREA = 0.54 0.54 113.94 97.2
+# The core holds the 5,840 um2 of cells after global placement and repair
+# (run 04) at 58%. Its aspect fills the top's height with four rows of
+# partitions. Pins and scan flops are set in FOOTPRINT_TCL, which runs ahead of
+# the floorplan's repair and keeps ORFS from placing the pins again.
+export DIE_AREA = 0 0 109.512 93.96
+export CORE_AREA = 0.54 0.54 108.972 93.42
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
