@@ -14,6 +14,26 @@ sdc = ["constraints/cfr_subcarrier.func.sdc"]
 name = "shift"
 sdc = ["constraints/cfr_subcarrier.shift.sdc"]
 
+# PORT BUDGETS
+# Derived in the constraints note: the top's registers face every partition port one clk_core
+# period away, with clk_core delivered early by the partition's own insertion.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 # SCAN
 [[inserted]]
 hold = { scan_enable = 0 }
