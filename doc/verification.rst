@@ -20,7 +20,7 @@ Testbench
    * - ``tb/cfr_tb_common_pkg.sv``
      - register map, error log, random source, schedule entries, context store, value histories
    * - ``tb/cfr_tb_partition_pkg.sv``
-     - the bench's copy of one partition, with late-load candidates
+     - the bench's copy of one partition, with late-load candidates and the steps kept across a STOP
    * - ``tb/cfr_tb_monitor_pkg.sv``
      - FEC and MAC monitors
    * - ``tb/cfr_tb_apb.sv``
@@ -56,6 +56,15 @@ short slot before), the bench follows the partition with one candidate model for
 the load can still arrive. ``eq_error`` removes every candidate that it contradicts, and the one that
 remains gives the late loads that ``BANK_CONFLICTS`` must count.
 
+A STOP written while leaves run in a burst takes effect somewhere inside its APB access, and the
+bench cannot tell the word from the ports in advance. It therefore keeps a copy of every partition
+model and the word that it took in each step of the access, and steps the models on as if the slot
+went on. Some 17 words after the access has completed, it replays the copies from each step in turn
+with the stop guard high (after one low word if the guard was high already) and ``slot_active`` low,
+and takes the first step from which the replayed ``eq_error`` of all eight partitions equals what
+was seen. No such step is an error. The replayed models then give the held-back FEC symbols, the
+saved contexts that are written back and the MAC report words of the stop guard.
+
 Runs
 ----
 
@@ -85,8 +94,10 @@ Runs
    * - ``conflicts``
      - Leaves of bank 0 rotating over the partitions, three, four, six and eight at one guard, and a
        swap in a minimum-length slot. Checks the hold, its release and ``BANK_CONFLICTS``, and fails
-       unless a late load occurred.
-     - protocol rule 8; DR4
+       unless a late load occurred. Then eight other leaves of bank 0 in one entry, so that two guards
+       each write back eight leaves of the bank whose loads the partitions wait for. Those loads were
+       prefetched in the slot before and must be on time.
+     - protocol rules 6 and 8; DR4
    * - ``reset_core``
      - ``rst_core_n`` alone in mid-burst with both valids waiting, a mailbox write and a register read
        in the first ``pclk`` cycle after it, the clear, the kept schedule. Then 16 minimum-length
@@ -107,22 +118,26 @@ Runs
    * - ``schedule``
      - Mailbox write in the first cycle after the core reset and during the clear, misplaced and
        missing ``eq_slot_start``, a duplicate leaf and a short slot, 40 commits from the current entry
-       to four ahead at random ``pclk`` phases in minimum-length slots.
+       to four ahead at random ``pclk`` phases in minimum-length slots. Idle partitions name leaves
+       that run on an active one, which is not a duplicate.
      - "Slot timing in the top", "Schedule entry", "Schedule commit"; DR6, DR14, R2
    * - ``registers``
      - Reset values, read and write with reserved bits, byte offsets, write-only and read-only
        registers, counters cleared by a write, every unlisted range, ARM and STOP, mailbox in every
-       bank.
-     - "APB registers", "Context mailbox"
+       bank. Then traffic with a pilot threshold of 0 and gain shifts of 9 and 10, STOP in the pilot
+       of a burst, mailbox reads of the leaves that it wrote back, and ARM from the stop guard into a
+       schedule that loads those leaves again.
+     - "APB registers", "Slot timing in the top" (STOP and ARM)
 
 Readings of the specification
 -----------------------------
 
 Where the documents leave a choice, the bench takes the reading below.
 
-- While the timer is armed, the partitions are driven as if ``slot_guard`` were low, so that the first
-  word of entry 0 opens a guard whose resume edge takes the prefetched leaves. Read literally, the
-  guard would stay high from ARM into entry 0 and the first slot would have no edge G.
+- The guard that ARM opens is placed in the word after the ARM write completes, and the first slot's
+  loads are given to the models at its edge G+33. The RTL drops the guard when the prefetches of
+  entry 0 are queued, which the ports do not show. No output depends on that word while no
+  partition is live, and the guard then runs on into entry 0 as "Slot timing in the top" states.
 - A commit at three entries ahead of the timer may be refused or written, because the entry seen
   from ``pclk`` may trail by one slot. Three ahead is checked for consistency only, nearer entries
   must be refused and further ones written.
@@ -199,43 +214,68 @@ wrapped in a port-level fault injector. No fault is committed.
 The checks that a run reached its purpose (mu wrap and phase end in ``tracking``, a late load in
 ``conflicts``, both valids waiting in ``reset_core``) were not tried with a planted fault.
 
+Mutants
+-------
+
+The sign-off mutant check passes its bars on both configurations, ``signoff/jaslo_cfr.toml`` and
+``signoff/cfr_subcarrier.toml`` (which draws inside the partitions). The survivors of the current
+draws were answered with the cases above. The RTL was read only to see what each mutant changes,
+and every check that was added is a rule of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught now by
+   * - ``cfr_schedule.sv:96``, partition 6 taken as active in the duplicate check
+     - ``schedule``, idle partitions that name a running leaf
+   * - ``cfr_schedule.sv:293``, no prefetch for partition 7
+     - ``conflicts``, the load that the arbiter then reads after eight write-backs is late
+   * - ``cfr_slot_timer.sv:110``, ARM that finds the guard high does not drop it
+     - ``registers``, no edge G for entry 0 after the STOP
+   * - ``cfr_slot_timer.sv:77``, STOP taken again while its request is held
+     - ``registers``, the guard falls again after the stop and no step explains ``eq_error``
+   * - ``cfr_pilot_correlator.sv:125``, detection flag updated outside the first CORDIC step
+     - ``registers``, detection reported for the stopped pilot
+   * - ``cfr_loop_filter.sv:24``, bit 3 of the carrier ``kp`` stuck at 0
+     - ``registers``, carrier ``kp`` of 9
+
+These survive, and no test is expected to reach them:
+
+- ``cfr_farrow.sv:90`` and ``cfr_timing_detector.sv:40`` change the saturation of ``y`` and of
+  ``timing_error``. With ``s8`` samples the Catmull-Rom weights sum to at most 1.25 in magnitude, so
+  ``h0`` stays within -320 to 317 (checked over every ``mu8`` and every extreme sample pattern), and
+  ``timing_error`` stays within 12,800 of zero. Neither clamp is ever reached. The proof settles the
+  Farrow ones within its minute in some runs and not in others.
+- ``cfr_burst_control.sv:113`` changes ``take_port`` only for a ``ctx_load`` at the resume edge while
+  ``ctx_next`` is valid. Protocol rules 6 and 7 exclude that load.
+- ``cfr_core_regs.sv:186`` loads ``command_select`` in every cycle but the capture. The select is a
+  ``pclk`` register that changes one ``pclk`` cycle before the request rises and is held until the
+  acknowledge, so the value in ``EXECUTE`` is the same.
+- In the partition, the cancel of a save or resume by a new edge G (``cfr_sample_window.sv:38``) and
+  the reset of the CORDIC sequence at the save (``cfr_pilot_correlator.sv:95``) show only when the
+  edge G of a STOP or ARM falls on one exact ``clk_core`` edge, G+11 or G+33 of the guard before or
+  the end of a pilot. An APB write cannot be placed that closely.
+
 Results
 -------
 
-Built with Verilator 5.046 against the committed RTL (cab8b1b). Every run fails on the first item
-below, and five fail on the second.
+Built with Verilator 5.046 against the RTL of fb5a679, every run ends with ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Time
-     - Failures besides the FEC latency
    * - ``workload`` (seeds 1 and 11)
-     - 0.5 s each
-     - mailbox reads
-   * - ``tracking``
-     - 0.8 s
-     - mailbox reads
-   * - ``context``
-     - 1.2 s
-     - mailbox reads
-   * - ``conflicts``, ``reset_core``, ``reset_pclk``, ``backpressure``, ``schedule``
-     - 0.3 to 0.4 s
-     - none
+     - 0.4 and 0.9 s
+   * - ``tracking``, ``context``, ``backpressure``
+     - 0.6 to 0.8 s
+   * - ``conflicts``, ``registers``, ``reset_core``, ``reset_pclk``, ``schedule``
+     - 0.3 to 0.5 s
    * - ``reset_min``
-     - 2.1 s
-     - none
-   * - ``registers``
-     - 0.3 s
-     - mailbox reads after the timer was armed
+     - 2.2 s
 
-- Every FEC word is taken 4 ``clk_core`` cycles after the later of its symbols left the partitions,
-  against 2 in the bench's reading of "FEC egress" (first at cycle 10101 of ``workload``).
-- Once the timer has been armed, a mailbox read completes without ``apb_pslverr`` but
-  ``CTX_DATA0`` to ``CTX_DATA3`` keep the last staged write (``registers`` cycle 11669, leaf 200,
-  expected 0x604d145983a41d8cbe00e30719b7c8a1, seen 0xe2fb3eda16fec038a9052275a6cc6eea). Reads
-  before the first ARM return the stored word.
-
-The figures from ``workload`` are ``symbols_per_cycle`` 8.000 and ``error_latency_cycles`` 12. All
-eleven runs take about 7 s together.
+The STOP of ``registers`` takes effect 43 cycles after its setup phase, with pilot symbol 9 (slot
+word 41), and ``conflicts`` holds 8 late loads. The figures from ``workload`` are ``symbols_per_cycle``
+8.000 and ``error_latency_cycles`` 12. All eleven runs take 7.5 s together.

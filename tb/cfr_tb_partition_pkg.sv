@@ -21,6 +21,17 @@ package cfr_tb_partition_pkg;
     endfunction
   endclass
 
+  // One step of a partition while a STOP may take effect: the model before the step, the word
+  // and guard it was given, and eq_error as expected and as seen.
+  class cfr_tb_step;
+    cfr_partition_model state;
+    logic [63:0] word;
+    bit guard;
+    logic [39:0] expected;
+    logic [39:0] seen;
+    longint cycle;
+  endclass
+
   // The bench's copy of one partition. Where a load may come after the resume edge, the arbiter's
   // bank order decides the cycle, which the ports do not show. The partition is then followed
   // with one candidate for each cycle in which the load can still arrive, and eq_error removes
@@ -175,6 +186,18 @@ package cfr_tb_partition_pkg;
       candidates[0].symbols.delete();
       candidates[0].latencies.delete();
       return 1;
+    endfunction
+
+    // Takes a model replayed from an earlier step. The symbols held back from that step on are
+    // replaced by the replayed ones.
+    function void rewrite(cfr_partition_model model, int first, symbol_t replayed [$]);
+      symbol_t kept [$];
+      for (int i = 0; i < first && i < candidates[0].symbols.size(); i++)
+        kept.push_back(candidates[0].symbols[i]);
+      foreach (replayed[i])
+        kept.push_back(replayed[i]);
+      candidates[0].model = model;
+      candidates[0].symbols = kept;
     endfunction
 
     // Forces a choice when a partition is still unresolved where its state must be known.

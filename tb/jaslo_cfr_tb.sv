@@ -2,6 +2,7 @@ module jaslo_cfr_tb;
   import cfr_tb_common_pkg::*;
   import cfr_tb_monitor_pkg::*;
   import cfr_tb_partition_pkg::*;
+  import cfr_model_pkg::cfr_partition_model;
   import cfr_channel_pkg::cfr_leaf_transmitter;
 
   // PORTS
@@ -94,6 +95,7 @@ module jaslo_cfr_tb;
   localparam int LATE_FORWARDS = 3;       // forwarded write-backs in one bank that may push a load late
   localparam int WRITE_BACK_CYCLES = 160; // clk_core cycles in which a queued write-back is surely done
   localparam int READ_MARGIN = 80;        // clk_core cycles around a core access for its capture
+  localparam int STOP_SETUP_WORD = -1;    // a STOP set up here lands about 41 words later, in the pilot
 
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -167,6 +169,14 @@ module jaslo_cfr_tb;
   bit misplaced_request = 0;
   bit omit_slot_start = 0;
   bit stop_gap = 0;
+  bit arm_gap = 0;                        // ARM drops the guard for one word
+  int arm_words = -1;                     // words since the guard that ARM opened
+  bit arm_loaded = 0;                     // the first slot's leaves came with that guard
+  bit stop_window = 0;                    // a STOP in a burst may have taken effect
+  bit stop_resolve = 0;
+  bit stop_guard_before = 0;
+  longint stop_setup_cycle = 0;
+  cfr_tb_step stop_steps [PARTITIONS][$];
   int entry_index = 0;
   int word_index = 0;
   int slot_words = 0;
@@ -257,6 +267,7 @@ module jaslo_cfr_tb;
       word_index++;
       if (word_index == slot_words) begin
         entry_index = (entry_index >= sched_last) ? 0 : entry_index + 1;
+        arm_loaded = 0;
         begin_slot();
         slot_start = 1;
       end
@@ -278,13 +289,16 @@ module jaslo_cfr_tb;
     end
 
     // SAMPLES
-    // The guard is high while the timer is stopped, and STOP reopens it after one low word. While
-    // the timer is armed it is taken as low, so that the first word of entry 0 opens the guard
-    // whose resume edge takes the prefetched leaves.
-    guard = timer_running ? word_index < GUARD_WORDS : !timer_armed;
-    if (stop_gap)
+    // The guard is high while the timer is stopped or armed. STOP and ARM reopen it after one
+    // low word, and the guard that ARM opens runs on into entry 0.
+    guard = timer_running ? word_index < GUARD_WORDS : 1;
+    if (stop_gap || (timer_armed && arm_gap)) begin
       guard = 0;
+      arm_words = -1;
+    end else if (timer_armed && arm_words <= RESUME_WORD)
+      arm_words++;
     stop_gap = 0;
+    arm_gap = 0;
     for (int p = 0; p < PARTITIONS; p++) begin
       if (timer_running && !entry_has_error(slot_entry) && slot_entry.active[p])
         words[p] = transmitter_word(slot_entry.leaf[p]);
@@ -294,21 +308,38 @@ module jaslo_cfr_tb;
     end
 
     // SAVE, LOADS AND RESUME
-    if (timer_running && word_index == LOAD_WORD)
+    if (timer_running && word_index == LOAD_WORD && !arm_loaded)
       prepare_loads();
 
     for (int p = 0; p < PARTITIONS; p++) begin
-      bit load_now = timer_running && word_index == LOAD_WORD && plan_active[p] && !plan_keep[p];
+      bit load_now = plan_active[p] && !plan_keep[p] &&
+                     ((timer_running && word_index == LOAD_WORD && !arm_loaded) ||
+                      (timer_armed && arm_words == LOAD_WORD));
       logic [127:0] load_word = load_now ? load_for(p) : '0;
       logic [39:0] expected;
       logic [39:0] seen = eq_error[40 * p +: 40];
+      cfr_tb_step record;
+      if (stop_window) begin
+        cfr_partition_model model = partition[p].model();
+        record = new();
+        record.state = new model;
+        record.word = words[p];
+        record.guard = guard;
+        record.cycle = core_cycle;
+      end
       partition[p].step(words[p], guard, guard && plan_active[p], guard && plan_keep[p], load_now,
                         load_word, core_cycle);
-      if (!partition[p].check(seen, core_cycle, expected))
+      if (stop_window) begin
+        record.expected = partition[p].model().eq_error;
+        record.seen = seen;
+        stop_steps[p].push_back(record);
+      end else if (!partition[p].check(seen, core_cycle, expected))
         fail($sformatf("eq_error[%0d] (bits %0d:%0d) expected 0x%010h, seen 0x%010h", p, 40 * p + 39,
                        40 * p, expected, seen));
     end
 
+    if (timer_armed && arm_words == LOAD_WORD)
+      arm_loaded = 1;
     if (timer_running && word_index == SAVE_WORD)
       save_slot();
     if (timer_running && word_index == RESUME_WORD)
@@ -316,7 +347,9 @@ module jaslo_cfr_tb;
         if (plan_late[p])
           partition[p].start_spawning();
 
-    collect_symbols();
+    if (stop_resolve)
+      resolve_stop();
+    collect_symbols(stop_window);
     count_late_loads();
   endfunction
 
@@ -431,11 +464,13 @@ module jaslo_cfr_tb;
   endfunction
 
   // Pairs the partitions' symbols with the fec_clk level of their cycle for the FEC monitor.
-  function automatic void collect_symbols();
+  function automatic void collect_symbols(bit hold = 0);
     symbol_t symbols [$];
     longint latencies [$];
     pending_levels.push_back(fec_clk);
     pending_cycles.push_back(core_cycle);
+    if (hold)
+      return;
     for (int p = 0; p < PARTITIONS; p++)
       if (partition[p].take(symbols, latencies)) begin
         foreach (symbols[i])
@@ -468,6 +503,85 @@ module jaslo_cfr_tb;
       pending_symbols[p].delete();
     pending_levels.delete();
     pending_cycles.delete();
+  endfunction
+
+  // STOP IN A BURST
+  // The bench cannot see in which cycle of its APB access a STOP takes effect. It steps the
+  // partitions on as if the slot went on and records every step. Afterwards it looks for the
+  // first step from which a stop guard explains eq_error of every partition. That guard is high
+  // from its word on, after one low word if the guard was high already, with slot_active low.
+  function automatic bit replay_stop(int p, int first, output cfr_partition_model model,
+                                     output symbol_t symbols [$]);
+    bit gap = first == 0 ? stop_guard_before : stop_steps[p][first - 1].guard;
+    bit fits = 1;
+    model = new stop_steps[p][first].state;
+    symbols.delete();
+    for (int i = first; i < stop_steps[p].size(); i++) begin
+      symbol_t symbol;
+      model.step(stop_steps[p][i].word, !(gap && i == first), 0, 0, 0, '0);
+      if (model.eq_error !== stop_steps[p][i].seen)
+        fits = 0;
+      symbol.valid = model.sym_valid;
+      symbol.start = model.sym_burst_start;
+      symbol.data = model.sym_data;
+      symbols.push_back(symbol);
+    end
+    return fits;
+  endfunction
+
+  function automatic void resolve_stop();
+    int steps = stop_steps[0].size();
+    int first_change = steps - 1;
+    int chosen = -1;
+    cfr_partition_model replayed [PARTITIONS];
+    symbol_t replay_symbols [PARTITIONS][$];
+    mac_group_t group;
+
+    // The guard can have risen at most 16 words before eq_error first left the running models.
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int i = 0; i < first_change; i++)
+        if (stop_steps[p][i].seen !== stop_steps[p][i].expected)
+          first_change = i;
+    for (int k = first_change > 16 ? first_change - 16 : 0; k <= first_change && chosen < 0; k++) begin
+      bit fits = 1;
+      for (int p = 0; p < PARTITIONS && fits; p++)
+        fits = replay_stop(p, k, replayed[p], replay_symbols[p]);
+      if (fits)
+        chosen = k;
+    end
+    if (chosen < 0) begin
+      fail($sformatf("eq_error after STOP fits no word at which its guard could have risen (first change in cycle %0d)",
+                     stop_steps[0][first_change].cycle));
+      chosen = first_change;
+      for (int p = 0; p < PARTITIONS; p++)
+        void'(replay_stop(p, chosen, replayed[p], replay_symbols[p]));
+    end
+    note($sformatf("STOP set up in cycle %0d took effect with the word of cycle %0d, slot word %0d",
+                   stop_setup_cycle, stop_steps[0][chosen].cycle, word_index - (steps - 1 - chosen)));
+    for (int p = 0; p < PARTITIONS; p++)
+      partition[p].rewrite(replayed[p], chosen, replay_symbols[p]);
+    status.set(stop_steps[0][chosen].cycle, 0);
+
+    // The stop guard's save writes back and reports every leaf that was running.
+    group.slot = slot_number;
+    group.cycle = core_cycle;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [127:0] save = partition[p].model().ctx_save;
+      if (ran_leaf[p] < 0)
+        continue;
+      group.words.push_back({4'(group.slot), 3'(p), save[121:113], save[95:80], save[111:96],
+                             partition[p].model().rpt_status});
+      store.write(ran_leaf[p], save, stop_steps[0][chosen].cycle, core_cycle + WRITE_BACK_CYCLES);
+      ran_leaf[p] = -1;
+      plan_active[p] = 0;
+      plan_keep[p] = 0;
+    end
+    mac.add_group(group);
+
+    for (int p = 0; p < PARTITIONS; p++)
+      stop_steps[p].delete();
+    stop_window = 0;
+    stop_resolve = 0;
   endfunction
 
   // DIVIDER
@@ -556,6 +670,9 @@ module jaslo_cfr_tb;
   function automatic void core_reset_state();
     timer_armed = 0;
     timer_running = 0;
+    arm_gap = 0;
+    arm_words = -1;
+    arm_loaded = 0;
     start_request = 0;
     misplaced_request = 0;
     word_index = 0;
@@ -985,11 +1102,19 @@ module jaslo_cfr_tb;
     if (timer_armed || timer_running)
       return;
     timer_armed = 1;
+    arm_gap = 1;
+    arm_loaded = 0;
     slot_number = 0;
+    slot_entry = schedule[0];
     status.set(core_cycle, 32'h2);
     slot_count.set(core_cycle, 0);
-    for (int p = 0; p < PARTITIONS; p++)
+    for (int p = 0; p < PARTITIONS; p++) begin
       ran_leaf[p] = -1;
+      plan_active[p] = entry_runs(slot_entry, p);
+      plan_keep[p] = 0;
+      plan_source[p] = -1;
+      plan_late[p] = 0;
+    end
   endtask
 
   task automatic stop();
@@ -1004,6 +1129,36 @@ module jaslo_cfr_tb;
     timer_running = 0;
     stop_gap = 1;
     status.set(core_cycle, 0);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      plan_active[p] = 0;
+      plan_keep[p] = 0;
+    end
+  endtask
+
+  // STOP while leaves run in a burst, with its setup phase at the pclk edge nearest to the given
+  // cycle. The bench resolves the cycle of its effect once the guard that it opened has reached
+  // every output.
+  task automatic stop_in_burst(longint setup_cycle);
+    logic [31:0] data;
+    bit error;
+    foreach (partition[p])
+      if (!partition[p].resolved())
+        fail($sformatf("partition %0d still waits for its load when STOP is written", p));
+    stop_guard_before = timer_running ? word_index < GUARD_WORDS : 1;
+    stop_window = 1;
+    do
+      @(posedge pclk);
+    while (real'(setup_cycle - core_cycle) * period_ns > 15.0);
+    #(1.0);
+    apb_access(1, ADDR_CONTROL, CONTROL_STOP, data, error);
+    stop_setup_cycle = apb.setup_cycle;
+    if (error)
+      fail("write of CONTROL.STOP completed with apb_pslverr");
+    repeat (SAVE_WORD + 4) @(posedge clk_core);
+    timer_armed = 0;
+    timer_running = 0;
+    stop_resolve = 1;
+    wait (!stop_window);
   endtask
 
   // Arms the timer and starts it with eq_slot_start once the first slot's prefetches are done.
@@ -1350,14 +1505,17 @@ module jaslo_cfr_tb;
 
   // BANK CONFLICTS
   // Leaves of bank 0 rotate over the partitions: three, four, six and eight move at one guard,
-  // and two swap in a minimum-length slot.
+  // and two swap in a minimum-length slot. The last entry then brings eight other leaves of
+  // bank 0, so each of its guards writes back eight leaves of the bank that the partitions'
+  // loads share. Those loads were prefetched in the slot before and must be on time.
   task automatic test_conflicts();
     int leaves [$];
     entry_t entries [$];
+    entry_t fresh;
     int rotate [6] = '{3, 4, 6, 8, 2, 0};
     int lengths [6] = '{1000, 1001, 1002, 128, 1003, 700};
-    make_pool(8, 50, 20, 30, leaves);
-    for (int i = 0; i < 8; i++) begin
+    make_pool(16, 50, 20, 30, leaves);
+    for (int i = 0; i < 16; i++) begin
       int leaf = 4 * (10 + 7 * i);
       leaves[i] = leaf;
       make_leaf(leaf, rng.chance(50), real'(rng.range(-20, 20)), 0.0, 1.5);
@@ -1376,9 +1534,15 @@ module jaslo_cfr_tb;
       end
       entries.push_back(entry);
     end
+    fresh = idle_entry(600);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      fresh.active[p] = 1;
+      fresh.leaf[p] = leaves[8 + p];
+    end
+    entries.push_back(fresh);
     bring_up();
     start_traffic(entries, leaves);
-    wait_slots(8);
+    wait_slots(9);
     wait_word(300);
     check_counters();
     foreach (leaves[i])
@@ -1689,8 +1853,13 @@ module jaslo_cfr_tb;
       entry_t entry = idle_entry(128 + rng.range(0, 3));
       entry.active[e % 4] = 1;
       entry.leaf[e % 4] = leaves[e];
-      entry.active[4 + e % 4] = 1;
-      entry.leaf[4 + e % 4] = leaves[8 + e];
+      entry.active[4 + (e + 1) % 4] = 1;
+      entry.leaf[4 + (e + 1) % 4] = leaves[8 + e];
+      // An idle partition may name a leaf that runs elsewhere, which is no duplicate. Over the
+      // eight entries every idle partition names the leaf of every active one.
+      for (int p = 0; p < PARTITIONS; p++)
+        if (!entry.active[p])
+          entry.leaf[p] = entry.leaf[(p % 2 == 0) == (e < 4) ? e % 4 : 4 + (e + 1) % 4];
       entries.push_back(entry);
     end
     entries[3].active[7] = 1;
@@ -1715,9 +1884,11 @@ module jaslo_cfr_tb;
       int target;
       entry_t entry = idle_entry(128 + rng.range(0, 3));
       int leaf_index = rng.range(0, 15);
-      entry.active[rng.range(0, 7)] = 1;
+      int busy = rng.range(0, 7);
+      entry.active[busy] = 1;
       for (int p = 0; p < PARTITIONS; p++)
         entry.leaf[p] = leaves[(leaf_index + p) % 16];
+      entry.leaf[(busy + rng.range(1, 7)) % PARTITIONS] = entry.leaf[busy];
       repeat (rng.range(0, 12)) @(posedge pclk);
       #(real'(rng.range(0, 9)));
       target = (entry_index + offset) % (sched_last + 1);
@@ -1859,6 +2030,56 @@ module jaslo_cfr_tb;
       expect_read(ADDR_CTX_DATA0 + 12'(4 * i), word[32 * i +: 32], "CTX_DATA after a read of CTX_COMMAND");
 
     check_counters();
+    stop_and_rearm();
+  endtask
+
+  // STOP IN A BURST, ARM AGAIN
+  // One entry that repeats, so every leaf stays and no ctx_next is full when STOP arrives in the
+  // pilot of a burst. With a threshold of 0 every pilot that completes is detected, so the
+  // stopped burst is the one that must report no detection. The proportional shifts of 10 and 9
+  // use bit 3 of both kp fields. ARM then finds the stop guard high and must drop it for a word
+  // to open the guard of entry 0, whose leaves come in part from the stop's write-backs.
+  task automatic stop_and_rearm();
+    int leaves [$];
+    int first [$];
+    entry_t entries [$];
+    entry_t entry = idle_entry(700);
+
+    configure('h8A, 'h79, 'h0000);
+    make_pool(16, 50, 30, 40, leaves);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      entry.active[p] = 1;
+      entry.leaf[p] = leaves[p];
+      first.push_back(leaves[p]);
+    end
+    entries.push_back(entry);
+    start_traffic(entries, first);
+    wait_word(entry.length - 40);
+    stop_in_burst(slot_first_cycle + entry.length + STOP_SETUP_WORD);
+    check_status();
+    check_counter(ADDR_SCHED_ERRORS, sched_errors);
+    repeat (WRITE_BACK_CYCLES) @(posedge clk_core);
+    foreach (first[i])
+      check_leaf(first[i]);
+
+    entries.delete();
+    for (int e = 0; e < 2; e++) begin
+      entry = idle_entry(500 + e);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        entry.active[p] = 1;
+        entry.leaf[p] = leaves[8 * (1 - e) + p];
+      end
+      entries.push_back(entry);
+    end
+    load_leaves(leaves[8:15]);
+    program_schedule(entries);
+    start_timer();
+    wait_slots(3);
+    wait_word(300);
+    check_counters();
+    check_status();
+    drain();
+    final_checks();
   endtask
 
   initial begin
