@@ -243,7 +243,8 @@ The Horner steps use ``mu8`` as an unsigned number and keep every bit, so no ste
 
 The interpolant y is ``s10`` and equals twice the sample scale. With ``s8`` samples the Horner sums
 stay within h2 of +-1531, h1 of +-597 and h0 of +-322 (rounding included), so the final saturation
-never clamps and the sums may be built to those widths. ``d1``, ``d2`` and ``d0`` are carried
+never clamps and the sums may be built to those widths. For the same reason ``timing_error`` stays
+within +-12,800 and its ``sat_16`` never clamps either. ``d1``, ``d2`` and ``d0`` are carried
 beside the Horner chain to the stage that uses them. ``mu8`` is registered at E2 and follows the
 chain.
 
@@ -515,7 +516,9 @@ The guard then stays high until the word with ``eq_slot_start``. Because an ARM 
 APB only after its effect, that word comes well after the resume edge. STOP opens such a guard at once (after one word with the guard low, if it was high), so
 the leaves that were running are saved, written back and reported at its save. A partition whose
 ``ctx_next`` still holds an unused load is given ``slot_active`` in that guard and uses it up, so
-that no later load meets a full ``ctx_next``. ARM clears the slot count, the first slot after ARM is
+that no later load meets a full ``ctx_next``. When STOP cuts a guard before its resume edge, the one word with the guard low is a burst symbol
+for the leaves still live, so they are written back again at the stop guard's save, and not reported
+again on the MAC port. ARM clears the slot count, the first slot after ARM is
 slot 1, and a MAC report word carries the number of the slot that it describes. ARM is ignored while
 the timer is armed or running.
 
