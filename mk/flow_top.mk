@@ -45,22 +45,35 @@ place-jaslo_cfr: $(TOP_FAST_LIBS) $(TOP_SETTINGS)
 clean-jaslo_cfr:
 	rm -rf $(TOP_WORK)
 
+# PLACED REPORT AND STOP CHECKS
+# The shared flow scripts on the placed top: cell counts and slack at SS, and
+# the checks that stop a flow (constraints that match nothing, unconstrained
+# endpoints, illegal macros, unconnected supplies).
+.PHONY: report-jaslo_cfr check-placed-jaslo_cfr
+report-jaslo_cfr: place-jaslo_cfr
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/report_placed.tcl RUN_LOG_NAME_STEM=3_8_report \
+	    REPORT_ODB=$(TOP_RESULTS)/3_place.odb
+
+check-placed-jaslo_cfr: place-jaslo_cfr
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/check_placed.tcl RUN_LOG_NAME_STEM=3_7_check \
+	    CHECK_ODB=$(TOP_RESULTS)/3_place.odb
+
 # FLOORPLAN CHECK
-# The partition's globally placed database, as CI builds it, and the top's
-# placed one, against the floorplan and scan targets.
+# Each level's placed database against the floorplan and scan targets. The
+# placed database is the one to judge, since channels and keep-outs are only
+# clear of cells once they are legalized.
 PARTITION_RESULTS := $(abspath $(BUILD)/flow/cfr_subcarrier/results/asap7/cfr_subcarrier/base)
 FLOORPLAN_CHECK = PROJECT_ROOT=$(CURDIR) openroad -exit -no_init -log $(BUILD)/check_floorplan/$(1).log scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-cfr_subcarrier check-floorplan-jaslo_cfr
 check-floorplan: check-floorplan-cfr_subcarrier check-floorplan-jaslo_cfr
 
-check-floorplan-cfr_subcarrier: $(PARTITION_RESULTS)/3_3_place_gp.odb
+check-floorplan-cfr_subcarrier: place-cfr_subcarrier
 	mkdir -p $(BUILD)/check_floorplan
-	CHECK_LEVEL=cfr_subcarrier CHECK_ODB=$< CHECK_REPORTS=$(subst /results/,/reports/,$(PARTITION_RESULTS)) \
+	CHECK_LEVEL=cfr_subcarrier CHECK_ODB=$(PARTITION_RESULTS)/3_place.odb \
+	    CHECK_REPORTS=$(subst /results/,/reports/,$(PARTITION_RESULTS)) \
 	    $(call FLOORPLAN_CHECK,cfr_subcarrier)
 
-# The top is checked after detailed placement, since its channels and
-# keep-outs are only clear of cells once they are legalized.
 check-floorplan-jaslo_cfr: place-jaslo_cfr
 	mkdir -p $(BUILD)/check_floorplan
 	CHECK_LEVEL=jaslo_cfr CHECK_ODB=$(TOP_RESULTS)/3_place.odb \

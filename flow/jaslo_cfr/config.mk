@@ -62,8 +62,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS) $(PARTITION_FAST
 export REMOVE_ABC_BUFFERS = 1
 
 # The outline is 1.5 times as tall as wide and is fixed at RTL freeze.
-export DIE_AREA = 0 0 190 285
-export CORE_AREA = 0.108 0.27 189.892 284.73
+export DIE_AREA = 0 0 268 402
+export CORE_AREA = 0.108 0.27 267.892 401.73
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
 export TAPCELL_TCL = $(TOP_DIR)/tapcell.tcl
@@ -78,8 +78,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-# Global placement leaves some port-side cells over the partitions, up to
-# half a partition from the nearest row, so legalization may move a cell
-# 80 um either way.
+# Global placement and long-wire repair leave some cells over the partitions,
+# up to a partition's width from a row with room, so legalization may move a
+# cell 130 um either way.
 export PLACE_DENSITY = 0.60
-export DETAIL_PLACEMENT_ARGS = -max_displacement {80 80}
+export DETAIL_PLACEMENT_ARGS = -max_displacement {130 130}

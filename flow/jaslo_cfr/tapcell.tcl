@@ -122,3 +122,115 @@ foreach entry [lsort -dictionary -index 0 $clock_cells] {
     incr x [[$inst getMaster] getWidth]
 }
 utl::info FLW 931 "Placed [llength $clock_cells] clock generator cells at mid-height."
+
+# EQUALIZER PORT REGISTERS
+# The equalizer budgets leave about 330 ps inside the block, so each E0 and
+# E10 register is placed in the west strip in the free row nearest its pin,
+# after the row's endcap, and fixed there. Left free, placement pulls some
+# of them toward the partitions and the slot timer.
+proc port_register {bterm} {
+    set net [$bterm getNet]
+    for {set hop 0} {$hop < 4 && $net ne "NULL"} {incr hop} {
+        set next "NULL"
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isSequential]} {
+                    return $inst
+                }
+                if {[llength [$net getITerms]] == 1} {
+                    set next [[lindex [$inst getITerms] end] getNet]
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal]} {
+                            set next [$output getNet]
+                        }
+                    }
+                }
+            }
+        } else {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                return "NULL"
+            }
+            set inst [$driver getInst]
+            if {[[$inst getMaster] isSequential]} {
+                return $inst
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set next [$input getNet]
+                }
+            }
+        }
+        set net $next
+    }
+    return "NULL"
+}
+
+set strip_x1 [expr {round(($west_x - $::env(MACRO_ROWS_HALO_X)) * $dbu)}]
+set strip_taps {}
+foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$inst isPlaced] && [$cell xMin] < $strip_x1} {
+        dict lappend strip_taps [$cell yMin] [$cell xMax]
+    }
+}
+set strip_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $strip_x1 + 1 && [$box yMin] >= round([lindex $rows end] * $dbu) &&
+        [$box yMax] <= round(([lindex $rows 0] + $height) * $dbu)} {
+        set start [$box xMin]
+        if {[dict exists $strip_taps [$box yMin]]} {
+            foreach x [dict get $strip_taps [$box yMin]] {
+                if {$x < [$box xMax] - 1000} {
+                    set start [expr {max($start, $x)}]
+                }
+            }
+        }
+        lappend strip_rows [list [$box yMin] $start [$row getOrient] [$box xMax]]
+    }
+}
+set strip_rows [lsort -integer -index 0 $strip_rows]
+
+set registers {}
+foreach bterm [$block getBTerms] {
+    if {![string match eq_* [$bterm getName]]} {
+        continue
+    }
+    set register [port_register $bterm]
+    if {$register eq "NULL"} {
+        utl::error FLW 933 "No register found behind port [$bterm getName]."
+    }
+    lappend registers [list [[$bterm getBBox] yMin] $register]
+}
+
+set used {}
+foreach entry [lsort -integer -index 0 $registers] {
+    lassign $entry pin_y register
+    set best -1
+    set distance 0
+    set index 0
+    foreach row $strip_rows {
+        lassign $row y start orient end
+        if {![dict exists $used $index] && $start + [[$register getMaster] getWidth] <= $end &&
+            ($best < 0 || abs($y - $pin_y) < $distance)} {
+            set best $index
+            set distance [expr {abs($y - $pin_y)}]
+        }
+        incr index
+    }
+    if {$best < 0} {
+        utl::error FLW 935 "The west strip has no room for [$register getName]."
+    }
+    dict set used $best 1
+    lassign [lindex $strip_rows $best] y start orient
+    $register setOrient $orient
+    $register setLocation $start $y
+    $register setPlacementStatus FIRM
+}
+utl::info FLW 934 "Placed [llength $registers] equalizer port registers in the west strip."
+
