@@ -218,7 +218,7 @@ proc wrong_side {pins box side} {
 # SCAN CHAIN TRACING
 # From a net, through buffers and inverters, to the next SI pin or port.
 proc next_stage {net} {
-    for {set hop 0} {$hop < 8} {incr hop} {
+    for {set hop 0} {$hop < 64} {incr hop} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "OUTPUT"} {
                 return [list port [$bterm getName]]
@@ -322,7 +322,7 @@ proc check_own_chains {chains} {
 
 # A port net reaches an instance pin, directly or through port buffers.
 proc next_stage_to_pin {net pin} {
-    for {set hop 0} {$hop < 8} {incr hop} {
+    for {set hop 0} {$hop < 64} {incr hop} {
         if {[$pin getNet] eq $net} {
             return 1
         }
