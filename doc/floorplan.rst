@@ -1,0 +1,253 @@
+Jaslo-CFR floorplan
+===================
+
+The top level ``jaslo_cfr`` is a 268 by 402 um rectangle, 1.5 times as tall as it is wide. Its
+eight ``cfr_subcarrier`` partitions stand in two columns of four, with a vertical spine between the
+columns that holds the ten SRAMs and most of the top's own logic. Every partition has all of its
+signal pins on the edge that faces the spine. The west column is placed R0 and the east column
+mirrored (MY), so every partition meets the spine the same way and one abstract serves all eight.
+
+The floorplan is built by the scripts in ``flow/jaslo_cfr`` (``floorplan.tcl`` for pins and scan
+flops, ``macros.tcl`` for partitions, SRAMs and keep-outs, ``tapcell.tcl`` for rows, taps and the
+clock root, ``pdn.tcl`` for the grid). They find every object by its master or port name and take
+every size from the abstracts, so a new partition abstract moves the floorplan with it. The
+settings that the scripts share are in ``flow/jaslo_cfr/setup.tcl``.
+
+Arrangement
+-----------
+
+Each row holds two partitions. From north to south, the spine holds:
+
+- rows for the MAC report logic, under the ``mac_*`` pins;
+- four context macros (``fakeram7_128x64``) in one column, banks 0 and 1;
+- the clock root and dividers at mid-height, level with the ``clk_core`` pin, in a 21.6 um gap
+  between the two SRAM groups;
+- the other four context macros, banks 2 and 3;
+- the two schedule macros (``fakeregfile_128x64``) side by side, with rows for the APB registers
+  beside and below them, over the ``apb_*`` pins.
+
+The rest of the top's logic (arbiter, gearbox, slot timer, schedule sequencer) is placed by the
+tool in the spine's rows, most of them in the arbiter strip beside the SRAM column.
+
+The SRAM column stands against the east column, one channel away, and every SRAM is placed R0 so
+that its pins (all on its west edge, on M4) face the arbiter strip between the west column and the
+SRAMs. The context macros block M1 to M4, so the east column's context buses cross them on M6. The
+second schedule macro faces a 6.5 um gap of logic between the two, because two macros back to back
+would leave its pins against the first one's obstruction.
+
+Partition p sits in row p/2, counted from the north, in the west column when p is even and in the
+east column when p is odd. The equalizer hands over partition p's bits at ``eq_sample[64p +: 64]``
+and ``eq_error[40p +: 40]``, so with this order the west edge carries the bus in bit order, and each
+partition's 104 bits leave the edge beside its own row. Placing partitions 0 to 3 in the west column
+would either break the bit order along the edge or send half of the buses up to two rows (about
+200 um) north or south before they turn east. Every other bus of a partition (context, symbol, status,
+configuration) goes to the spine, which both columns reach alike.
+
+The 833 equalizer port registers (E0 of every ``eq_sample`` bit and of ``eq_slot_start``, E10 of
+every ``eq_error`` bit) are placed by the flow in the west strip, each in the free row nearest its
+pin, and fixed there. The equalizer budgets leave about 330 ps inside the block, and placement left
+to itself pulls some of these registers toward the partitions and the slot timer.
+
+The clock generator's cells are placed by the flow in one row at the centre of the spine at
+mid-height and fixed there. The SDC defines the divided clocks on the generator's buffers, so these
+buffers, its clock muxes and the forwarding buffers of ``fec_clk`` and ``mac_clk`` are marked
+``dont_touch`` before the flow removes synthesis buffers.
+
+Sizes
+-----
+
+The outline is derived from the parts. The partition's size is the partition flow's own outline
+(114.48 by 97.74 um, sized from its first synthesis of 45,489 cells). The top's cell area comes from
+the first synthesis of the top RTL and its first placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top cells
+     - Area (um2)
+   * - synthesis, SRAMs and partitions excluded
+     - 33,988
+     - 4,499
+   * - floorplan (scan flops in, synthesis buffers out, ties, taps)
+     -
+     - 5,030
+   * - placement (port buffers, repair and legalization)
+     -
+     - 5,738
+
+The 52% target is met at placement. The placed area depends on the outline, because a wider
+die means longer buses and more repair buffers, so the outline was found by placing and measuring
+(run record 01). The height is set by the partition stack: four partitions and three channels make
+395.0 um, and margins of 3.2 and 3.8 um at the south and north ends give 402 um. The 1.5 ratio
+then fixes the width at 268 um, and the spine takes what the columns and strips leave:
+
+    268 - 3.02 (west strip) - 2 x 114.48 - 1.08 (east strip) = 34.9 um
+
+The rows then offer 11,818 um2 once partitions, SRAMs, keep-outs and channels are taken out. Each
+um of die width, with 1.5 um of height, changes the rows by about 800 um2, a little over half of it
+in the spine and the rest in the north and south margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Reason
+   * - die
+     - 268 x 402 um
+     - 1.5 times as tall as wide, the partition stack plus margins in height
+   * - core
+     - 0.108 um in from the east and west sides, 0.27 um from north and south
+     - keeps rails and straps off the die edge, so the supply pins stay on M9
+   * - partition
+     - 114.48 x 97.74 um
+     - the partition flow's outline at 58%
+   * - west strip
+     - 3.02 um
+     - 833 equalizer port registers, one to a row, and 834 port buffers
+   * - east strip
+     - 1.08 um
+     - FEC port buffers
+   * - channel between partitions
+     - 1.35 um (5 rows)
+     - routing only, under the 12 um limit
+   * - channel east of the SRAM column
+     - 1.35 um
+     - pin escape of the east column on M4 to M6
+   * - spine
+     - 34.9 um between the columns
+     - SRAM column 16.72 um, pin keep-out 1.08 um, channel 1.35 um, arbiter strip 15.7 um
+   * - partition stack
+     - 395.0 um, 3.24 um from the south edge
+     - four partitions and three channels, centred on the row grid
+   * - clock zone
+     - 21.6 um at mid-height
+     - clock root and dividers between the two SRAM groups
+
+The outline follows the partition's. The plan's first outline (182 by 273 um, for partitions of
+about 73 by 66 um and 15,000 top cells) would have left the top at 92% of its 5,620 um2 of rows.
+Any later change of the partition's outline moves the die by the same rule, and the scripts stop
+with an error when the partitions no longer fit.
+
+Pins
+----
+
+Pins stand on the die edge, on M6 on the west and east edges and on M7 on the north and south
+edges, evenly spaced over the span given here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Span
+   * - west
+     - per partition from 0 to 7, ``eq_sample[64p +: 64]`` then ``eq_error[40p +: 40]``, with
+       ``clk_core`` and ``eq_slot_start`` at mid-height
+     - the height of the partition stack
+   * - east
+     - ``fec_data``, ``fec_symbol_valid``, ``fec_burst_start``, ``fec_valid``, ``fec_ready``, with
+       ``fec_clk`` in the middle
+     - the middle half of the edge
+   * - north
+     - ``mac_report``, ``mac_valid``, ``mac_ready``, with ``mac_clk`` in the middle
+     - the width of the spine, centred on the die
+   * - south
+     - scan pairs of the west column's chains, ``rst_core_n``, ``presetn``, ``pclk``, ``apb_*``,
+       ``scan_mode``, ``scan_enable``, chains 32 to 35, scan pairs of the east column's chains
+     - 2.5 times the spine width, centred on the die
+
+Keep-outs, rows and channels
+----------------------------
+
+- Rows keep 0.27 um from a partition's sides and 0.81 um from its top and bottom, so the 1.35 um
+  channels between partitions hold no rows.
+- Every SRAM has a hard placement keep-out of 1.08 um on its pin edge and 0.54 um on its other
+  sides, which leaves room for the M4 pin escape. The hold buffers that the SRAM inputs need stand
+  in the arbiter strip just outside it.
+- The channel between the SRAM column and the east column is a keep-out over the whole height of
+  the partition stack.
+- Rows are cut around the keep-outs before the taps go in, so no tap or endcap stands in one.
+- Legalization may move a cell up to 130 um, because global placement and long-wire repair leave
+  some cells over the partitions, up to a partition's width from a row with room.
+
+Power grid
+----------
+
+The top carries power on M8 and M9 and keeps M6 and M7 free for its buses over the partitions.
+
+- Rails on M1 and M2 under every row of the top, joined to M5 straps (0.12 um, pitch 5.4 um) in the
+  top's own areas.
+- An M8 and M9 mesh over the whole die: straps of 1.6 um at a pitch of 10.8 um for each net. The M9
+  straps are the block's supply pins.
+- Each partition's M5 straps, which are its supply pins, are joined to the M8 straps by via stacks
+  through M6 and M7.
+- M5 straps at a pitch of 2.16 um cross each SRAM's M4 rails and join the M8 straps above.
+- Via arrays from M5 up take a cut pitch of 0.078 um, and M8 to M9 one of 0.114 um, for the kit's
+  cut spacing rules.
+
+The static drop is shared as 2% at the top and 1% in the partition, with 2 mW for each SRAM. The
+top's share is judged at sign-off on the routed database.
+
+Routing layers
+--------------
+
+The top routes signals on M2 to M7 (``MAX_ROUTING_LAYER = M7``) and the partition on M2 to M5. The
+equalizer buses run east over the west column on M6 to the partitions' pins, about 115 um to the
+west column and about 150 um to the east column. The gearbox's 256-bit bus runs east over the east
+column on M6 to the east pins.
+
+Scan
+----
+
+Chains 4p to 4p+3 run through partition p, each to its own port pair on the south edge. The top's
+own flops are swapped to scan flops in the floorplan step (synchronizer stages stay plain), and
+chains 32 to 35 (two on ``clk_core``, one through the divided domains, one on ``pclk``) are
+stitched by the top flow after placement. That stitch is not written yet.
+
+Floorplan check
+---------------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the partition's globally placed
+database and on the top's placed one (after detailed placement, since its channels and keep-outs
+are only clear once cells are legal). It fails on any miss and on anything that it can't read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - utilization
+     - 58% in the partition and 52% of the top's rows, each within 3 points. Standard cells, taps
+       included, over the row area outside keep-outs.
+   * - routing layers
+     - ``MAX_ROUTING_LAYER`` M5 in the partition and M7 at the top, no signal pin above it, supply
+       pins on M5 in the partition and on M9 at the top
+   * - pin sides
+     - every partition signal pin on its spine edge, every top port on its edge as above
+   * - orientation
+     - west column R0 and east column MY, every SRAM R0 with its pins west facing rows of logic, all
+       fixed
+   * - keep-outs
+     - no logic cell within 1.0 um of an SRAM's pin edge or 0.5 um of its other edges
+   * - channels
+     - six channels between stacked partitions, none wider than 12 um, none holding a cell
+   * - scan
+     - four chains in the partition from ``scan_in[k]`` to ``scan_out[k]``, every scan flop on one.
+       Before stitching the check says so and fails only when the flow claims stitched chains. At
+       the top, the partitions' chain ends reach ports ``4p+k``, and chains 32 to 35 as above.
+
+Open points
+-----------
+
+- The partition flow writes no abstract yet. The top's runs use one written from the partition
+  flow's own floorplan database, so the partitions have no timing view and every path into or out of
+  them is untimed. All top figures are estimates until the flow's abstract and Liberty replace it.
+- The top's first synthesis has 33,988 cells, more than twice the 15,000 that the plan estimated
+  (the arbiter alone has 16,048), and the partition 45,489 against 24,000. Both drive the outline,
+  which is 2.2 times the area of the plan's and must be settled before it is frozen.
+- The placed area of the same netlist varied from 6,160 to 7,515 um2 between two placements, with
+  the repair buffers after timing-driven global placement, so the outline is not settled by one
+  run. The last placement is at 63.6% and fails the check.
+- The top's own chains 32 to 35 are not stitched.
