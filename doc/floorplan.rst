@@ -210,8 +210,8 @@ Floorplan check
 ---------------
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the partition's globally placed
-database and on the top's placed one (after detailed placement, since its channels and keep-outs
-are only clear once cells are legal). It fails on any miss and on anything that it can't read.
+database, as CI builds it, and on the top's placed one (after legalization, since its channels and
+keep-outs are only clear of cells then). It fails on any miss and on anything that it can't read.
 
 .. list-table::
    :header-rows: 1

@@ -59,18 +59,18 @@ check-placed-jaslo_cfr: place-jaslo_cfr
 	    CHECK_ODB=$(TOP_RESULTS)/3_place.odb
 
 # FLOORPLAN CHECK
-# Each level's placed database against the floorplan and scan targets. The
-# placed database is the one to judge, since channels and keep-outs are only
-# clear of cells once they are legalized.
+# The partition's globally placed database, as CI builds it, and the top's
+# placed one against the floorplan and scan targets. The top is judged after
+# legalization, since its channels and keep-outs are only clear of cells then.
 PARTITION_RESULTS := $(abspath $(BUILD)/flow/cfr_subcarrier/results/asap7/cfr_subcarrier/base)
 FLOORPLAN_CHECK = PROJECT_ROOT=$(CURDIR) openroad -exit -no_init -log $(BUILD)/check_floorplan/$(1).log scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-cfr_subcarrier check-floorplan-jaslo_cfr
 check-floorplan: check-floorplan-cfr_subcarrier check-floorplan-jaslo_cfr
 
-check-floorplan-cfr_subcarrier: place-cfr_subcarrier
+check-floorplan-cfr_subcarrier: globalplace-cfr_subcarrier
 	mkdir -p $(BUILD)/check_floorplan
-	CHECK_LEVEL=cfr_subcarrier CHECK_ODB=$(PARTITION_RESULTS)/3_place.odb \
+	CHECK_LEVEL=cfr_subcarrier CHECK_ODB=$(PARTITION_RESULTS)/3_3_place_gp.odb \
 	    CHECK_REPORTS=$(subst /results/,/reports/,$(PARTITION_RESULTS)) \
 	    $(call FLOORPLAN_CHECK,cfr_subcarrier)
 
