@@ -1,0 +1,59 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at SS, hold is the worst hold
+slack at SS and FF where the run had a clock tree, and overflow is global placement's. Nothing has
+been routed yet, so there is no DRC count. Figures at placement rest on the SRAMs' typical-only views
+and on unrouted wires, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - ``cfr_subcarrier-01``
+     - placement, no repair
+     - -236.8
+     - -71,157
+     - not run
+     - not recorded
+     - not routed
+     - 6,320 um2, 64.8%
+   * - ``cfr_subcarrier-02``
+     - placement with repair
+     - -7.3
+     - -127
+     - not run
+     - 0.86, 20 tiles
+     - not routed
+     - 58.0%, 54,045 cells
+   * - ``cfr_subcarrier-03``
+     - clock tree (RTL of run 02)
+     - -22.2
+     - -444
+     - 10.9 SS, 9.7 FF
+     - as run 02
+     - not routed
+     - 6,468 um2, 59%, 56,253 cells
+   * - ``cfr_subcarrier-04``
+     - placement with repair (reworked interpolator)
+     - -7.6
+     - -114
+     - not run
+     - 2.09, 18 tiles
+     - not routed
+     - 57.6%, 48,119 cells
+   * - ``jaslo_cfr-01``
+     - placement, partitions as abstracts without timing
+     - -327 (``clk_core``), -770 (``clk_div2``), -3,285 (``clk_div4``)
+     - see record
+     - not run
+     - see record
+     - not routed
+     - 63.6% of the top's rows, 33,988 cells synthesized
