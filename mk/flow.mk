@@ -24,7 +24,7 @@ SUBCARRIER_PLACE_TCL := flow/cfr_subcarrier/resize.tcl flow/cfr_subcarrier/detai
 SUBCARRIER_CHECK = $(SUBCARRIER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/check_placed.tcl
 
 .PHONY: synth-cfr_subcarrier floorplan-cfr_subcarrier globalplace-cfr_subcarrier place-cfr_subcarrier \
-    cts-cfr_subcarrier early-cfr_subcarrier picture-cfr_subcarrier clean-cfr_subcarrier
+    cts-cfr_subcarrier abstract-cfr_subcarrier early-cfr_subcarrier picture-cfr_subcarrier clean-cfr_subcarrier
 synth-cfr_subcarrier: $(SUBCARRIER_RESULTS)/1_synth.v
 floorplan-cfr_subcarrier: $(SUBCARRIER_RESULTS)/2_floorplan.odb
 globalplace-cfr_subcarrier: $(SUBCARRIER_RESULTS)/3_3_place_gp.odb
@@ -68,6 +68,27 @@ $(SUBCARRIER_RESULTS)/3_place.odb: $(SUBCARRIER_RESULTS)/3_3_place_gp.odb $(SUBC
 # the built tree.
 $(SUBCARRIER_RESULTS)/4_cts.odb: $(SUBCARRIER_RESULTS)/3_place.odb flow/cfr_subcarrier/clock.tcl
 	$(SUBCARRIER_FLOW) do-cts
+
+# PARTITION VIEWS
+# The abstract LEF and a Liberty model for each corner, for the top. Each corner
+# is written in a session of its own, since with both loaded the fast model
+# takes the slow corner's clock-to-output. The fast library has its own name so
+# that the top can load both. Until the partition is routed, the views come from
+# its placed database and are estimates.
+SUBCARRIER_VIEWS := $(SUBCARRIER_RESULTS)/cfr_subcarrier.lef $(SUBCARRIER_RESULTS)/cfr_subcarrier_slow.lib \
+    $(SUBCARRIER_RESULTS)/cfr_subcarrier_fast.lib
+SUBCARRIER_VIEW = $(SUBCARRIER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cfr_subcarrier/views.tcl \
+    VIEW_ODB=$(SUBCARRIER_RESULTS)/3_place.odb
+
+abstract-cfr_subcarrier: $(SUBCARRIER_VIEWS)
+
+$(SUBCARRIER_VIEWS) &: $(SUBCARRIER_RESULTS)/3_place.odb flow/cfr_subcarrier/views.tcl
+	rm -f $(SUBCARRIER_VIEWS)
+	$(SUBCARRIER_VIEW) CORNERS=slow VIEW_LEF=1 RUN_LOG_NAME_STEM=3_9_views_slow
+	$(SUBCARRIER_VIEW) CORNERS=fast VIEW_LEF=0 RUN_LOG_NAME_STEM=3_9_views_fast
+	test -s $(SUBCARRIER_RESULTS)/cfr_subcarrier.lef
+	test -s $(SUBCARRIER_RESULTS)/cfr_subcarrier_slow.lib
+	test -s $(SUBCARRIER_RESULTS)/cfr_subcarrier_fast.lib
 
 # EARLY SIGN-OFF
 # The globally placed database, with its chains and taps, against the

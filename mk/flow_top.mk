@@ -21,10 +21,12 @@ $(TOP_LIB_COPIES)/%_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	sed 's/^library(\(.*\))/library(\1_fast)/' $< > $@
 
 # ORFS tracks the hook scripts that it is given, but not the config's
-# values or the settings and procedures that the hooks source, so a change
-# there starts the floorplan afresh.
+# values, the settings and procedures that the hooks source or the partition
+# views, so a change there starts the floorplan afresh. The floorplan takes
+# the partitions' size and pins from the abstract.
 TOP_SETTINGS := $(TOP_WORK)/settings.stamp
-$(TOP_SETTINGS): flow/jaslo_cfr/config.mk flow/jaslo_cfr/setup.tcl flow/lib/pins.tcl flow/lib/scan.tcl
+$(TOP_SETTINGS): flow/jaslo_cfr/config.mk flow/jaslo_cfr/setup.tcl flow/lib/pins.tcl flow/lib/scan.tcl \
+    $(SUBCARRIER_VIEWS)
 	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	mkdir -p $(@D)
 	touch $@

@@ -6,12 +6,14 @@ export DESIGN_NICKNAME = jaslo_cfr
 export PLATFORM = asap7
 
 # PARTITION VIEWS
-# The partition flow writes its abstract here. PARTITION_LEF and the two
-# PARTITION_*_LIB views can be pointed elsewhere on make's command line.
+# make abstract-cfr_subcarrier writes the abstract and one Liberty model for
+# each corner from the partition's placed database. The names are given in
+# full, so that a missing view stops the flow rather than leaving the
+# partitions untimed. Each can be pointed elsewhere on make's command line.
 PARTITION_RESULTS ?= $(PROJECT_ROOT)/build/flow/cfr_subcarrier/results/asap7/cfr_subcarrier/base
 PARTITION_LEF ?= $(PARTITION_RESULTS)/cfr_subcarrier.lef
-PARTITION_SLOW_LIB ?= $(wildcard $(PARTITION_RESULTS)/cfr_subcarrier_slow.lib)
-PARTITION_FAST_LIB ?= $(wildcard $(PARTITION_RESULTS)/cfr_subcarrier_fast.lib)
+PARTITION_SLOW_LIB ?= $(PARTITION_RESULTS)/cfr_subcarrier_slow.lib
+PARTITION_FAST_LIB ?= $(PARTITION_RESULTS)/cfr_subcarrier_fast.lib
 
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
              $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
