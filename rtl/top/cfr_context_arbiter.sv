@@ -62,9 +62,11 @@ module cfr_context_arbiter (
 );
 
   // TIMER EVENTS
-  // The counters are clk_core registers read as single-cycle paths. A save is
-  // acted on in the cycle in which it is first seen, because forwarded
-  // write-backs use that cycle of the resume window.
+  // The counters are clk_core registers read as single-cycle paths, so guard_now
+  // and resume_now arrive late in the cycle and only reach shallow logic. The
+  // save count runs one clk_div4 cycle ahead of the partitions' save and is
+  // registered here first. save_now is then a register in the cycle of the save,
+  // which is the first cycle of the forwarding window.
   logic [2:0] guard_seen;
   logic [2:0] save_seen;
   logic [2:0] resume_seen;
@@ -73,7 +75,6 @@ module cfr_context_arbiter (
   logic       resume_now;
 
   assign guard_now = guard_events != guard_seen;
-  assign save_now = save_events != save_seen;
   assign resume_now = resume_events != resume_seen;
 
   always_ff @(posedge clk_div4) begin
@@ -81,10 +82,12 @@ module cfr_context_arbiter (
       guard_seen <= '0;
       save_seen <= '0;
       resume_seen <= '0;
+      save_now <= 1'b0;
     end else begin
       guard_seen <= guard_events;
       save_seen <= save_events;
       resume_seen <= resume_events;
+      save_now <= save_events != save_seen;
     end
   end
 
@@ -130,8 +133,10 @@ module cfr_context_arbiter (
 
   // A stop that cuts a guard before its resume leaves the old leaves live, and
   // the one-word gap before the stop guard is a burst symbol for them. The stop
-  // guard's save therefore writes every live leaf back again.
-  assign suppress = halt || guard_now || open_flush;
+  // guard's save therefore writes every live leaf back again. A save meets a
+  // rising guard only when a stop cuts the slot, and halt is high then until the
+  // stop guard has been seen, so guard_now is left out of the forwarding decision.
+  assign suppress = halt || open_flush;
   assign planned = next_full | load_busy | prefetch_request | prefetch_wait;
 
   always_comb begin
@@ -386,13 +391,25 @@ module cfr_context_arbiter (
     end
   end
 
+  // The late loads are counted one cycle later, to keep the counter's adder off
+  // the paths from the timer's counters.
+  logic [3:0] late_step;
+
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      late_step <= '0;
+    end else begin
+      late_step <= late_count;
+    end
+  end
+
   cfr_event_counter #(
     .STEP_WIDTH (4)
   ) u_bank_conflicts (
     .clk   (clk_div4),
     .rst_n (rst_div4_n),
     .clear (clear_bank_conflicts),
-    .step  (late_count),
+    .step  (late_step),
     .count (bank_conflicts)
   );
 

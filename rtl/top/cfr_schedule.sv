@@ -350,11 +350,23 @@ module cfr_schedule (
   end
 
   // SCHED_ERRORS
+  // An entry in error is counted one cycle after its guard, to keep the
+  // counter's adder off the paths from the timer's guard count.
+  logic error_step;
+
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      error_step <= 1'b0;
+    end else begin
+      error_step <= guard_open && next_error && !next_flush;
+    end
+  end
+
   cfr_event_counter u_sched_errors (
     .clk   (clk_div4),
     .rst_n (rst_div4_n),
     .clear (clear_sched_errors),
-    .step  (guard_open && next_error && !next_flush),
+    .step  (error_step),
     .count (sched_errors)
   );
 

@@ -23,7 +23,7 @@ module cfr_slot_timer (
   // EVENTS FOR CLK_DIV4
   output logic [2:0]  guard_events,
   output logic        guard_stop,         // the latest guard was opened by a stop
-  output logic [2:0]  save_events,        // partitions saved at G+11
+  output logic [2:0]  save_events,        // counted at G+7 for the save at G+11
   output logic [2:0]  resume_events,      // counted at G+31 for a resume at G+33
   output logic        running,
   output logic [15:0] slot_count,
@@ -231,8 +231,14 @@ module cfr_slot_timer (
 
   // The resume is reported two edges early, so that clk_div4 sees it exactly when
   // a load it registers can no longer reach the partition by G+33.
-  assign save_edge = partition_age == 6'd10;
   assign resume_edge = since_rise == 6'd31;
+
+  // The save is reported four edges early, and the arbiter registers it for one
+  // clk_div4 cycle before acting on it in the cycle of the save. An age of 6
+  // reaches 10 unless the guard rises again within four edges, which can only
+  // follow a drop that is under way, so the guard must be high in all three
+  // stages and stay high.
+  assign save_edge = partition_age == 6'd6 && guard_next && guard && guard_e1 && guard_h1;
 
   // EVENTS
   // An event that falls on a clk_div4 edge is counted one clk_core edge later.
