@@ -21,8 +21,8 @@ module cfr_gearbox (
   output logic [31:0]  fec_drops
 );
 
-  localparam int DEPTH = 4;
-  localparam logic [2:0] FULL = 3'd4;
+  localparam int DEPTH = 5;
+  localparam logic [2:0] FULL = 3'd5;
 
   // INPUT REGISTER
   logic [127:0] input_data;
@@ -94,54 +94,60 @@ module cfr_gearbox (
   assign word_arriving = rst_div2_n && (|word[271:256]);
 
   // FIFO CONTROL
-  // The port register holds the head word, and the FIFO holds up to four
-  // words behind it. A word goes straight to the port register when the FIFO
-  // is empty and the register is free.
-  logic                 output_valid;
-  logic                 output_free;
-  logic [1:0]           write_pointer;
-  logic [1:0]           read_pointer;
-  logic [2:0]           count;
-  logic                 pop;
-  logic                 bypass;
-  logic                 push;
-  logic                 drop;
+  // Five entries in a ring, and the head entry drives the port. fec_ready only
+  // moves the read pointer, so it reaches no wide enable. A word is written
+  // straight into the ring, and it is on the port after the same edge when the
+  // ring is empty.
+  logic       output_valid;
+  logic [2:0] write_pointer;
+  logic [2:0] read_pointer;
+  logic [2:0] count;
+  logic       take;
+  logic       store;
+  logic       drop;
 
-  assign output_free = !output_valid || fec_ready;
-  assign pop = rst_div2_n && output_free && (count != 3'd0);
-  assign bypass = output_free && (count == 3'd0) && word_arriving;
-  assign push = word_arriving && !bypass && ((count != FULL) || pop);
-  assign drop = word_arriving && (count == FULL) && !pop;
+  assign take = output_valid && fec_ready;
+  assign store = word_arriving && ((count != FULL) || take);
+  assign drop = word_arriving && (count == FULL) && !take;
+
+  function automatic logic [2:0] advance(input logic [2:0] pointer);
+    return (pointer == FULL - 3'd1) ? 3'd0 : pointer + 3'd1;
+  endfunction
 
   always_ff @(posedge clk_div2) begin
     if (!rst_div2_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      output_valid <= 1'b0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+      if (store) begin
+        write_pointer <= advance(write_pointer);
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+      if (take) begin
+        read_pointer <= advance(read_pointer);
       end
-      if (push && !pop) begin
+      if (store && !take) begin
         count <= count + 3'd1;
-      end else if (pop && !push) begin
+      end else if (take && !store) begin
         count <= count - 3'd1;
       end
+      output_valid <= store || (count > 3'd1) || (count == 3'd1 && !take);
     end
   end
 
   // FIFO STORAGE
+  // The valid and burst-start bits are reset, so that no qualifier reaches the
+  // port unknown. The data bits are not.
   logic [WORD_BITS-1:0] entry [DEPTH];
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic                 clk_entry;
     logic                 entry_enable;
-    logic [WORD_BITS-1:0] stored;
+    logic [255:0]         stored_data;
+    logic [23:0]          stored_flags;
 
-    assign entry_enable = push && (write_pointer == index);
+    assign entry_enable = (store && write_pointer == index) || !rst_div2_n;
 
     cfr_clock_gate u_entry_gate (
       .clk         (clk_div2),
@@ -151,54 +157,28 @@ module cfr_gearbox (
     );
 
     always_ff @(posedge clk_entry) begin
-      stored <= word;
+      stored_data <= word[255:0];
     end
 
-    assign entry[index] = stored;
-  end
-
-  // PORT REGISTER
-  // The valid and burst-start bits are reset, so that no qualifier reaches the
-  // port unknown. The data bits are not.
-  logic                 clk_output;
-  logic                 output_enable;
-  logic [WORD_BITS-1:0] output_source;
-  logic [255:0]         output_data;
-  logic [23:0]          output_flags;
-
-  assign output_enable = pop || bypass || !rst_div2_n;
-  assign output_source = pop ? entry[read_pointer] : word;
-
-  cfr_clock_gate u_output_gate (
-    .clk         (clk_div2),
-    .enable      (output_enable),
-    .test_enable (scan_enable),
-    .gated_clk   (clk_output)
-  );
-
-  always_ff @(posedge clk_output) begin
-    output_data <= output_source[255:0];
-  end
-
-  always_ff @(posedge clk_output) begin
-    if (!rst_div2_n) begin
-      output_flags <= '0;
-    end else begin
-      output_flags <= output_source[279:256];
+    always_ff @(posedge clk_entry) begin
+      if (!rst_div2_n) begin
+        stored_flags <= '0;
+      end else begin
+        stored_flags <= word[279:256];
+      end
     end
+
+    assign entry[index] = {stored_flags, stored_data};
   end
 
-  always_ff @(posedge clk_div2) begin
-    if (!rst_div2_n) begin
-      output_valid <= 1'b0;
-    end else if (output_free) begin
-      output_valid <= pop || bypass;
-    end
-  end
+  // PORT
+  logic [WORD_BITS-1:0] head;
 
-  assign fec_data = output_data;
-  assign fec_symbol_valid = output_flags[15:0];
-  assign fec_burst_start = output_flags[23:16];
+  assign head = entry[read_pointer];
+
+  assign fec_data = head[255:0];
+  assign fec_symbol_valid = head[271:256];
+  assign fec_burst_start = head[279:272];
 
   // fec_valid falls as soon as the core reset is asserted, because the clk_div2
   // edges that would clear output_valid stop with the divider.
