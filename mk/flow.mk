@@ -70,13 +70,14 @@ $(SUBCARRIER_RESULTS)/4_cts.odb: $(SUBCARRIER_RESULTS)/3_place.odb flow/cfr_subc
 	$(SUBCARRIER_FLOW) do-cts
 
 # PARTITION VIEWS
-# The abstract LEF and a Liberty model for each corner, for the top. Each corner
-# is written in a session of its own, since with both loaded the fast model
-# takes the slow corner's clock-to-output. The fast library has its own name so
-# that the top can load both. Until the partition is routed, the views come from
-# its placed database and are estimates.
+# The abstract LEF and a Liberty model for each corner (the typical one for
+# sign-off only), for the top. Each corner is written in a session of its own,
+# since with several loaded the fast model takes the slow corner's clock to
+# output. Each library has its own name, so that the top can load two. Until
+# the partition is routed, the views come from its placed database and are
+# estimates.
 SUBCARRIER_VIEWS := $(SUBCARRIER_RESULTS)/cfr_subcarrier.lef $(SUBCARRIER_RESULTS)/cfr_subcarrier_slow.lib \
-    $(SUBCARRIER_RESULTS)/cfr_subcarrier_fast.lib
+    $(SUBCARRIER_RESULTS)/cfr_subcarrier_typ.lib $(SUBCARRIER_RESULTS)/cfr_subcarrier_fast.lib
 SUBCARRIER_VIEW = $(SUBCARRIER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cfr_subcarrier/views.tcl \
     VIEW_ODB=$(SUBCARRIER_RESULTS)/3_place.odb
 
@@ -85,10 +86,9 @@ abstract-cfr_subcarrier: $(SUBCARRIER_VIEWS)
 $(SUBCARRIER_VIEWS) &: $(SUBCARRIER_RESULTS)/3_place.odb flow/cfr_subcarrier/views.tcl
 	rm -f $(SUBCARRIER_VIEWS)
 	$(SUBCARRIER_VIEW) CORNERS=slow VIEW_LEF=1 RUN_LOG_NAME_STEM=3_9_views_slow
+	$(SUBCARRIER_VIEW) CORNERS=typ VIEW_LEF=0 RUN_LOG_NAME_STEM=3_9_views_typ
 	$(SUBCARRIER_VIEW) CORNERS=fast VIEW_LEF=0 RUN_LOG_NAME_STEM=3_9_views_fast
-	test -s $(SUBCARRIER_RESULTS)/cfr_subcarrier.lef
-	test -s $(SUBCARRIER_RESULTS)/cfr_subcarrier_slow.lib
-	test -s $(SUBCARRIER_RESULTS)/cfr_subcarrier_fast.lib
+	for view in $(SUBCARRIER_VIEWS); do test -s $$view || { echo "missing $$view"; exit 1; }; done
 
 # EARLY SIGN-OFF
 # The globally placed database, with its chains and taps, against the

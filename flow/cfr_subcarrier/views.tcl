@@ -1,4 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# The partition's configuration lists the slow and fast libraries only. The
+# typical view, which sign-off reads too, takes the same Vt mix at TT.
+if {$::env(CORNERS) eq "typ"} {
+    set ::env(TYP_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) \
+        [string map {PLACEHOLDER SL} $::env(TC_NLDM_LIB_FILES_T)]]
+}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_ODB)
 
