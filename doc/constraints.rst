@@ -205,3 +205,12 @@ Sign-off reads the ``func`` file with ``scan_enable`` held at 0 and the
 ``FLOW_SCAN_FREE`` set in the environment, which leaves ``scan_enable`` free.
 Repair then sees the shift paths, which run on ``clk_core`` in both modes, and
 fixes their hold.
+
+Left free, ``scan_enable`` is also timed for setup as a ``clk_core`` input with
+its 100 ps budget. At the top its unbuffered net reaches about 6,600 pins and
+read -13 ns before placement, which set the timing-driven placer's worst slack
+and left the functional paths without weight. The top's floorplan step therefore
+bounds it with ``set_max_delay 4700 -from scan_enable``, the shift mode's budget
+(10 ns less the 5 ns port delay and 300 ps of uncertainty). The bound lives in
+the flow's own SDC only. Sign-off holds ``scan_enable`` at 0 in ``func`` and
+times it at 10 ns in ``shift``.

@@ -27,8 +27,11 @@ TOP_LIB_COPIES ?= $(PROJECT_ROOT)/build/flow/jaslo_cfr/lib
 MACRO_FAST_LIBS = $(TOP_LIB_COPIES)/fakeram7_128x64_fast.lib \
                   $(TOP_LIB_COPIES)/fakeregfile_128x64_fast.lib
 
+# Synthesis reads ADDITIONAL_LIBS, and the partition's Liberty there would
+# replace the black box of its RTL, which carries a parameter. Its views are
+# read from the corner lists only.
 export ADDITIONAL_LEFS = $(MACRO_LEFS) $(PARTITION_LEF)
-export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PARTITION_SLOW_LIB)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
 
 # SOURCES
 # The partition's RTL is read for its ports only. It stays a black box, and
@@ -63,9 +66,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS) $(PARTITION_FAST
 # removed there instead, and timing is repaired after placement.
 export REMOVE_ABC_BUFFERS = 1
 
-# The outline is 1.5 times as tall as wide and is fixed at RTL freeze.
-export DIE_AREA = 0 0 268 402
-export CORE_AREA = 0.108 0.27 267.892 401.73
+# The outline is 1.5 times as tall as wide and is fixed at RTL freeze. Its
+# height is the stack of four 93.96 um partitions and three channels with about
+# 3.5 um at each end, which keeps the spine at 34.9 um.
+export DIE_AREA = 0 0 258 387
+export CORE_AREA = 0.108 0.27 257.892 386.73
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
 export TAPCELL_TCL = $(TOP_DIR)/tapcell.tcl
@@ -85,3 +90,9 @@ export MAX_ROUTING_LAYER = M7
 # cell 130 um either way.
 export PLACE_DENSITY = 0.60
 export DETAIL_PLACEMENT_ARGS = -max_displacement {130 130}
+
+# The timing-driven passes of global placement only weight nets, and the top
+# is buffered once, by the repair that follows on the final placement. Kept,
+# the passes' buffers were torn out and inserted again (9,409 and 8,219 in the
+# second pass of run 01) while the placement still moved.
+export GPL_KEEP_OVERFLOW = 0

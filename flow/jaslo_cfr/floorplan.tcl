@@ -60,6 +60,15 @@ check_pins_placed
 # SCAN FLOPS
 scan_swap_flops $::scan_enable_port $::scan_keep
 
+# SCAN ENABLE
+# The flow leaves scan_enable free so that shift paths get hold repair, and
+# sign-off holds it low in func. Timed on clk_core, its 6,600-pin net read
+# -13 ns before buffering and set the timing-driven placer's worst slack, which
+# left the functional paths without weight. Its setup is bounded here, in the
+# flow only, by the shift mode's budget: 10 ns less the 5 ns port delay and
+# 300 ps of uncertainty.
+set_max_delay 4700 -from [get_ports $::scan_enable_port]
+
 # CLOCK CELLS
 # The buffers and muxes of the clock generator and the forwarding buffers
 # stay as the RTL built them, because the SDC defines the divided clocks on
