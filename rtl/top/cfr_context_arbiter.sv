@@ -414,36 +414,46 @@ module cfr_context_arbiter (
   );
 
   // LOAD REGISTERS
-  // One gated register of 128 bits per partition, stable for the whole clk_div4
-  // cycle around the one-cycle ctx_load strobe.
-  logic [7:0] load_fire;
+  // A bank delivers to one partition at a time, so the register of 128 bits is
+  // kept per bank, and each partition reads the bank of its latest load. That
+  // bank's register changes at its next delivery, at least one clk_div4 cycle
+  // later, so the word is stable around the one-cycle ctx_load strobe.
+  logic [7:0]   load_fire;
+  logic [511:0] bank_load;
+  logic [31:0]  load_select;     // bit 4q+b: the latest load of q came from bank b
 
-  for (genvar q = 0; q < 8; q++) begin : g_load
-    logic         load_clock;
-    logic [127:0] load_word;
-    logic [127:0] load_register;
-
-    always_comb begin
-      load_word = '0;
-      for (int b = 0; b < 4; b++) begin
-        if (deliver_bank[4*q + b]) begin
-          load_word = load_word | bank_data[128*b +: 128];
-        end
-      end
-    end
+  for (genvar b = 0; b < 4; b++) begin : g_load
+    logic load_clock;
 
     cfr_clock_gate u_load_gate (
       .clk         (clk_div4),
-      .enable      (deliver[q]),
+      .enable      ((read_pending[b] && !read_mailbox[b]) || forwarding[b]),
       .test_enable (scan_enable),
       .gated_clk   (load_clock)
     );
 
     always_ff @(posedge load_clock) begin
-      load_register <= load_word;
+      bank_load[128*b +: 128] <= bank_data[128*b +: 128];
     end
+  end
 
-    assign ctx_load_data[128*q +: 128] = load_register;
+  always_ff @(posedge clk_div4) begin
+    for (int q = 0; q < 8; q++) begin
+      if (deliver[q]) begin
+        load_select[4*q +: 4] <= deliver_bank[4*q +: 4];
+      end
+    end
+  end
+
+  always_comb begin
+    ctx_load_data = '0;
+    for (int q = 0; q < 8; q++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (load_select[4*q + b]) begin
+          ctx_load_data[128*q +: 128] = ctx_load_data[128*q +: 128] | bank_load[128*b +: 128];
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk_div4) begin
