@@ -60,6 +60,13 @@ check-placed-jaslo_cfr: place-jaslo_cfr
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/check_placed.tcl RUN_LOG_NAME_STEM=3_7_check \
 	    CHECK_ODB=$(TOP_RESULTS)/3_place.odb
 
+# EARLY SIGN-OFF
+# The placed top against its constraints and tap rule, with the partitions
+# timed by their views.
+.PHONY: early-jaslo_cfr
+early-jaslo_cfr: place-jaslo_cfr $(SUBCARRIER_VIEWS)
+	$(SIGNOFF) run signoff/jaslo_cfr.toml --early $(TOP_RESULTS)/3_place.odb --out $(BUILD)/signoff/jaslo_cfr.early
+
 # FLOORPLAN CHECK
 # The partition's globally placed database, as CI builds it, and the top's
 # placed one against the floorplan and scan targets. The top is judged after

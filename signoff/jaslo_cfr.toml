@@ -15,6 +15,13 @@ name = "shift"
 sdc = ["constraints/jaslo_cfr.shift.sdc"]
 
 # MACROS
+# The partition's views come from its placed database until it is routed.
+[[macro]]
+name = "cfr_subcarrier"
+lef = "build/flow/cfr_subcarrier/results/asap7/cfr_subcarrier/base/cfr_subcarrier.lef"
+gds = "build/flow/cfr_subcarrier/results/asap7/cfr_subcarrier/base/6_final.gds"
+lib = { slow = "build/flow/cfr_subcarrier/results/asap7/cfr_subcarrier/base/cfr_subcarrier_slow.lib", typical = "build/flow/cfr_subcarrier/results/asap7/cfr_subcarrier/base/cfr_subcarrier_typ.lib", fast = "build/flow/cfr_subcarrier/results/asap7/cfr_subcarrier/base/cfr_subcarrier_fast.lib" }
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
@@ -24,6 +31,14 @@ name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 # SCAN
+# The chains carry nothing in func. Their ports keep the small budget of the
+# functional constraints, so that they are timed without an exception.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
