@@ -1,7 +1,7 @@
 Jaslo-CFR floorplan
 ===================
 
-The top level ``jaslo_cfr`` is a 268 by 402 um rectangle, 1.5 times as tall as it is wide. Its
+The top level ``jaslo_cfr`` is a 258 by 387 um rectangle, 1.5 times as tall as it is wide. Its
 eight ``cfr_subcarrier`` partitions stand in two columns of four, with a vertical spine between the
 columns that holds the ten SRAMs and most of the top's own logic. Every partition has all of its
 signal pins on the edge that faces the spine. The west column is placed R0 and the east column
@@ -57,7 +57,9 @@ Sizes
 -----
 
 The outline is derived from the parts. The partition's size is the partition flow's own outline
-(114.48 by 97.74 um, sized from its first synthesis of 45,489 cells). The top's cell area comes from
+(109.512 by 93.96 um, sized for its reworked interpolator in its run 04). The top reads the
+partition's abstract and Liberty views, which ``make abstract-cfr_subcarrier`` writes from the
+partition's placed database. The top's cell area comes from
 the first synthesis of the top RTL and its first placement:
 
 .. list-table::
@@ -76,15 +78,15 @@ the first synthesis of the top RTL and its first placement:
      -
      - 5,738
 
-The 52% target is met at placement. The placed area depends on the outline, because a wider
-die means longer buses and more repair buffers, so the outline was found by placing and measuring
-(run record 01). The height is set by the partition stack: four partitions and three channels make
-395.0 um, and margins of 3.2 and 3.8 um at the south and north ends give 402 um. The 1.5 ratio
-then fixes the width at 268 um, and the spine takes what the columns and strips leave:
+The 52% target was met at placement with the first outline. The placed area depends on the
+outline, because a wider die means longer buses and more repair buffers, and on where the
+placer's routability loop stops (run records 01 and 02). The height is set by the partition stack: four partitions and three channels make
+379.89 um, and margins of 3.51 and 3.6 um at the south and north ends give 387 um. The 1.5 ratio
+then fixes the width at 258 um, and the spine takes what the columns and strips leave:
 
-    268 - 3.02 (west strip) - 2 x 114.48 - 1.08 (east strip) = 34.9 um
+    258 - 3.02 (west strip) - 2 x 109.512 - 1.08 (east strip) = 34.9 um
 
-The rows then offer 11,818 um2 once partitions, SRAMs, keep-outs and channels are taken out. Each
+The rows then offer 11,325 um2 once partitions, SRAMs, keep-outs and channels are taken out. Each
 um of die width, with 1.5 um of height, changes the rows by about 800 um2, a little over half of it
 in the spine and the rest in the north and south margins.
 
@@ -95,13 +97,13 @@ in the spine and the rest in the north and south margins.
      - Size
      - Reason
    * - die
-     - 268 x 402 um
+     - 258 x 387 um
      - 1.5 times as tall as wide, the partition stack plus margins in height
    * - core
      - 0.108 um in from the east and west sides, 0.27 um from north and south
      - keeps rails and straps off the die edge, so the supply pins stay on M9
    * - partition
-     - 114.48 x 97.74 um
+     - 109.512 x 93.96 um
      - the partition flow's outline at 58%
    * - west strip
      - 3.02 um
@@ -119,7 +121,7 @@ in the spine and the rest in the north and south margins.
      - 34.9 um between the columns
      - SRAM column 16.72 um, pin keep-out 1.08 um, channel 1.35 um, arbiter strip 15.7 um
    * - partition stack
-     - 395.0 um, 3.24 um from the south edge
+     - 379.89 um, 3.51 um from the south edge
      - four partitions and three channels, centred on the row grid
    * - clock zone
      - 21.6 um at mid-height
@@ -241,13 +243,15 @@ keep-outs are only clear of cells then). It fails on any miss and on anything th
 Open points
 -----------
 
-- The partition flow writes no abstract yet. The top's runs use one written from the partition
-  flow's own floorplan database, so the partitions have no timing view and every path into or out of
-  them is untimed. All top figures are estimates until the flow's abstract and Liberty replace it.
+- The partition's views are written from its placed database with ideal clocks, so paths into
+  and out of the partitions are timed at the top, but only as estimates until the partition is
+  routed.
 - The top's first synthesis has 33,988 cells, more than twice the 15,000 that the plan estimated
   (the arbiter alone has 16,048), and the partition 45,489 against 24,000. Both drive the outline,
   which is 2.2 times the area of the plan's and must be settled before it is frozen.
-- The placed area of the same netlist varied from 6,160 to 7,515 um2 between two placements, with
-  the repair buffers after timing-driven global placement, so the outline is not settled by one
-  run. The last placement is at 63.6% and fails the check.
+- The placed area is set by the routability loop of global placement, not by the outline (run
+  record 02). Most of the overflow that the loop sees lies over the partitions, where inflating
+  cells can't clear it, so the loop inflates cells up to its density limit. The same netlist
+  placed at 45.6% and 63.6% in run 01, and at 58.7% in run 02 at 258 by 387 um. Without the loop
+  global placement diverges.
 - The top's own chains 32 to 35 are not stitched.
