@@ -161,6 +161,11 @@ the partitions timed by their views:
      - 0
      -
 
+Paths across the partitions' edges are timed now. The worst into a partition is ``slot_guard``
+(-112.4 ps at ``u_subcarrier_0``, ``clk_core``), the worst out of one ends on the arbiter's load
+registers (-53.7 ps, ``clk_div4``). Hold into the partitions reads over 450 ps of slack, since
+the views carry no clock insertion yet.
+
 .. list-table::
    :header-rows: 1
 
