@@ -62,6 +62,7 @@
   "spec": "doc/specification.rst",
   "model": "tb/cfr_model_pkg.sv",
   "macros": [
+    "cfr_subcarrier",
     "fakeram7_128x64",
     "fakeregfile_128x64"
   ],
