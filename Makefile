@@ -26,13 +26,22 @@ function-%:
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 FUNCTION_CORES ?= 5
 
+# TOP EARLY SIGN-OFF ON ITS NETLIST
+# The top's placement takes about 20 minutes, so CI holds the top's constraints
+# to the limits on its synthesized netlist, with the partitions timed by their views.
+.PHONY: early-jaslo_cfr-netlist
+early-jaslo_cfr-netlist: synth-jaslo_cfr abstract-cfr_subcarrier
+	$(SIGNOFF) run signoff/jaslo_cfr.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/jaslo_cfr.early-netlist
+
 # LANDING CHECKS
-# Three groups side by side: each level's function checks, and the partition's
-# flow through placement with its early sign-off and floorplan check. The top's
-# early sign-off and floorplan check follow the partition, whose abstract they read.
+# Three groups side by side: each level's function checks, and the flow: the
+# partition through global placement with its early sign-off and floorplan
+# check, then its placement and views, and the top's synthesis and early sign-off.
 .PHONY: check
 check:
 	scripts/run_checks.sh \
 	    "top-function:function-jaslo_cfr" \
 	    "partition-function:function-cfr_subcarrier" \
 	    "flow:globalplace-cfr_subcarrier early-cfr_subcarrier check-floorplan-cfr_subcarrier $(CHECK_TOP_FLOW)"
+
+CHECK_TOP_FLOW ?= place-cfr_subcarrier abstract-cfr_subcarrier synth-jaslo_cfr early-jaslo_cfr-netlist

@@ -2,7 +2,7 @@ include = "signoff/jaslo_cfr.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/jaslo_cfr/results/asap7/jaslo_cfr/base/1_synth.v"
+synth = "build/flow/jaslo_cfr/results/asap7/jaslo_cfr/base/1_2_yosys.v"
 odb = "build/flow/jaslo_cfr/results/asap7/jaslo_cfr/base/6_final.odb"
 gds = "build/flow/jaslo_cfr/results/asap7/jaslo_cfr/base/6_final.gds"
 
