@@ -378,28 +378,31 @@ module cfr_context_arbiter (
   // guard that has risen since ends the hold, and the load then goes to ctx_next.
   logic [7:0] late;
   logic [7:0] needs_state;
+
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      needs_state[q] = open_active[q] && !open_keep[q];
+      late[q] = deliver[q] && !guard_now && (hold[q] || (resume_now && needs_state[q] && !next_full[q]));
+    end
+  end
+
+  // The late loads are registered and counted one cycle later, to keep the
+  // count and the counter's adder off the paths from the timer's counters.
+  logic [7:0] late_counted;
   logic [3:0] late_count;
+
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      late_counted <= '0;
+    end else begin
+      late_counted <= late & {8{!open_flush}};
+    end
+  end
 
   always_comb begin
     late_count = '0;
     for (int q = 0; q < 8; q++) begin
-      needs_state[q] = open_active[q] && !open_keep[q];
-      late[q] = deliver[q] && !guard_now && (hold[q] || (resume_now && needs_state[q] && !next_full[q]));
-      if (late[q] && !open_flush) begin
-        late_count = late_count + 4'd1;
-      end
-    end
-  end
-
-  // The late loads are counted one cycle later, to keep the counter's adder off
-  // the paths from the timer's counters.
-  logic [3:0] late_step;
-
-  always_ff @(posedge clk_div4) begin
-    if (!rst_div4_n) begin
-      late_step <= '0;
-    end else begin
-      late_step <= late_count;
+      late_count = late_count + 4'(late_counted[q]);
     end
   end
 
@@ -409,7 +412,7 @@ module cfr_context_arbiter (
     .clk   (clk_div4),
     .rst_n (rst_div4_n),
     .clear (clear_bank_conflicts),
-    .step  (late_step),
+    .step  (late_count),
     .count (bank_conflicts)
   );
 
