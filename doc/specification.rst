@@ -578,8 +578,9 @@ valid symbol is not sent.
 
 Words pass through a four-word FIFO to the valid/ready interface on ``fec_clk``. A word is taken on a
 ``fec_clk`` edge with ``fec_valid`` and ``fec_ready`` high. ``fec_ready`` may be low for at most four
-``clk_div2`` cycles in a slot. The output register holds one word beyond the FIFO, so with every
-partition in a burst four low cycles drop nothing and each further low cycle drops one word. A word
+``clk_div2`` cycles in a slot. The port is driven from the head of the same five-word ring, so with every partition in a burst
+four low cycles drop nothing and each further low cycle drops one word, and ``fec_ready`` moves only
+the read pointer. A word
 that finds the FIFO full is dropped whole and counted in ``FEC_DROPS``. Without back-pressure a word is
 on ``fec_data`` four ``clk_core`` cycles (two ``clk_div2`` cycles) after the later of its two symbols
 left the partitions' output registers.
