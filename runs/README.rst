@@ -57,3 +57,11 @@ and on unrouted wires, so they are estimates.
      - see record
      - not routed
      - 63.6% of the top's rows, 33,988 cells synthesized
+   * - ``jaslo_cfr-02``
+     - placement with partition views, no repair after placement, RTL before the crossing fixes
+     - -279.8 (``clk_core``), -1,528 (``clk_div2``), -2,345 (``clk_div4``)
+     - -19.1 ns, -75.4 ns, -2,658 ns
+     - not run
+     - routability inflation +97.6%
+     - not routed
+     - 58.7% of the top's rows against 52%, 39,070 cells

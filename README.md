@@ -9,7 +9,7 @@ store in eight SRAMs, a 128-slot schedule in two two-clock SRAMs, the prefetch a
 the gearbox to the FEC, the MAC report and the APB registers. It is built in ASAP7 at 1.0625 GHz with
 on-block 2:1 and 4:1 clocks.
 
-![Top-level floorplan: two columns of four partitions around the SRAM spine](runs/jaslo_cfr-01.png)
+![Top-level placement: two columns of four partitions around the SRAM spine](runs/jaslo_cfr-02.png)
 
 **Status: milestone 1 (trial netlist placed on the designed floorplans). Not signed off.** No level
 has been routed, and `signoff` has run only its function, early and coverage checks so far.
@@ -29,8 +29,10 @@ SRAMs' typical-only timing views and on placed, unrouted parasitics, so they are
 | Partition utilization | 58% | 57.6% | `cfr_subcarrier-04` |
 | SLVT share, partition | at most 25% | 2.2% placed, 12.0% after the tree | `cfr_subcarrier-04`, `-03` |
 | Partition cells | about 24,000 | 43,700 synthesized, 48,119 placed | `cfr_subcarrier-04` |
-| Top's own cells | about 15,000 | about 25,700 synthesized | top synthesis, see `runs/jaslo_cfr-01.rst` |
-| Top setup at SS, placed | WNS no worse than -47 ps (milestone 1) | see `runs/jaslo_cfr-01.rst` | `jaslo_cfr-01` |
+| Top's own cells | about 15,000 (ceiling 30,000) | 32,264 synthesized after the crossing fixes, 39,070 placed | top synthesis at `be31cdc`, `jaslo_cfr-02` |
+| Top setup at SS, placed | WNS no worse than -47 ps (milestone 1) | -279.8 ps `clk_core`, -1,528 ps `clk_div2`, -2,345 ps `clk_div4` (RTL before the crossing fixes) | `jaslo_cfr-02` |
+| Top utilization | 52% of the free area | 58.7% | `jaslo_cfr-02` |
+| Top crossing paths after the RTL fixes | single `clk_core` cycle | `clk_div4` WNS +388 ps at synthesis (ideal clocks, partitions as black boxes), not yet placed | synthesis at `be31cdc` |
 | Insertion delay, skew, crossing skew | 595 / 714 ps, 100 ps, 60 ps | partition tree only: 238 ps at SS | `cfr_subcarrier-03`; flat figures not measured |
 | Setup and hold at SS and FF, both modes | no violation | not measured after routing | open (milestone 2) |
 | Static IR drop | 3% per rail (2% top, 1% partition) | not measured | open (milestone 2) |
