@@ -166,54 +166,115 @@ Paths across the partitions' edges are timed now. The worst into a partition is 
 registers (-53.7 ps, ``clk_div4``). Hold into the partitions reads over 450 ps of slack, since
 the views carry no clock insertion yet.
 
+The slot timer and gearbox changes (``21a91c5``, ``5783d91``) landed during the run. The same
+flow on ``5783d91`` placed at 59.0% (6,682 of 11,325 um2, routability inflation +66.2%, 7,209
+repair buffers) with these figures at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - WNS (ps)
+     - TNS (ns)
+     - Failing
+     - Worst path
+   * - ``clk_core``
+     - -192.3
+     - -7.9
+     - 69
+     - ``u_gearbox/input_data[69]`` to ``u_gearbox/hold_data[69]``
+   * - ``clk_div2``
+     - -211.4
+     - -1.2
+     - 10
+     - ``u_gearbox/word[107]`` to ``g_entry[4].stored_data[107]``
+   * - ``clk_div4``
+     - -33.8
+     - -0.1
+     - 7
+     - ``u_subcarrier_7/ctx_save_data[43]`` to ``u_arbiter/g_load[7].load_register[43]``
+   * - ``fec_clk``
+     - -2,110.3
+     - -205.0
+     - 280
+     - ``u_gearbox/read_pointer[1]`` to ``fec_data[57]``
+   * - ``mac_clk``
+     - +1,638.4
+     - 0
+     - 0
+     -
+   * - ``pclk``
+     - +3,205.9
+     - 0
+     - 0
+     -
+
+The arbiter's deep paths are gone, and ``fec_data`` now leaves through the ring's read mux, 2.1 ns
+late against its 847 ps output budget. That database has 40,266 cells, 8,540 of them buffers.
+The picture is of it.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Run 01, 270 x 405
      - Run 01, 268 x 402
-     - Run 02, 258 x 387
+     - Run 02, ``e15c3b0``
+     - Run 02, ``5783d91``
    * - partition (um)
      - 114.48 x 97.74
      - 114.48 x 97.74
+     - 109.512 x 93.96
      - 109.512 x 93.96
    * - partition timing
      - none
      - none
      - placed views
+     - placed views
    * - routability inflation
      - +17.4%
      - +107.2%
      - +97.6%
+     - +66.2%
    * - repair buffers after global placement
      - 2,437
      - 4,172
      - 6,647
+     - 7,209
    * - cells placed (um2)
      - 6,160
      - 7,515
      - 6,649
+     - 6,682
    * - utilization
      - 45.6%
      - 63.6%
      - 58.7%
+     - 59.0%
    * - WNS ``clk_core`` (ps)
      - +194.8
      - -326.8
      - -279.8
+     - -192.3
+   * - WNS ``clk_div2`` (ps)
+     - -253.1
+     - -770.3
+     - -1,527.9
+     - -211.4
    * - WNS ``clk_div4`` (ps)
      - -498.6
      - -3,284.5
      - -2,344.9
+     - -33.8
 
-The placed top has 39,070 cells, 7,978 of them buffers, 6,589 scan flops, and 29.3% LVT,
-51.2% RVT and 19.5% SLVT. ``make check-floorplan-jaslo_cfr`` fails on utilization only
-(58.7%, target 52% within 3 points). The milestone's goal (-47 ps on ``clk_core``, 5% of the
-period on the others) is missed by far. The top flow has no setup repair after placement yet,
-and the worst paths are still logic depth (68 cells from the slot timer into the arbiter's load
-registers, ``fec_ready`` into the gearbox).
+On ``e15c3b0`` the placed top has 39,070 cells, 7,978 of them buffers, 6,589 scan flops, and 29.3% LVT,
+51.2% RVT and 19.5% SLVT. ``make check-floorplan-jaslo_cfr`` fails on utilization only on both
+databases (58.7% and 59.0%, target 52% within 3 points). The milestone's goal (-47 ps on
+``clk_core``, 5% of the period on the others) is missed on every ``clk_core`` family group and on
+``fec_clk``. The top flow has no setup repair after placement yet.
 
-Floorplan to placement took 19 minutes at three cores, 11.5 of them in legalization.
+Floorplan to placement took 19 minutes at three cores on ``e15c3b0``, 11.5 of them in
+legalization, and 22 minutes at four cores on ``5783d91``.
 
 ``make early-jaslo_cfr`` passes every early check on this database once the partition's views
 and the functional scan ports' budget are in ``signoff/jaslo_cfr.toml``:
@@ -235,6 +296,5 @@ Open
 - Global placement without the loop diverges (GPL-0305). The cells over the partitions are the
   first thing to check.
 - The partition views are from placement, with ideal clocks.
-- The slot timer and gearbox changes (``21a91c5``, ``5783d91``), which target the two worst
-  groups, landed during this run and are not in its figures.
+- ``fec_data`` misses its output budget by 2.1 ns through the gearbox's new read mux.
 - Not checked: hold, the clock tree, routing, the drop and the top's own chains.
