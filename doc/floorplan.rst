@@ -253,6 +253,5 @@ Open points
   record 02). Most of the overflow that the loop sees lies over the partitions, where inflating
   cells can't clear it, so the loop inflates cells up to its density limit. The same netlist
   placed at 45.6% and 63.6% in run 01, and the top placed at 58.7% and 59.0% in run 02 at 258 by
-  387 um. Without the loop
-  global placement diverges.
+  387 um. Without the loop global placement diverges.
 - The top's own chains 32 to 35 are not stitched.
