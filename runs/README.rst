@@ -65,3 +65,11 @@ and on unrouted wires, so they are estimates.
      - routability inflation +97.6%
      - not routed
      - 58.7% of the top's rows against 52%, 39,070 cells
+   * - ``jaslo_cfr-02`` (second placement)
+     - placement with partition views, RTL ``5783d91``
+     - -192.3 (``clk_core``), -211.4 (``clk_div2``), -33.8 (``clk_div4``), -2,110 (``fec_clk``)
+     - -7.9 ns, -1.2 ns, -0.1 ns, -205 ns
+     - not run
+     - as above
+     - not routed
+     - 59.0%, 40,266 cells

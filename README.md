@@ -30,8 +30,8 @@ SRAMs' typical-only timing views and on placed, unrouted parasitics, so they are
 | SLVT share, partition | at most 25% | 2.2% placed, 12.0% after the tree | `cfr_subcarrier-04`, `-03` |
 | Partition cells | about 24,000 | 43,700 synthesized, 48,119 placed | `cfr_subcarrier-04` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 32,264 synthesized after the crossing fixes, 39,070 placed | top synthesis at `be31cdc`, `jaslo_cfr-02` |
-| Top setup at SS, placed | WNS no worse than -47 ps (milestone 1) | -279.8 ps `clk_core`, -1,528 ps `clk_div2`, -2,345 ps `clk_div4` (RTL before the crossing fixes) | `jaslo_cfr-02` |
-| Top utilization | 52% of the free area | 58.7% | `jaslo_cfr-02` |
+| Top setup at SS, placed | WNS no worse than -47 ps (milestone 1) | -192.3 ps `clk_core`, -211.4 ps `clk_div2`, -33.8 ps `clk_div4`, -2,110 ps `fec_clk` (output `fec_data` through the gearbox's read mux) | `jaslo_cfr-02`, second placement (RTL `5783d91`) |
+| Top utilization | 52% of the free area | 59.0% | `jaslo_cfr-02`, second placement |
 | Top crossing paths after the RTL fixes | single `clk_core` cycle | `clk_div4` WNS +388 ps at synthesis (ideal clocks, partitions as black boxes), not yet placed | synthesis at `be31cdc` |
 | Insertion delay, skew, crossing skew | 595 / 714 ps, 100 ps, 60 ps | partition tree only: 238 ps at SS | `cfr_subcarrier-03`; flat figures not measured |
 | Setup and hold at SS and FF, both modes | no violation | not measured after routing | open (milestone 2) |
