@@ -13,7 +13,6 @@ include $(sort $(wildcard mk/*.mk))
 help:
 	@echo "make check      the landing checks that CI runs"
 	@echo "make model      Murphi models of the context protocol (outside CI)"
-	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
 
 # FUNCTION
 # Each level has its own out folder, since a run empties it.
