@@ -96,3 +96,6 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {130 130}
 # the passes' buffers were torn out and inserted again (9,409 and 8,219 in the
 # second pass of run 01) while the placement still moved.
 export GPL_KEEP_OVERFLOW = 0
+
+# Setup repair after global placement, with SLVT allowed and its share capped.
+export POST_RESIZE_TCL = $(TOP_DIR)/resize.tcl
