@@ -73,3 +73,11 @@ and on unrouted wires, so they are estimates.
      - as above
      - not routed
      - 59.0%, 40,266 cells
+   * - ``jaslo_cfr-03``
+     - placement with setup repair, RTL ``9644699``
+     - -203.6 (``clk_core``), +65.4 (``clk_div2``), +116.6 (``clk_div4``), -832.0 (``fec_clk``)
+     - -1.4 ns, 0, 0, -37.9 ns
+     - not run
+     - not recorded
+     - not routed
+     - 52.3% of the top's rows, SLVT 20.2%

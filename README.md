@@ -9,7 +9,7 @@ store in eight SRAMs, a 128-slot schedule in two two-clock SRAMs, the prefetch a
 the gearbox to the FEC, the MAC report and the APB registers. It is built in ASAP7 at 1.0625 GHz with
 on-block 2:1 and 4:1 clocks.
 
-![Top-level placement: two columns of four partitions around the SRAM spine](runs/jaslo_cfr-02.png)
+![Top-level placement: two columns of four partitions around the SRAM spine](runs/jaslo_cfr-03.png)
 
 **Status: milestone 1 (trial netlist placed on the designed floorplans). Not signed off.** No level
 has been routed, and `signoff` has run only its function, early and coverage checks so far.
@@ -27,11 +27,11 @@ SRAMs' typical-only timing views and on placed, unrouted parasitics, so they are
 | Carrier loop delay | at most 9 cycles | 7 (bit-exact against the model) | bench, all runs |
 | Partition setup at SS, placed | WNS no worse than -47 ps (milestone 1) | -7.6 ps | `cfr_subcarrier-04` |
 | Partition utilization | 58% | 57.6% | `cfr_subcarrier-04` |
-| SLVT share, partition | at most 25% | 2.2% placed, 12.0% after the tree | `cfr_subcarrier-04`, `-03` |
+| SLVT share | at most 25% | partition 2.2% placed, 12.0% after the tree; top 20.2% placed | `cfr_subcarrier-04`, `-03`, `jaslo_cfr-03` |
 | Partition cells | about 24,000 | 43,700 synthesized, 48,119 placed | `cfr_subcarrier-04` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 32,264 synthesized after the crossing fixes, 39,070 placed | top synthesis at `be31cdc`, `jaslo_cfr-02` |
-| Top setup at SS, placed | WNS no worse than -47 ps (milestone 1) | -192.3 ps `clk_core`, -211.4 ps `clk_div2`, -33.8 ps `clk_div4`, -2,110 ps `fec_clk` (output `fec_data` through the gearbox's read mux) | `jaslo_cfr-02`, second placement (RTL `5783d91`) |
-| Top utilization | 52% of the free area | 59.0% | `jaslo_cfr-02`, second placement |
+| Top setup at SS, placed | WNS no worse than -47 ps (milestone 1) | -203.6 ps `clk_core`, +65.4 ps `clk_div2`, +116.6 ps `clk_div4`, -832 ps `fec_clk` (output `fec_data` through the gearbox's read mux) | `jaslo_cfr-03` |
+| Top utilization | 52% of the free area | 52.3% | `jaslo_cfr-03` |
 | Top crossing paths after the RTL fixes | single `clk_core` cycle | `clk_div4` WNS +388 ps at synthesis (ideal clocks, partitions as black boxes), not yet placed | synthesis at `be31cdc` |
 | Insertion delay, skew, crossing skew | 595 / 714 ps, 100 ps, 60 ps | partition tree only: 238 ps at SS | `cfr_subcarrier-03`; flat figures not measured |
 | Setup and hold at SS and FF, both modes | no violation | not measured after routing | open (milestone 2) |
