@@ -32,7 +32,6 @@ SRAMs' typical-only timing views and on placed, unrouted parasitics, so they are
 | Top's own cells | about 15,000 (ceiling 30,000) | 32,264 synthesized after the crossing fixes, 39,070 placed | top synthesis at `be31cdc`, `jaslo_cfr-02` |
 | Top setup at SS, placed | WNS no worse than -47 ps (milestone 1) | -203.6 ps `clk_core`, +65.4 ps `clk_div2`, +116.6 ps `clk_div4`, -832 ps `fec_clk` (output `fec_data` through the gearbox's read mux) | `jaslo_cfr-03` |
 | Top utilization | 52% of the free area | 52.3% | `jaslo_cfr-03` |
-| Top crossing paths after the RTL fixes | single `clk_core` cycle | `clk_div4` WNS +388 ps at synthesis (ideal clocks, partitions as black boxes), not yet placed | synthesis at `be31cdc` |
 | Insertion delay, skew, crossing skew | 595 / 714 ps, 100 ps, 60 ps | partition tree only: 238 ps at SS | `cfr_subcarrier-03`; flat figures not measured |
 | Setup and hold at SS and FF, both modes | no violation | not measured after routing | open (milestone 2) |
 | Static IR drop | 3% per rail (2% top, 1% partition) | not measured | open (milestone 2) |
