@@ -133,15 +133,49 @@ Setup at SS with ideal clocks and placement parasitics. ``scan_enable`` is held 
 Utilization is now inside the floorplan check's band (52% within 3 points). We did not run
 ``make check-floorplan-jaslo_cfr`` on either database.
 
+Repair after legalization
+-------------------------
+
+We also sourced the same hook once more on the legalized ``3_5_place_dp.odb`` and then ran
+``detailed_placement -max_displacement {130 130}`` again. This was a separate session outside
+the flow, and its database is not the top's ``3_place.odb``.
+
+::
+
+   [INFO RSZ-0051] Resized 578 instances: 316 up, 2 up match, 0 down, 260 VT
+   worst slack max -334.0      (after repair)
+   worst slack max -567.7      (after legalization)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - WNS (ps)
+     - TNS (ns)
+     - Failing
+   * - ``clk_core``
+     - -145.5
+     - -0.5
+     - 7
+   * - ``fec_clk``
+     - -567.7
+     - -16.5
+     - 91
+
+The other groups keep their slack. The session gave 35,408 cells, 52.5% of the rows and 20.6%
+SLVT. The gearbox's ``input_data`` to ``hold_data`` path no longer fails, and only
+``slot_guard`` into the partitions is left on ``clk_core``. The second legalization moved the
+``fec_data`` buffers again and took back 234 ps of the repair.
+
 What remains
 ------------
 
 - ``u_gearbox/input_data[81]`` to ``hold_data[81]`` (-203.6 ps) is a one-bit path. It crosses
   three ``BUFx16f`` wire buffers that legalization moved to the die's east edge, to (249.8, 2.4)
   and (249.8, 385.0) um, so the net covers the full height of the die twice. This needs
-  placement. The repair has to move after legalization (``POST_DETAIL_PLACE_TCL``, with an
-  incremental ``detailed_placement``), and the long-wire buffers have to stay out of the far
-  rows.
+  placement. The second repair after legalization clears it, so the flow should run the
+  repair in ``POST_DETAIL_PLACE_TCL`` as well, followed by an incremental
+  ``detailed_placement``.
 - ``slot_guard[0]`` into ``u_subcarrier_0`` to ``_3`` (-165.3 to -97.0 ps). A single register
   drives all eight partitions from the spine, so repair can only buffer the net. One register
   per partition row would fix it, which is an RTL change.
