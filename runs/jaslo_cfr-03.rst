@@ -163,8 +163,9 @@ the flow, and its database is not the top's ``3_place.odb``.
      - 91
 
 The other groups keep their slack. The session gave 35,408 cells, 52.5% of the rows and 20.6%
-SLVT. The gearbox's ``input_data`` to ``hold_data`` path no longer fails, and only
-``slot_guard`` into the partitions is left on ``clk_core``. The second legalization moved the
+SLVT. On ``clk_core``, ``slot_guard`` into the partitions is left at -145.5 to -78.5 ps, the gearbox's
+``input_data[81]`` to ``hold_data[81]`` at -27.9 ps and ``load_select[24]`` into
+``u_subcarrier_6`` at -0.4 ps. The second legalization moved the
 ``fec_data`` buffers again and took back 234 ps of the repair.
 
 What remains
@@ -173,7 +174,7 @@ What remains
 - ``u_gearbox/input_data[81]`` to ``hold_data[81]`` (-203.6 ps) is a one-bit path. It crosses
   three ``BUFx16f`` wire buffers that legalization moved to the die's east edge, to (249.8, 2.4)
   and (249.8, 385.0) um, so the net covers the full height of the die twice. This needs
-  placement. The second repair after legalization clears it, so the flow should run the
+  placement. The second repair after legalization brings it to -27.9 ps, so the flow should run the
   repair in ``POST_DETAIL_PLACE_TCL`` as well, followed by an incremental
   ``detailed_placement``.
 - ``slot_guard[0]`` into ``u_subcarrier_0`` to ``_3`` (-165.3 to -97.0 ps). A single register
