@@ -25,7 +25,7 @@ $(TOP_LIB_COPIES)/%_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 # views, so a change there starts the floorplan afresh. The floorplan takes
 # the partitions' size and pins from the abstract.
 TOP_SETTINGS := $(TOP_WORK)/settings.stamp
-$(TOP_SETTINGS): flow/jaslo_cfr/config.mk flow/jaslo_cfr/setup.tcl flow/lib/pins.tcl flow/lib/scan.tcl \
+$(TOP_SETTINGS): flow/jaslo_cfr/config.mk flow/jaslo_cfr/setup.tcl flow/jaslo_cfr/resize.tcl flow/lib/pins.tcl flow/lib/scan.tcl \
     $(SUBCARRIER_VIEWS)
 	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	mkdir -p $(@D)
