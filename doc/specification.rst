@@ -576,12 +576,13 @@ up one ``clk_div2`` cycle, into one word. Symbol c of partition p (c = 0 for the
 ``fec_burst_start`` bit p is high when either symbol of partition p starts a burst. A word with no
 valid symbol is not sent.
 
-Words pass through a four-word FIFO to the valid/ready interface on ``fec_clk``. A word is taken on a
+Words pass through a five-word ring to the valid/ready interface on ``fec_clk``. A word is taken on a
 ``fec_clk`` edge with ``fec_valid`` and ``fec_ready`` high. ``fec_ready`` may be low for at most four
-``clk_div2`` cycles in a slot. The port is driven from the head of the same five-word ring, so with every partition in a burst
-four low cycles drop nothing and each further low cycle drops one word, and ``fec_ready`` moves only
-the read pointer. A word
-that finds the FIFO full is dropped whole and counted in ``FEC_DROPS``. Without back-pressure a word is
+``clk_div2`` cycles in a slot. With every partition in a burst, four low cycles drop nothing and each
+further low cycle drops one word. The port is driven from a register that holds a copy of the ring's
+head, so the FEC sees flops and not the ring's read mux. The register takes the next entry when a word
+is taken, and the arriving word when the ring is empty. A word that finds the ring full is dropped
+whole and counted in ``FEC_DROPS``. Without back-pressure a word is
 on ``fec_data`` four ``clk_core`` cycles (two ``clk_div2`` cycles) after the later of its two symbols
 left the partitions' output registers.
 

@@ -14,9 +14,10 @@ module cfr_context (
 
   // PARTITIONS
   input  logic          slot_start,         // eq_slot_start at E0
-  output logic [7:0]    slot_guard,
-  output logic [7:0]    slot_active,
-  output logic [7:0]    slot_keep,
+  output logic          slot_guard_next,
+  output logic          slot_open,
+  output logic [7:0]    next_active,        // clk_div4 registers of the schedule
+  output logic [7:0]    next_keep,
   output logic [7:0]    ctx_load,
   output logic [1023:0] ctx_load_data,
   input  logic [1023:0] ctx_save_data,
@@ -66,8 +67,6 @@ module cfr_context (
   // SLOT TIMER
   logic        start_ready;
   logic        stop_request;
-  logic [7:0]  next_active;
-  logic [7:0]  next_keep;
   logic [15:0] next_length;
   logic [2:0]  guard_events;
   logic        guard_stop;
@@ -85,12 +84,9 @@ module cfr_context (
     .slot_start         (slot_start),
     .start_ready        (start_ready),
     .stop_request       (stop_request),
-    .next_active        (next_active),
-    .next_keep          (next_keep),
     .next_length        (next_length),
-    .slot_guard         (slot_guard),
-    .slot_active        (slot_active),
-    .slot_keep          (slot_keep),
+    .slot_guard_next    (slot_guard_next),
+    .slot_open          (slot_open),
     .guard_events       (guard_events),
     .guard_stop         (guard_stop),
     .save_events        (save_events),

@@ -94,10 +94,10 @@ module cfr_gearbox (
   assign word_arriving = rst_div2_n && (|word[271:256]);
 
   // FIFO CONTROL
-  // Five entries in a ring, and the head entry drives the port. fec_ready only
-  // moves the read pointer, so it reaches no wide enable. A word is written
-  // straight into the ring, and it is on the port after the same edge when the
-  // ring is empty.
+  // Five entries in a ring. A port register holds a copy of the head entry, so
+  // the port leaves from a flop rather than from the ring's read mux. A word is
+  // written straight into the ring, and it is on the port after the same edge
+  // when the ring is empty.
   logic       output_valid;
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
@@ -171,14 +171,45 @@ module cfr_gearbox (
     assign entry[index] = {stored_flags, stored_data};
   end
 
-  // PORT
-  logic [WORD_BITS-1:0] head;
+  // PORT REGISTER
+  // The register takes the entry that becomes the head at this edge. That is
+  // the arriving word when the word is written into the head entry, at the
+  // edge where the ring runs empty or was empty.
+  logic [2:0]           following_pointer;
+  logic [WORD_BITS-1:0] following;
+  logic [WORD_BITS-1:0] port_next;
+  logic                 port_enable;
+  logic                 clk_port;
+  logic [255:0]         port_data;
+  logic [23:0]          port_flags;
 
-  assign head = entry[read_pointer];
+  assign following_pointer = advance(read_pointer);
+  assign following = (store && write_pointer == following_pointer) ? word : entry[following_pointer];
+  assign port_next = take ? following : word;
+  assign port_enable = take || (store && count == 3'd0) || !rst_div2_n;
 
-  assign fec_data = head[255:0];
-  assign fec_symbol_valid = head[271:256];
-  assign fec_burst_start = head[279:272];
+  cfr_clock_gate u_port_gate (
+    .clk         (clk_div2),
+    .enable      (port_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (clk_port)
+  );
+
+  always_ff @(posedge clk_port) begin
+    port_data <= port_next[255:0];
+  end
+
+  always_ff @(posedge clk_port) begin
+    if (!rst_div2_n) begin
+      port_flags <= '0;
+    end else begin
+      port_flags <= port_next[279:256];
+    end
+  end
+
+  assign fec_data = port_data;
+  assign fec_symbol_valid = port_flags[15:0];
+  assign fec_burst_start = port_flags[23:16];
 
   // fec_valid falls as soon as the core reset is asserted, because the clk_div2
   // edges that would clear output_valid stop with the divider.

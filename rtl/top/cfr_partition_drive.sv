@@ -1,4 +1,4 @@
-// Reset and configuration registers of one partition, placed by its pins.
+// Reset, slot and configuration registers of one partition, placed by its pins.
 module cfr_partition_drive (
   input  logic        clk_core,
   input  logic        clk_div4,
@@ -9,7 +9,15 @@ module cfr_partition_drive (
   input  logic [7:0]  carrier_gain,
   input  logic [15:0] pilot_threshold,
 
+  input  logic        slot_guard_next,    // cfr_slot_timer
+  input  logic        slot_open,
+  input  logic        next_active,        // clk_div4 register of cfr_schedule
+  input  logic        next_keep,
+
   output logic        rst_core_n,
+  output logic        slot_guard,
+  output logic        slot_active,
+  output logic        slot_keep,
   output logic [3:0]  cfg_timing_kp,
   output logic [3:0]  cfg_timing_ki,
   output logic [3:0]  cfg_carrier_kp,
@@ -27,6 +35,23 @@ module cfr_partition_drive (
   end
 
   assign rst_core_n = reset_copy || scan_mode;
+
+  // SLOT INPUTS
+  // One copy for each partition. A single register in the spine would drive all
+  // eight partitions through one net across the die.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      slot_guard <= 1'b0;
+      slot_active <= 1'b0;
+      slot_keep <= 1'b0;
+    end else begin
+      slot_guard <= slot_guard_next;
+      if (slot_open) begin
+        slot_active <= next_active;
+        slot_keep <= next_keep;
+      end
+    end
+  end
 
   // CONFIGURATION
   always_ff @(posedge clk_div4) begin

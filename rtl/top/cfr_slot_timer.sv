@@ -10,15 +10,13 @@ module cfr_slot_timer (
 
   // SCHEDULE, CLK_DIV4 REGISTERS
   input  logic        start_ready,        // entry 0 checked and its prefetches queued
-  input  logic        stop_request,       // open a stop guard with the slot inputs below
-  input  logic [7:0]  next_active,
-  input  logic [7:0]  next_keep,
+  input  logic        stop_request,       // open a stop guard
   input  logic [15:0] next_length,
 
   // PARTITIONS
-  output logic [7:0]  slot_guard,
-  output logic [7:0]  slot_active,
-  output logic [7:0]  slot_keep,
+  // The slot registers of each partition stand in its cfr_partition_drive.
+  output logic        slot_guard_next,    // guard flag of the word entering E0
+  output logic        slot_open,          // the partitions take the next slot's inputs
 
   // EVENTS FOR CLK_DIV4
   output logic [2:0]  guard_events,
@@ -179,20 +177,8 @@ module cfr_slot_timer (
   end
 
   // SLOT INPUTS
-  // One register of each per partition, so that the two columns never share a driver.
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_sync_n) begin
-      slot_guard <= '0;
-      slot_active <= '0;
-      slot_keep <= '0;
-    end else begin
-      slot_guard <= {8{guard_next}};
-      if (rise) begin
-        slot_active <= next_active;
-        slot_keep <= next_keep;
-      end
-    end
-  end
+  assign slot_guard_next = guard_next;
+  assign slot_open = rise;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_sync_n) begin
