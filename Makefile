@@ -22,7 +22,7 @@ check-function: $(addprefix function-,$(LEVELS))
 function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) --out $(BUILD)/signoff/$*.function
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_CORES ?= 5
 
 # TOP EARLY SIGN-OFF ON ITS NETLIST
