@@ -279,3 +279,144 @@ Built with Verilator 5.046 against the RTL of fb5a679, every run ends with ``BEN
 The STOP of ``registers`` takes effect 43 cycles after its setup phase, with pilot symbol 9 (slot
 word 41), and ``conflicts`` holds 8 late loads. The figures from ``workload`` are ``symbols_per_cycle``
 8.000 and ``error_latency_cycles`` 12. All eleven runs take 7.5 s together.
+
+Four-state run
+--------------
+
+``make four-state`` runs ``tb/four_state_tb.sv`` on the top's RTL in Icarus Verilog 13, with the
+project's SRAM models and the kit's Verilog models of the four cells that the RTL instantiates
+(``BUFx4``, ``INVx2``, ``AO22x2`` and ``ICGx1``, RVT). No register has an initial value, and no define
+is given, so every register starts unknown. Icarus compiles the RTL as it stands. It only warns
+that some ``always_comb`` blocks become sensitive to a whole vector. The target fails unless the
+run ends with ``FOUR-STATE PASS``.
+
+The clocks run from time 0 (``clk_core`` at 941.176 ps, ``pclk`` at 10 ns, 3.3 ns later). Both
+resets are unknown until 5.2 ns and are then asserted together at their minimum lengths, so
+``presetn`` is released after 4 ``pclk`` cycles and ``rst_core_n`` after 64 ``clk_core`` cycles. The
+run then does the following:
+
+- reads ``ID``, ``TIMING_GAIN``, ``CARRIER_GAIN`` and ``PILOT_THRESHOLD`` against their reset values
+- writes one schedule entry of 128 words with every partition active on its own leaf, commits it
+  and sets ``SCHED_LAST``, waits for ``STATUS.CLEAR_BUSY`` to fall, and issues one mailbox read
+- writes ARM and sends ``eq_slot_start`` 64 cycles later, then runs three slots of known samples. It
+  fails unless ``STATUS.RUNNING`` is set and FEC words, MAC words and a nonzero ``eq_error`` were seen.
+- asserts ``rst_core_n`` alone for 64 cycles in a burst, reads a register, arms and starts again,
+  and asserts ``presetn`` alone for 4 cycles in that slot, followed by ``ID`` and ``STATUS`` reads
+
+We take as control outputs the ports that a receiver acts on without a qualifier. The core
+family is sampled at every falling edge of ``clk_core`` and the APB outputs at every falling
+edge of ``pclk``, where every output has settled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - While the reset is asserted
+     - After the reset has ended
+   * - ``fec_valid``, ``mac_valid``
+     - low from 10 ps after ``rst_core_n`` falls, since the asynchronously asserted reset gates them
+     - never X or Z
+   * - ``eq_error``
+     - zero from the second ``clk_core`` edge of the reset on
+     - never X or Z
+   * - ``fec_clk``, ``mac_clk``
+     - low from the sixth ``clk_core`` edge of the reset on (divider synchronizer and stop)
+     - never X or Z, since the FEC and the MAC clock on them
+   * - ``fec_symbol_valid``, ``fec_burst_start``
+     - not checked
+     - never X or Z, because the interface defines them for every ``fec_clk`` cycle and does not
+       qualify them with ``fec_valid``
+   * - ``apb_pready``, ``apb_pslverr``
+     - not checked, since no master drives APB during its reset
+     - never X or Z
+   * - ``scan_out``
+     - not checked
+     - never X or Z in ``func`` once both resets have ended
+
+Data is checked only where a control output qualifies it: ``apb_prdata`` of a read completed
+without ``apb_pslverr``, ``fec_data`` of every valid symbol of a valid word, and ``mac_report`` of a
+valid word must be known. The run does not compare values with the specification, which the
+testbench above does. It covers one power-up timing and one ``pclk`` phase, and the RTL only, not
+the netlists. Note that Icarus 13 gives wrong results for ``$isunknown`` on concatenations and
+indexed part-selects, so the bench tests for X and Z with a reduction XOR.
+
+Scan shift
+----------
+
+``make scan-check`` shifts every chain of the final netlists, the partition's four first and then
+the top's 36, with the partition's netlist linked in for all eight instances and the project's SRAM
+models. The netlists are make variables (``SCAN_PARTITION_NETLIST``, ``SCAN_TOP_NETLIST``) whose
+defaults are the two ``6_final.v`` files. A missing netlist fails the target.
+``make scan-netlists-placed`` writes netlists of the placed databases into
+``build/sim_checks/placed`` for a run before routing.
+
+``scripts/scan_chains.py`` traces each chain from ``scan_in[i]`` through buffers and inverters to the
+SI pin of the next scan flop, continues from its QN pin, passes lockup latches (``DLL``, ``DHL``) and,
+at the top, runs through the partition's chain behind ``scan_in[k]`` of an instance. A chain fails
+when a net reaches no chain element, forks to two, loops, or ends at a port other than
+``scan_out[i]``. The trace gives each chain's length in flops and its inversion, counted from the
+QN of every ``SDFH`` flop and every inverter. It also lists each flop's clock root and every clock
+change with no lockup latch between the two flops, which the check reports and does not judge.
+The script writes ``chains.txt`` and the testbench ``scan_shift_tb.sv`` into
+``build/sim_checks/scan_<level>``.
+
+The testbench runs in Icarus in ``shift`` mode: ``scan_mode`` and ``scan_enable`` high, resets
+inactive, every other input low, ``clk_core`` and ``pclk`` at 10 ns with ``pclk`` 3.3 ns later. A
+chain whose flops are all on ``pclk`` shifts on ``pclk`` and the others on ``clk_core``. Each chain gets
+its own random 64-bit pattern, driven and sampled at the falling edge of its clock. After L + j
+rising edges, ``scan_out[i]`` must equal bit j of the pattern, inverted when the chain inverts, for j
+= 0 to 63. An X or a wrong bit fails the chain. Every flop starts unknown, so the first compared bit
+also shows that the chain holds no more than L flops.
+
+The kit has Verilog models for RVT cells only. Make copies them into ``build/sim_checks/cells`` once
+for each Vt with the cell names changed, and gives every flop and latch output 20 ps of delay. With
+zero-delay models a flop at the end of a deeper clock tree takes the bit that its neighbour has just
+shifted, and the chain appears one flop short.
+
+The check does not cover capture, stuck-at faults, shift timing (the clock trees have no delay in
+this simulation, and sign-off times ``shift``) or the placement of lockup latches.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``four-state``, RTL at 8c6cc88
+     - FOUR-STATE FAIL, 3 errors (below)
+     - 12 s
+   * - ``scan-check-cfr_subcarrier``, netlist of the placed database of ``cfr_subcarrier-04``
+     - SCAN PASS, chains of 583, 584, 584 and 584 flops, chain 0 inverted
+     - 17 s
+   * - ``scan-check-jaslo_cfr``, netlists of the placed databases of ``jaslo_cfr-03`` and
+       ``cfr_subcarrier-04``
+     - chains 0 to 31 pass with the partition's lengths. Chains 32 to 35 fail, since the top's own
+       chains are not stitched (``scan_in[32]`` reaches no scan flop).
+     - 2 min 50 s
+
+The four-state run fails on ``fec_symbol_valid`` and ``fec_burst_start``, which are unknown at the
+first three falling edges of ``clk_core`` after ``rst_core_n`` rises at power-up (65.4 ns) and known
+from the first ``fec_clk`` edge 2.8 ns after the release. ``fec_valid`` is low throughout. The divider
+leaves its unknown power-up state straight at phase 3, so ``fec_clk`` goes from X to 0 without a
+rising edge, and the ``clk_div2`` registers behind both outputs see no clock edge during the reset.
+A core reset alone from a running divider does not show it, because the divider runs on for six
+cycles into the reset. Every other output passes its rule.
+
+Each check was seen to fail once on a planted fault in ``build/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - RTL copy with ``apb_pslverr`` left out of the APB register reset
+     - ``apb_pready 0 apb_pslverr x`` from the first falling ``pclk`` edge after ``presetn`` rises
+   * - partition netlist copy with the SE pin of one scan flop tied low
+     - chain 1 fails with 64 of 64 bits wrong
+   * - partition netlist copy with the SI pin of one scan flop left open
+     - the trace fails chain 1 (the net before it reaches no chain element)
+   * - no netlist at the default path
+     - ``missing netlist``, the target fails
