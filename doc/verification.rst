@@ -290,10 +290,16 @@ is given, so every register starts unknown. Icarus compiles the RTL as it stands
 that some ``always_comb`` blocks become sensitive to a whole vector. The target fails unless the
 run ends with ``FOUR-STATE PASS``.
 
-The clocks run from time 0 (``clk_core`` at 941.176 ps, ``pclk`` at 10 ns, 3.3 ns later). Both
-resets are unknown until 5.2 ns and are then asserted together at their minimum lengths, so
-``presetn`` is released after 4 ``pclk`` cycles and ``rst_core_n`` after 64 ``clk_core`` cycles. The
-run then does the following:
+The clocks run from time 0 (``clk_core`` at 941.176 ps, ``pclk`` at 10 ns). Both resets are unknown
+until 5.2 ns and are then asserted at their minimum lengths, ``rst_core_n`` for 64 ``clk_core`` cycles
+and ``presetn`` for 4 ``pclk`` cycles. The target runs two power-ups:
+
+- ``together``: both resets asserted at 5.2 ns, ``pclk`` 3.3 ns after ``clk_core``, so ``presetn`` ends
+  first
+- ``late_apb``: ``presetn`` asserted 30 ns later, ``pclk`` 7.9 ns after ``clk_core``, so ``presetn``
+  ends last
+
+After both resets have ended, each run does the following:
 
 - reads ``ID``, ``TIMING_GAIN``, ``CARRIER_GAIN`` and ``PILOT_THRESHOLD`` against their reset values
 - writes one schedule entry of 128 words with every partition active on its own leaf, commits it
@@ -335,9 +341,9 @@ edge of ``pclk``, where every output has settled.
 
 Data is checked only where a control output qualifies it: ``apb_prdata`` of a read completed
 without ``apb_pslverr``, ``fec_data`` of every valid symbol of a valid word, and ``mac_report`` of a
-valid word must be known. The run does not compare values with the specification, which the
-testbench above does. It covers one power-up timing and one ``pclk`` phase, and the RTL only, not
-the netlists. Note that Icarus 13 gives wrong results for ``$isunknown`` on concatenations and
+valid word must be known. The runs do not compare values with the specification, which the
+testbench above does. They cover two power-up timings and two ``pclk`` phases, and the RTL only,
+not the netlists. Note that Icarus 13 gives wrong results for ``$isunknown`` on concatenations and
 indexed part-selects, so the bench tests for X and Z with a reduction XOR.
 
 Scan shift
@@ -386,8 +392,8 @@ Results
      - Result
      - Time
    * - ``four-state``, RTL at 8c6cc88
-     - FOUR-STATE FAIL, 3 errors (below)
-     - 12 s
+     - FOUR-STATE FAIL in both runs, 3 errors each (below)
+     - 29 s
    * - ``scan-check-cfr_subcarrier``, netlist of the placed database of ``cfr_subcarrier-04``
      - SCAN PASS, chains of 583, 584, 584 and 584 flops, chain 0 inverted
      - 17 s
@@ -397,7 +403,7 @@ Results
        chains are not stitched (``scan_in[32]`` reaches no scan flop).
      - 2 min 50 s
 
-The four-state run fails on ``fec_symbol_valid`` and ``fec_burst_start``, which are unknown at the
+Both four-state runs fail on ``fec_symbol_valid`` and ``fec_burst_start``, which are unknown at the
 first three falling edges of ``clk_core`` after ``rst_core_n`` rises at power-up (65.4 ns) and known
 from the first ``fec_clk`` edge 2.8 ns after the release. ``fec_valid`` is low throughout. The divider
 leaves its unknown power-up state straight at phase 3, so ``fec_clk`` goes from X to 0 without a

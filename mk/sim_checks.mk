@@ -17,13 +17,24 @@ FOUR_STATE_CELLS := $(addprefix $(KIT_CELL_MODELS)/,asap7sc7p5t_SEQ_RVT_TT_22010
 FOUR_STATE_SOURCES = tb/four_state_tb.sv $(wildcard $(SIM_RTL)/common/*.sv) $(wildcard $(SIM_RTL)/macros/*.sv) \
     $(wildcard $(SIM_RTL)/partition/*.sv) $(wildcard $(SIM_RTL)/top/*.sv) $(FOUR_STATE_CELLS)
 
+# Two power-ups: both resets together, and presetn asserted 30 ns later, so
+# that it ends after rst_core_n, at another pclk phase.
+FOUR_STATE_RUNS := together late_apb
+FOUR_STATE_ARGS_together := +pclk_phase_ns=3.3
+FOUR_STATE_ARGS_late_apb := +pclk_phase_ns=7.9 +presetn_lag_ns=30
+
+define four_state_run
+	vvp -n $(FOUR_STATE_WORK)/four_state.vvp $(FOUR_STATE_ARGS_$(1)) > $(FOUR_STATE_WORK)/$(1).log 2>&1; \
+	    status=$$?; echo "four-state run $(1)"; cat $(FOUR_STATE_WORK)/$(1).log; test $$status -eq 0
+
+endef
+
 four-state:
 	mkdir -p $(FOUR_STATE_WORK)
 	iverilog -g2012 -o $(FOUR_STATE_WORK)/four_state.vvp -s four_state_tb $(FOUR_STATE_SOURCES) \
 	    > $(FOUR_STATE_WORK)/compile.log 2>&1 || { cat $(FOUR_STATE_WORK)/compile.log; exit 1; }
-	vvp -n $(FOUR_STATE_WORK)/four_state.vvp > $(FOUR_STATE_WORK)/run.log 2>&1; \
-	    status=$$?; cat $(FOUR_STATE_WORK)/run.log; test $$status -eq 0
-	grep -qx "FOUR-STATE PASS" $(FOUR_STATE_WORK)/run.log
+	$(foreach run,$(FOUR_STATE_RUNS),$(call four_state_run,$(run)))
+	for run in $(FOUR_STATE_RUNS); do grep -qx "FOUR-STATE PASS" $(FOUR_STATE_WORK)/$$run.log || exit 1; done
 
 # SCAN SHIFT
 # Every chain of the final netlists, traced from scan_in through the SI pins to

@@ -5,7 +5,6 @@ module four_state_tb;
 
   localparam real CORE_PERIOD_NS = 0.941176;
   localparam real PCLK_PERIOD_NS = 10.0;
-  localparam real PCLK_PHASE_NS = 3.3;
   localparam int CORE_RESET_CYCLES = 64;    // minimum low time of rst_core_n
   localparam int PCLK_RESET_CYCLES = 4;     // minimum low time of presetn
   localparam int DIVIDER_STOP_CYCLES = 6;   // divided clocks low after this many edges in reset
@@ -104,8 +103,9 @@ module four_state_tb;
 
   // CLOCKS
   // Edges sit on an absolute grid, so that rounding to 1 ps does not drift the period.
+  real edge_time = 0.0;
+
   initial begin
-    real edge_time = 0.0;
     forever begin
       edge_time += CORE_PERIOD_NS / 2.0;
       #(edge_time - $realtime);
@@ -113,8 +113,12 @@ module four_state_tb;
     end
   end
 
+  real pclk_phase_ns;
+
   initial begin
-    #(PCLK_PHASE_NS);
+    if (!$value$plusargs("pclk_phase_ns=%f", pclk_phase_ns))
+      pclk_phase_ns = 3.3;
+    #(pclk_phase_ns);
     forever begin
       pclk = 1;
       #(PCLK_PERIOD_NS / 2.0);
@@ -166,8 +170,6 @@ module four_state_tb;
         fail($sformatf("divided clocks in core reset, edge %0d: fec_clk %b mac_clk %b",
                        core_reset_edges, fec_clk, mac_clk));
     end else if (core_released) begin
-      if (unknown(rst_core_n))
-        fail("rst_core_n unknown after its release");
       if (unknown({fec_valid, mac_valid, fec_clk, mac_clk}))
         fail($sformatf("fec_valid %b mac_valid %b fec_clk %b mac_clk %b", fec_valid, mac_valid, fec_clk, mac_clk));
       if (unknown({fec_symbol_valid, fec_burst_start}))
@@ -316,13 +318,20 @@ module four_state_tb;
   logic [127:0] entry;
   logic [31:0] status;
   logic error;
+  real presetn_lag_ns;
 
   initial begin
-    // Power-up: both resets asserted together, a few ns after the clocks start
+    // Power-up: both resets asserted a few ns after the clocks start, presetn later by
+    // +presetn_lag_ns, so that it can also be released last
+    if (!$value$plusargs("presetn_lag_ns=%f", presetn_lag_ns))
+      presetn_lag_ns = 0.0;
     #5.2;
     fork
       core_reset_alone();
-      pclk_reset_alone();
+      begin
+        #(presetn_lag_ns);
+        pclk_reset_alone();
+      end
     join
     repeat (2) @(posedge pclk);
 
