@@ -375,9 +375,10 @@ rising edges, ``scan_out[i]`` must equal bit j of the pattern, inverted when the
 also shows that the chain holds no more than L flops.
 
 The kit has Verilog models for RVT cells only. Make copies them into ``build/sim_checks/cells`` once
-for each Vt with the cell names changed, and gives every flop and latch output 20 ps of delay. With
-zero-delay models a flop at the end of a deeper clock tree takes the bit that its neighbour has just
-shifted, and the chain appears one flop short.
+for each Vt with the cell names changed, and gives every flop and latch output 20 ps of delay. The
+clock tree has no delay in the models, so without it a flop whose clock passes more gates than its
+neighbour's could take the bit that the neighbour has just shifted. The partition's netlist after
+the clock tree (``4_cts``) shifts correctly with and without that delay.
 
 The check does not cover capture, stuck-at faults, shift timing (the clock trees have no delay in
 this simulation, and sign-off times ``shift``) or the placement of lockup latches.

@@ -47,8 +47,8 @@ SCAN_CELLS := $(addprefix $(SIM_WORK)/cells/asap7_,R.v L.v SL.v)
 scan-check: scan-check-cfr_subcarrier scan-check-jaslo_cfr
 
 # Run-time copies of the kit's models, one for each Vt. Every flop and latch
-# output gets 20 ps of delay, because with zero-delay models a flop behind a
-# deeper clock tree takes the bit that its neighbour has just shifted.
+# output gets 20 ps of delay, so that no flop behind a deeper zero-delay clock
+# tree takes the bit that its neighbour has just shifted.
 $(SIM_WORK)/cells/asap7_%.v: $(wildcard $(KIT_CELL_MODELS)/*.v)
 	mkdir -p $(@D)
 	test -d $(KIT_CELL_MODELS)
