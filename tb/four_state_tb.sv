@@ -372,6 +372,7 @@ module four_state_tb;
     // Core reset alone in a burst
     @(negedge clk_core);
     #0.1;
+    $display("core reset alone at slot word %0d, fec_valid %b", word_count % SLOT_WORDS, fec_valid);
     core_reset_alone();
     slot_starts = 0;
     word_count = 0;
@@ -379,7 +380,7 @@ module four_state_tb;
     expect_read(TIMING_GAIN, 32'h91);
     wait_clear();
 
-    // APB reset alone, then a schedule start again
+    // Schedule start again, then the APB reset alone in that slot
     apb_write(CONTROL, 32'd1);
     repeat (64) @(posedge clk_core);
     slot_starts = 1;
