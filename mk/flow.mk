@@ -5,14 +5,22 @@
 SUBCARRIER_CONFIG := $(abspath flow/cfr_subcarrier/config.mk)
 SUBCARRIER_WORK := $(abspath $(BUILD)/flow/cfr_subcarrier)
 SUBCARRIER_RESULTS := $(SUBCARRIER_WORK)/results/asap7/cfr_subcarrier/base
+SUBCARRIER_REPORTS := $(SUBCARRIER_WORK)/reports/asap7/cfr_subcarrier/base
+SUBCARRIER_REPORTED := $(SUBCARRIER_REPORTS)/final_summary_slow.txt
 SUBCARRIER_CORES ?= 8
 
 # DFFHQx4 has no scan twin, and RVT is kept out of mapping and repair. The
 # platform resets DONT_USE_CELLS, so the whole list is given on the command line.
 SUBCARRIER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
-SUBCARRIER_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SUBCARRIER_CONFIG) \
+SUBCARRIER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     WORK_HOME=$(SUBCARRIER_WORK) NUM_CORES=$(SUBCARRIER_CORES) DONT_USE_CELLS='$(SUBCARRIER_DONT_USE)'
+SUBCARRIER_FLOW = $(SUBCARRIER_ORFS) DESIGN_CONFIG=$(SUBCARRIER_CONFIG)
+
+# From the clock tree on, ORFS reads backend.mk, which adds the later stages'
+# settings to config.mk.
+SUBCARRIER_BACKEND_CONFIG := $(abspath flow/cfr_subcarrier/backend.mk)
+SUBCARRIER_BACKEND = $(SUBCARRIER_ORFS) DESIGN_CONFIG=$(SUBCARRIER_BACKEND_CONFIG)
 
 SUBCARRIER_RTL := $(wildcard rtl/partition/*.sv) rtl/common/cfr_clock_gate.sv
 SUBCARRIER_FLOORPLAN_TCL := flow/cfr_subcarrier/setup.tcl flow/cfr_subcarrier/floorplan.tcl \
@@ -24,12 +32,17 @@ SUBCARRIER_PLACE_TCL := flow/cfr_subcarrier/resize.tcl flow/cfr_subcarrier/detai
 SUBCARRIER_CHECK = $(SUBCARRIER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/check_placed.tcl
 
 .PHONY: synth-cfr_subcarrier floorplan-cfr_subcarrier globalplace-cfr_subcarrier place-cfr_subcarrier \
-    cts-cfr_subcarrier abstract-cfr_subcarrier early-cfr_subcarrier picture-cfr_subcarrier clean-cfr_subcarrier
+    cts-cfr_subcarrier grt-cfr_subcarrier route-cfr_subcarrier final-cfr_subcarrier views-cfr_subcarrier \
+    abstract-cfr_subcarrier early-cfr_subcarrier picture-cfr_subcarrier picture-routed-cfr_subcarrier \
+    clean-cfr_subcarrier
 synth-cfr_subcarrier: $(SUBCARRIER_RESULTS)/1_synth.v
 floorplan-cfr_subcarrier: $(SUBCARRIER_RESULTS)/2_floorplan.odb
 globalplace-cfr_subcarrier: $(SUBCARRIER_RESULTS)/3_3_place_gp.odb
 place-cfr_subcarrier: $(SUBCARRIER_RESULTS)/3_place.odb
-cts-cfr_subcarrier: $(SUBCARRIER_RESULTS)/4_cts.odb
+cts-cfr_subcarrier: $(SUBCARRIER_RESULTS)/4_cts.odb $(SUBCARRIER_REPORTS)/cts_summary_slow.txt
+grt-cfr_subcarrier: $(SUBCARRIER_RESULTS)/5_1_grt.odb $(SUBCARRIER_REPORTS)/grt_summary_slow.txt
+route-cfr_subcarrier: $(SUBCARRIER_RESULTS)/5_route.odb
+final-cfr_subcarrier: $(SUBCARRIER_RESULTS)/6_final.gds $(SUBCARRIER_REPORTED)
 
 # SYNTHESIS
 # ORFS does not track its own settings, so synthesis starts afresh whenever the
@@ -65,9 +78,49 @@ $(SUBCARRIER_RESULTS)/3_place.odb: $(SUBCARRIER_RESULTS)/3_3_place_gp.odb $(SUBC
 
 # CLOCK TREE
 # The tree, then setup and hold repair against the port budgets read again on
-# the built tree.
-$(SUBCARRIER_RESULTS)/4_cts.odb: $(SUBCARRIER_RESULTS)/3_place.odb flow/cfr_subcarrier/clock.tcl
-	$(SUBCARRIER_FLOW) do-cts
+# the built tree, and a summary of slack and clock arrival at FF and SS in the
+# functional mode.
+SUBCARRIER_REPORT = $(SUBCARRIER_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/cfr_subcarrier/report_routed.tcl
+
+$(SUBCARRIER_RESULTS)/4_cts.odb: $(SUBCARRIER_RESULTS)/3_place.odb $(SUBCARRIER_BACKEND_CONFIG) \
+    flow/cfr_subcarrier/clock_wires.tcl flow/cfr_subcarrier/clock.tcl
+	$(SUBCARRIER_BACKEND) do-cts
+
+$(SUBCARRIER_REPORTS)/cts_summary_slow.txt: $(SUBCARRIER_RESULTS)/4_cts.odb flow/cfr_subcarrier/report_routed.tcl
+	$(SUBCARRIER_REPORT) CORNERS=fast REPORT_NAME=cts_summary RUN_LOG_NAME_STEM=4_2_summary_fast REPORT_ODB=$<
+	$(SUBCARRIER_REPORT) CORNERS=slow REPORT_NAME=cts_summary RUN_LOG_NAME_STEM=4_2_summary_slow REPORT_ODB=$<
+
+# GLOBAL ROUTE
+# Repair on global-route parasitics, antenna repair, then the guides. Detailed
+# routing starts only from a database without overflow.
+$(SUBCARRIER_RESULTS)/5_1_grt.odb: $(SUBCARRIER_RESULTS)/4_cts.odb
+	$(SUBCARRIER_BACKEND) do-5_1_grt
+
+$(SUBCARRIER_REPORTS)/grt_summary_slow.txt: $(SUBCARRIER_RESULTS)/5_1_grt.odb flow/cfr_subcarrier/report_routed.tcl
+	$(SUBCARRIER_REPORT) CORNERS=fast REPORT_NAME=grt_summary RUN_LOG_NAME_STEM=5_1_summary_fast REPORT_ODB=$<
+	$(SUBCARRIER_REPORT) CORNERS=slow REPORT_NAME=grt_summary RUN_LOG_NAME_STEM=5_1_summary_slow REPORT_ODB=$<
+
+# DETAILED ROUTE
+# Detailed routing with antenna repair, then filler cells.
+$(SUBCARRIER_RESULTS)/5_route.odb: $(SUBCARRIER_RESULTS)/5_1_grt.odb
+	$(SUBCARRIER_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL DATABASE AND GDS
+# 6_final.odb, .v, .sdc and .spef come from the final report, and the GDS is
+# streamed from 6_final.def. The summary reads the extracted parasitics at SS,
+# then at FF, each in a session of its own.
+
+$(SUBCARRIER_RESULTS)/6_final.odb: $(SUBCARRIER_RESULTS)/5_route.odb
+	$(SUBCARRIER_BACKEND) do-finish
+
+$(SUBCARRIER_RESULTS)/6_final.gds: $(SUBCARRIER_RESULTS)/6_final.odb
+	$(SUBCARRIER_BACKEND) do-gds
+
+$(SUBCARRIER_REPORTED): $(SUBCARRIER_RESULTS)/6_final.odb flow/cfr_subcarrier/report_routed.tcl
+	$(SUBCARRIER_REPORT) CORNERS=fast REPORT_NAME=final_summary RUN_LOG_NAME_STEM=6_summary_fast \
+	    REPORT_ODB=$(SUBCARRIER_RESULTS)/6_final.odb REPORT_SPEF=$(SUBCARRIER_RESULTS)/6_final.spef
+	$(SUBCARRIER_REPORT) CORNERS=slow REPORT_NAME=final_summary RUN_LOG_NAME_STEM=6_summary_slow \
+	    REPORT_ODB=$(SUBCARRIER_RESULTS)/6_final.odb REPORT_SPEF=$(SUBCARRIER_RESULTS)/6_final.spef
 
 # PARTITION VIEWS
 # The abstract LEF and a Liberty model for each corner (the typical one for
@@ -90,6 +143,26 @@ $(SUBCARRIER_VIEWS) &: $(SUBCARRIER_RESULTS)/3_place.odb flow/cfr_subcarrier/vie
 	$(SUBCARRIER_VIEW) CORNERS=fast VIEW_LEF=0 RUN_LOG_NAME_STEM=3_9_views_fast
 	for view in $(SUBCARRIER_VIEWS); do test -s $$view || { echo "missing $$view"; exit 1; }; done
 
+# ROUTED VIEWS
+# The same views from the routed database and its extracted parasitics, with
+# the clock tree built, so that the models carry the partition's insertion.
+# They replace the placed views at the top once the partition is routed.
+SUBCARRIER_VIEW_DIR := $(SUBCARRIER_WORK)/views
+SUBCARRIER_ROUTED_VIEWS := $(addprefix $(SUBCARRIER_VIEW_DIR)/,cfr_subcarrier.lef cfr_subcarrier_slow.lib \
+    cfr_subcarrier_typ.lib cfr_subcarrier_fast.lib)
+SUBCARRIER_ROUTED_VIEW = $(SUBCARRIER_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/cfr_subcarrier/views_routed.tcl \
+    VIEW_ODB=$(SUBCARRIER_RESULTS)/6_final.odb VIEW_SPEF=$(SUBCARRIER_RESULTS)/6_final.spef \
+    VIEW_DIR=$(SUBCARRIER_VIEW_DIR)
+
+views-cfr_subcarrier: $(SUBCARRIER_ROUTED_VIEWS)
+
+$(SUBCARRIER_ROUTED_VIEWS) &: $(SUBCARRIER_RESULTS)/6_final.odb flow/cfr_subcarrier/views_routed.tcl
+	rm -f $(SUBCARRIER_ROUTED_VIEWS)
+	$(SUBCARRIER_ROUTED_VIEW) CORNERS=slow VIEW_LEF=1 RUN_LOG_NAME_STEM=6_views_slow
+	$(SUBCARRIER_ROUTED_VIEW) CORNERS=typ VIEW_LEF=0 RUN_LOG_NAME_STEM=6_views_typ
+	$(SUBCARRIER_ROUTED_VIEW) CORNERS=fast VIEW_LEF=0 RUN_LOG_NAME_STEM=6_views_fast
+	for view in $(SUBCARRIER_ROUTED_VIEWS); do test -s $$view || { echo "missing $$view"; exit 1; }; done
+
 # EARLY SIGN-OFF
 # The globally placed database, with its chains and taps, against the
 # partition's constraints and tap rule, as CI runs it.
@@ -99,11 +172,15 @@ early-cfr_subcarrier: $(SUBCARRIER_RESULTS)/3_3_place_gp.odb
 clean-cfr_subcarrier:
 	rm -rf $(SUBCARRIER_WORK)
 
-# PICTURE
-# A small PNG of the placed partition, for the run records.
+# PICTURES
+# Small PNGs of the placed and the routed partition, for the run records. The
+# routed one is drawn from the final DEF.
 SUBCARRIER_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 
 picture-cfr_subcarrier: $(SUBCARRIER_RESULTS)/3_place.odb
 	ODB_FILE=$< DEF_FILE=$(SUBCARRIER_WORK)/placed.def openroad -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
 	$(PYTHON_EXE) flow/lib/picture.py $(SUBCARRIER_WORK)/placed.def $(SUBCARRIER_WORK)/placed.png $(SUBCARRIER_LEFS)
+
+picture-routed-cfr_subcarrier: $(SUBCARRIER_RESULTS)/6_final.odb
+	$(PYTHON_EXE) flow/lib/picture.py $(SUBCARRIER_RESULTS)/6_final.def $(SUBCARRIER_WORK)/routed.png $(SUBCARRIER_LEFS)

@@ -1,0 +1,11 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Settings of the stages from the clock tree to GDS. The stages up to placement
+# read config.mk alone, so that a change here never restarts synthesis.
+
+# CLOCK TREE
+# SLVT buffers on wires estimated as M5, where the tree is routed. On the placed
+# database of run 04 the mean arrival at SS was 234 ps with LVT buffers and 203
+# ps with SLVT ones, port driver included, for under 300 SLVT cells.
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock_wires.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
