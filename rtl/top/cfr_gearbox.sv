@@ -207,12 +207,14 @@ module cfr_gearbox (
     end
   end
 
+  // The flags and fec_valid fall as soon as the core reset is asserted, because
+  // the clk_div2 edges that would clear their registers stop with the divider.
+  // At power-up the flags would otherwise stay unknown until the first clk_div2
+  // edge after the reset.
   assign fec_data = port_data;
-  assign fec_symbol_valid = port_flags[15:0];
-  assign fec_burst_start = port_flags[23:16];
+  assign fec_symbol_valid = port_flags[15:0] & {16{rst_div2_n}};
+  assign fec_burst_start = port_flags[23:16] & {8{rst_div2_n}};
 
-  // fec_valid falls as soon as the core reset is asserted, because the clk_div2
-  // edges that would clear output_valid stop with the divider.
   assign fec_valid = output_valid && rst_div2_n;
 
   // DROP COUNTER
