@@ -83,8 +83,9 @@ moment at which ``rst_core_n`` falls or rises.
 
 A core reset alone does the following:
 
-- ``fec_valid`` and ``mac_valid`` fall at once, because they are gated by the asynchronously asserted
-  reset of their domain. ``eq_error`` is zero from the second ``clk_core`` edge of the reset on.
+- ``fec_valid``, ``fec_symbol_valid``, ``fec_burst_start`` and ``mac_valid`` fall at once, because they
+  are gated by the asynchronously asserted reset of their domain. ``eq_error`` is zero from the second
+  ``clk_core`` edge of the reset on.
 - Partitions, slot timer, arbiter, gearbox and MAC report return to their reset state. The timer
   stops and is no longer armed. The core-side registers (configuration, counters, status) return to
   their reset values, so software programs them again.
