@@ -319,7 +319,7 @@ edge of ``pclk``, where every output has settled.
    * - Output
      - While the reset is asserted
      - After the reset has ended
-   * - ``fec_valid``, ``mac_valid``
+   * - ``fec_valid``, ``fec_symbol_valid``, ``fec_burst_start``, ``mac_valid``
      - low from 10 ps after ``rst_core_n`` falls, since the asynchronously asserted reset gates them
      - never X or Z
    * - ``eq_error``
@@ -328,10 +328,6 @@ edge of ``pclk``, where every output has settled.
    * - ``fec_clk``, ``mac_clk``
      - low from the sixth ``clk_core`` edge of the reset on (divider synchronizer and stop)
      - never X or Z, since the FEC and the MAC clock on them
-   * - ``fec_symbol_valid``, ``fec_burst_start``
-     - not checked
-     - never X or Z, because the interface defines them for every ``fec_clk`` cycle and does not
-       qualify them with ``fec_valid``
    * - ``apb_pready``, ``apb_pslverr``
      - not checked, since no master drives APB during its reset
      - never X or Z
@@ -395,22 +391,32 @@ Results
    * - ``four-state``, RTL at 8c6cc88
      - FOUR-STATE FAIL in both runs, 3 errors each (below)
      - 29 s
+   * - ``four-state``, RTL at 8b3f37e
+     - FOUR-STATE PASS in both runs
+     - 30 s
    * - ``scan-check-cfr_subcarrier``, netlist of the placed database of ``cfr_subcarrier-04``
      - SCAN PASS, chains of 583, 584, 584 and 584 flops, chain 0 inverted
      - 17 s
+   * - ``scan-check-cfr_subcarrier``, routed netlist (``6_final.v`` of the back end of baa7193 on the
+       placement of ``cfr_subcarrier-04``)
+     - SCAN PASS, chains of 583, 584, 584 and 584 flops, chain 0 inverted
+     - 18 s
    * - ``scan-check-jaslo_cfr``, netlists of the placed databases of ``jaslo_cfr-03`` and
        ``cfr_subcarrier-04``
      - chains 0 to 31 pass with the partition's lengths. Chains 32 to 35 fail, since the top's own
        chains are not stitched (``scan_in[32]`` reaches no scan flop).
      - 2 min 50 s
 
-Both four-state runs fail on ``fec_symbol_valid`` and ``fec_burst_start``, which are unknown at the
-first three falling edges of ``clk_core`` after ``rst_core_n`` rises at power-up (65.4 ns) and known
-from the first ``fec_clk`` edge 2.8 ns after the release. ``fec_valid`` is low throughout. The divider
-leaves its unknown power-up state straight at phase 3, so ``fec_clk`` goes from X to 0 without a
-rising edge, and the ``clk_div2`` registers behind both outputs see no clock edge during the reset.
-A core reset alone from a running divider does not show it, because the divider runs on for six
-cycles into the reset. Every other output passes its rule.
+On the RTL at 8c6cc88 both four-state runs failed on ``fec_symbol_valid`` and ``fec_burst_start``,
+which were unknown at the first three falling edges of ``clk_core`` after ``rst_core_n`` rose at
+power-up (65.4 ns) and known from the first ``fec_clk`` edge 2.8 ns after the release. ``fec_valid``
+was low throughout. The divider leaves its unknown power-up state straight at phase 3, so
+``fec_clk`` goes from X to 0 without a rising edge, and the ``clk_div2`` registers behind both
+outputs saw no clock edge during the reset. A core reset alone from a running divider did not show
+it, because the divider runs on for six cycles into the reset. The gearbox now gates both outputs
+with the reset, as it gates ``fec_valid`` (8b3f37e), and the specification says so. With that, the
+rule above also holds both low during the reset. It fails on the gearbox of 8c6cc88 from 10 ps after
+the power-up reset is asserted.
 
 Each check was seen to fail once on a planted fault in ``build/``:
 

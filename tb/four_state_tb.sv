@@ -150,8 +150,9 @@ module four_state_tb;
   // The valids are gated by the asynchronously asserted reset, so they are low a moment after it.
   always @(negedge rst_core_n) begin
     #0.010;
-    if (fec_valid !== 1'b0 || mac_valid !== 1'b0)
-      fail($sformatf("valids did not fall with rst_core_n: fec_valid %b mac_valid %b", fec_valid, mac_valid));
+    if ({fec_valid, fec_symbol_valid, fec_burst_start, mac_valid} !== '0)
+      fail($sformatf("valids did not fall with rst_core_n: fec_valid %b fec_symbol_valid %b fec_burst_start %b mac_valid %b",
+                     fec_valid, fec_symbol_valid, fec_burst_start, mac_valid));
   end
 
   // CORE FAMILY OUTPUTS
@@ -162,8 +163,9 @@ module four_state_tb;
 
   always @(negedge clk_core) begin
     if (rst_core_n === 1'b0) begin
-      if (fec_valid !== 1'b0 || mac_valid !== 1'b0)
-        fail($sformatf("valids in core reset: fec_valid %b mac_valid %b", fec_valid, mac_valid));
+      if ({fec_valid, fec_symbol_valid, fec_burst_start, mac_valid} !== '0)
+        fail($sformatf("valids in core reset: fec_valid %b fec_symbol_valid %b fec_burst_start %b mac_valid %b",
+                       fec_valid, fec_symbol_valid, fec_burst_start, mac_valid));
       if (core_reset_edges >= 2 && eq_error !== '0)
         fail($sformatf("eq_error in core reset, edge %0d: %h", core_reset_edges, eq_error));
       if (core_reset_edges >= DIVIDER_STOP_CYCLES && {fec_clk, mac_clk} !== 2'b00)
