@@ -388,7 +388,7 @@ Results
    * - Run
      - Result
      - Time
-   * - ``four-state``, RTL at 8c6cc88
+   * - ``four-state``, RTL at 6e3f43b
      - FOUR-STATE FAIL in both runs, 3 errors each (below)
      - 29 s
    * - ``four-state``, RTL at 8b3f37e
@@ -407,7 +407,7 @@ Results
        chains are not stitched (``scan_in[32]`` reaches no scan flop).
      - 2 min 50 s
 
-On the RTL at 8c6cc88 both four-state runs failed on ``fec_symbol_valid`` and ``fec_burst_start``,
+On the RTL at 6e3f43b both four-state runs failed on ``fec_symbol_valid`` and ``fec_burst_start``,
 which were unknown at the first three falling edges of ``clk_core`` after ``rst_core_n`` rose at
 power-up (65.4 ns) and known from the first ``fec_clk`` edge 2.8 ns after the release. ``fec_valid``
 was low throughout. The divider leaves its unknown power-up state straight at phase 3, so
@@ -415,7 +415,7 @@ was low throughout. The divider leaves its unknown power-up state straight at ph
 outputs saw no clock edge during the reset. A core reset alone from a running divider did not show
 it, because the divider runs on for six cycles into the reset. The gearbox now gates both outputs
 with the reset, as it gates ``fec_valid`` (8b3f37e), and the specification says so. With that, the
-rule above also holds both low during the reset. It fails on the gearbox of 8c6cc88 from 10 ps after
+rule above also holds both low during the reset. It fails on the gearbox of 6e3f43b from 10 ps after
 the power-up reset is asserted.
 
 Each check was seen to fail once on a planted fault in ``build/``:
