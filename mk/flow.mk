@@ -22,6 +22,10 @@ SUBCARRIER_FLOW = $(SUBCARRIER_ORFS) DESIGN_CONFIG=$(SUBCARRIER_CONFIG)
 SUBCARRIER_BACKEND_CONFIG := $(abspath flow/cfr_subcarrier/backend.mk)
 SUBCARRIER_BACKEND = $(SUBCARRIER_ORFS) DESIGN_CONFIG=$(SUBCARRIER_BACKEND_CONFIG)
 
+# From filler placement on, finish.mk adds its settings to backend.mk.
+SUBCARRIER_FINISH_CONFIG := $(abspath flow/cfr_subcarrier/finish.mk)
+SUBCARRIER_FINISH = $(SUBCARRIER_ORFS) DESIGN_CONFIG=$(SUBCARRIER_FINISH_CONFIG)
+
 SUBCARRIER_RTL := $(wildcard rtl/partition/*.sv) rtl/common/cfr_clock_gate.sv
 SUBCARRIER_FLOORPLAN_TCL := flow/cfr_subcarrier/setup.tcl flow/cfr_subcarrier/floorplan.tcl \
     flow/cfr_subcarrier/pdn.tcl flow/lib/pins.tcl flow/lib/scan.tcl
@@ -80,7 +84,7 @@ $(SUBCARRIER_RESULTS)/3_place.odb: $(SUBCARRIER_RESULTS)/3_3_place_gp.odb $(SUBC
 # The tree, then setup and hold repair against the port budgets read again on
 # the built tree, and a summary of slack and clock arrival at FF and SS in the
 # functional mode.
-SUBCARRIER_REPORT = $(SUBCARRIER_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/cfr_subcarrier/report_routed.tcl
+SUBCARRIER_REPORT = $(SUBCARRIER_FINISH) run RUN_SCRIPT=$(CURDIR)/flow/cfr_subcarrier/report_routed.tcl
 
 $(SUBCARRIER_RESULTS)/4_cts.odb: $(SUBCARRIER_RESULTS)/3_place.odb $(SUBCARRIER_BACKEND_CONFIG) \
     flow/cfr_subcarrier/clock_wires.tcl flow/cfr_subcarrier/clock.tcl
@@ -102,8 +106,11 @@ $(SUBCARRIER_REPORTS)/grt_summary_slow.txt: $(SUBCARRIER_RESULTS)/5_1_grt.odb fl
 
 # DETAILED ROUTE
 # Detailed routing with antenna repair, then filler cells.
-$(SUBCARRIER_RESULTS)/5_route.odb: $(SUBCARRIER_RESULTS)/5_1_grt.odb
-	$(SUBCARRIER_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(SUBCARRIER_RESULTS)/5_2_route.odb: $(SUBCARRIER_RESULTS)/5_1_grt.odb
+	$(SUBCARRIER_BACKEND) do-5_2_route
+
+$(SUBCARRIER_RESULTS)/5_route.odb: $(SUBCARRIER_RESULTS)/5_2_route.odb $(SUBCARRIER_FINISH_CONFIG)
+	$(SUBCARRIER_FINISH) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL DATABASE AND GDS
 # 6_final.odb, .v, .sdc and .spef come from the final report, and the GDS is
@@ -111,10 +118,10 @@ $(SUBCARRIER_RESULTS)/5_route.odb: $(SUBCARRIER_RESULTS)/5_1_grt.odb
 # then at FF, each in a session of its own.
 
 $(SUBCARRIER_RESULTS)/6_final.odb: $(SUBCARRIER_RESULTS)/5_route.odb
-	$(SUBCARRIER_BACKEND) do-finish
+	$(SUBCARRIER_FINISH) do-finish
 
 $(SUBCARRIER_RESULTS)/6_final.gds: $(SUBCARRIER_RESULTS)/6_final.odb
-	$(SUBCARRIER_BACKEND) do-gds
+	$(SUBCARRIER_FINISH) do-gds
 
 $(SUBCARRIER_REPORTED): $(SUBCARRIER_RESULTS)/6_final.odb flow/cfr_subcarrier/report_routed.tcl
 	$(SUBCARRIER_REPORT) CORNERS=fast REPORT_NAME=final_summary RUN_LOG_NAME_STEM=6_summary_fast \
@@ -150,7 +157,7 @@ $(SUBCARRIER_VIEWS) &: $(SUBCARRIER_RESULTS)/3_place.odb flow/cfr_subcarrier/vie
 SUBCARRIER_VIEW_DIR := $(SUBCARRIER_WORK)/views
 SUBCARRIER_ROUTED_VIEWS := $(addprefix $(SUBCARRIER_VIEW_DIR)/,cfr_subcarrier.lef cfr_subcarrier_slow.lib \
     cfr_subcarrier_typ.lib cfr_subcarrier_fast.lib)
-SUBCARRIER_ROUTED_VIEW = $(SUBCARRIER_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/cfr_subcarrier/views_routed.tcl \
+SUBCARRIER_ROUTED_VIEW = $(SUBCARRIER_FINISH) run RUN_SCRIPT=$(CURDIR)/flow/cfr_subcarrier/views_routed.tcl \
     VIEW_ODB=$(SUBCARRIER_RESULTS)/6_final.odb VIEW_SPEF=$(SUBCARRIER_RESULTS)/6_final.spef \
     VIEW_DIR=$(SUBCARRIER_VIEW_DIR)
 

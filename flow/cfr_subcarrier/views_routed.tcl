@@ -3,12 +3,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 if {[llength $::env(CORNERS)] != 1} {
     utl::error FLW 943 "Views are written one corner a session, got CORNERS = $::env(CORNERS)."
 }
-set corner $::env(CORNERS)
-if {$corner eq "typ"} {
+if {$::env(CORNERS) eq "typ"} {
     set ::env(TYP_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) \
         [string map {PLACEHOLDER SL} $::env(TC_NLDM_LIB_FILES_T)]]
 }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set corner $::env(CORNERS)
 read_db $::env(VIEW_ODB)
 read_spef $::env(VIEW_SPEF)
 
