@@ -433,3 +433,181 @@ Each check was seen to fail once on a planted fault in ``build/``:
      - the trace fails chain 1 (the net before it reaches no chain element)
    * - no netlist at the default path
      - ``missing netlist``, the target fails
+
+Flat timing and layout checks
+-----------------------------
+
+Sign-off times each level alone, with the partition as its Liberty view at the top, and its clock
+latency and skew figures count only the registers of the level that it runs on. Five make targets
+of our own judge what that leaves out, on the final layout of both levels. Each exits non-zero on a
+miss, and also when an input is missing, a netlist does not link, a loaded net has no parasitics or
+a report yields nothing to judge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Target
+     - What it runs and reads
+     - Limit
+     - Left out
+   * - ``flat-timing``
+     - OpenSTA on the flat top at SS and FF, in ``func`` and ``shift``, with the mode's SDC as
+       written (5% OCV, SRAMs 10%). Prints WNS, TNS and the endpoint count by capture clock.
+     - no negative setup or hold slack
+     - recovery and removal are reported with their clock, pulse width is not checked
+   * - ``clock-check``
+     - OpenSTA on the flat top at SS and FF in ``func``: latency at every register clock pin of
+       ``clk_core``, ``clk_div2`` and ``clk_div4``, and at every register pair that crosses between
+       ``clk_core`` and a divided clock
+     - insertion 595 ps (``clk_core``) and 714 ps (divided), skew 100 ps per domain, 60 ps at every
+       crossing pair
+     - ``shift``, where every register is on ``clk_core`` at 10 ns, and ``pclk``
+   * - ``eq-reference``
+     - OpenSTA on the flat top at SS and FF in ``func``: every ``eq_*`` path against a reference
+       clock with exactly 400 ps of latency
+     - no negative setup or hold slack at SS
+     - hold at FF is printed but not judged
+   * - ``slvt-share``
+     - OpenROAD on both final databases: cells whose master ends in ``_SL``
+     - 25% in the partition, in the top's own cells and in the whole block
+     - fillers, decaps, taps and end caps
+   * - ``utilization``
+     - OpenROAD on both final databases: cell area over free row area, and the gaps between
+       stacked partitions
+     - 58% and 52%, each within 3 points, channels at most 12 um
+     - the spine between the columns, which holds the SRAMs and is no channel
+
+``make sta-checks`` runs all five. The flat runs take one OpenSTA session for each corner and mode,
+so that no clock latency mixes two corners, with ``STA_THREADS`` threads (default 2).
+
+Inputs
+~~~~~~
+
+Every input is a make variable. ``STA_DATA`` picks the set, and each variable can still be given on
+its own:
+
+- ``final`` (the default): ORFS's ``6_final.v``, ``6_final.spef`` and ``6_final.odb`` of both levels.
+  The one SPEF serves both corners.
+- ``signoff``: the netlist ``layout/final.v``, database ``layout/final.odb`` and parasitics
+  ``parasitics/SS.spef`` and ``FF.spef`` of signoff's full runs in ``build/signoff/cfr_subcarrier`` and
+  ``build/signoff/jaslo_cfr``.
+- ``placed``: netlists and placement-estimated parasitics that ``make sta-placed-data`` writes into
+  ``build/sta_checks/placed`` from copies of the placed databases (the partition's ``4_cts.odb`` when
+  it exists). Every figure from this set is an estimate.
+
+The session reads the partition's netlist, which defines the module that the top instantiates,
+then the top's, and links ``jaslo_cfr``. No Liberty view of the partition is read, so every path
+runs through the partition's cells. The libraries are the kit's LVT, RVT and SLVT cells at the
+corner and the SRAMs' typical views, which the SDC derates. The top's SPEF is read first, then the
+partition's once for each of ``u_subcarrier_0`` to ``u_subcarrier_7`` with ``-path``. A driver
+without parasitics is accepted only when its net has no load (the tree's dummy loads and unused
+SRAM outputs).
+
+The SDC is read with ``clock_tree_built`` set, so clocks are propagated and the port budgets
+count from the mean arrival of every register of the flat design, the partitions' and the SRAMs'
+included. Sign-off at the top counts only the top's own registers, so the two means can differ by
+a few ps.
+
+Clock figures
+~~~~~~~~~~~~~
+
+A register's latency is taken midway between its early and late clock arrival at its active edge,
+which takes the 5% OCV derates out. It counts from the ``clk_core`` port, so the divided clocks
+include the path through their dividers. The check prints the late arrival beside the insertion.
+
+- Insertion is the largest latency in the domain, over flops and SRAM clock pins alike.
+- Skew is the largest minus the smallest latency in the domain. It bounds the skew of every pair
+  in the domain, so no path search is needed.
+- Crossing pairs are found from the timing paths between ``clk_core`` and ``clk_div2`` or
+  ``clk_div4``, in both directions. For each capturing pin, every register of the other family in
+  its fan-in is a pair, and its skew is the capture latency less the launch latency. A clock gate
+  whose enable is captured across the boundary counts with its clock pin.
+
+The SDCs set no ``max_transition`` on clock paths, so no clock-path slew check is needed.
+
+Equalizer reference
+~~~~~~~~~~~~~~~~~~~
+
+The check creates a virtual clock ``eq_reference`` with the period of ``clk_core``, 400 ps of source
+latency and the uncertainty of ``clk_core``, and sets 612 ps of input delay on ``eq_sample*`` and
+``eq_slot_start`` and 612 ps of output delay on ``eq_error*`` against it, minimum delays 0. The SDC's
+own delays on these ports have a reference pin, which OpenSTA cannot replace, so the new delays are
+added beside them (``-add_delay``) and only paths of ``eq_reference`` are read. Every one of the 513
+inputs and 320 outputs must have a path.
+
+Setup and hold are judged at SS, where the equalizer's flops sit at 400 ps. At FF its tree is faster
+too, so a fixed 400 ps gives no real hold figure there. The FF hold of ``eq_error`` is printed for
+review case DR9, and sign-off judges hold at FF against the mean arrival.
+
+SLVT share and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SLVT share counts standard cells in each database, leaving out fillers, decaps, taps and end
+caps. The whole block counts the partition eight times and the top's own cells once.
+
+Utilization follows the floorplan check: standard cells, taps included, over the row area outside
+placement blockages. On the final database fillers and decaps are left out. We take a target as met
+within 3 points either way, which is the floorplan check's band. The outline is fixed at RTL freeze,
+and the tree and hold buffers add cells after placement, so the final figure can't be set exactly.
+One point is about 100 um2 in the partition and 113 um2 in the top's rows. A final figure more than
+3 points above the target means that the outline no longer has the margin that it was sized for,
+and one more than 3 points below means area to give back. The channels are the six gaps between a
+partition and the next one below it in its column.
+
+Checks against bad inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - default inputs before routing (no ``6_final.odb``)
+     - ``slvt-share`` fails with ``cannot read``
+   * - partition netlist missing (``STA_WORK`` moved away from ``build/sta_checks``)
+     - ``clock-check`` fails with ``cannot read`` in both sessions
+   * - ``SLVT_LIMIT=5`` on the placed databases
+     - ``slvt-share`` fails at the top (20.2%) and for the block (5.6%)
+   * - ``UTILIZATION_BAND=1`` on the placed databases
+     - ``utilization`` fails on the partition (59.4%)
+   * - the placed top, whose ``clk_core`` net is not yet buffered
+     - ``flat-timing``, ``clock-check`` and ``eq-reference`` fail, see below
+   * - an OpenSTA session that crashed (a freed path end was read)
+     - the target fails with ``has no verdict``
+
+Results
+~~~~~~~
+
+The checks have not run on routed data yet. On the placement estimates (``make sta-placed-data``,
+partition ``cfr_subcarrier-04`` with its clock tree, top ``jaslo_cfr-03``) they run as below. The top
+has no clock tree there, so ``clk_core`` reaches 20,221 register pins through one unbuffered net, and
+the timing and clock figures show only that the checks run and fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result on the placement estimates
+     - Time
+   * - ``flat-timing``
+     - fails in every corner and mode. ``func`` at SS: setup WNS -7,889.9 ps (``clk_core``), hold
+       -8,520.8 ps (``clk_div4``). ``shift`` at SS: setup +225.7 ps, hold -7,596.1 ps.
+     - 4 to 9 min a session, 21 min in all
+   * - ``clock-check``
+     - fails on every limit. ``clk_core`` insertion 5,064.4 ps at SS and 3,341.0 ps at FF, crossing
+       skew 6,879.5 ps over 29,458 pairs at 5,797 capture pins.
+     - 4 min a session
+   * - ``eq-reference``
+     - fails at SS. Setup from the inputs +461.7 ps, to ``eq_error`` -1,188.6 ps, hold at the inputs
+       -1,278.8 ps. Hold of ``eq_error`` at FF -91.7 ps (printed only).
+     - 4 min a session
+   * - ``slvt-share``
+     - passes: partition 4.3%, top 20.2%, block 5.6%
+     - 10 s
+   * - ``utilization``
+     - passes: partition 59.4%, top 52.3%, widest channel 1.37 um
+     - 10 s
+
+A flat session loads in about 2.5 min and takes 6 GB. Most of the load is the SDC, whose two
+``at_mean_arrival`` calls each walk every register.
