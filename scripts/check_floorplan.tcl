@@ -235,6 +235,11 @@ proc next_stage {net} {
                 return [list flop [$iterm getInst]]
             }
         }
+        foreach iterm $loads {
+            if {[string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+                return [list latch [$iterm getInst]]
+            }
+        }
         if {[llength $loads] != 1} {
             return [list none ""]
         }
@@ -250,28 +255,93 @@ proc next_stage {net} {
     return [list none ""]
 }
 
+# Returns the chain's length in flops, the port that it reaches and its flops
+# and lockup latches in order.
 proc trace_chain {in_port} {
     global block
     set bterm [$block findBTerm $in_port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        return [list 0 ""]
+        return [list 0 "" {}]
     }
     set net [$bterm getNet]
     set length 0
+    set stages {}
     while {1} {
         lassign [next_stage $net] kind what
         switch $kind {
-            port { return [list $length $what] }
+            port { return [list $length $what $stages] }
             flop {
                 incr length
+                lappend stages $what
                 set net [[$what findITerm QN] getNet]
                 if {$net eq "NULL" || $length > 100000} {
-                    return [list $length ""]
+                    return [list $length "" $stages]
                 }
             }
-            default { return [list $length ""] }
+            latch {
+                lappend stages $what
+                set net [[$what findITerm Q] getNet]
+                if {$net eq "NULL" || [llength $stages] > 100000} {
+                    return [list $length "" $stages]
+                }
+            }
+            default { return [list $length "" $stages] }
         }
     }
+}
+
+# The clock source of a flop or latch: a port, or the first cell on the way
+# back that is not a buffer, an inverter or a clock gate (a divider's mux).
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set hop 0} {$hop < 64 && $net ne "NULL"} {incr hop} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return undriven
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            set net [[$cell findITerm A] getNet]
+        } else {
+            return [$cell getName]
+        }
+    }
+    return unknown
+}
+
+# Where two neighbouring flops of a chain have different clock sources, a
+# lockup latch on the first one's clock must stand between them. Returns the
+# places where one is missing or on the wrong clock, and the count of clock
+# changes.
+proc check_lockups {stages} {
+    set missing {}
+    set changes 0
+    set previous ""
+    set latch ""
+    foreach stage $stages {
+        if {[string match DLL* [[$stage getMaster] getName]]} {
+            set latch $stage
+            continue
+        }
+        set source [clock_source $stage]
+        if {$previous ne "" && $source ne [lindex $previous 1]} {
+            incr changes
+            if {$latch eq "" || [clock_source $latch] ne [lindex $previous 1]} {
+                lappend missing "[[lindex $previous 0] getName] -> [$stage getName]"
+            }
+        } elseif {$latch ne ""} {
+            lappend missing "needless latch [$latch getName]"
+        }
+        set previous [list $stage $source]
+        set latch ""
+    }
+    return [list $missing $changes]
 }
 
 # The flow claims its chains are stitched when a stitch step ran and wrote
@@ -299,10 +369,15 @@ proc check_own_chains {chains} {
     set broken {}
     set lengths {}
     foreach chain $chains {
-        lassign [trace_chain "scan_in\[$chain\]"] length out
+        lassign [trace_chain "scan_in\[$chain\]"] length out stages
         if {$out eq "scan_out\[$chain\]" && $length > 0} {
-            incr stitched
-            lappend lengths $length
+            lassign [check_lockups $stages] missing changes
+            if {[llength $missing]} {
+                lappend broken "$chain (lockup latch missing or wrong: [lrange $missing 0 2])"
+            } else {
+                incr stitched
+                lappend lengths $length
+            }
         } elseif {$length > 0} {
             lappend broken "$chain ($length flops to '$out')"
         }

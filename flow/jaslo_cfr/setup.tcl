@@ -7,6 +7,13 @@ set ::scan_partition_chains 4
 set ::scan_top_chains {32 33 34 35}
 # Synchronizer stages stay plain flops, so that no chain starts or ends on one.
 set ::scan_keep {*_sync*stage1* *_sync*stage2*}
+# Chains 32 to 34 carry the clk_core family and chain 35 the pclk flops.
+set ::scan_core_chains 3
+set ::scan_lockup_master DLLx1_ASAP7_75t_L
+set ::scan_clock_muxes {
+    u_clock_gen/u_div2_mux/u_cell clk_div2
+    u_clock_gen/u_div4_mux/u_cell clk_div4
+}
 
 # FLOORPLAN
 set ::partition_master cfr_subcarrier
