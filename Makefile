@@ -30,7 +30,8 @@ FUNCTION_CORES ?= 5
 # to the limits on its synthesized netlist, with the partitions timed by their views.
 .PHONY: early-jaslo_cfr-netlist
 early-jaslo_cfr-netlist: synth-jaslo_cfr abstract-cfr_subcarrier
-	$(SIGNOFF) run signoff/jaslo_cfr.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/jaslo_cfr.early-netlist
+	$(SIGNOFF) run signoff/jaslo_cfr.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/jaslo_cfr.early-netlist \
+	    -D partition_views=$(BUILD)/flow/cfr_subcarrier/results/asap7/cfr_subcarrier/base
 
 # LANDING CHECKS
 # Three groups side by side: each level's function checks, and the flow: the

@@ -83,12 +83,25 @@ set_output_delay {*}$apb_edge -max 5000 [get_ports {apb_prdata* apb_pready apb_p
 set_output_delay {*}$apb_edge -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # SCAN PORTS
-# The chains carry nothing in functional mode. They are timed on clk_core with
-# a small outside budget, so that they stay constrained without an exception.
-set_input_delay {*}$core_edge -max 100 [get_ports {scan_enable scan_in*}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_enable scan_in*}]
-set_output_delay {*}$core_edge -max 100 [get_ports scan_out*]
-set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
+# The chains carry nothing in functional mode. They are timed with a small
+# outside budget, so that they stay constrained without an exception: chain 35
+# on pclk, whose flops it runs through, and the others on clk_core.
+set core_scan_in [get_ports scan_enable]
+set core_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+    lappend core_scan_in {*}[get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out {*}[get_ports "scan_out\[$chain\]"]
+}
+set pclk_scan_in [get_ports {scan_in[35]}]
+set pclk_scan_out [get_ports {scan_out[35]}]
+set_input_delay {*}$core_edge -max 100 $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+set_output_delay {*}$core_edge -max 100 $core_scan_out
+set_output_delay {*}$core_edge -min 0 $core_scan_out
+set_input_delay {*}$apb_edge -max 100 $pclk_scan_in
+set_input_delay {*}$apb_edge -min 0 $pclk_scan_in
+set_output_delay {*}$apb_edge -max 100 $pclk_scan_out
+set_output_delay {*}$apb_edge -min 0 $pclk_scan_out
 
 # RESETS
 # Both resets are asserted asynchronously, and their paths to the reset and

@@ -15,12 +15,16 @@ name = "shift"
 sdc = ["constraints/jaslo_cfr.shift.sdc"]
 
 # MACROS
-# The partition's views come from its placed database until it is routed.
+# The partition is timed by its routed views. CI builds only the placed ones
+# and runs the early check with -D partition_views pointing at them.
+[vars]
+partition_views = "build/flow/cfr_subcarrier/views"
+
 [[macro]]
 name = "cfr_subcarrier"
-lef = "build/flow/cfr_subcarrier/results/asap7/cfr_subcarrier/base/cfr_subcarrier.lef"
+lef = "$partition_views/cfr_subcarrier.lef"
 gds = "build/flow/cfr_subcarrier/results/asap7/cfr_subcarrier/base/6_final.gds"
-lib = { slow = "build/flow/cfr_subcarrier/results/asap7/cfr_subcarrier/base/cfr_subcarrier_slow.lib", typical = "build/flow/cfr_subcarrier/results/asap7/cfr_subcarrier/base/cfr_subcarrier_typ.lib", fast = "build/flow/cfr_subcarrier/results/asap7/cfr_subcarrier/base/cfr_subcarrier_fast.lib" }
+lib = { slow = "$partition_views/cfr_subcarrier_slow.lib", typical = "$partition_views/cfr_subcarrier_typ.lib", fast = "$partition_views/cfr_subcarrier_fast.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -44,3 +48,9 @@ hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low"
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next; they feed only scan inputs"
