@@ -104,7 +104,7 @@ forwarded clocks at their pins. Minimum delays are 0.
      - 5 ns
      - 5 ns
    * - ``scan_enable``, ``scan_in``, ``scan_out``
-     - ``clk_core`` (chain 35 on ``pclk`` in ``shift``)
+     - ``clk_core`` (chain 35 on ``pclk``)
      - 100 ps
      - 5 ns
 
