@@ -45,7 +45,8 @@
       "+test=backpressure +seed=8",
       "+test=schedule +seed=9",
       "+test=registers +seed=10",
-      "+test=workload +seed=11"
+      "+test=workload +seed=11",
+      "+test=stop_guard +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

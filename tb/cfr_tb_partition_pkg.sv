@@ -21,8 +21,8 @@ package cfr_tb_partition_pkg;
     endfunction
   endclass
 
-  // One step of a partition while a STOP may take effect: the model before the step, the word
-  // and guard it was given, and eq_error as expected and as seen.
+  // One step of a partition while a STOP or ARM may take effect: the model before the step, the
+  // word and guard it was given, and eq_error as expected and as seen.
   class cfr_tb_step;
     cfr_partition_model state;
     logic [63:0] word;
@@ -30,6 +30,8 @@ package cfr_tb_partition_pkg;
     logic [39:0] expected;
     logic [39:0] seen;
     longint cycle;
+    int slot;                    // slot count and word of the bench's timer in this step
+    int word_index;
   endclass
 
   // The bench's copy of one partition. Where a load may come after the resume edge, the arbiter's

@@ -172,11 +172,26 @@ module jaslo_cfr_tb;
   bit arm_gap = 0;                        // ARM drops the guard for one word
   int arm_words = -1;                     // words since the guard that ARM opened
   bit arm_loaded = 0;                     // the first slot's leaves came with that guard
-  bit stop_window = 0;                    // a STOP in a burst may have taken effect
+  bit replay_window = 0;                  // a STOP or ARM may have taken effect in these steps
   bit stop_resolve = 0;
-  bit stop_guard_before = 0;
+  bit arm_resolve = 0;
+  bit replay_guard_before = 0;
+  cfr_tb_step replay_steps [PARTITIONS][$];
+  cfr_partition_model replayed [PARTITIONS];
+  symbol_t replay_symbols [PARTITIONS][$];
   longint stop_setup_cycle = 0;
-  cfr_tb_step stop_steps [PARTITIONS][$];
+  longint stop_effect_cycle = 0;
+  int stop_word = -1;                     // slot word of the last STOP's effect
+  bit entry_free = 0;                     // STATUS entry after a STOP
+  bit guard_placed = 0;                   // eq_error fitted a word for the last STOP or ARM
+  int bench_behind = 0;                   // errors after which the bench's copy no longer follows the block
+  bit stop_resume_cut = 0;                // it came before the resume edge of a guard
+  longint arm_setup_cycle = 0;
+  longint arm_effect_cycle = 0;
+  bit save_deferred = 0;                  // the save of this guard waits until the STOP is placed
+  logic [127:0] deferred_save [PARTITIONS];
+  logic [15:0] deferred_status [PARTITIONS];
+  longint deferred_cycle = 0;
   int entry_index = 0;
   int word_index = 0;
   int slot_words = 0;
@@ -188,6 +203,8 @@ module jaslo_cfr_tb;
 
   // Per-partition plan of the current slot
   int ran_leaf [PARTITIONS];              // leaf run in the slot before, -1 when idle
+  int leaf_before_save [PARTITIONS];      // ran_leaf before the last save
+  int held_leaf [PARTITIONS];             // leaf taken in a stop guard and held while stopped
   bit plan_active [PARTITIONS];
   bit plan_keep [PARTITIONS];
   int plan_source [PARTITIONS];           // partition that forwards the load, -1 for a prefetch
@@ -223,6 +240,8 @@ module jaslo_cfr_tb;
     for (int p = 0; p < PARTITIONS; p++) begin
       partition[p] = new(p);
       ran_leaf[p] = -1;
+      leaf_before_save[p] = -1;
+      held_leaf[p] = -1;
       plan_active[p] = 0;
       plan_keep[p] = 0;
       plan_source[p] = -1;
@@ -314,28 +333,32 @@ module jaslo_cfr_tb;
     for (int p = 0; p < PARTITIONS; p++) begin
       bit load_now = plan_active[p] && !plan_keep[p] &&
                      ((timer_running && word_index == LOAD_WORD && !arm_loaded) ||
-                      (timer_armed && arm_words == LOAD_WORD));
+                      (timer_armed && arm_words == LOAD_WORD && !arm_loaded));
       logic [127:0] load_word = load_now ? load_for(p) : '0;
       logic [39:0] expected;
       logic [39:0] seen = eq_error[40 * p +: 40];
       cfr_tb_step record;
-      if (stop_window) begin
+      if (replay_window) begin
         cfr_partition_model model = partition[p].model();
         record = new();
         record.state = new model;
         record.word = words[p];
         record.guard = guard;
         record.cycle = core_cycle;
+        record.slot = slot_number;
+        record.word_index = word_index;
       end
       partition[p].step(words[p], guard, guard && plan_active[p], guard && plan_keep[p], load_now,
                         load_word, core_cycle);
-      if (stop_window) begin
+      if (replay_window) begin
         record.expected = partition[p].model().eq_error;
         record.seen = seen;
-        stop_steps[p].push_back(record);
-      end else if (!partition[p].check(seen, core_cycle, expected))
+        replay_steps[p].push_back(record);
+      end else if (!partition[p].check(seen, core_cycle, expected)) begin
+        bench_behind++;
         fail($sformatf("eq_error[%0d] (bits %0d:%0d) expected 0x%010h, seen 0x%010h", p, 40 * p + 39,
                        40 * p, expected, seen));
+      end
     end
 
     if (timer_armed && arm_words == LOAD_WORD)
@@ -349,7 +372,9 @@ module jaslo_cfr_tb;
 
     if (stop_resolve)
       resolve_stop();
-    collect_symbols(stop_window);
+    if (arm_resolve)
+      resolve_arm();
+    collect_symbols(replay_window);
     count_late_loads();
   endfunction
 
@@ -418,23 +443,43 @@ module jaslo_cfr_tb;
   endfunction
 
   // G+11: every partition that ran a leaf in the slot before has saved it. The bench writes it
-  // back, keeps it for forwarding and builds the slot's MAC report.
+  // back, keeps it for forwarding and builds the slot's MAC report. While a STOP may have cut the
+  // guard, the save waits until the STOP is placed.
   function automatic void save_slot();
+    logic [127:0] saves [PARTITIONS];
+    logic [15:0] statuses [PARTITIONS];
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (ran_leaf[p] >= 0)
+        partition[p].settle("the save of the next guard");
+      saves[p] = partition[p].model().ctx_save;
+      statuses[p] = partition[p].model().rpt_status;
+    end
+    if (replay_window) begin
+      for (int p = 0; p < PARTITIONS; p++)
+        if (ran_leaf[p] >= 0)
+          saved_word[p] = saves[p];
+      save_deferred = 1;
+      deferred_save = saves;
+      deferred_status = statuses;
+      deferred_cycle = core_cycle;
+    end else
+      apply_save(saves, statuses, core_cycle);
+  endfunction
+
+  function automatic void apply_save(logic [127:0] saves [PARTITIONS], logic [15:0] statuses [PARTITIONS],
+                                     longint cycle);
     mac_group_t group;
     group.slot = slot_number - 1;
-    group.cycle = core_cycle;
+    group.cycle = cycle;
     for (int p = 0; p < PARTITIONS; p++) begin
-      logic [127:0] save;
-      logic [15:0] report_status;
+      leaf_before_save[p] = ran_leaf[p];
       if (ran_leaf[p] < 0)
         continue;
-      partition[p].settle("the save of the next guard");
-      save = partition[p].model().ctx_save;
-      report_status = partition[p].model().rpt_status;
-      saved_word[p] = save;
-      group.words.push_back({4'(group.slot), 3'(p), save[121:113], save[95:80], save[111:96], report_status});
+      saved_word[p] = saves[p];
+      group.words.push_back({4'(group.slot), 3'(p), saves[p][121:113], saves[p][95:80], saves[p][111:96],
+                             statuses[p]});
       if (!plan_keep[p])
-        store.write(ran_leaf[p], save, core_cycle, core_cycle + WRITE_BACK_CYCLES);
+        store.write(ran_leaf[p], saves[p], cycle, cycle + WRITE_BACK_CYCLES);
     end
     mac.add_group(group);
     for (int p = 0; p < PARTITIONS; p++)
@@ -505,21 +550,22 @@ module jaslo_cfr_tb;
     pending_cycles.delete();
   endfunction
 
-  // STOP IN A BURST
-  // The bench cannot see in which cycle of its APB access a STOP takes effect. It steps the
-  // partitions on as if the slot went on and records every step. Afterwards it looks for the
-  // first step from which a stop guard explains eq_error of every partition. That guard is high
-  // from its word on, after one low word if the guard was high already, with slot_active low.
-  function automatic bit replay_stop(int p, int first, output cfr_partition_model model,
-                                     output symbol_t symbols [$]);
-    bit gap = first == 0 ? stop_guard_before : stop_steps[p][first - 1].guard;
+  // STOP AND ARM IN A RECORDED WINDOW
+  // The bench cannot see in which cycle of its APB access a STOP or ARM takes effect. It steps the
+  // partitions on as if nothing had happened and records every step. Afterwards it looks for the
+  // first step from which the guard that the write opened explains eq_error of every partition.
+  // That guard is low for its first word if it was high already, and high from then on.
+  function automatic bit replay_guard(int p, int first, bit active, bit give_load, logic [127:0] load_word,
+                                      output cfr_partition_model model, output symbol_t symbols [$]);
+    bit gap = first == 0 ? replay_guard_before : replay_steps[p][first - 1].guard;
     bit fits = 1;
-    model = new stop_steps[p][first].state;
+    model = new replay_steps[p][first].state;
     symbols.delete();
-    for (int i = first; i < stop_steps[p].size(); i++) begin
+    for (int i = first; i < replay_steps[p].size(); i++) begin
       symbol_t symbol;
-      model.step(stop_steps[p][i].word, !(gap && i == first), 0, 0, 0, '0);
-      if (model.eq_error !== stop_steps[p][i].seen)
+      bit guard = !(gap && i == first);
+      model.step(replay_steps[p][i].word, guard, guard && active, 0, give_load && i == first, load_word);
+      if (model.eq_error !== replay_steps[p][i].seen)
         fits = 0;
       symbol.valid = model.sym_valid;
       symbol.start = model.sym_burst_start;
@@ -529,59 +575,149 @@ module jaslo_cfr_tb;
     return fits;
   endfunction
 
-  function automatic void resolve_stop();
-    int steps = stop_steps[0].size();
+  // Slot word of the edge G that a guard opened at step first sets up.
+  function automatic int guard_edge_word(int first);
+    bit gap = first == 0 ? replay_guard_before : replay_steps[0][first - 1].guard;
+    return replay_steps[0][first].word_index + (gap ? 2 : 1);
+  endfunction
+
+  // A STOP that cuts the guard of the current slot before its resume edge leaves the prefetched
+  // loads unused. Those partitions get slot_active in the stop guard and take the load there.
+  function automatic bit stop_cuts_resume(int first);
+    return replay_steps[0][first].slot == slot_number && replay_steps[0][first].word_index >= 1 &&
+           guard_edge_word(first) <= RESUME_WORD;
+  endfunction
+
+  function automatic void guard_flags(bit arm_guard, int first, int p, output bit active,
+                                      output bit give_load, output logic [127:0] load_word);
+    if (arm_guard)
+      active = plan_active[p];
+    else
+      active = stop_cuts_resume(first) && plan_active[p] && !plan_keep[p];
+    give_load = active;
+    load_word = active ? load_for(p) : '0;
+  endfunction
+
+  // A STOP is placed only in the slot that was running when its window closed, from its second
+  // word on, and an ARM anywhere in its window.
+  function automatic bit guard_may_open(bit arm_guard, int first);
+    if (arm_guard)
+      return 1;
+    return replay_steps[0][first].slot == slot_number && replay_steps[0][first].word_index >= 1;
+  endfunction
+
+  // Returns the chosen step and leaves its models in replayed and replay_symbols. The guard can
+  // have risen at most 16 words before eq_error first left the running models.
+  function automatic int place_guard(bit arm_guard, string what);
+    int steps = replay_steps[0].size();
     int first_change = steps - 1;
     int chosen = -1;
-    cfr_partition_model replayed [PARTITIONS];
-    symbol_t replay_symbols [PARTITIONS][$];
-    mac_group_t group;
-
-    // The guard can have risen at most 16 words before eq_error first left the running models.
+    guard_placed = 1;
     for (int p = 0; p < PARTITIONS; p++)
       for (int i = 0; i < first_change; i++)
-        if (stop_steps[p][i].seen !== stop_steps[p][i].expected)
+        if (replay_steps[p][i].seen !== replay_steps[p][i].expected)
           first_change = i;
     for (int k = first_change > 16 ? first_change - 16 : 0; k <= first_change && chosen < 0; k++) begin
-      bit fits = 1;
-      for (int p = 0; p < PARTITIONS && fits; p++)
-        fits = replay_stop(p, k, replayed[p], replay_symbols[p]);
+      bit fits = guard_may_open(arm_guard, k);
+      for (int p = 0; p < PARTITIONS && fits; p++) begin
+        bit active;
+        bit give_load;
+        logic [127:0] load_word;
+        guard_flags(arm_guard, k, p, active, give_load, load_word);
+        fits = replay_guard(p, k, active, give_load, load_word, replayed[p], replay_symbols[p]);
+      end
       if (fits)
         chosen = k;
     end
     if (chosen < 0) begin
-      fail($sformatf("eq_error after STOP fits no word at which its guard could have risen (first change in cycle %0d)",
-                     stop_steps[0][first_change].cycle));
+      guard_placed = 0;
+      bench_behind++;
+      fail($sformatf("eq_error after %s fits no word at which its guard could have risen (first change in cycle %0d, slot %0d word %0d)",
+                     what, replay_steps[0][first_change].cycle, replay_steps[0][first_change].slot,
+                     replay_steps[0][first_change].word_index));
       chosen = first_change;
-      for (int p = 0; p < PARTITIONS; p++)
-        void'(replay_stop(p, chosen, replayed[p], replay_symbols[p]));
+      for (int p = 0; p < PARTITIONS; p++) begin
+        bit active;
+        bit give_load;
+        logic [127:0] load_word;
+        guard_flags(arm_guard, chosen, p, active, give_load, load_word);
+        void'(replay_guard(p, chosen, active, give_load, load_word, replayed[p], replay_symbols[p]));
+      end
     end
-    note($sformatf("STOP set up in cycle %0d took effect with the word of cycle %0d, slot word %0d",
-                   stop_setup_cycle, stop_steps[0][chosen].cycle, word_index - (steps - 1 - chosen)));
-    for (int p = 0; p < PARTITIONS; p++)
+    for (int p = 0; p < PARTITIONS; p++) begin
       partition[p].rewrite(replayed[p], chosen, replay_symbols[p]);
-    status.set(stop_steps[0][chosen].cycle, 0);
+      if (replayed[p].load_error)
+        fail($sformatf("partition %0d: the load of the guard that %s opened met a full ctx_next", p, what));
+    end
+    return chosen;
+  endfunction
 
-    // The stop guard's save writes back and reports every leaf that was running.
-    group.slot = slot_number;
+  function automatic void close_window();
+    for (int p = 0; p < PARTITIONS; p++)
+      replay_steps[p].delete();
+    replay_window = 0;
+    stop_resolve = 0;
+    arm_resolve = 0;
+  endfunction
+
+  // The stop guard's save writes back every leaf that was live. A STOP that came before the
+  // save of the guard that it cut reports them, one that came after it does not report them
+  // again. Partitions that took an unused load in the stop guard hold that leaf from then on.
+  function automatic void resolve_stop();
+    int chosen = place_guard(0, "STOP");
+    longint effect_cycle = replay_steps[0][chosen].cycle;
+    bit resume_cut = stop_cuts_resume(chosen);
+    bit save_cut = resume_cut && guard_edge_word(chosen) <= SAVE_WORD - 1;
+    bit report = !resume_cut || save_cut;
+    mac_group_t group;
+
+    stop_word = replay_steps[0][chosen].word_index;
+    stop_effect_cycle = effect_cycle;
+    stop_resume_cut = resume_cut;
+    note($sformatf("STOP set up in cycle %0d took effect with the word of cycle %0d, slot %0d word %0d",
+                   stop_setup_cycle, effect_cycle, replay_steps[0][chosen].slot, stop_word));
+    if (save_deferred && !save_cut)
+      apply_save(deferred_save, deferred_status, deferred_cycle);
+    save_deferred = 0;
+    status.set(effect_cycle, {entry_index[6:0], 8'h00});
+    entry_free = 1;
+
+    group.slot = resume_cut ? slot_number - 1 : slot_number;
     group.cycle = core_cycle;
     for (int p = 0; p < PARTITIONS; p++) begin
       logic [127:0] save = partition[p].model().ctx_save;
-      if (ran_leaf[p] < 0)
-        continue;
-      group.words.push_back({4'(group.slot), 3'(p), save[121:113], save[95:80], save[111:96],
-                             partition[p].model().rpt_status});
-      store.write(ran_leaf[p], save, stop_steps[0][chosen].cycle, core_cycle + WRITE_BACK_CYCLES);
+      int leaf = (resume_cut && !save_cut) ? leaf_before_save[p] : ran_leaf[p];
+      if (resume_cut && plan_active[p] && !plan_keep[p] && plan_source[p] >= 0)
+        fail($sformatf("partition %0d: the bench does not follow a forwarded load into a stop guard", p));
+      held_leaf[p] = (resume_cut && plan_active[p] && !plan_keep[p]) ? slot_entry.leaf[p] : -1;
       ran_leaf[p] = -1;
       plan_active[p] = 0;
       plan_keep[p] = 0;
+      if (leaf < 0)
+        continue;
+      if (report)
+        group.words.push_back({4'(group.slot), 3'(p), save[121:113], save[95:80], save[111:96],
+                               partition[p].model().rpt_status});
+      store.write(leaf, save, effect_cycle, core_cycle + WRITE_BACK_CYCLES);
     end
-    mac.add_group(group);
+    if (report)
+      mac.add_group(group);
+    close_window();
+  endfunction
 
+  // The ARM guard takes entry 0's flags and its prefetched loads. Its save writes back and
+  // reports nothing, since no leaf ran in the slot before.
+  function automatic void resolve_arm();
+    int chosen = place_guard(1, "ARM");
+    int steps = replay_steps[0].size();
+    arm_effect_cycle = replay_steps[0][chosen].cycle;
+    note($sformatf("ARM set up in cycle %0d took effect with the word of cycle %0d", arm_setup_cycle,
+                   arm_effect_cycle));
+    arm_words = steps - chosen - 2;
+    arm_loaded = 1;
     for (int p = 0; p < PARTITIONS; p++)
-      stop_steps[p].delete();
-    stop_window = 0;
-    stop_resolve = 0;
+      held_leaf[p] = -1;
+    close_window();
   endfunction
 
   // DIVIDER
@@ -685,6 +821,7 @@ module jaslo_cfr_tb;
     for (int p = 0; p < PARTITIONS; p++) begin
       partition[p].reset();
       ran_leaf[p] = -1;
+      held_leaf[p] = -1;
       plan_active[p] = 0;
       plan_keep[p] = 0;
       plan_source[p] = -1;
@@ -919,6 +1056,9 @@ module jaslo_cfr_tb;
       fail("read of STATUS completed with apb_pslverr");
       return;
     end
+    // The entry that STATUS shows after a STOP is not specified, so it is taken as the bench's.
+    if (entry_free && data[1:0] == 2'b00)
+      data[14:8] = 7'(entry_index);
     if (!status.allowed(longint'({data[14:8], 6'h0, data[1:0]}), start - READ_MARGIN, stop + 8))
       fail($sformatf("STATUS entry and RUNNING/ARMED: expected%s, seen 0x%08h (entry %0d, bits %b)",
                      status.text(start - READ_MARGIN, stop + 8), data, data[14:8], data[1:0]));
@@ -957,8 +1097,12 @@ module jaslo_cfr_tb;
     int after_entry = (next_entry >= sched_last) ? 0 : next_entry + 1;
     bit in_window = 0;
     bit named_now;
-    if (!timer_running && !timer_armed)
+    if (!timer_running && !timer_armed) begin
+      for (int p = 0; p < PARTITIONS; p++)
+        if (held_leaf[p] == leaf)
+          return 1;
       return store.write_pending(leaf, start) ? 2 : 0;
+    end
     named_now = entry_names(slot_entry, leaf) || entry_names(schedule[next_entry], leaf);
     for (int i = 0; i < slot_start_cycles.size(); i++)
       if (slot_start_cycles[i] > start - 64 && slot_start_cycles[i] <= stop + 16)
@@ -1018,9 +1162,11 @@ module jaslo_cfr_tb;
       apb_access(0, ADDR_CTX_DATA0 + 12'(4 * i), '0, data, error);
       word[32 * i +: 32] = data;
     end
-    if (!store.read_allowed(leaf, word, start, core_cycle))
+    if (!store.read_allowed(leaf, word, start, core_cycle)) begin
+      bench_behind++;
       fail($sformatf("mailbox read of leaf %0d: expected 0x%032h, seen 0x%032h", leaf,
                      store.latest_word(leaf), word));
+    end
   endtask
 
   // SCHEDULE
@@ -1090,19 +1236,37 @@ module jaslo_cfr_tb;
     write_config(ADDR_SCHED_LAST, 32'(entries.size() - 1));
   endtask
 
-  // ARM is ignored while the timer is armed or running. It clears the slot count.
+  // ARM is ignored while the timer is armed or running. It clears the slot count. When a
+  // partition still holds a leaf from a stop guard, the word with the guard low is a burst
+  // symbol for it, so the bench places that word from eq_error as for a STOP.
   task automatic arm();
     logic [31:0] data;
     bit error;
+    bit placed = 0;
+    guard_placed = 1;
+    if (!timer_armed && !timer_running)
+      foreach (partition[p])
+        if (partition[p].resolved() && partition[p].model().view_live)
+          placed = 1;
+    if (placed) begin
+      replay_guard_before = 1;
+      replay_window = 1;
+    end
     apb_access(1, ADDR_CONTROL, CONTROL_ARM, data, error);
+    arm_setup_cycle = apb.setup_cycle;
     if (error) begin
       fail("write of CONTROL.ARM completed with apb_pslverr");
+      if (placed)
+        close_window();
       return;
     end
     if (timer_armed || timer_running)
       return;
+    if (placed)
+      repeat (SAVE_WORD + 4) @(posedge clk_core);
     timer_armed = 1;
-    arm_gap = 1;
+    entry_free = 0;
+    arm_gap = !placed;
     arm_loaded = 0;
     slot_number = 0;
     slot_entry = schedule[0];
@@ -1114,6 +1278,10 @@ module jaslo_cfr_tb;
       plan_keep[p] = 0;
       plan_source[p] = -1;
       plan_late[p] = 0;
+    end
+    if (placed) begin
+      arm_resolve = 1;
+      wait (!replay_window);
     end
   endtask
 
@@ -1139,16 +1307,21 @@ module jaslo_cfr_tb;
   // cycle. The bench resolves the cycle of its effect once the guard that it opened has reached
   // every output.
   task automatic stop_in_burst(longint setup_cycle);
-    logic [31:0] data;
-    bit error;
     foreach (partition[p])
       if (!partition[p].resolved())
         fail($sformatf("partition %0d still waits for its load when STOP is written", p));
-    stop_guard_before = timer_running ? word_index < GUARD_WORDS : 1;
-    stop_window = 1;
+    replay_guard_before = timer_running ? word_index < GUARD_WORDS : 1;
+    replay_window = 1;
     do
       @(posedge pclk);
     while (real'(setup_cycle - core_cycle) * period_ns > 15.0);
+    stop_now();
+  endtask
+
+  // The setup phase is at the next pclk edge.
+  task automatic stop_now();
+    logic [31:0] data;
+    bit error;
     #(1.0);
     apb_access(1, ADDR_CONTROL, CONTROL_STOP, data, error);
     stop_setup_cycle = apb.setup_cycle;
@@ -1158,7 +1331,7 @@ module jaslo_cfr_tb;
     timer_armed = 0;
     timer_running = 0;
     stop_resolve = 1;
-    wait (!stop_window);
+    wait (!replay_window);
   endtask
 
   // Arms the timer and starts it with eq_slot_start once the first slot's prefetches are done.
@@ -2082,6 +2255,232 @@ module jaslo_cfr_tb;
     final_checks();
   endtask
 
+  // STOP IN A GUARD, ARM AFTER IT
+  // Entry 0 runs for slot 1 and the STOP cuts the guard of slot 2 (entry 1) at a chosen word. In
+  // entry 1, partitions 1, 2, 4 and 6 take new leaves that were prefetched into ctx_next during
+  // slot 1, partitions 0 and 7 keep theirs, 3 becomes idle and 5 stays idle. No leaf moves
+  // between partitions, so no load is forwarded. The next ARM then finds partitions 1, 2, 4 and 6
+  // live with the leaves that the stop guard gave them. Its entry 0 names the leaf of partition 1
+  // on the same partition, moves that of partition 2 to 4 and that of 6 to 7, and drops that of 4.
+  longint pclk_edges = 0;
+  longint pclk_edge_cycles [$];           // clk_core cycle at each of the last 64 pclk edges
+  int pclk_edge_phases [$];               // and the divider phase
+  int stop_delay [32];                    // cycles from a decision edge to the STOP's word
+  bit stop_delay_known [32];
+
+  always @(posedge pclk) begin
+    pclk_edges++;
+    pclk_edge_cycles.push_back(core_cycle);
+    pclk_edge_phases.push_back(divider_phase);
+    if (pclk_edge_cycles.size() > 64) begin
+      void'(pclk_edge_cycles.pop_front());
+      void'(pclk_edge_phases.pop_front());
+    end
+  end
+
+  // 32 pclk cycles are exactly 340 clk_core cycles, so the clk_core cycle of a future pclk edge
+  // follows from one 32 edges before it, and the divider phase repeats with them. The delay of a
+  // STOP depends on where its edge falls between clk_core edges, which repeats every 8 pclk
+  // cycles, and on the divider phase.
+  function automatic int edge_position(longint index, output longint cycle, output int phase);
+    longint back = 0;
+    int last = pclk_edge_cycles.size() - 1;
+    int position;
+    while (index - back > pclk_edges)
+      back += 32;
+    position = last - int'(pclk_edges - (index - back));
+    cycle = pclk_edge_cycles[position] + back / 32 * 340;
+    phase = pclk_edge_phases[position];
+    return int'(index % 8) * 4 + phase;
+  endfunction
+
+  function automatic void guard_entries(int pool [$], ref int fresh, input int round, output entry_t entries [$]);
+    entry_t first = idle_entry(300 + 3 * round);
+    entry_t second = idle_entry(400);
+    int from [PARTITIONS] = '{-1, 1, -1, -1, 2, -1, -1, 6};
+    entries.delete();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (p == 2 || p == 5)
+        continue;
+      first.active[p] = 1;
+      if (from[p] >= 0 && held_leaf[from[p]] >= 0)
+        first.leaf[p] = held_leaf[from[p]];
+      else begin
+        first.leaf[p] = pool[fresh];
+        fresh++;
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (p == 3 || p == 5)
+        continue;
+      second.active[p] = 1;
+      if (p == 0 || p == 7)
+        second.leaf[p] = first.leaf[p];
+      else begin
+        second.leaf[p] = pool[fresh];
+        fresh++;
+      end
+    end
+    entries.push_back(first);
+    entries.push_back(second);
+  endfunction
+
+  // Starts the armed timer and places the STOP so that it takes effect with the given word of
+  // slot 2. The start cycle is chosen from a pclk edge whose delay is known from an earlier STOP,
+  // else the STOP is taken to land 64 cycles after the edge before its setup phase.
+  task automatic start_and_stop(int length, int target);
+    longint decision;
+    longint start;
+    longint decision_cycle;
+    int key;
+    int phase;
+    bit any_known = 0;
+    foreach (stop_delay_known[r])
+      any_known |= stop_delay_known[r];
+    decision = pclk_edges + 1;
+    forever begin
+      key = edge_position(decision, decision_cycle, phase);
+      if (stop_delay_known[key] || !any_known) begin
+        start = decision_cycle + (stop_delay_known[key] ? stop_delay[key] : 64) - target - length;
+        if (start >= core_cycle + 120)
+          break;
+      end
+      decision++;
+    end
+    do begin
+      @(posedge clk_core);
+      #(period_ns / 4.0);
+    end while (core_cycle < start);
+    if (core_cycle != start)
+      fail($sformatf("timer start planned for cycle %0d came in cycle %0d", start, core_cycle));
+    start_request = 1;
+    wait (timer_running);
+
+    foreach (partition[p])
+      if (!partition[p].resolved())
+        fail($sformatf("partition %0d still waits for its load when STOP is written", p));
+    while (pclk_edges < decision)
+      @(posedge pclk);
+    #(0.5);
+    replay_guard_before = 0;
+    replay_window = 1;
+    stop_now();
+    // Only a STOP that was placed in the guard teaches its delay, since the block may hold a STOP
+    // back at other points of a slot.
+    if (guard_placed && stop_resume_cut) begin
+      stop_delay[key] = int'(stop_effect_cycle - decision_cycle);
+      stop_delay_known[key] = 1;
+    end
+  endtask
+
+  // Mailbox after the stop: the leaves that it wrote back hold their last saved state, the leaves
+  // that the stop guard took hold what was stored, and those are in service while held.
+  bit held_write_tried = 0;
+
+  task automatic check_stopped_leaves(entry_t entries [$]);
+    repeat (WRITE_BACK_CYCLES) @(posedge clk_core);
+    foreach (entries[e])
+      for (int p = 0; p < PARTITIONS; p++)
+        if (entries[e].active[p])
+          check_leaf(entries[e].leaf[p]);
+    for (int p = 0; p < PARTITIONS; p++)
+      if (held_leaf[p] >= 0 && !held_write_tried) begin
+        write_leaf(held_leaf[p], rng.word128(), 1);
+        check_leaf(held_leaf[p]);
+        held_write_tried = 1;
+      end
+    write_leaf(entries[0].leaf[3], initial_context(entries[0].leaf[3]), 0);
+    check_leaf(entries[0].leaf[3]);
+    check_status();
+    check_counters();
+  endtask
+
+  // A round that failed leaves the bench's copy of the partitions behind the block, so the next
+  // one starts after a core reset.
+  task automatic restart_after_miss();
+    note("core reset after a failed round");
+    core_reset(64, 0.5);
+    wait_clear_done();
+    configure('h86, 'h74, 'h0400);
+  endtask
+
+  task automatic new_entries(int pool [$], ref int fresh, input int round, output entry_t entries [$]);
+    int first_fresh = fresh;
+    guard_entries(pool, fresh, round, entries);
+    load_leaves(pool[first_fresh:fresh - 1]);
+    program_schedule(entries);
+  endtask
+
+  task automatic test_stop_guard();
+    int pool [$];
+    int fresh = 0;
+    entry_t entries [$];
+    int targets [$] = '{20, 10, 29, 1, 9, 11, 30, 31, 32};
+    bit arm_at_once [$] = '{0, 1, 0, 1, 0, 0, 1, 0, 0};  // ARM right after the STOP before, same entries
+    int hits [$];
+    int errors_before;
+    int behind_before;
+
+    bring_up();
+    make_pool(128, 50, 30, 40, pool);
+    for (int round = 0; round < targets.size(); round++) begin
+      errors_before = error_count;
+      behind_before = bench_behind;
+      if (round == 0 || !arm_at_once[round])
+        new_entries(pool, fresh, round, entries);
+      arm();
+      if (!guard_placed) begin
+        note($sformatf("round %0d: ARM after the STOP at guard word %0d not placed", round, stop_word));
+        restart_after_miss();
+        new_entries(pool, fresh, round, entries);
+        arm();
+      end
+      start_and_stop(entries[0].length, targets[round]);
+      // A STOP that eq_error could not place has failed already, and its word counts as reached.
+      if (!guard_placed)
+        hits.push_back(targets[round]);
+      else if (stop_resume_cut)
+        hits.push_back(stop_word);
+      else if (targets.size() < 12) begin
+        targets.push_back(targets[round]);
+        arm_at_once.push_back(0);
+      end
+      if (round + 1 < targets.size() && arm_at_once[round + 1] && bench_behind == behind_before)
+        continue;
+      check_stopped_leaves(entries);
+      note($sformatf("round %0d: STOP aimed at guard word %0d, %0d errors", round, targets[round],
+                     error_count - errors_before));
+      if (bench_behind != behind_before) begin
+        restart_after_miss();
+        if (round + 1 < targets.size())
+          arm_at_once[round + 1] = 0;
+      end
+    end
+
+    // A last start after the stop guard, run on for three slots
+    new_entries(pool, fresh, targets.size(), entries);
+    start_timer();
+    wait_word(60);
+    foreach (entries[0].leaf[p])
+      if (entries[0].active[p])
+        check_leaf(entries[0].leaf[p]);
+    wait_slots(3);
+    wait_word(200);
+    check_counters();
+    check_status();
+    drain();
+    final_checks();
+
+    // The first STOP only measures the delay, so its word is not required.
+    for (int i = 1; i < targets.size(); i++) begin
+      bit hit = 0;
+      foreach (hits[j])
+        hit |= hits[j] == targets[i];
+      if (!hit)
+        fail($sformatf("no STOP took effect with guard word %0d", targets[i]));
+    end
+  endtask
+
   initial begin
     for (int p = 0; p < PARTITIONS; p++)
       last_integer[p] = 99;
@@ -2099,6 +2498,7 @@ module jaslo_cfr_tb;
       "backpressure": test_backpressure();
       "schedule": test_schedule();
       "registers": test_registers();
+      "stop_guard": test_stop_guard();
       default: begin
         fail($sformatf("unknown test %s", test));
       end
