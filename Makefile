@@ -13,6 +13,7 @@ include $(sort $(wildcard mk/*.mk))
 help:
 	@echo "make check      the landing checks that CI runs"
 	@echo "make model      Murphi models of the context protocol (outside CI)"
+	@echo "make signoff    every level to GDS, the sign-off command on each, the own checks"
 
 # FUNCTION
 # Each level has its own out folder, since a run empties it.
@@ -45,3 +46,25 @@ check:
 	    "flow:globalplace-cfr_subcarrier early-cfr_subcarrier check-floorplan-cfr_subcarrier $(CHECK_TOP_FLOW)"
 
 CHECK_TOP_FLOW ?= place-cfr_subcarrier abstract-cfr_subcarrier synth-jaslo_cfr early-jaslo_cfr-netlist
+
+# FULL SIGN-OFF
+# Both levels from their RTL to GDS, the sign-off command on the partition and
+# then on the top, whose check of levels reads the partition's report, and the
+# project's own checks on the final data. It takes hours and runs outside CI.
+# Make goes on past a failing target, so that one run shows every miss, and
+# fails at the end.
+SIGNOFF_CORES ?= 6
+OWN_CHECKS := four-state scan-check flat-timing clock-check eq-reference slvt-share utilization
+
+.PHONY: signoff signoff-cfr_subcarrier signoff-jaslo_cfr own-checks
+signoff:
+	$(MAKE) --no-print-directory -k signoff-cfr_subcarrier signoff-jaslo_cfr own-checks
+
+signoff-cfr_subcarrier: final-cfr_subcarrier
+	$(SIGNOFF) run signoff/cfr_subcarrier.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/cfr_subcarrier
+
+signoff-jaslo_cfr: final-jaslo_cfr views-cfr_subcarrier signoff-cfr_subcarrier
+	$(SIGNOFF) run signoff/jaslo_cfr.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/jaslo_cfr
+
+own-checks: final-cfr_subcarrier final-jaslo_cfr
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
