@@ -516,7 +516,9 @@ A register's latency is taken midway between its early and late clock arrival at
 which takes the 5% OCV derates out. It counts from the ``clk_core`` port, so the divided clocks
 include the path through their dividers. The check prints the late arrival beside the insertion.
 
-- Insertion is the largest latency in the domain, over flops and SRAM clock pins alike.
+- Insertion is the largest latency in the domain, over flops and SRAM clock pins alike. The
+  divider registers, found in the fan-in of each generated clock's source, are clocked near the
+  root on purpose and are printed without a verdict.
 - Skew is the largest minus the smallest latency in the domain. It bounds the skew of every pair
   in the domain, so no path search is needed.
 - Crossing pairs are found from the timing paths between ``clk_core`` and ``clk_div2`` or
@@ -575,12 +577,18 @@ Checks against bad inputs
      - ``flat-timing``, ``clock-check`` and ``eq-reference`` fail, see below
    * - an OpenSTA session that crashed (a freed path end was read)
      - the target fails with ``has no verdict``
+   * - a trial clock tree of the top with one ``clk_core`` flop (``u_eq_port/slot_start_e0``) behind
+       eight ``HB4xp67`` delay cells, netlist and SPEF edited in ``build/``
+     - ``clock-check`` names that flop as the latest, 1,139.7 ps against 810.8 ps without the cells
+   * - the same netlist with the SPEF left as it was
+     - every flat session fails, since the rerouted clock net has no parasitics
 
 Results
 ~~~~~~~
 
-The checks have not run on routed data yet. On the placement estimates (``make sta-placed-data``,
-partition ``cfr_subcarrier-04`` with its clock tree, top ``jaslo_cfr-03``) they run as below. The top
+The checks have not run on routed data of both levels yet. On the placement estimates (``make
+sta-placed-data``, the partition's clock tree of run ``cfr_subcarrier-05``, top ``jaslo_cfr-03``) they
+run as below. The top
 has no clock tree there, so ``clk_core`` reaches 20,221 register pins through one unbuffered net, and
 the timing and clock figures show only that the checks run and fail.
 

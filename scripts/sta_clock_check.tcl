@@ -71,6 +71,26 @@ proc pin_latency {pin} {
     return [list [get_name $clock] [expr {($early + $latest) / 2.0 - $offset}] [expr {$latest - $offset}]]
 }
 
+# DIVIDERS
+# Registers in the fan-in of a generated clock's source make that clock and
+# are clocked near the root on purpose. They are printed but not judged.
+set dividers [dict create]
+foreach clock [all_clocks] {
+    if {![$clock is_generated]} {
+        continue
+    }
+    foreach source [get_property $clock sources] {
+        foreach start [get_fanin -to $source -startpoints_only -flat] {
+            if {[get_property $start is_register_clock]} {
+                dict set dividers [get_full_name $start] [get_name $clock]
+            }
+        }
+    }
+}
+if {![dict size $dividers]} {
+    flat_fail "no divider register found behind the generated clocks"
+}
+
 # LATENCY AT EVERY REGISTER
 set latency [dict create]
 set late [dict create]
@@ -78,6 +98,12 @@ set clock_of [dict create]
 set unread {}
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
+    if {[dict exists $dividers $name]} {
+        if {![catch {pin_latency $pin} found] && [llength $found]} {
+            puts [format "NOTE  divider %s at %.1f ps on %s, not judged" $name [lindex $found 1] [lindex $found 0]]
+        }
+        continue
+    }
     if {[catch {pin_latency $pin} found]} {
         lappend unread "$name ($found)"
         continue
