@@ -2,9 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. WNS and TNS are setup at SS, hold is the worst hold
-slack at SS and FF where the run had a clock tree, and overflow is global placement's. Nothing has
-been routed yet, so there is no DRC count. Figures at placement rest on the SRAMs' typical-only views
-and on unrouted wires, so they are estimates.
+slack at SS and FF where the run had a clock tree, and overflow is global placement's, or global
+routing's for a routed run. The DRC count is that of sign-off's deck on a routed run's GDS. Figures
+at placement rest on the SRAMs' typical-only views and on unrouted wires, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +49,14 @@ and on unrouted wires, so they are estimates.
      - 2.09, 18 tiles
      - not routed
      - 57.6%, 48,119 cells
+   * - ``cfr_subcarrier-05``
+     - GDS (clock tree, routing, fillers), sign-off run
+     - +0.04
+     - 0
+     - 18.8 SS, 7.3 FF
+     - 0 (global route)
+     - 0 (9,656 markers of stock rules)
+     - 5,972 um2, 59.3%, 50,002 cells
    * - ``jaslo_cfr-01``
      - placement, partitions as abstracts without timing
      - -327 (``clk_core``), -770 (``clk_div2``), -3,285 (``clk_div4``)
