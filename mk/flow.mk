@@ -87,7 +87,7 @@ $(SUBCARRIER_RESULTS)/3_place.odb: $(SUBCARRIER_RESULTS)/3_3_place_gp.odb $(SUBC
 SUBCARRIER_REPORT = $(SUBCARRIER_FINISH) run RUN_SCRIPT=$(CURDIR)/flow/cfr_subcarrier/report_routed.tcl
 
 $(SUBCARRIER_RESULTS)/4_cts.odb: $(SUBCARRIER_RESULTS)/3_place.odb $(SUBCARRIER_BACKEND_CONFIG) \
-    flow/cfr_subcarrier/clock_wires.tcl flow/cfr_subcarrier/clock.tcl
+    flow/cfr_subcarrier/pre_clock.tcl flow/cfr_subcarrier/clock.tcl
 	$(SUBCARRIER_BACKEND) do-cts
 
 $(SUBCARRIER_REPORTS)/cts_summary_slow.txt: $(SUBCARRIER_RESULTS)/4_cts.odb flow/cfr_subcarrier/report_routed.tcl

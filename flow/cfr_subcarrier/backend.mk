@@ -6,6 +6,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # CLOCK TREE
 # SLVT buffers on wires estimated as M5, where the tree is routed. On the placed
 # database of run 04 the mean arrival at SS was 234 ps with LVT buffers and 203
-# ps with SLVT ones, port driver included, for under 300 SLVT cells.
-export PRE_CTS_TCL = $(BLOCK_DIR)/clock_wires.tcl
+# ps with SLVT ones, port driver included, for under 300 SLVT cells. The hook
+# also buffers the scan outputs, which the chains reach after port buffering.
+export PRE_CTS_TCL = $(BLOCK_DIR)/pre_clock.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+
+# REPAIR
+# Setup is repaired to 5 ps at the tree and at global route. With no margin,
+# run 05 met setup at SS after extraction by 0.04 ps.
+export SETUP_SLACK_MARGIN = 5
