@@ -56,14 +56,19 @@ short slot before), the bench follows the partition with one candidate model for
 the load can still arrive. ``eq_error`` removes every candidate that it contradicts, and the one that
 remains gives the late loads that ``BANK_CONFLICTS`` must count.
 
-A STOP written while leaves run in a burst takes effect somewhere inside its APB access, and the
-bench cannot tell the word from the ports in advance. It therefore keeps a copy of every partition
-model and the word that it took in each step of the access, and steps the models on as if the slot
-went on. Some 17 words after the access has completed, it replays the copies from each step in turn
-with the stop guard high (after one low word if the guard was high already) and ``slot_active`` low,
-and takes the first step from which the replayed ``eq_error`` of all eight partitions equals what
-was seen. No such step is an error. The replayed models then give the held-back FEC symbols, the
-saved contexts that are written back and the MAC report words of the stop guard.
+A STOP or ARM takes effect somewhere inside its APB access, and the bench cannot tell the word from
+the ports in advance. For a STOP while leaves run, and for an ARM while a partition still holds a
+leaf from a stop guard, it therefore keeps a copy of every partition model and the word that it took
+in each step of the access, and steps the models on as if nothing had happened. Some 17 words after
+the access has completed, it replays the copies from each step in turn with the new guard (one low
+word if the guard was high already, then high) and takes the first step from which the replayed
+``eq_error`` of all eight partitions equals what was seen. No such step is an error. In a stop guard
+``slot_active`` is high only for a partition whose prefetched load the STOP left unused in
+``ctx_next``, which is the case when the new edge G falls on or before the resume edge of the guard
+that it cut. In an ARM guard the flags follow entry 0, whose loads go to ``ctx_next`` with the first
+replayed step. The save of a guard that a STOP may cut waits until the STOP is placed. The replayed
+models then give the held-back FEC symbols, the saved contexts that are written back and the MAC
+report words.
 
 Runs
 ----
@@ -128,6 +133,16 @@ Runs
        of a burst, mailbox reads of the leaves that it wrote back, and ARM from the stop guard into a
        schedule that loads those leaves again.
      - "APB registers", "Slot timing in the top" (STOP and ARM)
+   * - ``stop_guard``
+     - Entry 0 runs slot 1, and a STOP cuts the guard of slot 2 (entry 1) at word 1, 9, 10, 11, 29,
+       30, 31 or 32. In entry 1 four partitions take leaves prefetched into ``ctx_next``, two keep
+       theirs, one becomes idle and one stays idle, and no leaf moves. The run checks the low word as
+       a burst symbol of the leaves still live, their second write-back without a MAC report, the
+       ARM that follows at once or after mailbox checks while those four partitions are live, an
+       entry 0 that names their leaves on the same, another or no partition, mailbox reads of every
+       leaf and a refused write to a held leaf. A round after which the bench no longer follows the
+       block ends with a core reset.
+     - "Slot timing in the top" (STOP and ARM), "Slot inputs", protocol rules 4, 6, 7 and 10
 
 Readings of the specification
 -----------------------------
@@ -149,6 +164,14 @@ Where the documents leave a choice, the bench takes the reading below.
   but that never ran is not counted.
 - Wait states are not checked for a core access that starts within 400 ns of the end of an APB
   reset, since the acknowledge of an abandoned access may still be pending.
+- A STOP whose edge G falls on or before the save (G+11) of the guard that it cuts reports the
+  leaves of the slot before at the stop guard's save, with that slot's number. One whose edge G
+  falls after that save writes them back again and does not report them.
+- ``STATUS`` shows no defined entry while the timer is stopped, so the entry field is not checked
+  then.
+- A partition that took its load in a stop guard holds that leaf in its live state until the next
+  ARM guard resumes, so the leaf is in service for the mailbox (protocol rule 10). The ARM guard's
+  save writes back and reports nothing (protocol rule 4).
 
 Checkers against planted faults
 -------------------------------
@@ -275,10 +298,56 @@ Built with Verilator 5.046 against the RTL of fb5a679, every run ends with ``BEN
      - 0.3 to 0.5 s
    * - ``reset_min``
      - 2.2 s
+   * - ``stop_guard``
+     - 1.6 s, ``BENCH FAIL`` (27 errors)
 
 The STOP of ``registers`` takes effect 43 cycles after its setup phase, with pilot symbol 9 (slot
 word 41), and ``conflicts`` holds 8 late loads. The figures from ``workload`` are ``symbols_per_cycle``
 8.000 and ``error_latency_cycles`` 12. All eleven runs take 7.5 s together.
+
+``stop_guard`` was added at 72e6f6b. In the sign-off bench at that commit the eleven other runs pass
+with the same figures, ``stop_guard`` fails, and the twelve runs take 11.5 s together. A STOP there
+takes effect 64 ``clk_core`` cycles after the ``pclk`` edge before its setup phase, and the ARM that
+follows a STOP at once takes effect about 97 cycles after the stop guard's resume edge.
+
+Misses
+~~~~~~
+
+``stop_guard`` (seed 12) reaches every word that it aims at. Its first STOP, which only measures
+the delay, takes effect with word 23. The STOPs at words 1, 9, 11, 23 and 29 pass, and so do the ARMs
+after them and after word 10. With the stop guard's rule inverted in a scratch copy of the bench
+(``slot_active`` low for every partition), the run fails at the first ARM, whose low word is a burst
+symbol on partitions 1, 2, 4 and 6. These cases fail on the RTL and stay in the run:
+
+- STOP at word 10, whose edge G falls on the save edge of the guard and cancels it. The MAC report
+  of slot 1 carries the contexts of the save before (the leaves that the previous stop guard gave
+  the partitions, status 0x1000 or 0), not the stop guard's save of the slot-1 leaves. The
+  write-backs are right.
+- STOP at word 30. The STOP itself matches, but at the next ARM partition 3, which ran a leaf in
+  slot 1 and is idle in entry 1, is still live, and the ARM's low word is a burst symbol for it.
+  After the stop guard it must be idle.
+- STOP at word 31, one edge before the resume. The low word is a burst symbol of the slot-1 leaves,
+  but no placement of the stop guard explains ``eq_error`` after it. The MAC port then reports
+  entry 1's leaves as slot 2, the slot-1 leaves are not written back a second time, and entry 1's
+  leaves are written back unchanged.
+- STOP at word 32, whose edge G falls on the resume edge and cancels it. ``eq_error`` matches the
+  cancelled resume, but the stop guard's save of each partition is written to the row of the leaf
+  that it would have taken from ``ctx_next`` (zeros for partition 2, which was idle in slot 1), and
+  the slot-1 leaves keep the words of the first save.
+- A mailbox write to a leaf that a partition holds in its live state after a stop guard completes
+  without ``apb_pslverr`` and is done. Protocol rule 10 refuses it.
+
+Weaknesses of the run:
+
+- No load is forwarded into the guard that a STOP cuts. The bench does not follow that case and
+  fails if it meets one.
+- The bench places a STOP from word 1 of a slot on. A STOP aimed at word 33 took effect with word
+  32, which opens the same guard, and word 0, where the stop guard would coincide with the slot's
+  own, is not tried.
+- An ARM whose guard would fall before the stop guard's resume, and so leave the load unused while
+  entry 0's prefetch arrives, cannot be reached over APB. The documents do not say what happens then.
+- The ARM after the STOPs at words 31 and 32 is not checked, because the run restarts with a core
+  reset after a round that the bench can no longer follow.
 
 Four-state run
 --------------
