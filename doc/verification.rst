@@ -571,7 +571,9 @@ runs through the partition's cells. The libraries are the kit's LVT, RVT and SLV
 corner and the SRAMs' typical views, which the SDC derates. The top's SPEF is read first, then the
 partition's once for each of ``u_subcarrier_0`` to ``u_subcarrier_7`` with ``-path``. A driver
 without parasitics is accepted only when its net has no load (the tree's dummy loads and unused
-SRAM outputs).
+SRAM outputs). A net that crosses a partition's edge takes its part outside from the top's SPEF and
+its part inside from the partition's. On ``eq_sample[0]`` of ``u_subcarrier_0`` the top's driver saw
+both parts together (1.34 fF, of which 0.20 fF outside and 0.62 fF inside).
 
 The SDC is read with ``clock_tree_built`` set, so clocks are propagated and the port budgets
 count from the mean arrival of every register of the flat design, the partitions' and the SRAMs'
@@ -685,6 +687,10 @@ the timing and clock figures show only that the checks run and fail.
    * - ``utilization``
      - passes: partition 59.4%, top 52.3%, widest channel 1.37 um
      - 10 s
+
+With the routed partition of run ``cfr_subcarrier-05`` (``6_final.odb``) and the same placed top,
+``slvt-share`` passes with 7.0% in the partition and 8.1% for the block, and ``utilization`` with
+59.7% in the partition.
 
 A flat session loads in about 2.5 min and takes 6 GB. Most of the load is the SDC, whose two
 ``at_mean_arrival`` calls each walk every register.
