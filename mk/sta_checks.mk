@@ -108,19 +108,27 @@ utilization:
 	    openroad -exit -no_init -no_splash -threads $(STA_THREADS) -log $(STA_WORK)/utilization.log scripts/utilization.tcl
 
 # ESTIMATES FROM THE PLACED LEVELS
-# Netlists and placement-estimated parasitics for trying the flat checks
-# before routing. The partition's clock tree database is taken when it exists.
-# Every figure from these is an estimate.
-STA_PLACED_PARTITION := $(firstword $(wildcard $(SUBCARRIER_RESULTS)/4_cts.odb) $(SUBCARRIER_RESULTS)/3_place.odb)
-STA_PLACED_TOP := $(firstword $(wildcard $(TOP_RESULTS)/4_cts.odb) $(TOP_RESULTS)/3_place.odb)
+# Netlists and parasitics for trying the flat checks before both levels are
+# routed. A level's final results are taken as they are where they exist, and
+# otherwise its clock tree or placed database with placement-estimated
+# parasitics. Every figure from these is an estimate.
+STA_PLACED_PARTITION := $(firstword $(wildcard $(SUBCARRIER_RESULTS)/6_final.odb $(SUBCARRIER_RESULTS)/4_cts.odb) \
+    $(SUBCARRIER_RESULTS)/3_place.odb)
+STA_PLACED_TOP := $(firstword $(wildcard $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/4_cts.odb) $(TOP_RESULTS)/3_place.odb)
 STA_ESTIMATE = ESTIMATE_ODB=$(STA_WORK)/placed/$(1).odb ESTIMATE_NETLIST=$(STA_WORK)/placed/$(1).v \
     ESTIMATE_SPEF=$(STA_WORK)/placed/$(1).spef ESTIMATE_LIBS="$(STA_LIBS_ss)" \
     openroad -exit -no_init -no_splash -threads $(STA_THREADS) -log $(STA_WORK)/placed/$(1).log scripts/sta_write_estimate.tcl
 
+# Copies level $1's database $2, and its final netlist and SPEF or estimates.
+define STA_PLACED_LEVEL
+	cp $(2) $(STA_WORK)/placed/$(1).odb
+	$(if $(filter %/6_final.odb,$(2)),cp $(2:.odb=.v) $(STA_WORK)/placed/$(1).v && cp $(2:.odb=.spef) $(STA_WORK)/placed/$(1).spef,$(call STA_ESTIMATE,$(1)))
+	echo "$(1) from $(2)" >> $(STA_WORK)/placed/source.txt
+endef
+
 sta-placed-data:
 	mkdir -p $(STA_WORK)/placed
-	cp $(STA_PLACED_PARTITION) $(STA_WORK)/placed/cfr_subcarrier.odb
-	cp $(STA_PLACED_TOP) $(STA_WORK)/placed/jaslo_cfr.odb
-	$(call STA_ESTIMATE,cfr_subcarrier)
-	$(call STA_ESTIMATE,jaslo_cfr)
-	@echo "$(STA_PLACED_PARTITION) and $(STA_PLACED_TOP) copied to $(STA_WORK)/placed" | tee $(STA_WORK)/placed/source.txt
+	rm -f $(STA_WORK)/placed/source.txt
+	$(call STA_PLACED_LEVEL,cfr_subcarrier,$(STA_PLACED_PARTITION))
+	$(call STA_PLACED_LEVEL,jaslo_cfr,$(STA_PLACED_TOP))
+	cat $(STA_WORK)/placed/source.txt
