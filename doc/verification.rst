@@ -475,6 +475,12 @@ Results
      - chains 0 to 31 pass with the partition's lengths. Chains 32 to 35 fail, since the top's own
        chains are not stitched (``scan_in[32]`` reaches no scan flop).
      - 2 min 50 s
+   * - ``scan-check-jaslo_cfr``, netlist of the top's placed database with chains 32 to 35 stitched
+       (3f2efb6), with the partition's routed netlist
+     - SCAN PASS, 36 chains. Chains 32 to 35 hold 1,968, 1,969, 1,969 and 503 flops, 33 to 35 invert,
+       32 and 33 pass one lockup latch each, chain 35 shifts on ``pclk``, and no clock change lacks a
+       lockup latch.
+     - 4 min 35 s
 
 On the RTL at 6e3f43b both four-state runs failed on ``fec_symbol_valid`` and ``fec_burst_start``,
 which were unknown at the first three falling edges of ``clk_core`` after ``rst_core_n`` rose at
