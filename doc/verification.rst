@@ -567,9 +567,9 @@ its own:
 - ``signoff``: the netlist ``layout/final.v``, database ``layout/final.odb`` and parasitics
   ``parasitics/SS.spef`` and ``FF.spef`` of signoff's full runs in ``build/signoff/cfr_subcarrier`` and
   ``build/signoff/jaslo_cfr``.
-- ``placed``: netlists and placement-estimated parasitics that ``make sta-placed-data`` writes into
-  ``build/sta_checks/placed`` from copies of the placed databases (the partition's ``4_cts.odb`` when
-  it exists). Every figure from this set is an estimate.
+- ``placed``: what ``make sta-placed-data`` writes into ``build/sta_checks/placed`` for each level,
+  its final netlist and SPEF where they exist, and otherwise a netlist and placement-estimated
+  parasitics from its clock tree or placed database. Every figure from this set is an estimate.
 
 The session reads the partition's netlist, which defines the module that the top instantiates,
 then the top's, and links ``jaslo_cfr``. No Liberty view of the partition is read, so every path
@@ -583,8 +583,7 @@ both parts together (1.34 fF, of which 0.20 fF outside and 0.62 fF inside).
 
 The SDC is read with ``clock_tree_built`` set, so clocks are propagated and the port budgets
 count from the mean arrival of every register of the flat design, the partitions' and the SRAMs'
-included. Sign-off at the top counts only the top's own registers, so the two means can differ by
-a few ps.
+included. Sign-off at the top counts only the top's own registers, so the two means can differ.
 
 Clock figures
 ~~~~~~~~~~~~~
@@ -663,9 +662,8 @@ Checks against bad inputs
 Results
 ~~~~~~~
 
-The checks have not run on routed data of both levels yet. On the placement estimates (``make
-sta-placed-data``, the partition's clock tree of run ``cfr_subcarrier-05``, top ``jaslo_cfr-03``) they
-run as below. The top
+The checks have not run on routed data of both levels yet. On the placement estimates (the
+partition's clock tree of run ``cfr_subcarrier-05``, top ``jaslo_cfr-03``) they run as below. The top
 has no clock tree there, so ``clk_core`` reaches 20,221 register pins through one unbuffered net, and
 the timing and clock figures show only that the checks run and fail.
 
