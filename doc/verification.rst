@@ -278,7 +278,8 @@ These survive, and no test is expected to reach them:
 - In the partition, the cancel of a save or resume by a new edge G (``cfr_sample_window.sv:38``) and
   the reset of the CORDIC sequence at the save (``cfr_pilot_correlator.sv:95``) show only when the
   edge G of a STOP or ARM falls on one exact ``clk_core`` edge, G+11 or G+33 of the guard before or
-  the end of a pilot. An APB write cannot be placed that closely.
+  the end of a pilot. ``stop_guard`` now places the edge G of a STOP on G+11 and on G+33 (words 10
+  and 32), but both cases fail on the RTL, so the mutant check cannot run with them yet.
 
 Results
 -------
@@ -309,6 +310,12 @@ word 41), and ``conflicts`` holds 8 late loads. The figures from ``workload`` ar
 with the same figures, ``stop_guard`` fails, and the twelve runs take 11.5 s together. A STOP there
 takes effect 64 ``clk_core`` cycles after the ``pclk`` edge before its setup phase, and the ARM that
 follows a STOP at once takes effect about 97 cycles after the stop guard's resume edge.
+
+Coverage and mutants cannot run while ``stop_guard`` fails. In a scratch copy whose ``stop_guard``
+keeps only the passing words (23, 29, 1, 9 and 11) and skips the refused mailbox write, all twelve
+runs pass, coverage reaches 99.47% of lines and 96.95% of branches, and the mutant check catches 28
+of 30 and 19 of 20 in control logic. Its survivors are ``cfr_timing_detector.sv:40``,
+``cfr_burst_control.sv:113`` and ``cfr_core_regs.sv:186``, all listed above.
 
 Misses
 ~~~~~~
