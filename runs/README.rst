@@ -89,3 +89,11 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - not recorded
      - not routed
      - 52.3% of the top's rows, SLVT 20.2%
+   * - ``jaslo_cfr-04``
+     - placement with chains and a second repair after legalization, RTL ``6e3f43b``
+     - +1.2 (``clk_core``), -467.8 (``clk_div2``), +32.4 (``clk_div4``), +326.9 (``fec_clk``)
+     - 0, -11.0 ns, 0, 0
+     - +8.3 SS, placed
+     - not recorded
+     - not routed
+     - 53.6% of the top's rows, 36,348 cells, SLVT 19.0%

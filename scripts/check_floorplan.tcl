@@ -218,7 +218,16 @@ proc wrong_side {pins box side} {
 # SCAN CHAIN TRACING
 # From a net, through buffers and inverters, to the next SI pin or port.
 proc next_stage {net} {
-    for {set hop 0} {$hop < 64} {incr hop} {
+    # Repair may split a flop's output net into a buffer tree, so every net
+    # below it through buffers and inverters is searched, nearest first.
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue] && [dict size $seen] < 256} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "OUTPUT"} {
                 return [list port [$bterm getName]]
@@ -240,16 +249,14 @@ proc next_stage {net} {
                 return [list latch [$iterm getInst]]
             }
         }
-        if {[llength $loads] != 1} {
-            return [list none ""]
-        }
-        set inst [[lindex $loads 0] getInst]
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            return [list none ""]
-        }
-        set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL"} {
-            return [list none ""]
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            }
         }
     }
     return [list none ""]

@@ -45,6 +45,11 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/jaslo_cfr.func.sdc
 export FLOW_SCAN_FREE = 1
 
+# REPORTS
+# The stock metrics reports of each stage take minutes at this size, and
+# flow/lib/report_placed.tcl and the final report give the figures.
+export SKIP_REPORT_METRICS = 1
+
 # SYNTHESIS
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
@@ -99,3 +104,7 @@ export GPL_KEEP_OVERFLOW = 0
 
 # Setup repair after global placement, with SLVT allowed and its share capped.
 export POST_RESIZE_TCL = $(TOP_DIR)/resize.tcl
+
+# Scan chains, then setup repair once more on the legal placement.
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place.tcl
+

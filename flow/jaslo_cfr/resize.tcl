@@ -59,3 +59,71 @@ if {$slvt > $slvt_limit * $cells} {
 
 report_worst_slack -max -digits 1
 report_tns -digits 1
+
+# CELLS OVER MACROS
+# Repair puts buffers on the straight line of a long net, over the partitions
+# and SRAMs, where no rows run. Legalization then took them to the nearest free
+# site in the crowded spine, which was up to 190 um away at the die's north and
+# south ends (run 04). Each such cell is first moved sideways to the nearest
+# row piece at its own height, so that legalization only settles it locally.
+proc move_cells_off_macros {} {
+    set block [ord::get_db_block]
+    set pieces {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        dict lappend pieces [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set row_ys [lsort -integer [dict keys $pieces]]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set over 0
+        foreach macro $macros {
+            if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] &&
+                [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
+                set over 1
+                break
+            }
+        }
+        if {!$over} {
+            continue
+        }
+        set width [$box getDX]
+        set best ""
+        foreach y $row_ys {
+            set dy [expr {abs($y - [$box yMin])}]
+            if {$best ne "" && $dy >= [lindex $best 1]} {
+                continue
+            }
+            foreach piece [dict get $pieces $y] {
+                lassign $piece x0 x1
+                if {$x1 - $x0 < $width} {
+                    continue
+                }
+                set x [expr {min(max([$box xMin], $x0), $x1 - $width)}]
+                set x [expr {$x0 + (($x - $x0) / $site) * $site}]
+                set cost [expr {$dy + abs($x - [$box xMin])}]
+                if {$best eq "" || $cost < [lindex $best 1]} {
+                    set best [list $dy $cost $x $y]
+                }
+            }
+        }
+        if {$best ne ""} {
+            $inst setLocation [lindex $best 2] [lindex $best 3]
+            incr moved
+        }
+    }
+    utl::info FLW 936 "Moved $moved cells off the macros to their nearest rows."
+}
+move_cells_off_macros
