@@ -7,9 +7,9 @@ module jaslo_cfr_tb;
 
   // PORTS
   logic         clk_core = 0;
-  logic         rst_core_n = 0;
+  logic         rst_core_n = 1;
   logic         pclk = 0;
-  logic         presetn = 0;
+  logic         presetn = 1;
   logic [511:0] eq_sample = '0;
   logic         eq_slot_start = 0;
   logic [319:0] eq_error;
@@ -867,7 +867,9 @@ module jaslo_cfr_tb;
     presetn = 1;
   endtask
 
-  // Both resets from time zero, released in a random order.
+  // Both resets from time zero, released in a random order. Each port starts high and falls at
+  // time zero, because the synchronizers' asynchronous clear acts on that edge in simulation, and
+  // a start that forces them to 1 would otherwise keep clk_div4's domain out of reset.
   task automatic power_on();
     rst_core_n = 0;
     presetn = 0;

@@ -685,8 +685,20 @@ module cfr_context_arbiter (
   assign mbx_read_data = bank_read_data[128*mailbox_bank +: 128];
 
   // PROTOCOL CHECKS
+`ifndef SYNTHESIS
+  // The checks start once the reset has been seen at a clk_div4 edge, because
+  // from a forced start rst_div4_n and the queues hold arbitrary values until
+  // the reset has acted.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_div4) begin
-    if (rst_div4_n) begin
+    if (!rst_div4_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_div4) begin
+    if (rst_div4_n && reset_seen) begin
       for (int q = 0; q < 8; q++) begin
         // A load never meets a full ctx_next.
         assert (!(deliver[q] && next_full[q]));
@@ -703,5 +715,6 @@ module cfr_context_arbiter (
       end
     end
   end
+`endif
 
 endmodule
