@@ -172,11 +172,12 @@ module cfr_gearbox (
   end
 
   // PORT REGISTER
-  // The register takes the entry that becomes the head at this edge. That is
-  // the arriving word when the word is written into the head entry, at the
-  // edge where the ring runs empty or was empty.
+  // The register takes the entry that becomes the head at this edge. With at
+  // most one word in the ring that is the arriving word, and with more the
+  // entry after the head. The select comes from count alone, so neither
+  // fec_ready nor the arriving word fans out to the 280 selects. With one word
+  // taken and none arriving the register takes a word with no valid symbol.
   logic [2:0]           following_pointer;
-  logic [WORD_BITS-1:0] following;
   logic [WORD_BITS-1:0] port_next;
   logic                 port_enable;
   logic                 clk_port;
@@ -184,8 +185,7 @@ module cfr_gearbox (
   logic [23:0]          port_flags;
 
   assign following_pointer = advance(read_pointer);
-  assign following = (store && write_pointer == following_pointer) ? word : entry[following_pointer];
-  assign port_next = take ? following : word;
+  assign port_next = (count <= 3'd1) ? word : entry[following_pointer];
   assign port_enable = take || (store && count == 3'd0) || !rst_div2_n;
 
   cfr_clock_gate u_port_gate (
