@@ -473,10 +473,12 @@ Results
    * - ``scan-check-cfr_subcarrier``, netlist of the placed database of ``cfr_subcarrier-04``
      - SCAN PASS, chains of 583, 584, 584 and 584 flops, chain 0 inverted
      - 17 s
-   * - ``scan-check-cfr_subcarrier``, routed netlist (``6_final.v`` of the back end of baa7193 on the
-       placement of ``cfr_subcarrier-04``)
+   * - ``scan-check-cfr_subcarrier``, routed netlist of ``cfr_subcarrier-05``
      - SCAN PASS, chains of 583, 584, 584 and 584 flops, chain 0 inverted
      - 18 s
+   * - ``scan-check-cfr_subcarrier``, routed netlist with the ``scan_out`` port buffers of 99b4303
+     - SCAN PASS, chains of 583, 584, 584 and 584 flops, chain 0 inverted
+     - 13 s
    * - ``scan-check-jaslo_cfr``, netlists of the placed databases of ``jaslo_cfr-03`` and
        ``cfr_subcarrier-04``
      - chains 0 to 31 pass with the partition's lengths. Chains 32 to 35 fail, since the top's own
