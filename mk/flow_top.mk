@@ -23,12 +23,19 @@ $(TOP_LIB_COPIES)/%_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 # ORFS tracks the hook scripts that it is given, but not the config's
 # values, the settings and procedures that the hooks source or the partition
 # views, so a change there starts the floorplan afresh. The floorplan takes
-# the partitions' size and pins from the abstract.
+# the partitions' size and pins from the abstract. A change of a placement
+# hook starts again from global placement, and one of a later stage's hooks
+# or settings from that stage.
 TOP_SETTINGS := $(TOP_WORK)/settings.stamp
-$(TOP_SETTINGS): flow/jaslo_cfr/config.mk flow/jaslo_cfr/setup.tcl flow/jaslo_cfr/resize.tcl flow/lib/pins.tcl flow/lib/scan.tcl \
+$(TOP_SETTINGS): flow/jaslo_cfr/config.mk flow/jaslo_cfr/setup.tcl flow/lib/pins.tcl flow/lib/scan.tcl \
     $(SUBCARRIER_VIEWS)
 	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	mkdir -p $(@D)
+	touch $@
+
+TOP_PLACE_HOOKS := $(TOP_WORK)/place_hooks.stamp
+$(TOP_PLACE_HOOKS): $(TOP_SETTINGS) flow/jaslo_cfr/resize.tcl flow/jaslo_cfr/detail_place.tcl flow/jaslo_cfr/scan.tcl
+	rm -f $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.*
 	touch $@
 
 .PHONY: synth-jaslo_cfr floorplan-jaslo_cfr globalplace-jaslo_cfr place-jaslo_cfr clean-jaslo_cfr
@@ -41,7 +48,7 @@ floorplan-jaslo_cfr: $(TOP_FAST_LIBS) $(TOP_SETTINGS)
 globalplace-jaslo_cfr: $(TOP_FAST_LIBS) $(TOP_SETTINGS)
 	$(TOP_FLOW) $(TOP_RESULTS)/3_3_place_gp.odb
 
-place-jaslo_cfr: $(TOP_FAST_LIBS) $(TOP_SETTINGS)
+place-jaslo_cfr: $(TOP_FAST_LIBS) $(TOP_PLACE_HOOKS)
 	$(TOP_FLOW) place
 
 clean-jaslo_cfr:
@@ -65,7 +72,8 @@ check-placed-jaslo_cfr: place-jaslo_cfr
 # timed by their views.
 .PHONY: early-jaslo_cfr
 early-jaslo_cfr: place-jaslo_cfr $(SUBCARRIER_VIEWS)
-	$(SIGNOFF) run signoff/jaslo_cfr.toml --early $(TOP_RESULTS)/3_place.odb --out $(BUILD)/signoff/jaslo_cfr.early
+	$(SIGNOFF) run signoff/jaslo_cfr.toml --early $(TOP_RESULTS)/3_place.odb --out $(BUILD)/signoff/jaslo_cfr.early \
+	    -D partition_views=$(BUILD)/flow/cfr_subcarrier/results/asap7/cfr_subcarrier/base
 
 # FLOORPLAN CHECK
 # The partition's globally placed database, as CI builds it, and the top's
@@ -88,3 +96,84 @@ check-floorplan-jaslo_cfr: place-jaslo_cfr
 	CHECK_LEVEL=jaslo_cfr CHECK_ODB=$(TOP_RESULTS)/3_place.odb \
 	    CHECK_REPORTS=$(subst /results/,/reports/,$(TOP_RESULTS)) \
 	    $(call FLOORPLAN_CHECK,jaslo_cfr)
+
+# CLOCK TREE TO GDS
+# From the clock tree on, ORFS reads backend.mk, which adds the later stages'
+# settings to config.mk. ORFS is called stage by stage here, since its own
+# rules would start again from synthesis once a newer partition view stands
+# among its library files. The partition is timed by its routed views once
+# the partition flow has written them (TOP_VIEWS=placed keeps the placed ones).
+TOP_BACKEND_CONFIG := $(abspath flow/jaslo_cfr/backend.mk)
+TOP_REPORTS := $(subst /results/,/reports/,$(TOP_RESULTS))
+TOP_VIEWS ?= $(if $(wildcard $(SUBCARRIER_VIEW_DIR)/cfr_subcarrier_slow.lib),routed,placed)
+TOP_VIEW_SETTINGS = $(if $(filter routed,$(TOP_VIEWS)),PARTITION_SLOW_LIB=$(SUBCARRIER_VIEW_DIR)/cfr_subcarrier_slow.lib \
+    PARTITION_FAST_LIB=$(SUBCARRIER_VIEW_DIR)/cfr_subcarrier_fast.lib)
+TOP_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_BACKEND_CONFIG) \
+    WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_VIEW_SETTINGS)
+TOP_REPORT = $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/report_stage.tcl
+
+.PHONY: cts-jaslo_cfr grt-jaslo_cfr route-jaslo_cfr final-jaslo_cfr
+cts-jaslo_cfr: $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/cts_summary_slow.txt
+grt-jaslo_cfr: $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/grt_summary_slow.txt
+route-jaslo_cfr: $(TOP_RESULTS)/5_route.odb
+final-jaslo_cfr: $(TOP_RESULTS)/6_final.gds $(TOP_REPORTS)/final_summary_slow.txt
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_FAST_LIBS) $(TOP_PLACE_HOOKS)
+	$(TOP_FLOW) place
+
+# CLOCK TREE
+# SRAM and forwarding clock pins off the nets, the tree, then the pins hung on
+# their domains' trees, the dividers moved to the root, the branches
+# balanced, and setup and hold repaired against the port budgets read again
+# on the built tree.
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_BACKEND_CONFIG) flow/jaslo_cfr/clock_prepare.tcl \
+    flow/jaslo_cfr/clock.tcl flow/jaslo_cfr/clock_procs.tcl
+	$(TOP_BACKEND) do-cts
+
+# Slack by clock group, cells and clock arrivals, at each corner in a session
+# of its own.
+TOP_SUMMARY = $(TOP_REPORT) CORNERS=fast REPORT_NAME=$(1)_summary RUN_LOG_NAME_STEM=$(1)_summary_fast \
+        REPORT_ODB=$(2) $(3) && \
+    $(TOP_REPORT) CORNERS=slow REPORT_NAME=$(1)_summary RUN_LOG_NAME_STEM=$(1)_summary_slow \
+        REPORT_ODB=$(2) $(3)
+TOP_SUMMARY_TCL := flow/jaslo_cfr/report_stage.tcl flow/jaslo_cfr/clock_procs.tcl
+
+$(TOP_REPORTS)/cts_summary_slow.txt: $(TOP_RESULTS)/4_cts.odb $(TOP_SUMMARY_TCL)
+	$(call TOP_SUMMARY,cts,$<)
+
+# GLOBAL ROUTE
+# The strip that the routed partition abstract blocks beyond the placed one,
+# repair on global-route parasitics, then the guides.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/jaslo_cfr/route_prepare.tcl
+	$(TOP_BACKEND) do-5_1_grt
+
+$(TOP_REPORTS)/grt_summary_slow.txt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_SUMMARY_TCL)
+	$(call TOP_SUMMARY,grt,$<)
+
+# DETAILED ROUTE
+# Started only from guides without overflow and with setup at SS within 5% of
+# the clk_core period, as the global route summary gives it.
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/grt_summary_slow.txt
+	flow/jaslo_cfr/route_ready.sh $(TOP_WORK)/logs/asap7/jaslo_cfr/base/5_1_grt.log $(TOP_REPORTS)/grt_summary_slow.txt
+	$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL DATABASE AND GDS
+# 6_final.odb, .v, .sdc and .spef come from the final report, and the GDS is
+# streamed from 6_final.def with the partitions' own GDS.
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/jaslo_cfr/final_report.tcl
+	$(TOP_BACKEND) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	$(TOP_BACKEND) do-gds
+
+$(TOP_REPORTS)/final_summary_slow.txt: $(TOP_RESULTS)/6_final.odb $(TOP_SUMMARY_TCL)
+	$(call TOP_SUMMARY,final,$<,REPORT_SPEF=$(TOP_RESULTS)/6_final.spef)
+
+# PICTURE
+# A small PNG of a database for the run records: make picture-jaslo_cfr
+# PICTURE_STAGE=3_place (or 6_final).
+PICTURE_STAGE ?= 3_place
+.PHONY: picture-jaslo_cfr
+picture-jaslo_cfr:
+	PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb PICTURE_PNG=$(TOP_WORK)/$(PICTURE_STAGE).png \
+	    openroad -exit -no_init flow/jaslo_cfr/picture.tcl

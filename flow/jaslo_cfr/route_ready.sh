@@ -1,0 +1,32 @@
+#!/bin/bash
+# Usage: route_ready.sh GRT_LOG GRT_SUMMARY
+# Fails unless global routing ended without overflow and setup at SS is no
+# worse than -47 ps.
+set -euo pipefail
+log=$1
+summary=$2
+limit=-47.0
+
+test -s "$log" || { echo "route_ready: no global route log $log"; exit 1; }
+test -s "$summary" || { echo "route_ready: no summary $summary"; exit 1; }
+
+overflow=$(awk '/^Total/ && NF >= 7 {value = $NF} END {print value}' "$log")
+if [ -z "$overflow" ]; then
+    echo "route_ready: no overflow total in $log"
+    exit 1
+fi
+if [ "$overflow" != "0" ]; then
+    echo "route_ready: global route overflow $overflow"
+    exit 1
+fi
+
+setup=$(awk '$1 == "setup" && $2 == "WNS" {print $3}' "$summary")
+if [ -z "$setup" ]; then
+    echo "route_ready: no setup line in $summary"
+    exit 1
+fi
+if awk -v wns="$setup" -v limit="$limit" 'BEGIN {exit !(wns < limit)}'; then
+    echo "route_ready: setup WNS $setup ps at SS, worse than $limit ps"
+    exit 1
+fi
+echo "route_ready: overflow 0, setup WNS $setup ps at SS"
