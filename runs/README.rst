@@ -57,6 +57,14 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 0 (global route)
      - 0 (9,656 markers of stock rules)
      - 5,972 um2, 59.3%, 50,002 cells
+   * - ``cfr_subcarrier-06``
+     - GDS with scan output buffers and 5 ps setup margin, sign-off run
+     - +8.5
+     - 0
+     - 19.8 SS, 6.8 FF
+     - 0 (global route)
+     - 0 (9,607 markers of stock rules)
+     - 5,974 um2, 59.7%, 50,010 cells
    * - ``jaslo_cfr-01``
      - placement, partitions as abstracts without timing
      - -327 (``clk_core``), -770 (``clk_div2``), -3,285 (``clk_div4``)
