@@ -105,3 +105,11 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - not recorded
      - not routed
      - 53.6% of the top's rows, 36,348 cells, SLVT 19.0%
+   * - ``jaslo_cfr-05``
+     - clock tree on run 04, routed partition views
+     - -243.5 (``clk_core``), -662.5 (``clk_div2``), -230.6 (``clk_div4``), +158.9 (``fec_clk``)
+     - -69.1 ns in all
+     - -485.1 SS, -327.5 FF
+     - not routed
+     - not routed
+     - 72.6% of the top's rows, 64,357 cells, SLVT 13.2%
