@@ -18,7 +18,7 @@ Run 03 built the tree with the platform's clock wire estimate of 51 ohm/um and
 gave 238 ps of insertion at SS, above the 150 to 200 ps that the top's clock
 plan allows the partition. The tree is routed on M4 and M5, at about 20
 ohm/um, so the builder now sees M5's figures (``set_wire_rc -clock -layer M5``
-in ``clock_wires.tcl``, the ``PRE_CTS_TCL`` hook). We then compared two buffer
+in the ``PRE_CTS_TCL`` hook, now ``pre_clock.tcl``). We then compared two buffer
 choices on this placement, each built without repair and measured at SS with
 the placement estimate:
 
