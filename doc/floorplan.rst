@@ -205,8 +205,12 @@ Scan
 
 Chains 4p to 4p+3 run through partition p, each to its own port pair on the south edge. The top's
 own flops are swapped to scan flops in the floorplan step (synchronizer stages stay plain), and
-chains 32 to 35 (two on ``clk_core``, one through the divided domains, one on ``pclk``) are
-stitched by the top flow after placement. That stitch is not written yet.
+the top flow stitches chains 32 to 35 by location on the legal placement. The ``clk_core``
+family is walked as one sequence (``clk_core`` flops in the spine, the equalizer port registers,
+then ``clk_div2`` and ``clk_div4``) and cut into chains 32 to 34 of equal length. Chain 35 holds
+the ``pclk`` flops. Where a chain passes from one clock tree to the next, a ``DLLx1`` lockup
+latch clocked by the launching flop's clock stands between the two flops (two latches on the RTL
+of run 04).
 
 Floorplan check
 ---------------
@@ -254,4 +258,3 @@ Open points
   cells can't clear it, so the loop inflates cells up to its density limit. The same netlist
   placed at 45.6% and 63.6% in run 01, and the top placed at 58.7% and 59.0% in run 02 at 258 by
   387 um. Without the loop global placement diverges.
-- The top's own chains 32 to 35 are not stitched.
