@@ -502,6 +502,13 @@ with the reset, as it gates ``fec_valid`` (8b3f37e), and the specification says 
 rule above also holds both low during the reset. It fails on the gearbox of 6e3f43b from 10 ps after
 the power-up reset is asserted.
 
+The netlist of the top's clock tree database (``4_cts`` on the placement of 3f2efb6) does not
+compile. Its 82 delay buffers that balance the clock trees carry the same names as the nets that
+they drive (``u_context/clock_delay26060`` is both), because ``insert_buffer`` is given
+``clock_delay`` as the base of both names, and Verilog allows no instance and net of one name in a
+module. The check fails on it, as it must. A copy in ``build/`` with those 82 instances renamed
+passes all 36 chains, with the lengths above (4 min 50 s).
+
 Each check was seen to fail once on a planted fault in ``build/``:
 
 .. list-table::
