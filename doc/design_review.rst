@@ -65,7 +65,9 @@ names the test or run that covers it and whether that has been run.
      - high
      - Valids gated by the asynchronously asserted reset, a divider whose divided edges coincide,
        and forwarded ``fec_clk`` and ``mac_clk``.
-     - bench run ``reset_core``; four-state Icarus run (milestone 2, open)
+     - bench run ``reset_core``; ``make four-state`` (Icarus, every register unknown at power-up),
+       which found ``fec_symbol_valid`` and ``fec_burst_start`` unknown after the power-up reset
+       and passes since they are gated like ``fec_valid`` (commit ``8b3f37e``)
    * - DR8
      - ``fec_ready`` low for ten cycles in a burst leaves words nowhere to go. The MAC report reads
        ``ctx_save`` after the next guard has replaced it.
