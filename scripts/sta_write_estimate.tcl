@@ -16,9 +16,21 @@ foreach lib $::env(ESTIMATE_LIBS) {
 read_db $::env(ESTIMATE_ODB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
+# A net named like an instance makes the estimate's SPEF nodes (NET:N) read
+# as pins of that instance, so such nets are renamed in this copy.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "renamed $renamed nets that share an instance's name"
+
 # Physical-only cells carry no signal and stay out of the netlist.
 set physical {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     set cell [$inst getMaster]
     if {[$cell isEndCap] || [$cell getType] in {CORE_WELLTAP CORE_SPACER} || [$cell isFiller]} {
         lappend physical [$cell getName]
