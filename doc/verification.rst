@@ -674,6 +674,8 @@ Checks against bad inputs
      - ``clock-check`` names that flop as the latest, 1,139.7 ps against 810.8 ps without the cells
    * - the same netlist with the SPEF left as it was
      - every flat session fails, since the rerouted clock net has no parasitics
+   * - the estimate of the top's clock tree before nets named like an instance were renamed
+     - every flat session fails on 177 loaded pins without parasitics
 
 Results
 ~~~~~~~
@@ -711,6 +713,40 @@ the timing and clock figures show only that the checks run and fail.
 With the routed partition of run ``cfr_subcarrier-05`` (``6_final.odb``) and the same placed top,
 ``slvt-share`` passes with 7.0% in the partition and 8.1% for the block, and ``utilization`` with
 59.7% in the partition.
+
+The top's first clock tree, built on the placement of run ``jaslo_cfr-04``, with the routed partition
+of run ``cfr_subcarrier-05`` (placement-estimated parasitics at the top) gives figures that mean
+something:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - FF
+   * - insertion ``clk_core``
+     - 762.0 ps at ``u_subcarrier_6/u_burst_control/ctx_save_data[5]``, fails
+     - 558.3 ps, passes
+   * - insertion ``clk_div2``, ``clk_div4``
+     - 848.3 ps (fails), 681.1 ps
+     - 574.6 ps, 460.2 ps
+   * - skew ``clk_core``, ``clk_div2``, ``clk_div4``
+     - 666.0, 333.7 and 135.5 ps, all fail
+     - 483.1, 252.3 and 124.9 ps, all fail
+   * - crossing skew
+     - -319.8 ps from ``u_gearbox/word[269]`` to the clock gate ``u_gearbox/g_entry[1].u_entry_gate``
+     - -265.2 ps, same pair
+   * - ``eq_error`` setup against 400 ps
+     - -143.6 ps (193 of 320 outputs), fails
+     - +102.1 ps
+   * - input hold against 400 ps
+     - -168.0 ps (all 513 inputs), fails
+     - -69.6 ps (printed only)
+
+The earliest ``clk_core`` register is the divider's phase counter ``u_clock_gen/div_phase[0]`` at
+96.0 ps, beside the dividers themselves, so the ``clk_core`` skew is set by the clock generator's
+registers at the root against the partitions' registers at the far end. The equalizer's input hold
+fails at SS because the port registers clock later than 400 ps.
 
 A flat session loads in about 2.5 min and takes 6 GB. Most of the load is the SDC, whose two
 ``at_mean_arrival`` calls each walk every register.
