@@ -33,7 +33,9 @@ later.
    sequencer queues one prefetch. It is queued no earlier than the save cycle of slot s, so it
    follows every write-back of that guard, and only when the target partition has its state for
    slot s (kept, taken from ``ctx_next``, or taken at the end of a hold) and its ``ctx_next`` valid
-   flag is clear.
+   flag is clear. A partition that is idle in slot s gets its prefetch only after the resume edge of
+   slot s, because a STOP before that edge opens a stop guard that uses up every load in
+   ``ctx_next``.
 7. ``ctx_next``. A ``ctx_load`` sets the valid flag. The partition consumes ``ctx_next`` at its resume
    edge, or at the load's arrival during a hold, and the flag clears. A ``ctx_load`` while the flag
    is set is a design error, and the testbench treats it as a failure.

@@ -70,6 +70,7 @@ module cfr_context (
   logic [15:0] next_length;
   logic [2:0]  guard_events;
   logic        guard_stop;
+  logic        guard_cut;
   logic [2:0]  save_events;
   logic [2:0]  resume_events;
   logic        timer_run;
@@ -89,6 +90,7 @@ module cfr_context (
     .slot_open          (slot_open),
     .guard_events       (guard_events),
     .guard_stop         (guard_stop),
+    .guard_cut          (guard_cut),
     .save_events        (save_events),
     .resume_events      (resume_events),
     .running            (timer_run),
@@ -178,6 +180,7 @@ module cfr_context (
     .scan_enable          (scan_enable),
     .div_phase            (div_phase),
     .guard_events         (guard_events),
+    .guard_cut            (guard_cut),
     .save_events          (save_events),
     .resume_events        (resume_events),
     .halt                 (halt),

@@ -9,6 +9,7 @@ module cfr_context_arbiter (
 
   // SLOT TIMER, CLK_CORE REGISTERS
   input  logic [2:0]    guard_events,
+  input  logic          guard_cut,         // the latest guard cancelled the save counted before it
   input  logic [2:0]    save_events,
   input  logic [2:0]    resume_events,
 
@@ -77,6 +78,16 @@ module cfr_context_arbiter (
   assign guard_now = guard_events != guard_seen;
   assign resume_now = resume_events != resume_seen;
 
+  // A stop guard whose G falls on G+11 cancels the save that was counted two
+  // clk_core edges before the stop. Its guard event comes with save_now or one
+  // clk_div4 cycle after it, before the MAC report captures, so the capture and
+  // the report marks of that save are dropped here. Its write-backs are already
+  // granted and write the previous save's word, which the stop guard's save then
+  // writes over.
+  logic save_cancel;
+
+  assign save_cancel = guard_now && guard_cut;
+
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
       guard_seen <= '0;
@@ -105,6 +116,7 @@ module cfr_context_arbiter (
   logic [7:0]  next_full;       // ctx_next valid flag
   logic [7:0]  load_busy;       // a load is queued or on its way
   logic [7:0]  hold;            // late hold, waiting for its load
+  logic [7:0]  stop_held;       // live state holds the leaf taken in a stop guard
   logic        settled;         // the latest guard's resume has passed
   logic        ran;             // the timer ran since ARM
 
@@ -203,7 +215,7 @@ module cfr_context_arbiter (
       if (next_valid && named[8 + p] && next_leaf[9*p +: 9] == mbx_leaf) begin
         in_service = 1'b1;
       end
-      if (live_valid[p] && live_leaf[9*p +: 9] == mbx_leaf) begin
+      if ((live_valid[p] || stop_held[p]) && live_leaf[9*p +: 9] == mbx_leaf) begin
         in_service = 1'b1;
       end
       if (writeback_any[p] && writeback_leaf_any[9*p +: 9] == mbx_leaf) begin
@@ -478,9 +490,14 @@ module cfr_context_arbiter (
   end
 
   // STATE UPDATE
+  // A partition that is idle in the open slot takes the next slot's prefetch
+  // only once the resume has passed. Before it, a stop can still cut the guard,
+  // and the stop guard would then have to use up a load of a slot that never runs.
   logic [7:0] free;
+  logic [7:0] ready;
 
   assign free = ~(next_full | load_busy | prefetch_request | hold);
+  assign ready = free & {8{settled}};
 
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
@@ -494,6 +511,7 @@ module cfr_context_arbiter (
       next_full <= '0;
       load_busy <= '0;
       hold <= '0;
+      stop_held <= '0;
       settled <= 1'b1;
       ran <= 1'b0;
       writeback_request <= '0;
@@ -528,11 +546,13 @@ module cfr_context_arbiter (
         // resume
         if (resume_now) begin
           reported[q] <= 1'b0;
+          stop_held[q] <= 1'b0;
           if (!open_active[q]) begin
             live_valid[q] <= 1'b0;
             hold[q] <= 1'b0;
           end else if (needs_state[q] && next_full[q]) begin
             live_valid[q] <= !open_flush;
+            stop_held[q] <= open_flush;
             live_leaf[9*q +: 9] <= open_leaf[9*q +: 9];
             written[q] <= 1'b0;
             next_full[q] <= 1'b0;
@@ -546,7 +566,9 @@ module cfr_context_arbiter (
         if (writeback_new[q]) begin
           written[q] <= 1'b1;
         end
-        if (save_now) begin
+        if (save_cancel) begin
+          reported[q] <= 1'b0;
+        end else if (save_now) begin
           reported[q] <= 1'b1;
         end
 
@@ -555,6 +577,7 @@ module cfr_context_arbiter (
           load_busy[q] <= 1'b0;
           if (late[q]) begin
             live_valid[q] <= !open_flush;
+            stop_held[q] <= open_flush;
             live_leaf[9*q +: 9] <= open_leaf[9*q +: 9];
             written[q] <= 1'b0;
             reported[q] <= 1'b0;
@@ -591,20 +614,20 @@ module cfr_context_arbiter (
         end else if (fallback[q]) begin
           prefetch_request[q] <= 1'b1;
           prefetch_leaf[9*q +: 9] <= open_leaf[9*q +: 9];
-        end else if (prefetch_launch && prefetch_mask[q] && free[q]) begin
+        end else if (prefetch_launch && prefetch_mask[q] && ready[q]) begin
           prefetch_request[q] <= 1'b1;
           prefetch_leaf[9*q +: 9] <= next_leaf[9*q +: 9];
-        end else if (prefetch_wait[q] && free[q]) begin
+        end else if (prefetch_wait[q] && ready[q]) begin
           prefetch_request[q] <= 1'b1;
           prefetch_leaf[9*q +: 9] <= prefetch_wait_leaf[9*q +: 9];
         end
 
         if (halt) begin
           prefetch_wait[q] <= 1'b0;
-        end else if (prefetch_launch && prefetch_mask[q] && !free[q]) begin
+        end else if (prefetch_launch && prefetch_mask[q] && !ready[q]) begin
           prefetch_wait[q] <= 1'b1;
           prefetch_wait_leaf[9*q +: 9] <= next_leaf[9*q +: 9];
-        end else if (prefetch_wait[q] && free[q]) begin
+        end else if (prefetch_wait[q] && ready[q]) begin
           prefetch_wait[q] <= 1'b0;
         end
       end
@@ -616,17 +639,21 @@ module cfr_context_arbiter (
                  && prefetch_request == '0 && prefetch_wait == '0;
 
   // SAVE RESULTS
+  logic capture_save;
+
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
       save_done <= 1'b0;
-      capture <= 1'b0;
+      capture_save <= 1'b0;
       capture_mask <= '0;
     end else begin
       save_done <= save_now;
-      capture <= save_now;
+      capture_save <= save_now && !save_cancel;
       capture_mask <= live_valid & ~reported & {8{ran}};
     end
   end
+
+  assign capture = capture_save && !save_cancel;
 
   // MAILBOX
   always_ff @(posedge clk_div4) begin

@@ -21,6 +21,7 @@ module cfr_slot_timer (
   // EVENTS FOR CLK_DIV4
   output logic [2:0]  guard_events,
   output logic        guard_stop,         // the latest guard was opened by a stop
+  output logic        guard_cut,          // and its edge G cancelled a save already counted
   output logic [2:0]  save_events,        // counted at G+7 for the save at G+11
   output logic [2:0]  resume_events,      // counted at G+31 for a resume at G+33
   output logic        running,
@@ -72,7 +73,13 @@ module cfr_slot_timer (
   // A guard must rise to open a slot, because the partitions take slot_active
   // and slot_keep with a rising guard flag only. A stop or a start that finds the
   // guard high drops it for one word first.
-  assign stop_now = stop_request && !stop_taken;
+  // A stop that would drop guard word 31 waits one word and drops word 32. Its G
+  // would fall on G+32, one edge before the resume, which the partitions still
+  // take, and the low word would then update the leaves that they take there.
+  logic stop_defer;
+
+  assign stop_defer = mode == RUNNING && guard && since_rise == 6'd30;
+  assign stop_now = stop_request && !stop_taken && !stop_defer;
 
   always_comb begin
     mode_next = mode;
@@ -216,8 +223,10 @@ module cfr_slot_timer (
   end
 
   // The resume is reported two edges early, so that clk_div4 sees it exactly when
-  // a load it registers can no longer reach the partition by G+33.
-  assign resume_edge = since_rise == 6'd31;
+  // a load it registers can no longer reach the partition by G+33. A drop that
+  // rises again at the next word puts the new G on G+33 and cancels the resume,
+  // so it is not reported.
+  assign resume_edge = since_rise == 6'd31 && !pending_next;
 
   // The save is reported four edges early, and the arbiter registers it for one
   // clk_div4 cycle before acting on it in the cycle of the save. An age of 6
@@ -226,6 +235,13 @@ module cfr_slot_timer (
   // stages and stay high.
   assign save_edge = partition_age == 6'd6 && guard_next && guard && guard_e1 && guard_h1;
 
+  // A rise at age 9 puts the new G on G+11, which cancels a save that was
+  // reported two edges before the stop arrived. The flag travels with the guard
+  // event so that the arbiter and the MAC report drop that save.
+  logic rise_cuts_save;
+
+  assign rise_cuts_save = rise && partition_age == 6'd9;
+
   // EVENTS
   // An event that falls on a clk_div4 edge is counted one clk_core edge later.
   // clk_div4 sees it at the same edge either way, and a simulation, in which the
@@ -233,6 +249,7 @@ module cfr_slot_timer (
   logic div4_edge;
   logic guard_late;
   logic guard_late_stop;
+  logic guard_late_cut;
   logic save_late;
   logic resume_late;
   logic guard_count;
@@ -248,20 +265,24 @@ module cfr_slot_timer (
     if (!rst_core_sync_n) begin
       guard_late <= 1'b0;
       guard_late_stop <= 1'b0;
+      guard_late_cut <= 1'b0;
       save_late <= 1'b0;
       resume_late <= 1'b0;
       guard_events <= '0;
       guard_stop <= 1'b0;
+      guard_cut <= 1'b0;
       save_events <= '0;
       resume_events <= '0;
     end else begin
       guard_late <= rise && div4_edge;
       guard_late_stop <= rise_stop;
+      guard_late_cut <= rise_cuts_save;
       save_late <= save_edge && div4_edge;
       resume_late <= resume_edge && div4_edge;
       if (guard_count) begin
         guard_events <= guard_events + 3'd1;
         guard_stop <= guard_late ? guard_late_stop : rise_stop;
+        guard_cut <= guard_late ? guard_late_cut : rise_cuts_save;
       end
       if (save_count) begin
         save_events <= save_events + 3'd1;
