@@ -300,7 +300,7 @@ Built with Verilator 5.046 against the RTL of fb5a679, every run ends with ``BEN
    * - ``reset_min``
      - 2.2 s
    * - ``stop_guard``
-     - 1.6 s, ``BENCH FAIL`` (27 errors)
+     - 1.3 s, ``BENCH FAIL`` (1 error, no STOP at word 31, see Misses)
 
 The STOP of ``registers`` takes effect 43 cycles after its setup phase, with pilot symbol 9 (slot
 word 41), and ``conflicts`` holds 8 late loads. The figures from ``workload`` are ``symbols_per_cycle``
@@ -320,29 +320,18 @@ of 30 and 19 of 20 in control logic. Its survivors are ``cfr_timing_detector.sv:
 Misses
 ~~~~~~
 
-``stop_guard`` (seed 12) reaches every word that it aims at. Its first STOP, which only measures
-the delay, takes effect with word 23. The STOPs at words 1, 9, 11, 23 and 29 pass, and so do the ARMs
-after them and after word 10. With the stop guard's rule inverted in a scratch copy of the bench
-(``slot_active`` low for every partition), the run fails at the first ARM, whose low word is a burst
-symbol on partitions 1, 2, 4 and 6. These cases fail on the RTL and stay in the run:
+``stop_guard`` (seed 12) reaches every word that it aims at but one. Its first STOP, which only
+measures the delay, takes effect with word 23. On the RTL of 5b1ab9a the STOPs at words 1, 9, 10, 11,
+23, 29, 30 and 32 pass, and so do the ARMs after them. With the stop guard's rule inverted in a
+scratch copy of the bench (``slot_active`` low for every partition), the run fails at the first ARM,
+whose low word is a burst symbol on partitions 1, 2, 4 and 6. One case fails and stays in the run:
 
-- STOP at word 10, whose edge G falls on the save edge of the guard and cancels it. The MAC report
-  of slot 1 carries the contexts of the save before (the leaves that the previous stop guard gave
-  the partitions, status 0x1000 or 0), not the stop guard's save of the slot-1 leaves. The
-  write-backs are right.
-- STOP at word 30. The STOP itself matches, but at the next ARM partition 3, which ran a leaf in
-  slot 1 and is idle in entry 1, is still live, and the ARM's low word is a burst symbol for it.
-  After the stop guard it must be idle.
-- STOP at word 31, one edge before the resume. The low word is a burst symbol of the slot-1 leaves,
-  but no placement of the stop guard explains ``eq_error`` after it. The MAC port then reports
-  entry 1's leaves as slot 2, the slot-1 leaves are not written back a second time, and entry 1's
-  leaves are written back unchanged.
-- STOP at word 32, whose edge G falls on the resume edge and cancels it. ``eq_error`` matches the
-  cancelled resume, but the stop guard's save of each partition is written to the row of the leaf
-  that it would have taken from ``ctx_next`` (zeros for partition 2, which was idle in slot 1), and
-  the slot-1 leaves keep the words of the first save.
-- A mailbox write to a leaf that a partition holds in its live state after a stop guard completes
-  without ``apb_pslverr`` and is done. Protocol rule 10 refuses it.
+- STOP at word 31. "Slot timing in the top" now makes such a STOP take effect one word later, so
+  the STOP aimed at word 31 lands on word 32 and passes there, and the run ends with "no STOP took
+  effect with guard word 31". The bench's partition model cancels a resume that falls one edge after
+  a new G, but the partition takes it (``cfr_burst_control.sv`` restarts its guard age one edge after
+  G), so the bench expects a STOP at word 31 that the specification rules out. Only the partition or
+  the bench can change this.
 
 Weaknesses of the run:
 
@@ -353,8 +342,9 @@ Weaknesses of the run:
   own, is not tried.
 - An ARM whose guard would fall before the stop guard's resume, and so leave the load unused while
   entry 0's prefetch arrives, cannot be reached over APB. The documents do not say what happens then.
-- The ARM after the STOPs at words 31 and 32 is not checked, because the run restarts with a core
-  reset after a round that the bench can no longer follow.
+- A stop guard whose G cancels the save of the guard that it cuts (word 10) leaves that save's
+  write-backs in place, which write the previous save's word until the stop guard's save writes
+  over it. The bench reads the store only after both, so it does not see that word.
 
 Four-state run
 --------------
