@@ -700,9 +700,10 @@ the timing and clock figures show only that the checks run and fail.
      - passes: partition 59.4%, top 52.3%, widest channel 1.37 um
      - 10 s
 
-With the routed partition of run ``cfr_subcarrier-05`` (``6_final.odb``) and the same placed top,
-``slvt-share`` passes with 7.0% in the partition and 8.1% for the block, and ``utilization`` with
-59.7% in the partition.
+With the routed partition of run ``cfr_subcarrier-05`` (``6_final.odb``, routed again later that
+day) and the top's clock tree on the placement of run ``jaslo_cfr-04``, ``slvt-share`` passes with
+7.4% in the partition, 19.0% at the top and 8.3% for the block, and ``utilization`` with 59.7% in the
+partition and 53.6% at the top.
 
 The top's first clock tree, built on the placement of run ``jaslo_cfr-04``, with the routed partition
 of run ``cfr_subcarrier-05`` (placement-estimated parasitics at the top) gives figures that mean
@@ -732,6 +733,32 @@ something:
    * - input hold against 400 ps
      - -168.0 ps (all 513 inputs), fails
      - -69.6 ps (printed only)
+
+``flat-timing`` on the same data (20 min for the four sessions) fails in every corner and mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Worst setup (ps)
+     - Worst hold (ps)
+   * - SS ``func``
+     - -710.6 ``clk_div2``, -315.5 ``clk_core``, -212.9 ``clk_div4``
+     - -576.4 ``clk_core``, -177.5 ``clk_div2``, -153.9 ``pclk``
+   * - FF ``func``
+     - -365.8 ``clk_div2``, -90.7 ``clk_div4``
+     - -424.0 ``clk_core``, -181.9 ``pclk``
+   * - SS ``shift``
+     - +3,206.1
+     - -224.1 ``clk_core``
+   * - FF ``shift``
+     - +3,753.1
+     - -173.9 ``clk_core``
+
+The worst setup path runs from ``u_gearbox/word[271]`` to the ``fec_data`` port registers. The worst
+hold paths at SS end at the SI pins of ``u_gearbox/word[210]`` and ``word[193]``, launched by
+``u_clock_gen/div2_q`` and ``run_history[0]``. ASAP7's scan flops carry no condition on their SI
+checks, so these are timed in ``func`` too, with ``scan_enable`` held at 0.
 
 The earliest ``clk_core`` register is the divider's phase counter ``u_clock_gen/div_phase[0]`` at
 96.0 ps, beside the dividers themselves, so the ``clk_core`` skew is set by the clock generator's
