@@ -700,14 +700,14 @@ the timing and clock figures show only that the checks run and fail.
      - passes: partition 59.4%, top 52.3%, widest channel 1.37 um
      - 10 s
 
-With the routed partition of run ``cfr_subcarrier-05`` (``6_final.odb``, routed again later that
-day) and the top's clock tree on the placement of run ``jaslo_cfr-04``, ``slvt-share`` passes with
+With the routed partition of run ``cfr_subcarrier-06`` (``6_final.odb``) and the top's clock tree of
+run ``jaslo_cfr-05``, ``slvt-share`` passes with
 7.4% in the partition, 19.0% at the top and 8.3% for the block, and ``utilization`` with 59.7% in the
 partition and 53.6% at the top.
 
-The top's first clock tree, built on the placement of run ``jaslo_cfr-04``, with the routed partition
-of run ``cfr_subcarrier-05`` (placement-estimated parasitics at the top) gives figures that mean
-something:
+The top's first clock tree (run ``jaslo_cfr-05``, on the placement of run 04) with the routed
+partition of run ``cfr_subcarrier-06`` (placement-estimated parasitics at the top) gives figures that
+mean something:
 
 .. list-table::
    :header-rows: 1
