@@ -313,7 +313,7 @@ follows a STOP at once takes effect about 97 cycles after the stop guard's resum
 
 Coverage and mutants cannot run while ``stop_guard`` fails. On the RTL of 5b1ab9a, in a scratch copy
 whose ``stop_guard`` drops the target word 31 alone, all twelve runs pass and the coverage check
-passes (the mutant draw did not finish in that session). In a scratch copy whose ``stop_guard``
+passes, and so does the mutant check on both bars. In a scratch copy whose ``stop_guard``
 keeps only the passing words (23, 29, 1, 9 and 11) and skips the refused mailbox write, all twelve
 runs pass, coverage reaches 99.47% of lines and 96.95% of branches, and the mutant check catches 28
 of 30 and 19 of 20 in control logic. Its survivors are ``cfr_timing_detector.sv:40``,
