@@ -98,6 +98,11 @@ time 0 and went away with the top's RTL fix. The remaining bench, coverage,
 mutants and gate-level items all stem from the ``stop_guard`` run, which fails
 on the RTL with the same 27 errors and is listed in the pending file.
 
+A second sign-off run on the same database, after the pending rows were
+changed and the record committed, took 18 minutes and ended in SIGNOFF OPEN:
+23 checks passed (record among them), and only bench, coverage, mutants and
+gatesim stay open on ``stop_guard``.
+
 Not checked: flat timing with the top, the DRC deck outside the 36 of 110
 windows that it sampled, and hold across the partition's boundary, which the
 top judges with these views.
