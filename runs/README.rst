@@ -113,3 +113,11 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - not routed
      - not routed
      - 72.6% of the top's rows, 64,357 cells, SLVT 13.2%
+   * - ``jaslo_cfr-06``
+     - global route on run 05, stopped unconverged after 29 min
+     - as run 05
+     - as run 05
+     - as run 05
+     - 158,280 tracks in the 20,000 tiles listed, 73% of them in the spine
+     - not routed
+     - as run 05
