@@ -591,7 +591,9 @@ Words pass through a five-word ring to the valid/ready interface on ``fec_clk``.
 ``clk_div2`` cycles in a slot. With every partition in a burst, four low cycles drop nothing and each
 further low cycle drops one word. The port is driven from a register that holds a copy of the ring's
 head, so the FEC sees flops and not the ring's read mux. The register takes the next entry when a word
-is taken, and the arriving word when the ring is empty. A word that finds the ring full is dropped
+is taken, and the arriving word when the ring is empty. Its input select is decoded one ``clk_div2``
+cycle ahead and registered in one copy for each 32-bit lane of ``fec_data`` and one for the flags, so
+that no select register drives more than 32 mux inputs. A word that finds the ring full is dropped
 whole and counted in ``FEC_DROPS``. Without back-pressure a word is
 on ``fec_data`` four ``clk_core`` cycles (two ``clk_div2`` cycles) after the later of its two symbols
 left the partitions' output registers.

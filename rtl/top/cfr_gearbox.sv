@@ -101,7 +101,9 @@ module cfr_gearbox (
   logic       output_valid;
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
+  logic [2:0] read_pointer_next;
   logic [2:0] count;
+  logic [2:0] count_next;
   logic       take;
   logic       store;
   logic       drop;
@@ -114,6 +116,19 @@ module cfr_gearbox (
     return (pointer == FULL - 3'd1) ? 3'd0 : pointer + 3'd1;
   endfunction
 
+  always_comb begin
+    read_pointer_next = read_pointer;
+    count_next = count;
+    if (take) begin
+      read_pointer_next = advance(read_pointer);
+    end
+    if (store && !take) begin
+      count_next = count + 3'd1;
+    end else if (take && !store) begin
+      count_next = count - 3'd1;
+    end
+  end
+
   always_ff @(posedge clk_div2) begin
     if (!rst_div2_n) begin
       write_pointer <= '0;
@@ -124,14 +139,8 @@ module cfr_gearbox (
       if (store) begin
         write_pointer <= advance(write_pointer);
       end
-      if (take) begin
-        read_pointer <= advance(read_pointer);
-      end
-      if (store && !take) begin
-        count <= count + 3'd1;
-      end else if (take && !store) begin
-        count <= count - 3'd1;
-      end
+      read_pointer <= read_pointer_next;
+      count <= count_next;
       output_valid <= store || (count > 3'd1) || (count == 3'd1 && !take);
     end
   end
@@ -174,19 +183,60 @@ module cfr_gearbox (
   // PORT REGISTER
   // The register takes the entry that becomes the head at this edge. With at
   // most one word in the ring that is the arriving word, and with more the
-  // entry after the head. The select comes from count alone, so neither
-  // fec_ready nor the arriving word fans out to the 280 selects. With one word
-  // taken and none arriving the register takes a word with no valid symbol.
-  logic [2:0]           following_pointer;
+  // entry after the head. With one word taken and none arriving the register
+  // takes a word with no valid symbol.
   logic [WORD_BITS-1:0] port_next;
   logic                 port_enable;
   logic                 clk_port;
   logic [255:0]         port_data;
   logic [23:0]          port_flags;
 
-  assign following_pointer = advance(read_pointer);
-  assign port_next = (count <= 3'd1) ? word : entry[following_pointer];
   assign port_enable = take || (store && count == 3'd0) || !rst_div2_n;
+
+  // PORT SELECT
+  // The select for the next edge is decoded from the state after this one and
+  // registered in one copy for each group of port bits. The ring's bits are
+  // placed along the whole spine, and a select shared by all 280 port bits
+  // needed a long buffer tree to reach them.
+  localparam int GROUPS = 9;    // eight 32-bit lanes of fec_data, then the flags
+
+  logic             select_word_next;
+  logic [DEPTH-1:0] select_entry_next;
+
+  assign select_word_next = (count_next <= 3'd1);
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_select_next
+    assign select_entry_next[index] = !select_word_next && (advance(read_pointer_next) == index);
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_select
+    localparam int LOW = 32 * group;
+    localparam int WIDTH = (group == GROUPS - 1) ? 24 : 32;
+
+    logic             select_word;
+    logic [DEPTH-1:0] select_entry;
+    logic [WIDTH-1:0] selected [DEPTH+1];   // the arriving word, then each entry ORed in
+
+    // Kept, because synthesis merges equal registers and would leave one copy.
+    (* keep *) always_ff @(posedge clk_div2) begin
+      if (!rst_div2_n) begin
+        select_word <= 1'b1;
+        select_entry <= '0;
+      end else begin
+        select_word <= select_word_next;
+        select_entry <= select_entry_next;
+      end
+    end
+
+    assign selected[0] = {WIDTH{select_word}} & word[LOW +: WIDTH];
+
+    for (genvar index = 0; index < DEPTH; index++) begin : g_or
+      assign selected[index + 1] = selected[index]
+                                   | ({WIDTH{select_entry[index]}} & entry[index][LOW +: WIDTH]);
+    end
+
+    assign port_next[LOW +: WIDTH] = selected[DEPTH];
+  end
 
   cfr_clock_gate u_port_gate (
     .clk         (clk_div2),
