@@ -122,13 +122,24 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_FAST_LIBS) $(TOP_PLACE_HOOKS)
 	$(TOP_FLOW) place
 
 # CLOCK TREE
-# SRAM and forwarding clock pins off the nets, the tree, then the pins hung on
-# their domains' trees, the dividers moved to the root, the branches
-# balanced, and setup and hold repaired against the port budgets read again
-# on the built tree.
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_BACKEND_CONFIG) flow/jaslo_cfr/clock_prepare.tcl \
-    flow/jaslo_cfr/clock.tcl flow/jaslo_cfr/clock_procs.tcl
-	$(TOP_BACKEND) do-cts
+# SRAM, forwarding, partition and divider clock pins off the nets and the
+# large clock gates cloned by place, the tree, then the pins hung on their
+# domains' trees, the dividers clocked at the root and the groups balanced,
+# with the slow corner alone. Setup and hold are then repaired against the
+# port budgets of the built tree, one corner a session: setup at SS, hold at
+# FF, and setup again.
+TOP_CLOCK_TCL := flow/jaslo_cfr/clock_prepare.tcl flow/jaslo_cfr/clock.tcl flow/jaslo_cfr/clock_procs.tcl
+$(TOP_RESULTS)/4_1_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_BACKEND_CONFIG) $(TOP_CLOCK_TCL)
+	$(TOP_BACKEND) CORNERS=slow do-4_1_cts
+
+TOP_REPAIR = $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/clock_repair.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb flow/jaslo_cfr/clock_repair.tcl
+	$(TOP_REPAIR) CORNERS=slow REPAIR_KIND=setup REPAIR_INPUT=4_1_cts.odb REPAIR_OUTPUT=4_2_setup.odb \
+	    RUN_LOG_NAME_STEM=4_2_setup
+	$(TOP_REPAIR) CORNERS=fast REPAIR_KIND=hold REPAIR_INPUT=4_2_setup.odb REPAIR_OUTPUT=4_3_hold.odb \
+	    RUN_LOG_NAME_STEM=4_3_hold
+	$(TOP_REPAIR) CORNERS=slow REPAIR_KIND=setup REPAIR_INPUT=4_3_hold.odb REPAIR_OUTPUT=4_cts.odb \
+	    REPAIR_SDC=4_cts.sdc RUN_LOG_NAME_STEM=4_4_setup
 
 # Slack by clock group, cells and clock arrivals, at each corner in a session
 # of its own.

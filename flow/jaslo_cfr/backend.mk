@@ -4,16 +4,19 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # read config.mk alone, so that a change here never restarts synthesis.
 
 # CLOCK TREE
-# The builder does not read the partitions' insertion delay from their views.
-# With it, the builder delayed the registers' trees to match the placed view's
-# 434 ps and chained 442 delay buffers into the gearbox rows, which then
-# failed to legalize (DPL-0036). The partitions' pins are set in the POST_CTS
-# hook instead.
+# The partitions' clock pins are off the net while the tree is built, so the
+# builder balances only the top's own registers and clock gates. The pins
+# are driven and set in the POST_CTS hook.
 # SLVT BUFx12 everywhere in the tree: with the stock list of LVT BUFx24 a
 # gated branch stood six levels deep and reached 870 ps at SS.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+# Trees are built on the clocks' root nets alone. Each clock gate drives its
+# few registers itself, and the POST_CTS hook balances the groups. The
+# builder's own latency balancing is off: it put 16 delay buffers (400 ps at
+# SS) ahead of every clk_core gate to match its register tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -dont_use_dummy_load \
     -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 50
+    -sink_clustering_size 24 -sink_clustering_max_diameter 50 \
+    -clk_nets "clk_core clk_div2 clk_div4 pclk"
 export PRE_CTS_TCL = $(TOP_DIR)/clock_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl

@@ -16,31 +16,33 @@ foreach entry $::late_clock_pins {
     utl::info FLW 961 "Hung $inst_name/$pin_name on [$leaf getName]."
 }
 
-# DIVIDERS AT THE ROOT
-# The divider and its run synchronizer are clocked from the clk_core port's
-# own net, ahead of the tree, so that the divided trees start early enough to
-# end level with the clk_core registers.
+# ROOT DRIVE
+# One buffer at the spine's centre, fed from the port's net, drives a buffer
+# beside each partition's clock pin.
 set root [[$block findBTerm clk_core] getNet]
-set moved 0
-foreach inst [$block getInsts] {
-    if {[string match u_clock_gen/* [$inst getName]] && [[$inst getMaster] isSequential]} {
-        set clock_pin [$inst findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect $root
-        incr moved
-    }
-}
-utl::info FLW 962 "Clocked $moved clock generator flops from [$root getName]."
-
-# PARTITION CLOCK DRIVE
-# One buffer at the spine's centre next to the tree's root, fed from the
-# port's net, drives a buffer beside each partition's clock pin. The pins are
-# then delayed one by one in the balancing below.
 lassign [partition_grid] west_x east_x rows width height
 set spine_x [expr {($west_x + $width + $east_x) / 2.0}]
 set middle [expr {[[$block getDieArea] dy] / 2.0 / [$block getDbUnitsPerMicron]}]
 set shared [odb::dbNet_create $block partition_clock]
 place_clock_buffer partition_clock_root $::partition_root_buffer $root $shared $spine_x $middle
+# DIVIDER DRIVE
+# A buffer of their own beside the two divider flops, fed from the port's
+# net, and the divider path in SLVT, so that the divided trees start as
+# early as they can.
+set divider_net [odb::dbNet_create $block divider_clock]
+lassign [[$block findInst [lindex $::divider_clock_pins 0]] getLocation] divider_x divider_y
+set dbu [$block getDbUnitsPerMicron]
+place_clock_buffer divider_clock_root $::divider_root_buffer $root $divider_net \
+    [expr {$divider_x / double($dbu)}] [expr {$divider_y / double($dbu)}]
+foreach name $::divider_clock_pins {
+    set inst [$block findInst $name]
+    [$inst findITerm CLK] connect $divider_net
+    swap_to_slvt $inst
+}
+foreach name $::divider_buffers {
+    swap_to_slvt [$block findInst $name]
+}
+utl::info FLW 962 "Clocked [llength $::divider_clock_pins] divider flops from [$divider_net getName]."
 foreach name $::partition_clock_pins {
     set iterm [[$block findInst $name] findITerm clk_core]
     set net [odb::dbNet_create $block ${name}_clock]
@@ -52,37 +54,29 @@ foreach name $::partition_clock_pins {
 }
 
 # BALANCE
-# Arrivals are measured as sign-off measures them (the SDC's helper), with
-# propagated clocks at the slow corner. Every branch of the clk_core family is
-# lifted to one mean arrival, pclk's branches to their latest one, and each
-# partition's pin to that mean less the partition's own insertion delay.
+# The tree step runs with the slow corner alone, because with both corners
+# loaded the divided clocks' latency through their dividers read 55 ps low
+# at SS. Arrivals are measured as sign-off measures them (the SDC's helper), with
+# propagated clocks at the slow corner. The registers on each leaf net form a
+# group, and each partition's pin another, counted with the partition's own
+# insertion delay. The goal is the group that nine groups in ten reach, or
+# the cap where that is later, and every earlier group is delayed to it.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_arrivals slow
-set target [balance_clock_trees $::clock_target {clk_core clk_div2 clk_div4} 8.0 $::clock_delay_cell 25.0]
-delay_generator_outputs $target $::clock_delay_cell 25.0
+set ::clock_delay_count 0
+set ::divider_names [lmap inst [divider_flops] {$inst getName}]
 set insertion [partition_insertion $::env(PARTITION_SLOW_LIB)]
 utl::info FLW 971 [format "Partition insertion delay at SS %.1f ps from %s." $insertion $::env(PARTITION_SLOW_LIB)]
-balance_partition_pins $target $insertion 8.0 $::clock_delay_cell 25.0
+set family {clk_core clk_div2 clk_div4}
+proc group_goal {family insertion} {
+    set means [lsort -real [concat {*}[dict values [report_groups $family $insertion]]]]
+    return [expr {min([lindex $means [expr {int(0.9 * [llength $means])}]], $::clock_goal_cap)}]
+}
+set goal [group_goal $family $insertion]
+lift_groups $family $insertion $goal 12.0 $::clock_delay_cell 25.0
+lift_groups pclk 0.0 [group_goal pclk 0.0] 12.0 $::clock_delay_cell 25.0
+report_groups [concat $family pclk] $insertion
+utl::info FLW 967 [format "Inserted %d clock delay buffers, goal %.1f ps." $::clock_delay_count $goal]
 detailed_placement -max_displacement {130 130}
 global_connect
-
-# PORT BUDGETS ON THE BUILT TREE
-# The port delays count from the registers' mean clock arrival, which exists
-# only once the tree is built, so the SDC is read again here. The stock repair
-# inside the tree step is skipped, because it would run on the budgets of the
-# ideal clock.
-set ::clock_tree_built 1
-source $::env(PROJECT_ROOT)/constraints/jaslo_cfr.func.sdc
-estimate_parasitics -placement
-report_clock_arrivals slow
-report_clock_arrivals fast
-
-# REPAIR
-repair_timing_helper
-detailed_placement -max_displacement {130 130}
-global_connect
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1

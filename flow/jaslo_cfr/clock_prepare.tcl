@@ -43,6 +43,23 @@ foreach inst [insts_of_master $::partition_master] {
     $iterm disconnect
 }
 
+# DIVIDERS
+# The two divider flops are clocked at the root after the tree, so that the
+# divided trees start about one tree depth earlier and can end level with
+# the clk_core registers. They are no sinks of the clk_core tree.
+set ::divider_clock_pins {}
+foreach inst [divider_flops] {
+    lappend ::divider_clock_pins [$inst getName]
+    [$inst findITerm CLK] disconnect
+}
+
+# CLOCK GATE CLONES
+# The gearbox, MAC report and arbiter gates each clock 128 to 460 registers
+# spread over the whole spine, and their trees reached 130 to 250 ps more
+# than the free registers of their clock. Every gate is cloned down to 16
+# registers within 30 um and drives them itself, without a tree of its own.
+clone_clock_gates 16 30.0
+
 # BYPASS MUXES
 # The muxes stayed as built through placement, since the SDC names their
 # pins. The tree builder must buffer the clk_core net at their test inputs.
@@ -52,12 +69,14 @@ foreach name $::clock_muxes {
 
 # CLOCK GATES AND MUXES IN SLVT
 # The synthesized RVT ICGx1 and AO22x2 took 70 to 90 ps each, with slews of
-# 100 to 170 ps, into the first buffer of their trees.
+# 100 to 170 ps, into the first buffer of their trees. A gate drives up to
+# 16 registers directly, so it is an ICGx3.
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(ICGx[0-9]+|AO22x2)_ASAP7_75t_[LR]$} $master -> base] &&
-        ([string match ICG* $master] || [lsearch -exact $::clock_muxes [$inst getName]] >= 0)} {
-        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {[string match ICG* $master]} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+    } elseif {[lsearch -exact $::clock_muxes [$inst getName]] >= 0} {
+        swap_to_slvt $inst
     }
 }
 

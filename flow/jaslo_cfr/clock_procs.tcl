@@ -3,8 +3,10 @@ set ::clock_muxes {u_clock_gen/u_div2_mux/u_cell u_clock_gen/u_div4_mux/u_cell}
 set ::forwarding_buffers {u_fec_clk_buffer/u_cell u_mac_clk_buffer/u_cell}
 set ::partition_root_buffer BUFx24_ASAP7_75t_L
 set ::partition_pin_buffer BUFx12_ASAP7_75t_L
-set ::clock_delay_cell BUFx2_ASAP7_75t_L
-set ::clock_target 400.0           ;# ps, mean arrival of the clk_core family at SS
+set ::divider_root_buffer BUFx4_ASAP7_75t_SL
+set ::divider_buffers {u_clock_gen/u_div2_buffer/u_cell u_clock_gen/u_div4_buffer/u_cell}
+set ::clock_delay_cell BUFx4_ASAP7_75t_L
+set ::clock_goal_cap 520.0         ;# ps at SS, latest goal for the clk_core family
 
 # LEAF NETS OF A TREE
 # Nets below root, through buffers and inverters, that clock at least one
@@ -97,254 +99,267 @@ proc pin_arrival {pin_name clock corner} {
     return [expr {[dict get $found $clock $corner] * 1e12}]
 }
 
-proc report_clock_arrivals {corner} {
-    dict for {clock figures} [clock_register_arrivals $corner] {
-        lassign $figures count mean least greatest
-        utl::info FLW 964 [format "%-5s %-10s %5d registers  mean %6.1f  min %6.1f  max %6.1f ps" \
-            $corner $clock $count $mean $least $greatest]
-    }
-    foreach inst [insts_of_master $::partition_master] {
-        set arrival [pin_arrival [$inst getName]/clk_core clk_core $corner]
-        if {$arrival ne ""} {
-            utl::info FLW 965 [format "%-5s %-26s %6.1f ps" $corner [$inst getName]/clk_core $arrival]
-        }
-    }
-}
-
-# BRANCHES
-# A register's branch is the clock gate that it hangs below, or the root net
-# of its clock for ungated registers. Root nets are those of the clock ports
-# and of the bypass muxes' outputs.
-proc clock_root_nets {} {
-    set block [ord::get_db_block]
-    set roots {}
-    foreach port {clk_core pclk} {
-        dict set roots [[[$block findBTerm $port] getNet] getName] 1
-    }
-    foreach mux $::clock_muxes {
-        dict set roots [[[[$block findInst $mux] findITerm Y] getNet] getName] 1
-    }
-    return $roots
-}
-
-# Returns the register's branch, the pin through which the branch is entered
-# (the gate's clock pin, or the root net's load for an ungated register) and
-# the root net's load that leads to the register.
-proc clock_branch {iterm roots} {
-    set branch ""
-    set entry $iterm
-    set net [$iterm getNet]
-    for {set hop 0} {$hop < 64 && $net ne "NULL"} {incr hop} {
-        if {[dict exists $roots [$net getName]]} {
-            if {$branch eq ""} {
-                return [list "root [$net getName]" $entry $entry]
-            }
-            return [list $branch $gate_pin $entry]
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            break
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set entry [$inst findITerm CLK]
-            if {$branch eq ""} {
-                set branch "gate [$inst getName]"
-                set gate_pin $entry
-            }
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set entry [$inst findITerm A]
-        } else {
-            break
-        }
-        set net [$entry getNet]
-    }
-    return [list none $iterm $iterm]
-}
-
 proc pin_name {iterm} {
     return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-# Branch figures at one corner: {branch {clock mean count entry root root_entries}}.
-proc clock_branch_means {corner} {
+# DIVIDERS
+# The flops whose outputs drive the divided clocks' buffers, through the
+# inverter that a QN-only flop brings.
+proc divider_flops {} {
     set block [ord::get_db_block]
-    set roots [clock_root_nets]
-    set sums {}
-    set branch_times {}
-    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-        dict for {pin corners} $pins {
-            if {![dict exists $corners $corner]} {
-                continue
-            }
-            set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm eq "NULL" || [string match u_clock_gen/* [[$iterm getInst] getName]]} {
-                continue
-            }
-            lassign [clock_branch $iterm $roots] branch entry root_entry
-            dict set sums $branch clock $clock
-            dict lappend branch_times $branch [expr {[dict get $corners $corner] * 1e12}]
-            dict set sums $branch entry [pin_name $entry]
-            dict set sums $branch root [[$root_entry getNet] getName]
-            dict set sums $branch root_entries [pin_name $root_entry] 1
+    set flops {}
+    foreach name $::divider_buffers {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 978 "No divider buffer $name."
         }
+        while {![[$inst getMaster] isSequential]} {
+            set input [lindex [lmap iterm [$inst getITerms] {
+                expr {[$iterm isInputSignal] ? $iterm : [continue]}
+            }] 0]
+            set inst [[[$input getNet] getFirstOutput] getInst]
+        }
+        lappend flops $inst
     }
-    set means {}
-    dict for {branch data} $sums {
-        set times [dict get $branch_times $branch]
-        dict set means $branch [list [dict get $data clock] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-            [llength $times] [dict get $data entry] [dict get $data root] [dict keys [dict get $data root_entries]]]
+    return $flops
+}
+
+# CLOCK GATE CLONES
+# A gate whose registers spread over more than one square of span um gets a
+# copy for each square that holds some of them, or for each band of about
+# max_sinks registers within a square, placed at their centre. Each gated
+# tree is then local, so that it stays level with the free branches.
+proc clone_clock_gates {max_sinks span} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set grid [expr {round($span * $dbu)}]
+    set clones 0
+    set cloned 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match ICG* [$master getName]]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set squares {}
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                dict lappend squares [list [expr {$x / $grid}] [expr {$y / $grid}]] [list $iterm $x $y]
+                incr count
+            }
+        }
+        if {$count <= $max_sinks && [dict size $squares] == 1} {
+            continue
+        }
+
+        set groups {}
+        dict for {square sinks} $squares {
+            set sinks [lsort -integer -index 2 $sinks]
+            set bands [expr {int(ceil([llength $sinks] / double($max_sinks)))}]
+            set size [expr {int(ceil([llength $sinks] / double($bands)))}]
+            for {set band 0} {$band < $bands} {incr band} {
+                lappend groups [lrange $sinks [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]
+            }
+        }
+        set first 1
+        foreach members $groups {
+            set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+            if {$first} {
+                $inst setLocation $x $y
+                set first 0
+                continue
+            }
+            set name clock_gate_clone_$clones
+            set clone [odb::dbInst_create $block $master $name]
+            set clone_net [odb::dbNet_create $block ${name}_clock]
+            foreach pin {CLK ENA SE} {
+                [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            [$clone findITerm GCLK] connect $clone_net
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $clone_net
+            }
+            $clone setLocation $x $y
+            $clone setPlacementStatus PLACED
+            incr clones
+        }
+        incr cloned
     }
-    return $means
+    utl::info FLW 975 "Cloned $cloned clock gates into $clones more."
 }
 
 # DELAY STAGES
-# Puts stages buffers in a chain ahead of the given pins, which share one net,
-# at the first pin's place. Detailed placement legalizes them afterwards.
+# Puts stages buffers in a chain ahead of the given pins (timer pins, which
+# share one net), at the first pin's place. Detailed placement legalizes
+# them afterwards. The pins are handled as objects, since odb and the timer
+# escape the bus brackets in instance names differently.
 proc delay_pins {pins stages cell} {
-    set block [ord::get_db_block]
     set first [lindex $pins 0]
-    lassign [[$block findInst [file dirname $first]] getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
+    lassign [[[sta::sta_to_db_pin $first] getInst] getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     for {set stage 0} {$stage < $stages} {incr stage} {
-        set net [get_nets -of_objects [get_pins $first]]
-        insert_buffer -buffer_cell $cell -net $net -load_pins [get_pins $pins] \
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $first] -load_pins $pins \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name clock_delay -net_name clock_delay
+            -buffer_name clock_delay_buffer -net_name clock_delay_net
         incr ::clock_delay_count
     }
 }
 
-# BALANCE
-# Brings every branch of the clk_core family to one mean arrival at the slow
-# corner, and pclk's branches to pclk's latest ungated branch. A clock gate
-# whose branch is later than target (or than the latest ungated branch) is
-# moved up its tree to an earlier net. The family's goal is then the latest
-# branch left, and every earlier branch is lifted to it by a chain of delay
-# buffers: at the root net for ungated registers, ahead of the clock pin for a
-# gate. Each stage is one buffer of cell, taken as stage_ps at first.
-proc branch_goals {means target family {kinds root}} {
-    set goals [dict create pclk 0.0]
-    dict for {branch figures} $means {
-        lassign $figures clock mean
-        if {[lindex $branch 0] ni $kinds} {
+# LEAF GROUPS
+# The registers of each clock grouped by the net that clocks them, with
+# their mean arrival at the slow corner: {net {clock mean entry}}. A group is
+# delayed at its entry: the input of the buffer or gate that drives the net
+# where that drives registers alone, else the registers' own pins. Each
+# partition's clock pin is a group of its own, entered at its pin buffer,
+# whose arrival counts the partition's insertion delay. The divider flops
+# stand at the root and are left out.
+proc leaf_groups {family insertion} {
+    set clocks {}
+    set times {}
+    set members {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        if {$clock ni $family} {
             continue
         }
-        if {$clock in $family} {
-            set target [expr {max($target, $mean)}]
-        } elseif {[dict exists $goals $clock]} {
-            dict set goals $clock [expr {max([dict get $goals $clock], $mean)}]
-        }
-    }
-    foreach clock $family {
-        dict set goals $clock $target
-    }
-    return $goals
-}
-
-proc balance_clock_trees {target family tolerance cell stage_ps} {
-    set ::clock_delay_count 0
-    set moved 0
-
-    # LATE GATES UP THE TREE
-    set goals [branch_goals [clock_branch_means slow] $target $family]
-    for {set round 0} {$round < 2} {incr round} {
-        dict for {branch figures} [clock_branch_means slow] {
-            lassign $figures clock mean count entry
-            if {[lindex $branch 0] ne "gate" || ![dict exists $goals $clock]} {
+        dict for {pin corners} $pins {
+            if {![dict exists $corners slow]} {
                 continue
             }
-            set late [expr {$mean - [dict get $goals $clock]}]
-            if {$late > $tolerance} {
-                set net [earlier_net $entry $clock $late]
-                set iterm [odb_pin $entry]
-                if {$net ne "" && $net ne [$iterm getNet]} {
-                    $iterm disconnect
-                    $iterm connect $net
-                    incr moved
-                    utl::info FLW 972 [format "Moved %s up to %s (%.1f ps late)." $entry [$net getName] $late]
-                }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [[$iterm getInst] getName] in $::divider_names} {
+                continue
+            }
+            set net [[$iterm getNet] getName]
+            dict set clocks $net $clock
+            dict lappend times $net [expr {[dict get $corners slow] * 1e12}]
+            dict lappend members $net $pin
+        }
+    }
+    set groups {}
+    dict for {name clock} $clocks {
+        set values [dict get $times $name]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        dict set groups $name [list $clock $mean [group_entry [dict get $members $name]]]
+    }
+    if {"clk_core" in $family} {
+        foreach inst [insts_of_master $::partition_master] {
+            set pin [$inst getName]/clk_core
+            set arrival [pin_arrival $pin clk_core slow]
+            if {$arrival ne ""} {
+                dict set groups partition:[$inst getName] \
+                    [list clk_core [expr {$arrival + $insertion}] [get_pins [$inst getName]_clock_buffer/A]]
+            }
+        }
+    }
+    return $groups
+}
+
+proc group_entry {pins} {
+    set net [get_nets -of_objects [lindex $pins 0]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        return $pins
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF|ICG)} $master]} {
+        return $pins
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set load_cell [get_cells -of_objects $load]
+        if {[regexp {^(BUF|INV|CKINV|ICG)} [get_property $load_cell ref_name]] && ![string match clkload* [get_name $load_cell]]} {
+            return $pins
+        }
+    }
+    set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        if {[get_property $pin lib_pin_name] eq $input} {
+            return [list $pin]
+        }
+    }
+    return $pins
+}
+
+# LIFT TO GOAL
+# Every group earlier than goal by more than tolerance gets a chain of delay
+# stages at its entry. The first round takes a stage as stage_ps, the later
+# ones as the first round measured it.
+proc lift_groups {family insertion goal tolerance cell stage_ps} {
+    set before {}
+    for {set round 0} {$round < 3} {incr round} {
+        set added 0
+        set lifted 0
+        set gain 0.0
+        set counted 0
+        set groups [leaf_groups $family $insertion]
+        dict for {net figures} $groups {
+            lassign $figures clock mean entry
+            if {[dict exists $before $entry]} {
+                lassign [dict get $before $entry] old stages
+                set gain [expr {$gain + $mean - $old}]
+                incr counted $stages
+            }
+        }
+        if {$counted} {
+            set stage_ps [expr {$gain / $counted}]
+        }
+        set before {}
+        dict for {net figures} $groups {
+            lassign $figures clock mean entry
+            set delta [expr {$goal - $mean}]
+            set stages [expr {int(round($delta / $stage_ps))}]
+            if {$round == 0} {
+                set stages [expr {int(floor($delta / $stage_ps))}]
+            }
+            if {$delta > $tolerance && $stages > 0} {
+                delay_pins $entry $stages $cell
+                dict set before $entry [list $mean $stages]
+                incr added $stages
+                incr lifted
             }
         }
         estimate_parasitics -placement
-    }
-
-    # EARLY BRANCHES DOWN
-    # The goal is set once, from the latest branch left. Two rounds, since a
-    # stage's delay depends on where the chain lands.
-    set goals [branch_goals [clock_branch_means slow] $target $family {root gate}]
-    foreach kind {root gate} {
-        for {set round 0} {$round < 2} {incr round} {
-            set means [clock_branch_means slow]
-            dict for {branch figures} $means {
-                lassign $figures clock mean count entry root root_entries
-                if {[lindex $branch 0] ne $kind || ![dict exists $goals $clock]} {
-                    continue
-                }
-                set pins [list $entry]
-                if {$kind eq "root"} {
-                    set pins {}
-                    dict for {other other_figures} $means {
-                        if {[lindex $other_figures 4] eq $root} {
-                            lappend pins {*}[lindex $other_figures 5]
-                        }
-                    }
-                }
-                set delta [expr {[dict get $goals $clock] - $mean}]
-                set stages [expr {int(round($delta / $stage_ps))}]
-                if {$delta > $tolerance && $stages > 0} {
-                    delay_pins [lsort -unique $pins] $stages $cell
-                    utl::info FLW 966 [format "Lifted %s %s by %d stages (%.1f ps short)." $kind \
-                        [lindex $branch 1] $stages $delta]
-                }
-            }
-            estimate_parasitics -placement
+        utl::info FLW 966 [format "Round %d: %d groups lifted by %d stages of %.1f ps toward %.1f ps." \
+            $round $lifted $added $stage_ps $goal]
+        if {!$lifted} {
+            break
         }
     }
-    set goal [dict get $goals [lindex $family 0]]
-    utl::info FLW 967 [format "Inserted %d clock delay buffers and moved %d clock gates, family goal %.1f ps." \
-        $::clock_delay_count $moved $goal]
-    return $goal
 }
 
-proc odb_pin {name} {
-    set inst [[ord::get_db_block] findInst [file dirname $name]]
-    return [$inst findITerm [file tail $name]]
-}
-
-# The deepest net above a clock pin, on the way to its root, whose driver
-# switches at least early ps before the pin does. The root net if none does.
-proc earlier_net {pin_name clock early} {
-    set iterm [odb_pin $pin_name]
-    set arrival [pin_arrival $pin_name $clock slow]
-    set roots [clock_root_nets]
-    set net [$iterm getNet]
-    for {set hop 0} {$hop < 64} {incr hop} {
-        if {[dict exists $roots [$net getName]]} {
-            return $net
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return $net
-        }
-        set output [pin_arrival [pin_name $driver] $clock slow]
-        if {$output ne "" && $arrival - $output >= $early} {
-            return $net
-        }
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            return $net
-        }
-        set net [$input getNet]
+# Least, mean and greatest of the groups' means, one clock at a time.
+proc report_groups {family insertion} {
+    set times {}
+    set named {}
+    dict for {net figures} [leaf_groups $family $insertion] {
+        lassign $figures clock mean
+        dict lappend times $clock $mean
+        dict lappend named $clock [list $mean $net]
     }
-    return ""
+    dict for {clock values} $times {
+        utl::info FLW 976 [format "%-9s %4d groups  least %6.1f  mean %6.1f  greatest %6.1f ps" $clock \
+            [llength $values] [tcl::mathfunc::min {*}$values] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+        set ranked [lsort -real -index 0 [dict get $named $clock]]
+        foreach entry [concat [lrange $ranked 0 2] [lrange $ranked end-2 end]] {
+            utl::info FLW 979 [format "%-9s %6.1f ps  %s" $clock {*}$entry]
+        }
+    }
+    return $times
 }
 
 # PARTITION CLOCK PINS
 # Each partition clocks its registers its own insertion delay after its pin,
-# the mean of the view's least and greatest clock tree path. The pin is
-# delayed until it arrives that much ahead of the top's goal.
+# the mean of the view's least and greatest clock tree path.
 proc partition_insertion {lib} {
     set handle [open $lib]
     set text [read $handle]
@@ -360,20 +375,15 @@ proc partition_insertion {lib} {
     return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
-proc balance_partition_pins {target insertion tolerance cell stage_ps} {
-    set goal [expr {$target - $insertion}]
-    foreach inst [insts_of_master $::partition_master] {
-        set pin [$inst getName]/clk_core
-        set arrival [pin_arrival $pin clk_core slow]
-        set delta [expr {$goal - $arrival}]
-        set stages [expr {int(round($delta / $stage_ps))}]
-        if {$delta > $tolerance && $stages > 0} {
-            delay_pins [list $pin] $stages $cell
-        }
-        utl::info FLW 969 [format "%s arrives at %.1f ps against %.1f ps, %d stages added." $pin $arrival $goal \
-            [expr {max($stages, 0) * ($delta > $tolerance)}]]
+# The same cell in SLVT.
+proc swap_to_slvt {inst} {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base]} {
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        $inst setDoNotTouch $kept
     }
-    estimate_parasitics -placement
 }
 
 # A clock buffer from input net to output net, placed at x, y um and
@@ -389,68 +399,3 @@ proc place_clock_buffer {name master input output x y} {
     return $inst
 }
 
-# DIVIDER OUTPUTS
-# The clock generator's flops clock at the root, ahead of the registers that
-# read the phase count by about the tree's depth. Each of their data nets that
-# leaves the generator gets a delay chain of about that length ahead of its
-# loads, so that hold holds without repair, which stopped on div_phase with
-# RSZ-3009 (insert_buffer failed on the driver pin). The nets are kept from
-# repair for that reason.
-proc delay_generator_outputs {goal cell stage_ps} {
-    set block [ord::get_db_block]
-    set launch ""
-    set nets {}
-    foreach inst [$block getInsts] {
-        if {![string match u_clock_gen/* [$inst getName]] || ![[$inst getMaster] isSequential]} {
-            continue
-        }
-        set arrival [pin_arrival [$inst getName]/CLK clk_core slow]
-        if {$arrival ne "" && ($launch eq "" || $arrival > $launch)} {
-            set launch $arrival
-        }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend nets [$iterm getNet]
-            }
-        }
-    }
-
-    set seen {}
-    set outside {}
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set name [$inst getName]
-            if {![string match u_clock_gen/* $name]} {
-                dict lappend outside [$net getName] [pin_name $iterm]
-            } elseif {![[$inst getMaster] isSequential] && ![string match {u_clock_gen/u_div*} $name]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
-                }
-            }
-        }
-    }
-
-    # The chain is sized at SS with 40 ps to spare and the stage taken 30% faster
-    # than elsewhere, since at FF it must still cover the tree's depth there.
-    set stages [expr {int(ceil(($goal - $launch + 40.0) / (0.7 * $stage_ps)))}]
-    dict for {net pins} $outside {
-        if {$stages > 0} {
-            delay_pins $pins $stages $cell
-        }
-        set_dont_touch [get_nets $net]
-        utl::info FLW 974 [format "Delayed %d loads of %s by %d stages (generator %.1f ps ahead)." \
-            [llength $pins] $net $stages [expr {$goal - $launch}]]
-    }
-    estimate_parasitics -placement
-}

@@ -1,0 +1,39 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(REPAIR_INPUT) 3_place.sdc
+source $::env(PROJECT_ROOT)/flow/jaslo_cfr/setup.tcl
+
+if {[llength $::env(CORNERS)] != 1} {
+    utl::error FLW 981 "Repair reads one corner a session, got CORNERS = $::env(CORNERS)."
+}
+
+# PORT BUDGETS ON THE BUILT TREE
+# The port delays count from the registers' mean clock arrival at this
+# session's corner, which exists only once the tree is built. The flow's
+# FLOW_SCAN_FREE leaves scan_enable free, so that shift paths get hold repair.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/jaslo_cfr.func.sdc
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+# Setup at the slow corner, hold at the fast one, each in a session of its
+# own, because with both corners loaded the divided clocks' latency mixes
+# the corners' delays through the dividers.
+if {$::env(REPAIR_KIND) eq "hold"} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+} else {
+    repair_timing_helper -setup
+}
+detailed_placement -max_displacement {130 130}
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $::env(RESULTS_DIR)/$::env(REPAIR_OUTPUT)
+if {[info exists ::env(REPAIR_SDC)]} {
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(REPAIR_SDC)
+}
