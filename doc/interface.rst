@@ -310,8 +310,7 @@ high.
      - WO
      - 
      - bit 0 ``ARM``: write 1 to arm the slot timer and prefetch the leaves of entry 0. Bit 1
-       ``STOP``: write 1 to stop the timer at once, or one word later when it would leave guard word 31
-       low. Both read as zero.
+       ``STOP``: write 1 to stop the timer at once. Both read as zero.
    * - 0x008
      - ``STATUS``
      - core

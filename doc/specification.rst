@@ -463,9 +463,8 @@ Let edge G be the one at which the first guard word enters E1. The partition the
 
 The save (G+11) and the resume (G+33) come from a counter started at G that runs whatever
 ``slot_guard`` does afterwards, so the resume also falls inside the long guard while the timer is
-stopped or armed. A new G restarts the counter. It cancels the save and the resume that were still
-to come, with one exception: an edge that falls exactly one edge after the new G (a new G at G+10
-or G+32) still takes place.
+stopped or armed. A new G restarts the counter and cancels every save and resume of the guard
+before it that falls on G or later.
 ``ctx_save_data`` and ``rpt_status`` reset to zero, and the late and end-of-range flags clear at the
 save. ``sym_burst_start`` marks the first burst symbol of the slot, which follows j = 0 when the load
 was late.
@@ -521,10 +520,7 @@ the leaves that were running are saved, written back and reported at its save. A
 ``ctx_next`` still holds an unused load is given ``slot_active`` in that guard and uses it up, so
 that no later load meets a full ``ctx_next``. When STOP cuts a guard before its resume edge, the one word with the guard low is a burst symbol
 for the leaves still live, so they are written back again at the stop guard's save, and not reported
-again on the MAC port. A STOP that would leave guard word 31 of a running slot low takes effect one word later and leaves
-word 32 low. Its G would otherwise fall on G+32, where the partitions still take the resume of the
-guard that it cuts, and the low word would then update the leaves that they take there. When the
-stop guard's G falls exactly on the save (G+11) of the guard that
+again on the MAC port. When the stop guard's G falls on or before the save (G+11) of the guard that
 it cuts, that save does not happen, so the stop guard's save writes back and reports the leaves
 instead, under the number of the slot in which they ran. A partition that is idle in a slot is given
 the next slot's prefetch only after that slot's resume edge, so a STOP that cuts a guard before its

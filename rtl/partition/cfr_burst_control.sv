@@ -76,9 +76,10 @@ module cfr_burst_control (
     end
   end
 
-  // A guard that a stop opens can fall on either edge, and then it takes its place.
-  assign save   = guard_age == 6'd10 && !guard_arrives;   // G+11
-  assign resume = guard_age == 6'd32 && !guard_arrives;   // G+33
+  // A new guard cancels a save or resume that falls on its edge G or on the edge after,
+  // since the age restarts only then.
+  assign save   = guard_age == 6'd10 && !guard_arrives && !guard_start;   // G+11
+  assign resume = guard_age == 6'd32 && !guard_arrives && !guard_start;   // G+33
 
   // SLOT INPUTS
   always_ff @(posedge clk_core) begin

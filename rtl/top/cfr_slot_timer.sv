@@ -73,13 +73,7 @@ module cfr_slot_timer (
   // A guard must rise to open a slot, because the partitions take slot_active
   // and slot_keep with a rising guard flag only. A stop or a start that finds the
   // guard high drops it for one word first.
-  // A stop that would drop guard word 31 waits one word and drops word 32. Its G
-  // would fall on G+32, one edge before the resume, which the partitions still
-  // take, and the low word would then update the leaves that they take there.
-  logic stop_defer;
-
-  assign stop_defer = mode == RUNNING && guard && since_rise == 6'd30;
-  assign stop_now = stop_request && !stop_taken && !stop_defer;
+  assign stop_now = stop_request && !stop_taken;
 
   always_comb begin
     mode_next = mode;
@@ -223,10 +217,10 @@ module cfr_slot_timer (
   end
 
   // The resume is reported two edges early, so that clk_div4 sees it exactly when
-  // a load it registers can no longer reach the partition by G+33. A drop that
-  // rises again at the next word puts the new G on G+33 and cancels the resume,
-  // so it is not reported.
-  assign resume_edge = since_rise == 6'd31 && !pending_next;
+  // a load it registers can no longer reach the partition by G+33. A guard that
+  // rises in this cycle or the next puts the new G on G+32 or G+33 and cancels
+  // the resume, so it is not reported.
+  assign resume_edge = since_rise == 6'd31 && !rise && !pending_next;
 
   // The save is reported four edges early, and the arbiter registers it for one
   // clk_div4 cycle before acting on it in the cycle of the save. An age of 6
@@ -255,10 +249,17 @@ module cfr_slot_timer (
   logic guard_count;
   logic save_count;
   logic resume_count;
+  logic save_cut;
+
+  // A drop in the cycle after the save is reported rises at age 8, puts the new
+  // G on G+10 and cancels the save. Stops and ARM act only in the first clk_core
+  // cycle of a clk_div4 cycle, so that save is always counted late, in the cycle
+  // of the drop, and its count is dropped there.
+  assign save_cut = save_late && pending_next;
 
   assign div4_edge = div_phase == 2'd3;
   assign guard_count = (rise && !div4_edge) || guard_late;
-  assign save_count = (save_edge && !div4_edge) || save_late;
+  assign save_count = (save_edge && !div4_edge) || (save_late && !save_cut);
   assign resume_count = (resume_edge && !div4_edge) || resume_late;
 
   always_ff @(posedge clk_core) begin
