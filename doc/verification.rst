@@ -254,9 +254,9 @@ and every check that was added is a rule of the specification.
      - ``schedule``, idle partitions that name a running leaf
    * - ``cfr_schedule.sv:293``, no prefetch for partition 7
      - ``conflicts``, the load that the arbiter then reads after eight write-backs is late
-   * - ``cfr_slot_timer.sv:110``, ARM that finds the guard high does not drop it
+   * - ``cfr_slot_timer.sv:111``, ARM that finds the guard high does not drop it
      - ``registers``, no edge G for entry 0 after the STOP
-   * - ``cfr_slot_timer.sv:77``, STOP taken again while its request is held
+   * - ``cfr_slot_timer.sv:76``, STOP taken again while its request is held
      - ``registers``, the guard falls again after the stop and no step explains ``eq_error``
    * - ``cfr_pilot_correlator.sv:125``, detection flag updated outside the first CORDIC step
      - ``registers``, detection reported for the stopped pilot
@@ -270,21 +270,26 @@ These survive, and no test is expected to reach them:
   ``h0`` stays within -320 to 317 (checked over every ``mu8`` and every extreme sample pattern), and
   ``timing_error`` stays within 12,800 of zero. Neither clamp is ever reached. The proof settles the
   Farrow ones within its minute in some runs and not in others.
-- ``cfr_burst_control.sv:113`` changes ``take_port`` only for a ``ctx_load`` at the resume edge while
+- ``cfr_burst_control.sv:114`` changes ``take_port`` only for a ``ctx_load`` at the resume edge while
   ``ctx_next`` is valid. Protocol rules 6 and 7 exclude that load.
 - ``cfr_core_regs.sv:186`` loads ``command_select`` in every cycle but the capture. The select is a
   ``pclk`` register that changes one ``pclk`` cycle before the request rises and is held until the
   acknowledge, so the value in ``EXECUTE`` is the same.
-- In the partition, the cancel of a save or resume by a new edge G (``cfr_sample_window.sv:38``) and
-  the reset of the CORDIC sequence at the save (``cfr_pilot_correlator.sv:95``) show only when the
-  edge G of a STOP or ARM falls on one exact ``clk_core`` edge, G+11 or G+33 of the guard before or
-  the end of a pilot. ``stop_guard`` now places the edge G of a STOP on G+11 and on G+33 (words 10
-  and 32), but both cases fail on the RTL, so the mutant check cannot run with them yet.
+- The reset of the CORDIC sequence at the save (``cfr_pilot_correlator.sv:95``) shows only when the
+  edge G of a STOP or ARM falls exactly on the end of a pilot.
+
+The cancel of a save or resume by a new edge G in the partition is reached by ``stop_guard``, which
+places the edge G of a STOP on G+10, G+11, G+32 and G+33 of the guard that it cuts (words 9, 10, 31
+and 32). In the partition's draw, ``cfr_sample_window.sv:38`` (``~guard_e1`` stuck at 0 in
+``guard_arrives``) and ``cfr_burst_control.sv:81`` (``!guard_start`` inverted in the save) are caught
+by ``schedule``. A mutant that only removes the cancel, with one of those terms stuck at 1, is in no
+current draw and has not been tried.
 
 Results
 -------
 
-Built with Verilator 5.046 against the RTL of fb5a679, every run ends with ``BENCH PASS``.
+Built with Verilator 5.046 against the RTL of dd5e9ff, every run ends with ``BENCH PASS``. Each
+run was timed alone.
 
 .. list-table::
    :header-rows: 1
@@ -292,48 +297,65 @@ Built with Verilator 5.046 against the RTL of fb5a679, every run ends with ``BEN
    * - Run
      - Time
    * - ``workload`` (seeds 1 and 11)
-     - 0.4 and 0.9 s
+     - 0.6 and 0.7 s
    * - ``tracking``, ``context``, ``backpressure``
-     - 0.6 to 0.8 s
+     - 0.7 to 0.9 s
    * - ``conflicts``, ``registers``, ``reset_core``, ``reset_pclk``, ``schedule``
-     - 0.3 to 0.5 s
+     - 0.4 to 0.6 s
    * - ``reset_min``
-     - 2.2 s
+     - 3.6 s
    * - ``stop_guard``
-     - 1.3 s, ``BENCH FAIL`` (1 error, no STOP at word 31, see Misses)
+     - 1.5 s
 
 The STOP of ``registers`` takes effect 43 cycles after its setup phase, with pilot symbol 9 (slot
 word 41), and ``conflicts`` holds 8 late loads. The figures from ``workload`` are ``symbols_per_cycle``
-8.000 and ``error_latency_cycles`` 12. All eleven runs take 7.5 s together.
+8.000 and ``error_latency_cycles`` 12. All twelve runs take 11.6 s together.
 
 ``stop_guard`` was added at 72e6f6b. In the sign-off bench at that commit the eleven other runs pass
 with the same figures, ``stop_guard`` fails, and the twelve runs take 11.5 s together. A STOP there
 takes effect 64 ``clk_core`` cycles after the ``pclk`` edge before its setup phase, and the ARM that
 follows a STOP at once takes effect about 97 cycles after the stop guard's resume edge.
 
-Coverage and mutants cannot run while ``stop_guard`` fails. On the RTL of 5b1ab9a, in a scratch copy
-whose ``stop_guard`` drops the target word 31 alone, all twelve runs pass and the coverage check
-passes, and so does the mutant check on both bars. In a scratch copy whose ``stop_guard``
-keeps only the passing words (23, 29, 1, 9 and 11) and skips the refused mailbox write, all twelve
-runs pass, coverage reaches 99.47% of lines and 96.95% of branches, and the mutant check catches 28
-of 30 and 19 of 20 in control logic. Its survivors are ``cfr_timing_detector.sv:40``,
-``cfr_burst_control.sv:113`` and ``cfr_core_regs.sv:186``, all listed above.
+``stop_guard`` passes since dd5e9ff. Before it, the partition still took a save or resume that fell
+one edge after a new G, the top moved a STOP aimed at guard word 31 to word 32 to avoid that edge,
+and the run failed with one error ("no STOP took effect with guard word 31"). Its STOPs now take
+effect with words 23, 10, 29, 1, 9, 11, 30, 31 and 32, and the ARMs after them pass. The sign-off
+checks on the RTL of dd5e9ff give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``signoff/jaslo_cfr.toml``
+     - ``signoff/cfr_subcarrier.toml``
+   * - bench
+     - 12 of 12 runs pass
+     - 12 of 12 runs pass
+   * - coverage, lines
+     - 99.48% (1,347 of 1,354)
+     - 100% (361 of 361)
+   * - coverage, branches
+     - 96.96% (606 of 625)
+     - 93.69% (193 of 206)
+   * - mutants, all
+     - 28 of 30
+     - 29 of 30
+   * - mutants, control logic
+     - 19 of 20, one set aside
+     - 20 of 20
+   * - survivors
+     - ``cfr_timing_detector.sv:40``, ``cfr_burst_control.sv:114``, ``cfr_core_regs.sv:186``
+     - ``cfr_pilot_correlator.sv:95``
+
+Every survivor is listed above.
 
 Misses
 ~~~~~~
 
-``stop_guard`` (seed 12) reaches every word that it aims at but one. Its first STOP, which only
-measures the delay, takes effect with word 23. On the RTL of 5b1ab9a the STOPs at words 1, 9, 10, 11,
-23, 29, 30 and 32 pass, and so do the ARMs after them. With the stop guard's rule inverted in a
-scratch copy of the bench (``slot_active`` low for every partition), the run fails at the first ARM,
-whose low word is a burst symbol on partitions 1, 2, 4 and 6. One case fails and stays in the run:
-
-- STOP at word 31. "Slot timing in the top" now makes such a STOP take effect one word later, so
-  the STOP aimed at word 31 lands on word 32 and passes there, and the run ends with "no STOP took
-  effect with guard word 31". The bench's partition model cancels a resume that falls one edge after
-  a new G, but the partition takes it (``cfr_burst_control.sv`` restarts its guard age one edge after
-  G), so the bench expects a STOP at word 31 that the specification rules out. Only the partition or
-  the bench can change this.
+No run fails. ``stop_guard`` (seed 12) reaches every word that it aims at, and its first STOP, which
+only measures the delay, takes effect with word 23. On the RTL of 5b1ab9a, with the stop guard's rule
+inverted in a scratch copy of the bench (``slot_active`` low for every partition), the run failed at
+the first ARM, whose low word is a burst symbol on partitions 1, 2, 4 and 6.
 
 Weaknesses of the run:
 
@@ -341,11 +363,13 @@ Weaknesses of the run:
   fails if it meets one.
 - The bench places a STOP from word 1 of a slot on. A STOP aimed at word 33 took effect with word
   32, which opens the same guard, and word 0, where the stop guard would coincide with the slot's
-  own, is not tried.
+  own, is not tried. The STOP at word 32 reaches the timer while guard word 31 is at E0, so a STOP
+  that reaches it one word later and finds the guard already low is never run. Its G also falls on
+  G+33.
 - An ARM whose guard would fall before the stop guard's resume, and so leave the load unused while
   entry 0's prefetch arrives, cannot be reached over APB. The documents do not say what happens then.
-- A stop guard whose G cancels the save of the guard that it cuts (word 10) leaves that save's
-  write-backs in place, which write the previous save's word until the stop guard's save writes
+- A stop guard whose G falls exactly on the save of the guard that it cuts (word 10) leaves that
+  save's write-backs in place, which write the previous save's word until the stop guard's save writes
   over it. The bench reads the store only after both, so it does not see that word.
 
 Four-state run
