@@ -65,6 +65,14 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 0 (global route)
      - 0 (9,607 markers of stock rules)
      - 5,974 um2, 59.7%, 50,010 cells
+   * - ``cfr_subcarrier-07``
+     - GDS on the RTL of dd5e9ff (stop guard rule), sign-off run
+     - -4.4
+     - -18.9
+     - 18.4 SS, 7.4 FF
+     - 0 (global route)
+     - 0
+     - 6,004 um2, 59.6%, 50,400 cells
    * - ``jaslo_cfr-01``
      - placement, partitions as abstracts without timing
      - -327 (``clk_core``), -770 (``clk_div2``), -3,285 (``clk_div4``)
