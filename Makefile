@@ -37,7 +37,8 @@ early-jaslo_cfr-netlist: synth-jaslo_cfr abstract-cfr_subcarrier
 # LANDING CHECKS
 # Three groups side by side: each level's function checks, and the flow: the
 # partition through global placement with its early sign-off and floorplan
-# check, then its placement and views, and the top's synthesis and early sign-off.
+# check, then its placement and views, the top's synthesis and early sign-off,
+# and the top's placement with its floorplan check (about 20 minutes).
 .PHONY: check
 check:
 	scripts/run_checks.sh \
@@ -45,7 +46,8 @@ check:
 	    "partition-function:function-cfr_subcarrier" \
 	    "flow:globalplace-cfr_subcarrier early-cfr_subcarrier check-floorplan-cfr_subcarrier $(CHECK_TOP_FLOW)"
 
-CHECK_TOP_FLOW ?= place-cfr_subcarrier abstract-cfr_subcarrier synth-jaslo_cfr early-jaslo_cfr-netlist
+CHECK_TOP_FLOW ?= place-cfr_subcarrier abstract-cfr_subcarrier synth-jaslo_cfr early-jaslo_cfr-netlist \
+    check-floorplan-jaslo_cfr
 
 # FULL SIGN-OFF
 # Both levels from their RTL to GDS, the sign-off command on the partition and

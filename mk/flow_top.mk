@@ -127,7 +127,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_FAST_LIBS) $(TOP_PLACE_HOOKS)
 # domains' trees, the dividers clocked at the root and the groups balanced,
 # with the slow corner alone. Setup and hold are then repaired against the
 # port budgets of the built tree, one corner a session: setup at SS, hold at
-# FF, and setup again.
+# FF, and setup at SS again.
 TOP_CLOCK_TCL := flow/jaslo_cfr/clock_prepare.tcl flow/jaslo_cfr/clock.tcl flow/jaslo_cfr/clock_procs.tcl
 $(TOP_RESULTS)/4_1_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_BACKEND_CONFIG) $(TOP_CLOCK_TCL)
 	$(TOP_BACKEND) CORNERS=slow do-4_1_cts
@@ -154,9 +154,11 @@ $(TOP_REPORTS)/cts_summary_slow.txt: $(TOP_RESULTS)/4_cts.odb $(TOP_SUMMARY_TCL)
 
 # GLOBAL ROUTE
 # The strip that the routed partition abstract blocks beyond the placed one,
-# repair on global-route parasitics, then the guides.
+# repair on global-route parasitics, then the guides. The repair runs with the
+# slow corner alone, for the divided clocks' latency (see the clock tree);
+# hold at FF stays as the tree's repair left it.
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/jaslo_cfr/route_prepare.tcl
-	$(TOP_BACKEND) do-5_1_grt
+	$(TOP_BACKEND) CORNERS=slow do-5_1_grt
 
 $(TOP_REPORTS)/grt_summary_slow.txt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_SUMMARY_TCL)
 	$(call TOP_SUMMARY,grt,$<)

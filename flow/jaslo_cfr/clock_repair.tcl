@@ -2,9 +2,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPAIR_INPUT) 3_place.sdc
 source $::env(PROJECT_ROOT)/flow/jaslo_cfr/setup.tcl
 
-if {[llength $::env(CORNERS)] != 1} {
-    utl::error FLW 981 "Repair reads one corner a session, got CORNERS = $::env(CORNERS)."
-}
 
 # PORT BUDGETS ON THE BUILT TREE
 # The port delays count from the registers' mean clock arrival at this
@@ -18,11 +15,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR
-# Setup at the slow corner, hold at the fast one, each in a session of its
-# own, because with both corners loaded the divided clocks' latency mixes
-# the corners' delays through the dividers.
+# One corner a session, because with both corners loaded the divided clocks'
+# latency mixes the corners' delays through the dividers (6,285 hold misses
+# at FF against 3,718 with the fast corner alone). Hold is repaired at FF
+# with a setup margin of 350 ps there, which keeps its buffers off the paths
+# that are long at SS: repaired without it, hold took 3,639 buffers and left
+# setup at SS at -207 ps on the clk_core to clk_div2 crossings of the gearbox.
 if {$::env(REPAIR_KIND) eq "hold"} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 350 -verbose
 } else {
     repair_timing_helper -setup
 }

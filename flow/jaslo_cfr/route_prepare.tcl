@@ -24,3 +24,11 @@ foreach inst [insts_of_master $::partition_master] {
     }
 }
 utl::info FLW 980 "Blocked M1 to M5 over the top strip of [llength [insts_of_master $::partition_master]] partitions."
+
+# ROUTING RESOURCES
+# The spine's buses cross the SRAM column on M5 to M7 and the partitions on
+# M6 and M7, where no pins need access, so those layers keep most of their
+# tracks. With the floorplan's 0.25 on every layer, 55,000 tracks overflowed
+# around the SRAM column after five extra iterations.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M4 0.25
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.05
