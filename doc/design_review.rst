@@ -85,9 +85,9 @@ names the test or run that covers it and whether that has been run.
      - The first floorplan does not fit its outline.
      - high
      - Outline derived from its parts: partitions, spine, strips and channels.
-     - floorplan check of the top (``make check-floorplan-jaslo_cfr``), outside CI because the top's
-       placement takes about 20 minutes; it fails on utilization in run ``jaslo_cfr-02`` (58.7%
-       against 52%)
+     - floorplan check of the top (``make check-floorplan-jaslo_cfr``), in the landing checks since
+       the top's placement joined them; it passes on the placement of run ``jaslo_cfr-07`` (53.0%
+       of the rows, widest channel 1.37 um)
    * - DR11
      - The error leaves 13 cycles after its on-time sample.
      - high

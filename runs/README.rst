@@ -129,3 +129,11 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 158,280 tracks in the 20,000 tiles listed, 73% of them in the spine
      - not routed
      - as run 05
+   * - ``jaslo_cfr-07``
+     - placement and clock tree on the RTL of dd5e9ff (cloned gates, balanced groups)
+     - -207.8 after the tree (-142.8 placed, ``clk_div2``)
+     - -2,524
+     - -65.6 SS, -60.9 FF
+     - not routed
+     - not routed
+     - 39,984 cells, 6,340.2 um2, 58.4% of the rows
