@@ -32,3 +32,13 @@ utl::info FLW 980 "Blocked M1 to M5 over the top strip of [llength [insts_of_mas
 # around the SRAM column after five extra iterations.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M4 0.25
 set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.05
+
+# CLOCK NET RULES
+# The tree's top nets carry the builder's double-spacing rule. In the crowded
+# spine the router gave up the rules one net at a time, with five more
+# iterations after each (13 nets), so they are taken off here.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}

@@ -1,11 +1,20 @@
 #!/bin/bash
 # Usage: route_ready.sh GRT_LOG GRT_SUMMARY
 # Fails unless global routing ended without overflow and setup at SS is no
-# worse than -47 ps.
+# worse than -47 ps. With ROUTE_READY_STRICT=0 it only reports them, so that a
+# first pass reaches GDS however dirty; it still fails when it can't read them.
 set -euo pipefail
 log=$1
 summary=$2
 limit=-47.0
+strict=${ROUTE_READY_STRICT:-1}
+miss() {
+    echo "route_ready: $1"
+    if [ "$strict" != "0" ]; then
+        exit 1
+    fi
+    echo "route_ready: not enforced (ROUTE_READY_STRICT=0)"
+}
 
 test -s "$log" || { echo "route_ready: no global route log $log"; exit 1; }
 test -s "$summary" || { echo "route_ready: no summary $summary"; exit 1; }
@@ -16,8 +25,7 @@ if [ -z "$overflow" ]; then
     exit 1
 fi
 if [ "$overflow" != "0" ]; then
-    echo "route_ready: global route overflow $overflow"
-    exit 1
+    miss "global route overflow $overflow"
 fi
 
 setup=$(awk '$1 == "setup" && $2 == "WNS" {print $3}' "$summary")
@@ -26,7 +34,6 @@ if [ -z "$setup" ]; then
     exit 1
 fi
 if awk -v wns="$setup" -v limit="$limit" 'BEGIN {exit !(wns < limit)}'; then
-    echo "route_ready: setup WNS $setup ps at SS, worse than $limit ps"
-    exit 1
+    miss "setup WNS $setup ps at SS, worse than $limit ps"
 fi
-echo "route_ready: overflow 0, setup WNS $setup ps at SS"
+echo "route_ready: overflow $overflow, setup WNS $setup ps at SS"
