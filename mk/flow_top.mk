@@ -154,11 +154,10 @@ $(TOP_REPORTS)/cts_summary_slow.txt: $(TOP_RESULTS)/4_cts.odb $(TOP_SUMMARY_TCL)
 
 # GLOBAL ROUTE
 # The strip that the routed partition abstract blocks beyond the placed one,
-# repair on global-route parasitics, then the guides. The repair runs with the
-# slow corner alone, for the divided clocks' latency (see the clock tree);
-# hold at FF stays as the tree's repair left it.
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/jaslo_cfr/route_prepare.tcl
-	$(TOP_BACKEND) CORNERS=slow do-5_1_grt
+# the routing resources and the clock nets' rules (route_prepare.tcl), then the
+# guides (global_route.tcl), with the slow corner alone.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/jaslo_cfr/route_prepare.tcl flow/jaslo_cfr/global_route.tcl
+	$(TOP_BACKEND) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 $(TOP_REPORTS)/grt_summary_slow.txt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_SUMMARY_TCL)
 	$(call TOP_SUMMARY,grt,$<)

@@ -1,5 +1,7 @@
 include = "signoff/jaslo_cfr.limits.toml"
 design = "design.json"
+# The top is timed and simulated flat with all eight partitions.
+patience = 4
 
 [files]
 synth = "build/flow/jaslo_cfr/results/asap7/jaslo_cfr/base/1_2_yosys.v"

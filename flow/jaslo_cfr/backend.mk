@@ -25,14 +25,16 @@ export PARTITION_SLOW_LIB
 
 # GLOBAL ROUTE
 # The spine does not route clean yet. The first pass keeps the guides with the
-# overflow left after five extra iterations, so that detailed routing, GDS and
-# sign-off show every class of violation, and detailed routing stops after 12
-# iterations.
+# overflow left after five extra iterations (global_route.tcl, in place of the
+# stock stage), so that detailed routing, GDS and sign-off show every class of
+# violation. It leaves out repair on global-route parasitics.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_prepare.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # DETAILED ROUTE
+# The first pass also leaves out antenna repair, whose second detailed route
+# would double the stage on congested guides; sign-off reports the antennas.
 export DETAILED_ROUTE_END_ITERATION = 12
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINAL REPORT
 # M8 and M9 carry the grid, and the platform gives them no resistance, so the
