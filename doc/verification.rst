@@ -495,6 +495,9 @@ Results
    * - ``scan-check-cfr_subcarrier``, routed netlist with the ``scan_out`` port buffers of 99b4303
      - SCAN PASS, chains of 583, 584, 584 and 584 flops, chain 0 inverted
      - 13 s
+   * - ``scan-check-cfr_subcarrier``, routed netlist of ``cfr_subcarrier-07`` (RTL of dd5e9ff)
+     - SCAN PASS, chains of 583, 584, 584 and 584 flops, chain 0 inverted
+     - 15 s
    * - ``scan-check-jaslo_cfr``, netlists of the placed databases of ``jaslo_cfr-03`` and
        ``cfr_subcarrier-04``
      - chains 0 to 31 pass with the partition's lengths. Chains 32 to 35 fail, since the top's own

@@ -12,6 +12,7 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/pre_clock.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 
 # REPAIR
-# Setup is repaired to 5 ps at the tree and at global route. With no margin,
-# run 05 met setup at SS after extraction by 0.04 ps.
-export SETUP_SLACK_MARGIN = 5
+# Setup is repaired to 20 ps at the tree and at global route. With no margin,
+# run 05 met setup at SS after extraction by 0.04 ps, and with 5 ps run 07
+# missed it by 4.4 ps on the reset paths from rst_core_n after detailed routing.
+export SETUP_SLACK_MARGIN = 20
