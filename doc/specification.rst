@@ -644,3 +644,38 @@ With every partition in a burst, the block delivers eight dual-polarization symb
 cycle to the FEC, 8.5 GBd. The error returns 11 or 12 cycles after its on-time sample, as derived in
 "Sample window". The testbench measures both at the ports (``FIGURE symbols_per_cycle`` and
 ``FIGURE error_latency_cycles``).
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit dd5e9ff, the first on which every bench run, coverage and mutant check
+passes at both levels. From there on, an RTL change needs a reason from a report, a review finding
+or a failing test, and its commit names that reason.
+
+The outline follows from the measured parts at the target utilizations: partitions at 58%, the
+top's free area (the die less the partitions and SRAMs) at 52%, and a height of 1.5 times the width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Measured
+     - Area at target
+   * - partition
+     - 6,004.4 um2 of cells (run ``cfr_subcarrier-07``), core margins 218.7 um2
+     - 10,571.2 um2 each, 84,569.3 um2 for eight
+   * - SRAMs
+     - eight ``fakeram7_128x64`` (16.72 x 21.6 um) and two ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 3,451.0 um2
+   * - top cells
+     - 6,340.2 um2 of cells after the clock tree and its repair (run ``jaslo_cfr-07``), which
+       routing keeps
+     - 12,192.7 um2 of free area
+   * - die
+     -
+     - 100,213.0 um2
+
+The outline is therefore 258.47 by 387.71 um. The die built in this release is 258 by 387 um
+(99,846 um2, 0.4% less), with the partition outline of 109.512 by 93.96 um that the floorplan has
+used since the partition's run 04. The floorplan is kept at that size, because the difference is
+smaller than the spread of the top's cell area between runs of the same RTL.
