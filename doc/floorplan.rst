@@ -250,9 +250,13 @@ Open points
 - The partition's views are written from its placed database with ideal clocks, so paths into
   and out of the partitions are timed at the top, but only as estimates until the partition is
   routed.
-- The top's first synthesis has 33,988 cells, more than twice the 15,000 that the plan estimated
-  (the arbiter alone has 16,048), and the partition 45,489 against 24,000. Both drive the outline,
-  which is 2.2 times the area of the plan's and must be settled before it is frozen.
+- The top's first synthesis had 33,988 cells, more than twice the 15,000 that the plan estimated
+  (the arbiter alone had 16,048), and the partition 45,489 against 24,000. Both drive the outline,
+  which is 2.2 times the area of the plan's. It was computed at RTL freeze from the measured parts
+  (specification, "RTL freeze and outline") and comes within 0.4% of the die built.
+- The context buses do not route at this outline. In run ``jaslo_cfr-08`` global routing left
+  45,333 tracks of overflow, 30,213 of them on M6, where the east column's buses cross the SRAM
+  column, the only horizontal layer free over the SRAMs and the partitions.
 - The placed area is set by the routability loop of global placement, not by the outline (run
   record 02). Most of the overflow that the loop sees lies over the partitions, where inflating
   cells can't clear it, so the loop inflates cells up to its density limit. The same netlist
