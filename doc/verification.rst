@@ -498,6 +498,13 @@ Results
    * - ``scan-check-cfr_subcarrier``, routed netlist of ``cfr_subcarrier-07`` (RTL of dd5e9ff)
      - SCAN PASS, chains of 583, 584, 584 and 584 flops, chain 0 inverted
      - 15 s
+   * - ``scan-check-cfr_subcarrier``, routed netlist of ``cfr_subcarrier-08``
+     - SCAN PASS, chains of 583, 584, 584 and 584 flops, chain 0 inverted
+     - 15 s
+   * - ``scan-check-jaslo_cfr``, final netlists of ``jaslo_cfr-08`` and ``cfr_subcarrier-08``
+     - SCAN PASS, 36 chains. Chains 32 to 35 hold 1,990, 1,990, 1,991 and 503 flops, 34 and 35
+       invert, 32 and 33 pass one lockup latch each, chain 35 shifts on ``pclk``.
+     - about 5 min
    * - ``scan-check-jaslo_cfr``, netlists of the placed databases of ``jaslo_cfr-03`` and
        ``cfr_subcarrier-04``
      - chains 0 to 31 pass with the partition's lengths. Chains 32 to 35 fail, since the top's own

@@ -1,15 +1,15 @@
 name,figure,value
 cfr_subcarrier,bench_error_latency_cycles,12
 cfr_subcarrier,bench_symbols_per_cycle,8
-cfr_subcarrier,cell_area_um2,6004.38
+cfr_subcarrier,cell_area_um2,6004.79
 cfr_subcarrier,core_area_um2,10071.2
 cfr_subcarrier,die_area_um2,10289.7
 cfr_subcarrier,excepted_endpoints,0
 cfr_subcarrier,exceptions,2
-cfr_subcarrier,hold_slack_ns,0.007415
+cfr_subcarrier,hold_slack_ns,0.008516
 cfr_subcarrier,period_ns,0.941176
-cfr_subcarrier,power_mw,21.1596
-cfr_subcarrier,setup_slack_ns,-0.004403
+cfr_subcarrier,power_mw,21.2595
+cfr_subcarrier,setup_slack_ns,0.016757
 cfr_subcarrier,synth_cells,44037
 cfr_subcarrier,timed_endpoints,9760
-cfr_subcarrier,wire_length_um,149783
+cfr_subcarrier,wire_length_um,149887
