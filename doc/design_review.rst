@@ -80,7 +80,9 @@ names the test or run that covers it and whether that has been run.
        then breaks setup at SS.
      - high
      - Budgets against ``at_mean_arrival clk_core``, with a 400 ps tree target at SS.
-     - sign-off timing at FF (milestone 2, open)
+     - sign-off timing at FF of run ``jaslo_cfr-08``: the ``sdc`` items pass, and so does output hold
+       on ``eq_error`` in ``func``; the routed top still misses hold at FF elsewhere (open, see
+       ``signoff/pending``)
    * - DR10
      - The first floorplan does not fit its outline.
      - high
@@ -102,7 +104,8 @@ names the test or run that covers it and whether that has been run.
      - Divided-clock ports carry neither their clock nor its phase.
      - medium
      - Forwarded ``fec_clk`` and ``mac_clk``, with the FEC and MAC budgets against them.
-     - sign-off ``sdc`` items (milestone 2, open)
+     - sign-off ``sdc`` items of run ``jaslo_cfr-08`` (21 of 21 pass, periods and budgets of
+       ``fec_clk`` and ``mac_clk`` included)
    * - DR14
      - A mailbox write just after reset completes and is then erased by the context clear.
      - low
@@ -134,7 +137,9 @@ names the test or run that covers it and whether that has been run.
      - medium
      - A project script times the ``eq_*`` paths at SS against a reference clock with 400 ps of
        latency.
-     - not built yet (needs the clock tree, milestone 2)
+     - ``make eq-reference``, run on the final data of runs ``cfr_subcarrier-08`` and ``jaslo_cfr-08``:
+       it fails, ``eq_error`` setup -115.2 ps and input hold -285.1 ps at SS, since the routed tree
+       clocks the top's registers at 609 ps on average (open)
    * - R4
      - Asserting ``rst_core_n`` cuts a divided clock's high phase short on ``fec_clk`` and
        ``mac_clk``.

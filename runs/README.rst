@@ -73,6 +73,14 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 0 (global route)
      - 0
      - 6,004 um2, 59.6%, 50,400 cells
+   * - ``cfr_subcarrier-08``
+     - GDS with setup repaired to 20 ps, sign-off run (SIGNOFF PASS)
+     - +16.8
+     - 0
+     - 18.3 SS, 8.5 FF
+     - 0 (global route)
+     - 0
+     - 6,005 um2, 59.6%, 50,420 cells
    * - ``jaslo_cfr-01``
      - placement, partitions as abstracts without timing
      - -327 (``clk_core``), -770 (``clk_div2``), -3,285 (``clk_div4``)
@@ -137,3 +145,11 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - not routed
      - not routed
      - 39,984 cells, 6,340.2 um2, 58.4% of the rows
+   * - ``jaslo_cfr-08``
+     - GDS, first pass (two detailed-routing iterations), sign-off in parts
+     - -353.7 (``clk_core``)
+     - -35,864
+     - -117.1 SS, -133.0 FF
+     - 45,333 (global route), 92,288 routing violations
+     - deck not finished; 379 LVS shorts
+     - 39,984 cells, 58.4% of the rows

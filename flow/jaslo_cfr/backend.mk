@@ -31,9 +31,11 @@ export PARTITION_SLOW_LIB
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_prepare.tcl
 
 # DETAILED ROUTE
-# The first pass also leaves out antenna repair, whose second detailed route
-# would double the stage on congested guides; sign-off reports the antennas.
-export DETAILED_ROUTE_END_ITERATION = 12
+# On the congested guides the first iteration took about 28 minutes and left
+# 84,000 violations at 70%, so the first pass stops after it. It also leaves
+# out antenna repair, whose second detailed route would double the stage;
+# sign-off reports the antennas.
+export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINAL REPORT
