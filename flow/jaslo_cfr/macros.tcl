@@ -49,17 +49,31 @@ foreach inst $partitions {
 }
 
 # SPINE
-# The SRAM column stands against the east column, one channel away, with
-# its pins facing the arbiter strip to the west.
+# The SRAM column stands off the east column by a strip of rows, so that the
+# east partitions' pins on M4 are not walled in by the SRAMs' M1 to M4
+# obstructions (run 08 overflowed there). Its pins face the arbiter strip to
+# the west.
 set spine_x0 [expr {$west_x + $width}]
 set spine_x1 [expr {$east_x - $::channel}]
 lassign [master_size $::context_master] sram_width sram_height
-set column_x [snap_down [expr {$spine_x1 - $sram_width}] $::site_width]
+set column_x [snap_down [expr {$east_x - $::sram_access - $sram_width}] $::site_width]
 set arbiter_strip [expr {$column_x - $::pin_keepout - $spine_x0}]
 if {$arbiter_strip < 8.0} {
     utl::error FLW 924 "The arbiter strip is only $arbiter_strip um wide."
 }
-keepout $spine_x1 [lindex $rows end] $east_x [expr {[lindex $rows 0] + $height}]
+
+# STACK ENDS
+# The strips above and below the partition columns are kept free of cells.
+# Placement filled them with gearbox registers up to 100 um from the spine
+# (run 07). Only the spine's ends stay open.
+set stack_bottom [lindex $rows end]
+set stack_top [expr {[lindex $rows 0] + $height}]
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+foreach span [list [list 0 $spine_x0] [list $east_x $die_width]] {
+    lassign $span x0 x1
+    keepout $x0 0 $x1 $stack_bottom
+    keepout $x0 $stack_top $x1 $die_height
+}
 
 # CONTEXT MACROS
 # Banks in name order: the first four macros above the clock zone from its
@@ -85,19 +99,23 @@ foreach inst $contexts {
 set column_bottom [expr {$lower - 3 * $pitch}]
 
 # SCHEDULE MACROS
-# Side by side under the context column, each with its pin edge on a strip
-# of logic: APB and sequencer logic west of the first and in the gap before
-# the second. The rows south of them hold the rest of the APB registers.
+# Side by side under the context column and flush with its east edge, each
+# with its pin edge on a strip of logic: APB and sequencer logic west of the
+# first and in the gap before the second. The rows south of them hold the
+# rest of the APB registers.
 set schedules [insts_of_master $::schedule_master]
 if {[llength $schedules] != 2} {
     utl::error FLW 926 "Found [llength $schedules] instances of $::schedule_master."
 }
 lassign [master_size $::schedule_master] schedule_width schedule_height
 set schedule_y [snap_down [expr {$column_bottom - $::macro_keepout - $schedule_height}] $::row_height]
-set second_x [snap_down [expr {$spine_x1 - $schedule_width}] $::site_width]
+set second_x [snap_down [expr {$column_x + $sram_width - $schedule_width}] $::site_width]
 set first_x [snap_down [expr {$second_x - $::schedule_gap - $schedule_width}] $::site_width]
-if {$schedule_y < [lindex $rows end]} {
+if {$schedule_y < $stack_bottom} {
     utl::error FLW 927 "The schedule macros fall below the partition stack."
+}
+if {$first_x - $::pin_keepout < $spine_x0} {
+    utl::error FLW 936 "The first schedule macro's pins fall on the west column."
 }
 fix_sram [lindex $schedules 0] $first_x $schedule_y
 fix_sram [lindex $schedules 1] $second_x $schedule_y

@@ -24,7 +24,8 @@ set ::schedule_master fakeregfile_128x64
 set ::west_strip 3.024          ;# equalizer port registers
 set ::east_strip 1.08           ;# FEC port buffers
 set ::channel 1.35              ;# between partitions, no rows
-set ::clock_zone 21.6           ;# clock root, dividers and gearbox at mid-height
+set ::clock_zone 54.0           ;# clock root, dividers and gearbox at mid-height
+set ::sram_access 7.02          ;# rows between the SRAM column and the east column's pins
 set ::pin_keepout 1.08          ;# pin side of every SRAM
 set ::macro_keepout 0.54        ;# other sides, and between stacked SRAMs
 set ::schedule_gap 6.48         ;# logic beside the second schedule macro's pins
