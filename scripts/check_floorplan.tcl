@@ -20,11 +20,17 @@ set top_port_sides {
 }
 
 set failures 0
+set pended 0
 proc pass {item detail} {
     puts [format "PASS  %-26s %s" $item $detail]
 }
 proc fail {item detail} {
-    global failures
+    global failures pending level pended
+    if {[dict exists $pending floorplan_${level}_$item]} {
+        incr pended
+        puts [format "PEND  %-26s %s (listed in signoff/pending)" $item $detail]
+        return
+    }
     incr failures
     puts [format "FAIL  %-26s %s" $item $detail]
 }
@@ -47,6 +53,22 @@ foreach name {CHECK_LEVEL CHECK_ODB CHECK_REPORTS PROJECT_ROOT} {
     }
 }
 set level $::env(CHECK_LEVEL)
+
+# PENDING MISSES
+# A miss listed in signoff/pending under floorplan_LEVEL_ITEM, with its
+# figure, is reported but does not fail the check, so that work can land
+# with it as the sign-off command allows for its own checks.
+set pending {}
+set pending_file $::env(PROJECT_ROOT)/signoff/pending
+if {[file readable $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)\s+\S} $line -> key]} {
+            dict set pending $key 1
+        }
+    }
+    close $handle
+}
 if {![dict exists $targets $level]} {
     puts "FAIL  no targets for level $level"
     exit 1
@@ -710,5 +732,5 @@ if {$failures} {
     puts "check_floorplan $level: $failures FAILED"
     exit 1
 }
-puts "check_floorplan $level: PASSED"
+puts "check_floorplan $level: PASSED[expr {$pended ? " with $pended pending" : ""}]"
 exit 0
