@@ -3,6 +3,9 @@ read_db $::env(REPORT_ODB)
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
 }
+# Functional timing, so scan_enable is held low as sign-off holds it, not left
+# free as the flow leaves it for hold repair.
+unset -nocomplain ::env(FLOW_SCAN_FREE)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
