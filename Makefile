@@ -60,7 +60,7 @@ OWN_CHECKS := four-state scan-check flat-timing clock-check eq-reference slvt-sh
 
 .PHONY: signoff signoff-cfr_subcarrier signoff-jaslo_cfr own-checks
 signoff:
-	$(MAKE) --no-print-directory -k signoff-cfr_subcarrier signoff-jaslo_cfr own-checks
+	$(MAKE) --no-print-directory -k TOP_VIEWS=routed signoff-cfr_subcarrier signoff-jaslo_cfr own-checks
 
 signoff-cfr_subcarrier: final-cfr_subcarrier
 	$(SIGNOFF) run signoff/cfr_subcarrier.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/cfr_subcarrier

@@ -9,8 +9,30 @@ TOP_CORES ?= 4
 # whole list is given here.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# PARTITION VIEWS
+# CI lays the top out on the partition's placed views. The full build
+# (TOP_VIEWS=routed) uses the routed abstract and timing models from the
+# floorplan on, since sign-off reads the routed abstract, whose obstructions
+# differ from the placed one's (run 08). A change of the choice starts the
+# floorplan afresh.
+TOP_VIEWS ?= placed
+ifeq ($(TOP_VIEWS),routed)
+TOP_VIEW_FILES = $(SUBCARRIER_ROUTED_VIEWS)
+TOP_VIEW_SETTINGS = PARTITION_LEF=$(SUBCARRIER_VIEW_DIR)/cfr_subcarrier.lef \
+    PARTITION_SLOW_LIB=$(SUBCARRIER_VIEW_DIR)/cfr_subcarrier_slow.lib \
+    PARTITION_FAST_LIB=$(SUBCARRIER_VIEW_DIR)/cfr_subcarrier_fast.lib
+else ifeq ($(TOP_VIEWS),placed)
+TOP_VIEW_FILES = $(SUBCARRIER_VIEWS)
+TOP_VIEW_SETTINGS =
+else
+$(error TOP_VIEWS is placed or routed, not $(TOP_VIEWS))
+endif
+
+TOP_VIEW_CHOICE := $(TOP_WORK)/views.choice
+$(shell mkdir -p $(TOP_WORK) && { test "$$(cat $(TOP_VIEW_CHOICE) 2>/dev/null)" = "$(TOP_VIEWS)" || echo $(TOP_VIEWS) > $(TOP_VIEW_CHOICE); })
+
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
-    WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
+    WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_VIEW_SETTINGS)
 
 # Fast-corner copies of the SRAM views, renamed so that OpenSTA keeps both.
 TOP_LIB_COPIES := $(TOP_WORK)/lib
@@ -28,7 +50,7 @@ $(TOP_LIB_COPIES)/%_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 # or settings from that stage.
 TOP_SETTINGS := $(TOP_WORK)/settings.stamp
 $(TOP_SETTINGS): flow/jaslo_cfr/config.mk flow/jaslo_cfr/setup.tcl flow/lib/pins.tcl flow/lib/scan.tcl \
-    $(SUBCARRIER_VIEWS)
+    $(TOP_VIEW_CHOICE) $(TOP_VIEW_FILES)
 	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	mkdir -p $(@D)
 	touch $@
@@ -101,13 +123,9 @@ check-floorplan-jaslo_cfr: place-jaslo_cfr
 # From the clock tree on, ORFS reads backend.mk, which adds the later stages'
 # settings to config.mk. ORFS is called stage by stage here, since its own
 # rules would start again from synthesis once a newer partition view stands
-# among its library files. The partition is timed by its routed views once
-# the partition flow has written them (TOP_VIEWS=placed keeps the placed ones).
+# among its library files.
 TOP_BACKEND_CONFIG := $(abspath flow/jaslo_cfr/backend.mk)
 TOP_REPORTS := $(subst /results/,/reports/,$(TOP_RESULTS))
-TOP_VIEWS ?= $(if $(wildcard $(SUBCARRIER_VIEW_DIR)/cfr_subcarrier_slow.lib),routed,placed)
-TOP_VIEW_SETTINGS = $(if $(filter routed,$(TOP_VIEWS)),PARTITION_SLOW_LIB=$(SUBCARRIER_VIEW_DIR)/cfr_subcarrier_slow.lib \
-    PARTITION_FAST_LIB=$(SUBCARRIER_VIEW_DIR)/cfr_subcarrier_fast.lib)
 TOP_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_BACKEND_CONFIG) \
     WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_VIEW_SETTINGS)
 TOP_REPORT = $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/report_stage.tcl
@@ -127,7 +145,9 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_FAST_LIBS) $(TOP_PLACE_HOOKS)
 # domains' trees, the dividers clocked at the root and the groups balanced,
 # with the slow corner alone. Setup and hold are then repaired against the
 # port budgets of the built tree, one corner a session: setup at SS, hold at
-# FF, and setup at SS again.
+# FF, hold at SS, and setup at SS again. Hold at SS is its own session because
+# the equalizer inputs miss hold only there, where their registers clock
+# furthest after the mean arrival that the budgets count from (run 09).
 TOP_CLOCK_TCL := flow/jaslo_cfr/clock_prepare.tcl flow/jaslo_cfr/clock.tcl flow/jaslo_cfr/clock_procs.tcl
 $(TOP_RESULTS)/4_1_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_BACKEND_CONFIG) $(TOP_CLOCK_TCL)
 	$(TOP_BACKEND) CORNERS=slow do-4_1_cts
@@ -136,8 +156,10 @@ TOP_REPAIR = $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/clock_repair
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb flow/jaslo_cfr/clock_repair.tcl
 	$(TOP_REPAIR) CORNERS=slow REPAIR_KIND=setup REPAIR_INPUT=4_1_cts.odb REPAIR_OUTPUT=4_2_setup.odb \
 	    RUN_LOG_NAME_STEM=4_2_setup
-	$(TOP_REPAIR) CORNERS=fast REPAIR_KIND=hold REPAIR_INPUT=4_2_setup.odb REPAIR_OUTPUT=4_3_hold.odb \
-	    RUN_LOG_NAME_STEM=4_3_hold
+	$(TOP_REPAIR) CORNERS=fast REPAIR_KIND=hold REPAIR_INPUT=4_2_setup.odb REPAIR_OUTPUT=4_3_hold_fast.odb \
+	    RUN_LOG_NAME_STEM=4_3_hold_fast
+	$(TOP_REPAIR) CORNERS=slow REPAIR_KIND=hold REPAIR_INPUT=4_3_hold_fast.odb REPAIR_OUTPUT=4_3_hold.odb \
+	    RUN_LOG_NAME_STEM=4_3_hold_slow
 	$(TOP_REPAIR) CORNERS=slow REPAIR_KIND=setup REPAIR_INPUT=4_3_hold.odb REPAIR_OUTPUT=4_cts.odb \
 	    REPAIR_SDC=4_cts.sdc RUN_LOG_NAME_STEM=4_4_setup
 
