@@ -14,6 +14,15 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# SLEW AND FANOUT
+# The clock gate clones share their originals' enable and scan enable nets,
+# which nothing buffered after the cloning: scan_enable reached 437 gates at
+# an 8.2 ns slew in run 08, and the worst setup path ended at a clone's
+# enable. Those nets are repaired ahead of setup.
+if {$::env(REPAIR_KIND) eq "setup"} {
+    repair_design -verbose
+}
+
 # REPAIR
 # One corner a session, because with both corners loaded the divided clocks'
 # latency mixes the corners' delays through the dividers (6,285 hold misses
@@ -21,8 +30,13 @@ report_worst_slack -min -digits 1
 # with a setup margin of 350 ps there, which keeps its buffers off the paths
 # that are long at SS: repaired without it, hold took 3,639 buffers and left
 # setup at SS at -207 ps on the clk_core to clk_div2 crossings of the gearbox.
+# A second hold session at SS takes the equalizer inputs, whose registers
+# clock after the mean arrival that their budgets count from. There the setup
+# margin is the sign-off corner's own, 20 ps: with 350 ps it took 31 of 543
+# endpoints (run 09).
 if {$::env(REPAIR_KIND) eq "hold"} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 350 -verbose
+    set setup_margin [expr {$::env(CORNERS) eq "fast" ? 350 : 20}]
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -verbose
 } else {
     repair_timing_helper -setup
 }
