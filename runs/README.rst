@@ -151,5 +151,5 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - -35,864
      - -117.1 SS, -133.0 FF
      - 45,333 (global route), 92,288 routing violations
-     - deck not finished; 379 LVS shorts
+     - 13,008 in 23 rules (203 windows); 379 LVS shorts
      - 39,984 cells, 58.4% of the rows

@@ -128,8 +128,10 @@ cover every check.
        drop 1.22% on VDD and 1.02% on VSS against 2%, with the default sources on every top strap
        (so an estimate), 44.7 mW at TT on the workload
    * - drc
-     - the deck was still running when this record was written (started at the same time as the
-       other parts); no result
+     - fail: 23 of 26 items (13,008 markers in rules that stock blocks keep clean, 148,874 in the
+       25 stock rules, which are not judged), on 203 of the die's 1,014 windows of 10 um. The first
+       run of the deck was stopped with the session; it ran alone in the next one (``--only drc``,
+       6 threads, 2,443 s)
 
 Diagnosis
 ---------
@@ -148,5 +150,18 @@ Diagnosis
   392 to 438 ps, plus about 145 ps inside) end up to 200 ps before the latest ``clk_div4``
   registers of the arbiter and the MAC report, which is the crossing skew of ``make clock-check``
   and most of the shift-mode hold misses at the MAC report buffer.
+
+The DRC markers lie where routing was left unfinished, in the spine around the upper SRAM group
+(x = 110 to 130 um, y = 190 to 270 um):
+
+::
+
+   FAIL  drc          3 of 26 items passed, 2443 s
+           fail rule/M4.S.2: 2681 of 'Min. horizontal spacing between M4 : 40nm' at (124.44, 267.66) ...
+           fail rule/M5.S.2: 2078 of 'Min. vertical spacing between M5 : 40nm' at (123.85, 259.38) ...
+           fail rule/V6.S.1-2-3: 1468 of 'Min. spacing between V6 : 45nm' at (123.73, 261.62) ...
+           fail rule/V4.S.1-2-3: 1107 of 'Min. spacing between V4 : 33nm' at (119.89, 262.62) ...
+           note: the deck ran on 203 of the die's 1014 windows; --seed draws others
+           note: 148874 markers lie in 25 rules that stock blocks break too, and are not judged
 
 What was not run: an ECO stage, antenna repair, and further detailed routing iterations.
