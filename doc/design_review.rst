@@ -89,7 +89,8 @@ names the test or run that covers it and whether that has been run.
      - Outline derived from its parts: partitions, spine, strips and channels.
      - floorplan check of the top (``make check-floorplan-jaslo_cfr``), in the landing checks since
        the top's placement joined them; it passes on the placement of run ``jaslo_cfr-07`` (53.0%
-       of the rows, widest channel 1.37 um)
+       of the rows, widest channel 1.37 um). On run ``jaslo_cfr-09``, with the stack-end strips
+       kept out, every item passes but utilization (59.1% against 52%), which is listed as pending
    * - DR11
      - The error leaves 13 cycles after its on-time sample.
      - high

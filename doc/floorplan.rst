@@ -20,8 +20,8 @@ Each row holds two partitions. From north to south, the spine holds:
 
 - rows for the MAC report logic, under the ``mac_*`` pins;
 - four context macros (``fakeram7_128x64``) in one column, banks 0 and 1;
-- the clock root and dividers at mid-height, level with the ``clk_core`` pin, in a 21.6 um gap
-  between the two SRAM groups;
+- the clock root, dividers and gearbox at mid-height, level with the ``clk_core`` pin, in a 54 um
+  gap between the two SRAM groups;
 - the other four context macros, banks 2 and 3;
 - the two schedule macros (``fakeregfile_128x64``) side by side, with rows for the APB registers
   beside and below them, over the ``apb_*`` pins.
@@ -29,11 +29,14 @@ Each row holds two partitions. From north to south, the spine holds:
 The rest of the top's logic (arbiter, gearbox, slot timer, schedule sequencer) is placed by the
 tool in the spine's rows, most of them in the arbiter strip beside the SRAM column.
 
-The SRAM column stands against the east column, one channel away, and every SRAM is placed R0 so
-that its pins (all on its west edge, on M4) face the arbiter strip between the west column and the
-SRAMs. The context macros block M1 to M4, so the east column's context buses cross them on M6. The
-second schedule macro faces a 6.5 um gap of logic between the two, because two macros back to back
-would leave its pins against the first one's obstruction.
+The SRAM column stands 7 um off the east column, and every SRAM is placed R0 so that its pins (all
+on its west edge, on M4) face the arbiter strip between the west column and the SRAMs. The strip of
+rows east of the column keeps the east partitions' M4 pins clear of the SRAMs' M1 to M4
+obstructions. With the column one channel from the east column (run ``jaslo_cfr-08``), the pins of
+two east partitions faced the SRAMs across 1.35 um. The context macros block M1 to M4, so the east
+column's context buses cross them on M5 to M7. The schedule macros stand flush with the column's
+east edge, and the second one faces a 6.5 um gap of logic between the two, because two macros back
+to back would leave its pins against the first one's obstruction.
 
 Partition p sits in row p/2, counted from the north, in the west column when p is even and in the
 east column when p is odd. The equalizer hands over partition p's bits at ``eq_sample[64p +: 64]``
@@ -114,18 +117,18 @@ in the spine and the rest in the north and south margins.
    * - channel between partitions
      - 1.35 um (5 rows)
      - routing only, under the 12 um limit
-   * - channel east of the SRAM column
-     - 1.35 um
-     - pin escape of the east column on M4 to M6
+   * - strip east of the SRAM column
+     - 7.02 um to the east column
+     - pin escape of the east column, and logic that serves it
    * - spine
      - 34.9 um between the columns
-     - SRAM column 16.72 um, pin keep-out 1.08 um, channel 1.35 um, arbiter strip 15.7 um
+     - arbiter strip 10.0 um, pin keep-out 1.08 um, SRAM column 16.72 um, east strip 7.02 um
    * - partition stack
      - 379.89 um, 3.51 um from the south edge
      - four partitions and three channels, centred on the row grid
    * - clock zone
-     - 21.6 um at mid-height
-     - clock root and dividers between the two SRAM groups
+     - 54 um at mid-height
+     - clock root, dividers and gearbox between the two SRAM groups
 
 The outline follows the partition's. The plan's first outline (182 by 273 um, for partitions of
 about 73 by 66 um and 15,000 top cells) would have left the top at 92% of its 5,620 um2 of rows.
@@ -168,8 +171,9 @@ Keep-outs, rows and channels
 - Every SRAM has a hard placement keep-out of 1.08 um on its pin edge and 0.54 um on its other
   sides, which leaves room for the M4 pin escape. The hold buffers that the SRAM inputs need stand
   in the arbiter strip just outside it.
-- The channel between the SRAM column and the east column is a keep-out over the whole height of
-  the partition stack.
+- The strips above and below the partition columns (3.5 um high) are keep-outs, so only the
+  spine's ends hold rows there. Placement had spread the gearbox's registers along them, up to
+  100 um from the spine, and left its crossings at -142.8 ps (run ``jaslo_cfr-07``).
 - Rows are cut around the keep-outs before the taps go in, so no tap or endcap stands in one.
 - Legalization may move a cell up to 130 um, because global placement and long-wire repair leave
   some cells over the partitions, up to a partition's width from a row with room.
@@ -256,7 +260,15 @@ Open points
   (specification, "RTL freeze and outline") and comes within 0.4% of the die built.
 - The context buses do not route at this outline. In run ``jaslo_cfr-08`` global routing left
   45,333 tracks of overflow, 30,213 of them on M6, where the east column's buses cross the SRAM
-  column, the only horizontal layer free over the SRAMs and the partitions.
+  column, the only horizontal layer free over the SRAMs and the partitions. With the SRAM column
+  off the east column and the layer adjustments of run ``jaslo_cfr-09``, 16,727 tracks remain,
+  13,591 on M6 at the spine's edges. Each bank's read and write buses reach all four rows, so
+  about 1,000 crossbar wires pass every height of the spine, which has about 1,500 vertical tracks
+  beside an SRAM group for them and the rest of its traffic. The excess goes onto M7 over the
+  partitions, through M6.
+- The stack-end strips are kept out since run ``jaslo_cfr-09``, so the top's rows are 10,531 um2
+  and the placed top fills 59.1% of them, against 52%. The outline fixed at freeze counted those
+  strips as free area.
 - The placed area is set by the routability loop of global placement, not by the outline (run
   record 02). Most of the overflow that the loop sees lies over the partitions, where inflating
   cells can't clear it, so the loop inflates cells up to its density limit. The same netlist
