@@ -153,3 +153,11 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 45,333 (global route), 92,288 routing violations
      - 13,008 in 23 rules (203 windows); 379 LVS shorts
      - 39,984 cells, 58.4% of the rows
+   * - ``jaslo_cfr-09``
+     - GDS (SRAM column off the east column, stack ends kept out), sign-off run in full
+     - -284.9 (placed -3.6)
+     - -43,835
+     - -170.9 SS, -176.0 FF
+     - 16,727 (global route), 93,622 routing violations
+     - SIGNOFF_DRC
+     - 42,121 cells, 65.9% of the rows

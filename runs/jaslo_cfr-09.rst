@@ -149,3 +149,128 @@ Global-route parasitics, from ``grt_summary_slow.txt`` and ``_fast.txt``:
 
 The divided trees come out up to 100 ps later than ``clk_core`` on global-route wires, against a
 balance within 7 ps on the placement estimate: their nets are routed around the congested spine.
+
+Detailed routing and GDS
+------------------------
+
+Detailed routing ran two iterations on 8 threads, as the first pass does (62 minutes): 114,301
+violations after the first and 93,622 after the second, against 117,371 and 92,288 in run 08. The
+lower global-route overflow did not carry over to detailed routing. The violations sit in the spine
+between the two SRAM groups and beside them, as the picture shows.
+
+Extracted parasitics, from ``final_summary_slow.txt`` and ``_fast.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 08
+     - Run 09
+   * - setup WNS / TNS at SS (ps)
+     - -353.7 / -35,864 (526 endpoints)
+     - -284.9 / -43,835 (589 endpoints, ``u_subcarrier_7/ctx_load_data[117]``)
+   * - hold WNS at SS / FF (ps)
+     - -117.1 / -133.0
+     - -170.9 / -176.0 (``u_schedule/guard_seen[2]``, ``u_arbiter/resume_seen[2]``)
+   * - register arrival mean at SS, ``clk_core`` / ``clk_div2`` / ``clk_div4`` (ps)
+     - 608.8 / 606.2 / 597.9
+     - 535.8 / 588.1 / 682.8
+   * - greatest arrival at SS, ``clk_core`` / ``clk_div4`` (ps)
+     - 704.3 / 759.0
+     - 669.4 / 779.5
+
+The ``clk_core`` tree came out 70 ps earlier than in run 08, but the divided trees were routed
+around the congested spine and arrive up to 147 ps after ``clk_core`` on average. That gap, not the
+data paths, sets most of the hold misses into ``clk_div4`` registers and the setup misses out of
+them.
+
+Sign-off
+--------
+
+``signoff run signoff/jaslo_cfr.toml`` ran in full on this run's final data, in one run on 8
+threads (about 42 minutes), DRC deck included. Verdict of the first run:
+
+::
+
+   SIGNOFF FAIL jaslo_cfr (not signed off): 20 passed; failed: gatesim, macros, ir, record;
+   open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants, rtl, equiv, size, structure, crossings
+     - pass
+   * - placement, grid, power, parasitics, corners, sdc, constrained, exceptions, levels, goals
+     - pass
+   * - macros
+     - the routed abstract now matches; the check failed only on the stale pending row, now
+       removed
+   * - gatesim
+     - fail: the final netlist fails 12 of 24 runs, from two of the four starts (random seeds 1 and
+       3; seed 2 and all ones pass), with FEC words paired one ``clk_core`` cycle off and error words
+       out of step; the synthesized netlist passes every run
+   * - ir
+     - fail: 2.25% on VSS and 2.22% on VDD against 2%, with the supplies at the 24 M9 pin shapes
+       of each net
+   * - slack
+     - open: setup -284.9 ps at SS, hold -170.9 ps at SS and -176.0 ps at FF, -245.8 ps in shift
+   * - electrical, clocks
+     - open: 3,864 pins over the slew limit at SS (6,827 in run 08), 57 over capacitance; clock
+       slew 439 ps at TT on 294 pins
+   * - routing, drc, lvs
+     - open: 37 of 41 routing items, 12,980 DRC markers in 22 rules on 203 windows, 611 shorts
+   * - record
+     - no row for the top in ``runs/signoff.csv`` yet; a second run with ``--record`` wrote it
+
+The gate-level failure is new in this run; run 08's final netlist passed every run. Equivalence
+with the synthesized netlist passes. The symptoms point at the divider's phase after reset, which
+decides the gearbox's pairing, but the cause has not been found. It stands in ``signoff/pending``.
+
+The project's own checks on the final data (``make scan-check flat-timing clock-check
+eq-reference slvt-share utilization``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 08
+     - Run 09
+   * - scan-check
+     - 36 of 36 chains
+     - 36 of 36 chains
+   * - flat-timing, func at SS setup / hold, FF hold (ps)
+     - -353.7 / -148.7 / -133.0
+     - -371.4 / -170.9 / -176.0
+   * - clock-check at SS, insertion ``clk_core`` / ``clk_div4`` (ps)
+     - 704.3 / 759.0
+     - 669.4 / 779.5
+   * - clock-check at SS, crossing skew (ps)
+     - -205.9
+     - -234.7
+   * - eq-reference at SS, ``eq_error`` setup / ``eq_sample`` hold (ps)
+     - -115.2 / -285.1
+     - -1.0 / -91.4
+   * - slvt-share, partition / top / block
+     - 11.6% / 16.6% / 12.0%
+     - 11.6% / 15.2% / 11.9%
+   * - utilization of the top's rows
+     - 58.4% (stack ends counted)
+     - 65.9% (stack ends kept out)
+
+Diagnosis and next steps
+------------------------
+
+- The placement now meets timing, and the tree's estimate does too. What breaks the top is
+  routing: the crossbar's read and write buses of all four banks pass every height of the spine,
+  about 1,000 wires, beside about 1,500 vertical tracks at an SRAM group that also carry the
+  spine's other traffic. The router spills onto M7 over the partitions and cannot reach it through
+  M6 near the spine's edges. Relieving this needs the crossbar's wires spread over the partitions'
+  M6 and M7 by design (for example bank buses placed as routed trunks over the partition columns),
+  or fewer vertical wires.
+- The divided trees must be balanced on routed clock wires: they lose 100 ps or more against
+  ``clk_core`` once routed through the congested spine, which sets most hold misses.
+- The gate-level failure of the final netlist must be found before the next pass.
+
+What was not run: an ECO stage, antenna repair, and further detailed routing iterations.
