@@ -357,6 +357,12 @@ only measures the delay, takes effect with word 23. On the RTL of 5b1ab9a, with 
 inverted in a scratch copy of the bench (``slot_active`` low for every partition), the run failed at
 the first ARM, whose low word is a burst symbol on partitions 1, 2, 4 and 6.
 
+On gate level, sign-off's simulation of the top's final netlist from run ``jaslo_cfr-09`` fails 12
+of its 24 runs: every bench run fails from two of the four starts that sign-off draws, with the FEC
+words paired one ``clk_core`` cycle off and error words out of step with the model, while the
+synthesized netlist passes all of them and run ``jaslo_cfr-08``'s final netlist passed. The cause has
+not been found, and the failing runs stay in the sign-off as a listed miss.
+
 Weaknesses of the run:
 
 - No load is forwarded into the guard that a STOP cuts. The bench does not follow that case and
