@@ -224,6 +224,14 @@ threads (about 42 minutes), DRC deck included. Verdict of the first run:
    * - record
      - no row for the top in ``runs/signoff.csv`` yet; a second run with ``--record`` wrote it
 
+The second full run, with ``--record`` and the stale macros row removed and the new misses listed,
+ends ``SIGNOFF OPEN``: every check that fails stands in ``signoff/pending``.
+
+::
+
+   SIGNOFF OPEN jaslo_cfr (not signed off): 21 passed; open: gatesim, routing, ir, drc, lvs, slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
 The gate-level failure is new in this run; run 08's final netlist passed every run. Equivalence
 with the synthesized netlist passes. The symptoms point at the divider's phase after reset, which
 decides the gearbox's pairing, but the cause has not been found. It stands in ``signoff/pending``.
