@@ -17,8 +17,9 @@ block is not signed off.** The partition is, at this RTL: run `cfr_subcarrier-08
 top reaches GDS but does not route clean. Its placement meets timing at SS (-3.6 ps against the
 -47 ps that milestone 1 allows, run `jaslo_cfr-09`), but the context crossbar needs more vertical
 tracks than the 35 um spine offers, and detailed routing leaves about 94,000 violations. Sign-off of
-the top ran in full on run `jaslo_cfr-09` and fails on routing, DRC, LVS shorts, timing, slew, IR
-drop and gate-level simulation of the final netlist; every miss stands in `signoff/pending`.
+the top ran in full on run `jaslo_cfr-09` and ends `SIGNOFF OPEN`: 21 checks pass, and routing, DRC,
+LVS shorts, timing, slew, IR drop and gate-level simulation of the final netlist fail, each listed
+with its figure in `signoff/pending`.
 
 ## Targets and results
 
