@@ -360,8 +360,11 @@ the first ARM, whose low word is a burst symbol on partitions 1, 2, 4 and 6.
 On gate level, sign-off's simulation of the top's final netlist from run ``jaslo_cfr-09`` fails 12
 of its 24 runs: every bench run fails from two of the four starts that sign-off draws, with the FEC
 words paired one ``clk_core`` cycle off and error words out of step with the model, while the
-synthesized netlist passes all of them and run ``jaslo_cfr-08``'s final netlist passed. The cause has
-not been found, and the failing runs stay in the sign-off as a listed miss.
+synthesized netlist passes all of them and run ``jaslo_cfr-08``'s final netlist passed. A probe
+added to a scratch copy of the flattened netlist printed the divider's run flag, phase and both
+divided clocks for 400 cycles: they follow the same sequence after reset from a failing start
+(seed 1) and a passing one (seed 2), so the divider is not the cause. The cause has not been found,
+and the failing runs stay in the sign-off as a listed miss.
 
 Weaknesses of the run:
 

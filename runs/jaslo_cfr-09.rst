@@ -233,8 +233,10 @@ ends ``SIGNOFF OPEN``: every check that fails stands in ``signoff/pending``.
    clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 The gate-level failure is new in this run; run 08's final netlist passed every run. Equivalence
-with the synthesized netlist passes. The symptoms point at the divider's phase after reset, which
-decides the gearbox's pairing, but the cause has not been found. It stands in ``signoff/pending``.
+with the synthesized netlist passes. The symptoms pointed at the divider's phase after reset, which
+decides the gearbox's pairing, but a probe in a scratch copy of the flattened netlist showed the
+divider following the same sequence after reset from a failing start (seed 1) and a passing one
+(seed 2). The cause has not been found. It stands in ``signoff/pending``.
 
 The project's own checks on the final data (``make scan-check flat-timing clock-check
 eq-reference slvt-share utilization``):
