@@ -91,3 +91,9 @@ min = 8.0                            # 8.5 GBd at 1.0625 GHz
 [[goal]]
 figure = "bench_error_latency_cycles"  # clk_core cycles from eq_sample to eq_error, port registers included
 max = 12
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"              # 258.47 x 387.71 um from the utilizations, 1.5 times as tall as wide
+min = 99500.0
+max = 100213.0
