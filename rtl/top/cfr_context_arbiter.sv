@@ -323,17 +323,58 @@ module cfr_context_arbiter (
   logic [31:0] write_select;   // bit 8b+p: bank b writes ctx_save_data of p
 
   always_comb begin
-    bank_write_data = '0;
     for (int b = 0; b < 4; b++) begin
       bank_enable[b] = clear_busy || grant_writeback[b] || grant_prefetch[b] || grant_mailbox[b];
       bank_write[b] = clear_busy || grant_writeback[b] || (grant_mailbox[b] && mbx_write);
       bank_row[7*b +: 7] = clear_busy ? clear_row : grant_leaf[9*b + 2 +: 7];
       for (int p = 0; p < 8; p++) begin
         write_select[8*b + p] = grant_writeback[b] && grant_index[3*b +: 3] == 3'(p);
-        if (write_select[8*b + p]) begin
-          bank_write_data[128*b +: 128] = bank_write_data[128*b +: 128] | ctx_save_data[128*p +: 128];
+      end
+    end
+  end
+
+  // CROSSBAR ROWS
+  // One slice beside each row of partitions, row r holding partitions 2r and
+  // 2r+1. Every bank's write-back lane is gathered in two chains, rows 0 and 1
+  // from the north and rows 3 and 2 from the south, and each bank's load lane
+  // passes every row, so 512 wires a direction cross the spine at any height.
+  logic [2047:0] row_write_in;    // row r at [512r +: 512]
+  logic [2047:0] row_write_out;
+  logic [511:0]  bank_load;
+  logic [31:0]   load_select;     // bit 4q+b: the latest load of q came from bank b
+
+  assign row_write_in[0 +: 512] = '0;
+  assign row_write_in[512 +: 512] = row_write_out[0 +: 512];
+  assign row_write_in[1024 +: 512] = row_write_out[1536 +: 512];
+  assign row_write_in[1536 +: 512] = '0;
+
+  for (genvar r = 0; r < 4; r++) begin : g_row
+    logic [7:0] row_write_select;
+    logic [7:0] row_load_select;
+
+    always_comb begin
+      for (int b = 0; b < 4; b++) begin
+        for (int i = 0; i < 2; i++) begin
+          row_write_select[2*b + i] = write_select[8*b + 2*r + i];
+          row_load_select[4*i + b] = load_select[4*(2*r + i) + b];
         end
       end
+    end
+
+    cfr_crossbar_row u_row (
+      .save_data    (ctx_save_data[256*r +: 256]),
+      .write_select (row_write_select),
+      .write_in     (row_write_in[512*r +: 512]),
+      .write_out    (row_write_out[512*r +: 512]),
+      .bank_load    (bank_load),
+      .load_select  (row_load_select),
+      .load_data    (ctx_load_data[256*r +: 256])
+    );
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_write_data[128*b +: 128] = row_write_out[512 + 128*b +: 128] | row_write_out[1024 + 128*b +: 128];
       if (grant_mailbox[b] && mbx_write) begin
         bank_write_data[128*b +: 128] = bank_write_data[128*b +: 128] | mbx_write_data;
       end
@@ -434,8 +475,6 @@ module cfr_context_arbiter (
   // bank's register changes at its next delivery, at least one clk_div4 cycle
   // later, so the word is stable around the one-cycle ctx_load strobe.
   logic [7:0]   load_fire;
-  logic [511:0] bank_load;
-  logic [31:0]  load_select;     // bit 4q+b: the latest load of q came from bank b
 
   for (genvar b = 0; b < 4; b++) begin : g_load
     logic load_clock;
@@ -456,17 +495,6 @@ module cfr_context_arbiter (
     for (int q = 0; q < 8; q++) begin
       if (deliver[q]) begin
         load_select[4*q +: 4] <= deliver_bank[4*q +: 4];
-      end
-    end
-  end
-
-  always_comb begin
-    ctx_load_data = '0;
-    for (int q = 0; q < 8; q++) begin
-      for (int b = 0; b < 4; b++) begin
-        if (load_select[4*q + b]) begin
-          ctx_load_data[128*q +: 128] = ctx_load_data[128*q +: 128] | bank_load[128*b +: 128];
-        end
       end
     end
   end
