@@ -655,6 +655,13 @@ or a failing test, and its commit names that reason.
 The outline follows from the measured parts at the target utilizations: partitions at 58%, the
 top's free area (the die less the partitions and SRAMs) at 52%, and a height of 1.5 times the width.
 
+Utilization is the area of a level's own standard cells, taps included and fillers and decaps left
+out, over its free area. The partition's free area is its rows. It has no keep-outs, so its rows
+cover its core. The top's free area is the die less the eight partitions and ten SRAMs, so the
+strips, channels, keep-outs and core margin all count as free area. The outline is frozen on this
+measure and the top is judged by it. The share of the top's rows outside keep-outs is printed
+beside it, but not judged.
+
 .. list-table::
    :header-rows: 1
 
@@ -678,4 +685,6 @@ top's free area (the die less the partitions and SRAMs) at 52%, and a height of 
 The outline is therefore 258.47 by 387.71 um. The die built in this release is 258 by 387 um
 (99,846 um2, 0.4% less), with the partition outline of 109.512 by 93.96 um that the floorplan has
 used since the partition's run 04. The floorplan is kept at that size, because the difference is
-smaller than the spread of the top's cell area between runs of the same RTL.
+smaller than the spread of the top's cell area between runs of the same RTL. The built partitions
+are 10,289.7 um2 each against 10,571.2 um2 at target, so the built die leaves the top 14,077.0 um2
+of free area rather than 12,192.7 um2, and the cell area of the sizing run fills 45.0% of it.

@@ -38,10 +38,13 @@ proc note {item detail} {
     puts [format "NOTE  %-26s %s" $item $detail]
 }
 
-# Runs one group of checks. An error inside it is a failure of that group.
+# Runs one group of checks. An error inside it fails that group even when its
+# miss is listed as pending, since the row names a figure that was not measured.
 proc check {item body} {
+    global failures
     if {[catch {uplevel 1 $body} message]} {
-        fail $item "could not be checked: $message"
+        incr failures
+        puts [format "FAIL  %-26s could not be checked: %s" $item $message]
     }
 }
 
@@ -148,8 +151,11 @@ check routing_layers {
 }
 
 # UTILIZATION
-# Standard cells, taps included, over the area that rows offer once the
-# keep-outs are taken out.
+# Standard cells, taps included and fillers and decaps left out. The
+# partition's area is its rows outside keep-outs. The top's is its free area,
+# the die less the partitions and SRAMs, on which the outline was computed.
+# The top's share of its rows outside keep-outs is printed as a note and is
+# not judged.
 proc placeable_area {} {
     global block
     set area 0.0
@@ -179,28 +185,56 @@ proc placeable_area {} {
     return $area
 }
 
+proc free_area {} {
+    global block die
+    set area [expr {double([$die dx]) * [$die dy]}]
+    set macros 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set area [expr {$area - double([$master getWidth]) * [$master getHeight]}]
+            incr macros
+        }
+    }
+    if {$macros == 0} {
+        error "no partitions or SRAMs to take out of the die"
+    }
+    return $area
+}
+
 check utilization {
     set cell_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock]} {
+        if {[$master isBlock] || [$master isFiller] || [regexp {^(DECAP|FILLER)} [$master getName]]} {
             continue
         }
         set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
     }
     set cell_area [expr {$cell_area / $dbu / $dbu}]
-    set free [expr {[placeable_area] / $dbu / $dbu}]
-    if {$free <= 0} {
-        error "no placeable area"
+    set rows [expr {[placeable_area] / $dbu / $dbu}]
+    if {$level eq "jaslo_cfr"} {
+        set free [expr {[free_area] / $dbu / $dbu}]
+        set measure "of the free area"
+    } else {
+        set free $rows
+        set measure "of the rows"
+    }
+    if {$free <= 0 || $rows <= 0} {
+        error "no free area or no rows"
     }
     set percent [expr {100.0 * $cell_area / $free}]
     set goal [dict get $target utilization]
-    set detail [format "%.1f%% (%.0f of %.0f um2), target %.0f%% within %.0f points" \
-        $percent $cell_area $free $goal $utilization_tolerance]
+    set detail [format "%.1f%% %s (%.0f of %.0f um2), target %.0f%% within %.0f points" \
+        $percent $measure $cell_area $free $goal $utilization_tolerance]
     if {abs($percent - $goal) <= $utilization_tolerance} {
         pass utilization $detail
     } else {
         fail utilization $detail
+    }
+    if {$level eq "jaslo_cfr"} {
+        note row_utilization [format "%.1f%% of the rows outside keep-outs (%.0f of %.0f um2), not judged" \
+            [expr {100.0 * $cell_area / $rows}] $cell_area $rows]
     }
 }
 

@@ -43,8 +43,8 @@ proc cell_area {block} {
     return $area
 }
 
-# Row area outside placement blockages, the floorplan's free area.
-proc free_area {block} {
+# Row area outside placement blockages.
+proc row_area {block} {
     set area 0.0
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -72,6 +72,25 @@ proc free_area {block} {
     return $area
 }
 
+# The die less the partitions and SRAMs, on which the outline was computed.
+proc free_area {block} {
+    set die [$block getDieArea]
+    set area [expr {double([$die dx]) * [$die dy]}]
+    set macros 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set area [expr {$area - double([$master getWidth]) * [$master getHeight]}]
+            incr macros
+        }
+    }
+    if {$macros == 0} {
+        puts "FAIL  [$block getName] holds no partitions or SRAMs to take out of the die"
+        exit 1
+    }
+    return $area
+}
+
 set failures 0
 proc verdict {ok item detail} {
     global failures
@@ -83,25 +102,36 @@ proc verdict {ok item detail} {
     }
 }
 
-proc judge_utilization {item block target} {
+# The partition is judged on its rows, the top on its free area. The top's
+# share of its rows is printed beside it and not judged.
+proc judge_utilization {item block target area} {
     global band
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set cells [expr {[cell_area $block] / $dbu / $dbu}]
-    set free [expr {[free_area $block] / $dbu / $dbu}]
-    if {$cells <= 0 || $free <= 0} {
-        puts "FAIL  $item: no cells or no rows"
+    set rows [expr {[row_area $block] / $dbu / $dbu}]
+    if {$area eq "free"} {
+        set free [expr {[free_area $block] / $dbu / $dbu}]
+    } else {
+        set free $rows
+    }
+    if {$cells <= 0 || $free <= 0 || $rows <= 0} {
+        puts "FAIL  $item: no cells, no free area or no rows"
         exit 1
     }
     set percent [expr {100.0 * $cells / $free}]
     verdict [expr {abs($percent - $target) <= $band}] $item [format \
         "%.1f%% (%.0f of %.0f um2), target %.0f%% within %.0f points" $percent $cells $free $target $band]
+    if {$area eq "free"} {
+        puts [format "NOTE  %-24s %.1f%% (%.0f of %.0f um2 outside keep-outs), not judged" \
+            "top row utilization" [expr {100.0 * $cells / $rows}] $cells $rows]
+    }
 }
 
 # UTILIZATION
 set partition [open_block $::env(UTILIZATION_PARTITION_ODB) cfr_subcarrier]
-judge_utilization "partition utilization" $partition $partition_target
+judge_utilization "partition utilization" $partition $partition_target rows
 set top [open_block $::env(UTILIZATION_TOP_ODB) jaslo_cfr]
-judge_utilization "top free-area utilization" $top $top_target
+judge_utilization "top free-area utilization" $top $top_target free
 
 # CHANNELS
 # The gap between each partition and the next one below it in its column.
