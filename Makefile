@@ -35,19 +35,33 @@ early-jaslo_cfr-netlist: synth-jaslo_cfr abstract-cfr_subcarrier
 	    -D partition_views=$(BUILD)/flow/cfr_subcarrier/results/asap7/cfr_subcarrier/base
 
 # LANDING CHECKS
-# Three groups side by side: each level's function checks, and the flow: the
-# partition through global placement with its early sign-off and floorplan
-# check, then its placement and views, the top's synthesis and early sign-off,
-# and the top's placement with its floorplan check (about 20 minutes).
+# Groups side by side, each pinned to cores of its own with a thread for each
+# core: the flow (the partition to its views, then the top's synthesis and
+# placement with its floorplan check), each level's function checks, and two
+# small groups on the last core. The top's Yosys run reads no partition view,
+# so it runs beside the partition's flow. The early sign-off runs and the
+# partition's floorplan check start as soon as their data stand, beside the
+# flow, which is the longest group.
 .PHONY: check
 check:
 	scripts/run_checks.sh \
-	    "top-function:function-jaslo_cfr" \
-	    "partition-function:function-cfr_subcarrier" \
-	    "flow:globalplace-cfr_subcarrier early-cfr_subcarrier check-floorplan-cfr_subcarrier $(CHECK_TOP_FLOW)"
+	    "flow:$(CHECK_FLOW_CPUS):SUBCARRIER_CORES=$(CHECK_FLOW_THREADS) TOP_CORES=$(CHECK_FLOW_THREADS) $(CHECK_FLOW)" \
+	    "top-function:$(CHECK_TOP_FUNCTION_CPUS):FUNCTION_CORES=$(CHECK_TOP_FUNCTION_THREADS) function-jaslo_cfr" \
+	    "partition-function:$(CHECK_PARTITION_FUNCTION_CPUS):FUNCTION_CORES=$(CHECK_PARTITION_FUNCTION_THREADS) function-cfr_subcarrier" \
+	    "partition-early:$(CHECK_SIDE_CPUS):early-cfr_subcarrier@globalplace-cfr_subcarrier check-floorplan-cfr_subcarrier" \
+	    "top-netlist:$(CHECK_SIDE_CPUS):yosys-jaslo_cfr early-jaslo_cfr-netlist@synth-jaslo_cfr"
 
-CHECK_TOP_FLOW ?= place-cfr_subcarrier abstract-cfr_subcarrier synth-jaslo_cfr early-jaslo_cfr-netlist \
+CHECK_FLOW ?= globalplace-cfr_subcarrier place-cfr_subcarrier abstract-cfr_subcarrier synth-jaslo_cfr@yosys-jaslo_cfr \
     check-floorplan-jaslo_cfr
+
+# Cores of the 15 and threads by group.
+CHECK_FLOW_CPUS ?= 0-6
+CHECK_FLOW_THREADS ?= 7
+CHECK_TOP_FUNCTION_CPUS ?= 7-10
+CHECK_TOP_FUNCTION_THREADS ?= 4
+CHECK_PARTITION_FUNCTION_CPUS ?= 11-13
+CHECK_PARTITION_FUNCTION_THREADS ?= 3
+CHECK_SIDE_CPUS ?= 14
 
 # FULL SIGN-OFF
 # Both levels from their RTL to GDS, the sign-off command on the partition and

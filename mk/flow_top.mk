@@ -64,6 +64,12 @@ $(TOP_PLACE_HOOKS): $(TOP_SETTINGS) flow/jaslo_cfr/resize.tcl flow/jaslo_cfr/det
 synth-jaslo_cfr: $(TOP_FAST_LIBS)
 	$(TOP_FLOW) synth
 
+# Yosys alone reads no partition view, so CI runs it beside the partition's
+# flow. The synth target then only loads its netlist with the abstract.
+.PHONY: yosys-jaslo_cfr
+yosys-jaslo_cfr:
+	$(TOP_FLOW) $(TOP_RESULTS)/1_2_yosys.v
+
 floorplan-jaslo_cfr: $(TOP_FAST_LIBS) $(TOP_SETTINGS)
 	$(TOP_FLOW) floorplan
 
