@@ -547,6 +547,33 @@ if {$level eq "jaslo_cfr"} {
         }
     }
 
+    # The crossbar and the MAC report's word select are built as one slice
+    # beside each row of partitions. A flat synthesis would merge the slices
+    # and bring back buses from every partition to each bank.
+    check row_slices {
+        set slices {}
+        for {set row 0} {$row < 4} {incr row} {
+            lappend slices u_context/u_arbiter/g_row\[$row\].u_row u_context/u_mac_report/g_row\[$row\].u_row
+        }
+        lappend slices u_context/u_arbiter/u_mailbox_north u_context/u_arbiter/u_mailbox_south
+        set counts {}
+        foreach inst [$block getInsts] {
+            # odb keeps the escapes of bus brackets in hierarchical names
+            set name [string map {\\ {}} [$inst getName]]
+            foreach slice $slices {
+                if {[string first $slice/ $name] == 0} {
+                    dict incr counts $slice
+                }
+            }
+        }
+        set missing [lmap slice $slices {expr {[dict exists $counts $slice] ? [continue] : $slice}}]
+        if {[llength $missing]} {
+            fail row_slices "no cells in [join $missing {, }]"
+        } else {
+            pass row_slices "[llength $slices] slices of the crossbar, MAC report and mailbox, {[dict values $counts]} cells"
+        }
+    }
+
     check partition_orientation {
         set wrong {}
         foreach inst $partitions {

@@ -335,18 +335,39 @@ module cfr_context_arbiter (
 
   // CROSSBAR ROWS
   // One slice beside each row of partitions, row r holding partitions 2r and
-  // 2r+1. Every bank's write-back lane is gathered in two chains, rows 0 and 1
-  // from the north and rows 3 and 2 from the south, and each bank's load lane
-  // passes every row, so 512 wires a direction cross the spine at any height.
-  logic [2047:0] row_write_in;    // row r at [512r +: 512]
+  // 2r+1. Banks 0 and 1 stand north of the clock zone and banks 2 and 3 south
+  // of it. Each bank's write-back lane is an OR chain through the rows toward
+  // its bank (rows 3, 2, 1 for the north banks, rows 0, 1, 2 for the south
+  // ones), and the far row on the bank's side joins at the bank. Each load
+  // lane passes every row. So 512 wires a direction cross the spine at any
+  // height. Mailbox writes enter at row 3, beside the APB registers.
+  logic [2047:0] row_write_in;    // row r at [512r +: 512], bank b at [128b +: 128] of it
   logic [2047:0] row_write_out;
+  logic [511:0]  mailbox_lane;
   logic [511:0]  bank_load;
   logic [31:0]   load_select;     // bit 4q+b: the latest load of q came from bank b
 
-  assign row_write_in[0 +: 512] = '0;
-  assign row_write_in[512 +: 512] = row_write_out[0 +: 512];
-  assign row_write_in[1024 +: 512] = row_write_out[1536 +: 512];
-  assign row_write_in[1536 +: 512] = '0;
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      mailbox_lane[128*b +: 128] = (grant_mailbox[b] && mbx_write) ? mbx_write_data : '0;
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_lane
+    if (b < 2) begin : g_north
+      assign row_write_in[1536 + 128*b +: 128] = mailbox_lane[128*b +: 128];
+      assign row_write_in[1024 + 128*b +: 128] = row_write_out[1536 + 128*b +: 128];
+      assign row_write_in[512 + 128*b +: 128] = row_write_out[1024 + 128*b +: 128];
+      assign row_write_in[128*b +: 128] = '0;
+      assign bank_write_data[128*b +: 128] = row_write_out[512 + 128*b +: 128] | row_write_out[128*b +: 128];
+    end else begin : g_south
+      assign row_write_in[128*b +: 128] = '0;
+      assign row_write_in[512 + 128*b +: 128] = row_write_out[128*b +: 128];
+      assign row_write_in[1024 + 128*b +: 128] = row_write_out[512 + 128*b +: 128];
+      assign row_write_in[1536 + 128*b +: 128] = mailbox_lane[128*b +: 128];
+      assign bank_write_data[128*b +: 128] = row_write_out[1024 + 128*b +: 128] | row_write_out[1536 + 128*b +: 128];
+    end
+  end
 
   for (genvar r = 0; r < 4; r++) begin : g_row
     logic [7:0] row_write_select;
@@ -370,15 +391,6 @@ module cfr_context_arbiter (
       .load_select  (row_load_select),
       .load_data    (ctx_load_data[256*r +: 256])
     );
-  end
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_write_data[128*b +: 128] = row_write_out[512 + 128*b +: 128] | row_write_out[1024 + 128*b +: 128];
-      if (grant_mailbox[b] && mbx_write) begin
-        bank_write_data[128*b +: 128] = bank_write_data[128*b +: 128] | mbx_write_data;
-      end
-    end
   end
 
   // READS IN FLIGHT
@@ -737,7 +749,27 @@ module cfr_context_arbiter (
     end
   end
 
-  assign mbx_read_data = bank_read_data[128*mailbox_bank +: 128];
+  // The mailbox word is taken beside each SRAM group, and one 128-bit lane runs
+  // from the north group to the south one and on to the APB registers.
+  logic [127:0] mailbox_north;
+
+  cfr_lane_merge #(
+    .WIDTH (128)
+  ) u_mailbox_north (
+    .words    (bank_read_data[0 +: 256]),
+    .select   ({mailbox_bank == 2'd1, mailbox_bank == 2'd0}),
+    .lane_in  ('0),
+    .lane_out (mailbox_north)
+  );
+
+  cfr_lane_merge #(
+    .WIDTH (128)
+  ) u_mailbox_south (
+    .words    (bank_read_data[256 +: 256]),
+    .select   ({mailbox_bank == 2'd3, mailbox_bank == 2'd2}),
+    .lane_in  (mailbox_north),
+    .lane_out (mbx_read_data)
+  );
 
   // PROTOCOL CHECKS
 `ifndef SYNTHESIS

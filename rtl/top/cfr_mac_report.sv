@@ -87,11 +87,40 @@ module cfr_mac_report (
     end
   end
 
+  // WORD SELECT
+  // The buffer's words are taken beside the rows of partitions that they come
+  // from, and the selected word travels north to the port register in one
+  // 57-bit OR chain, rows 3 to 0, in place of a bus from every partition.
+  logic [227:0] chain;    // output of row r at [57r +: 57]
+
+  for (genvar r = 0; r < 4; r++) begin : g_row
+    logic [56:0] word_in;
+    logic [1:0]  select;
+
+    if (r == 3) begin : g_first
+      assign word_in = '0;
+    end else begin : g_next
+      assign word_in = chain[57*(r + 1) +: 57];
+    end
+
+    assign select[0] = first == 3'(2*r);
+    assign select[1] = first == 3'(2*r + 1);
+
+    cfr_lane_merge #(
+      .WIDTH (57)
+    ) u_row (
+      .words    (buffer[114*r +: 114]),
+      .select   (select),
+      .lane_in  (word_in),
+      .lane_out (chain[57*r +: 57])
+    );
+  end
+
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
       mac_report <= '0;
     end else if (refill && found) begin
-      mac_report <= {buffer_slot, first, buffer[57*first +: 57]};
+      mac_report <= {buffer_slot, first, chain[0 +: 57]};
     end
   end
 
