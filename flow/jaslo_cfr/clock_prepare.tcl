@@ -84,6 +84,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The platform estimates clock wires at 51 ohm/um, and the tree is routed on
 # M5 and above, which has 19.
 set_wire_rc -clock -layer M5
+signal_wire_rc
 
 
 # LEGALIZATION IN THE TREE STEP

@@ -10,6 +10,7 @@ source $::env(PROJECT_ROOT)/flow/jaslo_cfr/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/jaslo_cfr.func.sdc
 set_wire_rc -clock -layer M5
+signal_wire_rc
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -103,6 +103,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {130 130}
 export GPL_KEEP_OVERFLOW = 0
 
 # Setup repair after global placement, with SLVT allowed and its share capped.
+# Long-wire repair estimates signal wires on the layers that the top's long
+# nets take (setup.tcl, signal_wire_rc).
+export SIGNAL_WIRE_LAYERS = M4 M5 M6 M7
+export PRE_RESIZE_TCL = $(TOP_DIR)/pre_resize.tcl
 export POST_RESIZE_TCL = $(TOP_DIR)/resize.tcl
 
 # Scan chains, then setup repair once more on the legal placement.

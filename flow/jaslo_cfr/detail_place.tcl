@@ -22,6 +22,7 @@ global_connect
 # Legalization moves the long-wire buffers of the first repair, up to the die
 # edge on some nets, so setup is repaired once more on legal positions and
 # only the new and resized cells are legalized again.
+signal_wire_rc
 source $::env(PROJECT_ROOT)/flow/jaslo_cfr/resize.tcl
 detailed_placement -incremental {*}$::env(DETAIL_PLACEMENT_ARGS)
 optimize_mirroring

@@ -21,6 +21,7 @@ if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
     set parasitics "global route estimate"
 } else {
     set_wire_rc -clock -layer M5
+    signal_wire_rc
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }

@@ -93,3 +93,13 @@ proc partition_grid {} {
 proc partition_slot {index} {
     return [list [expr {$index / 2}] [expr {$index % 2 ? "east" : "west"}]]
 }
+
+# SIGNAL WIRES
+# Every net that crosses a partition runs on M6 or M7, and the spine's long
+# buses on M5 and M7, so the top's placement estimate takes the mean of M4 to
+# M7 in each direction (about 16 ohm/um) in place of the platform's 32, which
+# fits the partition's short nets on M2 and M3. With the platform's figure,
+# repair put 4,973 long-wire buffers (1,061 um2) in the spine (run 10).
+proc signal_wire_rc {} {
+    set_wire_rc -signal -layers $::env(SIGNAL_WIRE_LAYERS)
+}

@@ -8,6 +8,9 @@ foreach lib $::env(SLOW_LIB_FILES) {
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(SIGNAL_WIRE_LAYERS)]} {
+    set_wire_rc -signal -layers $::env(SIGNAL_WIRE_LAYERS)
+}
 estimate_parasitics -placement
 
 set out [open $::env(REPORTS_DIR)/placed_summary.txt w]

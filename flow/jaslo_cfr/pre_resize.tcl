@@ -1,0 +1,3 @@
+source $::env(PROJECT_ROOT)/flow/jaslo_cfr/setup.tcl
+
+signal_wire_rc
