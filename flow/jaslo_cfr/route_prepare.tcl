@@ -12,6 +12,13 @@ set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3-M4 0.10
 set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.0
 
+# CLOCK LAYERS
+# The tree is estimated on M5 and balanced on that estimate, so its nets are
+# routed on M5 to M7 only. Left on every layer, the divided trees were routed
+# around the crowded spine on M2 to M4 and arrived up to 147 ps after clk_core
+# on average (run 09), against 7 ps on the estimate.
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
+
 # CLOCK NET RULES
 # The tree's top nets carry the builder's double-spacing rule. In the crowded
 # spine the router gave up the rules one net at a time, with five more
