@@ -60,7 +60,10 @@ foreach name $::partition_clock_pins {
 # propagated clocks at the slow corner. The registers on each leaf net form a
 # group, and each partition's pin another, counted with the partition's own
 # insertion delay. The goal is the group that nine groups in ten reach, or
-# the cap where that is later, and every earlier group is delayed to it.
+# the cap where that is later, and every earlier group is delayed to it. The
+# equalizer port registers' groups are left out of that count and delayed to
+# 400 ps, where the equalizer's own flops clock, so that the interface's
+# budgets hold against the equalizer's clock rather than the block's mean.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -70,7 +73,15 @@ set insertion [partition_insertion $::env(PARTITION_SLOW_LIB)]
 utl::info FLW 971 [format "Partition insertion delay at SS %.1f ps from %s." $insertion $::env(PARTITION_SLOW_LIB)]
 set family {clk_core clk_div2 clk_div4}
 proc group_goal {family insertion} {
-    set means [lsort -real [concat {*}[dict values [report_groups $family $insertion]]]]
+    report_groups $family $insertion
+    set means {}
+    dict for {net figures} [leaf_groups $family $insertion] {
+        lassign $figures clock mean entry equalizer
+        if {!$equalizer} {
+            lappend means $mean
+        }
+    }
+    set means [lsort -real $means]
     return [expr {min([lindex $means [expr {int(0.9 * [llength $means])}]], $::clock_goal_cap)}]
 }
 set goal [group_goal $family $insertion]

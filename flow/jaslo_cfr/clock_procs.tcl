@@ -7,6 +7,8 @@ set ::divider_root_buffer BUFx4_ASAP7_75t_SL
 set ::divider_buffers {u_clock_gen/u_div2_buffer/u_cell u_clock_gen/u_div4_buffer/u_cell}
 set ::clock_delay_cell BUFx4_ASAP7_75t_L
 set ::clock_goal_cap 520.0         ;# ps at SS, latest goal for the clk_core family
+set ::equalizer_goal 400.0         ;# ps at SS, where the equalizer's own flops clock
+set ::equalizer_registers u_eq_port/*
 
 # LEAF NETS OF A TREE
 # Nets below root, through buffers and inverters, that clock at least one
@@ -216,7 +218,9 @@ proc delay_pins {pins stages cell} {
 
 # LEAF GROUPS
 # The registers of each clock grouped by the net that clocks them, with
-# their mean arrival at the slow corner: {net {clock mean entry}}. A group is
+# their mean arrival at the slow corner: {net {clock mean entry equalizer}},
+# equalizer set where every register of the group is an equalizer port
+# register. A group is
 # delayed at its entry: the input of the buffer or gate that drives the net
 # where that drives registers alone, else the registers' own pins. Each
 # partition's clock pin is a group of its own, entered at its pin buffer,
@@ -248,7 +252,14 @@ proc leaf_groups {family insertion} {
     dict for {name clock} $clocks {
         set values [dict get $times $name]
         set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        dict set groups $name [list $clock $mean [group_entry [dict get $members $name]]]
+        set equalizer 1
+        foreach pin [dict get $members $name] {
+            if {![string match $::equalizer_registers [get_full_name $pin]]} {
+                set equalizer 0
+                break
+            }
+        }
+        dict set groups $name [list $clock $mean [group_entry [dict get $members $name]] $equalizer]
     }
     if {"clk_core" in $family} {
         foreach inst [insts_of_master $::partition_master] {
@@ -256,7 +267,7 @@ proc leaf_groups {family insertion} {
             set arrival [pin_arrival $pin clk_core slow]
             if {$arrival ne ""} {
                 dict set groups partition:[$inst getName] \
-                    [list clk_core [expr {$arrival + $insertion}] [get_pins [$inst getName]_clock_buffer/A]]
+                    [list clk_core [expr {$arrival + $insertion}] [get_pins [$inst getName]_clock_buffer/A] 0]
             }
         }
     }
@@ -291,8 +302,9 @@ proc group_entry {pins} {
 
 # LIFT TO GOAL
 # Every group earlier than goal by more than tolerance gets a chain of delay
-# stages at its entry. The first round takes a stage as stage_ps, the later
-# ones as the first round measured it.
+# stages at its entry, and the equalizer port registers toward the
+# equalizer's own 400 ps instead. The first round takes a stage as stage_ps,
+# the later ones as the first round measured it.
 proc lift_groups {family insertion goal tolerance cell stage_ps} {
     set before {}
     for {set round 0} {$round < 3} {incr round} {
@@ -314,8 +326,8 @@ proc lift_groups {family insertion goal tolerance cell stage_ps} {
         }
         set before {}
         dict for {net figures} $groups {
-            lassign $figures clock mean entry
-            set delta [expr {$goal - $mean}]
+            lassign $figures clock mean entry equalizer
+            set delta [expr {($equalizer ? $::equalizer_goal : $goal) - $mean}]
             set stages [expr {int(round($delta / $stage_ps))}]
             if {$round == 0} {
                 set stages [expr {int(floor($delta / $stage_ps))}]
