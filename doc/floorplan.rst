@@ -185,16 +185,59 @@ The top carries power on M8 and M9 and keeps M6 and M7 free for its buses over t
 
 - Rails on M1 and M2 under every row of the top, joined to M5 straps (0.12 um, pitch 5.4 um) in the
   top's own areas.
-- An M8 and M9 mesh over the whole die: straps of 1.6 um at a pitch of 10.8 um for each net. The M9
-  straps are the block's supply pins.
+- An M8 and M9 mesh over the whole die. The M8 straps are 0.48 um wide, one for each net every
+  10.588 um, a ninth of the partition row pitch. The M9 straps are 1.6 um wide at a pitch of 5.4 um
+  for each net and are the block's supply pins (48 VSS, 47 VDD).
+- Each partition's mid-height has a VSS strap below it and a VDD strap above it, their edges 0.5 um
+  from the line, and a second pair (VDD below, VSS above) 1 um further out. Sign-off's IR solver
+  draws a partition's current from its M5 pins on that line, so an M8 strap beside it saves the
+  current a run along the 0.12 um pins (13 mV of the 15.5 mV on VDD in run ``jaslo_cfr-09``).
+  ``pdn.tcl`` takes the lines from the placed partitions and stops when one is over 50 nm off the
+  pattern.
 - Each partition's M5 straps, which are its supply pins, are joined to the M8 straps by via stacks
   through M6 and M7.
 - M5 straps at a pitch of 2.16 um cross each SRAM's M4 rails and join the M8 straps above.
 - Via arrays from M5 up take a cut pitch of 0.078 um, and M8 to M9 one of 0.114 um, for the kit's
   cut spacing rules.
 
-The static drop is shared as 2% at the top and 1% in the partition, with 2 mW for each SRAM. The
-top's share is judged at sign-off on the routed database.
+The 1 um gaps between M8 straps are what the kit's deck asks beside long M8 edges. A 0.48 um strap
+gives a via stack into a partition a third of the M6 and M7 footprint that a 1.6 um strap gave, so
+the grid takes fewer tracks than before although it has more stacks.
+
+The specification's static drop limit of 3% per rail is shared as 2% at the top and 1% in the
+partition, with 2 mW for each SRAM. The top's share is judged at sign-off on the routed database.
+We rebuilt the grid on a copy of run ``jaslo_cfr-09``'s routed database and analysed it as sign-off
+does, with the supplies at the M9 pins and that run's workload. The new figures are estimates until
+a full run lays the grid out, and all of them rest on the SRAM estimate. Blocked length counts the
+track length within one spacing of a supply shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 09 grid
+     - New grid (estimate)
+   * - Worst drop on VDD
+     - 2.22% (15.5 mV, ``u_subcarrier_1``)
+     - 1.25% (8.7 mV, ``clkbuf_0_clk_core``)
+   * - Worst drop on VSS
+     - 2.25% (15.7 mV, ``u_subcarrier_7``)
+     - 1.17% (8.2 mV, ``clock_delay_buffer28709``)
+   * - Worst partition, VDD and VSS
+     - 15.5 and 15.7 mV
+     - 7.3 and 7.6 mV
+   * - Blocked length on M2, M3, M4
+     - 39,352, 2,530, 3,870 um
+     - the same
+   * - Blocked length on M5, M6, M7
+     - 53,619, 11,029, 11,735 um
+     - 41,984, 4,176, 4,116 um
+
+The global router's derated resources on the placed database are the same on M2 to M4 and higher
+on M5 to M7. The worst points are now the top's own cells in the 3 to 4 um of rows between a
+partition and the first M5 strap of the spine, fed along the rails from one side. The rails take
+6.6 of the 8.7 mV on VDD and 4.9 of the 8.2 mV on VSS, so these points move with placement. DRC and
+the router's check have not been run on the new grid.
 
 Routing layers
 --------------
