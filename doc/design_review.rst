@@ -154,3 +154,61 @@ names the test or run that covers it and whether that has been run.
      - medium
      - The report is captured after the save (G+11), with the status latched at the same edge.
      - bench run ``backpressure`` and ``workload`` (MAC words against the model)
+
+Crossbar in row slices
+----------------------
+
+The top did not route at the frozen outline: up to 2,300 nets crossed the spine at mid-height on
+the placement of run ``jaslo_cfr-09``, against about 1,700 vertical tracks beside an SRAM group
+(``flow/lib/spine_cuts.tcl``). The flat crossbar left its AND-OR trees free to spread, so buses
+from every partition reached each bank. The change keeps every register and cycle and structures
+the combinational logic: a slice beside each row of partitions (``cfr_crossbar_row``) adds the
+row's saved words to each bank's write-back lane and selects each partition's load from the four
+load lanes. The change was reviewed in the same way as the plan, by a reviewer who had only the
+specification, the floorplan notes and the change, and who worked the cases below. The arbiter
+and the MAC report before and after the change were proven equivalent in Yosys
+(``equiv_make``/``equiv_induct``), and the proof was seen to fail with one select swapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CX1
+     - Synthesized flat, the four slices merge again: a stand-alone synthesis mapped the crossbar
+       before and after the change to the same 4,148 cells, with every internal write-back net
+       mixing north and south partitions.
+     - high
+     - The top's synthesis keeps its hierarchy (``SYNTH_HIERARCHICAL``), and the floorplan check
+       fails when a slice holds no cells.
+     - floorplan check item ``row_slices``, in the landing checks; it failed on the placement of
+       run ``jaslo_cfr-10``, which has the crossbar slices but not the report and mailbox ones
+   * - CX2
+     - Beside the SRAM groups the spine stays at or over its tracks: 1,850 wires at the north
+       group, with 256 of mailbox data and 342 of the MAC report's capture among them.
+     - high
+     - Mailbox writes enter the lanes at row 3, beside the APB registers. Mailbox reads are
+       gathered in one 128-bit lane from the north SRAM group to the south one. The MAC report
+       selects its word in a 57-bit chain of row slices (``cfr_lane_merge``), so its buffer stays
+       beside the rows.
+     - spine cuts and global route of run ``jaslo_cfr-11``
+   * - CX3
+     - With a north and a south chain for every bank, 1,152 to 1,280 lane wires pass between the
+       two macros of an SRAM group, since one bank's merged word turns back past the chain.
+     - medium
+     - Each bank's chain runs through the rows toward its own bank (rows 3, 2, 1 for banks 0 and 1,
+       rows 0, 1, 2 for banks 2 and 3), and the far row joins at the bank, so 512 write-back wires
+       pass at every height.
+     - Yosys equivalence of the arbiter; spine cuts of run ``jaslo_cfr-11``
+
+Cases that were worked and showed no fault: three banks written in one cycle with one word
+forwarded (checked by hand and with 20,000 random cases against the flat crossbar), a mailbox
+write beside a write-back, the context clear after reset, two partitions holding loads from
+different banks, the longest new paths (about 310 um each way, an estimate of 275 ps of setup
+margin into a load register and 235 ps into an SRAM's write data at SS), and the context switch,
+whose registers and cycles are unchanged. The Murphi models describe registers and cycles only, so
+they do not change. The bench passes on the changed RTL (12 of 12 runs, commit ba5f40a).
