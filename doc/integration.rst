@@ -1,0 +1,423 @@
+Jaslo-CFR integration notes
+===========================
+
+``jaslo_cfr`` is delivered as a hard block of 258 by 387 um with its own clock tree, dividers and
+power grid. It holds eight copies of the hardened partition ``cfr_subcarrier``, eight
+``fakeram7_128x64`` context macros and two ``fakeregfile_128x64`` schedule macros. Ports and
+registers are described in the interface note, and the behaviour behind them in the
+specification.
+
+Every figure below names the run that made it. Figures of run ``jaslo_cfr-09`` come from a first
+pass of the top that does not route clean (about 94,000 detailed-routing violations), and every
+timing figure at the top rests on the SRAMs' typical-only views, so they are estimates.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 258 by 387 um with its origin at the south-west corner. The rows keep
+0.108 um from the east and west edges and 0.27 um from the north and south edges. The partitions
+stand in two columns of four, with the SRAMs and most of the top's logic in a 34.9 um spine between
+them.
+
+Signal pins stand on the die edge and are spread over the span given in the table. The counts are
+those that the layout read-back of ``make handoff`` found in the abstract of run ``jaslo_cfr-09``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+     - Span
+   * - west
+     - M6
+     - 834
+     - ``eq_sample[64p +: 64]`` then ``eq_error[40p +: 40]`` for p = 0 to 7, ``clk_core`` and
+       ``eq_slot_start`` at mid-height
+     - the height of the partition stack
+   * - east
+     - M6
+     - 283
+     - ``fec_data``, ``fec_symbol_valid``, ``fec_burst_start``, ``fec_valid``, ``fec_ready``,
+       ``fec_clk`` in the middle
+     - the middle half of the edge
+   * - north
+     - M7
+     - 67
+     - ``mac_report``, ``mac_valid``, ``mac_ready``, ``mac_clk`` in the middle
+     - the width of the spine, centred
+   * - south
+     - M7
+     - 158
+     - scan pairs of the west column's chains, ``rst_core_n``, ``presetn``, ``pclk``, ``apb_*``,
+       ``scan_mode``, ``scan_enable``, chains 32 to 35, scan pairs of the east column's chains
+     - 2.5 times the spine width, centred
+
+The block routes signals on M2 to M7 and its grid on M8 and M9. Its abstract obstructs M1 to M9
+over the whole die, so the chip routes nothing across the block.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the M9 straps of the block's grid, 24 straps of 1.6 um for each net at a
+pitch of 10.8 um over the full height of the die. The chip grid must connect to every strap. The
+partitions' supply pins are their M5 straps, which the top joins to its M8 straps.
+
+The static drop is shared as 3% per rail, of which the block's grid takes 2% and each partition 1%,
+with every SRAM counted at 2 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - partition
+     - 1%
+     - 0.35%
+     - ``cfr_subcarrier-08`` sign-off
+   * - top, supplies at the M9 pins
+     - 2%
+     - 2.25% on VSS, 2.22% on VDD, an estimate (SRAMs at 2 mW)
+     - ``jaslo_cfr-09`` sign-off
+
+Clocks
+------
+
+``clk_core`` and ``pclk`` enter from the chip. ``clk_div2`` and ``clk_div4`` are made by the
+divider at the clock root, and they leave the block as ``fec_clk`` and ``mac_clk``, to which the
+FEC and MAC interfaces are timed. Phase 0 of the divider raises both divided clocks on the same
+``clk_core`` edge, so every ``mac_clk`` rise starts with a ``fec_clk`` rise. At the ports
+``mac_clk`` follows by 87.7 ps at SS and 88.1 ps at FF (run ``jaslo_cfr-09``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Domain
+   * - ``clk_core``
+     - in, west edge at mid-height
+     - 941.176 ps (``func``), 10 ns (``shift``)
+     - partitions, equalizer port registers, slot timer, gearbox input
+   * - ``pclk``
+     - in, south edge
+     - 10 ns
+     - APB registers, schedule write side
+   * - ``fec_clk``
+     - out, middle of the east edge
+     - 1882.353 ps
+     - forwarded ``clk_div2``
+   * - ``mac_clk``
+     - out, middle of the north edge
+     - 3764.706 ps
+     - forwarded ``clk_div4``
+
+The table gives the insertion from each clock's port to its registers, with extracted parasitics.
+The mean is taken over the top's own registers, and the greatest counts every register with the
+partitions flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - SS mean
+     - SS greatest
+     - FF mean
+     - FF greatest
+     - Limit
+   * - ``clk_core``
+     - 535.8 ps
+     - 669.4 ps
+     - 349.0 ps
+     - 459.1 ps
+     - 595 ps
+   * - ``clk_div2``
+     - 588.1 ps
+     - 678.0 ps
+     - 370.8 ps
+     - 454.4 ps
+     - 714 ps
+   * - ``clk_div4``
+     - 682.8 ps
+     - 779.5 ps
+     - 460.6 ps
+     - 553.7 ps
+     - 714 ps
+   * - ``pclk``
+     - 549.9 ps
+     - 628.8 ps
+     - 389.6 ps
+     - 452.2 ps
+     -
+
+Means and the ``pclk`` figures are from the final report of run ``jaslo_cfr-09``, and the greatest
+arrivals of the ``clk_core`` family from ``make clock-check`` on runs ``cfr_subcarrier-08`` and
+``jaslo_cfr-09``. ``clk_core`` reaches the partitions' clock pins at 387.3 to 424.2 ps at SS (273.3
+to 296.2 ps at FF), early by the partition's own insertion, which the SS model of run
+``cfr_subcarrier-08`` gives as 132.6 to 170.9 ps.
+
+The forwarded clocks leave their ports after the clock edge at ``clk_core`` by the delays below,
+from the final report of run ``jaslo_cfr-09``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - SS
+     - FF
+     - After the mean of its domain's registers, SS and FF
+   * - ``fec_clk``
+     - 620.8 ps
+     - 395.9 ps
+     - 32.7 ps, 25.1 ps
+   * - ``mac_clk``
+     - 708.5 ps
+     - 484.0 ps
+     - 25.7 ps, 23.4 ps
+
+Port budgets
+------------
+
+A budget is the delay outside the block, in ps, for input and output alike. Minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Counted from
+     - ``func``
+     - ``shift``
+   * - equalizer, west
+     - ``eq_sample``, ``eq_slot_start``, ``eq_error``
+     - ``clk_core`` at the equalizer's flops, 400 ps down its tree at SS
+     - 612
+     - 5000
+   * - FEC, east
+     - ``fec_*``
+     - ``fec_clk`` at its port
+     - 847
+     - 5000
+   * - MAC, north
+     - ``mac_*``
+     - ``mac_clk`` at its port
+     - 1500
+     - 5000
+   * - APB, south
+     - ``apb_*``
+     - mean ``pclk`` arrival at the registers
+     - 5000
+     - 5000
+   * - scan, south
+     - ``scan_enable``, ``scan_in``, ``scan_out``
+     - mean ``clk_core`` arrival (chain 35 ``pclk``)
+     - 100
+     - 5000
+
+In ``shift`` the equalizer ports count from the mean ``clk_core`` arrival, as in the project's
+constraints. The resets are bounded to one period of the clock behind them (941.176 ps for
+``rst_core_n``, 10 ns for ``presetn``, 10 ns for both in ``shift``) and have no hold check.
+
+The block's ``clk_core`` registers clock at 535.8 ps on average at SS, not at the 400 ps that the
+equalizer budgets assume. Against the 400 ps reference, ``eq_error`` misses setup by 1.0 ps and
+``eq_sample`` misses hold by 91.4 ps at SS (``make eq-reference``, runs ``cfr_subcarrier-08`` and
+``jaslo_cfr-09``). The equalizer side must allow for this until the tree is rebuilt.
+
+Resets
+------
+
+``rst_core_n`` resets the ``clk_core`` family and ``presetn`` the ``pclk`` domain. Both are active
+low, asserted asynchronously and released through two-flop synchronizers inside the block. They
+may be asserted at any time, alone or together, and released in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Alone, it does
+   * - ``rst_core_n``
+     - 64 ``clk_core`` cycles (60.24 ns)
+     - ``fec_valid``, ``fec_symbol_valid``, ``fec_burst_start`` and ``mac_valid`` fall at once,
+       ``eq_error`` is zero from the second ``clk_core`` edge. The core logic and registers return to
+       reset, the context store is cleared after release (128 ``clk_div4`` cycles, with
+       ``STATUS.CLEAR_BUSY`` high) and the schedule keeps its contents. The dividers stop low after a
+       full high phase, so the forwarded clocks never carry a short pulse.
+   * - ``presetn``
+     - 4 ``pclk`` cycles (40 ns)
+     - clears the APB registers of the ``pclk`` domain and abandons a core access in flight, which
+       the core side closes. A mailbox write in flight may or may not take effect.
+
+After a core reset, software programs the core registers again before it arms the timer.
+
+Scan
+----
+
+``scan_mode`` is static. High, it bypasses the dividers, so every ``clk_core``-family register
+shifts on ``clk_core``, and it holds the reset synchronizers' outputs inactive. ``scan_enable``
+selects shift. The constraints cover shift at 100 MHz on ``clk_core`` and ``pclk``, and there is no
+capture mode in this release's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Through
+     - Clock
+     - Flops
+   * - 0 to 31
+     - partition p holds chains 4p to 4p+3
+     - ``clk_core``
+     - 583 to 584 each
+   * - 32 to 34
+     - the top's ``clk_core``, ``clk_div2`` and ``clk_div4`` registers, with lockup latches between
+       trees
+     - ``clk_core``
+     - 1,990 to 1,991 each
+   * - 35
+     - the ``pclk`` registers
+     - ``pclk``
+     - 503
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, all on the south edge. Lengths are from the
+scan reports of runs ``cfr_subcarrier-08`` and ``jaslo_cfr-09``, and ``make scan-check`` shifts all
+36 chains of their final netlists.
+
+SRAMs
+-----
+
+The macros are the kit's ``fakeram7_128x64`` (16.72 by 21.6 um) and ``fakeregfile_128x64`` (8.36
+by 33.6 um). The kit gives them a LEF, a single Liberty view at typical and an empty GDS cell, so
+the block's GDS has no SRAM layout and the chip must substitute the real macros. The constraints
+derate the typical view by 10% each way at every corner. The following rest on that view and are
+estimates:
+
+- every timing figure of the top, at every corner, and the top's timing models
+- the top's static drop, which counts each SRAM at 2 mW
+- the flat and equalizer-reference checks of the block
+
+Partition views at the top
+--------------------------
+
+The top is laid out on the partition's routed abstract and its SS and FF timing models, written
+from the partition's final database one corner a session. The west column is placed R0 and the
+east column mirrored (MY), so one abstract serves all eight. The model carries the partition's
+clock insertion as clock tree path arcs, and the top delivers ``clk_core`` to each partition's
+clock pin early by that insertion, so that the partition's registers clock together with the top's.
+Hold across the boundary is checked at the top with the model. ``make flat-timing`` times the top
+once more with all eight partitions flat, from the final netlists and SPEF of both levels.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff`` from the final databases
+(today runs ``cfr_subcarrier-08`` and ``jaslo_cfr-09``) and reads each one back. GDS and LEF are
+read in KLayout, which also checks every pin against its edge and layer in "Outline and pins", and the
+netlist, timing models, SPEF and SDC are read in OpenSTA. The target fails on a missing or
+unreadable file. It runs no flow stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files for each level
+     - Notes
+   * - layout
+     - ``LEVEL.gds``
+     - the top's GDS holds the partitions' routed layout, and the SRAM cells are empty in the kit
+   * - abstract
+     - ``LEVEL.lef``
+     - pins, supply pins and obstructions of the routed database
+   * - timing model
+     - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - one OpenROAD session per corner, from the routed parasitics
+   * - netlist
+     - ``LEVEL.v``
+     - the final netlist, partitions and SRAMs as instances
+   * - parasitics
+     - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - the kit has one set of extraction rules, so the three files hold the same extraction
+   * - constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - plain SDC, for use with the netlist and SPEF
+
+The project's constraints call a helper of the sign-off tool that counts port budgets from the mean
+clock arrival at the registers. The hand-off SDC stands alone. Each budget that counts from the
+mean arrival names, through ``-reference_pin``, the register nearest that mean in the final layout,
+and a comment gives its arrival next to the mean at SS and FF. The equalizer budgets count from a
+virtual clock ``clk_core_equalizer`` with 400 ps of source latency, where the specification places
+the equalizer's flops. Every other budget and exception is carried over with its comment, and every
+real clock is propagated. Read with the final netlists and SPEF at SS, the hand-off SDC gives the
+partition +16.5 ps of setup slack (sign-off read +16.8 ps on its own extraction) and the top
+-284.9 ps, as its final report does. The equalizer paths of the top come out at -1.0 ps
+(``eq_error`` setup) and -91.4 ps (``eq_sample`` hold), as ``make eq-reference`` gives them on runs
+``cfr_subcarrier-08`` and ``jaslo_cfr-09``.
+
+The top's timing models carry the arcs of the equalizer, APB and reset ports and of most scan
+ports. They carry none for the FEC and MAC ports, for ``fec_clk`` and ``mac_clk``, or for
+``scan_in[33]``, ``scan_in[34]`` and ``scan_out[32]`` to ``scan_out[34]``, whose chain ends sit on
+``clk_div2`` and ``clk_div4`` registers. The model writer (OpenSTA ``write_timing_model``) models no
+path of a clock that is defined inside the block, and it gave each forwarded clock port an arc
+related to itself, so the models are written without the forwarded clocks. These ports must be
+timed from the netlist, SPEF and SDC.
+
+Not signed off
+--------------
+
+The partition is signed off (``SIGNOFF PASS``, run ``cfr_subcarrier-08``). The top is not. Its
+sign-off on run ``jaslo_cfr-09`` ends ``SIGNOFF OPEN``, and every miss below stands in the project's
+pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - routing
+     - 93,622 detailed-routing violations after two iterations, 16,727 tracks of global-route
+       overflow
+     - ``jaslo_cfr-09``
+   * - DRC, LVS
+     - 12,980 markers in 22 rules, 611 shorts
+     - ``jaslo_cfr-09`` sign-off
+   * - setup and hold
+     - setup -284.9 ps at SS (589 endpoints), hold -170.9 ps at SS and -176.0 ps at FF, -245.8 ps
+       in ``shift``, output hold -21.9 ps on ``mac_report`` at FF
+     - ``jaslo_cfr-09`` sign-off
+   * - flat timing
+     - setup -371.4 ps at SS, hold -170.9 ps at SS and -176.0 ps at FF
+     - ``make flat-timing``, ``cfr_subcarrier-08`` and ``jaslo_cfr-09``
+   * - clock insertion and skew
+     - ``clk_core`` 669.4 ps and ``clk_div4`` 779.5 ps at SS, skew 174.8 / 131.9 / 208.9 ps,
+       crossing skew -234.7 ps
+     - ``make clock-check``, same runs
+   * - clock slew
+     - 439.0 ps at TT against 60 ps, 294 of 6,504 clock pins over
+     - ``jaslo_cfr-09`` sign-off
+   * - slew and capacitance
+     - 3,864 pins over 320 ps at SS, 57 over capacitance
+     - ``jaslo_cfr-09`` sign-off
+   * - equalizer reference
+     - ``eq_error`` setup -1.0 ps, ``eq_sample`` hold -91.4 ps at SS
+     - ``make eq-reference``, ``cfr_subcarrier-08`` and ``jaslo_cfr-09``
+   * - static drop
+     - 2.25% on VSS, 2.22% on VDD against 2%, an estimate
+     - ``jaslo_cfr-09`` sign-off
+   * - gate-level simulation
+     - the final netlist fails 12 of 24 runs, cause not found
+     - ``jaslo_cfr-09`` sign-off
+   * - utilization
+     - 65.9% of the top's rows against 52%
+     - ``make utilization``, ``jaslo_cfr-09``
+   * - size
+     - 44,037 cells in the partition against about 24,000 planned, 31,747 top cells against about
+       15,000
+     - synthesis of ``cfr_subcarrier-08`` and ``jaslo_cfr-09``
+
+The hand-off views of the top are therefore those of a first pass. The top's timing models carry
+no FEC or MAC arcs, as above, and no view has been read by an integrator's own tools.
