@@ -250,7 +250,7 @@ beside the Horner chain to the stage that uses them. ``mu8`` is registered at E2
 chain.
 
 Only ``TAPS`` = 4 is implemented in this release. Other values from 3 to 6 would change the window
-and the sub-filters, and are not built.
+and the sub-filters, and are not built ("Size" below gives the reason).
 
 Derotator and decisions
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -644,6 +644,105 @@ With every partition in a burst, the block delivers eight dual-polarization symb
 cycle to the FEC, 8.5 GBd. The error returns 11 or 12 cycles after its on-time sample, as derived in
 "Sample window". The testbench measures both at the ports (``FIGURE symbols_per_cycle`` and
 ``FIGURE error_latency_cycles``).
+
+Size
+----
+
+The plan sized the block at about 24,000 cells for each partition and 15,000 for the top's own
+logic, 207,000 in all. Both levels synthesize to about twice that with ``TAPS`` = 4, the planned
+setting (3 to 6 are accepted). This release is therefore planned at the measured size, about
+44,000 cells for each partition and 32,000 for the top's own logic after synthesis, 384,000 in
+all. The outline in "RTL freeze and outline" is computed from the measured cell areas.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Cells
+   * - partition
+     - Farrow interpolator
+     - 22,544
+   * -
+     - derotator
+     - 5,429
+   * -
+     - timing detector
+     - 4,447
+   * -
+     - pilot correlator and CORDIC
+     - 3,233
+   * -
+     - error and symbol output
+     - 2,276
+   * -
+     - burst and slot control, context registers
+     - 1,603
+   * -
+     - timing and carrier loop filters
+     - 2,094
+   * -
+     - carrier detector
+     - 831
+   * -
+     - carrier NCO and phase table
+     - 755
+   * -
+     - sample window
+     - 521
+   * -
+     - timing NCO and partition glue
+     - 304
+   * -
+     - total
+     - 44,037
+   * - top
+     - context arbiter
+     - 14,856
+   * -
+     - gearbox
+     - 4,868
+   * -
+     - APB registers, core side included
+     - 3,904
+   * -
+     - schedule sequencer
+     - 2,868
+   * -
+     - equalizer port registers
+     - 2,022
+   * -
+     - MAC report
+     - 1,632
+   * -
+     - slot timer
+     - 893
+   * -
+     - partition drives, eight
+     - 640
+   * -
+     - clock generation, reset synchronizers, glue
+     - 64
+   * -
+     - total, SRAMs and partitions excluded
+     - 31,747
+
+Counts are cells of the synthesized netlists, each unit with its clock gates and counters. The
+partition's come from the synthesis report of run ``cfr_subcarrier-08`` and the top's from Yosys's
+statistics of the synthesized netlist of run ``jaslo_cfr-09``. Placement, the clock tree and repair
+take the partition to 50,420 cells (run ``cfr_subcarrier-08``) and the top's own logic to 42,121
+(run ``jaslo_cfr-09``). The block then holds 384,043 cells after synthesis and 445,481 after
+routing, eight partitions and the top's own. The top's count exceeds the ceiling of 30,000 in the
+locked limits, and this miss is listed as pending.
+
+The Farrow interpolator is half of the partition. Its eight real filters each form four
+coefficients and run three full-width Horner steps, and every stage is registered for 1.0625 GHz.
+The rest of the partition alone is 21,493 cells, so ``TAPS`` = 3, the accepted setting nearest the
+plan, could bring the partition back to about 24,000 cells only with an interpolator of about
+2,500 cells, a ninth of today's. It is not built in this release. It would change the sample window,
+the sub-filters and the Horner stages, and with them the reference model and every bit-exact
+result of the testbench. The RTL is frozen, and the outline fixed at freeze rests on the partition
+with ``TAPS`` = 4.
 
 RTL freeze and outline
 ----------------------
