@@ -31,12 +31,11 @@ export PARTITION_SLOW_LIB
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_prepare.tcl
 
 # DETAILED ROUTE
-# On the congested guides the first iteration took about 28 minutes and left
-# 84,000 violations at 70%, so the first pass stops after it. It also leaves
-# out antenna repair, whose second detailed route would double the stage;
-# sign-off reports the antennas.
-export DETAILED_ROUTE_END_ITERATION = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Routed to the end, with antenna repair and a second route after it. The
+# first passes stopped after one or two iterations on congested guides (runs
+# 08 and 09).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # FINAL REPORT
 # M8 and M9 carry the grid, and the platform gives them no resistance, so the
