@@ -186,6 +186,8 @@ module jaslo_cfr_tb;
   bit guard_placed = 0;                   // eq_error fitted a word for the last STOP or ARM
   int bench_behind = 0;                   // errors after which the bench's copy no longer follows the block
   bit stop_resume_cut = 0;                // it came before the resume edge of a guard
+  longint stop_expected_cycle = -1;       // step of the STOP's word from a known delay, else -1
+  int stop_twin = -1;                     // step that opens the same guard as the STOP's, else -1
   longint arm_setup_cycle = 0;
   longint arm_effect_cycle = 0;
   bit save_deferred = 0;                  // the save of this guard waits until the STOP is placed
@@ -644,6 +646,27 @@ module jaslo_cfr_tb;
         void'(replay_guard(p, chosen, active, give_load, load_word, replayed[p], replay_symbols[p]));
       end
     end
+
+    // A gap at a word that was low already changes nothing, so a STOP that reached the timer
+    // one word later opens the same guard. The cycle that its known delay predicts decides.
+    stop_twin = -1;
+    if (!arm_guard && guard_placed && chosen + 1 < steps &&
+        replay_steps[0][chosen + 1].slot == replay_steps[0][chosen].slot &&
+        guard_edge_word(chosen + 1) == guard_edge_word(chosen)) begin
+      stop_twin = chosen + 1;
+      if (replay_steps[0][chosen + 1].cycle == stop_expected_cycle) begin
+        stop_twin = chosen;
+        chosen++;
+        for (int p = 0; p < PARTITIONS; p++) begin
+          bit active;
+          bit give_load;
+          logic [127:0] load_word;
+          guard_flags(arm_guard, chosen, p, active, give_load, load_word);
+          void'(replay_guard(p, chosen, active, give_load, load_word, replayed[p], replay_symbols[p]));
+        end
+      end
+    end
+
     for (int p = 0; p < PARTITIONS; p++) begin
       partition[p].rewrite(replayed[p], chosen, replay_symbols[p]);
       if (replayed[p].load_error)
@@ -674,8 +697,10 @@ module jaslo_cfr_tb;
     stop_word = replay_steps[0][chosen].word_index;
     stop_effect_cycle = effect_cycle;
     stop_resume_cut = resume_cut;
-    note($sformatf("STOP set up in cycle %0d took effect with the word of cycle %0d, slot %0d word %0d",
-                   stop_setup_cycle, effect_cycle, replay_steps[0][chosen].slot, stop_word));
+    note($sformatf("STOP set up in cycle %0d took effect with the word of cycle %0d, slot %0d word %0d%s",
+                   stop_setup_cycle, effect_cycle, replay_steps[0][chosen].slot, stop_word,
+                   stop_twin < 0 ? "" : $sformatf(" (word %0d opens the same guard)",
+                                                  replay_steps[0][stop_twin].word_index)));
     if (save_deferred && !save_cut)
       apply_save(deferred_save, deferred_status, deferred_cycle);
     save_deferred = 0;
@@ -1314,6 +1339,7 @@ module jaslo_cfr_tb;
         fail($sformatf("partition %0d still waits for its load when STOP is written", p));
     replay_guard_before = timer_running ? word_index < GUARD_WORDS : 1;
     replay_window = 1;
+    stop_expected_cycle = -1;
     do
       @(posedge pclk);
     while (real'(setup_cycle - core_cycle) * period_ns > 15.0);
@@ -2366,10 +2392,12 @@ module jaslo_cfr_tb;
     #(0.5);
     replay_guard_before = 0;
     replay_window = 1;
+    stop_expected_cycle = stop_delay_known[key] ? decision_cycle + stop_delay[key] : -1;
     stop_now();
     // Only a STOP that was placed in the guard teaches its delay, since the block may hold a STOP
-    // back at other points of a slot.
-    if (guard_placed && stop_resume_cut) begin
+    // back at other points of a slot. One whose word eq_error cannot tell from the next teaches
+    // nothing.
+    if (guard_placed && stop_resume_cut && stop_twin < 0) begin
       stop_delay[key] = int'(stop_effect_cycle - decision_cycle);
       stop_delay_known[key] = 1;
     end
@@ -2406,9 +2434,35 @@ module jaslo_cfr_tb;
     configure('h86, 'h74, 'h0400);
   endtask
 
-  task automatic new_entries(int pool [$], ref int fresh, input int round, output entry_t entries [$]);
+  // STOP AT THE END OF A PILOT
+  // One entry with a leaf on every partition repeats, so every leaf stays and no ctx_next is full
+  // when the STOP arrives in the burst of slot 2, whose pilot takes words 32 to 47. A STOP at
+  // word 48 puts its G on the edge after the last pilot word enters E1, so the pilot completes
+  // and the stop guard's save falls while the pilot angle is still being formed. One at word 47
+  // makes pilot symbol 15 a guard symbol. With a threshold of 0 the first is detected and the
+  // second reports M = 0 and no detection.
+  function automatic void pilot_entries(int pool [$], ref int fresh, input int round, output entry_t entries [$]);
+    entry_t entry = idle_entry(300 + 3 * round);
+    entries.delete();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      entry.active[p] = 1;
+      entry.leaf[p] = pool[fresh];
+      fresh++;
+    end
+    entries.push_back(entry);
+  endfunction
+
+  task automatic new_entries(int pool [$], ref int fresh, input int round, input int target,
+                             output entry_t entries [$]);
     int first_fresh = fresh;
-    guard_entries(pool, fresh, round, entries);
+    if (target > RESUME_WORD) begin
+      if (pilot_threshold != 0)
+        configure('h86, 'h74, 'h0000);
+      pilot_entries(pool, fresh, round, entries);
+    end else
+      guard_entries(pool, fresh, round, entries);
+    if (fresh > pool.size())
+      fail($sformatf("stop_guard used %0d leaves of a pool of %0d", fresh, pool.size()));
     load_leaves(pool[first_fresh:fresh - 1]);
     program_schedule(entries);
   endtask
@@ -2417,11 +2471,12 @@ module jaslo_cfr_tb;
     int pool [$];
     int fresh = 0;
     entry_t entries [$];
-    int targets [$] = '{20, 10, 29, 1, 9, 11, 30, 31, 32};
-    bit arm_at_once [$] = '{0, 1, 0, 1, 0, 0, 1, 0, 0};  // ARM right after the STOP before, same entries
+    int targets [$] = '{20, 10, 29, 1, 9, 11, 30, 31, 32, 33, 47, 48};
+    bit arm_at_once [$] = '{0, 1, 0, 1, 0, 0, 1, 0, 0, 0, 0, 0};  // ARM right after the STOP before, same entries
     int hits [$];
     int errors_before;
     int behind_before;
+    bit missed;
 
     bring_up();
     make_pool(128, 50, 30, 40, pool);
@@ -2429,28 +2484,30 @@ module jaslo_cfr_tb;
       errors_before = error_count;
       behind_before = bench_behind;
       if (round == 0 || !arm_at_once[round])
-        new_entries(pool, fresh, round, entries);
+        new_entries(pool, fresh, round, targets[round], entries);
       arm();
       if (!guard_placed) begin
-        note($sformatf("round %0d: ARM after the STOP at guard word %0d not placed", round, stop_word));
+        note($sformatf("round %0d: ARM after the STOP at word %0d not placed", round, stop_word));
         restart_after_miss();
-        new_entries(pool, fresh, round, entries);
+        new_entries(pool, fresh, round, targets[round], entries);
         arm();
       end
       start_and_stop(entries[0].length, targets[round]);
       // A STOP that eq_error could not place has failed already, and its word counts as reached.
+      // One aimed at the guard must cut it, and one aimed at the burst must hit its word.
       if (!guard_placed)
         hits.push_back(targets[round]);
-      else if (stop_resume_cut)
+      else if (stop_resume_cut || targets[round] > RESUME_WORD)
         hits.push_back(stop_word);
-      else if (targets.size() < 12) begin
+      missed = guard_placed && (targets[round] > RESUME_WORD ? stop_word != targets[round] : !stop_resume_cut);
+      if (missed && targets.size() < 15) begin
         targets.push_back(targets[round]);
         arm_at_once.push_back(0);
       end
       if (round + 1 < targets.size() && arm_at_once[round + 1] && bench_behind == behind_before)
         continue;
       check_stopped_leaves(entries);
-      note($sformatf("round %0d: STOP aimed at guard word %0d, %0d errors", round, targets[round],
+      note($sformatf("round %0d: STOP aimed at word %0d, %0d errors", round, targets[round],
                      error_count - errors_before));
       if (bench_behind != behind_before) begin
         restart_after_miss();
@@ -2460,7 +2517,7 @@ module jaslo_cfr_tb;
     end
 
     // A last start after the stop guard, run on for three slots
-    new_entries(pool, fresh, targets.size(), entries);
+    new_entries(pool, fresh, targets.size(), 0, entries);
     start_timer();
     wait_word(60);
     foreach (entries[0].leaf[p])
@@ -2479,7 +2536,7 @@ module jaslo_cfr_tb;
       foreach (hits[j])
         hit |= hits[j] == targets[i];
       if (!hit)
-        fail($sformatf("no STOP took effect with guard word %0d", targets[i]));
+        fail($sformatf("no STOP took effect with word %0d", targets[i]));
     end
   endtask
 
