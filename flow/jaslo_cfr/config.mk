@@ -102,10 +102,6 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {130 130}
 # second pass of run 01) while the placement still moved.
 export GPL_KEEP_OVERFLOW = 0
 
-# The crossbar's and the MAC report's row slices are placed beside their rows
-# and fixed for global placement (slices.tcl), then released before repair.
-export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/slices.tcl
-
 # Setup repair after global placement, with SLVT allowed and its share capped.
 # Long-wire repair estimates signal wires on the layers that the top's long
 # nets take (setup.tcl, signal_wire_rc).
