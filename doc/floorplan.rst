@@ -247,6 +247,191 @@ equalizer buses run east over the west column on M6 to the partitions' pins, abo
 west column and about 150 um to the east column. The gearbox's 256-bit bus runs east over the east
 column on M6 to the east pins.
 
+Track budget of the spine
+-------------------------
+
+Every bus between the partitions, the SRAMs and the spine's logic runs in the 34.8 um spine or,
+on M6 and M7 only, over the partition columns. The tables below set what the spine offers against
+what must pass. Tracks are counted by ``flow/lib/spine_cuts.tcl`` on the placed top of run
+``jaslo_cfr-11``, less SRAM obstructions and supply shapes. The SRAM column takes M1 to M4 over
+16.7 um of the width, so beside an SRAM group M3 keeps only the arbiter strip and the access strip.
+
+.. list-table:: Vertical tracks across the spine
+   :header-rows: 1
+
+   * - Cross-section
+     - Height (um)
+     - M3
+     - M5
+     - M7
+     - Total
+   * - row 3, beside the schedule macros
+     - 50
+     - 503
+     - 668
+     - 544
+     - 1,715
+   * - between rows 2 and 3, bank 3
+     - 98
+     - 495
+     - 670
+     - 544
+     - 1,709
+   * - row 2, south SRAM group
+     - 122
+     - 503
+     - 690
+     - 544
+     - 1,737
+   * - clock zone
+     - 193
+     - 967
+     - 695
+     - 544
+     - 2,206
+   * - row 1, north SRAM group
+     - 265
+     - 503
+     - 670
+     - 544
+     - 1,717
+   * - between rows 0 and 1, bank 0
+     - 289
+     - 503
+     - 670
+     - 544
+     - 1,717
+   * - row 0
+     - 336
+     - 967
+     - 695
+     - 544
+     - 2,206
+
+Over each partition column M7 offers another 1,711 vertical tracks, which a wire from the spine
+reaches through M6 at the column's edge. Along each spine edge, one partition row (94 um) offers
+2,435 tracks on M2, 1,957 on M4 and 1,468 on M6. A partition has 441 signal pins, all on M4 on its
+spine edge: the configuration, status and symbol pins in its lowest 17 um, the 256 context pins over
+the next 53 um, and the 104 equalizer pins in its top 22 um. Each SRAM has its pins on M4 on its
+west edge, into the arbiter strip. The context pins of partitions 3 and 5 face the two SRAM groups
+over their whole span, so those two buses cross the SRAM column on M6, the only free horizontal
+layer over it, and so do the equalizer buses of the east column and the gearbox's 281 wires east
+at the clock zone.
+
+The wires that must pass each height follow from the data flow. The crossbar's row slices
+(``cfr_crossbar_row``) keep the context buses within their row, so beside the SRAM groups the
+spine carries:
+
+.. list-table:: Wires along the spine beside an SRAM group
+   :header-rows: 1
+
+   * - Bus
+     - Wires
+   * - load lanes, four banks of 128 bits, to every row
+     - 512
+   * - write-back lanes, each bank's chain through the rows toward its bank
+     - 512
+   * - mailbox read lane, north group to south group to the APB registers
+     - 128
+   * - MAC report's word chain, row 3 to the north end
+     - 57
+   * - symbols to the gearbox, 18 bits a partition, from the rows on that side
+     - 36 to 72
+   * - configuration, slot strobes, schedule and lane selects
+     - about 150
+   * - total
+     - about 1,400, 80% of the 1,717 tracks
+
+Before the slices the crossbar's AND-OR trees were placed as a whole near mid-height, so each
+partition's 256 context wires ran to them along the spine, and mailbox and MAC capture buses from
+every bank and partition came on top. The counts below are the signal nets whose pins lie on both
+sides of a cut with one of them in the spine, on three placements. They count a bus once however
+it is routed, so they are an upper bound of the wires, and they count the lanes where a cut passes
+through a band of slice cells.
+
+.. list-table:: Nets across each cut on the placed top
+   :header-rows: 1
+
+   * - Height (um)
+     - Tracks
+     - Run 09, flat crossbar
+     - Run 11, row slices placed freely
+     - Run 12, row slices fixed beside their rows
+   * - 50
+     - 1,715
+     - 974
+     - 951
+     - 1,956
+   * - 98
+     - 1,709
+     - 1,218
+     - 1,334
+     - 1,794
+   * - 122
+     - 1,737
+     - 1,553
+     - 1,630
+     - 2,146
+   * - 193
+     - 2,206
+     - 2,109
+     - 1,889
+     - 1,815
+   * - 265
+     - 1,717
+     - 2,142
+     - 2,184
+     - 2,178
+   * - 289
+     - 1,717
+     - 1,681
+     - 1,936
+     - 2,050
+   * - 336
+     - 2,206
+     - 789
+     - 1,094
+     - 1,149
+
+Global routing of each placed top, with the same layer adjustments (run records ``jaslo_cfr-10``
+to ``-12``), judges the changes:
+
+.. list-table:: Global route of the placed top
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow (tracks)
+     - Of it on M6
+     - Wirelength (um)
+   * - 09
+     - flat crossbar
+     - 11,886
+     - not recorded
+     - 1,159,891
+   * - 10
+     - row slices, two write chains per bank
+     - 13,321
+     - 11,654
+     - 1,370,154
+   * - 11
+     - chains toward each bank, mailbox and MAC slices, signal wires estimated on M4 to M7
+     - 7,738
+     - 7,123
+     - 1,260,479
+   * - 12
+     - as run 11, slices fixed beside their rows for global placement
+     - 28,462
+     - 19,570
+     - 1,465,023
+
+The overflow left in run 11 is on M6 at the spine's edges beside both SRAM groups, where wires
+step out to M7 over the partitions, and over the north group, where partition 3's context bus
+crosses it. The spine beside a group needs about 80% of its vertical tracks for the buses above
+before any local wiring, so the rest spills onto M7 over the columns through M6. Fixing the slices
+beside their rows made it worse: every lane then ran through each row's band, and the slices
+crowded the bank logic beside the SRAMs.
+
 Scan
 ----
 
