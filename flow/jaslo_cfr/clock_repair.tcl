@@ -36,6 +36,12 @@ if {$::env(REPAIR_KIND) eq "setup"} {
 # margin is the sign-off corner's own, 20 ps: with 350 ps it took 31 of 543
 # endpoints (run 09).
 if {$::env(REPAIR_KIND) eq "hold"} {
+    # The clock generator is placed by hand and fixed, and its nets are
+    # left to it: hold repair stopped with RSZ-3009 trying to buffer the
+    # divider's run history (run 11).
+    foreach pin [get_pins -quiet -of_objects [get_cells u_clock_gen/*] -filter "direction == output"] {
+        set_dont_touch [get_nets -quiet -of_objects $pin]
+    }
     set setup_margin [expr {$::env(CORNERS) eq "fast" ? 350 : 20}]
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -verbose
 } else {
