@@ -241,7 +241,8 @@ Mutants
 -------
 
 The sign-off mutant check passes its bars on both configurations, ``signoff/jaslo_cfr.toml`` and
-``signoff/cfr_subcarrier.toml`` (which draws inside the partitions). The survivors of the current
+``signoff/cfr_subcarrier.toml`` (which draws inside the partitions), on a bench without the round of
+``stop_guard`` that fails (see "Misses"). The survivors of the current
 draws were answered with the cases above. The RTL was read only to see what each mutant changes,
 and every check that was added is a rule of the specification.
 
@@ -263,27 +264,53 @@ and every check that was added is a rule of the specification.
    * - ``cfr_loop_filter.sv:24``, bit 3 of the carrier ``kp`` stuck at 0
      - ``registers``, carrier ``kp`` of 9
 
-These survive, and no test is expected to reach them:
+These survive, and no test is expected to reach them. We read each argument again against the RTL
+that the mutant changes, and each holds.
 
 - ``cfr_farrow.sv:90`` and ``cfr_timing_detector.sv:40`` change the saturation of ``y`` and of
   ``timing_error``. With ``s8`` samples the Catmull-Rom weights sum to at most 1.25 in magnitude, so
   ``h0`` stays within -320 to 317 (checked over every ``mu8`` and every extreme sample pattern), and
   ``timing_error`` stays within 12,800 of zero. Neither clamp is ever reached. The proof settles the
-  Farrow ones within its minute in some runs and not in others.
+  Farrow ones within its minute in some runs and not in others. The timing detector's mutant moves
+  the lower clamp from -32,768 to -30,720, while four products of at most 320 by 637 give at most
+  12,740 after the shift by 6.
 - ``cfr_burst_control.sv:114`` changes ``take_port`` only for a ``ctx_load`` at the resume edge while
-  ``ctx_next`` is valid. Protocol rules 6 and 7 exclude that load.
-- ``cfr_core_regs.sv:186`` loads ``command_select`` in every cycle but the capture. The select is a
-  ``pclk`` register that changes one ``pclk`` cycle before the request rises and is held until the
-  acknowledge, so the value in ``EXECUTE`` is the same.
-- The reset of the CORDIC sequence at the save (``cfr_pilot_correlator.sv:95``) shows only when the
-  edge G of a STOP or ARM falls exactly on the end of a pilot.
+  ``ctx_next`` is valid. Protocol rules 6 and 7 exclude that load. This holds only as long as the top
+  keeps those rules. Whether the top sends such a load after the STOP that ``stop_guard`` now fails
+  on (see "Misses") was not looked at.
+- ``cfr_core_regs.sv:186`` loads ``command_select`` in every cycle but the capture, so ``EXECUTE``
+  sees the select of one ``clk_div4`` cycle before the capture. The select is read only in
+  ``EXECUTE``. ``request_select`` is loaded when an access starts on the ``pclk`` side, at least one
+  ``pclk`` cycle before the request rises and the synchronizer shows it, and is loaded again only by
+  the next access. That can start before the core side has finished (after a ``pclk`` reset, or
+  while the acknowledge falls), but never before ``EXECUTE`` of the access before it, so the value
+  is the same.
+- ``cfr_pilot_correlator.sv:95`` keeps ``cordic_busy`` through a save, so the CORDIC sequence runs
+  on after it. That needs a save within the ten steps after pilot symbol 15, which only the stop
+  guard of a STOP at words 48 to 54 of a slot gives. The sequence then sets the detection flag again
+  from the cleared metric, which differs from the cleared flag only with a threshold of 0. The
+  partition's next save clears the flag again, and that save comes at the guard of the next ARM or
+  STOP, which reports nothing (protocol rule 4), before any burst. The mutant therefore shows at the
+  partition's ``rpt_status`` and never at the top's ports. ``stop_guard`` now stops a slot at word
+  48 with a threshold of 0, and with the mutant in all eight partitions (in a scratch copy of the
+  RTL) that run's output equals the output without it.
 
 The cancel of a save or resume by a new edge G in the partition is reached by ``stop_guard``, which
 places the edge G of a STOP on G+10, G+11, G+32 and G+33 of the guard that it cuts (words 9, 10, 31
-and 32). In the partition's draw, ``cfr_sample_window.sv:38`` (``~guard_e1`` stuck at 0 in
+and 32), and on G+33 once more with a STOP at word 33, which reaches the slot timer with the guard
+already low. In the partition's draw, ``cfr_sample_window.sv:38`` (``~guard_e1`` stuck at 0 in
 ``guard_arrives``) and ``cfr_burst_control.sv:81`` (``!guard_start`` inverted in the save) are caught
 by ``schedule``. A mutant that only removes the cancel, with one of those terms stuck at 1, is in no
 current draw and has not been tried.
+
+Two rounds of ``stop_guard`` stop one repeating entry at words 47 and 48 of slot 2 with a threshold
+of 0. A STOP at word 47 makes pilot symbol 15 a guard symbol, so the slot reports M = 0 and no
+detection. One at word 48 puts its G on the edge after the last pilot word enters E1, and the stop
+guard's save falls at the third CORDIC step. The bench reads a pilot whose symbol 15 was a burst
+symbol as the slot's result, so that save reports its metric and detection. Each round was seen to
+fail once on a fault planted in a scratch copy of the RTL. A pilot result kept across the save fails
+the round at word 47 (and ``registers``), and a detection flag set at the last CORDIC step instead of
+the first fails only the round at word 48.
 
 Results
 -------
@@ -352,10 +379,49 @@ Every survivor is listed above.
 Misses
 ~~~~~~
 
-No run fails. ``stop_guard`` (seed 12) reaches every word that it aims at, and its first STOP, which
-only measures the delay, takes effect with word 23. On the RTL of 5b1ab9a, with the stop guard's rule
-inverted in a scratch copy of the bench (``slot_active`` low for every partition), the run failed at
-the first ARM, whose low word is a burst symbol on partitions 1, 2, 4 and 6.
+``stop_guard`` (seed 12) fails with 8 errors, all in its round with the STOP at word 33 of slot 2,
+on the RTL of ba5f40a and with the same errors on the arbiter before its row slices (efe13d2). That STOP reaches the slot timer with word 32 at E0, one word after the STOP at
+word 32, and finds the guard already low, so it raises the guard with word 33. Its G falls on G+33 of
+the guard that it cuts, as the one at word 32 does, and the specification gives both the same
+outcome. The new G cancels the resume, partitions 1, 2, 4 and 6 take the leaves of entry 1 from
+``ctx_next`` in the stop guard, and word 32 is a burst symbol for the leaves still live, which the
+stop guard's save writes back again and does not report. ``eq_error`` follows the model
+throughout, but the mailbox reads after the stop find:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaves
+     - Expected
+     - Read
+   * - 9, 410, 290 and 283, which ran on partitions 1, 3, 4 and 6 in slot 1
+     - the stop guard's save, after word 32
+     - their save at G+11, before word 32
+   * - 344, 381, 202 and 487 of entry 1, which the stop guard gave partitions 1, 2, 4 and 6 and which
+       never ran
+     - the word that was loaded
+     - the stop guard's save of the same partition, which is the word expected for 9, 290 and 283,
+       and an old state on partition 2, which was idle in slot 1
+
+The block also sends a MAC report of slot 2 for partitions 0, 1, 2, 4, 6 and 7 at the stop guard's
+save (seen with ``+verbose``). The bench does not flag that report, because the failed round ends
+with a core reset, which empties the MAC monitor. The top thus writes back and reports the stop
+guard's saves as if the partitions had resumed with entry 1. In a scratch copy of the bench that
+starts this round one cycle later, so that the STOP comes at word 32, the round passes and the run
+fails only with "no STOP took effect with word 33". The cause has not been found, and the run stays
+in as a listed miss. While it fails, sign-off's mutant check ends in an error on both
+configurations, because every run must pass without a mutant, and so does the coverage check on
+``signoff/cfr_subcarrier.toml`` (not run on the top's). In a scratch copy of the project
+without this round, all twelve runs pass and the mutant checks give the figures of dd5e9ff with the
+same survivors: 28 of 30 and 19 of 20 (one set aside) on ``signoff/jaslo_cfr.toml``, 29 of 30 and
+20 of 20 on ``signoff/cfr_subcarrier.toml``.
+
+Every other round passes, and the STOPs take effect with words 23 (the first, which only measures
+the delay), 10, 29, 1, 9, 11, 30, 31, 32, 33, 47 and 48. The words 32 and 33 are told apart by the
+STOP's delay, which earlier STOPs on the same ``pclk`` edge position measured. On the RTL of
+5b1ab9a, with the stop guard's rule inverted in a scratch copy of the bench (``slot_active`` low for
+every partition), the run failed at the first ARM, whose low word is a burst symbol on partitions 1,
+2, 4 and 6.
 
 On gate level, sign-off's simulation of the top's final netlist from run ``jaslo_cfr-09`` fails 12
 of its 24 runs: every bench run fails from two of the four starts that sign-off draws, with the FEC
@@ -370,11 +436,12 @@ Weaknesses of the run:
 
 - No load is forwarded into the guard that a STOP cuts. The bench does not follow that case and
   fails if it meets one.
-- The bench places a STOP from word 1 of a slot on. A STOP aimed at word 33 took effect with word
-  32, which opens the same guard, and word 0, where the stop guard would coincide with the slot's
-  own, is not tried. The STOP at word 32 reaches the timer while guard word 31 is at E0, so a STOP
-  that reaches it one word later and finds the guard already low is never run. Its G also falls on
-  G+33.
+- The bench places a STOP from word 1 of a slot on, and word 0, where the stop guard would coincide
+  with the slot's own, is not tried. ``eq_error`` cannot tell a STOP at word 32 from one at word 33,
+  so the word of either rests on the delay measured before, and neither teaches a delay.
+- A STOP in a burst is run only where no ``ctx_next`` is full (one entry that repeats), at words 47
+  and 48 here and in the pilot in ``registers``. A STOP after the next slot's prefetch has arrived is
+  not run, and the bench gives that partition no ``slot_active`` in the stop guard.
 - An ARM whose guard would fall before the stop guard's resume, and so leave the load unused while
   entry 0's prefetch arrives, cannot be reached over APB. The documents do not say what happens then.
 - A stop guard whose G falls exactly on the save of the guard that it cuts (word 10) leaves that
