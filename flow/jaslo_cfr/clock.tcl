@@ -18,13 +18,32 @@ foreach entry $::late_clock_pins {
 
 # ROOT DRIVE
 # One buffer at the spine's centre, fed from the port's net, drives a buffer
-# beside each partition's clock pin.
+# in the spine at the middle of each half's four partition clock pins, and
+# each of those a buffer beside each of its pins. With one root net to all
+# eight pin buffers, 290 um long, the pins were reached at 350 ps on the
+# placement estimate and 449 ps on the global routes (run 11), where the
+# partitions' registers must clock near 400 ps, 145 ps after their pins.
 set root [[$block findBTerm clk_core] getNet]
 lassign [partition_grid] west_x east_x rows width height
 set spine_x [expr {($west_x + $width + $east_x) / 2.0}]
 set middle [expr {[[$block getDieArea] dy] / 2.0 / [$block getDbUnitsPerMicron]}]
 set shared [odb::dbNet_create $block partition_clock]
 place_clock_buffer partition_clock_root $::partition_root_buffer $root $shared $spine_x $middle
+set dbu [$block getDbUnitsPerMicron]
+set halves {}
+foreach name $::partition_clock_pins {
+    lassign [[[$block findInst $name] findITerm clk_core] getAvgXY] found x y
+    dict lappend halves [expr {$y / double($dbu) > $middle ? "north" : "south"}] [list $name [expr {$y / double($dbu)}]]
+}
+set branch_nets {}
+dict for {half members} $halves {
+    set branch_y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set net [odb::dbNet_create $block partition_clock_$half]
+    place_clock_buffer partition_clock_$half $::partition_root_buffer $shared $net $spine_x $branch_y
+    foreach member $members {
+        dict set branch_nets [lindex $member 0] $net
+    }
+}
 # DIVIDER DRIVE
 # A buffer of their own beside the two divider flops, fed from the port's
 # net, and the divider path in SLVT, so that the divided trees start as
@@ -48,7 +67,7 @@ foreach name $::partition_clock_pins {
     set net [odb::dbNet_create $block ${name}_clock]
     lassign [$iterm getAvgXY] found x y
     set dbu [$block getDbUnitsPerMicron]
-    place_clock_buffer ${name}_clock_buffer $::partition_pin_buffer $shared $net \
+    place_clock_buffer ${name}_clock_buffer $::partition_pin_buffer [dict get $branch_nets $name] $net \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
     $iterm connect $net
 }

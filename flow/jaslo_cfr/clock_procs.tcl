@@ -6,7 +6,7 @@ set ::partition_pin_buffer BUFx12_ASAP7_75t_L
 set ::divider_root_buffer BUFx4_ASAP7_75t_SL
 set ::divider_buffers {u_clock_gen/u_div2_buffer/u_cell u_clock_gen/u_div4_buffer/u_cell}
 set ::clock_delay_cell BUFx4_ASAP7_75t_L
-set ::clock_goal_cap 520.0         ;# ps at SS, latest goal for the clk_core family
+set ::clock_goal_cap 500.0         ;# ps at SS, latest goal, 100 ps of skew above the equalizer's 400
 set ::equalizer_goal 400.0         ;# ps at SS, where the equalizer's own flops clock
 set ::equalizer_registers u_eq_port/*
 
