@@ -59,4 +59,5 @@ internal nets are left to it since f07c85d, and only those since 11d2efd, after 
 link was repaired again (run 14).
 
 A second global route of the same tree with 30 extra iterations in place of 5 was started for
-comparison; its figure is in the table of run 14 if it finished. Not run: detailed routing.
+comparison and stopped at the 13th, to leave the cores to run 14's detailed routing, so it gave no
+figure. Not run: detailed routing.
