@@ -425,6 +425,10 @@ to ``-12``), judges the changes:
      - 19,570
      - 1,465,023
 
+After the clock tree the same design overflowed by 9,912 tracks (run 11, against 16,727 in run 09),
+by 6,062 with the new power grid, which takes less of M5 to M7 (run 13), and by 6,198 with the
+partitions' clock drive split into two branches (run 14, the one taken to detailed routing).
+
 The overflow left in run 11 is on M6 at the spine's edges beside both SRAM groups, where wires
 step out to M7 over the partitions, and over the north group, where partition 3's context bus
 crosses it. The spine beside a group needs about 80% of its vertical tracks for the buses above
@@ -486,14 +490,10 @@ Open points
   (the arbiter alone had 16,048), and the partition 45,489 against 24,000. Both drive the outline,
   which is 2.2 times the area of the plan's. It was computed at RTL freeze from the measured parts
   (specification, "RTL freeze and outline") and comes within 0.4% of the die built.
-- The context buses do not route at this outline. In run ``jaslo_cfr-08`` global routing left
-  45,333 tracks of overflow, 30,213 of them on M6, where the east column's buses cross the SRAM
-  column, the only horizontal layer free over the SRAMs and the partitions. With the SRAM column
-  off the east column and the layer adjustments of run ``jaslo_cfr-09``, 16,727 tracks remain,
-  13,591 on M6 at the spine's edges. Each bank's read and write buses reach all four rows, so
-  about 1,000 crossbar wires pass every height of the spine, which has about 1,500 vertical tracks
-  beside an SRAM group for them and the rest of its traffic. The excess goes onto M7 over the
-  partitions, through M6.
+- The context buses do not yet route clean at this outline. Run ``jaslo_cfr-09`` left 16,727 tracks
+  of overflow after the tree. With the crossbar in row slices, long wires estimated on M4 to M7 and
+  the new power grid, 6,062 to 6,198 remain (runs 13 and 14), nearly all on M6 at the spine's
+  edges beside the SRAM groups (track budget above).
 - The stack-end strips are kept out since run ``jaslo_cfr-09``, so the top's rows are 10,531 um2
   and the placed top fills 59.1% of them, against 52%. The outline fixed at freeze counted those
   strips as free area.
