@@ -219,7 +219,8 @@ module cfr_slot_timer (
   // The resume is reported two edges early, so that clk_div4 sees it exactly when
   // a load it registers can no longer reach the partition by G+33. A guard that
   // rises in this cycle or the next puts the new G on G+32 or G+33 and cancels
-  // the resume, so it is not reported.
+  // the resume, so it is not reported. A stop in the next cycle that finds the
+  // guard low is not known yet, and its resume is dropped at the count below.
   assign resume_edge = since_rise == 6'd31 && !rise && !pending_next;
 
   // The save is reported four edges early, and the arbiter registers it for one
@@ -250,6 +251,7 @@ module cfr_slot_timer (
   logic save_count;
   logic resume_count;
   logic save_cut;
+  logic resume_cut;
 
   // A drop in the cycle after the save is reported rises at age 8, puts the new
   // G on G+10 and cancels the save. Stops and ARM act only in the first clk_core
@@ -257,10 +259,16 @@ module cfr_slot_timer (
   // of the drop, and its count is dropped there.
   assign save_cut = save_late && pending_next;
 
+  // A stop that finds the guard low after word 31 rises at once, one cycle after
+  // the resume is reported, and puts the new G on G+33. The resume is counted
+  // late for the same reason, so it is dropped in the cycle of the rise. The
+  // arbiter then keeps the live leaves, and report_slot keeps their slot.
+  assign resume_cut = resume_late && rise;
+
   assign div4_edge = div_phase == 2'd3;
   assign guard_count = (rise && !div4_edge) || guard_late;
   assign save_count = (save_edge && !div4_edge) || (save_late && !save_cut);
-  assign resume_count = (resume_edge && !div4_edge) || resume_late;
+  assign resume_count = (resume_edge && !div4_edge) || (resume_late && !resume_cut);
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_sync_n) begin
@@ -308,7 +316,7 @@ module cfr_slot_timer (
       end
       if (first_slot) begin
         report_slot <= 4'd1;
-      end else if (resume_edge) begin
+      end else if (resume_count) begin
         report_slot <= slot_count[3:0];
       end
     end
