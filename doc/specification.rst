@@ -518,11 +518,14 @@ The guard then stays high until the word with ``eq_slot_start``. Because an ARM 
 APB only after its effect, that word comes well after the resume edge. STOP opens such a guard at once (after one word with the guard low, if it was high), so
 the leaves that were running are saved, written back and reported at its save. A partition whose
 ``ctx_next`` still holds an unused load is given ``slot_active`` in that guard and uses it up, so
-that no later load meets a full ``ctx_next``. When STOP cuts a guard before its resume edge, the one word with the guard low is a burst symbol
-for the leaves still live, so they are written back again at the stop guard's save, and not reported
-again on the MAC port. When the stop guard's G falls on or before the save (G+11) of the guard that
-it cuts, that save does not happen, so the stop guard's save writes back and reports the leaves
-instead, under the number of the slot in which they ran. A partition that is idle in a slot is given
+that no later load meets a full ``ctx_next``. When the stop guard's G falls on or before the resume
+edge (G+33) of the guard that it cuts, that resume does not happen. This includes a STOP that reaches
+the timer with word 32 at E0, finds the guard already low and raises it at once. The one word with
+the guard low is then a burst symbol for the leaves still live, so they are written back again at
+the stop guard's save, and not reported again on the MAC port. When the stop guard's G falls on or
+before the save (G+11) of the guard that it cuts, that save does not happen, so the stop guard's
+save writes back and reports the leaves instead, under the number of the slot in which they ran.
+A partition that is idle in a slot is given
 the next slot's prefetch only after that slot's resume edge, so a STOP that cuts a guard before its
 resume never finds a load of a later slot in ``ctx_next``. ARM clears the slot count, the first slot after ARM is
 slot 1, and a MAC report word carries the number of the slot that it describes. ARM is ignored while
