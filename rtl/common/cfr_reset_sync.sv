@@ -1,7 +1,8 @@
-// Reset synchronizer, asserted at once and released after two edges of its clock.
+// Reset synchronizer, asserted at once and released two edges after both of its inputs are high.
 module cfr_reset_sync (
   input  logic clk,
   input  logic rst_in_n,      // raw reset port, asynchronous
+  input  logic hold_n,        // synchronous to clk, low to keep the output in reset
   input  logic scan_mode,
   output logic rst_out_n
 );
@@ -14,7 +15,7 @@ module cfr_reset_sync (
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin
-      stage1 <= 1'b1;
+      stage1 <= hold_n;
       stage2 <= stage1;
     end
   end

@@ -71,6 +71,10 @@ module jaslo_cfr (
   );
 
   // RESETS
+  // The divider is stopped in a power-up reset, so the divided domains are reset
+  // only by the edges after the release. The clk_core synchronizer is held by
+  // rst_div4_n until clk_div4's domain has had those edges. clk_div2's domain is
+  // released before it, since clk_div4 rises only together with clk_div2.
   logic rst_core_sync_n;
   logic rst_div2_n;
   logic rst_div4_n;
@@ -79,6 +83,7 @@ module jaslo_cfr (
   cfr_reset_sync u_reset_core (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
+    .hold_n    (rst_div4_n),
     .scan_mode (scan_mode),
     .rst_out_n (rst_core_sync_n)
   );
@@ -86,6 +91,7 @@ module jaslo_cfr (
   cfr_reset_sync u_reset_div2 (
     .clk       (clk_div2),
     .rst_in_n  (rst_core_n),
+    .hold_n    (1'b1),
     .scan_mode (scan_mode),
     .rst_out_n (rst_div2_n)
   );
@@ -93,6 +99,7 @@ module jaslo_cfr (
   cfr_reset_sync u_reset_div4 (
     .clk       (clk_div4),
     .rst_in_n  (rst_core_n),
+    .hold_n    (1'b1),
     .scan_mode (scan_mode),
     .rst_out_n (rst_div4_n)
   );
@@ -100,6 +107,7 @@ module jaslo_cfr (
   cfr_reset_sync u_reset_pclk (
     .clk       (pclk),
     .rst_in_n  (presetn),
+    .hold_n    (1'b1),
     .scan_mode (scan_mode),
     .rst_out_n (rst_pclk_n)
   );
