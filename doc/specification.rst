@@ -81,6 +81,42 @@ Because the divider stops only at phase 3, ``fec_clk`` and ``mac_clk`` never car
 than their nominal high or low time (941 ps for ``fec_clk`` and 1882 ps for ``mac_clk``), whatever the
 moment at which ``rst_core_n`` falls or rises.
 
+A synchronous reset acts only at an edge of its clock. The divided clocks do not run during a
+power-up reset, because the phase counter is loaded with phase 3, and a reset asserted while they run
+gives ``clk_div4`` at most one edge before the divider stops. The divided domains are therefore reset
+by the edges that follow the release. Their synchronizers are released after two edges of their own
+clock, and the ``clk_core`` synchronizer is held by the ``clk_div4`` reset and released two
+``clk_core`` edges after it. Every domain of the family has thus been clocked in reset before the core
+domain runs, whatever the state at power-up. With E the ``clk_core`` edge at which the divided clocks
+first rise (2 or 3 edges after ``rst_core_n`` rises), the domains leave reset as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Reset
+     - Edges in reset after the release
+     - Last ``clk_core`` edge in reset
+   * - ``clk_div2``
+     - ``rst_div2_n``
+     - 2 ``clk_div2`` edges
+     - E+2
+   * - ``clk_div4``
+     - ``rst_div4_n``
+     - 2 ``clk_div4`` edges
+     - E+4
+   * - ``clk_core``
+     - ``rst_core_sync_n``
+     - every ``clk_core`` edge up to E+6
+     - E+6
+   * - partitions
+     - registered copy of ``rst_core_sync_n``
+     - every ``clk_core`` edge up to E+7
+     - E+7
+
+The core domain's first edge out of reset is E+7, and the first ``clk_div4`` edge out of reset is
+E+8.
+
 A core reset alone does the following:
 
 - ``fec_valid``, ``fec_symbol_valid``, ``fec_burst_start`` and ``mac_valid`` fall at once, because they
@@ -113,10 +149,10 @@ Minimum reset lengths:
      - What it must cover
    * - ``rst_core_n``
      - 64 ``clk_core`` cycles (60.24 ns)
-     - divider synchronizer and stop (6 cycles), the ``clk_div4`` reset synchronizer (2 ``clk_div4``
-       cycles, which run until the divider stops), and the ``pclk`` side seeing the reset through its
+     - divider synchronizer and stop (6 cycles), and the ``pclk`` side seeing the reset through its
        synchronizer and closing an access in flight (3 ``pclk`` cycles, 30 ns) before the core side
-       leaves reset
+       leaves reset. Both run at the same time, so 32 cycles are needed and the minimum is twice
+       that. The divided domains are reset after the release and need no low time.
    * - ``presetn``
      - 4 ``pclk`` cycles (40 ns)
      - the ``pclk`` reset synchronizer and the fall of a request in flight, which the core side sees
