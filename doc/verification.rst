@@ -241,8 +241,8 @@ Mutants
 -------
 
 The sign-off mutant check passes its bars on both configurations, ``signoff/jaslo_cfr.toml`` and
-``signoff/cfr_subcarrier.toml`` (which draws inside the partitions), on a bench without the round of
-``stop_guard`` that fails (see "Misses"). The survivors of the current
+``signoff/cfr_subcarrier.toml`` (which draws inside the partitions), on the RTL of 4987172. The
+survivors of the current
 draws were answered with the cases above. The RTL was read only to see what each mutant changes,
 and every check that was added is a rule of the specification.
 
@@ -276,8 +276,7 @@ that the mutant changes, and each holds.
   12,740 after the shift by 6.
 - ``cfr_burst_control.sv:114`` changes ``take_port`` only for a ``ctx_load`` at the resume edge while
   ``ctx_next`` is valid. Protocol rules 6 and 7 exclude that load. This holds only as long as the top
-  keeps those rules. Whether the top sends such a load after the STOP that ``stop_guard`` now fails
-  on (see "Misses") was not looked at.
+  keeps those rules.
 - ``cfr_core_regs.sv:186`` loads ``command_select`` in every cycle but the capture, so ``EXECUTE``
   sees the select of one ``clk_div4`` cycle before the capture. The select is read only in
   ``EXECUTE``. ``request_select`` is loaded when an access starts on the ``pclk`` side, at least one
@@ -379,42 +378,21 @@ Every survivor is listed above.
 Misses
 ~~~~~~
 
-``stop_guard`` (seed 12) fails with 8 errors, all in its round with the STOP at word 33 of slot 2,
-on the RTL of ba5f40a and with the same errors on the arbiter before its row slices (efe13d2). That STOP reaches the slot timer with word 32 at E0, one word after the STOP at
-word 32, and finds the guard already low, so it raises the guard with word 33. Its G falls on G+33 of
-the guard that it cuts, as the one at word 32 does, and the specification gives both the same
-outcome. The new G cancels the resume, partitions 1, 2, 4 and 6 take the leaves of entry 1 from
-``ctx_next`` in the stop guard, and word 32 is a burst symbol for the leaves still live, which the
-stop guard's save writes back again and does not report. ``eq_error`` follows the model
-throughout, but the mailbox reads after the stop find:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Leaves
-     - Expected
-     - Read
-   * - 9, 410, 290 and 283, which ran on partitions 1, 3, 4 and 6 in slot 1
-     - the stop guard's save, after word 32
-     - their save at G+11, before word 32
-   * - 344, 381, 202 and 487 of entry 1, which the stop guard gave partitions 1, 2, 4 and 6 and which
-       never ran
-     - the word that was loaded
-     - the stop guard's save of the same partition, which is the word expected for 9, 290 and 283,
-       and an old state on partition 2, which was idle in slot 1
-
-The block also sends a MAC report of slot 2 for partitions 0, 1, 2, 4, 6 and 7 at the stop guard's
-save (seen with ``+verbose``). The bench does not flag that report, because the failed round ends
-with a core reset, which empties the MAC monitor. The top thus writes back and reports the stop
-guard's saves as if the partitions had resumed with entry 1. In a scratch copy of the bench that
-starts this round one cycle later, so that the STOP comes at word 32, the round passes and the run
-fails only with "no STOP took effect with word 33". The cause has not been found, and the run stays
-in as a listed miss. While it fails, sign-off's mutant check ends in an error on both
-configurations, because every run must pass without a mutant, and so does the coverage check on
-``signoff/cfr_subcarrier.toml`` (not run on the top's). In a scratch copy of the project
-without this round, all twelve runs pass and the mutant checks give the figures of dd5e9ff with the
-same survivors: 28 of 30 and 19 of 20 (one set aside) on ``signoff/jaslo_cfr.toml``, 29 of 30 and
-20 of 20 on ``signoff/cfr_subcarrier.toml``.
+No bench run fails since 4987172. Before it, ``stop_guard`` (seed 12) failed with 8 errors, all in
+its round with the STOP at word 33 of slot 2. That STOP reaches the slot timer with word 32 at E0,
+finds the guard already low and raises it with word 33, so its G falls on G+33 of the guard that it
+cuts, which cancels that guard's resume. The slot timer had counted the resume two edges early,
+with word 31 at E0, and since that cycle ended on a ``clk_div4`` edge the count arrived one cycle
+late, in the same ``clk_div4`` cycle as the new guard. The arbiter then ran the resume with the old
+slot's partitions: partitions 1, 2, 4 and 6 took entry 1's leaves from ``ctx_next``, the stop
+guard's save was written back under leaves that never ran (344, 381, 202 and 487), leaves 9, 410,
+290 and 283 kept their save at G+11, and a MAC report of slot 2 was sent. The slot timer now drops
+a late-counted resume when a guard rises in the cycle in which it is counted, as it already did for
+the save. While the run failed, sign-off's mutant and coverage checks ended in errors, because every
+run must pass without a mutant. With the fix, on both configurations: 12 of 12 runs pass, coverage
+reaches 99.5% of lines and 97.0% of branches on the top and 100% and 93.7% on the partition, and
+the mutant check catches 28 of 30 and 19 of 20 (top) and 29 of 30 and 20 of 20 (partition), with
+the survivors listed above.
 
 Every other round passes, and the STOPs take effect with words 23 (the first, which only measures
 the delay), 10, 29, 1, 9, 11, 30, 31, 32, 33, 47 and 48. The words 32 and 33 are told apart by the
@@ -424,13 +402,24 @@ every partition), the run failed at the first ARM, whose low word is a burst sym
 2, 4 and 6.
 
 On gate level, sign-off's simulation of the top's final netlist from run ``jaslo_cfr-09`` fails 12
-of its 24 runs: every bench run fails from two of the four starts that sign-off draws, with the FEC
-words paired one ``clk_core`` cycle off and error words out of step with the model, while the
-synthesized netlist passes all of them and run ``jaslo_cfr-08``'s final netlist passed. A probe
-added to a scratch copy of the flattened netlist printed the divider's run flag, phase and both
-divided clocks for 400 cycles: they follow the same sequence after reset from a failing start
-(seed 1) and a passing one (seed 2), so the divider is not the cause. The cause has not been found,
-and the failing runs stay in the sign-off as a listed miss.
+of its 24 runs, from two of the four starts that sign-off draws (the first and third random ones),
+with the FEC words paired one ``clk_core`` cycle off and error words out of step with the model.
+The cause is in the design, not the flow. At power-up ``clk_div2`` and ``clk_div4`` are parked by
+the divider while ``rst_core_n`` is low, so their domains saw no clock edge in reset, and their
+synchronous resets had not acted when the core family left reset. At the first ``clk_core`` edge
+after release the core side read power-up values of the schedule's registers (``stop_request``,
+``start_ready``, ``next_active``, ``next_keep``), the slot timer opened a spurious guard, and the
+partition drives loaded ``slot_active`` and ``slot_keep``. Netlists written after synthesis, after
+the tree and after routing fail alike from the same start, and so does the RTL from some starts
+(seeds 4, 7 and 8 of a probe build). Sign-off's own starts differ between netlists, because
+Verilator draws each register's start from its name, which its flattening numbers anew, so the
+synthesized netlist and run 08's final netlist had passed by chance. Cloned clock gates, the tree's
+buffers, lockup latches, hold buffers and the divider were ruled out. Since 2cbdab9 the core reset
+synchronizer is held by ``rst_div4_n``, so the core leaves reset two ``clk_core`` edges after the
+divided domains, which have then had at least two edges in reset from every start. With it, a probe
+of the RTL passes from all ones and seeds 1 to 12, and a Yosys netlist of the new RTL passes from the
+two starts (1 and 6) that failed. The top has not been built again on this RTL, so sign-off's
+gate-level runs on a routed netlist have not been repeated, and the row stays pending until then.
 
 Weaknesses of the run:
 
