@@ -11,15 +11,17 @@ on-block 2:1 and 4:1 clocks.
 
 ![Top level after routing: two columns of four partitions around the SRAM spine](runs/jaslo_cfr-09.png)
 
-**Status: milestone 2 (first pass to GDS and sign-off at both levels). RTL frozen at dd5e9ff. The
-block is not signed off.** The partition is, at this RTL: run `cfr_subcarrier-08` ends in
-`SIGNOFF PASS` with 26 checks passed. The
-top reaches GDS but does not route clean. Its placement meets timing at SS (-3.6 ps against the
--47 ps that milestone 1 allows, run `jaslo_cfr-09`), but the context crossbar needs more vertical
-tracks than the 35 um spine offers, and detailed routing leaves about 94,000 violations. Sign-off of
-the top ran in full on run `jaslo_cfr-09` and ends `SIGNOFF OPEN`: 21 checks pass, and routing, DRC,
-LVS shorts, timing, slew, IR drop and gate-level simulation of the final netlist fail, each listed
-with its figure in `signoff/pending`.
+**Status: milestone 3 (closure of the top) in progress. The block is not signed off.** The
+partition is signed off at the RTL of dd5e9ff: run `cfr_subcarrier-08` ends in `SIGNOFF PASS` with
+26 checks passed. The top reaches GDS (run `jaslo_cfr-09`, full sign-off `SIGNOFF OPEN`) but does
+not route clean. Since then the context crossbar is built as one slice beside each row of
+partitions, long wires are estimated on the layers they take, and the power grid is redesigned:
+global routing after the clock tree overflows by 6,198 tracks (run `jaslo_cfr-14`) against 16,727
+in run 09, nearly all on M6 at the spine's edges beside the SRAM groups (track budget in
+`doc/floorplan.rst`). Two RTL faults were found and fixed after the freeze: a resume that a STOP on
+G+33 should cancel (bench `stop_guard`), and the divided domains' reset at power-up, the cause of
+the gate-level miss. The top has not yet been built and signed off on that RTL. Every miss is
+listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -37,19 +39,19 @@ rests on the SRAMs' typical-only timing views (derated in the constraints), so t
 | Insertion delay at any flop | 595 ps `clk_core`, 714 ps divided | at SS 669.4 ps `clk_core`, 678.0 `clk_div2`, 779.5 `clk_div4` | `make clock-check`, runs `cfr_subcarrier-08` and `jaslo_cfr-09` |
 | Skew per domain, at crossing pairs | 100 ps, 60 ps | at SS 174.8 / 131.9 / 208.9 ps, crossing -234.7 ps | `make clock-check`, same runs |
 | Partition utilization | 58% | 60.0% | `make utilization`, `cfr_subcarrier-08` |
-| Top utilization of its free area | 52% | 65.9% of its rows (59.1% placed), with the stack-end strips kept out | `make utilization`, `jaslo_cfr-09` |
+| Top utilization of its free area (die less partitions and SRAMs) | 52% | 49.3% final (65.9% of its rows), 43.2% placed (57.8% of its rows) | `make utilization`, `jaslo_cfr-09`; floorplan check, `jaslo_cfr-14` |
 | Channels between partitions | at most 12 um | 1.35 um | floorplan |
 | SLVT share | at most 25% of cells | partition 11.6%, top 15.2%, block 11.9% | `make slvt-share`, `cfr_subcarrier-08`, `jaslo_cfr-09` |
 | Flat timing, all eight partitions | no violation | func setup -371.4 ps at SS, hold -170.9 SS, -176.0 FF | `make flat-timing`, `cfr_subcarrier-08`, `jaslo_cfr-09` |
 | Equalizer paths against a 400 ps reference | no violation | eq_error setup -1.0 ps, eq_sample hold -91.4 ps at SS | `make eq-reference`, `cfr_subcarrier-08`, `jaslo_cfr-09` |
 | Scan chains | every chain shifts | 36 of 36 on the final netlists | `make scan-check`, `cfr_subcarrier-08`, `jaslo_cfr-09` |
 | Four-state run | no control output unknown after reset | passes | `make four-state`, RTL of dd5e9ff |
-| Static IR drop | 1% partition, 2% top | partition 0.35%; top 2.25% VSS, 2.22% VDD (supplies at the M9 pins, SRAMs at 2 mW, an estimate) | `cfr_subcarrier-08`, `jaslo_cfr-09` sign-off |
+| Static IR drop | 1% partition, 2% top | partition 0.35%; top 2.25% VSS, 2.22% VDD (supplies at the M9 pins, SRAMs at 2 mW, an estimate); 1.17% and 1.25% with the new grid rebuilt on run 09's routed database (an estimate, not a sign-off run) | `cfr_subcarrier-08`, `jaslo_cfr-09` sign-off |
 | DRC, LVS | no class beyond a stock block's; clean | partition 0 and clean; top 12,980 markers in 22 rules, 611 LVS shorts | `cfr_subcarrier-08`, `jaslo_cfr-09` sign-off |
-| Gate-level simulation | every bench run on both netlists | partition passes; top's final netlist fails 12 of 24 (two of four starts) | `jaslo_cfr-09` sign-off |
+| Gate-level simulation | every bench run on both netlists | partition passes; top's final netlist fails 12 of 24 (two of four starts): divided domains unreset at power-up, fixed in the RTL at 2cbdab9, not yet rebuilt | `jaslo_cfr-09` sign-off |
 | Outline | 1.5 times as tall as wide, from the utilizations | computed 258.47 x 387.71 um (100,213 um2); built 258 x 387 um | specification, "RTL freeze and outline" |
-| Coverage, lines and branches | 90% | top 99.48%, 96.96%; partition 100%, 93.69% | sign-off coverage check on the RTL of dd5e9ff, in CI |
-| Mutants caught | sign-off bars | top 28 of 30 (19 of 20 control); partition 29 of 30 | sign-off mutant check, RTL of dd5e9ff |
+| Coverage, lines and branches | 90% | top 99.5%, 97.0%; partition 100%, 93.7% | sign-off coverage check on the RTL of 4987172, in CI |
+| Mutants caught | sign-off bars | top 28 of 30 (19 of 20 control); partition 29 of 30 (20 of 20) | sign-off mutant check, RTL of 4987172 |
 | Partition cells | about 24,000 | 44,037 synthesized, 50,420 routed | `cfr_subcarrier-08` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 31,747 synthesized, 42,121 routed | `jaslo_cfr-07`, `-09` |
 
@@ -76,12 +78,11 @@ Icarus Verilog and KLayout. `make model` needs Debian's `rumur`, which it instal
 | `make slvt-share`, `make utilization` | SLVT share per level and overall, utilization and channel widths |
 | `make check-floorplan` | utilization, keep-outs, pin sides, orientation, chains and layers of both levels |
 | `make model` | the Murphi models of the context protocol (outside CI) |
+| `make handoff` | the hand-off views of both levels from their final databases into `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, stand-alone SDC), each read back |
 
 `build/` is where every result goes. Sign-off configurations are `signoff/jaslo_cfr.toml` and
-`signoff/cfr_subcarrier.toml`, with the specification's locked limits beside them. The hand-off views
-are the routed partition's LEF and Liberty (`build/flow/cfr_subcarrier/views`), each level's
-`6_final.gds`, `.v`, `.spef` and `.sdc` under `build/flow/*/results`, and the constraints in
-`constraints/`.
+`signoff/cfr_subcarrier.toml`, with the specification's locked limits beside them. `make handoff` writes the
+hand-off views (see `doc/integration.rst`).
 
 ## Documents
 
@@ -92,3 +93,4 @@ are the routed partition's LEF and Liberty (`build/flow/cfr_subcarrier/views`), 
 - `doc/floorplan.rst`, `doc/constraints.rst`: floorplan and clocking, derived sizes and budgets
 - `doc/verification.rst`, `doc/reference_model.rst`: the testbench and its reference model
 - `doc/design_review.rst`: review findings, fixes and the runs that cover them
+- `doc/integration.rst`: integration notes for the chip team: pins, clocks, budgets, resets, scan and views
