@@ -159,5 +159,45 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - -43,835
      - -170.9 SS, -176.0 FF
      - 16,727 (global route), 93,622 routing violations
-     - SIGNOFF_DRC
+     - 12,980 in 22 rules (203 windows); 611 LVS shorts
      - 42,121 cells, 65.9% of the rows
+   * - ``jaslo_cfr-10``
+     - placement and global route of the placed top (crossbar in row slices, first form)
+     - +9.1 (placed, flow's estimate)
+     - 0
+     - not run
+     - 13,321 (global route, placed)
+     - not run
+     - 38,344 cells placed
+   * - ``jaslo_cfr-11``
+     - global route (lanes toward their banks, mailbox and MAC slices, long wires on M4 to M7)
+     - -186.6 (global route)
+     - -17,066
+     - -477.3 SS (scan link)
+     - 7,738 placed, 9,912 after the tree
+     - not run
+     - 41,555 cells, 64.6% of the rows
+   * - ``jaslo_cfr-12``
+     - global route (row slices fixed beside their rows; taken out)
+     - +2.3 (placed)
+     - 0
+     - not recorded
+     - 28,462 placed, 37,227 after the tree
+     - not run
+     - 41,899 cells
+   * - ``jaslo_cfr-13``
+     - global route (new power grid)
+     - -130.6 (global route)
+     - -14,483
+     - -437.3 SS (scan link)
+     - 6,062 after the tree
+     - not run
+     - 41,220 cells with the tree, 64.2% of the rows
+   * - ``jaslo_cfr-14``
+     - detailed routing (partition clock drive in two branches)
+     - -155.3 (global route)
+     - -26,415
+     - -15.2 SS
+     - 6,198 after the tree; 15,530 routing violations after four iterations
+     - not run
+     - 41,220 cells, 64.3% of the rows
