@@ -1,6 +1,11 @@
 jaslo_cfr run 11: lanes toward their banks, mailbox and MAC slices, long wires on M4 to M7
 =====================================================================================
 
+.. image:: jaslo_cfr-11.png
+   :width: 320
+
+The placed top with its clock tree (the picture is of ``4_cts.odb``).
+
 The top was synthesized and placed on the RTL of ba5f40a, after the review of the row slices:
 each bank's write-back lane runs through the rows toward its own bank, mailbox writes enter at
 row 3, mailbox reads and the MAC report's word select run in lanes of ``cfr_lane_merge`` slices.

@@ -1,6 +1,11 @@
 jaslo_cfr run 12: row slices fixed beside their rows
 ===================================================
 
+.. image:: jaslo_cfr-12.png
+   :width: 320
+
+The placed top with its clock tree (the picture is of ``4_cts.odb``).
+
 Run 11's design (commit b820ddd, with the new power grid) was placed again with every slice of the
 crossbar and the MAC report fixed for global placement in the spine rows beside its own row's
 context pins, and the mailbox merges beside their SRAM groups (a pre-placement script, since

@@ -1,6 +1,11 @@
 jaslo_cfr run 14: partition clock drive in two branches, taken to detailed routing
 =================================================================================
 
+.. image:: jaslo_cfr-14.png
+   :width: 320
+
+The placed top with its clock tree (the picture is of ``4_cts.odb``).
+
 Run 13's placement (RTL of ba5f40a, the new grid, row slices left to global placement) was taken
 through the clock tree again on commit 11d2efd: the partition clock pins are driven through one
 branch buffer per half of the stack, the family's goal is capped at 500 ps with the equalizer port
