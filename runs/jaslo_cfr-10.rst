@@ -1,6 +1,11 @@
 jaslo_cfr run 10: crossbar in row slices, first form
 ===================================================
 
+.. image:: jaslo_cfr-10.png
+   :width: 320
+
+The placed top (the picture is of ``3_place.odb``).
+
 The top was synthesized and placed on commit 6944ea3, which splits the context crossbar into one
 slice beside each row of partitions (``cfr_crossbar_row``), with a north and a south write-back
 chain for every bank. The routed partition views of run ``cfr_subcarrier-08`` were used, on 8

@@ -1,6 +1,11 @@
 jaslo_cfr run 13: the new power grid under run 11's design
 ==========================================================
 
+.. image:: jaslo_cfr-13.png
+   :width: 320
+
+The placed top with its clock tree (the picture is of ``4_cts.odb``).
+
 Run 11's synthesized netlist was placed again from the floorplan on commit 671701d, with the top
 grid of cfccdcc (M8 straps 0.48 um wide at a ninth of the partition row pitch, paired across each
 partition's mid-height, M9 pins at 5.4 um, and less supply metal on M5 to M7) and with the row
