@@ -195,7 +195,9 @@ and the MAC report before and after the change were proven equivalent in Yosys
        gathered in one 128-bit lane from the north SRAM group to the south one. The MAC report
        selects its word in a 57-bit chain of row slices (``cfr_lane_merge``), so its buffer stays
        beside the rows.
-     - spine cuts and global route of run ``jaslo_cfr-11``
+     - global route of the placed top, run ``jaslo_cfr-11``: 7,738 tracks of overflow against
+       13,321 before the fix (run ``jaslo_cfr-10``); after the tree 9,912, and 6,198 in run
+       ``jaslo_cfr-14`` with the new grid (open, see ``signoff/pending``)
    * - CX3
      - With a north and a south chain for every bank, 1,152 to 1,280 lane wires pass between the
        two macros of an SRAM group, since one bank's merged word turns back past the chain.
@@ -203,7 +205,9 @@ and the MAC report before and after the change were proven equivalent in Yosys
      - Each bank's chain runs through the rows toward its own bank (rows 3, 2, 1 for banks 0 and 1,
        rows 0, 1, 2 for banks 2 and 3), and the far row joins at the bank, so 512 write-back wires
        pass at every height.
-     - Yosys equivalence of the arbiter; spine cuts of run ``jaslo_cfr-11``
+     - Yosys equivalence of the arbiter (proven); the lanes cross each cut between rows in the
+       counts of the designed 512 a direction on the placement of run ``jaslo_cfr-12``
+       (``flow/lib/spine_cuts.tcl``)
 
 Cases that were worked and showed no fault: three banks written in one cycle with one word
 forwarded (checked by hand and with 20,000 random cases against the flat crossbar), a mailbox
