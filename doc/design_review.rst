@@ -205,8 +205,8 @@ and the MAC report before and after the change were proven equivalent in Yosys
      - Each bank's chain runs through the rows toward its own bank (rows 3, 2, 1 for banks 0 and 1,
        rows 0, 1, 2 for banks 2 and 3), and the far row joins at the bank, so 512 write-back wires
        pass at every height.
-     - Yosys equivalence of the arbiter (proven); the lanes cross each cut between rows in the
-       counts of the designed 512 a direction on the placement of run ``jaslo_cfr-12``
+     - Yosys equivalence of the arbiter (proven); at the cuts at 193, 265 and 289 um the lanes come to
+       the designed 512 a direction on the global placement of run ``jaslo_cfr-12``
        (``flow/lib/spine_cuts.tcl``)
 
 Cases that were worked and showed no fault: three banks written in one cycle with one word
