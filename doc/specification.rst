@@ -612,6 +612,15 @@ The rules of prefetch, write-back and forwarding, and their order in each bank, 
 The window between the save (G+11) and the resume (G+33) is 22 ``clk_core`` cycles, five
 ``clk_div4`` cycles, and only forwarded write-backs must fit in it.
 
+The crossbar between the eight partitions and the four banks is built as one slice beside each
+row of two partitions. Each bank has a 128-bit load lane, its load register's word, which passes
+every row, and each partition selects its load from the four lanes in its row's slice. Each bank's
+write-back word is gathered in an OR chain through the rows toward the bank (rows 3, 2 and 1 for
+banks 0 and 1, rows 0, 1 and 2 for banks 2 and 3), the far row joining at the bank, since a bank
+takes at most one word in a cycle. Mailbox writes enter the chains at row 3 and mailbox reads are
+gathered in one lane from the north SRAM group to the south one. The structure sets no cycle: the
+lanes and chains are combinational paths between the same registers as a flat crossbar.
+
 FEC egress
 ----------
 
