@@ -198,6 +198,6 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - -155.3 (global route)
      - -26,415
      - -15.2 SS
-     - 6,198 after the tree; 15,530 routing violations after four iterations
+     - 6,198 after the tree; 8,156 routing violations after eight iterations, stopped
      - not run
      - 41,220 cells, 64.3% of the rows

@@ -70,6 +70,14 @@ From the router's log (``Number of violations`` after each iteration)::
    iteration 1   30,485
    iteration 2   31,681
    iteration 3   15,530
+   iteration 4   11,610
+   iteration 5    9,885
+   iteration 6    8,686
+   iteration 7    8,156
 
-Run 09 stopped after two iterations at 93,622. Each iteration took 12 to 35 minutes beside the
-landing checks.
+Run 09 stopped after two iterations at 93,622. The last three iterations took off 10 to 15% each,
+so the route was not converging toward zero, in line with the 6,198 tracks of overflow that it was
+started with. It was stopped after the eighth iteration (2 h 15 min on 8 threads, 24 GB peak, beside
+the landing checks and run 15), so this run has no routed database, GDS or sign-off run. Before
+detailed routing is tried again, global routing must reach zero overflow (track budget in the
+floorplan notes).

@@ -18,7 +18,8 @@ not route clean. Since then the context crossbar is built as one slice beside ea
 partitions, long wires are estimated on the layers they take, and the power grid is redesigned:
 global routing after the clock tree overflows by 6,198 tracks (run `jaslo_cfr-14`) against 16,727
 in run 09, nearly all on M6 at the spine's edges beside the SRAM groups (track budget in
-`doc/floorplan.rst`). Two RTL faults were found and fixed after the freeze: a resume that a STOP on
+`doc/floorplan.rst`), and detailed routing, stopped after eight iterations, was not converging
+(8,156 violations). Two RTL faults were found and fixed after the freeze: a resume that a STOP on
 G+33 should cancel (bench `stop_guard`), and the divided domains' reset at power-up, the cause of
 the gate-level miss. The top has not yet been built and signed off on that RTL. Every miss is
 listed with its figure in `signoff/pending`.
