@@ -201,3 +201,11 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 6,198 after the tree; 8,156 routing violations after eight iterations, stopped
      - not run
      - 41,220 cells, 64.3% of the rows
+   * - ``jaslo_cfr-15``
+     - global route (the RTL with both fixes after the freeze)
+     - -187.5 (global route)
+     - -16,768
+     - -28.4 SS
+     - 7,678 after the tree
+     - not run
+     - 41,150 cells, 64.4% of the rows
