@@ -16,12 +16,13 @@ partition is signed off at the RTL of dd5e9ff: run `cfr_subcarrier-08` ends in `
 26 checks passed. The top reaches GDS (run `jaslo_cfr-09`, full sign-off `SIGNOFF OPEN`) but does
 not route clean. Since then the context crossbar is built as one slice beside each row of
 partitions, long wires are estimated on the layers they take, and the power grid is redesigned:
-global routing after the clock tree overflows by 6,198 tracks (run `jaslo_cfr-14`) against 16,727
-in run 09, nearly all on M6 at the spine's edges beside the SRAM groups (track budget in
+global routing after the clock tree overflows by 6,198 tracks (run `jaslo_cfr-14`; 7,678 in run
+`jaslo_cfr-15` on the fixed RTL) against 16,727 in run 09, nearly all on M6 at the spine's edges beside the SRAM groups (track budget in
 `doc/floorplan.rst`), and detailed routing, stopped after eight iterations, was not converging
 (8,156 violations). Two RTL faults were found and fixed after the freeze: a resume that a STOP on
 G+33 should cancel (bench `stop_guard`), and the divided domains' reset at power-up, the cause of
-the gate-level miss. The top has not yet been built and signed off on that RTL. Every miss is
+the gate-level miss. The top has been built on that RTL through global routing (run `jaslo_cfr-15`),
+not yet routed or signed off. Every miss is
 listed with its figure in `signoff/pending`.
 
 ## Targets and results
