@@ -46,4 +46,5 @@ lands and to have its figures.
 The two RTL fixes change a few hundred cells, and placement differs enough to move the overflow by
 a quarter, all of it still on M6 at the spine's edges. The new path from ``rst_div4_n`` into the
 core reset synchronizer was not looked at separately. Not run: detailed routing, since the guides
-still overflow.
+still overflow. A second global route of this tree with 30 extra iterations in place of 5 was stopped
+at the 20th after 50 minutes, each iteration taking longer than the one before, without a figure.
