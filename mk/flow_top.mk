@@ -18,11 +18,13 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_VIEWS ?= placed
 ifeq ($(TOP_VIEWS),routed)
 TOP_VIEW_FILES = $(SUBCARRIER_ROUTED_VIEWS)
+TOP_ABSTRACT = $(SUBCARRIER_VIEW_DIR)/cfr_subcarrier.lef
 TOP_VIEW_SETTINGS = PARTITION_LEF=$(SUBCARRIER_VIEW_DIR)/cfr_subcarrier.lef \
     PARTITION_SLOW_LIB=$(SUBCARRIER_VIEW_DIR)/cfr_subcarrier_slow.lib \
     PARTITION_FAST_LIB=$(SUBCARRIER_VIEW_DIR)/cfr_subcarrier_fast.lib
 else ifeq ($(TOP_VIEWS),placed)
 TOP_VIEW_FILES = $(SUBCARRIER_VIEWS)
+TOP_ABSTRACT = $(SUBCARRIER_RESULTS)/cfr_subcarrier.lef
 TOP_VIEW_SETTINGS =
 else
 $(error TOP_VIEWS is placed or routed, not $(TOP_VIEWS))
@@ -41,6 +43,13 @@ TOP_FAST_LIBS := $(TOP_LIB_COPIES)/fakeram7_128x64_fast.lib $(TOP_LIB_COPIES)/fa
 $(TOP_LIB_COPIES)/%_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	mkdir -p $(@D)
 	sed 's/^library(\(.*\))/library(\1_fast)/' $< > $@
+
+# The partition abstract as the top reads it, without its M5 obstruction.
+TOP_ABSTRACT_COPY := $(TOP_LIB_COPIES)/cfr_subcarrier.lef
+TOP_FAST_LIBS += $(TOP_ABSTRACT_COPY)
+$(TOP_ABSTRACT_COPY): $(TOP_ABSTRACT) flow/lib/abstract_for_top.tcl $(TOP_VIEW_CHOICE)
+	mkdir -p $(@D)
+	tclsh flow/lib/abstract_for_top.tcl $< $@ M5
 
 # ORFS tracks the hook scripts that it is given, but not the config's
 # values, the settings and procedures that the hooks source or the partition

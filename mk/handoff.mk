@@ -38,7 +38,8 @@ $(HANDOFF_LIB_COPIES)/%_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 
 HANDOFF_TOP_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_BACKEND_CONFIG) \
     WORK_HOME=$(HANDOFF_WORK) NUM_CORES=1 DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_LIB_COPIES=$(HANDOFF_LIB_COPIES) \
-    PARTITION_LEF=$(HANDOFF_DIR)/cfr_subcarrier.lef PARTITION_SLOW_LIB=$(HANDOFF_DIR)/cfr_subcarrier_ss.lib \
+    PARTITION_LEF=$(HANDOFF_DIR)/cfr_subcarrier.lef PARTITION_TOP_LEF=$(HANDOFF_DIR)/cfr_subcarrier.lef \
+    PARTITION_SLOW_LIB=$(HANDOFF_DIR)/cfr_subcarrier_ss.lib \
     PARTITION_FAST_LIB=$(HANDOFF_DIR)/cfr_subcarrier_ff.lib \
     VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef run
 

@@ -30,7 +30,12 @@ MACRO_FAST_LIBS = $(TOP_LIB_COPIES)/fakeram7_128x64_fast.lib \
 # Synthesis reads ADDITIONAL_LIBS, and the partition's Liberty there would
 # replace the black box of its RTL, which carries a parameter. Its views are
 # read from the corner lists only.
-export ADDITIONAL_LEFS = $(MACRO_LEFS) $(PARTITION_LEF)
+# The flow reads a copy of the abstract without its M5 obstruction, which
+# pdn.tcl puts back as the top's own (flow/lib/abstract_for_top.tcl says why).
+# mk/flow_top.mk writes the copy.
+export PARTITION_LEF
+PARTITION_TOP_LEF ?= $(TOP_LIB_COPIES)/cfr_subcarrier.lef
+export ADDITIONAL_LEFS = $(MACRO_LEFS) $(PARTITION_TOP_LEF)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 
 # SOURCES

@@ -18,6 +18,58 @@ set partitions [insts_of_master $::partition_master]
 if {[llength $partitions] != $::partition_count} {
     utl::error FLW 937 "Found [llength $partitions] instances of $::partition_master."
 }
+# PARTITION M5 OBSTRUCTIONS
+# The flow reads the abstract without its M5 obstruction (abstract_for_top.tcl),
+# so the same rectangles are blocked here at the top, ahead of the grid and the
+# routers. Read from the abstract itself, they follow a new partition outline.
+proc abstract_obstructions {path layer} {
+    set rects {}
+    set in_obstruction 0
+    set on_layer 0
+    set lef [open $path]
+    while {[gets $lef line] >= 0} {
+        set words [regexp -inline -all {\S+} $line]
+        switch -- [lindex $words 0] {
+            OBS { set in_obstruction 1 }
+            END { set in_obstruction 0 }
+            LAYER { set on_layer [expr {$in_obstruction && [lindex $words 1] eq $layer}] }
+            RECT {
+                if {$on_layer} {
+                    lappend rects [lrange $words 1 4]
+                }
+            }
+        }
+    }
+    close $lef
+    return $rects
+}
+
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_rects [abstract_obstructions $::env(PARTITION_LEF) M5]
+if {[llength $m5_rects] == 0} {
+    utl::error FLW 939 "No M5 obstruction in $::env(PARTITION_LEF)."
+}
+foreach inst $partitions {
+    set box [$inst getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+        utl::error FLW 944 "[$inst getName] has orientation $orient."
+    }
+    foreach rect $m5_rects {
+        lassign [lmap value $rect {expr {round($value * $dbu)}}] x0 y0 x1 y1
+        if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+        }
+        if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+        }
+        odb::dbObstruction_create $block $m5 [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
+            [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]
+    }
+}
+
 set mid_lines [lsort -integer -unique [lmap inst $partitions {
     set box [$inst getBBox]
     expr {([$box yMin] + [$box yMax]) / 2}
