@@ -36,23 +36,7 @@ if {$::env(REPAIR_KIND) eq "setup"} {
 # margin is the sign-off corner's own, 20 ps: with 350 ps it took 31 of 543
 # endpoints (run 09).
 if {$::env(REPAIR_KIND) eq "hold"} {
-    # The clock generator is placed by hand and fixed, and its internal nets
-    # are left to it: hold repair stopped with RSZ-3009 trying to buffer the
-    # divider's run history (run 11). Nets that leave it, the scan chain's
-    # among them, stay repairable.
-    foreach pin [get_pins -quiet -of_objects [get_cells u_clock_gen/*] -filter "direction == output"] {
-        set net [get_nets -quiet -of_objects $pin]
-        set outside [get_pins -quiet -of_objects $net -filter "direction == input"]
-        set inside 1
-        foreach load $outside {
-            if {![string match u_clock_gen/* [get_full_name $load]]} {
-                set inside 0
-            }
-        }
-        if {$inside && [llength [get_ports -quiet -of_objects $net]] == 0} {
-            set_dont_touch $net
-        }
-    }
+    keep_clock_generator_nets
     set setup_margin [expr {$::env(CORNERS) eq "fast" ? 350 : 20}]
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -verbose
 } else {

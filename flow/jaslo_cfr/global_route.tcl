@@ -1,17 +1,22 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
+source $::env(PROJECT_ROOT)/flow/jaslo_cfr/setup.tcl
 source $::env(PROJECT_ROOT)/flow/jaslo_cfr/route_prepare.tcl
 
 # GUIDES
 # The stock stage ends with an incremental route for power recovery, which
-# stops on the congestion that this pass keeps, so the stage is written here.
+# stops on congestion, so the stage is written here.
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-    -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+    -congestion_iterations $::global_route_iterations -congestion_report_iter_step 10 -allow_congestion -verbose
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# No repair on the global routes: on run 16's guides, setup repair at SS took
+# 45 minutes from -202.9 to -191.2 ps with 243 endpoints still failing, and
+# was stopped.
 
 write_guides $::env(RESULTS_DIR)/route.guide
 write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -12,6 +12,11 @@ set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3-M4 0.10
 set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.0
 
+# Extra iterations of rip-up and reroute, which end early once nothing
+# overflows. On run 15's tree with the partitions' M6 counted in full, five
+# left 914 tracks of overflow and ten left 181.
+set ::global_route_iterations 40
+
 # CLOCK LAYERS
 # The tree is estimated on M5 and balanced on that estimate, so its nets are
 # routed on M5 to M7 only. Left on every layer, the divided trees were routed

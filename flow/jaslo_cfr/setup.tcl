@@ -103,3 +103,22 @@ proc partition_slot {index} {
 proc signal_wire_rc {} {
     set_wire_rc -signal -layers $::env(SIGNAL_WIRE_LAYERS)
 }
+
+# The clock generator is placed by hand and fixed, and its internal nets are
+# left to it: hold repair stopped with RSZ-3009 trying to buffer the divider's
+# run history (run 11). Nets that leave it, the scan chain's among them, stay
+# repairable.
+proc keep_clock_generator_nets {} {
+    foreach pin [get_pins -quiet -of_objects [get_cells u_clock_gen/*] -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        set inside 1
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {![string match u_clock_gen/* [get_full_name $load]]} {
+                set inside 0
+            }
+        }
+        if {$inside && [llength [get_ports -quiet -of_objects $net]] == 0} {
+            set_dont_touch $net
+        }
+    }
+}
