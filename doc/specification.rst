@@ -783,6 +783,15 @@ take the partition to 50,420 cells (run ``cfr_subcarrier-08``) and the top's own
 routing, eight partitions and the top's own. The top's count exceeds the ceiling of 30,000 in the
 locked limits, and this miss is listed as pending.
 
+Every flop maps to a cell with only an inverted output, so a flop that feeds logic in another kept
+module keeps an inverter. On the RTL of af89089 the top synthesized to 31,911 cells of its own, 4,698
+of them inverters (4,332 on flop outputs). Flattening the APB registers and the gearbox into the top
+before ABC (commit 28af0e3) takes that to 31,513 cells and 4,503 inverters, with an unchanged 6,502
+flops. The inverters that remain drive partition pins and output ports (about 1,470), flop inputs
+(about 750), SRAM pins (140) and logic in the crossbar's and MAC report's slices and the other
+modules that the flow and the floorplan check find by their path (about 1,560). ABC keeps another
+572 that drive several gates in their own module.
+
 The Farrow interpolator is half of the partition. Its eight real filters each form four
 coefficients and run three full-width Horner steps, and every stage is registered for 1.0625 GHz.
 The rest of the partition alone is 21,493 cells, so ``TAPS`` = 3, the accepted setting nearest the
