@@ -1,6 +1,7 @@
 # Writes a small PNG of a placed database: partitions, SRAMs, keep-outs,
 # the top's own cells and the pins. Run in openroad with PICTURE_ODB and
-# PICTURE_PNG set.
+# PICTURE_PNG set. With PICTURE_CONGESTION naming a global route congestion
+# report, the overflowing gcells are drawn in place of the cells.
 read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,8 +12,9 @@ set height [expr {int(ceil([$die dy] / double($dbu) * $scale))}]
 
 set colours {
     background ffffff rows f0f0f0 partition b8b8b8 sram 6088c8 keepout f0c890
-    cell 903030 clock 20a020 pin d02020 edge 404040
+    cell 903030 clock 20a020 pin d02020 edge 404040 overflow ff3000
 }
+set congestion [expr {[info exists ::env(PICTURE_CONGESTION)] ? $::env(PICTURE_CONGESTION) : ""}]
 set blank [string repeat [binary format H* [dict get $colours background]] $width]
 set image [lrepeat $height $blank]
 
@@ -58,7 +60,7 @@ foreach inst [$block getInsts] {
         set colour [expr {[$master getName] eq "cfr_subcarrier" ? "partition" : "sram"}]
         paint_box [$inst getBBox] $colour
         paint_box [$inst getBBox] edge 1
-    } elseif {![$master isEndCap] && [$master getType] ne "CORE_WELLTAP" && [$inst isPlaced]} {
+    } elseif {$congestion eq "" && ![$master isEndCap] && [$master getType] ne "CORE_WELLTAP" && [$inst isPlaced]} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -76,6 +78,21 @@ foreach bterm [$block getBTerms] {
     }
 }
 paint_box $die edge 1
+
+# OVERFLOW
+# One box for each gcell edge that the report lists, whatever its overflow.
+if {$congestion ne ""} {
+    set report [open $congestion]
+    set boxes 0
+    while {[gets $report line] >= 0} {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            paint {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] overflow
+            incr boxes
+        }
+    }
+    close $report
+    utl::info FLW 945 "Drew $boxes overflowing gcells from $congestion."
+}
 
 # PNG
 proc chunk {type data} {
