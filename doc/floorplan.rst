@@ -429,6 +429,18 @@ After the clock tree the same design overflowed by 9,912 tracks (run 11, against
 by 6,062 with the new power grid, which takes less of M5 to M7 (run 13), and by 6,198 with the
 partitions' clock drive split into two branches (run 14, the one taken to detailed routing).
 
+Most of that overflow came from the router's model, not from a lack of tracks. The global router
+halves the capacity of the layer above a macro's obstruction where the track pitch grows, which on
+this kit means M6 over any obstruction on M5. The partition abstract blocks M5 over the whole
+partition, so the router saw 4 of every 9 M6 tracks over the partitions, while only the grid's via
+stacks take any of them. Its M6 resources were 1,472,074 gcell edges against 2,695,073 with the
+same rectangles blocked as obstructions of the top itself, which the halving does not touch. The
+top's flow therefore reads a copy of the abstract without its M5 obstruction
+(``flow/lib/abstract_for_top.tcl``) and blocks the same rectangles at the top before the grid is
+built (``pdn.tcl``). The grid comes out shape for shape as before. On run 15's clock-tree database
+the overflow fell from 7,678 tracks to 914 after five extra iterations and to zero after sixteen
+(run record ``jaslo_cfr-16``).
+
 The overflow left in run 11 is on M6 at the spine's edges beside both SRAM groups, where wires
 step out to M7 over the partitions, and over the north group, where partition 3's context bus
 crosses it. The spine beside a group needs about 80% of its vertical tracks for the buses above
