@@ -108,3 +108,84 @@ clk_div4 path through the arbiter and the MAC report) with all 243 endpoints sti
 stage keeps the guides without repair, and detailed routing was started from them although setup
 at SS is far outside the 20 ps that the plan asks before detailed routing, to learn whether the
 clean guides route.
+
+Timing on the global routes
+---------------------------
+
+The failing endpoints were read path by path on the global routes of run 16 against the same paths
+on the tree's placement estimate, one corner a session. Setup at SS (418 endpoints) splits by clock
+pair as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch to capture
+     - Endpoints
+     - WNS (ps)
+     - Mean cell / wire delay (ps)
+   * - ``clk_core`` to ``clk_div4``
+     - 284
+     - -235.3
+     - 659 / 148
+   * - ``clk_div4`` to ``clk_core``
+     - 83
+     - -114.5
+     - 564 / 158
+   * - ``clk_core`` to ``clk_core``
+     - 48
+     - -124.1
+     - 508 / 114
+   * - ``clk_core`` to ``clk_div2``
+     - 3
+     - -5.3
+     - 602 / 160
+
+By kind, 256 of them end at or start from partition pins (the context buses of partitions 3, 6
+and 7), 104 are slot timer events into the arbiter and the MAC report, 28 are the core reset into
+the equalizer port registers, 15 are ``eq_sample`` inputs and 10 clock gate enables. The worst ten
+paths lost 242 ps on average between the estimate and the global routes: 110 ps of wire (one
+arbiter net spans 85 um and has 176 um of M6 guides), 87 ps of cell delay from the larger loads, and
+45 ps of skew. The worst path, ``u_slot_timer/resume_events[1]`` to ``u_arbiter/reported[4]``, went
+from +34.8 to -235.3 ps.
+
+Hold comes from clock arrivals alone. The worst ten paths lost 122 ps at FF on average, 124 ps of it
+in skew and 3 ps in data delay, and 1,974 of the 1,988 misses at FF capture through ten trunk nets
+above the leaves, led by ``clknet_1_1_1_clk_div2`` (952) and ``partition_clock`` (536).
+
+.. list-table:: Trunk nets on the estimate and on the global routes
+   :header-rows: 1
+
+   * - Net
+     - Half perimeter (um)
+     - Guides on M5 to M7 (um)
+     - Wire delay, estimate / global routes (ps)
+     - Registers below
+   * - ``clknet_1_1_1_clk_div2``
+     - 184
+     - 367
+     - 52 / 129
+     - 1,108
+   * - ``clknet_3_4_0_clk_div4``
+     - 208
+     - 388
+     - 42 / 131
+     - 209
+   * - ``clknet_3_7_0_clk_div4``
+     - 206
+     - 462
+     - 100 / 176
+     - 245
+   * - ``partition_clock``
+     - 201
+     - 281 and 83 on M2
+     - 20 / 79
+     - 8 partition pins
+
+The register arrivals of ``clk_div2`` spread over 149 ps on the global routes against 47 ps on the
+estimate, and those of ``clk_div4`` over 188 ps against 98 ps. The leaf nets grew by at most 25 ps
+each. The trunks, each driving 130 to 210 um of spine from one buffer, were routed out over the
+partitions and back at 1.5 to 2.5 times their length, and the delay buffers that balanced the groups
+on the estimate now make late branches later. Next, the trunks get a buffer at least every 60 um,
+and the groups are balanced and hold repaired on the global routes' parasitics. Lengths were read
+from the guides, which count about one gcell more for each via stack, and three nets with brackets
+in their names were left out of the guide lengths.
