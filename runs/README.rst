@@ -209,3 +209,19 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 7,678 after the tree
      - not run
      - 41,150 cells, 64.4% of the rows
+   * - ``jaslo_cfr-16``
+     - detailed routing (partitions' M6 counted in full at global route)
+     - -235.3 (global route)
+     - -23,039
+     - -100.6 SS, -104.6 FF
+     - 0 after the tree
+     - not run
+     - 41,252 cells, 64.4% of the rows
+   * - ``jaslo_cfr-17``
+     - global route (run 16 with tree trunks buffered every 60 um)
+     - -253.7 (global route)
+     - -34,038
+     - -77.6 SS
+     - 0 after the tree
+     - not run
+     - 40,842 cells, 64.0% of the rows
