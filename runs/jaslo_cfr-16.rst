@@ -189,3 +189,12 @@ on the estimate now make late branches later. Next, the trunks get a buffer at l
 and the groups are balanced and hold repaired on the global routes' parasitics. Lengths were read
 from the guides, which count about one gcell more for each via stack, and three nets with brackets
 in their names were left out of the guide lengths.
+
+Layer adjustments
+-----------------
+
+Detailed routing's violations lie in the spine on M2 to M5 (below), so the global route of run 16's
+tree was repeated with the platform's 0.25 on M3 and M4 and 0.10 on M5, in place of 0.10 and 0.
+It also ended without overflow, after about 20 extra iterations (281 tracks after ten), but with
+1,426,610 um of wire against 1,343,032, setup at SS of -478.9 ps against -235.3, and hold at SS of
+-86.8 ps against -100.6. More wires were sent round the spine, so the flow keeps its adjustments.
