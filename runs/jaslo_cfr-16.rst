@@ -198,3 +198,14 @@ tree was repeated with the platform's 0.25 on M3 and M4 and 0.10 on M5, in place
 It also ended without overflow, after about 20 extra iterations (281 tracks after ten), but with
 1,426,610 um of wire against 1,343,032, setup at SS of -478.9 ps against -235.3, and hold at SS of
 -86.8 ps against -100.6. More wires were sent round the spine, so the flow keeps its adjustments.
+
+Hold repair on a routed database
+--------------------------------
+
+An ECO stage for the last hold misses was tried on run 09's routed database (the only routed one on
+this flow), at FF: parasitics by extraction, ``repair_timing -hold`` with the margins of the tree's
+repair, then legalization, the wires of every touched net destroyed and routed again. With the
+extracted parasitics the repair made no move in 25 minutes, before or after
+``global_route -start_incremental``. On the global routes' parasitics it moved, but read hold at
+-142.7 ps where extraction read -38.2 ps, so it would have buffered far more than needed. Neither
+was taken into the flow, and the stage is not written yet.
