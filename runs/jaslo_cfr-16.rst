@@ -109,6 +109,42 @@ stage keeps the guides without repair, and detailed routing was started from the
 at SS is far outside the 20 ps that the plan asks before detailed routing, to learn whether the
 clean guides route.
 
+Detailed routing
+----------------
+
+Detailed routing ran from the guides without overflow, with the flow's settings (to the end, then
+antenna repair), on 8 threads beside the other runs of the session. From the router's log
+(``Number of violations`` after each iteration)::
+
+   iteration     0       1       2       3      4      5      6      7      8      9
+   run 14   52,830  30,485  31,681  15,530  11,610  9,885  8,686  8,156      -      -
+   run 16   44,703  22,693  24,233  10,434   6,948  5,796  4,731  4,175  3,588  3,111
+
+Iterations took 9 to 12 minutes after the first (24 minutes), with 23 GB at the peak. The report
+after iteration 5 places every violation in the spine between 120 and 320 um of height, where the
+clock zone and the north SRAM group are, and on the low layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Markers
+   * - end-of-line keep-out
+     - 2,631
+   * - short
+     - 1,459
+   * - metal spacing
+     - 604
+   * - end-of-line spacing
+     - 592
+   * - cut spacing and cut shorts
+     - 509
+
+By layer they are M3 1,942, M2 1,430, M4 910, M5 825, vias 486, and M6 and M7 only 180. Unlike run
+14, whose violations sat where the guides overflowed, these come from the spine's dense cells and
+their pins. The route was still going when the session ended, so the run has no routed database,
+GDS or sign-off run, and the violations after the last iteration are in the pending list.
+
 Timing on the global routes
 ---------------------------
 

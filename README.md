@@ -13,17 +13,17 @@ on-block 2:1 and 4:1 clocks.
 
 **Status: milestone 3 (closure of the top) in progress. The block is not signed off.** The
 partition is signed off at the RTL of dd5e9ff: run `cfr_subcarrier-08` ends in `SIGNOFF PASS` with
-26 checks passed. The top reaches GDS (run `jaslo_cfr-09`, full sign-off `SIGNOFF OPEN`) but does
-not route clean. Since then the context crossbar is built as one slice beside each row of
-partitions, long wires are estimated on the layers they take, and the power grid is redesigned:
-global routing after the clock tree overflows by 6,198 tracks (run `jaslo_cfr-14`; 7,678 in run
-`jaslo_cfr-15` on the fixed RTL) against 16,727 in run 09, nearly all on M6 at the spine's edges beside the SRAM groups (track budget in
-`doc/floorplan.rst`), and detailed routing, stopped after eight iterations, was not converging
-(8,156 violations). Two RTL faults were found and fixed after the freeze: a resume that a STOP on
+26 checks passed. The top reached GDS once (run `jaslo_cfr-09`, full sign-off `SIGNOFF OPEN`) but
+has not yet routed clean, so its sign-off figures below are still run 09's. Every global route of
+the top overflowed on M6 beside the spine until run `jaslo_cfr-16` showed that the global router
+halves M6 over the partitions, because their abstract blocks M5. The top's flow now blocks the
+partitions' M5 itself, and the same tree that overflowed by 7,678 tracks in run 15 routes globally
+without overflow. Detailed routing of run 16 was still converging when this status was written
+(see its run record). On the global routes setup misses by 235.3 ps at SS and hold by 104.6 ps at
+FF, mostly from clock trunks and spine buses that the router sends out over the partitions (run
+records 16 and 17). Two RTL faults were found and fixed after the freeze: a resume that a STOP on
 G+33 should cancel (bench `stop_guard`), and the divided domains' reset at power-up, the cause of
-the gate-level miss. The top has been built on that RTL through global routing (run `jaslo_cfr-15`),
-not yet routed or signed off. Every miss is
-listed with its figure in `signoff/pending`.
+the gate-level miss. Every miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
