@@ -120,7 +120,11 @@ antenna repair), on 8 threads beside the other runs of the session. From the rou
    run 14   52,830  30,485  31,681  15,530  11,610  9,885  8,686  8,156      -      -
    run 16   44,703  22,693  24,233  10,434   6,948  5,796  4,731  4,175  3,588  3,111
 
-Iterations took 9 to 12 minutes after the first (24 minutes), with 23 GB at the peak. The report
+   iteration    10      11      12      13     14     15
+   run 16    2,361   1,693   1,365   1,027    773    683
+
+Iterations took 7 to 12 minutes after the first (24 minutes), with 23 GB at the peak. Iterations 10
+to 14 took off 19 to 28% each and iteration 15 only 12%. The report
 after iteration 5 places every violation in the spine between 120 and 320 um of height, where the
 clock zone and the north SRAM group are, and on the low layers:
 
@@ -142,8 +146,8 @@ clock zone and the north SRAM group are, and on the low layers:
 
 By layer they are M3 1,942, M2 1,430, M4 910, M5 825, vias 486, and M6 and M7 only 180. Unlike run
 14, whose violations sat where the guides overflowed, these come from the spine's dense cells and
-their pins. The route was still going when the session ended, so the run has no routed database,
-GDS or sign-off run, and the violations after the last iteration are in the pending list.
+their pins. The route was in its 17th iteration when the session ended, so the run has no routed
+database, GDS or sign-off run.
 
 Timing on the global routes
 ---------------------------
