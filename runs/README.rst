@@ -210,7 +210,7 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - not run
      - 41,150 cells, 64.4% of the rows
    * - ``jaslo_cfr-16``
-     - detailed routing (partitions' M6 counted in full at global route)
+     - detailed routing, 683 violations after 16 iterations, unfinished (partitions' M6 counted in full)
      - -235.3 (global route)
      - -23,039
      - -100.6 SS, -104.6 FF
