@@ -43,6 +43,7 @@ early-jaslo_cfr-netlist: synth-jaslo_cfr abstract-cfr_subcarrier
 # partition's floorplan check start as soon as their data stand, beside the
 # flow, which is the longest group.
 .PHONY: check
+check: export SUBCARRIER_VIEW_STAGE = 3_3_place_gp
 check:
 	scripts/run_checks.sh \
 	    "flow:$(CHECK_FLOW_CPUS):SUBCARRIER_CORES=$(CHECK_FLOW_THREADS) TOP_CORES=$(CHECK_FLOW_THREADS) $(CHECK_FLOW)" \
@@ -51,7 +52,7 @@ check:
 	    "partition-early:$(CHECK_SIDE_CPUS):early-cfr_subcarrier@globalplace-cfr_subcarrier check-floorplan-cfr_subcarrier" \
 	    "top-netlist:$(CHECK_SIDE_CPUS):yosys-jaslo_cfr early-jaslo_cfr-netlist@synth-jaslo_cfr"
 
-CHECK_FLOW ?= globalplace-cfr_subcarrier place-cfr_subcarrier abstract-cfr_subcarrier synth-jaslo_cfr@yosys-jaslo_cfr \
+CHECK_FLOW ?= globalplace-cfr_subcarrier abstract-cfr_subcarrier synth-jaslo_cfr@yosys-jaslo_cfr \
     check-floorplan-jaslo_cfr
 
 # Cores of the 15 and threads by group.

@@ -138,12 +138,17 @@ $(SUBCARRIER_REPORTED): $(SUBCARRIER_RESULTS)/6_final.odb flow/cfr_subcarrier/re
 # estimates.
 SUBCARRIER_VIEWS := $(SUBCARRIER_RESULTS)/cfr_subcarrier.lef $(SUBCARRIER_RESULTS)/cfr_subcarrier_slow.lib \
     $(SUBCARRIER_RESULTS)/cfr_subcarrier_typ.lib $(SUBCARRIER_RESULTS)/cfr_subcarrier_fast.lib
+# CI writes them from the globally placed partition (SUBCARRIER_VIEW_STAGE =
+# 3_3_place_gp), since its pins are placed by then and the top's checks in CI
+# need only estimates; that takes the partition's legalization and repair off
+# CI's longest group.
+SUBCARRIER_VIEW_STAGE ?= 3_place
 SUBCARRIER_VIEW = $(SUBCARRIER_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cfr_subcarrier/views.tcl \
-    VIEW_ODB=$(SUBCARRIER_RESULTS)/3_place.odb
+    VIEW_ODB=$(SUBCARRIER_RESULTS)/$(SUBCARRIER_VIEW_STAGE).odb
 
 abstract-cfr_subcarrier: $(SUBCARRIER_VIEWS)
 
-$(SUBCARRIER_VIEWS) &: $(SUBCARRIER_RESULTS)/3_place.odb flow/cfr_subcarrier/views.tcl
+$(SUBCARRIER_VIEWS) &: $(SUBCARRIER_RESULTS)/$(SUBCARRIER_VIEW_STAGE).odb flow/cfr_subcarrier/views.tcl
 	rm -f $(SUBCARRIER_VIEWS)
 	$(SUBCARRIER_VIEW) CORNERS=slow VIEW_LEF=1 RUN_LOG_NAME_STEM=3_9_views_slow
 	$(SUBCARRIER_VIEW) CORNERS=typ VIEW_LEF=0 RUN_LOG_NAME_STEM=3_9_views_typ
