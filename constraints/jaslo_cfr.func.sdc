@@ -114,6 +114,17 @@ set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
+# CONTEXT LOADS
+# A partition takes ctx_load_data only at the clk_core edge that ends its
+# ctx_load strobe. The strobe is high only while div_phase is 1, so that edge
+# comes two clk_core cycles after the clk_div4 edge that launched the word, and
+# the word is not launched again until the next clk_div4 edge.
+set load_launch [get_pins {u_context/u_arbiter/bank_load*/CLK u_context/u_arbiter/load_select*/CLK}]
+set load_capture [get_pins {u_subcarrier_*/ctx_load_data*}]
+set_multicycle_path 2 -setup -end -from $load_launch -to $load_capture
+# Hold is checked against the clk_core edge that coincides with the launch.
+set_multicycle_path 1 -hold -end -from $load_launch -to $load_capture
+
 # PCLK CROSSINGS
 # pclk is asynchronous to the clk_core family. Its crossings are two-flop
 # synchronizers with held data, Gray-coded counts and the two-clock schedule

@@ -69,9 +69,23 @@ ahead of the scan bypass muxes. ``scan_mode`` is held at 0 in ``func`` and at 1
 in ``shift``, so each mux passes exactly one clock. In ``shift`` the divided
 domains run on ``clk_core`` and the forwarded clock ports carry it.
 
-``clk_core``, ``clk_div2`` and ``clk_div4`` are timed together with no
-exception. Since every divided edge coincides with a ``clk_core`` edge, each
-crossing is checked as a single-cycle path of the faster clock.
+``clk_core``, ``clk_div2`` and ``clk_div4`` are timed together. Since every
+divided edge coincides with a ``clk_core`` edge, a crossing is checked as a
+single-cycle path of the faster clock unless an exception below says otherwise.
+Only the context loads are timed over more than one ``clk_core`` cycle. We
+checked the other crossings of the family against the divider phase. Each of
+them can launch one ``clk_core`` cycle before the divided edge that samples it:
+
+- The slot timer's ``guard_events``, ``save_events`` and ``resume_events`` count
+  at the edges that end phases 0, 1 and 2, so that they never change on a
+  ``clk_div4`` edge. The count at the end of phase 2 is sampled one cycle later.
+- A partition's save falls on any phase. The arbiter writes ``ctx_save_data``
+  back, or forwards it to ``bank_load``, at the end of the ``clk_div4`` cycle
+  that holds the save, which can be the next ``clk_core`` edge.
+- The gearbox packs its word at the edges that end phases 0 and 2, one cycle
+  before each ``clk_div2`` edge.
+
+Making any of these multicycle would need a change to the RTL.
 
 Top-level ports
 ---------------
@@ -142,8 +156,41 @@ Exceptions
    * - bypass mux input ``B1`` (``func``) or ``A1`` (``shift``) to ``Y``
      - disabled arc
      - the timer does not cut a mux's unselected input under case analysis
+   * - ``u_context/u_arbiter/bank_load*`` and ``load_select*`` to
+       ``u_subcarrier_*/ctx_load_data``, in ``func``
+     - multicycle 2 for setup and 1 for hold, both at the ``clk_core`` end
+     - the partitions take the word two ``clk_core`` edges after the
+       ``clk_div4`` edge that launched it
 
-No path has a false path for setup, a multicycle path or a clock group.
+No path has a false path for setup or a clock group.
+
+The context loads are multicycle because of the divider phase. The arbiter's
+``bank_load`` and ``load_select`` registers are on ``clk_div4``, so they change
+only at the ``clk_core`` edge that takes ``div_phase`` from 3 to 0. The arbiter
+raises ``ctx_load`` at the edge that ends phase 0 and drops it at the next one,
+and a partition takes ``ctx_load_data`` into ``ctx_next`` or its live state only
+at an edge at which ``ctx_load`` is high. Every capture is therefore the second
+``clk_core`` edge after the launch, and the word is not launched again before
+the next ``clk_div4`` edge. Setup is checked at that second edge. Hold stays on
+the ``clk_core`` edge that coincides with the launch, which is what the timer
+checks without the exception. In reset the divider waits at phase 3 and
+``ctx_load`` is held low. ``shift`` has no exception, since every domain runs
+on ``clk_core`` there.
+
+Assertions bound into the arbiter and into each partition's burst control
+(``tb/cfr_load_phase_checks.sv``) check this rule. They fail if ``bank_load`` or
+``load_select`` changes at any other edge, if ``ctx_load`` is high outside
+phase 1, if ``ctx_load_data`` changes at the edge before a strobe, or if a
+partition takes the word without ``ctx_load``. Sign-off's bench may not reach
+inside the design, so ``make load-phase-check`` builds the bench's runs with the
+assertions bound in and fails on any of them. It runs on the RTL only.
+
+On the global routes of run jaslo_cfr-16 at SS, the exception clears all 83
+``clk_div4`` to ``clk_core`` setup endpoints (worst -114.5 ps before, +826.6 ps
+after, on ``u_arbiter/load_select[27]`` to ``u_subcarrier_6``). Hold on these
+paths is unchanged (+11.8 ps at SS, -62.5 ps on 90 endpoints at FF). These
+figures are estimates, because global-route parasitics and the partitions'
+timing models stand in for extracted ones.
 
 ``fec_valid`` and ``mac_valid`` are gated low by the asynchronous clear of their
 domain's reset synchronizer. The timer does not trace a path through a clear

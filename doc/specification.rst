@@ -55,8 +55,17 @@ a buffer on which its generated clock is defined, and by a bypass mux that selec
 to turn a ``clk_div4`` strobe into a single ``clk_core`` cycle.
 
 ``clk_core``, ``clk_div2`` and ``clk_div4`` form one synchronous family, and every path between them
-is timed as a single-cycle path of the faster clock. ``pclk`` is asynchronous to the family. Its
-crossings use two-flop synchronizers with four-phase handshakes, and the two-clock schedule macros.
+is timed. A path between two clocks of the family is a single-cycle path of the faster clock, with
+one exception in ``func``. The arbiter's load registers (``bank_load`` and ``load_select``) change
+only on ``clk_div4`` edges, and they reach the partitions' ``ctx_load_data`` over two ``clk_core``
+cycles. ``ctx_load`` is high only in phase 1, and a partition takes ``ctx_load_data`` only at an
+edge at which ``ctx_load`` is high, so every capture comes two ``clk_core`` edges after the
+``clk_div4`` edge that launched the word. The other crossings can launch one ``clk_core`` cycle
+before the divided edge that samples them. The slot timer's events count in phases 0 to 2, a
+partition's save falls on any phase, and the gearbox packs its word in phases 0 and 2.
+
+``pclk`` is asynchronous to the family. Its crossings use two-flop synchronizers with four-phase
+handshakes, and the two-clock schedule macros.
 
 The block has two modes. In ``func`` all clocks run as above. In ``shift``, ``scan_mode`` and
 ``scan_enable`` are high, ``clk_core`` and ``pclk`` run at 100 MHz from their ports, and the divided
