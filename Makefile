@@ -39,7 +39,8 @@ early-jaslo_cfr-netlist: synth-jaslo_cfr abstract-cfr_subcarrier
 # core: the flow (the partition to its views, then the top's synthesis and
 # placement with its floorplan check), each level's function checks, and two
 # small groups on the last core. The top's Yosys run reads no partition view,
-# so it runs beside the partition's flow. The early sign-off runs and the
+# so it runs beside the partition's flow, and so does the bench with the
+# assertions behind the context loads' multicycle paths. The early sign-off runs and the
 # partition's floorplan check start as soon as their data stand, beside the
 # flow, which is the longest group.
 .PHONY: check
@@ -50,7 +51,7 @@ check:
 	    "top-function:$(CHECK_TOP_FUNCTION_CPUS):FUNCTION_CORES=$(CHECK_TOP_FUNCTION_THREADS) function-jaslo_cfr" \
 	    "partition-function:$(CHECK_PARTITION_FUNCTION_CPUS):FUNCTION_CORES=$(CHECK_PARTITION_FUNCTION_THREADS) function-cfr_subcarrier" \
 	    "partition-early:$(CHECK_SIDE_CPUS):early-cfr_subcarrier@globalplace-cfr_subcarrier check-floorplan-cfr_subcarrier" \
-	    "top-netlist:$(CHECK_SIDE_CPUS):yosys-jaslo_cfr early-jaslo_cfr-netlist@synth-jaslo_cfr"
+	    "top-netlist:$(CHECK_SIDE_CPUS):LOAD_PHASE_CORES=1 yosys-jaslo_cfr load-phase-check early-jaslo_cfr-netlist@synth-jaslo_cfr"
 
 CHECK_FLOW ?= globalplace-cfr_subcarrier abstract-cfr_subcarrier synth-jaslo_cfr@yosys-jaslo_cfr \
     check-floorplan-jaslo_cfr
@@ -71,7 +72,7 @@ CHECK_SIDE_CPUS ?= 14
 # Make goes on past a failing target, so that one run shows every miss, and
 # fails at the end.
 SIGNOFF_CORES ?= 6
-OWN_CHECKS := four-state scan-check flat-timing clock-check eq-reference slvt-share utilization
+OWN_CHECKS := four-state load-phase-check scan-check flat-timing clock-check eq-reference slvt-share utilization
 
 .PHONY: signoff signoff-cfr_subcarrier signoff-jaslo_cfr own-checks
 signoff:

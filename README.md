@@ -75,6 +75,7 @@ Icarus Verilog and KLayout. `make model` needs Debian's `rumur`, which it instal
 | `make final-cfr_subcarrier`, `make views-cfr_subcarrier` | the partition to GDS, and its LEF and Liberty views, one corner a session |
 | `make place-jaslo_cfr`, `cts-`, `grt-`, `route-`, `final-jaslo_cfr` | the top's flow stage by stage, each from the stage whose inputs changed |
 | `make four-state` | the four-state Icarus run of the top: no control output unknown after reset |
+| `make load-phase-check` | the bench's runs with assertions of the phase rule behind the context loads' multicycle paths (in CI and `make signoff`) |
 | `make scan-check` | a shift simulation through every scan chain of the final netlists |
 | `make flat-timing`, `clock-check`, `eq-reference` | flat timing of the top with all eight partitions, insertion and skew at every flop, and the equalizer paths against a 400 ps reference clock |
 | `make slvt-share`, `make utilization` | SLVT share per level and overall, utilization and channel widths |
