@@ -6,6 +6,7 @@ set ::partition_pin_buffer BUFx12_ASAP7_75t_L
 set ::divider_root_buffer BUFx4_ASAP7_75t_SL
 set ::divider_buffers {u_clock_gen/u_div2_buffer/u_cell u_clock_gen/u_div4_buffer/u_cell}
 set ::clock_delay_cell BUFx4_ASAP7_75t_L
+set ::trunk_repeater_cell BUFx12_ASAP7_75t_SL
 set ::clock_goal_cap 500.0         ;# ps at SS, latest goal, 100 ps of skew above the equalizer's 400
 set ::equalizer_goal 400.0         ;# ps at SS, where the equalizer's own flops clock
 set ::equalizer_registers u_eq_port/*
@@ -346,6 +347,316 @@ proc lift_groups {family insertion goal tolerance cell stage_ps} {
             break
         }
     }
+}
+
+# DELAY CHAINS
+# The delay stages that lift_groups put ahead of a group, nearest the
+# registers first. The walk starts at the group's net and steps once over
+# the group's own buffer or gate, and a stage is counted only while its
+# output net clocks nothing else.
+proc delay_chain {net_name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set chain {}
+    set stepped 0
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        if {[string match clock_delay_buffer* [$inst getName]]} {
+            if {[$net getName] ne $net_name && [llength [$net getITerms]] != 2} {
+                break
+            }
+            lappend chain $inst
+        } elseif {$stepped || [llength $chain]} {
+            break
+        }
+        set stepped 1
+        set net [$input getNet]
+    }
+    return $chain
+}
+
+# The net that a group's key names, for a partition the one from its pin
+# buffer.
+proc group_net {key} {
+    if {[regsub {^partition:} $key {} name]} {
+        return ${name}_clock
+    }
+    return $key
+}
+
+# Delay of a chain from the input of its first stage to the output of its
+# last, in ps at the slow corner.
+proc chain_delay {chain} {
+    if {![llength $chain]} {
+        return 0.0
+    }
+    set first [get_pins [[lindex $chain end] getName]/A]
+    set last [get_pins [[lindex $chain 0] getName]/Y]
+    set times {}
+    foreach pin [list $first $last] {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL"} {
+            utl::error FLW 984 "No clock arrival at [get_full_name $pin]."
+        }
+        lappend times [expr {[$path arrival] * 1e12}]
+    }
+    return [expr {[lindex $times 1] - [lindex $times 0]}]
+}
+
+# Takes a stage out of its chain: its loads move to its input net, and the
+# stage and its output net are deleted.
+proc remove_delay_stage {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr ::clock_delay_removed
+}
+
+# Goal and stage delay for balance_groups. Each group's floor is its mean
+# less its whole delay chain, and the goal is the floor that nine groups in
+# ten reach, or the cap where that is later. The stage delay is the mean of
+# the chains' own.
+proc balance_goal {family insertion} {
+    set floors {}
+    set delay 0.0
+    set stages 0
+    dict for {net figures} [leaf_groups $family $insertion] {
+        lassign $figures clock mean entry equalizer
+        set chain [delay_chain [group_net $net]]
+        set chain_ps [chain_delay $chain]
+        set delay [expr {$delay + $chain_ps}]
+        incr stages [llength $chain]
+        if {!$equalizer} {
+            lappend floors [expr {$mean - $chain_ps}]
+        }
+    }
+    set floors [lsort -real $floors]
+    set goal [expr {min([lindex $floors [expr {int(0.9 * [llength $floors])}]], $::clock_goal_cap)}]
+    return [list $goal [expr {$stages ? $delay / $stages : 25.0}]]
+}
+
+# The same chain as delay_pins, built directly in the database. The
+# resizer's insert_buffer stops with EST-0104 while the global router is in
+# incremental mode.
+proc delay_pins_routed {pins stages cell} {
+    set block [ord::get_db_block]
+    set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
+    lassign [[[lindex $iterms 0] getInst] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set name clock_delay_buffer_routed_$::clock_delay_count
+        set source [[lindex $iterms 0] getNet]
+        set net [odb::dbNet_create $block clock_delay_net_routed_$::clock_delay_count]
+        $net setSigType CLOCK
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        place_clock_buffer $name $cell $source $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+        incr ::clock_delay_count
+    }
+}
+
+# BALANCE TO GOAL
+# One round toward goal, the equalizer port registers toward their own
+# 400 ps. A group later than its goal by more than tolerance loses stages
+# of its delay chain, at the chain's own measured delay a stage, and an
+# earlier one gets stages of stage_ps at its entry. Every change is chosen
+# before any is made, while each measurement still sees routed nets.
+proc balance_groups {family insertion goal tolerance cell stage_ps} {
+    set removals {}
+    set lifts {}
+    dict for {net figures} [leaf_groups $family $insertion] {
+        lassign $figures clock mean entry equalizer
+        set delta [expr {($equalizer ? $::equalizer_goal : $goal) - $mean}]
+        if {abs($delta) <= $tolerance} {
+            continue
+        }
+        if {$delta < 0} {
+            set chain [delay_chain [group_net $net]]
+            if {[llength $chain]} {
+                set per_stage [expr {[chain_delay $chain] / [llength $chain]}]
+                set stages [expr {min([llength $chain], int(round(-$delta / $per_stage)))}]
+                if {$stages} {
+                    lappend removals [lrange $chain 0 [expr {$stages - 1}]]
+                }
+            }
+        } else {
+            set stages [expr {int(round($delta / $stage_ps))}]
+            if {$stages > 0} {
+                lappend lifts [list $entry $stages]
+            }
+        }
+    }
+
+    set removed 0
+    foreach chain $removals {
+        foreach inst $chain {
+            remove_delay_stage $inst
+            incr removed
+        }
+    }
+    set added 0
+    foreach lift $lifts {
+        lassign $lift entry stages
+        delay_pins_routed $entry $stages $cell
+        incr added $stages
+    }
+    utl::info FLW 985 [format "%d groups lowered by %d stages, %d lifted by %d stages of %.1f ps toward %.1f ps." \
+        [llength $removals] $removed [llength $lifts] $added $stage_ps $goal]
+    return [expr {$removed + $added}]
+}
+
+# DETOURED TRUNKS
+# Clock nets that feed only buffers and gates, span more than span um and
+# whose latest sink arrives more than limit ps after the driver's output,
+# as {net wire} pairs, at the slow corner.
+proc detoured_trunks {limit span} {
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        if {[half_perimeter $net] < $span} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} {
+                set sinks {}
+                break
+            }
+            lappend sinks $iterm
+        }
+        if {![llength $sinks]} {
+            continue
+        }
+        set start [late_arrival [$net getFirstOutput]]
+        set wire 0.0
+        foreach iterm $sinks {
+            set wire [expr {max($wire, [late_arrival $iterm] - $start)}]
+        }
+        if {$wire > $limit} {
+            lappend found [list $net $wire]
+        }
+    }
+    return $found
+}
+
+# Long sides of a net's guide boxes, in um. A via stack counts a gcell.
+proc guide_length {net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set total 0.0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set total [expr {$total + max([$box dx], [$box dy]) / double($dbu)}]
+    }
+    return $total
+}
+
+proc half_perimeter {net} {
+    set box [$net getTermBBox]
+    return [expr {([$box dx] + [$box dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc late_arrival {iterm} {
+    set pin [get_pins -quiet [pin_name $iterm]]
+    if {$pin eq ""} {
+        set pin [get_pins -quiet [string map {\\ {}} [pin_name $iterm]]]
+    }
+    if {$pin eq ""} {
+        utl::error FLW 990 "No timer pin for [pin_name $iterm]."
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        utl::error FLW 989 "No clock arrival at [pin_name $iterm]."
+    }
+    return [expr {[$path arrival] * 1e12}]
+}
+
+# Moves the far sinks of a trunk, those beyond half its longest reach, to
+# a repeater for each side of the driver that they lie on. Each repeater is
+# placed halfway along the straight line to its sinks' centre.
+proc split_trunk {net cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set reach 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            set reach [expr {max($reach, $distance)}]
+            lappend sinks [list $iterm $x $y $distance]
+        }
+    }
+    set sides {}
+    foreach sink $sinks {
+        lassign $sink iterm x y distance
+        if {$distance > $reach / 2.0} {
+            set dx [expr {$x - $driver_x}]
+            set dy [expr {$y - $driver_y}]
+            set side [expr {abs($dy) >= abs($dx) ? ($dy > 0 ? "north" : "south") : ($dx > 0 ? "east" : "west")}]
+            dict lappend sides $side $sink
+        }
+    }
+    set repeaters 0
+    dict for {side members} $sides {
+        set x [expr {([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members] + $driver_x) / 2.0}]
+        set y [expr {([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members] + $driver_y) / 2.0}]
+        if {abs($x - $driver_x) + abs($y - $driver_y) < 20.0 * $dbu} {
+            continue
+        }
+        set name clkbuf_repeater_$::trunk_repeater_count
+        set output [odb::dbNet_create $block clknet_repeater_$::trunk_repeater_count]
+        $output setSigType CLOCK
+        foreach member $members {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        place_clock_buffer $name $cell $net $output [expr {$x / $dbu}] [expr {$y / $dbu}]
+        incr ::trunk_repeater_count
+        incr repeaters
+    }
+    return $repeaters
+}
+
+# Legalizes the cells of an incremental change and routes it. Overflow
+# stops the flow, since the guides are written next.
+proc route_changes {report} {
+    detailed_placement -max_displacement {130 130}
+    file delete $report
+    global_route -end_incremental -congestion_report_file $report -verbose
+    if {[file exists $report] && [file size $report]} {
+        utl::error FLW 987 "The incremental route left overflow ($report)."
+    }
+    estimate_parasitics -global_routing
 }
 
 # Least, mean and greatest of the groups' means, one clock at a time.

@@ -9,6 +9,15 @@ source $::env(PROJECT_ROOT)/flow/jaslo_cfr/route_prepare.tcl
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
     -congestion_iterations $::global_route_iterations -congestion_report_iter_step 10 -allow_congestion -verbose
+
+# CLOCK BALANCE
+# The tree is balanced on the placement estimate, where the trunks run
+# straight. Routed, they went out over the partitions and back, and the
+# divided clocks' registers spread over 149 and 188 ps at SS (run 16), so
+# the groups are balanced again on the routes. CLOCK_BALANCE=0 skips it.
+if {![info exists ::env(CLOCK_BALANCE)] || $::env(CLOCK_BALANCE)} {
+    source $::env(PROJECT_ROOT)/flow/jaslo_cfr/clock_balance.tcl
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
