@@ -194,8 +194,10 @@ $(TOP_REPORTS)/cts_summary_slow.txt: $(TOP_RESULTS)/4_cts.odb $(TOP_SUMMARY_TCL)
 # GLOBAL ROUTE
 # The strip that the routed partition abstract blocks beyond the placed one,
 # the routing resources and the clock nets' rules (route_prepare.tcl), then the
-# guides (global_route.tcl), with the slow corner alone.
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/jaslo_cfr/route_prepare.tcl flow/jaslo_cfr/global_route.tcl
+# guides with the clock trees balanced again on them (global_route.tcl and
+# clock_balance.tcl), with the slow corner alone.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/jaslo_cfr/route_prepare.tcl flow/jaslo_cfr/global_route.tcl \
+    flow/jaslo_cfr/clock_balance.tcl flow/jaslo_cfr/clock_procs.tcl
 	$(TOP_BACKEND) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 $(TOP_REPORTS)/grt_summary_slow.txt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_SUMMARY_TCL)
