@@ -239,6 +239,30 @@ partition and the first M5 strap of the spine, fed along the rails from one side
 6.6 of the 8.7 mV on VDD and 4.9 of the 8.2 mV on VSS, so these points move with placement. DRC and
 the router's check have not been run on the new grid.
 
+Clock tree
+----------
+
+The clock root sits in the clock zone at mid-height of the spine, beside the dividers. The tree is
+built in three parts by ``clock_prepare.tcl``, the tree builder and ``clock.tcl``:
+
+- The partitions' clock pins get a drive of their own from the root: one buffer at the spine's
+  centre, one at the middle of each half's four pins and one beside each pin. The pins are reached
+  early by the partition's own insertion delay (145 ps at SS in run ``cfr_subcarrier-08``).
+- The two divider flops are clocked at the root, so that the divided trees start about one tree
+  depth earlier and can end level with the ``clk_core`` registers.
+- The SRAMs' clock pins and the forwarding buffers of ``fec_clk`` and ``mac_clk`` are hung on the
+  nearest leaf net of their own domain after the tree, and every large clock gate is cloned down to
+  16 registers within 30 um.
+
+Each leaf net's registers form a group. The groups are balanced twice with chains of delay buffers:
+on the placement estimate after the tree, and again on the global routes (``clock_balance.tcl``).
+There, a clock net that spans more than 100 um and carries more than 50 ps of wire first gets a
+repeater halfway to its far sinks, because the router sends long trunks out over the partitions,
+and then late groups lose stages of their chains and early groups gain some. The goal is the
+arrival that nine groups in ten reach, at most 500 ps at SS. The equalizer's port registers are
+aimed at 400 ps, where the equalizer's flops clock. On run ``jaslo_cfr-18`` the second balance
+brought the ``clk_div2`` and ``clk_div4`` register spreads from 149 and 188 ps to 49 and 100 ps.
+
 Routing layers
 --------------
 

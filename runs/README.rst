@@ -225,3 +225,11 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 0 after the tree
      - not run
      - 40,842 cells, 64.0% of the rows
+   * - ``jaslo_cfr-18``
+     - global route (run 16's tree balanced again on its global routes); detailed routing running
+     - -201.1 (global route)
+     - -12,980
+     - -18.8 SS, -24.5 FF
+     - 0 after the tree and the balance
+     - not run
+     - 41,471 cells, 64.6% of the rows

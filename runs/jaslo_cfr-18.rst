@@ -1,0 +1,85 @@
+jaslo_cfr run 18: clock trees balanced again on the global routes
+=================================================================
+
+Cause
+-----
+
+Run 16 routed globally without overflow, but on its global routes hold missed by 100.6 ps at SS
+and 104.6 ps at FF (1,988 endpoints), and the ``clk_div2`` and ``clk_div4`` register arrivals
+spread over 149 and 188 ps, against 47 and 98 ps on the placement estimate that the tree was
+balanced on (run record ``jaslo_cfr-16``). About ten trunk nets, each driving 130 to 210 um of
+spine from one buffer, were routed out over the partitions and back at 1.5 to 2.5 times their
+length, and the delay buffers that had balanced the groups on the estimate made the late branches
+later still. Shorter trunks at tree time did not keep the arrivals (run 17).
+
+Fix
+---
+
+The global-route stage now balances the trees a second time on the global routes' own parasitics,
+at SS, before the guides are written (``flow/jaslo_cfr/clock_balance.tcl``, called from
+``global_route.tcl``).
+
+- Every clock net that feeds only buffers and gates, spans more than 100 um and has more than
+  50 ps of wire gets a BUFx12 SLVT repeater halfway along the straight line to its far sinks, one
+  for each side of its driver, and the change is routed incrementally.
+- Each register group's floor is its arrival less its chain of delay buffers. The goal is the
+  floor that nine groups in ten reach, capped at 500 ps as in ``clock.tcl``, and the equalizer's
+  port registers and the partition pins keep their own goals.
+- In two rounds, late groups lose stages of their chain and early groups gain stages. Each round
+  is legalized, routed incrementally and measured again, and any overflow stops the stage.
+
+The functional constraints also gained one exception (commit 8b7daf1). The arbiter's
+``bank_load`` and ``load_select`` change only on ``clk_div4`` edges, and a partition takes
+``ctx_load_data`` only with ``ctx_load``, which is high in phase 1 alone, so those paths are timed
+over two ``clk_core`` cycles for setup and on the launch edge for hold. The assertions behind the
+rule run in ``make load-phase-check``.
+
+The run
+-------
+
+Run 18 took run 16's clock-tree database (``4_cts.odb``, run 15's synthesized netlist on the RTL
+of af89089, flow of 562de74) through the global-route stage of dc333eb on 2 threads. Its first
+global route repeated run 16's exactly (1,343,032 um, no overflow after 15 extra iterations). The
+balance step placed 22 trunk repeaters, added 255 delay buffers and removed 58 in 132 s, and every
+incremental route ended without overflow (1,341,920 um). Figures from the stage summaries, one
+corner a session, functional constraints of 616f8c0, global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+     - Run 18
+   * - setup at SS, WNS / TNS (ps), failing endpoints
+     - -235.3 / -23,039, 418
+     - -201.1 / -12,980, 444
+   * - hold at SS, WNS (ps), failing endpoints
+     - -100.6, 545
+     - -18.8, 7
+   * - hold at FF, WNS (ps), failing endpoints
+     - -104.6, 1,988
+     - -24.5, 101
+   * - register arrivals at SS, ``clk_core`` / ``clk_div2`` / ``clk_div4``, mean (ps)
+     - 455.8 / 554.9 / 552.6
+     - 447.8 / 495.7 / 505.6
+   * - the same, least to greatest (ps)
+     - 99.6-614.3 / 470.3-619.3 / 485.9-674.2
+     - 99.6-547.1 / 476.7-525.5 / 468.4-567.8
+   * - partition clock pins at SS (ps)
+     - 416 to 490
+     - 355 to 366
+   * - clock tree cells
+     - 1,360
+     - 1,579
+
+The ``clk_core`` range includes the divider's flops (about 100 ps) and the equalizer's port
+registers, which the tree aims at 400 ps. The other 710 ``clk_core`` registers lie between 482 and
+519 ps. The worst setup endpoints by clock are the ``clk_core`` to ``clk_div4`` crossings into the
+arbiter and the MAC report (``u_context/u_arbiter/reported[4]``, -201.1 ps), the partition drive
+registers (``clk_core``, -85.6 ps) and a gearbox clock gate enable (``clk_div2``, -40.5 ps). Read
+on a copy of the same stage, about 220 failing endpoints are ``eq_sample`` inputs (to -52 ps),
+against 14 in run 16, because the equalizer's registers now clock nearer their 400 ps goal while
+their budget counts from the registers' mean arrival.
+
+Detailed routing was started from these guides although setup at SS is outside the 20 ps that the
+plan asks, to get the top's first clean routed database.
