@@ -119,11 +119,14 @@ set_false_path -hold -from [get_ports presetn]
 # ctx_load strobe. The strobe is high only while div_phase is 1, so that edge
 # comes two clk_core cycles after the clk_div4 edge that launched the word, and
 # the word is not launched again until the next clk_div4 edge.
-set load_launch [get_pins {u_context/u_arbiter/bank_load*/CLK u_context/u_arbiter/load_select*/CLK}]
+# Every path into ctx_load_data starts at the arbiter's bank_load or
+# load_select registers, so the exception names their clock. The flow rebuilds
+# those flops as scan flops after the constraints are read, and a list of their
+# pins would then match nothing.
 set load_capture [get_pins {u_subcarrier_*/ctx_load_data*}]
-set_multicycle_path 2 -setup -end -from $load_launch -to $load_capture
+set_multicycle_path 2 -setup -end -from [get_clocks clk_div4] -to $load_capture
 # Hold is checked against the clk_core edge that coincides with the launch.
-set_multicycle_path 1 -hold -end -from $load_launch -to $load_capture
+set_multicycle_path 1 -hold -end -from [get_clocks clk_div4] -to $load_capture
 
 # PCLK CROSSINGS
 # pclk is asynchronous to the clk_core family. Its crossings are two-flop

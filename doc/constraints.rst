@@ -156,8 +156,7 @@ Exceptions
    * - bypass mux input ``B1`` (``func``) or ``A1`` (``shift``) to ``Y``
      - disabled arc
      - the timer does not cut a mux's unselected input under case analysis
-   * - ``u_context/u_arbiter/bank_load*`` and ``load_select*`` to
-       ``u_subcarrier_*/ctx_load_data``, in ``func``
+   * - ``clk_div4`` to ``u_subcarrier_*/ctx_load_data``, in ``func``
      - multicycle 2 for setup and 1 for hold, both at the ``clk_core`` end
      - the partitions take the word two ``clk_core`` edges after the
        ``clk_div4`` edge that launched it
@@ -176,6 +175,13 @@ the ``clk_core`` edge that coincides with the launch, which is what the timer
 checks without the exception. In reset the divider waits at phase 3 and
 ``ctx_load`` is held low. ``shift`` has no exception, since every domain runs
 on ``clk_core`` there.
+
+The exception is written from the clock ``clk_div4`` rather than from the two
+registers, because the flow rebuilds every flop as a scan flop after reading the
+constraints, and an exception on their old pins would match nothing. The fan-in
+of every ``ctx_load_data`` pin starts at ``bank_load`` (512 registers) and
+``load_select`` (32) alone, read on run jaslo_cfr-18's global-route database, so
+both forms cover the same paths.
 
 Assertions bound into the arbiter and into each partition's burst control
 (``tb/cfr_load_phase_checks.sv``) check this rule. They fail if ``bank_load`` or
