@@ -83,3 +83,44 @@ their budget counts from the registers' mean arrival.
 
 Detailed routing was started from these guides although setup at SS is outside the 20 ps that the
 plan asks, to get the top's first clean routed database.
+
+Detailed routing
+----------------
+
+Detailed routing ran from the balanced guides with the flow's settings on 12 threads (run 16 used
+8, so the two do not repeat each other exactly), beside two 3-thread jobs. From the router's log
+(``Number of violations`` after each iteration)::
+
+   iteration     0       1       2       3      4      5      6      7      8
+   run 16   44,703  22,693  24,233  10,434  6,948  5,796  4,731  4,175  3,588
+   run 18   45,739  25,254  26,382  11,335  8,187  6,584  5,793  5,200  4,750
+
+The first two iterations took 14 and 20 minutes and the later ones 6 to 10. The report after
+iteration 5 places the violations where run 16's were, in the spine between 140 and 280 um of
+height, and most of them (4,480 of 6,584) within 10 um of the spine's west edge, where the west
+column's pins meet the arbiter's rows. The rest lie on the east side of the SRAM column
+(x = 140 to 150 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (iteration 5)
+     - Markers
+   * - end-of-line keep-out
+     - 2,846
+   * - short
+     - 1,776
+   * - metal spacing
+     - 738
+   * - end-of-line spacing
+     - 655
+   * - cut spacing and cut shorts
+     - 569
+
+By layer they are M3 2,371, M2 1,791, M4 954, M5 763, vias 569, and M6 and M7 134.
+
+After the eleventh iteration 2,290 of the 2,564 markers involve nets of the arbiter
+(``u_context/u_arbiter``). Of all the markers, 1,720 lie at x = 110 to 125 um, between the west
+column's pins and the SRAM column, and 840 at x = 140 to 150 um on the other side of the SRAMs,
+nearly all between 160 and 280 um of height, where the arbiter's rows stand beside the clock zone
+and the north SRAM group.

@@ -18,10 +18,14 @@ has not yet routed clean, so its sign-off figures below are still run 09's. Ever
 the top overflowed on M6 beside the spine until run `jaslo_cfr-16` showed that the global router
 halves M6 over the partitions, because their abstract blocks M5. The top's flow now blocks the
 partitions' M5 itself, and the same tree that overflowed by 7,678 tracks in run 15 routes globally
-without overflow. Detailed routing of run 16 went from 44,703 violations after its first iteration
-to 683 after its sixteenth, all in the spine on M2 to M5, and had not finished (run record 16).
-On the global routes setup misses by 235.3 ps at SS and hold by 104.6 ps at FF, mostly from clock trunks and spine buses that the router sends out over the partitions (run
-records 16 and 17). Two RTL faults were found and fixed after the freeze: a resume that a STOP on
+without overflow. The global-route stage now also balances the clock trees a second time on the
+global routes, with repeaters on the trunks that the router sends out over the partitions: on run
+`jaslo_cfr-18` hold went from -104.6 to -24.5 ps at FF and the divided clocks' spreads from 149 and
+188 ps to 49 and 100 ps, while setup at SS is -201.1 ps, worst on the `clk_core` to `clk_div4`
+crossings from the slot timer into the arbiter (estimates on global-route parasitics). Detailed
+routing still does not finish: runs 16 and 18 came down to 683 and 1,837 violations after 16 and 13
+iterations, slowing, nearly all on the arbiter's nets beside the SRAM column at mid-height (run
+records 16 and 18). Two RTL faults were found and fixed after the freeze: a resume that a STOP on
 G+33 should cancel (bench `stop_guard`), and the divided domains' reset at power-up, the cause of
 the gate-level miss. Every miss is listed with its figure in `signoff/pending`.
 
