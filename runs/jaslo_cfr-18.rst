@@ -1,6 +1,12 @@
 jaslo_cfr run 18: clock trees balanced again on the global routes
 =================================================================
 
+.. image:: jaslo_cfr-18.png
+   :width: 320
+
+The global-route database with the detailed router's 2,564 markers after its eleventh iteration
+(red), drawn by ``flow/jaslo_cfr/picture.tcl`` from the router's report.
+
 Cause
 -----
 

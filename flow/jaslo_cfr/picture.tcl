@@ -1,7 +1,8 @@
 # Writes a small PNG of a placed database: partitions, SRAMs, keep-outs,
 # the top's own cells and the pins. Run in openroad with PICTURE_ODB and
 # PICTURE_PNG set. With PICTURE_CONGESTION naming a global route congestion
-# report, the overflowing gcells are drawn in place of the cells.
+# report or a detailed route violation report, its boxes are drawn in place of
+# the cells.
 read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -80,7 +81,8 @@ foreach bterm [$block getBTerms] {
 paint_box $die edge 1
 
 # OVERFLOW
-# One box for each gcell edge that the report lists, whatever its overflow.
+# One box for each gcell edge or violation that the report lists, whatever its
+# size.
 if {$congestion ne ""} {
     set report [open $congestion]
     set boxes 0
@@ -91,7 +93,7 @@ if {$congestion ne ""} {
         }
     }
     close $report
-    utl::info FLW 945 "Drew $boxes overflowing gcells from $congestion."
+    utl::info FLW 945 "Drew $boxes boxes from $congestion."
 }
 
 # PNG
