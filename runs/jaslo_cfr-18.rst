@@ -134,8 +134,7 @@ and the north SRAM group.
 Cell density does not explain the markers. Measured in bins of 5 by 20 um on the global-route
 database, the cells fill 45 to 62% of the strip between the west column and the SRAMs at 160 to 280
 um of height (40 to 51% of a bin's area with the arbiter's cells alone), while bins at the spine's
-ends fill 77 to 94% and carry no
-marker. The markers follow wiring demand instead: that 11 um strip
+ends fill 77 to 94% and carry no marker. The markers follow wiring demand instead: that 11 um strip
 carries the west column's context pins on its west side, the SRAMs' pins on its east side and the
 arbiter's rows between them. Spreading the arbiter's cells is therefore not the next step. The track
 budget of the spine (``doc/floorplan.rst``) and the bank buses' layers are.
