@@ -208,10 +208,23 @@ $(TOP_REPORTS)/grt_summary_slow.txt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_SUMMARY_TC
 # clk_core period, as the global route summary gives it. The first pass to
 # GDS routes however dirty (ROUTE_READY_STRICT=0 only reports the two).
 ROUTE_READY_STRICT ?= 0
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/grt_summary_slow.txt
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/grt_summary_slow.txt
 	ROUTE_READY_STRICT=$(ROUTE_READY_STRICT) flow/jaslo_cfr/route_ready.sh \
 	    $(TOP_WORK)/logs/asap7/jaslo_cfr/base/5_1_grt.log $(TOP_REPORTS)/grt_summary_slow.txt
-	$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_BACKEND) do-5_2_route
+
+# HOLD ECO
+# The routed top's hold misses, read on its extracted parasitics, are taken
+# by swapping cells on their paths to RVT, which leaves every wire in place
+# (eco.tcl). One corner a session: the paths at FF, the swaps at SS, then the
+# check at FF, which places the fillers in place of the stock fill step.
+TOP_ECO = $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/eco.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb flow/jaslo_cfr/eco.tcl
+	$(TOP_ECO) CORNERS=fast ECO_STEP=paths ECO_INPUT=5_2_route.odb RUN_LOG_NAME_STEM=5_3_eco_paths
+	$(TOP_ECO) CORNERS=slow ECO_STEP=swap ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_3_eco.odb RUN_LOG_NAME_STEM=5_3_eco_swap
+	$(TOP_ECO) CORNERS=fast ECO_STEP=fill ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_3_fillcell.odb \
+	    RUN_LOG_NAME_STEM=5_3_eco_fill
+	$(TOP_BACKEND) do-5_route do-5_route.sdc
 
 # FINAL DATABASE AND GDS
 # 6_final.odb, .v, .sdc and .spef come from the final report, and the GDS is
