@@ -226,7 +226,7 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - not run
      - 40,842 cells, 64.0% of the rows
    * - ``jaslo_cfr-18``
-     - global route (run 16's tree balanced again on its global routes); detailed routing running
+     - detailed routing, 900 violations after 19 iterations, unfinished (run 16's tree balanced again on its global routes)
      - -201.1 (global route)
      - -12,980
      - -18.8 SS, -24.5 FF

@@ -101,7 +101,14 @@ Detailed routing ran from the balanced guides with the flow's settings on 12 thr
    run 16   44,703  22,693  24,233  10,434  6,948  5,796  4,731  4,175  3,588
    run 18   45,739  25,254  26,382  11,335  8,187  6,584  5,793  5,200  4,750
 
-The first two iterations took 14 and 20 minutes and the later ones 6 to 10. The report after
+   iteration     9      10     11     12     13     14     15     16     17     18
+   run 16    3,111  2,361  1,693  1,365  1,027    773    683      -      -      -
+   run 18    4,122  2,564  2,116  1,837  1,470  1,179    992    684  1,645    900
+
+The first two iterations took 14 and 20 minutes and the later ones 5 to 10. At the eighteenth
+iteration the count rose again, from 684 to 1,645, and fell to 900 at the nineteenth. The route was
+ended there to free the machine before the session closed, so run 18 has no routed database, GDS or
+sign-off run either. The report after
 iteration 5 places the violations where run 16's were, in the spine between 140 and 280 um of
 height, and most of them (4,480 of 6,584) within 10 um of the spine's west edge, where the west
 column's pins meet the arbiter's rows. The rest lie on the east side of the SRAM column
@@ -139,4 +146,40 @@ carries the west column's context pins on its west side, the SRAMs' pins on its 
 arbiter's rows between them. Spreading the arbiter's cells is therefore not the next step. The track
 budget of the spine (``doc/floorplan.rst``) and the bank buses' layers are.
 
+Hold ECO stage
+--------------
+
+The make rule for ``5_route.odb`` now runs a scripted ECO between the detailed route and the fill
+(``flow/jaslo_cfr/eco.tcl``, one corner a session). It reads the routed database's extracted SPEF
+(written, then read back over the placement estimate, which gives sign-off's figures where timing on
+the extraction in the same session did not), lists the hold misses under the flow's 10 ps margin
+at FF and SS, and swaps LVT and SLVT cells on their paths to RVT where setup at SS keeps 20 ps and
+slew stays under 320 ps. The kit's three Vt libraries differ only in their Vt layers, so no wire
+moves. Delay stages were tried first on a copy of the partition's routed database, but this
+router started on a routed database reroutes the whole design (pin access on every instance and a
+full first iteration), which would cost a full detailed route of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold ECO, one session a corner
+     - Before
+     - After
+   * - run 09's routed database, hold at SS (WNS ps, TNS ns, endpoints)
+     - -170.9, -20.8, 476
+     - -171.4, -13.8, 318
+   * - the same at FF
+     - -176.0, -48.8, 1,279
+     - -176.0, -38.9, 1,045
+   * - run 18's global routes, hold at FF
+     - -24.5, -0.52, 101
+     - -24.5, -0.13, 16
+   * - run 18's global routes, setup at SS (ps)
+     - -201.1
+     - -201.1
+
+It swapped 1,560 cells on run 09's database and 702 on run 18's global routes. The misses that it
+leaves are mostly scan shift paths whose only cell is the launching flop, which need a delay stage
+and so a new route. It has not run on a routed database of the current flow, since neither run 16
+nor run 18 finished detailed routing.
 

@@ -23,8 +23,8 @@ global routes, with repeaters on the trunks that the router sends out over the p
 `jaslo_cfr-18` hold went from -104.6 to -24.5 ps at FF and the divided clocks' spreads from 149 and
 188 ps to 49 and 100 ps, while setup at SS is -201.1 ps, worst on the `clk_core` to `clk_div4`
 crossings from the slot timer into the arbiter (estimates on global-route parasitics). Detailed
-routing still does not finish: runs 16 and 18 came down to 683 and 1,837 violations after 16 and 13
-iterations, slowing, nearly all on the arbiter's nets beside the SRAM column at mid-height (run
+routing still does not finish: runs 16 and 18 came down to 683 and 900 violations after 16 and 19
+iterations, not steadily, nearly all on the arbiter's nets beside the SRAM column at mid-height (run
 records 16 and 18). Two RTL faults were found and fixed after the freeze: a resume that a STOP on
 G+33 should cancel (bench `stop_guard`), and the divided domains' reset at power-up, the cause of
 the gate-level miss. Every miss is listed with its figure in `signoff/pending`.
