@@ -529,7 +529,11 @@ Open points
 - The context buses do not yet route clean at this outline. Run ``jaslo_cfr-09`` left 16,727 tracks
   of overflow after the tree. With the crossbar in row slices, long wires estimated on M4 to M7 and
   the new power grid, 6,062 to 6,198 remain (runs 13 and 14), nearly all on M6 at the spine's
-  edges beside the SRAM groups (track budget above).
+  edges beside the SRAM groups (track budget above). Once the top blocks the partitions' M5 itself,
+  global routing ends without overflow (runs 16 and 18), but detailed routing does not finish: after
+  16 to 19 iterations 683 to 900 violations remain, nearly all on the arbiter's nets in the 11 um
+  strip between the west column's pins and the north SRAM group, where the cells fill only 45 to
+  62% of the rows (run record 18).
 - The stack-end strips are kept out since run ``jaslo_cfr-09``, so the top's rows are 10,531 um2
   and the placed top fills 59.1% of them, against 52%. The outline fixed at freeze counted those
   strips as free area.
