@@ -233,3 +233,11 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 0 after the tree and the balance
      - not run
      - 41,471 cells, 64.6% of the rows
+   * - ``jaslo_cfr-19``
+     - global route (the committed flow of 473a85b from synthesis, with the second clock balance)
+     - -190.2 (global route)
+     - -9,679
+     - -28.8 SS, -32.6 FF
+     - 0 after the tree and the balance
+     - not run
+     - 41,122 cells, 64.6% of the rows
