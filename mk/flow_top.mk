@@ -3,9 +3,9 @@
 TOP_CONFIG := $(abspath flow/jaslo_cfr/config.mk)
 TOP_WORK := $(abspath $(BUILD)/flow/jaslo_cfr)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/jaslo_cfr/base
-# The runs in runs/ were made on 8 threads, and detailed routing differs with
-# the thread count.
-TOP_CORES ?= 8
+# Runs 18 and 19 in runs/ were made on 12 threads (earlier ones on 8), and
+# detailed routing differs with the thread count.
+TOP_CORES ?= 12
 
 # DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS, so the
 # whole list is given here.
