@@ -7,6 +7,7 @@ source $::env(PROJECT_ROOT)/flow/jaslo_cfr/route_prepare.tcl
 # The stock stage ends with an incremental route for power recovery, which
 # stops on congestion, so the stage is written here.
 pin_access
+set spine_blocks [block_spine_tracks]
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
     -congestion_iterations $::global_route_iterations -congestion_report_iter_step 10 -allow_congestion -verbose
 
@@ -18,6 +19,22 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
 if {![info exists ::env(CLOCK_BALANCE)] || $::env(CLOCK_BALANCE)} {
     source $::env(PROJECT_ROOT)/flow/jaslo_cfr/clock_balance.tcl
 }
+
+# SLEW AND CAPACITANCE ON THE GLOBAL ROUTES
+# Nets that the placement estimate took for short were routed round the
+# crowded spine: the write-back chain between two row slices reached 54.5 fF
+# and 619 ps of slew behind an AO221x1, which alone cost that crossing about
+# 200 ps (run 19, worst setup path -190.2 ps). They are buffered on the
+# routes' parasitics and routed incrementally.
+if {![info exists ::env(GRT_REPAIR_DESIGN)] || $::env(GRT_REPAIR_DESIGN)} {
+    source $::env(PROJECT_ROOT)/flow/jaslo_cfr/clock_procs.tcl
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design -verbose
+    route_changes $::env(REPORTS_DIR)/congestion_repair.rpt
+}
+free_spine_tracks $spine_blocks
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

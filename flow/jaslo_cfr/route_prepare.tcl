@@ -12,6 +12,63 @@ set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3-M4 0.10
 set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.0
 
+# STRIPS BESIDE THE SRAM COLUMN
+# With the settings above the guides filled M3 and M5 to 88-94% in the strips
+# on both sides of the context SRAMs (run 19), while M7 over the partitions
+# stayed near 55%, and detailed routing stalled at 700 to 900 violations on
+# M2 to M5 there (runs 16 and 18). Narrow obstructions on M3 and M5 in those
+# strips, present for global routing only, send the long vertical lanes up to
+# M7 and leave the strips' tracks to pin access. A region adjustment would be
+# the usual way, but this router wraps the capacity of the SRAMs' blocked
+# edges round to millions of tracks with it.
+proc block_spine_tracks {} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+    set west [$die xMin]
+    set east [$die xMax]
+    foreach inst [insts_of_master $::partition_master] {
+        set box [$inst getBBox]
+        if {[$box xMax] <= $middle} {
+            set west [expr {max($west, [$box xMax])}]
+        } else {
+            set east [expr {min($east, [$box xMin])}]
+        }
+    }
+    set sram_west [$die xMax]
+    set sram_east [$die xMin]
+    set south [$die yMax]
+    set north [$die yMin]
+    foreach inst [insts_of_master $::context_master] {
+        set box [$inst getBBox]
+        set sram_west [expr {min($sram_west, [$box xMin])}]
+        set sram_east [expr {max($sram_east, [$box xMax])}]
+        set south [expr {min($south, [$box yMin])}]
+        set north [expr {max($north, [$box yMax])}]
+    }
+    set pitch [expr {round($::spine_stripe_pitch * $dbu)}]
+    set obstructions {}
+    foreach {layer_name share} $::spine_track_share {
+        set layer [$tech findLayer $layer_name]
+        set width [expr {round($pitch * $share)}]
+        foreach {x0 x1} [list $west $sram_west $sram_east $east] {
+            for {set x [expr {$x0 + ($pitch - $width) / 2}]} {$x + $width <= $x1} {incr x $pitch} {
+                lappend obstructions [odb::dbObstruction_create $block $layer $x $south [expr {$x + $width}] $north]
+            }
+        }
+    }
+    utl::info FLW 990 "Blocked [llength $obstructions] stripes of M3 and M5 in the strips beside the SRAM column ($::spine_track_share) for global routing."
+    return $obstructions
+}
+
+proc free_spine_tracks {obstructions} {
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
 # Extra iterations of rip-up and reroute, which end early once nothing
 # overflows. On run 15's tree with the partitions' M6 counted in full, five
 # left 914 tracks of overflow and ten left 181.

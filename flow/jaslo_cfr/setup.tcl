@@ -30,6 +30,16 @@ set ::pin_keepout 1.08          ;# pin side of every SRAM
 set ::macro_keepout 0.54        ;# other sides, and between stacked SRAMs
 set ::schedule_gap 6.48         ;# logic beside the second schedule macro's pins
 
+# ROUTING
+# Share of M3 and M5 tracks blocked for global routing in the strips beside
+# the context SRAMs, in stripes of this pitch (route_prepare.tcl).
+if {[info exists ::env(SPINE_TRACK_SHARE)]} {
+    set ::spine_track_share $::env(SPINE_TRACK_SHARE)
+} else {
+    set ::spine_track_share {M3 0.3 M5 0.3}
+}
+set ::spine_stripe_pitch 0.19
+
 # Site and row grid of the kit, in um.
 set ::site_width 0.054
 set ::row_height 0.27
