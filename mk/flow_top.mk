@@ -213,16 +213,21 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/grt_summ
 	    $(TOP_WORK)/logs/asap7/jaslo_cfr/base/5_1_grt.log $(TOP_REPORTS)/grt_summary_slow.txt
 	$(TOP_BACKEND) do-5_2_route
 
-# HOLD ECO
-# The routed top's hold misses, read on its extracted parasitics, are taken
-# by swapping cells on their paths to RVT, which leaves every wire in place
-# (eco.tcl). One corner a session: the paths at FF, the swaps at SS, then the
-# check at FF, which places the fillers in place of the stock fill step.
+# HOLD AND SETUP ECO
+# The routed top's hold and setup misses, read on its extracted parasitics,
+# are taken by swapping cells on their paths to another Vt, which leaves
+# every wire in place (eco.tcl). One corner a session: the hold paths and
+# each cell's hold slack at FF, the hold swaps to RVT at SS, the setup swaps
+# to LVT or SLVT at SS, then the check at FF, which takes back setup swaps
+# that cost hold there and places the fillers in place of the stock fill
+# step.
 TOP_ECO = $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/eco.tcl
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb flow/jaslo_cfr/eco.tcl
 	$(TOP_ECO) CORNERS=fast ECO_STEP=paths ECO_INPUT=5_2_route.odb RUN_LOG_NAME_STEM=5_3_eco_paths
 	$(TOP_ECO) CORNERS=slow ECO_STEP=swap ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_3_eco.odb RUN_LOG_NAME_STEM=5_3_eco_swap
-	$(TOP_ECO) CORNERS=fast ECO_STEP=fill ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_3_fillcell.odb \
+	$(TOP_ECO) CORNERS=slow ECO_STEP=setup ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_3_eco_setup.odb \
+	    RUN_LOG_NAME_STEM=5_3_eco_setup
+	$(TOP_ECO) CORNERS=fast ECO_STEP=fill ECO_INPUT=5_3_eco_setup.odb ECO_OUTPUT=5_3_fillcell.odb \
 	    RUN_LOG_NAME_STEM=5_3_eco_fill
 	$(TOP_BACKEND) do-5_route do-5_route.sdc
 
