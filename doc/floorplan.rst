@@ -472,6 +472,68 @@ before any local wiring, so the rest spills onto M7 over the columns through M6.
 beside their rows made it worse: every lane then ran through each row's band, and the slices
 crowded the bank logic beside the SRAMs.
 
+Strips beside the SRAM column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing without overflow was not enough. On the same floorplan the detailed router came down
+to 683 to 900 violations and no further (runs 16 and 18), nearly all of them shorts, spacing and
+end-of-line rules on M2 to M5 in the arbiter strip and the access strip beside the north SRAM group.
+The guides of run 19 show why. The router may fill a gcell edge to its capacity less the layer
+adjustment, and in the two strips it did so on both vertical layers that the cells' pins reach,
+while M7 over the partitions kept half of its tracks:
+
+.. list-table:: Guide usage of run 19 between 220 and 300 um of height, share of each layer's tracks
+   :header-rows: 1
+
+   * - Layer
+     - Arbiter strip
+     - Over the SRAMs
+     - Access strip
+     - Over the west column's spine edge
+   * - M2
+     - 70%
+     - blocked
+     - 65%
+     - blocked
+   * - M3
+     - 94%
+     - blocked
+     - 93%
+     - blocked
+   * - M4
+     - 55%
+     - blocked
+     - 45%
+     - blocked
+   * - M5
+     - 93%
+     - 91%
+     - 92%
+     - blocked
+   * - M6
+     - 60%
+     - 70%
+     - 58%
+     - 61%
+   * - M7
+     - 86%
+     - 70%
+     - 84%
+     - 59%
+
+A strip whose M3 and M5 are full leaves the detailed router no room to reach the pins of the cells
+that stand in it, and those cells (the crossbar's row slices, bank logic and the hold buffers at the
+SRAM pins) are the ones that the violations sat on. The cell rows there are only 45 to 62% full, so
+spreading the cells would not help.
+
+The flow therefore blocks a share of the M3 and M5 tracks in the two strips while it routes
+globally and removes the obstructions before it writes the guides (``block_spine_tracks`` in
+``route_prepare.tcl``). The long lanes then climb to M7 over the columns through M6, and the strips'
+tracks are left to pin access. The obstructions are stripes 0.19 um apart over the height of the
+context SRAMs, whose width sets the share (``spine_track_share`` in ``setup.tcl``). The router's own
+region adjustment would be the usual way to do this, but in this build it takes the reduction from
+gcell edges that an SRAM already blocks and wraps them round to millions of tracks.
+
 Scan
 ----
 

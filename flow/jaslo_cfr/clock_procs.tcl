@@ -648,13 +648,26 @@ proc split_trunk {net cell} {
 }
 
 # Legalizes the cells of an incremental change and routes it. Overflow
-# stops the flow, since the guides are written next.
+# that it adds is reported here, and the stage's last overflow figure is
+# judged before detailed routing (route_ready.sh).
+proc overflow_count {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set handle [open $report]
+    set count [regexp -all {violation type} [read $handle]]
+    close $handle
+    return $count
+}
+
 proc route_changes {report} {
     detailed_placement -max_displacement {130 130}
     file delete $report
-    global_route -end_incremental -congestion_report_file $report -verbose
-    if {[file exists $report] && [file size $report]} {
-        utl::error FLW 987 "The incremental route left overflow ($report)."
+    global_route -end_incremental -congestion_report_file $report -allow_congestion -verbose
+    set first [overflow_count $::env(REPORTS_DIR)/congestion.rpt]
+    set now [overflow_count $report]
+    if {$now > $first} {
+        utl::warn FLW 987 "The incremental route left $now overflowing gcells against $first before ($report)."
     }
     estimate_parasitics -global_routing
 }

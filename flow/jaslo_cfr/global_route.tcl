@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PROJECT_ROOT)/flow/jaslo_cfr/setup.tcl
 source $::env(PROJECT_ROOT)/flow/jaslo_cfr/route_prepare.tcl
+source $::env(PROJECT_ROOT)/flow/jaslo_cfr/clock_procs.tcl
 
 # GUIDES
 # The stock stage ends with an incremental route for power recovery, which
@@ -10,6 +11,20 @@ pin_access
 set spine_blocks [block_spine_tracks]
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
     -congestion_iterations $::global_route_iterations -congestion_report_iter_step 10 -allow_congestion -verbose
+
+# SLEW AND CAPACITANCE ON THE GLOBAL ROUTES
+# Nets that the placement estimate took for short were routed round the
+# crowded spine: the write-back chain between two row slices reached 54.5 fF
+# and 619 ps of slew behind an AO221x1, which alone cost that crossing about
+# 200 ps (run 19, worst setup path -190.2 ps). They are buffered on the
+# routes' parasitics and routed incrementally, ahead of the clock balance:
+# after the balance's incremental routes the parasitics stop with EST-0104.
+if {![info exists ::env(GRT_REPAIR_DESIGN)] || $::env(GRT_REPAIR_DESIGN)} {
+    estimate_parasitics -global_routing
+    repair_design -verbose
+    global_route -start_incremental
+    route_changes $::env(REPORTS_DIR)/congestion_repair.rpt
+}
 
 # CLOCK BALANCE
 # The tree is balanced on the placement estimate, where the trunks run
@@ -20,19 +35,6 @@ if {![info exists ::env(CLOCK_BALANCE)] || $::env(CLOCK_BALANCE)} {
     source $::env(PROJECT_ROOT)/flow/jaslo_cfr/clock_balance.tcl
 }
 
-# SLEW AND CAPACITANCE ON THE GLOBAL ROUTES
-# Nets that the placement estimate took for short were routed round the
-# crowded spine: the write-back chain between two row slices reached 54.5 fF
-# and 619 ps of slew behind an AO221x1, which alone cost that crossing about
-# 200 ps (run 19, worst setup path -190.2 ps). They are buffered on the
-# routes' parasitics and routed incrementally.
-if {![info exists ::env(GRT_REPAIR_DESIGN)] || $::env(GRT_REPAIR_DESIGN)} {
-    source $::env(PROJECT_ROOT)/flow/jaslo_cfr/clock_procs.tcl
-    estimate_parasitics -global_routing
-    global_route -start_incremental
-    repair_design -verbose
-    route_changes $::env(REPORTS_DIR)/congestion_repair.rpt
-}
 free_spine_tracks $spine_blocks
 
 set_propagated_clock [all_clocks]
@@ -40,7 +42,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# No repair on the global routes: on run 16's guides, setup repair at SS took
+# No setup repair on the global routes: on run 16's guides, setup repair at SS took
 # 45 minutes from -202.9 to -191.2 ps with 243 endpoints still failing, and
 # was stopped.
 

@@ -19,7 +19,9 @@ miss() {
 test -s "$log" || { echo "route_ready: no global route log $log"; exit 1; }
 test -s "$summary" || { echo "route_ready: no summary $summary"; exit 1; }
 
-overflow=$(awk '/^Total/ && NF >= 7 {value = $NF} END {print value}' "$log")
+# The incremental routes after the first one report only the nets that they
+# route, so the greatest total of the stage counts.
+overflow=$(awk '/^Total/ && NF >= 7 && (value == "" || $NF + 0 > value + 0) {value = $NF} END {print value}' "$log")
 if [ -z "$overflow" ]; then
     echo "route_ready: no overflow total in $log"
     exit 1

@@ -31,12 +31,13 @@ set ::macro_keepout 0.54        ;# other sides, and between stacked SRAMs
 set ::schedule_gap 6.48         ;# logic beside the second schedule macro's pins
 
 # ROUTING
-# Share of M3 and M5 tracks blocked for global routing in the strips beside
-# the context SRAMs, in stripes of this pitch (route_prepare.tcl).
+# Width of the stripes that block M3 and M5 in the strips beside the context
+# SRAMs for global routing, as a share of their pitch (route_prepare.tcl).
+# With the tracks' spacing, 0.2 and 0.15 take 36% of M3 and 26% of M5 there.
 if {[info exists ::env(SPINE_TRACK_SHARE)]} {
     set ::spine_track_share $::env(SPINE_TRACK_SHARE)
 } else {
-    set ::spine_track_share {M3 0.3 M5 0.3}
+    set ::spine_track_share {M3 0.2 M5 0.15}
 }
 set ::spine_stripe_pitch 0.19
 
