@@ -534,6 +534,14 @@ context SRAMs, whose width sets the share (``spine_track_share`` in ``setup.tcl`
 region adjustment would be the usual way to do this, but in this build it takes the reduction from
 gcell edges that an SRAM already blocks and wraps them round to millions of tracks.
 
+With stripes 0.2 and 0.15 of their pitch wide, which take 36% of M3 and 26% of M5 in the strips,
+the guides in the arbiter strip between 220 and 300 um use about 60% of M3 and 69% of M5. Run 20's
+detailed routing then fell from 40,024 violations after its first iteration to 218 after the tenth
+and 9 after the twentieth, where run 18 still had 900 after nineteen. The first global route takes
+75 minutes instead of 10, because its extra iterations no longer end early, and it leaves a small
+overflow on M6 beside the north SRAM group (99 in its final total). The lanes that climb to M7 are
+longer, and the worst write lane into an SRAM lost about 110 ps of setup on the global routes.
+
 Scan
 ----
 
@@ -588,14 +596,15 @@ Open points
   (the arbiter alone had 16,048), and the partition 45,489 against 24,000. Both drive the outline,
   which is 2.2 times the area of the plan's. It was computed at RTL freeze from the measured parts
   (specification, "RTL freeze and outline") and comes within 0.4% of the die built.
-- The context buses do not yet route clean at this outline. Run ``jaslo_cfr-09`` left 16,727 tracks
-  of overflow after the tree. With the crossbar in row slices, long wires estimated on M4 to M7 and
-  the new power grid, 6,062 to 6,198 remain (runs 13 and 14), nearly all on M6 at the spine's
-  edges beside the SRAM groups (track budget above). Once the top blocks the partitions' M5 itself,
-  global routing ends without overflow (runs 16 and 18), but detailed routing does not finish: after
-  16 to 19 iterations 683 to 900 violations remain, nearly all on the arbiter's nets in the 11 um
-  strip between the west column's pins and the north SRAM group, where the cells fill only 45 to
-  62% of the rows (run record 18).
+- The context buses route nearly clean at this outline only since the strips beside the SRAM
+  column are kept for pin access (section above). Run ``jaslo_cfr-09`` left 16,727 tracks of
+  overflow after the tree. With the crossbar in row slices, long wires estimated on M4 to M7 and the
+  new power grid, 6,062 to 6,198 remained (runs 13 and 14). Once the top blocked the partitions' M5
+  itself, global routing ended without overflow (runs 16 and 18), but detailed routing stalled at
+  683 to 900 violations in the strips. With the stripes, run 20's detailed routing came down to 9
+  violations after 20 iterations, eight of them on M6 beside supply via stacks. The stripes lengthen
+  the lanes that leave the strips, and the ``clk_core`` to ``clk_div4`` write lanes into the SRAMs
+  lost about 110 ps of setup on the global routes (run record 20).
 - The stack-end strips are kept out since run ``jaslo_cfr-09``, so the top's rows are 10,531 um2
   and the placed top fills 59.1% of them, against 52%. The outline fixed at freeze counted those
   strips as free area.

@@ -38,8 +38,10 @@ foreach name $::partition_clock_pins {
 set branch_nets {}
 dict for {half members} $halves {
     set branch_y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    # The buffer and its net need names of their own: Verilog keeps instances
+    # and nets in one name space, and the final netlist of run 20 did not read.
     set net [odb::dbNet_create $block partition_clock_$half]
-    place_clock_buffer partition_clock_$half $::partition_root_buffer $shared $net $spine_x $branch_y
+    place_clock_buffer partition_clock_${half}_buffer $::partition_root_buffer $shared $net $spine_x $branch_y
     foreach member $members {
         dict set branch_nets [lindex $member 0] $net
     }

@@ -15,11 +15,14 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
 # SLEW AND CAPACITANCE ON THE GLOBAL ROUTES
 # Nets that the placement estimate took for short were routed round the
 # crowded spine: the write-back chain between two row slices reached 54.5 fF
-# and 619 ps of slew behind an AO221x1, which alone cost that crossing about
-# 200 ps (run 19, worst setup path -190.2 ps). They are buffered on the
-# routes' parasitics and routed incrementally, ahead of the clock balance:
-# after the balance's incremental routes the parasitics stop with EST-0104.
-if {![info exists ::env(GRT_REPAIR_DESIGN)] || $::env(GRT_REPAIR_DESIGN)} {
+# and 619 ps of slew behind an AO221x1 (run 19). repair_design on the routes
+# takes them, but about half of the cells that it and the balance added
+# (1,151 of 2,331) went into the strips beside the SRAMs, and the detailed
+# route of that database had 103,014 violations at 90% of its first
+# iteration, against 28,071 at that point of run 20's (run record 20).
+# GRT_REPAIR_DESIGN=1 runs it, ahead of the clock balance, since after the
+# balance's incremental routes the parasitics stop with EST-0104.
+if {[info exists ::env(GRT_REPAIR_DESIGN)] && $::env(GRT_REPAIR_DESIGN)} {
     estimate_parasitics -global_routing
     repair_design -verbose
     global_route -start_incremental
