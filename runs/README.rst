@@ -241,3 +241,11 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 0 after the tree and the balance
      - not run
      - 41,122 cells, 64.6% of the rows
+   * - ``jaslo_cfr-20``
+     - GDS (run 19's tree, M3 and M5 stripes in the strips beside the SRAM column for global routing, no repair on the global routes, the ECO stage with setup swaps)
+     - -591.1 (sign-off)
+     - -63,380
+     - -35.0 SS, -41.1 FF
+     - 99 after the first global route, 9 detailed-routing violations after 20 iterations
+     - 2 (M6.S.1) on 203 of 1,014 windows
+     - 41,064 cells, 64.6% of the rows

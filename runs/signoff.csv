@@ -8,23 +8,24 @@ cfr_subcarrier,excepted_endpoints,0
 cfr_subcarrier,exceptions,2
 cfr_subcarrier,hold_slack_ns,0.008516
 cfr_subcarrier,period_ns,0.941176
-cfr_subcarrier,power_mw,21.2595
+cfr_subcarrier,power_mw,21.2598
 cfr_subcarrier,setup_slack_ns,0.016757
 cfr_subcarrier,synth_cells,44037
 cfr_subcarrier,timed_endpoints,9760
 cfr_subcarrier,wire_length_um,149887
 jaslo_cfr,bench_error_latency_cycles,12
 jaslo_cfr,bench_symbols_per_cycle,8
-jaslo_cfr,cell_area_um2,6629.66
+jaslo_cfr,cell_area_um2,6489
 jaslo_cfr,core_area_um2,99583.8
 jaslo_cfr,die_area_um2,99846
-jaslo_cfr,excepted_endpoints,1494
-jaslo_cfr,exceptions,22
-jaslo_cfr,hold_slack_ns,-0.245799
+jaslo_cfr,excepted_endpoints,3530
+jaslo_cfr,exceptions,24
+jaslo_cfr,hold_slack_ns,-0.046347
 jaslo_cfr,max_delays_ns,14.7059
+jaslo_cfr,multicycles,3
 jaslo_cfr,period_ns,0.941176
-jaslo_cfr,power_mw,214.484
-jaslo_cfr,setup_slack_ns,-0.284901
-jaslo_cfr,synth_cells,31747
-jaslo_cfr,timed_endpoints,33369
-jaslo_cfr,wire_length_um,1.1294e+06
+jaslo_cfr,power_mw,213.448
+jaslo_cfr,setup_slack_ns,-0.591135
+jaslo_cfr,synth_cells,31513
+jaslo_cfr,timed_endpoints,33440
+jaslo_cfr,wire_length_um,1.34368e+06

@@ -9,25 +9,22 @@ store in eight SRAMs, a 128-slot schedule in two two-clock SRAMs, the prefetch a
 the gearbox to the FEC, the MAC report and the APB registers. It is built in ASAP7 at 1.0625 GHz with
 on-block 2:1 and 4:1 clocks.
 
-![Top level after routing: two columns of four partitions around the SRAM spine](runs/jaslo_cfr-09.png)
+![Top level after routing: two columns of four partitions around the SRAM spine](runs/jaslo_cfr-20.png)
 
 **Status: milestone 3 (closure of the top) in progress. The block is not signed off.** The
-partition is signed off at the RTL of dd5e9ff: run `cfr_subcarrier-08` ends in `SIGNOFF PASS` with
-26 checks passed. The top reached GDS once (run `jaslo_cfr-09`, full sign-off `SIGNOFF OPEN`) but
-has not yet routed clean, so its sign-off figures below are still run 09's. Every global route of
-the top overflowed on M6 beside the spine until run `jaslo_cfr-16` showed that the global router
-halves M6 over the partitions, because their abstract blocks M5. The top's flow now blocks the
-partitions' M5 itself, and the same tree that overflowed by 7,678 tracks in run 15 routes globally
-without overflow. The global-route stage now also balances the clock trees a second time on the
-global routes, with repeaters on the trunks that the router sends out over the partitions: on run
-`jaslo_cfr-18` hold went from -104.6 to -24.5 ps at FF and the divided clocks' spreads from 149 and
-188 ps to 49 and 100 ps, while setup at SS is -201.1 ps, worst on the `clk_core` to `clk_div4`
-crossings from the slot timer into the arbiter (estimates on global-route parasitics). Detailed
-routing still does not finish: runs 16 and 18 came down to 683 and 900 violations after 16 and 19
-iterations, not steadily, nearly all on the arbiter's nets beside the SRAM column at mid-height (run
-records 16 and 18). Two RTL faults were found and fixed after the freeze: a resume that a STOP on
-G+33 should cancel (bench `stop_guard`), and the divided domains' reset at power-up, the cause of
-the gate-level miss. Every miss is listed with its figure in `signoff/pending`.
+partition is signed off at the RTL of dd5e9ff: run `cfr_subcarrier-08` ends in `SIGNOFF PASS`.
+The top now routes nearly clean. Its detailed routing had stalled at 683 to 900 violations in the
+strips beside the SRAM column (runs 16 and 18), because global routing filled M3 and M5 there to
+93%. The global-route stage now keeps a share of those tracks for pin access, and run
+`jaslo_cfr-20` went to GDS with 9 routing violations, all spacing to supply via stacks. On its
+database (with two clock buffers renamed, a flow fault since fixed) sign-off passes equivalence,
+the netlist and crossing checks, LVS, power, static IR drop (1.09%), the parasitics and gate-level
+simulation of the final netlist from every start (the power-up reset fault fixed at 2cbdab9), and
+the deck finds 2 DRC markers. Open on the top are setup (-591.1 ps at SS on the `clk_core` to
+`clk_div4` write lanes into the SRAMs, which the kept tracks lengthened and which were left
+unrepaired on the global routes), hold (-41.1 ps at FF), slew and capacitance, clock skew and
+slew, the 9 routing violations and the partition abstract's M5 obstructions. Every miss is listed
+with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -41,20 +38,20 @@ rests on the SRAMs' typical-only timing views (derated in the constraints), so t
 | Error latency, `eq_sample` to `eq_error` | at most 12 cycles | 12 | bench `workload` in sign-off |
 | Timing and carrier loop delays | at most 9 cycles each | 8 and 7, bit-exact against the model | every bench run |
 | Partition setup and hold, both modes, SS/TT/FF | no violation | setup +16.8 ps at SS; hold +18.3 SS, +8.5 FF | `cfr_subcarrier-08` sign-off |
-| Top setup and hold, both modes | no violation | placed setup -3.6 ps at SS; routed setup -284.9 ps at SS (589 endpoints); hold -170.9 SS, -176.0 FF, -245.8 in shift at SS | `jaslo_cfr-09` placement and sign-off |
-| Insertion delay at any flop | 595 ps `clk_core`, 714 ps divided | at SS 669.4 ps `clk_core`, 678.0 `clk_div2`, 779.5 `clk_div4` | `make clock-check`, runs `cfr_subcarrier-08` and `jaslo_cfr-09` |
-| Skew per domain, at crossing pairs | 100 ps, 60 ps | at SS 174.8 / 131.9 / 208.9 ps, crossing -234.7 ps | `make clock-check`, same runs |
+| Top setup and hold, both modes | no violation | routed setup -591.1 ps at SS (605 endpoints, `clk_core` to `clk_div4` write lanes), -158.4 ps at FF; hold -35.0 ps at SS, -41.1 ps at FF, -46.3 ps in shift at FF | `jaslo_cfr-20` sign-off |
+| Insertion delay at any flop | 595 ps `clk_core`, 714 ps divided | at SS 557.2 ps `clk_core`, 556.6 `clk_div2`, 596.3 `clk_div4` (passes) | `make clock-check`, runs `cfr_subcarrier-08` and `jaslo_cfr-20` |
+| Skew per domain, at crossing pairs | 100 ps, 60 ps | at SS 152.7 / 46.5 / 140.6 ps, crossing -98.5 ps | `make clock-check`, same runs |
 | Partition utilization | 58% | 60.0% | `make utilization`, `cfr_subcarrier-08` |
-| Top utilization of its free area (die less partitions and SRAMs) | 52% | 49.3% final (65.9% of its rows), 43.2% placed (57.8% of its rows) | `make utilization`, `jaslo_cfr-09`; floorplan check, `jaslo_cfr-14` |
+| Top utilization of its free area (die less partitions and SRAMs) | 52% | 48.3% final (64.6% of its rows), 43.2% placed (57.8% of its rows) | `make utilization`, `jaslo_cfr-20`; floorplan check, `jaslo_cfr-14` |
 | Channels between partitions | at most 12 um | 1.35 um | floorplan |
-| SLVT share | at most 25% of cells | partition 11.6%, top 15.2%, block 11.9% | `make slvt-share`, `cfr_subcarrier-08`, `jaslo_cfr-09` |
+| SLVT share | at most 25% of cells | partition 11.6%, top 21.2%, block 12.5% | `make slvt-share`, `cfr_subcarrier-08`, `jaslo_cfr-20` |
 | Flat timing, all eight partitions | no violation | func setup -371.4 ps at SS, hold -170.9 SS, -176.0 FF | `make flat-timing`, `cfr_subcarrier-08`, `jaslo_cfr-09` |
-| Equalizer paths against a 400 ps reference | no violation | eq_error setup -1.0 ps, eq_sample hold -91.4 ps at SS | `make eq-reference`, `cfr_subcarrier-08`, `jaslo_cfr-09` |
+| Equalizer paths against a 400 ps reference | no violation | eq_error setup -13.5 ps, eq_sample hold -7.8 ps at SS | `make eq-reference`, `cfr_subcarrier-08`, `jaslo_cfr-20` |
 | Scan chains | every chain shifts | 36 of 36 on the final netlists | `make scan-check`, `cfr_subcarrier-08`, `jaslo_cfr-09` |
 | Four-state run | no control output unknown after reset | passes | `make four-state`, RTL of dd5e9ff |
-| Static IR drop | 1% partition, 2% top | partition 0.35%; top 2.25% VSS, 2.22% VDD (supplies at the M9 pins, SRAMs at 2 mW, an estimate); 1.17% and 1.25% with the new grid rebuilt on run 09's routed database (an estimate, not a sign-off run) | `cfr_subcarrier-08`, `jaslo_cfr-09` sign-off |
-| DRC, LVS | no class beyond a stock block's; clean | partition 0 and clean; top 12,980 markers in 22 rules, 611 LVS shorts | `cfr_subcarrier-08`, `jaslo_cfr-09` sign-off |
-| Gate-level simulation | every bench run on both netlists | partition passes; top's final netlist fails 12 of 24 (two of four starts): divided domains unreset at power-up, fixed in the RTL at 2cbdab9, not yet rebuilt | `jaslo_cfr-09` sign-off |
+| Static IR drop | 1% partition, 2% top | partition 0.35%; top 1.09% VSS, 1.06% VDD (supplies at the M9 pins, SRAMs at 2 mW, an estimate) | `cfr_subcarrier-08`, `jaslo_cfr-20` sign-off |
+| DRC, LVS | no class beyond a stock block's; clean | partition 0 and clean; top 2 markers of M6.S.1 on 203 of 1,014 windows, LVS clean | `cfr_subcarrier-08`, `jaslo_cfr-20` sign-off |
+| Gate-level simulation | every bench run on both netlists | both levels pass every run from every start | `cfr_subcarrier-08`, `jaslo_cfr-20` sign-off |
 | Outline | 1.5 times as tall as wide, from the utilizations | computed 258.47 x 387.71 um (100,213 um2); built 258 x 387 um | specification, "RTL freeze and outline" |
 | Coverage, lines and branches | 90% | top 99.5%, 97.0%; partition 100%, 93.7% | sign-off coverage check on the RTL of 4987172, in CI |
 | Mutants caught | sign-off bars | top 28 of 30 (19 of 20 control); partition 29 of 30 (20 of 20) | sign-off mutant check, RTL of 4987172 |
