@@ -225,13 +225,21 @@ proc delay_pins {pins stages cell} {
 # delayed at its entry: the input of the buffer or gate that drives the net
 # where that drives registers alone, else the registers' own pins. Each
 # partition's clock pin is a group of its own, entered at its pin buffer,
-# whose arrival counts the partition's insertion delay. The divider flops
-# stand at the root and are left out.
+# whose arrival counts the partition's insertion delay. So is each SRAM
+# clock pin, entered at the pin itself. Left on its leaf net, an SRAM
+# stayed where the tree builder left that net while the balance lifted the
+# registers beside it (bank 1 at 455.8 ps against 543 ps for clk_div4's
+# registers at SS in run 20), which cost the write lanes that much setup.
+# The divider flops stand at the root and are left out.
 proc leaf_groups {family insertion} {
     set clocks {}
     set times {}
     set members {}
-    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set srams [list $::context_master $::schedule_master]
+    set skip [lsearch -all -inline -not -exact [::clock_arrival::macros] $::context_master]
+    set skip [lsearch -all -inline -not -exact $skip $::schedule_master]
+    set ::sram_clock_iterms {}
+    dict for {clock pins} [::clock_arrival::latencies $skip] {
         if {$clock ni $family} {
             continue
         }
@@ -244,6 +252,10 @@ proc leaf_groups {family insertion} {
                 continue
             }
             set net [[$iterm getNet] getName]
+            if {[[[$iterm getInst] getMaster] getName] in $srams} {
+                set net sram:[pin_name $iterm]
+                dict set ::sram_clock_iterms $net $iterm
+            }
             dict set clocks $net $clock
             dict lappend times $net [expr {[dict get $corners slow] * 1e12}]
             dict lappend members $net $pin
@@ -260,7 +272,11 @@ proc leaf_groups {family insertion} {
                 break
             }
         }
-        dict set groups $name [list $clock $mean [group_entry [dict get $members $name]] $equalizer]
+        set entry [dict get $members $name]
+        if {![string match sram:* $name]} {
+            set entry [group_entry $entry]
+        }
+        dict set groups $name [list $clock $mean $entry $equalizer]
     }
     if {"clk_core" in $family} {
         foreach inst [insts_of_master $::partition_master] {
@@ -286,9 +302,14 @@ proc group_entry {pins} {
     if {![regexp {^(BUF|ICG)} $master]} {
         return $pins
     }
+    # An SRAM on the net is a group of its own, and would be lifted twice.
     foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
         set load_cell [get_cells -of_objects $load]
-        if {[regexp {^(BUF|INV|CKINV|ICG)} [get_property $load_cell ref_name]] && ![string match clkload* [get_name $load_cell]]} {
+        set load_master [get_property $load_cell ref_name]
+        if {[regexp {^(BUF|INV|CKINV|ICG)} $load_master] && ![string match clkload* [get_name $load_cell]]} {
+            return $pins
+        }
+        if {$load_master in [list $::context_master $::schedule_master]} {
             return $pins
         }
     }
@@ -387,10 +408,13 @@ proc delay_chain {net_name} {
 }
 
 # The net that a group's key names, for a partition the one from its pin
-# buffer.
+# buffer and for an SRAM the one on its clock pin.
 proc group_net {key} {
     if {[regsub {^partition:} $key {} name]} {
         return ${name}_clock
+    }
+    if {[string match sram:* $key]} {
+        return [[[dict get $::sram_clock_iterms $key] getNet] getName]
     }
     return $key
 }
