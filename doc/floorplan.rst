@@ -463,7 +463,11 @@ top's flow therefore reads a copy of the abstract without its M5 obstruction
 (``flow/lib/abstract_for_top.tcl``) and blocks the same rectangles at the top before the grid is
 built (``pdn.tcl``). The grid comes out shape for shape as before. On run 15's clock-tree database
 the overflow fell from 7,678 tracks to 914 after five extra iterations and to zero after sixteen
-(run record ``jaslo_cfr-16``).
+(run record ``jaslo_cfr-16``). Sign-off compares the partition master in the final database with
+the abstract itself, so the finish step puts the M5 rectangles back on the master ahead of the final
+report (``partition_master.tcl``) and stops the flow if the master then differs from the abstract in
+any obstruction, pin or size. On the final database of run ``jaslo_cfr-20`` this passed sign-off's LEF comparison,
+and the DEF, netlist and GDS written from it were unchanged.
 
 The overflow left in run 11 is on M6 at the spine's edges beside both SRAM groups, where wires
 step out to M7 over the partitions, and over the north group, where partition 3's context bus

@@ -46,12 +46,14 @@ $(TOP_LIB_COPIES)/%_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	mkdir -p $(@D)
 	sed 's/^library(\(.*\))/library(\1_fast)/' $< > $@
 
-# The partition abstract as the top reads it, without its M5 obstruction.
+# The partition abstract as the top reads it, without its M5 obstruction,
+# which the final database takes back.
+TOP_ABSTRACT_LAYER := M5
 TOP_ABSTRACT_COPY := $(TOP_LIB_COPIES)/cfr_subcarrier.lef
 TOP_FAST_LIBS += $(TOP_ABSTRACT_COPY)
 $(TOP_ABSTRACT_COPY): $(TOP_ABSTRACT) flow/lib/abstract_for_top.tcl $(TOP_VIEW_CHOICE)
 	mkdir -p $(@D)
-	tclsh flow/lib/abstract_for_top.tcl $< $@ M5
+	tclsh flow/lib/abstract_for_top.tcl $< $@ $(TOP_ABSTRACT_LAYER)
 
 # ORFS tracks the hook scripts that it is given, but not the config's
 # values, the settings and procedures that the hooks source or the partition
@@ -232,10 +234,17 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb flow/jaslo_cfr/eco.tcl
 	$(TOP_BACKEND) do-5_route do-5_route.sdc
 
 # FINAL DATABASE AND GDS
-# 6_final.odb, .v, .sdc and .spef come from the final report, and the GDS is
-# streamed from 6_final.def with the partitions' own GDS.
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/jaslo_cfr/final_report.tcl
-	$(TOP_BACKEND) do-finish
+# The stock finish is split to give the partitions' master its M5 obstruction
+# back ahead of the final report (partition_master.tcl), since sign-off
+# compares it with the abstract itself. 6_final.odb, .v, .sdc and .spef then
+# come from the final report, and the GDS is streamed from 6_final.def with the
+# partitions' own GDS.
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/jaslo_cfr/final_report.tcl \
+    flow/jaslo_cfr/partition_master.tcl
+	$(TOP_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/partition_master.tcl RUN_LOG_NAME_STEM=6_1_master \
+	    ABSTRACT_LAYER=$(TOP_ABSTRACT_LAYER)
+	$(TOP_BACKEND) do-6_report elapsed
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	$(TOP_BACKEND) do-gds
