@@ -254,7 +254,11 @@ built in three parts by ``clock_prepare.tcl``, the tree builder and ``clock.tcl`
   nearest leaf net of their own domain after the tree, and every large clock gate is cloned down to
   16 registers within 30 um.
 
-Each leaf net's registers form a group. The groups are balanced twice with chains of delay buffers:
+Each leaf net's registers form a group, and each SRAM clock pin a group of its own, delayed at the
+pin. Counted with its leaf net's registers, an SRAM stayed where the tree left that net while the
+registers beside it were lifted (bank 1 at 455.8 ps against 543 ps for ``clk_div4``'s registers at
+SS in run ``jaslo_cfr-20``), which cost the write lanes that much setup and broke the domain's skew
+and crossing skew. The groups are balanced twice with chains of delay buffers:
 on the placement estimate after the tree, and again on the global routes (``clock_balance.tcl``).
 There, a clock net that spans more than 100 um and carries more than 50 ps of wire first gets a
 repeater halfway to its far sinks, because the router sends long trunks out over the partitions,
@@ -262,6 +266,13 @@ and then late groups lose stages of their chains and early groups gain some. The
 arrival that nine groups in ten reach, at most 500 ps at SS. The equalizer's port registers are
 aimed at 400 ps, where the equalizer's flops clock. On run ``jaslo_cfr-18`` the second balance
 brought the ``clk_div2`` and ``clk_div4`` register spreads from 149 and 188 ps to 49 and 100 ps.
+
+Hold is repaired once more on the global routes after the second balance, at FF and then at SS,
+each in a session of its own and with the setup margins of the tree's repair (``route_hold.tcl``).
+The routed ECO can only swap Vt, and on run ``jaslo_cfr-20`` it left hold at -41.1 ps at FF. On that
+run's global routes the two sessions took hold from -43.6 to -4.3 ps at FF and from -3.3 to +3.9 ps
+at SS with 341 buffers, and setup at SS did not move. These figures rest on global-route
+parasitics and are estimates.
 
 Routing layers
 --------------

@@ -197,10 +197,16 @@ $(TOP_REPORTS)/cts_summary_slow.txt: $(TOP_RESULTS)/4_cts.odb $(TOP_SUMMARY_TCL)
 # The strip that the routed partition abstract blocks beyond the placed one,
 # the routing resources and the clock nets' rules (route_prepare.tcl), then the
 # guides with the clock trees balanced again on them (global_route.tcl and
-# clock_balance.tcl), with the slow corner alone.
+# clock_balance.tcl), with the slow corner alone. Hold is then repaired on the
+# global routes, at FF and at SS in sessions of their own (route_hold.tcl).
+TOP_ROUTE_HOLD = $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/route_hold.tcl
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/jaslo_cfr/route_prepare.tcl flow/jaslo_cfr/global_route.tcl \
-    flow/jaslo_cfr/clock_balance.tcl flow/jaslo_cfr/clock_procs.tcl
+    flow/jaslo_cfr/clock_balance.tcl flow/jaslo_cfr/clock_procs.tcl flow/jaslo_cfr/route_hold.tcl
 	$(TOP_BACKEND) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(TOP_ROUTE_HOLD) CORNERS=fast REPAIR_INPUT=5_1_1_grt.odb REPAIR_OUTPUT=5_1_2_hold_fast.odb \
+	    RUN_LOG_NAME_STEM=5_1_2_hold_fast
+	$(TOP_ROUTE_HOLD) CORNERS=slow REPAIR_INPUT=5_1_2_hold_fast.odb REPAIR_OUTPUT=5_1_grt.odb \
+	    RUN_LOG_NAME_STEM=5_1_3_hold_slow
 
 $(TOP_REPORTS)/grt_summary_slow.txt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_SUMMARY_TCL)
 	$(call TOP_SUMMARY,grt,$<)

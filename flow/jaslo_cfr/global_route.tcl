@@ -49,6 +49,7 @@ report_worst_slack -min -digits 1
 # 45 minutes from -202.9 to -191.2 ps with 243 endpoints still failing, and
 # was stopped.
 
+# The hold sessions (route_hold.tcl) write the stage's 5_1_grt.odb from this one.
 write_guides $::env(RESULTS_DIR)/route.guide
-write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_db $::env(RESULTS_DIR)/5_1_1_grt.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
