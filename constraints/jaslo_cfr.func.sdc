@@ -120,13 +120,16 @@ set_false_path -hold -from [get_ports presetn]
 # comes two clk_core cycles after the clk_div4 edge that launched the word, and
 # the word is not launched again until the next clk_div4 edge.
 # Every path into ctx_load_data starts at the arbiter's bank_load or
-# load_select registers, so the exception names their clock. The flow rebuilds
-# those flops as scan flops after the constraints are read, and a list of their
-# pins would then match nothing.
+# load_select registers, on clk_div4. The flow rebuilds those flops as scan
+# flops after the constraints are read, and a list of their pins would then
+# match nothing.
+# The pins are a -through, since they are endpoints only where a partition is a
+# macro. A -from clk_div4 would leave sign-off's audit finding no path, because
+# OpenSTA lists none for a -from clock with a -through once the design is timed.
 set load_capture [get_pins {u_subcarrier_*/ctx_load_data*}]
-set_multicycle_path 2 -setup -end -from [get_clocks clk_div4] -to $load_capture
+set_multicycle_path 2 -setup -end -through $load_capture -to [get_clocks clk_core]
 # Hold is checked against the clk_core edge that coincides with the launch.
-set_multicycle_path 1 -hold -end -from [get_clocks clk_div4] -to $load_capture
+set_multicycle_path 1 -hold -end -through $load_capture -to [get_clocks clk_core]
 
 # PCLK CROSSINGS
 # pclk is asynchronous to the clk_core family. Its crossings are two-flop

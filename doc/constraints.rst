@@ -156,7 +156,7 @@ Exceptions
    * - bypass mux input ``B1`` (``func``) or ``A1`` (``shift``) to ``Y``
      - disabled arc
      - the timer does not cut a mux's unselected input under case analysis
-   * - ``clk_div4`` to ``u_subcarrier_*/ctx_load_data``, in ``func``
+   * - through ``u_subcarrier_*/ctx_load_data`` to ``clk_core``, in ``func``
      - multicycle 2 for setup and 1 for hold, both at the ``clk_core`` end
      - the partitions take the word two ``clk_core`` edges after the
        ``clk_div4`` edge that launched it
@@ -176,12 +176,30 @@ checks without the exception. In reset the divider waits at phase 3 and
 ``ctx_load`` is held low. ``shift`` has no exception, since every domain runs
 on ``clk_core`` there.
 
-The exception is written from the clock ``clk_div4`` rather than from the two
-registers, because the flow rebuilds every flop as a scan flop after reading the
-constraints, and an exception on their old pins would match nothing. The fan-in
-of every ``ctx_load_data`` pin starts at ``bank_load`` (512 registers) and
-``load_select`` (32) alone, read on run jaslo_cfr-18's global-route database, so
-both forms cover the same paths.
+The exception names neither the two registers nor their clock. The flow
+rebuilds every flop as a scan flop after reading the constraints, so an exception
+on the registers' old pins would match nothing. The fan-in of every
+``ctx_load_data`` pin starts at ``bank_load`` (512 registers) and
+``load_select`` (32) alone, read on run jaslo_cfr-18's global-route database and
+again on run jaslo_cfr-20's final netlist, both flat and with the partitions as
+macros. Every path through the pins is therefore launched by ``clk_div4``, and
+the exception covers the same paths as one written from the registers.
+
+The partition pins are given with ``-through`` and the capture clock with
+``-to``. The flow and sign-off time each partition by its Liberty model, in which
+``ctx_load_data`` is a macro input and the endpoint of these paths. The flat
+check (``make flat-timing``) links the partition's netlist instead, and there the
+same names are hierarchical pins in the middle of the path. A ``-to`` on them
+matches no endpoint in that reading, and OpenSTA drops it with a warning and
+checks the loads in one ``clk_core`` cycle. A ``-through`` matches the same paths
+in both readings. ``clk_core`` is the only clock of the partition's registers,
+so the ``-to`` narrows nothing and states the capture clock.
+
+A ``-from clk_div4`` would narrow nothing either, and it is left out because of
+the timer. OpenSTA applies an exception written with a clock as ``-from`` and a
+``-through``, but once the design has been timed, a path search with the same
+``-from`` and ``-through`` returns nothing. Sign-off's audit then reports that
+the exception matches no path, and fails it.
 
 Assertions bound into the arbiter and into each partition's burst control
 (``tb/cfr_load_phase_checks.sv``) check this rule. They fail if ``bank_load`` or
@@ -197,6 +215,16 @@ after, on ``u_arbiter/load_select[27]`` to ``u_subcarrier_6``). Hold on these
 paths is unchanged (+11.8 ps at SS, -62.5 ps on 90 endpoints at FF). These
 figures are estimates, because global-route parasitics and the partitions'
 timing models stand in for extracted ones.
+
+On run jaslo_cfr-20's final data at SS, the flat check with the pins given as
+``-to`` read ``clk_core`` setup at -372.3 ps on 1,304 endpoints, 872 of them
+behind ``ctx_load_data`` (worst ``u_arbiter/load_select[4]`` into
+``u_subcarrier_1``). With ``-through``, the 2,048 partition registers behind the
+pins have +568.8 ps of setup slack, and ``clk_core`` setup reads -161.7 ps on
+432 endpoints, all from the equalizer inputs and the core reset. Hold on these
+paths stays at +108.6 ps. Sign-off, with the partitions as macros, reads every
+one of the 1,024 pins with the same slack in both forms, at SS +638.8 ps for
+setup and +120.6 ps for hold.
 
 ``fec_valid`` and ``mac_valid`` are gated low by the asynchronous clear of their
 domain's reset synchronizer. The timer does not trace a path through a clear

@@ -45,7 +45,7 @@ rests on the SRAMs' typical-only timing views (derated in the constraints), so t
 | Top utilization of its free area (die less partitions and SRAMs) | 52% | 48.3% final (64.6% of its rows), 43.2% placed (57.8% of its rows) | `make utilization`, `jaslo_cfr-20`; floorplan check, `jaslo_cfr-14` |
 | Channels between partitions | at most 12 um | 1.35 um | floorplan |
 | SLVT share | at most 25% of cells | partition 11.6%, top 21.2%, block 12.5% | `make slvt-share`, `cfr_subcarrier-08`, `jaslo_cfr-20` |
-| Flat timing, all eight partitions | no violation | func setup -372.3 ps at SS (the context loads' multicycle not applied in the flat netlist), -580.0 ps on `clk_div4`; hold -41.1 ps at FF | `make flat-timing`, `cfr_subcarrier-08`, `jaslo_cfr-20` |
+| Flat timing, all eight partitions | no violation | func setup -161.7 ps at SS on `clk_core` (equalizer inputs), -580.0 ps on `clk_div4`; hold -41.1 ps at FF | `make flat-timing`, `cfr_subcarrier-08`, `jaslo_cfr-20` |
 | Equalizer paths against a 400 ps reference | no violation | eq_error setup -13.5 ps, eq_sample hold -7.8 ps at SS | `make eq-reference`, `cfr_subcarrier-08`, `jaslo_cfr-20` |
 | Scan chains | every chain shifts | 36 of 36 on the final netlists | `make scan-check`, `cfr_subcarrier-08`, `jaslo_cfr-20` |
 | Four-state run | no control output unknown after reset | passes | `make four-state`, RTL of dd5e9ff |
