@@ -255,7 +255,9 @@ built in three parts by ``clock_prepare.tcl``, the tree builder and ``clock.tcl`
   16 registers within 30 um.
 
 Each leaf net's registers form a group, and each SRAM clock pin a group of its own, delayed at the
-pin. Counted with its leaf net's registers, an SRAM stayed where the tree left that net while the
+pin. Equalizer port registers that share a leaf net with other registers form a group of their own
+too, entered at their pins: in run ``jaslo_cfr-20`` five such nets lifted 110 port registers to the
+family's goal, about 540 ps at SS, which set both of ``make eq-reference``'s misses. Counted with its leaf net's registers, an SRAM stayed where the tree left that net while the
 registers beside it were lifted (bank 1 at 455.8 ps against 543 ps for ``clk_div4``'s registers at
 SS in run ``jaslo_cfr-20``), which cost the write lanes that much setup and broke the domain's skew
 and crossing skew. The groups are balanced twice with chains of delay buffers:

@@ -255,25 +255,31 @@ proc leaf_groups {family insertion} {
             if {[[[$iterm getInst] getMaster] getName] in $srams} {
                 set net sram:[pin_name $iterm]
                 dict set ::sram_clock_iterms $net $iterm
+            } elseif {[string match $::equalizer_registers [get_full_name $pin]]} {
+                set net equalizer:$net
             }
             dict set clocks $net $clock
             dict lappend times $net [expr {[dict get $corners slow] * 1e12}]
             dict lappend members $net $pin
         }
     }
+
+    # An equalizer port register shares a leaf net with other registers now
+    # and then (5 nets of run 20, 110 port registers lifted to the family's
+    # goal). Both groups of such a net are entered at their own pins.
+    set shared {}
+    foreach name [dict keys $clocks] {
+        if {[regsub {^equalizer:} $name {} net] && [dict exists $clocks $net]} {
+            lappend shared $name $net
+        }
+    }
     set groups {}
     dict for {name clock} $clocks {
         set values [dict get $times $name]
         set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        set equalizer 1
-        foreach pin [dict get $members $name] {
-            if {![string match $::equalizer_registers [get_full_name $pin]]} {
-                set equalizer 0
-                break
-            }
-        }
+        set equalizer [string match equalizer:* $name]
         set entry [dict get $members $name]
-        if {![string match sram:* $name]} {
+        if {![string match sram:* $name] && $name ni $shared} {
             set entry [group_entry $entry]
         }
         dict set groups $name [list $clock $mean $entry $equalizer]
@@ -416,6 +422,7 @@ proc group_net {key} {
     if {[string match sram:* $key]} {
         return [[[dict get $::sram_clock_iterms $key] getNet] getName]
     }
+    regsub {^equalizer:} $key {} key
     return $key
 }
 
