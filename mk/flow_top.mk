@@ -197,12 +197,17 @@ $(TOP_REPORTS)/cts_summary_slow.txt: $(TOP_RESULTS)/4_cts.odb $(TOP_SUMMARY_TCL)
 # The strip that the routed partition abstract blocks beyond the placed one,
 # the routing resources and the clock nets' rules (route_prepare.tcl), then the
 # guides with the clock trees balanced again on them (global_route.tcl and
-# clock_balance.tcl), with the slow corner alone. Hold is then repaired on the
-# global routes, at FF and at SS in sessions of their own (route_hold.tcl).
-TOP_ROUTE_HOLD = $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/route_hold.tcl
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/jaslo_cfr/route_prepare.tcl flow/jaslo_cfr/global_route.tcl \
-    flow/jaslo_cfr/clock_balance.tcl flow/jaslo_cfr/clock_procs.tcl flow/jaslo_cfr/route_hold.tcl
+# clock_balance.tcl), with the slow corner alone. The first route is kept
+# (5_1_0_grt.odb), and the repair and the balance start from it in a session
+# of their own (route_balance.tcl). Hold is then repaired on the global
+# routes, at FF and at SS in sessions of their own (route_hold.tcl).
+$(TOP_RESULTS)/5_1_0_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/jaslo_cfr/route_prepare.tcl flow/jaslo_cfr/global_route.tcl
 	$(TOP_BACKEND) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+TOP_ROUTE_HOLD = $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/route_hold.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_1_0_grt.odb flow/jaslo_cfr/route_balance.tcl \
+    flow/jaslo_cfr/clock_balance.tcl flow/jaslo_cfr/clock_procs.tcl flow/jaslo_cfr/route_hold.tcl
+	$(TOP_BACKEND) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/route_balance.tcl RUN_LOG_NAME_STEM=5_1_1_balance
 	$(TOP_ROUTE_HOLD) CORNERS=fast REPAIR_INPUT=5_1_1_grt.odb REPAIR_OUTPUT=5_1_2_hold_fast.odb \
 	    RUN_LOG_NAME_STEM=5_1_2_hold_fast
 	$(TOP_ROUTE_HOLD) CORNERS=slow REPAIR_INPUT=5_1_2_hold_fast.odb REPAIR_OUTPUT=5_1_grt.odb \

@@ -2,7 +2,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PROJECT_ROOT)/flow/jaslo_cfr/setup.tcl
 source $::env(PROJECT_ROOT)/flow/jaslo_cfr/route_prepare.tcl
-source $::env(PROJECT_ROOT)/flow/jaslo_cfr/clock_procs.tcl
 
 # GUIDES
 # The stock stage ends with an incremental route for power recovery, which
@@ -12,44 +11,10 @@ set spine_blocks [block_spine_tracks]
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
     -congestion_iterations $::global_route_iterations -congestion_report_iter_step 10 -allow_congestion -verbose
 
-# SLEW AND CAPACITANCE ON THE GLOBAL ROUTES
-# Nets that the placement estimate took for short were routed round the
-# crowded spine: the write-back chain between two row slices reached 54.5 fF
-# and 619 ps of slew behind an AO221x1 (run 19). repair_design on the routes
-# takes them, but about half of the cells that it and the balance added
-# (1,151 of 2,331) went into the strips beside the SRAMs, and the detailed
-# route of that database had 103,014 violations at 90% of its first
-# iteration, against 28,071 at that point of run 20's (run record 20).
-# GRT_REPAIR_DESIGN=1 runs it, ahead of the clock balance, since after the
-# balance's incremental routes the parasitics stop with EST-0104.
-if {[info exists ::env(GRT_REPAIR_DESIGN)] && $::env(GRT_REPAIR_DESIGN)} {
-    estimate_parasitics -global_routing
-    repair_design -verbose
-    global_route -start_incremental
-    route_changes $::env(REPORTS_DIR)/congestion_repair.rpt
-}
-
-# CLOCK BALANCE
-# The tree is balanced on the placement estimate, where the trunks run
-# straight. Routed, they went out over the partitions and back, and the
-# divided clocks' registers spread over 149 and 188 ps at SS (run 16), so
-# the groups are balanced again on the routes. CLOCK_BALANCE=0 skips it.
-if {![info exists ::env(CLOCK_BALANCE)] || $::env(CLOCK_BALANCE)} {
-    source $::env(PROJECT_ROOT)/flow/jaslo_cfr/clock_balance.tcl
-}
-
+# The first route takes 75 to 100 minutes, so it is saved before anything
+# else is done on it. The repair and the balance run on it in a session of
+# their own (route_balance.tcl): in this one, repair_design on run 21's routes
+# took 16 minutes for its first 3,000 of 44,211 nets, against about 10
+# minutes for all of them on run 20's routes in a fresh session.
 free_spine_tracks $spine_blocks
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# No setup repair on the global routes: on run 16's guides, setup repair at SS took
-# 45 minutes from -202.9 to -191.2 ps with 243 endpoints still failing, and
-# was stopped.
-
-# The hold sessions (route_hold.tcl) write the stage's 5_1_grt.odb from this one.
-write_guides $::env(RESULTS_DIR)/route.guide
-write_db $::env(RESULTS_DIR)/5_1_1_grt.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
+write_db $::env(RESULTS_DIR)/5_1_0_grt.odb
