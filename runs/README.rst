@@ -249,3 +249,11 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 99 after the first global route, 9 detailed-routing violations after 20 iterations
      - 2 (M6.S.1) on 203 of 1,014 windows
      - 41,064 cells, 64.6% of the rows
+   * - ``jaslo_cfr-21``
+     - first global route, stopped in the repair that followed it (flow of 517f870, SRAM clock pins balanced with their registers, ``GRT_REPAIR_DESIGN=1``)
+     - -67.3 (tree, placement estimate)
+     - -3,725.5 (tree)
+     - -54.1 SS, -40.1 FF (tree)
+     - 118 after the first global route
+     - not routed
+     - 41,319 cells, 64.8% of the rows (tree)
