@@ -276,6 +276,34 @@ run's global routes the two sessions took hold from -43.6 to -4.3 ps at FF and f
 at SS with 341 buffers, and setup at SS did not move. These figures rest on global-route
 parasitics and are estimates.
 
+Latency plan
+~~~~~~~~~~~~
+
+Three checks bound the arrivals together: sign-off's port skew (every port register of a clock
+within 47.1 ps of the mean of the top's own ``clk_core`` registers, at every corner), ``make
+clock-check`` (100 ps of skew in a domain, 60 ps at crossing pairs) and ``make eq-reference`` (the
+equalizer's flops at 400 ps). The mean counts 1,552 registers, 833 of them equalizer port
+registers. We read run ``jaslo_cfr-20``'s final arrivals at SS, TT and FF group by group, and how
+much of each is delay chain:
+
+- The divided trees start late. ``clk_div4`` leaves the scan bypass mux at 251.6 ps at SS, and 83
+  of its groups carry no delay chain at all, yet reach 455.8 to 591.2 ps. The latest branches
+  (leaves 0, 3 and 4, about ten gate clones and the arbiter's load gate) stand 571 to 596 ps.
+- Without their chains, the partitions' registers would clock at 400 to 438 ps, the top's other
+  ``clk_core`` registers at 337 to 398 ps and the equalizer port registers at 373 to 379 ps.
+- The crossing limit ties the ``clk_core`` registers that face the late ``clk_div4`` branches
+  (partitions and slot timer) to at least about 535 ps, and the equalizer's input hold against the
+  400 ps reference keeps the port registers at or below about 452 ps, which is more than 47.1 ps
+  apart once the mean is formed.
+
+So no pair of goals passes all three with this tree. In a model that lands every group exactly on
+its goal with run 20's spread, the best pair (equalizer 455 ps, the rest 535 ps) still misses by
+3.2 ps. Pulling the late ``clk_div4`` branches to 510 ps (placing the gate clones and leaf buffers
+at their registers, stronger leaf drive, or the trunk higher up) leaves room of about 15 ps with
+the equalizer port registers at 420 to 444 ps and the rest near 496 ps at SS. The plan's mean of
+400 ps would need the crossings to give up about 135 ps and can't be built with these divided
+trees. These figures are estimates from one run's arrivals and a model.
+
 Routing layers
 --------------
 
