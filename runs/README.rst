@@ -257,3 +257,11 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 118 after the first global route
      - not routed
      - 41,319 cells, 64.8% of the rows (tree)
+   * - ``jaslo_cfr-22``
+     - detailed routing, stopped after 2 iterations at 120,357 violations (run 20's repaired global routes with the hold sessions)
+     - -299.4 (global route)
+     - -27,205.6
+     - +6.5 SS, -1.9 FF (global route)
+     - 0 added by the repair, the balance and the hold sessions; 139,453 and 120,357 detailed-routing violations after iterations 0 and 1
+     - not routed
+     - 43,839 cells, 68.4% of the rows
