@@ -13,18 +13,27 @@ on-block 2:1 and 4:1 clocks.
 
 **Status: milestone 3 (closure of the top) in progress. The block is not signed off.** The
 partition is signed off at the RTL of dd5e9ff: run `cfr_subcarrier-08` ends in `SIGNOFF PASS`.
-The top now routes nearly clean. Its detailed routing had stalled at 683 to 900 violations in the
-strips beside the SRAM column (runs 16 and 18), because global routing filled M3 and M5 there to
-93%. The global-route stage now keeps a share of those tracks for pin access, and run
-`jaslo_cfr-20` went to GDS with 9 routing violations, all spacing to supply via stacks. On its
-database (with two clock buffers renamed, a flow fault since fixed) sign-off passes equivalence,
-the netlist and crossing checks, LVS, power, static IR drop (1.09%), the parasitics and gate-level
-simulation of the final netlist from every start (the power-up reset fault fixed at 2cbdab9), and
-the deck finds 2 DRC markers. Open on the top are setup (-591.1 ps at SS on the `clk_core` to
-`clk_div4` write lanes into the SRAMs, which the kept tracks lengthened and which were left
-unrepaired on the global routes), hold (-41.1 ps at FF), slew and capacitance, clock skew and
-slew, the 9 routing violations and the partition abstract's M5 obstructions. Every miss is listed
-with its figure in `signoff/pending`.
+The top routes nearly clean: run `jaslo_cfr-20` went to GDS with 9 routing violations, all
+spacing to supply via stacks, and on its database sign-off passes equivalence, the netlist and
+crossing checks, LVS, power, static IR drop (1.09%), the parasitics and gate-level simulation of the
+final netlist from every start; the deck finds 2 DRC markers. Open on the top are setup (-591.1 ps at
+SS on the `clk_core` to `clk_div4` write lanes into the SRAMs, left unrepaired on the global
+routes), hold (-41.1 ps at FF), slew and capacitance, clock skew and slew, port skew, the 9 routing
+violations and the partition abstract's M5 obstructions. Every miss is listed with its figure in
+`signoff/pending`.
+
+Since run 20 the flow balances each SRAM clock pin with its domain's registers (the SRAMs clocked
+about 85 ps early, which cost the write lanes that much setup), gives equalizer port registers on
+shared leaf nets a group of their own (the cause of both `make eq-reference` misses), repairs hold
+on the global routes after the balance (-43.6 to -4.3 ps at FF on run 20's global routes), runs the
+first global route and the balance in separate sessions, and puts the M5 obstructions back on the
+partition master before the final report (sign-off's LEF item passed on run 20's database). The
+context loads' multicycle is written so that flat timing takes it too. Repair of the lanes on the
+global routes took setup to -299.4 ps there, but that database did not detail-route (120,357
+violations after two iterations, run `jaslo_cfr-22`): the buffers need room in the strips beside the
+SRAMs first. The clock goals cannot pass sign-off's port skew, the clock check and the equalizer
+reference together until the latest `clk_div4` branches come in (floorplan note, "Latency plan").
+None of these changes has been routed yet.
 
 ## Targets and results
 
