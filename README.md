@@ -16,7 +16,7 @@ partition is signed off at the RTL of dd5e9ff: run `cfr_subcarrier-08` ends in `
 The top routes nearly clean: run `jaslo_cfr-20` went to GDS with 9 routing violations, all
 spacing to supply via stacks, and on its database sign-off passes equivalence, the netlist and
 crossing checks, LVS, power, static IR drop (1.09%), the parasitics and gate-level simulation of the
-final netlist from every start; the deck finds 2 DRC markers. Open on the top are setup (-591.1 ps at
+final netlist from every start. The deck finds 2 DRC markers. Open on the top are setup (-591.1 ps at
 SS on the `clk_core` to `clk_div4` write lanes into the SRAMs, left unrepaired on the global
 routes), hold (-41.1 ps at FF), slew and capacitance, clock skew and slew, port skew, the 9 routing
 violations and the partition abstract's M5 obstructions. Every miss is listed with its figure in
