@@ -252,7 +252,16 @@ built in three parts by ``clock_prepare.tcl``, the tree builder and ``clock.tcl`
   depth earlier and can end level with the ``clk_core`` registers.
 - The SRAMs' clock pins and the forwarding buffers of ``fec_clk`` and ``mac_clk`` are hung on the
   nearest leaf net of their own domain after the tree, and every large clock gate is cloned down to
-  16 registers within 30 um.
+  8 registers within 20 um. The tree builder clusters at most 16 sinks within 30 um.
+
+Nets that clock registers are routed on the signal layers, mostly M2 and M3, since the router keeps
+the clock layers (M5 to M7) only for nets that drive buffers and gates. With gate clones of 16
+registers within 30 um, leaves of 24 within 50 um and the last stage of a delay chain driving a whole
+group, 257 of 6,504 register clock pins of run ``jaslo_cfr-20`` passed sign-off's 60 ps of clock slew
+at TT (171.3 ps at worst), all on 23 nets of 60 to 150 um. A group delayed at its registers' pins
+therefore gets a BUFx12 at their centre first, and the chain goes ahead of it. On the global routes
+of run ``jaslo_cfr-24`` two pins stand over 60 ps at TT (60.4 ps at worst), against 257 (177.6 ps) in
+run ``jaslo_cfr-23`` without these changes, for about 1,500 more cells.
 
 Each leaf net's registers form a group, and each SRAM clock pin a group of its own, delayed at the
 pin. Equalizer port registers that share a leaf net with other registers form a group of their own

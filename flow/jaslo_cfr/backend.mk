@@ -13,9 +13,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # few registers itself, and the POST_CTS hook balances the groups. The
 # builder's own latency balancing is off: it put 16 delay buffers (400 ps at
 # SS) ahead of every clk_core gate to match its register tree.
+# Leaf clusters of 16 within 30 um: the nets that clock registers are routed
+# on M2 to M4, and leaves of 24 within 50 um reached 95 um (run 20).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -dont_use_dummy_load \
     -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 50 \
+    -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
     -clk_nets "clk_core clk_div2 clk_div4 pclk"
 export PRE_CTS_TCL = $(TOP_DIR)/clock_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -56,9 +56,11 @@ foreach inst [divider_flops] {
 # CLOCK GATE CLONES
 # The gearbox, MAC report and arbiter gates each clock 128 to 460 registers
 # spread over the whole spine, and their trees reached 130 to 250 ps more
-# than the free registers of their clock. Every gate is cloned down to 16
-# registers within 30 um and drives them itself, without a tree of its own.
-clone_clock_gates 16 30.0
+# than the free registers of their clock. Every gate is cloned down to 8
+# registers within 20 um and drives them itself, without a tree of its own.
+# With 16 within 30 um the ICGx3 nets were routed to 80 to 100 um, mostly
+# on M2 to M4, and reached 78 to 112 ps of slew at TT (run 20).
+clone_clock_gates 8 20.0
 
 # BYPASS MUXES
 # The muxes stayed as built through placement, since the SDC names their
@@ -70,7 +72,7 @@ foreach name $::clock_muxes {
 # CLOCK GATES AND MUXES IN SLVT
 # The synthesized RVT ICGx1 and AO22x2 took 70 to 90 ps each, with slews of
 # 100 to 170 ps, into the first buffer of their trees. A gate drives up to
-# 16 registers directly, so it is an ICGx3.
+# 8 registers directly, so it is an ICGx3.
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {

@@ -6,6 +6,7 @@ set ::partition_pin_buffer BUFx12_ASAP7_75t_L
 set ::divider_root_buffer BUFx4_ASAP7_75t_SL
 set ::divider_buffers {u_clock_gen/u_div2_buffer/u_cell u_clock_gen/u_div4_buffer/u_cell}
 set ::clock_delay_cell BUFx4_ASAP7_75t_L
+set ::clock_leaf_cell BUFx12_ASAP7_75t_SL
 set ::trunk_repeater_cell BUFx12_ASAP7_75t_SL
 set ::clock_goal_cap 500.0         ;# ps at SS, latest goal, 100 ps of skew above the equalizer's 400
 set ::equalizer_goal 400.0         ;# ps at SS, where the equalizer's own flops clock
@@ -205,16 +206,41 @@ proc clone_clock_gates {max_sinks span} {
 # share one net), at the first pin's place. Detailed placement legalizes
 # them afterwards. The pins are handled as objects, since odb and the timer
 # escape the bus brackets in instance names differently.
+# Registers entered at their own pins first get a tree buffer at their
+# centre, and the chain goes ahead of it. A BUFx4 stage that drove a whole
+# leaf group itself reached 171 ps of slew at TT on the routes (run 20).
 proc delay_pins {pins stages cell} {
     set first [lindex $pins 0]
     lassign [[[sta::sta_to_db_pin $first] getInst] getLocation] x y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {[llength $pins] > 1 && $stages > 0} {
+        lassign [pin_centre [lmap pin $pins {sta::sta_to_db_pin $pin}]] x y
+        insert_buffer -buffer_cell $::clock_leaf_cell -net [get_nets -of_objects $first] -load_pins $pins \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clock_leaf_buffer -net_name clock_leaf_net
+        set driver [get_pins -of_objects [get_nets -of_objects $first] -filter "direction==output"]
+        set pins [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+        set first [lindex $pins 0]
+    }
     for {set stage 0} {$stage < $stages} {incr stage} {
         insert_buffer -buffer_cell $cell -net [get_nets -of_objects $first] -load_pins $pins \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name clock_delay_buffer -net_name clock_delay_net
         incr ::clock_delay_count
     }
+}
+
+# Mean place of some iterms, in database units.
+proc pin_centre {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
 # LEAF GROUPS
@@ -492,6 +518,19 @@ proc delay_pins_routed {pins stages cell} {
     set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
     lassign [[[lindex $iterms 0] getInst] getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
+    if {[llength $iterms] > 1 && $stages > 0} {
+        lassign [pin_centre $iterms] x y
+        set name clock_leaf_buffer_routed_$::clock_delay_count
+        set source [[lindex $iterms 0] getNet]
+        set net [odb::dbNet_create $block clock_leaf_net_routed_$::clock_delay_count]
+        $net setSigType CLOCK
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set leaf [place_clock_buffer $name $::clock_leaf_cell $source $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        set iterms [list [$leaf findITerm A]]
+    }
     for {set stage 0} {$stage < $stages} {incr stage} {
         set name clock_delay_buffer_routed_$::clock_delay_count
         set source [[lindex $iterms 0] getNet]

@@ -78,7 +78,10 @@ set ::global_route_iterations 40
 # The tree is estimated on M5 and balanced on that estimate, so its nets are
 # routed on M5 to M7 only. Left on every layer, the divided trees were routed
 # around the crowded spine on M2 to M4 and arrived up to 147 ps after clk_core
-# on average (run 09), against 7 ps on the estimate.
+# on average (run 09), against 7 ps on the estimate. Note that the router
+# keeps this range only for nets that drive buffers and gates. Nets that
+# clock registers go on the signal layers, mostly M2 and M3, at about twice
+# the resistance of M5, so their span is kept short when the tree is built.
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
 
 # CLOCK NET RULES
