@@ -37,8 +37,15 @@ if {$::env(REPAIR_KIND) eq "setup"} {
 # endpoints (run 09).
 if {$::env(REPAIR_KIND) eq "hold"} {
     keep_clock_generator_nets
+    set data_nets [sram_data_nets]
+    foreach net $data_nets {
+        $net setDoNotTouch 1
+    }
     set setup_margin [expr {$::env(CORNERS) eq "fast" ? 350 : 20}]
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -verbose
+    foreach net $data_nets {
+        $net setDoNotTouch 0
+    }
 } else {
     repair_timing_helper -setup
 }

@@ -19,9 +19,16 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 keep_clock_generator_nets
+set data_nets [sram_data_nets]
+foreach net $data_nets {
+    $net setDoNotTouch 1
+}
 global_route -start_incremental
 set setup_margin [expr {$::env(CORNERS) eq "fast" ? 350 : 20}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -verbose
+foreach net $data_nets {
+    $net setDoNotTouch 0
+}
 global_connect
 route_changes $::env(REPORTS_DIR)/congestion_hold_$::env(CORNERS).rpt
 report_worst_slack -max -digits 1

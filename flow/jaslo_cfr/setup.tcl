@@ -115,6 +115,25 @@ proc signal_wire_rc {} {
     set_wire_rc -signal -layers $::env(SIGNAL_WIRE_LAYERS)
 }
 
+# The nets into the context SRAMs' data inputs are left to the setup side.
+# The write lanes end there, and a hold buffer on such a net delays the lane
+# as well as the short path from the bank's select registers that needed it:
+# with the SRAMs clocked with their registers, the tree's hold repair put
+# HB4xp67 cells on 125 of the 512 data pins, about 220 ps of a lane at SS
+# (run 23). Hold is then repaired further up the short paths, and the nets
+# are freed again after the repair.
+proc sram_data_nets {} {
+    set nets {}
+    foreach inst [insts_of_master $::context_master] {
+        foreach iterm [$inst getITerms] {
+            if {[string match wd_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    return $nets
+}
+
 # The clock generator is placed by hand and fixed, and its internal nets are
 # left to it: hold repair stopped with RSZ-3009 trying to buffer the divider's
 # run history (run 11). Nets that leave it, the scan chain's among them, stay
