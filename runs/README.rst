@@ -265,3 +265,19 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 0 added by the repair, the balance and the hold sessions; 139,453 and 120,357 detailed-routing violations after iterations 0 and 1
      - not routed
      - 43,839 cells, 68.4% of the rows
+   * - ``jaslo_cfr-23``
+     - global route, detailed routing started (flow of 9d63ec8 from run 21's placement: SRAM clock pins and shared-leaf equalizer registers as groups of their own, hold on the global routes, no repair)
+     - -488.0 (global route)
+     - -93,200.2
+     - +10.8 SS, +4.3 FF (global route)
+     - 108 after the first global route
+     - not routed
+     - 42,106 cells, 65.6% of the rows
+   * - ``jaslo_cfr-24``
+     - global route, detailed routing started (run 23 with clock leaves sized for slew, 84a5aeb)
+     - -371.6 (global route)
+     - -66,235.8
+     - +10.2 SS, -14.4 FF (global route)
+     - 0 after the first global route
+     - not routed
+     - 43,645 cells, 67.9% of the rows
