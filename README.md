@@ -33,7 +33,11 @@ global routes took setup to -299.4 ps there, but that database did not detail-ro
 violations after two iterations, run `jaslo_cfr-22`): the buffers need room in the strips beside the
 SRAMs first. The clock goals cannot pass sign-off's port skew, the clock check and the equalizer
 reference together until the latest `clk_div4` branches come in (floorplan note, "Latency plan").
-None of these changes has been routed yet.
+On the global routes of runs `jaslo_cfr-23` and `-24` hold passes at SS and FF, and clock leaves
+sized for slew (`-24`) take the register clock pins over 60 ps at TT from 257 to 2 and end the
+first route without overflow. Hold repair now leaves the SRAM data nets alone, since its delay
+cells there had eaten the SRAMs' later clock on the write lanes (run record 23). None of these
+changes has been routed to the end yet.
 
 ## Targets and results
 
