@@ -266,7 +266,7 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - not routed
      - 43,839 cells, 68.4% of the rows
    * - ``jaslo_cfr-23``
-     - global route, detailed routing started (flow of 9d63ec8 from run 21's placement: SRAM clock pins and shared-leaf equalizer registers as groups of their own, hold on the global routes, no repair)
+     - detailed routing iteration 0, 46,485 violations, stopped (flow of 9d63ec8 from run 21's placement: SRAM clock pins and shared-leaf equalizer registers as groups of their own, hold on the global routes, no repair)
      - -488.0 (global route)
      - -93,200.2
      - +10.8 SS, +4.3 FF (global route)
@@ -274,7 +274,7 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - not routed
      - 42,106 cells, 65.6% of the rows
    * - ``jaslo_cfr-24``
-     - global route, detailed routing started (run 23 with clock leaves sized for slew, 84a5aeb)
+     - detailed routing iteration 0, 51,183 violations, stopped (run 23 with clock leaves sized for slew, 84a5aeb)
      - -371.6 (global route)
      - -66,235.8
      - +10.2 SS, -14.4 FF (global route)

@@ -92,10 +92,11 @@ clock pins over 60 ps, worst 177.6 ps, as run 20's routed figure.
 Detailed route
 --------------
 
-Started on 7 threads with the hold buffers of both sessions in place; see the table in run record
-24 for the first iteration beside run 24's.
+Started on 7 threads with the hold buffers of both sessions in place, and stopped after iteration 0
+at 46,485 violations (run 20: 40,024), in 25 minutes. Run record 24 has the iteration beside run 20's
+and run 24's.
 
 Not run
 -------
 
-Detailed routing to the end, the ECO, GDS and sign-off.
+Detailed routing after iteration 0, the ECO, GDS and sign-off.

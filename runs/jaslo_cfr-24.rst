@@ -98,10 +98,27 @@ Both runs were routed side by side on 7 threads each, to compare how detailed ro
      - 11,608
      - 15,273
      - 17,158
+   * - 60%
+     - 18,670
+     - 23,336
+     - 27,217
+   * - 80%
+     - 28,071
+     - 33,584
+     - 38,255
+   * - end of iteration 0
+     - 40,024 (13 min)
+     - 46,485 (25 min)
+     - 51,183 (26 min)
+
+Both routes were stopped there, to end the session's runs. Against run 20, the first iteration has
+16% more violations in run 23 and 28% more in run 24, spread over M2 to M5 (run 24: 3,735 shorts on
+M3 against 1,527 in run 20 and 2,475 in run 23), far from run 22's 139,453. Run 20 came down to 9
+from its 40,024, so both should route. Run 24's extra cells show mainly as M2 and M3 pin access.
 
 Not run
 -------
 
-Detailed routing to the end, the ECO, GDS and sign-off. The change is taken into the flow for its
+Detailed routing after iteration 0, the ECO, GDS and sign-off. The change is taken into the flow for its
 clock slew on the global routes and its clean first route. Its cost in cells and in ``pclk``'s
 depth is to be weighed on a routed run.
