@@ -114,7 +114,8 @@ Both runs were routed side by side on 7 threads each, to compare how detailed ro
 Both routes were stopped there, to end the session's runs. Against run 20, the first iteration has
 16% more violations in run 23 and 28% more in run 24, spread over M2 to M5 (run 24: 3,735 shorts on
 M3 against 1,527 in run 20 and 2,475 in run 23), far from run 22's 139,453. Run 20 came down to 9
-from its 40,024, so both should route. Run 24's extra cells show mainly as M2 and M3 pin access.
+from its 40,024. Whether these two do the same was not shown. Run 24's extra cells show mainly as
+M2 and M3 pin access.
 
 Not run
 -------
