@@ -197,12 +197,26 @@ $(TOP_REPORTS)/cts_summary_slow.txt: $(TOP_RESULTS)/4_cts.odb $(TOP_SUMMARY_TCL)
 # The strip that the routed partition abstract blocks beyond the placed one,
 # the routing resources and the clock nets' rules (route_prepare.tcl), then the
 # guides with the clock trees balanced again on them (global_route.tcl and
-# clock_balance.tcl), with the slow corner alone. The first route is kept
-# (5_1_0_grt.odb), and the repair and the balance start from it in a session
-# of their own (route_balance.tcl). Hold is then repaired on the global
-# routes, at FF and at SS in sessions of their own (route_hold.tcl).
-$(TOP_RESULTS)/5_1_0_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/jaslo_cfr/route_prepare.tcl flow/jaslo_cfr/global_route.tcl
-	$(TOP_BACKEND) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+# clock_balance.tcl), with the slow corner alone. The first route
+# (5_1_0_first_grt.odb) serves only the repair of slew, capacitance and setup
+# on its parasitics (route_repair.tcl), and the repaired database is routed
+# again from the start (5_1_0_grt.odb). The balance starts from that route in
+# a session of its own (route_balance.tcl). Hold is then repaired on the
+# global routes, at FF and at SS in sessions of their own (route_hold.tcl).
+TOP_GLOBAL_ROUTE = $(TOP_BACKEND) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/global_route.tcl
+$(TOP_RESULTS)/5_1_0_first_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/jaslo_cfr/route_prepare.tcl \
+    flow/jaslo_cfr/global_route.tcl
+	$(TOP_GLOBAL_ROUTE) ROUTE_INPUT=4_cts.odb ROUTE_OUTPUT=5_1_0_first_grt.odb \
+	    ROUTE_REPORT=congestion_first.rpt RUN_LOG_NAME_STEM=5_1_0_first_grt
+
+$(TOP_RESULTS)/4_5_repaired.odb: $(TOP_RESULTS)/5_1_0_first_grt.odb flow/jaslo_cfr/route_repair.tcl
+	$(TOP_BACKEND) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/route_repair.tcl \
+	    RUN_LOG_NAME_STEM=5_1_0_repair
+
+$(TOP_RESULTS)/5_1_0_grt.odb: $(TOP_RESULTS)/4_5_repaired.odb flow/jaslo_cfr/route_prepare.tcl \
+    flow/jaslo_cfr/global_route.tcl
+	$(TOP_GLOBAL_ROUTE) ROUTE_INPUT=4_5_repaired.odb ROUTE_OUTPUT=5_1_0_grt.odb \
+	    ROUTE_REPORT=congestion.rpt RUN_LOG_NAME_STEM=5_1_grt
 
 TOP_ROUTE_HOLD = $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/route_hold.tcl
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_1_0_grt.odb flow/jaslo_cfr/route_balance.tcl \

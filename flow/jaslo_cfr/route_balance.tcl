@@ -4,26 +4,12 @@ source $::env(PROJECT_ROOT)/flow/jaslo_cfr/setup.tcl
 source $::env(PROJECT_ROOT)/flow/jaslo_cfr/route_prepare.tcl
 source $::env(PROJECT_ROOT)/flow/jaslo_cfr/clock_procs.tcl
 
-# The stripes stand again while the repair and the balance route their
-# changes, and come off before the guides are written.
+# The stripes stand again while the balance routes its changes, and come
+# off before the guides are written. Slew, capacitance and setup were
+# repaired on the first route (route_repair.tcl): repair in this session,
+# with only its changes routed incrementally, left detailed routing at
+# 139,453 violations after its first iteration (run 22).
 set spine_blocks [block_spine_tracks]
-
-# SLEW AND CAPACITANCE ON THE GLOBAL ROUTES
-# Nets that the placement estimate took for short were routed round the
-# crowded spine: the write-back chain between two row slices reached 54.5 fF
-# and 619 ps of slew behind an AO221x1 (run 19). repair_design on the routes
-# takes them, but about half of the cells that it and the balance added
-# (1,151 of 2,331) went into the strips beside the SRAMs, and the detailed
-# route of that database had 103,014 violations at 90% of its first
-# iteration, against 28,071 at that point of run 20's (run record 20).
-# GRT_REPAIR_DESIGN=1 runs it, ahead of the clock balance, since after the
-# balance's incremental routes the parasitics stop with EST-0104.
-if {[info exists ::env(GRT_REPAIR_DESIGN)] && $::env(GRT_REPAIR_DESIGN)} {
-    estimate_parasitics -global_routing
-    repair_design -verbose
-    global_route -start_incremental
-    route_changes $::env(REPORTS_DIR)/congestion_repair.rpt
-}
 
 # CLOCK BALANCE
 # The tree is balanced on the placement estimate, where the trunks run

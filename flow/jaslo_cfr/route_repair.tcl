@@ -1,0 +1,38 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_0_first_grt.odb 4_cts.sdc
+source $::env(PROJECT_ROOT)/flow/jaslo_cfr/setup.tcl
+source $::env(PROJECT_ROOT)/flow/jaslo_cfr/clock_procs.tcl
+
+# REPAIR ON THE FIRST ROUTE
+# The router takes the spine's long nets out over the partitions and back, so
+# the write lanes read about twice their estimated wire on the routes and
+# were left unbuffered by the repair on the estimate (run record 25). Here
+# they are repaired on the first route's parasitics, and the stage routes the
+# whole design again afterwards (global_route.tcl on 4_5_repaired.odb). Run
+# 22 had routed only the changed nets of such a repair, and its detailed
+# routing began at 139,453 violations; the fresh route of run 26 began at
+# 54,774.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/jaslo_cfr.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+keep_clock_generator_nets
+repair_design -verbose
+report_worst_slack -max -digits 1
+report_tns -digits 1
+repair_timing -setup -verbose -max_passes 4 -skip_last_gasp
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# LEGAL POSITIONS
+# The routes of many long nets run over the partitions, so the repair puts
+# buffers there, where the top has no rows. They go to the nearest free rows,
+# up to about 90 um away, which still splits those nets.
+detailed_placement -max_displacement {130 130}
+utl::info FLW 958 "Placement violations [check_placement -verbose]."
+global_connect
+
+write_db $::env(RESULTS_DIR)/4_5_repaired.odb
