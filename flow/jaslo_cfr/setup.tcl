@@ -111,22 +111,8 @@ proc partition_slot {index} {
 # M7 in each direction (about 16 ohm/um) in place of the platform's 32, which
 # fits the partition's short nets on M2 and M3. With the platform's figure,
 # repair put 4,973 long-wire buffers (1,061 um2) in the spine (run 10).
-#
-# SIGNAL_WIRE_SCALE multiplies both figures. The global routes lengthen the
-# long nets of the spine against the estimate's Steiner trees, since they go
-# out over the partitions on M6 and M7 and come back: nets over 20 fF on run
-# 24's global routes carry a median 1.67 times the estimated capacitance (nets
-# over 40 fF, 2.43 times; all nets, 1.13), so repair on the estimate leaves
-# the write lanes unbuffered.
 proc signal_wire_rc {} {
     set_wire_rc -signal -layers $::env(SIGNAL_WIRE_LAYERS)
-    if {[info exists ::env(SIGNAL_WIRE_SCALE)] && $::env(SIGNAL_WIRE_SCALE) != 1} {
-        set scene [sta::cmd_scene]
-        set scale $::env(SIGNAL_WIRE_SCALE)
-        set resistance [expr {[sta::resistance_sta_ui [est::wire_signal_resistance $scene]] * 1e-6 * $scale}]
-        set capacitance [expr {[sta::capacitance_sta_ui [est::wire_signal_capacitance $scene]] * 1e-6 * $scale}]
-        set_wire_rc -signal -resistance $resistance -capacitance $capacitance
-    }
 }
 
 # The nets into the context SRAMs' data inputs are left to the setup side.
