@@ -596,6 +596,28 @@ and 9 after the twentieth, where run 18 still had 900 after nineteen. The first 
 overflow on M6 beside the north SRAM group (99 in its final total). The lanes that climb to M7 are
 longer, and the worst write lane into an SRAM lost about 110 ps of setup on the global routes.
 
+Repair on the first route
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router takes many of the spine's long nets out over the partitions on M6 and M7 and back, so on
+the global routes they carry far more wire than the placement estimate gives them: on run
+``jaslo_cfr-24``, nets over 20 fF read a median of 1.67 times their estimated capacitance and nets
+over 40 fF 2.43 times. The repair on the estimate therefore leaves the write lanes unbuffered, with
+up to 750 ps of slew on a hop between two row slices. A uniform scale on the estimate (run 25)
+doubled the buffers of the whole spine and did not route.
+
+The flow therefore routes twice. The first route serves only a repair of slew, capacitance and
+setup on its parasitics (``route_repair.tcl``), and the repaired database is routed again from the
+start, so that the stripes and the router plan every net with the new buffers in place. The second
+route costs another 75 to 100 minutes. When only the repair's changes were routed, incrementally,
+the detailed router began at 139,453 violations (run 22). With the fresh route it began at 54,774
+(run 26), against 51,183 without any repair (run 24).
+
+Many of the repair's buffers land over the partitions, where their nets run and the top has no
+rows. The flow moves them to the nearest rows, up to about 90 um away, which still splits those nets
+at the edges of the columns. In run 26 they were taken out instead, and the lanes they had split were
+again the worst paths.
+
 Scan
 ----
 

@@ -3,8 +3,9 @@ jaslo_cfr run 25: repair on a lengthened wire estimate does not route
 
 Run 25 is the flow of 4029aec from synthesis with ``SIGNAL_WIRE_SCALE=1.7``, an option of that
 commit that multiplied the resistance and capacitance per micron that the top's placement, tree and
-repair stages estimate for signal wires. The aim was to have the write lanes buffered ahead of routing, where the placer
-still finds room for the buffers, rather than by a repair on the global routes (run 22).
+repair stages estimate for signal wires. The aim was to have the write lanes buffered ahead of
+routing, where the placer still finds room for the buffers, rather than by a repair on the global
+routes (run 22).
 
 The cause
 ---------
