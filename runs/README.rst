@@ -281,3 +281,19 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 0 after the first global route
      - not routed
      - 43,645 cells, 67.9% of the rows
+   * - ``jaslo_cfr-25``
+     - first global route, stopped after 21 iterations (flow of 4029aec from synthesis, signal wire estimate scaled by 1.7)
+     - -1,045.6 (tree, scaled estimate)
+     - -117,223.1 (tree)
+     - -29.8 SS, -34.5 FF (tree)
+     - 4,320 gcells (7,044 tracks) after 20 iterations of the first global route
+     - not routed
+     - 47,488 cells, 79.4% of the rows (tree)
+   * - ``jaslo_cfr-26``
+     - detailed routing iteration 3, 5,378 violations, stopped (run 24's first global route repaired on its parasitics, routed afresh)
+     - -264.1 (global route)
+     - -16,507.5
+     - +9.3 SS, -14.7 FF (global route)
+     - 0 after the second global route; 54,774 and 5,378 detailed-routing violations after iterations 0 and 3
+     - not routed
+     - 44,325 cells, 69.0% of the rows

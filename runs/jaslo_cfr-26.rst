@@ -1,6 +1,11 @@
 jaslo_cfr run 26: repair on the first global route, then a fresh route
 ======================================================================
 
+.. image:: jaslo_cfr-26.png
+   :width: 320
+
+The top after four iterations of detailed routing (``5_2_route.odb``).
+
 Run 26 starts from run 24's first global route (``5_1_0_grt.odb``, the flow of 84a5aeb). Run 22 had
 repaired run 20's global routes and routed only the changed nets again, and its detailed routing
 stood at 139,453 violations after the first iteration. Here the repaired and legalized database
@@ -44,6 +49,9 @@ Global routes
    * - hold at SS, FF
      - +10.2, -14.4 ps
      - +9.3, -14.7 ps (56 endpoints, equalizer inputs)
+   * - pins over the slew and capacitance limits at SS
+     - 3,225, 97
+     - 1,808, 17
    * - cells, share of the rows
      - 43,645, 67.9%
      - 44,325, 69.0%
@@ -112,5 +120,12 @@ Conclusion
 ----------
 
 Repair on the global routes followed by a fresh route keeps the route clean and the first detailed
-iteration near run 24's, and takes a third of the setup miss away. What it leaves is the lanes that
-the router sends over the partitions, whose buffers have no rows under them.
+iteration near run 24's, and takes a third of the setup miss away. The flow now does this
+(04bc150), with the buffers over the partitions moved to the nearest rows instead of taken out (run
+27). What it leaves is the lanes that the router sends over the partitions, whose buffers have no
+rows under them.
+
+If those lanes cannot be buffered, the step left is in the architecture: the arbiter would write
+back or forward a saved word one ``clk_div4`` cycle after the cycle that holds the save, with a
+multicycle path through the ``ctx_save_data`` pins. That shortens the forwarding window from five
+``clk_div4`` cycles to four, so it needs the review, the cycle model and the specification first.
