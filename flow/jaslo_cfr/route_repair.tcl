@@ -20,6 +20,10 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 
 keep_clock_generator_nets
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+}
 repair_design -verbose
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -27,11 +31,43 @@ repair_timing -setup -verbose -max_passes 4 -skip_last_gasp
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
-# LEGAL POSITIONS
+# BUFFERS OVER THE PARTITIONS
 # The routes of many long nets run over the partitions, so the repair puts
-# buffers there, where the top has no rows. They go to the nearest free rows,
-# up to about 90 um away, which still splits those nets.
-detailed_placement -max_displacement {130 130}
+# buffers there, where the top has no rows. Taken out again, the next route
+# had no overflow (run 26). Moved to the nearest rows instead, on a database
+# repaired twice, it left 219 tracks (run 27). The nets that they would have
+# split stay unbuffered, and the worst write lanes are among them.
+set partitions [lmap inst [insts_of_master $::partition_master] {$inst getBBox}]
+set removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set over 0
+    foreach box $partitions {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+            set over 1
+        }
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {!$over || [llength [$output getBTerms]] > 0} {
+        continue
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+}
+utl::info FLW 959 "Took out $removed repair buffers that stood over the partitions."
+
+detailed_placement
 utl::info FLW 958 "Placement violations [check_placement -verbose]."
 global_connect
 
