@@ -614,9 +614,11 @@ the detailed router began at 139,453 violations (run 22). With the fresh route i
 (run 26), against 51,183 without any repair (run 24).
 
 Many of the repair's buffers land over the partitions, where their nets run and the top has no
-rows. The flow moves them to the nearest rows, up to about 90 um away, which still splits those nets
-at the edges of the columns. In run 26 they were taken out instead, and the lanes they had split were
-again the worst paths.
+rows, 1,287 of 1,899 in run 26. The flow takes them out again, and the second route then ended
+without overflow. Moved to the nearest rows instead, up to 88 um away, they left 219 tracks of
+overflow, 181 of them on M6 (run 27, on a database repaired a second time). The nets that they would
+have split stay unbuffered, and the worst write lanes are among them: setup at SS on run 26's global
+routes is -264.1 ps, against -371.6 ps without the repair.
 
 Scan
 ----

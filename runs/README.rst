@@ -297,3 +297,11 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 0 after the second global route; 54,774 and 5,378 detailed-routing violations after iterations 0 and 3
      - not routed
      - 44,325 cells, 69.0% of the rows
+   * - ``jaslo_cfr-27``
+     - second global route with overflow, the clock balance stopped (run 26's global routes repaired again, buffers over the partitions moved to the nearest rows)
+     - -86.0 (repair session, not routed)
+     - -2,402.2 (repair session)
+     - not run
+     - 219 tracks after the fresh global route (181 on M6)
+     - not routed
+     - not recorded

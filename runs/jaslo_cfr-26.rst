@@ -121,8 +121,8 @@ Conclusion
 
 Repair on the global routes followed by a fresh route keeps the route clean and the first detailed
 iteration near run 24's, and takes a third of the setup miss away. The flow now does this
-(04bc150), with the buffers over the partitions moved to the nearest rows instead of taken out (run
-27). What it leaves is the lanes that the router sends over the partitions, whose buffers have no
+(04bc150 and 3248a96, ``route_repair.tcl``), with the buffers over the partitions taken out as here,
+since moving them to the nearest rows left overflow (run 27). What it leaves is the lanes that the router sends over the partitions, whose buffers have no
 rows under them.
 
 If those lanes cannot be buffered, the step left is in the architecture: the arbiter would write

@@ -39,6 +39,18 @@ first route without overflow. Hold repair now leaves the SRAM data nets alone, s
 cells there had eaten the SRAMs' later clock on the write lanes (run record 23). None of these
 changes has been routed to the end yet.
 
+The write lanes are the largest miss. The router takes the spine's long nets out over the
+partitions and back, so they read about twice their estimated wire on the routes and the repair on
+the estimate leaves them unbuffered. Scaling the estimate to match buffered the whole spine and did
+not route (run `jaslo_cfr-25`). The flow now routes globally twice: slew, capacitance and setup are
+repaired on the first route's parasitics and the top is routed again from the start. On run 24's
+first route that took setup at SS on the global routes from -371.6 to -264.1 ps without overflow,
+and detailed routing fell from 54,774 to 5,378 violations in four iterations, about twice run 20's
+counts at each step (run `jaslo_cfr-26`). Repair buffers that land over the partitions, where those nets run, are taken
+out again, since moved to the nearest rows they left 219 tracks of overflow (run `jaslo_cfr-27`), so
+the lanes that they would have split remain the worst paths. Neither run has been routed to the
+end.
+
 ## Targets and results
 
 Figures name the run that made them; run records are in `runs/`, sign-off figures in
@@ -84,7 +96,7 @@ Icarus Verilog and KLayout. `make model` needs Debian's `rumur`, which it instal
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command (CI): `signoff` lock, design, bench, coverage and mutant checks on both levels, the partition's flow through global placement with `signoff run --early` and its estimated views, the top's synthesis with its early check, and the top's placement with the floorplan check; 21 min 5 s on a clean clone of 665b941 with the machine's 15 cores |
+| `make check` | the test command (CI): `signoff` lock, design, bench, coverage and mutant checks on both levels, the partition's flow through global placement with `signoff run --early` and its estimated views, the top's synthesis with its early check, and the top's placement with the floorplan check; 21 min 0 s on a clean clone of 744b48d with the machine's 15 cores |
 | `make signoff` | both levels from RTL to GDS, the top laid out on the routed partition's views (`TOP_VIEWS=routed`), `signoff` on the partition and then the top, and the project's own checks below; hours, outside CI |
 | `make final-cfr_subcarrier`, `make views-cfr_subcarrier` | the partition to GDS, and its LEF and Liberty views, one corner a session |
 | `make place-jaslo_cfr`, `cts-`, `grt-`, `route-`, `final-jaslo_cfr` | the top's flow stage by stage, each from the stage whose inputs changed |
