@@ -67,7 +67,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 959 "Took out $removed repair buffers that stood over the partitions."
 
-detailed_placement
+# A few other repair buffers stand off the rows, beyond the legalizer's
+# default reach (3 on run 26's routes).
+detailed_placement -max_displacement {130 130}
 utl::info FLW 958 "Placement violations [check_placement -verbose]."
 global_connect
 
