@@ -114,7 +114,10 @@ Detailed route
 The fresh route takes the repair's cells without the blow-up of run 22: shorts on M3 are 4,559
 against 20,243 there, and the count falls as run 20's did, about twice as high. The route was
 stopped after the fourth iteration (``DETAILED_ROUTE_END_ITERATION=3``), as planned, to leave the
-machine to run 27.
+machine to run 27. Continued afterwards from that database on 7 threads, whose first check counts
+5,326 violations, the router's iterations read 5,326, 5,326, 3,908, 2,240, 1,723, 1,485, 1,288
+and 1,020 in the first hour. The route was still running when this record was written, with the
+ECO, finish and GDS to follow it; their figures are not recorded here.
 
 Conclusion
 ----------
