@@ -201,7 +201,8 @@ $(TOP_REPORTS)/cts_summary_slow.txt: $(TOP_RESULTS)/4_cts.odb $(TOP_SUMMARY_TCL)
 # (5_1_0_first_grt.odb) serves only the repair of slew, capacitance and setup
 # on its parasitics (route_repair.tcl), and the repaired database is routed
 # again from the start (5_1_0_grt.odb). The balance starts from that route in
-# a session of its own (route_balance.tcl). Hold is then repaired on the
+# a session of its own (route_balance.tcl), and setup is repaired on those
+# routes by sizing alone (route_size.tcl). Hold is then repaired on the
 # global routes, at FF and at SS in sessions of their own (route_hold.tcl).
 TOP_GLOBAL_ROUTE = $(TOP_BACKEND) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/global_route.tcl
 $(TOP_RESULTS)/5_1_0_first_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/jaslo_cfr/route_prepare.tcl \
@@ -220,9 +221,11 @@ $(TOP_RESULTS)/5_1_0_grt.odb: $(TOP_RESULTS)/4_5_repaired.odb flow/jaslo_cfr/rou
 
 TOP_ROUTE_HOLD = $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/route_hold.tcl
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/5_1_0_grt.odb flow/jaslo_cfr/route_balance.tcl \
-    flow/jaslo_cfr/clock_balance.tcl flow/jaslo_cfr/clock_procs.tcl flow/jaslo_cfr/route_hold.tcl
+    flow/jaslo_cfr/clock_balance.tcl flow/jaslo_cfr/clock_procs.tcl flow/jaslo_cfr/route_size.tcl \
+    flow/jaslo_cfr/route_hold.tcl
 	$(TOP_BACKEND) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/route_balance.tcl RUN_LOG_NAME_STEM=5_1_1_balance
-	$(TOP_ROUTE_HOLD) CORNERS=fast REPAIR_INPUT=5_1_1_grt.odb REPAIR_OUTPUT=5_1_2_hold_fast.odb \
+	$(TOP_BACKEND) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/route_size.tcl RUN_LOG_NAME_STEM=5_1_1_size
+	$(TOP_ROUTE_HOLD) CORNERS=fast REPAIR_INPUT=5_1_1_sized.odb REPAIR_OUTPUT=5_1_2_hold_fast.odb \
 	    RUN_LOG_NAME_STEM=5_1_2_hold_fast
 	$(TOP_ROUTE_HOLD) CORNERS=slow REPAIR_INPUT=5_1_2_hold_fast.odb REPAIR_OUTPUT=5_1_grt.odb \
 	    RUN_LOG_NAME_STEM=5_1_3_hold_slow

@@ -27,9 +27,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# No setup repair on the global routes: on run 16's guides, setup repair at SS took
+# No buffering on the global routes: on run 16's guides, setup repair at SS took
 # 45 minutes from -202.9 to -191.2 ps with 243 endpoints still failing, and
-# was stopped.
+# was stopped. The next session sizes instead (route_size.tcl).
 
 # The hold sessions (route_hold.tcl) write the stage's 5_1_grt.odb from this one.
 write_guides $::env(RESULTS_DIR)/route.guide
