@@ -125,11 +125,23 @@ module cfr_mac_report (
   end
 
   // MAC_DROPS
+  // The drop is counted one cycle late, to keep the counter's adder off the
+  // paths from the slot timer's guard count through the save cancel.
+  logic drop_counted;
+
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      drop_counted <= 1'b0;
+    end else begin
+      drop_counted <= drop;
+    end
+  end
+
   cfr_event_counter u_mac_drops (
     .clk   (clk_div4),
     .rst_n (rst_div4_n),
     .clear (clear_mac_drops),
-    .step  (drop),
+    .step  (drop_counted),
     .count (mac_drops)
   );
 
