@@ -131,18 +131,6 @@ set_multicycle_path 2 -setup -end -through $load_capture -to [get_clocks clk_cor
 # Hold is checked against the clk_core edge that coincides with the launch.
 set_multicycle_path 1 -hold -end -through $load_capture -to [get_clocks clk_core]
 
-# SAVED WORDS
-# The arbiter serves a save's write-backs from the clk_div4 cycle after the one
-# that holds the save, and the partitions load ctx_save_data at G+11, at the
-# latest on the last clk_core edge of that cycle. A bank writes or forwards
-# the word, and the MAC report takes it, five or more clk_core edges after the
-# launch, and the word stands until the next guard. Setup is checked one
-# clk_div4 cycle after the launch, and hold on the capture edge. As for the
-# loads, the partition pins are a -through.
-set save_launch [get_pins {u_subcarrier_*/ctx_save_data*}]
-set_multicycle_path 4 -setup -start -through $save_launch -to [get_clocks clk_div4]
-set_multicycle_path 3 -hold -start -through $save_launch -to [get_clocks clk_div4]
-
 # PCLK CROSSINGS
 # pclk is asynchronous to the clk_core family. Its crossings are two-flop
 # synchronizers with held data, Gray-coded counts and the two-clock schedule

@@ -72,14 +72,16 @@ domains run on ``clk_core`` and the forwarded clock ports carry it.
 ``clk_core``, ``clk_div2`` and ``clk_div4`` are timed together. Since every
 divided edge coincides with a ``clk_core`` edge, a crossing is checked as a
 single-cycle path of the faster clock unless an exception below says otherwise.
-Only the context loads and the saved words are timed over more than one
-``clk_core`` cycle. We checked the other crossings of the family against the
-divider phase. Each of them can launch one ``clk_core`` cycle before the divided
-edge that samples it:
+Only the context loads are timed over more than one ``clk_core`` cycle. We
+checked the other crossings of the family against the divider phase. Each of
+them can launch one ``clk_core`` cycle before the divided edge that samples it:
 
 - The slot timer's ``guard_events``, ``save_events`` and ``resume_events`` count
   at the edges that end phases 0, 1 and 2, so that they never change on a
   ``clk_div4`` edge. The count at the end of phase 2 is sampled one cycle later.
+- A partition's save falls on any phase. The arbiter writes ``ctx_save_data``
+  back, or forwards it to ``bank_load``, at the end of the ``clk_div4`` cycle
+  that holds the save, which can be the next ``clk_core`` edge.
 - The gearbox packs its word at the edges that end phases 0 and 2, one cycle
   before each ``clk_div2`` edge.
 
@@ -158,10 +160,6 @@ Exceptions
      - multicycle 2 for setup and 1 for hold, both at the ``clk_core`` end
      - the partitions take the word two ``clk_core`` edges after the
        ``clk_div4`` edge that launched it
-   * - through ``u_subcarrier_*/ctx_save_data`` to ``clk_div4``, in ``func``
-     - multicycle 4 for setup and 3 for hold, both at the ``clk_core`` start
-     - a saved word is written, forwarded or reported no earlier than the
-       fifth ``clk_core`` edge after the save
 
 No path has a false path for setup or a clock group.
 
@@ -210,25 +208,6 @@ phase 1, if ``ctx_load_data`` changes at the edge before a strobe, or if a
 partition takes the word without ``ctx_load``. Sign-off's bench may not reach
 inside the design, so ``make load-phase-check`` builds the bench's runs with the
 assertions bound in and fails on any of them. It runs on the RTL only.
-
-The saved words are multicycle because the arbiter waits for them. A partition
-loads ``ctx_save_data`` at G+11, which falls on any phase of the divider and can
-be the last ``clk_core`` edge of the ``clk_div4`` cycle that holds the save. The
-arbiter queues the write-backs in that cycle and serves them from the next one,
-so a bank writes the word, or forwards it into ``bank_load``, at the end of the
-cycle after the save at the earliest. The MAC report takes it at the end of
-that cycle too. Every capture is therefore at least five ``clk_core`` edges after the
-launch, and the word is not saved again before the next guard. Setup is checked
-four ``clk_core`` cycles after the launch, one ``clk_div4`` cycle, and hold on
-the edge that coincides with the capture, which is what the timer checks
-without the exception. The pins are given with ``-through`` for the reasons
-above. ``clk_core`` is the only clock of the partition's registers.
-
-Assertions bound into the arbiter (``tb/cfr_save_phase_checks.sv``) fail if
-``ctx_save_data`` of a partition changes at any of the three ``clk_core`` edges
-before a ``clk_div4`` edge at which a bank writes or forwards that partition's
-word, or the MAC report takes it. ``make load-phase-check`` builds and runs them
-with the load assertions.
 
 On the global routes of run jaslo_cfr-16 at SS, the exception clears all 83
 ``clk_div4`` to ``clk_core`` setup endpoints (worst -114.5 ps before, +826.6 ps

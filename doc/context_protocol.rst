@@ -20,9 +20,8 @@ later.
 1. Queue order. Each bank serves its queue in order. A leaf always maps to the same bank, so an
    access queued behind a write-back of the same leaf sees that write-back's data.
 2. Write-back. In the cycle of the save, the arbiter queues one write-back for each partition that
-   ran a leaf in slot s-1 and does not keep it in slot s. A bank serves them from the next cycle on,
-   and the write-back reads ``ctx_save`` when its bank serves it. Forwarded write-backs are queued
-   ahead of the others.
+   ran a leaf in slot s-1 and does not keep it in slot s. The write-back reads ``ctx_save`` when its
+   bank serves it. Forwarded write-backs are queued ahead of the others.
 3. Keep. A leaf that runs on the same partition in slots s-1 and s (``slot_keep``) is neither
    written back nor loaded. Its stored word stays as it was when the leaf last left a partition.
 4. Skip. A partition that ran no leaf in slot s-1, because it was idle or it is the first slot after

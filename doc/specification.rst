@@ -611,8 +611,7 @@ The rules of prefetch, write-back and forwarding, and their order in each bank, 
   into its partition's ``ctx_next``.
 - At the guard of slot s+1 each partition that ran a leaf in slot s saves it, and the arbiter writes
   it back. A leaf that moves to another partition is forwarded by its bank to the new partition's
-  ``ctx_load`` in the cycle of its write-back. The banks serve a save's write-backs from the
-  ``clk_div4`` cycle after the save.
+  ``ctx_load`` in the cycle of its write-back.
 - A leaf that stays on its partition is neither written back nor loaded (``slot_keep``).
 - A partition whose state has not arrived by its resume edge holds, and the late load counts in
   ``BANK_CONFLICTS``. A partition that never received its leaf's state in a slot skips the
@@ -620,8 +619,7 @@ The rules of prefetch, write-back and forwarding, and their order in each bank, 
 - The first slot's leaves are prefetched when the timer is armed.
 
 The window between the save (G+11) and the resume (G+33) is 22 ``clk_core`` cycles, five
-``clk_div4`` cycles. The first of them holds the save, so forwarded write-backs must fit in the
-other four. Other write-backs may trail into the slot.
+``clk_div4`` cycles, and only forwarded write-backs must fit in it.
 
 The crossbar between the eight partitions and the four banks is built as one slice beside each
 row of two partitions. Each bank has a 128-bit load lane, its load register's word, which passes
@@ -629,10 +627,8 @@ every row, and each partition selects its load from the four lanes in its row's 
 write-back word is gathered in an OR chain through the rows toward the bank (rows 3, 2 and 1 for
 banks 0 and 1, rows 0, 1 and 2 for banks 2 and 3), the far row joining at the bank, since a bank
 takes at most one word in a cycle. Mailbox writes enter the chains at row 3 and mailbox reads are
-gathered in one lane from the north SRAM group to the south one. The lanes and chains are
-combinational paths between the same registers as a flat crossbar. A saved word stands for at least
-five ``clk_core`` cycles before a bank takes it, since write-backs wait for the cycle after the save,
-and the write-back lanes are timed over four (note "Constraints", section "Exceptions").
+gathered in one lane from the north SRAM group to the south one. The structure sets no cycle: the
+lanes and chains are combinational paths between the same registers as a flat crossbar.
 
 FEC egress
 ----------

@@ -67,7 +67,7 @@ module cfr_context_arbiter (
   // and resume_now arrive late in the cycle and only reach shallow logic. The
   // save count runs one clk_div4 cycle ahead of the partitions' save and is
   // registered here first. save_now is then a register in the cycle of the save,
-  // and the forwarding window begins in the cycle after it.
+  // which is the first cycle of the forwarding window.
   logic [2:0] guard_seen;
   logic [2:0] save_seen;
   logic [2:0] resume_seen;
@@ -178,21 +178,18 @@ module cfr_context_arbiter (
     end
   end
 
-  // WRITE-BACKS IN SERVICE
-  // A write-back of the save is queued in the cycle of the save and served from
-  // the next cycle on. The partitions load ctx_save at G+11, which can fall one
-  // clk_core cycle before the end of the save cycle, so a bank that wrote or
-  // forwarded the word at that edge would take it after one clk_core cycle.
-  // One clk_div4 cycle later it has stood for at least five, and the paths from
-  // ctx_save_data into clk_div4 are multicycle paths in the constraints. The
-  // mailbox take and the in-service check still see the write-back of the save.
+  // WRITE-BACKS OF THIS CYCLE
   logic [7:0]  writeback_any;
   logic [71:0] writeback_leaf_any;
+  logic [7:0]  writeback_forward_any;
+  logic [23:0] writeback_target_any;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       writeback_any[p] = writeback_request[p] || writeback_new[p];
       writeback_leaf_any[9*p +: 9] = writeback_request[p] ? writeback_leaf[9*p +: 9] : live_leaf[9*p +: 9];
+      writeback_forward_any[p] = writeback_request[p] ? writeback_forward[p] : forward_new[p];
+      writeback_target_any[3*p +: 3] = writeback_request[p] ? writeback_target[3*p +: 3] : target_new[3*p +: 3];
     end
   end
 
@@ -252,11 +249,11 @@ module cfr_context_arbiter (
 
       mailbox_here = mbx_queued && mbx_leaf[1:0] == 2'(b);
       for (int p = 0; p < 8; p++) begin
-        forward_candidates[p] = writeback_request[p] && writeback_forward[p]
-                                && writeback_leaf[9*p +: 2] == 2'(b)
+        forward_candidates[p] = writeback_any[p] && writeback_forward_any[p]
+                                && writeback_leaf_any[9*p +: 2] == 2'(b)
                                 && (!mailbox_here || mbx_ahead_writeback[p]);
-        writeback_candidates[p] = writeback_request[p] && !writeback_forward[p]
-                                  && writeback_leaf[9*p +: 2] == 2'(b)
+        writeback_candidates[p] = writeback_any[p] && !writeback_forward_any[p]
+                                  && writeback_leaf_any[9*p +: 2] == 2'(b)
                                   && (!mailbox_here || mbx_ahead_writeback[p]);
         prefetch_candidates[p] = prefetch_request[p] && prefetch_leaf[9*p +: 2] == 2'(b)
                                  && (!mailbox_here || mbx_ahead_prefetch[p]);
@@ -297,7 +294,7 @@ module cfr_context_arbiter (
       end
 
       if (grant_writeback[b]) begin
-        grant_leaf[9*b +: 9] = writeback_leaf[9*(grant_index[3*b +: 3]) +: 9];
+        grant_leaf[9*b +: 9] = writeback_leaf_any[9*(grant_index[3*b +: 3]) +: 9];
         writeback_granted[grant_index[3*b +: 3]] = 1'b1;
       end
       if (grant_prefetch[b]) begin
@@ -429,14 +426,14 @@ module cfr_context_arbiter (
     deliver = '0;
     deliver_bank = '0;
     for (int b = 0; b < 4; b++) begin
-      forwarding[b] = grant_writeback[b] && writeback_forward[grant_index[3*b +: 3]];
+      forwarding[b] = grant_writeback[b] && writeback_forward_any[grant_index[3*b +: 3]];
       if (read_pending[b] && !read_mailbox[b]) begin
         deliver[read_target[3*b +: 3]] = 1'b1;
         deliver_bank[4*(read_target[3*b +: 3]) + b] = 1'b1;
       end
       if (forwarding[b]) begin
-        deliver[writeback_target[3*(grant_index[3*b +: 3]) +: 3]] = 1'b1;
-        deliver_bank[4*(writeback_target[3*(grant_index[3*b +: 3]) +: 3]) + b] = 1'b1;
+        deliver[writeback_target_any[3*(grant_index[3*b +: 3]) +: 3]] = 1'b1;
+        deliver_bank[4*(writeback_target_any[3*(grant_index[3*b +: 3]) +: 3]) + b] = 1'b1;
       end
       bank_data[128*b +: 128] = forwarding[b] ? bank_write_data[128*b +: 128] : bank_read_data[128*b +: 128];
     end
@@ -682,21 +679,28 @@ module cfr_context_arbiter (
                  && prefetch_request == '0 && prefetch_wait == '0;
 
   // SAVE RESULTS
-  logic capture_save;
+  // The MAC report takes the saved words one cycle after the last cycle in
+  // which a stop guard can cancel the save, from registers alone. Its buffer's
+  // clock gates stand beside every row of partitions, and the guard count from
+  // the slot timer did not reach them within one clk_core cycle.
+  logic       capture_save;
+  logic [7:0] save_mask;
 
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
       save_done <= 1'b0;
       capture_save <= 1'b0;
+      save_mask <= '0;
+      capture <= 1'b0;
       capture_mask <= '0;
     end else begin
       save_done <= save_now;
       capture_save <= save_now && !save_cancel;
-      capture_mask <= live_valid & ~reported & {8{ran}};
+      save_mask <= live_valid & ~reported & {8{ran}};
+      capture <= capture_save && !save_cancel;
+      capture_mask <= save_mask;
     end
   end
-
-  assign capture = capture_save && !save_cancel;
 
   // MAILBOX
   always_ff @(posedge clk_div4) begin

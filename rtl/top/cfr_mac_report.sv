@@ -126,7 +126,7 @@ module cfr_mac_report (
 
   // MAC_DROPS
   // The drop is counted one cycle late, to keep the counter's adder off the
-  // paths from the slot timer's guard count through the save cancel.
+  // buffer's full flag.
   logic drop_counted;
 
   always_ff @(posedge clk_div4) begin
