@@ -36,46 +36,23 @@ report_tns -digits 1
 # buffers there, where the top has no rows. Taken out again, the next route
 # had no overflow (run 26). Moved to the nearest rows instead, on a database
 # repaired twice, it left 219 tracks (run 27). The nets that they would have
-# split stay unbuffered. Buffers within a few microns of a partition's edge
-# on the spine are kept and go to the rows beside it: most of them buffer a
-# partition pin, and without them the partitions' ctx_save_data pins drove
-# 48 to 70 fF of spine wire at 320 to 460 ps of slew on run 26's routes, a
-# quarter of a clk_core cycle lost on every write lane.
-set spine_edge_keep 10.0
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set die [[ord::get_db_block] getDieArea]
-set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-set partitions {}
-foreach inst [insts_of_master $::partition_master] {
-    set box [$inst getBBox]
-    set edge [expr {[$box xMax] <= $middle ? [$box xMax] : [$box xMin]}]
-    lappend partitions [list $box $edge]
-}
+# split stay unbuffered, and the worst write lanes are among them.
+set partitions [lmap inst [insts_of_master $::partition_master] {$inst getBBox}]
 set removed 0
-set kept 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $before [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
         continue
     }
     lassign [$inst getLocation] x y
     set over 0
-    set near_edge 0
-    foreach partition $partitions {
-        lassign $partition box edge
+    foreach box $partitions {
         if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
             set over 1
-            if {abs($x - $edge) < $spine_edge_keep * $dbu} {
-                set near_edge 1
-            }
         }
     }
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
     if {!$over || [llength [$output getBTerms]] > 0} {
-        continue
-    }
-    if {$near_edge} {
-        incr kept
         continue
     }
     foreach iterm [$output getITerms] {
@@ -88,7 +65,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     odb::dbNet_destroy $output
     incr removed
 }
-utl::info FLW 959 "Took out $removed repair buffers that stood over the partitions, kept $kept within $spine_edge_keep um of their spine edge."
+utl::info FLW 959 "Took out $removed repair buffers that stood over the partitions."
 
 # A few other repair buffers stand off the rows, beyond the legalizer's
 # default reach (3 on run 26's routes).
