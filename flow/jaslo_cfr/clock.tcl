@@ -112,3 +112,25 @@ report_groups [concat $family pclk] $insertion
 utl::info FLW 967 [format "Inserted %d clock delay buffers, goal %.1f ps." $::clock_delay_count $goal]
 detailed_placement -max_displacement {130 130}
 global_connect
+
+# OPEN CLOCK PINS
+# Run 24's tree left the CLK pin of one clone of a gearbox entry's clock gate
+# unconnected (clock_gate_clone_544), so three registers had no clock until
+# sign-off found them on run 28. The cause was not found, and the stage stops
+# on any clock gate or register whose clock pin has no net.
+set open_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] && ![string match ICG* [$master getName]]} {
+        continue
+    }
+    foreach pin {CLK clk} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+            lappend open_clock_pins [$inst getName]/$pin
+        }
+    }
+}
+if {[llength $open_clock_pins]} {
+    utl::error FLW 906 "Clock pins without a net: [join $open_clock_pins {, }]."
+}
