@@ -305,3 +305,19 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 219 tracks after the fresh global route (181 on M6)
      - not routed
      - not recorded
+   * - ``jaslo_cfr-28``
+     - GDS, 13 routing violations after 40 iterations (run 26's second global route with the stages of 7b69c8f: balance, sizing, hold)
+     - -208.9 (routed; -127.2 on the global routes)
+     - -21,050.8
+     - -2.2 SS, -16.7 FF
+     - 0 on the global routes; 56,850 and 13 detailed-routing violations after iterations 0 and 40
+     - 4 markers (2 M6.AUX.3, 2 M6.S.1)
+     - 44,331 cells, 69.0% of the rows
+   * - ``jaslo_cfr-31``
+     - second global route with overflow, not routed further (run 24's first route, repair buffers at the partitions' spine edges kept)
+     - not judged (constraints of 15f6054)
+     - not judged
+     - +7.9 SS, -19.7 FF (global route)
+     - 111 tracks after the second global route
+     - not routed
+     - 44,210 cells, 68.8% of the rows
