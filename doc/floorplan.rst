@@ -620,6 +620,23 @@ overflow, 181 of them on M6 (run 27, on a database repaired a second time). The 
 have split stay unbuffered, and the worst write lanes are among them: setup at SS on run 26's global
 routes is -264.1 ps, against -371.6 ps without the repair.
 
+Their drivers then stay at the size chosen for a buffered net, so the flow sizes the gates once more
+on the final global routes, after the balance and before the hold sessions (``route_size.tcl``).
+Only sizing, Vt swaps and pin swaps are allowed there, since buffering at that point took 45 minutes
+for 12 ps (run 16). On run 26's final routes the sizing took setup at SS from -264.1 to -127.2 ps
+with 288 gates resized in 34 seconds, and run ``jaslo_cfr-28`` routed from there ended at -208.9 ps.
+Kept beside the partitions' edges instead of taken out, the buffers near a partition's edge left
+111 tracks of overflow on the second route (run 31).
+
+Among the buffers taken out were those of the partitions' output pins, which stand just inside a
+partition's outline. A partition output slews 270 ps into 46 fF at SS, and on run 26's routes the
+``ctx_save_data`` pins drove 48 to 70 fF of spine wire at 320 to 460 ps of slew, which cost each
+write lane 100 to 150 ps. The crossbar slices of the end rows add to it, since the placer pulls them
+toward the SRAM groups (row 3's cells have a median height of 134 um beside partitions at 4 to
+97 um). At placement the flow therefore buffers every partition output whose loads stand more than
+20 um from its pin with a ``BUFx4`` in the row beside the pin (``pre_resize.tcl``, 1,236 outputs in
+run 30), which the resizer may size.
+
 Scan
 ----
 
@@ -627,8 +644,11 @@ Chains 4p to 4p+3 run through partition p, each to its own port pair on the sout
 own flops are swapped to scan flops in the floorplan step (synchronizer stages stay plain), and
 the top flow stitches chains 32 to 35 by location on the legal placement. The ``clk_core``
 family is walked as one sequence (``clk_core`` flops in the spine, the equalizer port registers,
-then ``clk_div2`` and ``clk_div4``) and cut into chains 32 to 34 of equal length. Chain 35 holds
-the ``pclk`` flops. Where a chain passes from one clock tree to the next, a ``DLLx1`` lockup
+then ``clk_div2`` and ``clk_div4``) and cut into chains 32 to 34 of equal length. The two divider
+flops close the sequence and drive chain 34's scan-out port. They clock at the root of ``clk_core``,
+about 440 ps ahead of its registers, and their outputs are clock-generator nets that hold repair may
+not touch, so a hop from one of them into a register kept its hold miss (-404.2 ps at SS in run
+30's tree). Chain 35 holds the ``pclk`` flops. Where a chain passes from one clock tree to the next, a ``DLLx1`` lockup
 latch clocked by the launching flop's clock stands between the two flops (two latches on the RTL
 of run 04).
 
