@@ -313,6 +313,14 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 0 on the global routes; 56,850 and 13 detailed-routing violations after iterations 0 and 40
      - 4 markers (2 M6.AUX.3, 2 M6.S.1)
      - 44,331 cells, 69.0% of the rows
+   * - ``jaslo_cfr-30``
+     - global-route summary with overflow, not routed (RTL of 39f992b, partition outputs buffered at placement)
+     - -369.5 (global route)
+     - -19,984.0
+     - -399.4 SS, -247.9 FF (global route, one scan hop from a divider flop)
+     - 231 tracks after the first global route, 232 after the second (206 on M6)
+     - not routed
+     - 44,657 cells, 69.1% of the rows
    * - ``jaslo_cfr-31``
      - second global route with overflow, not routed further (run 24's first route, repair buffers at the partitions' spine edges kept)
      - not judged (constraints of 15f6054)

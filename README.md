@@ -13,43 +13,30 @@ on-block 2:1 and 4:1 clocks.
 
 **Status: milestone 3 (closure of the top) in progress. The block is not signed off.** The
 partition is signed off at the RTL of dd5e9ff: run `cfr_subcarrier-08` ends in `SIGNOFF PASS`.
-The top routes nearly clean: run `jaslo_cfr-20` went to GDS with 9 routing violations, all
-spacing to supply via stacks, and on its database sign-off passes equivalence, the netlist and
-crossing checks, LVS, power, static IR drop (1.09%), the parasitics and gate-level simulation of the
-final netlist from every start. The deck finds 2 DRC markers. Open on the top are setup (-591.1 ps at
-SS on the `clk_core` to `clk_div4` write lanes into the SRAMs, left unrepaired on the global
-routes), hold (-41.1 ps at FF), slew and capacitance, clock skew and slew, port skew, the 9 routing
-violations and the partition abstract's M5 obstructions. Every miss is listed with its figure in
-`signoff/pending`.
+The latest routed top, run `jaslo_cfr-28`, went to GDS with 13 routing violations, all spacing or
+shorts to supply via stacks and rails, setup at SS -208.9 ps (run `jaslo_cfr-20`: -591.1 ps), hold
+-16.7 ps at FF and static IR drop of 1.22%. Its sign-off ends in `SIGNOFF FAIL`. Besides the open
+items of `signoff/pending`, one clock gate clone of the tree that it reused (run 24's) has no clock
+net, which fails the structure, crossing, constraint, equivalence and RTL checks and two gate-level
+runs, and the three routing shorts fail LVS. Run `jaslo_cfr-20` is the last top that passed those
+checks. Every miss is listed with its figure in `signoff/pending`.
 
-Since run 20 the flow balances each SRAM clock pin with its domain's registers (the SRAMs clocked
-about 85 ps early, which cost the write lanes that much setup), gives equalizer port registers on
-shared leaf nets a group of their own (the cause of both `make eq-reference` misses), repairs hold
-on the global routes after the balance (-43.6 to -4.3 ps at FF on run 20's global routes), runs the
-first global route and the balance in separate sessions, and puts the M5 obstructions back on the
-partition master before the final report (sign-off's LEF item passed on run 20's database). The
-context loads' multicycle is written so that flat timing takes it too. Repair of the lanes on the
-global routes took setup to -299.4 ps there, but that database did not detail-route (120,357
-violations after two iterations, run `jaslo_cfr-22`): the buffers need room in the strips beside the
-SRAMs first. The clock goals cannot pass sign-off's port skew, the clock check and the equalizer
-reference together until the latest `clk_div4` branches come in (floorplan note, "Latency plan").
-On the global routes of runs `jaslo_cfr-23` and `-24` hold passes at SS and FF, and clock leaves
-sized for slew (`-24`) take the register clock pins over 60 ps at TT from 257 to 2 and end the
-first route without overflow. Hold repair now leaves the SRAM data nets alone, since its delay
-cells there had eaten the SRAMs' later clock on the write lanes (run record 23). None of these
-changes has been routed to the end yet.
-
-The write lanes are the largest miss. The router takes the spine's long nets out over the
-partitions and back, so they read about twice their estimated wire on the routes and the repair on
-the estimate leaves them unbuffered. Scaling the estimate to match buffered the whole spine and did
-not route (run `jaslo_cfr-25`). The flow now routes globally twice: slew, capacitance and setup are
-repaired on the first route's parasitics and the top is routed again from the start. On run 24's
-first route that took setup at SS on the global routes from -371.6 to -264.1 ps without overflow,
-and detailed routing fell from 54,774 to 5,378 violations in four iterations, about twice run 20's
-counts at each step (run `jaslo_cfr-26`). Repair buffers that land over the partitions, where those nets run, are taken
-out again, since moved to the nearest rows they left 219 tracks of overflow (run `jaslo_cfr-27`), so
-the lanes that they would have split remain the worst paths. Neither run has been routed to the
-end.
+The write lanes from the partitions' saved words into the SRAMs and the load registers are the
+largest miss. The flow routes globally twice, with slew, capacitance and setup repaired on the
+first route's parasitics, and since 7b69c8f it sizes the gates on the final global routes
+(`route_size.tcl`), which took setup on run 26's routes from -264.1 to -127.2 ps without a cell. What
+remained came from the partitions' own output pins, which drove 48 to 70 fF of spine wire at 320 to
+460 ps of slew, because the repair's buffers at those pins stood over the partitions and were taken
+out. Since 9d5f2aa each partition output with far loads gets a buffer at its pin at placement. The
+MAC report's capture and its drop count are registered (39f992b), the divider flops close a scan
+chain so that no hold miss sits on a kept clock net (7fcb2fa), and the tree stage stops on an open
+clock pin (2f0c96f). Built from synthesis with these, run `jaslo_cfr-30` read -369.5 ps at SS on
+its global routes, which ended with 232 tracks of overflow: the pins are fixed, but the crossbar
+slices stand up to a row away from their partitions, and the chain's long hops run over the
+partitions where the repair cannot keep its buffers. Holding each slice beside its row is the next
+step. A delay of the write-backs by one `clk_div4` cycle with a
+multicycle on the saved words (15f6054) was withdrawn after its review found a STOP case that
+breaks it (design review, "Write-backs from the cycle after the save").
 
 ## Targets and results
 
@@ -63,20 +50,20 @@ rests on the SRAMs' typical-only timing views (derated in the constraints), so t
 | Error latency, `eq_sample` to `eq_error` | at most 12 cycles | 12 | bench `workload` in sign-off |
 | Timing and carrier loop delays | at most 9 cycles each | 8 and 7, bit-exact against the model | every bench run |
 | Partition setup and hold, both modes, SS/TT/FF | no violation | setup +16.8 ps at SS; hold +18.3 SS, +8.5 FF | `cfr_subcarrier-08` sign-off |
-| Top setup and hold, both modes | no violation | routed setup -591.1 ps at SS (605 endpoints, `clk_core` to `clk_div4` write lanes), -158.4 ps at FF; hold -35.0 ps at SS, -41.1 ps at FF, -46.3 ps in shift at FF | `jaslo_cfr-20` sign-off |
-| Insertion delay at any flop | 595 ps `clk_core`, 714 ps divided | at SS 557.2 ps `clk_core`, 556.6 `clk_div2`, 596.3 `clk_div4` (passes) | `make clock-check`, runs `cfr_subcarrier-08` and `jaslo_cfr-20` |
-| Skew per domain, at crossing pairs | 100 ps, 60 ps | at SS 152.7 / 46.5 / 140.6 ps, crossing -98.5 ps | `make clock-check`, same runs |
+| Top setup and hold, both modes | no violation | routed setup -208.9 ps at SS (327 endpoints, `clk_core` to `clk_div4` write lanes and the MAC drop counter), -14.5 ps at TT, FF passes; hold -2.2 ps at SS, -16.7 ps at FF (equalizer inputs), -17.9 ps in shift at FF | `jaslo_cfr-28` sign-off |
+| Insertion delay at any flop | 595 ps `clk_core`, 714 ps divided | at SS 550.5 ps `clk_core`, 545.3 `clk_div2`, 602.9 `clk_div4` (passes) | `make clock-check`, runs `cfr_subcarrier-08` and `jaslo_cfr-28` |
+| Skew per domain, at crossing pairs | 100 ps, 60 ps | at SS 158.6 / 46.0 / 109.5 ps, crossing 88.6 ps | `make clock-check`, same runs |
 | Partition utilization | 58% | 60.0% | `make utilization`, `cfr_subcarrier-08` |
-| Top utilization of its free area (die less partitions and SRAMs) | 52% | 48.3% final (64.6% of its rows), 43.2% placed (57.8% of its rows) | `make utilization`, `jaslo_cfr-20`; floorplan check, `jaslo_cfr-14` |
+| Top utilization of its free area (die less partitions and SRAMs) | 52% | 51.6% final (69.0% of its rows), 44.1% placed (58.9% of its rows) | `make utilization`, `jaslo_cfr-28`; floorplan check in CI on 21da2ba |
 | Channels between partitions | at most 12 um | 1.35 um | floorplan |
-| SLVT share | at most 25% of cells | partition 11.6%, top 21.2%, block 12.5% | `make slvt-share`, `cfr_subcarrier-08`, `jaslo_cfr-20` |
-| Flat timing, all eight partitions | no violation | func setup -161.7 ps at SS on `clk_core` (equalizer inputs), -580.0 ps on `clk_div4`; hold -41.1 ps at FF | `make flat-timing`, `cfr_subcarrier-08`, `jaslo_cfr-20` |
-| Equalizer paths against a 400 ps reference | no violation | eq_error setup -13.5 ps, eq_sample hold -7.8 ps at SS | `make eq-reference`, `cfr_subcarrier-08`, `jaslo_cfr-20` |
+| SLVT share | at most 25% of cells | partition 11.6%, top 20.9%, block 12.5% | `make slvt-share`, `cfr_subcarrier-08`, `jaslo_cfr-28` |
+| Flat timing, all eight partitions | no violation | func setup at SS -40.8 ps on `clk_core`, -106.0 ps on `clk_div2`, -200.9 ps on `clk_div4`; hold -6.9 ps at FF; shift hold -10.2 ps at FF | `make flat-timing`, `cfr_subcarrier-08`, `jaslo_cfr-28` |
+| Equalizer paths against a 400 ps reference | no violation | eq_error setup -11.9 ps, eq_sample hold -39.5 ps at SS; FF passes | `make eq-reference`, `cfr_subcarrier-08`, `jaslo_cfr-28` |
 | Scan chains | every chain shifts | 36 of 36 on the final netlists | `make scan-check`, `cfr_subcarrier-08`, `jaslo_cfr-20` |
 | Four-state run | no control output unknown after reset | passes | `make four-state`, RTL of dd5e9ff |
-| Static IR drop | 1% partition, 2% top | partition 0.35%; top 1.09% VSS, 1.06% VDD (supplies at the M9 pins, SRAMs at 2 mW, an estimate) | `cfr_subcarrier-08`, `jaslo_cfr-20` sign-off |
-| DRC, LVS | no class beyond a stock block's; clean | partition 0 and clean; top 2 markers of M6.S.1 on 203 of 1,014 windows, LVS clean | `cfr_subcarrier-08`, `jaslo_cfr-20` sign-off |
-| Gate-level simulation | every bench run on both netlists | both levels pass every run from every start | `cfr_subcarrier-08`, `jaslo_cfr-20` sign-off |
+| Static IR drop | 1% partition, 2% top | partition 0.35%; top 1.09% VSS, 1.22% VDD (supplies at the M9 pins, SRAMs at 2 mW, an estimate) | `cfr_subcarrier-08`, `jaslo_cfr-28` sign-off |
+| DRC, LVS | no class beyond a stock block's; clean | partition 0 and clean; top 2 markers of M6.S.1 and LVS clean in `jaslo_cfr-20`, 4 markers (M6.AUX.3, M6.S.1) and 3 shorts in `jaslo_cfr-28`, all at supply via stacks, on 203 of 1,014 windows | `cfr_subcarrier-08`, `jaslo_cfr-20` and `-28` sign-off |
+| Gate-level simulation | every bench run on both netlists | partition passes every run from every start; top passes every run in `jaslo_cfr-20` and 22 of 24 in `jaslo_cfr-28`, whose tree left three gearbox registers without a clock | `cfr_subcarrier-08`, `jaslo_cfr-20` and `-28` sign-off |
 | Outline | 1.5 times as tall as wide, from the utilizations | computed 258.47 x 387.71 um (100,213 um2); built 258 x 387 um | specification, "RTL freeze and outline" |
 | Coverage, lines and branches | 90% | top 99.5%, 97.0%; partition 100%, 93.7% | sign-off coverage check on the RTL of 4987172, in CI |
 | Mutants caught | sign-off bars | top 28 of 30 (19 of 20 control); partition 29 of 30 (20 of 20) | sign-off mutant check, RTL of 4987172 |
