@@ -9,7 +9,7 @@ store in eight SRAMs, a 128-slot schedule in two two-clock SRAMs, the prefetch a
 the gearbox to the FEC, the MAC report and the APB registers. It is built in ASAP7 at 1.0625 GHz with
 on-block 2:1 and 4:1 clocks.
 
-![Top level after routing: two columns of four partitions around the SRAM spine](runs/jaslo_cfr-20.png)
+![Top level after routing (run jaslo_cfr-28): two columns of four partitions around the SRAM spine](runs/jaslo_cfr-28.png)
 
 **Status: milestone 3 (closure of the top) in progress. The block is not signed off.** The
 partition is signed off at the RTL of dd5e9ff: run `cfr_subcarrier-08` ends in `SIGNOFF PASS`.
@@ -83,7 +83,7 @@ Icarus Verilog and KLayout. `make model` needs Debian's `rumur`, which it instal
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command (CI): `signoff` lock, design, bench, coverage and mutant checks on both levels, the partition's flow through global placement with `signoff run --early` and its estimated views, the top's synthesis with its early check, and the top's placement with the floorplan check; 21 min 0 s on a clean clone of 744b48d with the machine's 15 cores |
+| `make check` | the test command (CI): `signoff` lock, design, bench, coverage and mutant checks on both levels, the partition's flow through global placement with `signoff run --early` and its estimated views, the top's synthesis with its early check, and the top's placement with the floorplan check; 16 min 12 s on a clean clone of 21da2ba with the machine's 15 cores (with other runs beside it) |
 | `make signoff` | both levels from RTL to GDS, the top laid out on the routed partition's views (`TOP_VIEWS=routed`), `signoff` on the partition and then the top, and the project's own checks below; hours, outside CI |
 | `make final-cfr_subcarrier`, `make views-cfr_subcarrier` | the partition to GDS, and its LEF and Liberty views, one corner a session |
 | `make place-jaslo_cfr`, `cts-`, `grt-`, `route-`, `final-jaslo_cfr` | the top's flow stage by stage, each from the stage whose inputs changed |
