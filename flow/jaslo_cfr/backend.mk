@@ -39,6 +39,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_prepare.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
+# Run 28 stood at 13 violations, all at supply via stacks and rails, over its
+# last iterations, and took 2 h 35 min on 11 threads to its 40th, so the route
+# ends there.
+export DETAILED_ROUTE_END_ITERATION ?= 40
+
 # FINAL REPORT
 # M8 and M9 carry the grid, and the platform gives them no resistance, so the
 # final report's drop analysis stops (PSM-0021) until they get one.
