@@ -158,19 +158,37 @@ proc scan_stitch_chain_with_lockups {in_port out_port chain} {
         set previous $entry
     }
 
-    set sink [$block findBTerm $out_port]
-    set old [$sink getNet]
+    # A scan-out port is driven through a buffer of its own beside the last
+    # stage. The divider flops close the last core chain, and their outputs
+    # are kept clock-generator nets: wired straight to the port, the net ran
+    # from mid-height to the south edge and the setup repair stopped on it
+    # (RSZ-3006, a kept load). The buffer also gives every scan-out port a
+    # driver of its own, as sign-off asks of each output.
+    set port [$block findBTerm $out_port]
+    set old [$port getNet]
+    set buffer NULL
     if {$old ne "NULL"} {
         set driver [$old getFirstOutput]
         if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            set sink [[$driver getInst] findITerm A]
-            set old [$sink getNet]
+            set buffer [$driver getInst]
+            set old [[$buffer findITerm A] getNet]
+            [$buffer findITerm A] disconnect
         }
     }
-    $sink disconnect
-    $sink connect $net
+    if {$buffer eq "NULL"} {
+        $port disconnect
+        set name scan_out_buffer_[string map {[ _ ] {}} $out_port]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer_master] $name]
+        set port_net [odb::dbNet_create $block ${name}_out]
+        [$buffer findITerm Y] connect $port_net
+        $port connect $port_net
+    }
     if {$old ne "NULL"} {
         scan_remove_ties $old
     }
+    set box [[lindex $previous 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
     return $lockups
 }

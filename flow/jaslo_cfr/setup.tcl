@@ -10,6 +10,7 @@ set ::scan_keep {*_sync*stage1* *_sync*stage2*}
 # Chains 32 to 34 carry the clk_core family and chain 35 the pclk flops.
 set ::scan_core_chains 3
 set ::scan_lockup_master DLLx1_ASAP7_75t_L
+set ::scan_out_buffer_master BUFx4_ASAP7_75t_R
 set ::scan_clock_muxes {
     u_clock_gen/u_div2_mux/u_cell clk_div2
     u_clock_gen/u_div4_mux/u_cell clk_div4
