@@ -69,7 +69,7 @@ $(TOP_SETTINGS): flow/jaslo_cfr/config.mk flow/jaslo_cfr/setup.tcl flow/lib/pins
 	touch $@
 
 TOP_PLACE_HOOKS := $(TOP_WORK)/place_hooks.stamp
-$(TOP_PLACE_HOOKS): $(TOP_SETTINGS) flow/jaslo_cfr/pre_resize.tcl flow/jaslo_cfr/resize.tcl flow/jaslo_cfr/detail_place.tcl flow/jaslo_cfr/scan.tcl
+$(TOP_PLACE_HOOKS): $(TOP_SETTINGS) flow/jaslo_cfr/spine_pull.tcl flow/jaslo_cfr/pre_resize.tcl flow/jaslo_cfr/resize.tcl flow/jaslo_cfr/detail_place.tcl flow/jaslo_cfr/scan.tcl
 	rm -f $(TOP_RESULTS)/3_3_* $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.*
 	touch $@
 

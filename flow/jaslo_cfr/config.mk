@@ -107,6 +107,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {130 130}
 # second pass of run 01) while the placement still moved.
 export GPL_KEEP_OVERFLOW = 0
 
+# The spine's logic that global placement left in the port strips or over
+# the partitions is brought back into the spine before legalization.
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/spine_pull.tcl
+
 # Setup repair after global placement, with SLVT allowed and its share capped.
 # Long-wire repair estimates signal wires on the layers that the top's long
 # nets take (setup.tcl, signal_wire_rc).
