@@ -177,6 +177,15 @@ Keep-outs, rows and channels
 - Rows are cut around the keep-outs before the taps go in, so no tap or endcap stands in one.
 - Legalization may move a cell up to 130 um, because global placement and long-wire repair leave
   some cells over the partitions, up to a partition's width from a row with room.
+- The west strip is sized for the equalizer port registers, but global placement fills every free
+  row, and its routability pass inflates the spine's cells (by 56% in run ``jaslo_cfr-30``) until
+  they no longer fit there. In run 30 it put a cluster of 438 arbiter cells, the leaf state and its
+  compares, in the west strip, 110 um from the spine, and the crossing paths from the slot timer
+  into that state missed by up to 180 ps on the global routes. Since f70ae56 every cell of the
+  context logic and of the partition drives that global placement leaves outside the spine is moved
+  to the spine's nearer edge at its own height before legalization (``spine_pull.tcl``, 690 cells
+  in runs 32 and 33). On run 30's global placement the legalized total displacement was the same
+  with and without the move (77,409 and 78,165 um), and no context cell was left outside the spine.
 
 Power grid
 ----------
@@ -650,7 +659,10 @@ about 440 ps ahead of its registers, and their outputs are clock-generator nets 
 not touch, so a hop from one of them into a register kept its hold miss (-404.2 ps at SS in run
 30's tree). Chain 35 holds the ``pclk`` flops. Where a chain passes from one clock tree to the next, a ``DLLx1`` lockup
 latch clocked by the launching flop's clock stands between the two flops (two latches on the RTL
-of run 04).
+of run 04). Each scan-out port is driven by a ``BUFx4`` of its own beside its chain's last stage.
+Wired straight to the port, the divider's kept output ran from mid-height to the south edge, and
+the setup repair of the tree stage stopped on it (RSZ-3006, a kept load, in the first attempt of
+runs 32 and 33).
 
 Floorplan check
 ---------------
