@@ -137,9 +137,13 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::partitio
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 # SRAMS
-# M5 straps across each SRAM's M4 rails, joined to the M8 straps.
+# M5 straps across each SRAM's M4 rails, joined to the M8 straps. The first
+# pair stands 3.24 um in from the pin edge. At 1.08 um its via stacks to M8
+# sat in the pin escape, where the arbiter's M6 wires meet the SRAM pins,
+# and 10 of run 28's 13 routing violations were M6 spacings and shorts to
+# them (x 124.7 to 124.9 um).
 define_pdn_grid -name srams -voltage_domains CORE -macro \
     -cells [list $::context_master $::schedule_master] -halo {0.54 0.54 0.54 0.54}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 3.24
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078}
