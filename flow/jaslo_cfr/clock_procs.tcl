@@ -140,6 +140,8 @@ proc clone_clock_gates {max_sinks span} {
     set grid [expr {round($span * $dbu)}]
     set clones 0
     set cloned 0
+    set site [expr {round($::site_width * $dbu)}]
+    set taken {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![string match ICG* [$master getName]]} {
@@ -175,6 +177,13 @@ proc clone_clock_gates {max_sinks span} {
         foreach members $groups {
             set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+            # The tree builder drops one of two sinks that stand on the same
+            # point and leaves its clock pin open (run 34: two gearbox entry
+            # gates' clones at one centroid). Each gate gets a point of its own.
+            while {[dict exists $taken "$x $y"]} {
+                incr x $site
+            }
+            dict set taken "$x $y" 1
             if {$first} {
                 $inst setLocation $x $y
                 set first 0
