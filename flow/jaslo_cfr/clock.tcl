@@ -116,8 +116,10 @@ global_connect
 # OPEN CLOCK PINS
 # Run 24's tree left the CLK pin of one clone of a gearbox entry's clock gate
 # unconnected (clock_gate_clone_544), so three registers had no clock until
-# sign-off found them on run 28. The cause was not found, and the stage stops
-# on any clock gate or register whose clock pin has no net.
+# sign-off found them on run 28. The tree builder drops one of two sinks that
+# stand on one point, and two clones had been placed on the same centroid,
+# which clone_clock_gates now avoids. The stage still stops on any clock gate
+# or register whose clock pin has no net.
 set open_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
