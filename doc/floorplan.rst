@@ -262,6 +262,11 @@ built in three parts by ``clock_prepare.tcl``, the tree builder and ``clock.tcl`
 - The SRAMs' clock pins and the forwarding buffers of ``fec_clk`` and ``mac_clk`` are hung on the
   nearest leaf net of their own domain after the tree, and every large clock gate is cloned down to
   8 registers within 20 um. The tree builder clusters at most 16 sinks within 30 um.
+- A clone stands at the centre of its registers until the tree is built, and no two gates may share
+  a point there. The tree builder drops one of two sinks on one point and leaves its clock pin open:
+  run 24's clone 544 shared its point with clone 433, so three gearbox registers had no clock, and
+  run 28's sign-off failed its structure, equivalence and gate-level checks on them. Run 34's first
+  tree lost clone 395 the same way, and the tree stage now stops on any open clock pin.
 
 Nets that clock registers are routed on the signal layers, mostly M2 and M3, since the router keeps
 the clock layers (M5 to M7) only for nets that drive buffers and gates. With gate clones of 16
