@@ -369,8 +369,9 @@ Not signed off
 --------------
 
 The partition is signed off (``SIGNOFF PASS``, run ``cfr_subcarrier-08``). The top is not. Its
-sign-off on run ``jaslo_cfr-09`` ends ``SIGNOFF OPEN``, and every miss below stands in the project's
-pending list.
+latest sign-off is on run ``jaslo_cfr-28`` and ended in ``SIGNOFF FAIL``: 15 checks pass, 9 fail
+and 5 are open. The top's timing figures rest on the SRAMs' typical-only views and are estimates.
+Every miss below has a row in the project's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -379,45 +380,72 @@ pending list.
      - Figure
      - Run
    * - routing
-     - 93,622 detailed-routing violations after two iterations, 16,727 tracks of global-route
-       overflow
-     - ``jaslo_cfr-09``
+     - 13 detailed-routing violations after 40 iterations (56,850 after the first), which are 7 M6
+       spacings and 3 M6 shorts at the supply via stacks by the SRAM pin edge (x 124.7 to 124.9 um)
+       and the west column's spine edge (x 109 um), and 3 M3 spacings to the supply rails. No
+       overflow on the global routes. Sign-off fails 4 of 8 routing items.
+     - ``jaslo_cfr-28`` and its sign-off
    * - DRC, LVS
-     - 12,980 markers in 22 rules, 611 shorts
-     - ``jaslo_cfr-09`` sign-off
+     - 2 markers of M6.AUX.3 and 2 of M6.S.1 at x 124.7 to 124.9 um, on the deck's 203 of 1,014
+       windows. LVS finds 3 shorts, those of the detailed route on M6.
+     - ``jaslo_cfr-28`` sign-off
    * - setup and hold
-     - setup -284.9 ps at SS (589 endpoints), hold -170.9 ps at SS and -176.0 ps at FF, -245.8 ps
-       in ``shift``, output hold -21.9 ps on ``mac_report`` at FF
-     - ``jaslo_cfr-09`` sign-off
+     - setup -208.9 ps at SS (327 endpoints) and -14.5 ps at TT (1, ``wd_in``), FF passes. Hold
+       -2.2 ps at SS (12) and -16.7 ps at FF (120, equalizer inputs). In ``shift``, hold -17.9 ps at
+       FF (162, ``wd_in``) and output hold on ``eq_error`` -21.6 ps at FF (71).
+     - ``jaslo_cfr-28`` sign-off
    * - flat timing
-     - setup -371.4 ps at SS, hold -170.9 ps at SS and -176.0 ps at FF
-     - ``make flat-timing``, ``cfr_subcarrier-08`` and ``jaslo_cfr-09``
+     - setup at SS -40.8 ps on ``clk_core`` (229 endpoints), -106.0 ps on ``clk_div2`` and -200.9 ps
+       on ``clk_div4``. Hold at FF -6.9 ps on ``clk_core`` (55) and -6.2 ps on ``clk_div4`` (23).
+       Shift hold -6.2 ps at SS and -10.2 ps at FF.
+     - ``make flat-timing``, ``cfr_subcarrier-08`` and ``jaslo_cfr-28``
    * - clock insertion and skew
-     - ``clk_core`` 669.4 ps and ``clk_div4`` 779.5 ps at SS, skew 174.8 / 131.9 / 208.9 ps,
-       crossing skew -234.7 ps
+     - insertion passes at SS and FF (550.5 ps on ``clk_core``, 545.3 ps on ``clk_div2`` and
+       602.9 ps on ``clk_div4`` at SS). ``clk_div4`` skew is 109.5 ps at SS and 106.5 ps at FF
+       against 100 ps, and crossing skew 88.6 ps at SS and 74.2 ps at FF against 60 ps.
+       ``clk_core`` skew reads 158.6 ps at SS, from the equalizer port registers aimed at 400 ps,
+       and 91.3 ps at FF. ``clk_div2`` skew passes.
      - ``make clock-check``, same runs
-   * - clock slew
-     - 439.0 ps at TT against 60 ps, 294 of 6,504 clock pins over
-     - ``jaslo_cfr-09`` sign-off
+   * - clock slew, port skew
+     - port skew on ``clk_core`` 72.6 ps at SS (287 of 834 equalizer port registers) and 54.4 ps at
+       TT against 47.1 ps. Clock slew passes.
+     - ``jaslo_cfr-28`` sign-off
    * - slew and capacitance
-     - 3,864 pins over 320 ps at SS, 57 over capacitance
-     - ``jaslo_cfr-09`` sign-off
+     - 3,181 pins over the 320 ps slew limit at SS (worst ``u_partition_drive_0/_73_/A`` at
+       1.63 ns), 24 over capacitance (worst 73.7 fF against 46.08 fF on a crossbar AO221 of row 0)
+     - ``jaslo_cfr-28`` sign-off
    * - equalizer reference
-     - ``eq_error`` setup -1.0 ps, ``eq_sample`` hold -91.4 ps at SS
-     - ``make eq-reference``, ``cfr_subcarrier-08`` and ``jaslo_cfr-09``
+     - at SS against the 400 ps reference, ``eq_error`` setup -11.9 ps (3 of 320 ports) and
+       ``eq_sample`` input hold -39.5 ps (190 of 513). FF passes.
+     - ``make eq-reference``, ``cfr_subcarrier-08`` and ``jaslo_cfr-28``
    * - static drop
-     - 2.25% on VSS, 2.22% on VDD against 2%, an estimate
-     - ``jaslo_cfr-09`` sign-off
+     - 1.09% on VSS, 1.22% on VDD against 2%, which passes, an estimate (SRAMs at 2 mW)
+     - ``jaslo_cfr-28`` sign-off
+   * - structural checks
+     - ``structure``, ``crossings``, ``constrained``, ``equiv`` and ``rtl`` fail, all on three
+       registers without a clock. ``rtl`` also left two registers undecided (``apb_pslverr``,
+       ``u_bank_conflicts/count[1]``).
+     - ``jaslo_cfr-28`` sign-off
    * - gate-level simulation
-     - the final netlist fails 12 of 24 runs, cause not found
-     - ``jaslo_cfr-09`` sign-off
+     - 22 of 24 runs pass. ``reset_min`` and ``backpressure`` fail from every start on FEC words.
+     - ``jaslo_cfr-28`` sign-off
    * - utilization
-     - 65.9% of the top's rows against 52%
-     - ``make utilization``, ``jaslo_cfr-09``
+     - 51.6% of the top's free area against 52% within 3 points, which passes, and 69.0% of its rows
+     - ``make utilization``, ``jaslo_cfr-28``
    * - size
-     - 44,037 cells in the partition against about 24,000 planned, 31,747 top cells against about
-       15,000
-     - synthesis of ``cfr_subcarrier-08`` and ``jaslo_cfr-09``
+     - 44,037 cells synthesized in the partition against about 24,000 planned, 50,420 routed.
+       31,747 of the top's own cells synthesized against about 15,000 planned and the 30,000
+       ceiling, 44,331 routed.
+     - ``cfr_subcarrier-08``, synthesis of ``jaslo_cfr-07``, ``jaslo_cfr-28`` routed
 
-The hand-off views of the top are therefore those of a first pass. The top's timing models carry
-no FEC or MAC arcs, as above, and no view has been read by an integrator's own tools.
+The three registers without a clock are ``u_gearbox.g_entry[4].stored_data[114]`` to ``[116]``.
+Their clock gate clone, ``clock_gate_clone_544``, has no net on its ``CLK`` pin. It was made by the
+clock tree of run ``jaslo_cfr-24``, which run 28 reused. The tree builder drops one of two sinks
+that stand on the same point, and clone 544 had been placed on the same centroid as clone 433. Since
+commit 39ccab1 every clone is given a point of its own, and no routed run has been signed off with
+that fix yet. The tree stage also stops on any open clock pin (commit 2f0c96f). The two failing
+gate-level runs fail on FEC words, where those bits go, and were not traced further.
+
+The hand-off views of the top are still those of run ``jaslo_cfr-09``, a first pass. The top's
+timing models carry no FEC or MAC arcs, as above, and no view has been read by an integrator's own
+tools.
