@@ -667,7 +667,10 @@ latch clocked by the launching flop's clock stands between the two flops (two la
 of run 04). Each scan-out port is driven by a ``BUFx4`` of its own beside its chain's last stage.
 Wired straight to the port, the divider's kept output ran from mid-height to the south edge, and
 the setup repair of the tree stage stopped on it (RSZ-3006, a kept load, in the first attempt of
-runs 32 and 33).
+runs 32 and 33). Every hop out of a clock generator flop also leaves through a ``BUFx4`` beside the
+flop, so that hold repair can add delay behind it: the hold repair of run 34's second attempt
+stopped on the kept driver of ``u_run_sync`` (RSZ-3009), and in runs 32 and 33 ``scan_out[34]``
+kept -104 and -69 ps of hold at FF, since the divider flops clock at the root.
 
 Floorplan check
 ---------------
