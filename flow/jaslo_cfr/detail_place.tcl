@@ -4,14 +4,8 @@ source $::env(PROJECT_ROOT)/flow/jaslo_cfr/scan.tcl
 # SCAN CHAINS
 # Stitched on the legal placement, so that the order follows where the flops
 # stand. The equalizer port registers sit west of the west column.
-# The divider flops are clocked at the root of clk_core, about 440 ps ahead of
-# its registers, and their outputs are kept nets that hold repair may not
-# touch. A chain hop from one of them into a register could not be repaired
-# (run 30: -404.2 ps at SS from div4_q into div_phase[0]), so they close the
-# core sequence and drive a scan-out port.
-source $::env(PROJECT_ROOT)/flow/jaslo_cfr/clock_procs.tcl
 lassign [partition_grid] west_x
-set chains [scan_order_top_chains $::scan_core_chains $west_x [lmap inst [divider_flops] {$inst getName}]]
+set chains [scan_order_top_chains $::scan_core_chains $west_x]
 set ports {}
 set lockups 0
 foreach chain $::scan_top_chains order $chains {

@@ -68,21 +68,15 @@ proc scan_snake {flops {strip 10.0}} {
 # south to north, the equalizer port registers of the west strip from north to
 # south, then the clk_div2 and clk_div4 flops. The sequence is cut into
 # core_chains chains of equal length, and the pclk flops form the last chain.
-# The flops named in last close the core sequence, so that they drive the
-# last core chain's scan-out port.
 # Returns the chains as lists of {flop domain} pairs.
-proc scan_order_top_chains {core_chains west_edge {last {}}} {
+proc scan_order_top_chains {core_chains west_edge} {
     set block [ord::get_db_block]
-    set groups [dict create clk_core {} west {} clk_div2 {} clk_div4 {} pclk {} last {}]
+    set groups [dict create clk_core {} west {} clk_div2 {} clk_div4 {} pclk {}]
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} {
             continue
         }
         if {[[$inst findITerm SI] getNet] ne "NULL"} {
-            continue
-        }
-        if {[$inst getName] in $last} {
-            dict lappend groups last $inst
             continue
         }
         set domain [scan_clock_domain $inst]
@@ -108,9 +102,6 @@ proc scan_order_top_chains {core_chains west_edge {last {}}} {
         foreach inst [scan_snake [dict get $groups $domain]] {
             lappend sequence [list $inst $domain]
         }
-    }
-    foreach inst [dict get $groups last] {
-        lappend sequence [list $inst [scan_clock_domain $inst]]
     }
 
     set chains {}
