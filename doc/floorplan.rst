@@ -655,7 +655,7 @@ Scan
 ----
 
 Chains 4p to 4p+3 run through partition p, each to its own port pair on the south edge. The top's
-own flops are swapped to scan flops in the floorplan step (synchronizer stages stay plain), and
+own flops are swapped to scan flops in the floorplan step (synchronizer first stages stay plain), and
 the top flow stitches chains 32 to 35 by location on the legal placement. The ``clk_core``
 family is walked as one sequence (``clk_core`` flops in the spine, the equalizer port registers,
 then ``clk_div2`` and ``clk_div4``) and cut into chains 32 to 34 of equal length. Chain 35 holds
@@ -663,20 +663,18 @@ the ``pclk`` flops. Where a chain passes from one clock tree to the next, a ``DL
 clocked by the launching flop's clock stands between the two flops (two latches on the RTL of run
 04).
 
-The two divider flops stay plain flops, like the synchronizer stages. They clock at the root of
-``clk_core``, about 400 ps ahead of its registers, and their outputs are clock-generator nets that
-hold repair may not touch, so a hop from one of them into a register kept its hold miss (-404.2 ps
-at SS in run 30's tree). Closing a chain instead (7fcb2fa), they drove ``scan_out[34]``, whose hold
-the repair left at -104 and -69 ps at FF in runs 32 and 33 and stalled on at -58.3 ps in run 34.
-In test the bypass muxes take ``clk_core``, so only the divider's own state goes without a scan
-test.
+The clock generator's nine flops (the run synchronizer, the phase count and the two divider flops)
+stay plain flops. The divider flops clock at the root of ``clk_core``, about 400 ps ahead of its
+registers, and the generator's cells and nets are kept, so a hop from one of them into a register
+kept its hold miss (-404.2 ps at SS in run 30's tree). Closing a chain instead (7fcb2fa), they drove
+``scan_out[34]``, whose hold the repair left at -104 and -69 ps at FF in runs 32 and 33 and stalled
+on at -58.3 ps in run 34, and the same repair then stopped on the kept driver of the run
+synchronizer (RSZ-3009). In test the bypass muxes take ``clk_core``, so only the generator's own
+state goes without a scan test.
 
 Each scan-out port is driven by a ``BUFx4`` of its own beside its chain's last stage. Wired straight
 to the port, the divider's kept output ran from mid-height to the south edge, and the setup repair
 of the tree stage stopped on it (RSZ-3006, a kept load, in the first attempt of runs 32 and 33).
-Every hop out of one of the clock generator's other flops also leaves through a ``BUFx4`` beside
-the flop, so that hold repair can add delay behind it: the hold repair of run 34's second attempt
-stopped on the kept driver of ``u_run_sync`` (RSZ-3009).
 
 Floorplan check
 ---------------

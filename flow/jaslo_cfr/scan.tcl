@@ -114,24 +114,6 @@ proc scan_order_top_chains {core_chains west_edge} {
     return $chains
 }
 
-# CLOCK GENERATOR HOPS
-# The clock generator's cells and most of its nets are kept, and the repair
-# stops on a kept driver (RSZ-3009 on u_run_sync's output in run 34) where a
-# chain hop needs hold delay. Each hop out of one of its flops therefore
-# leaves through a buffer beside the flop, and the repair works behind it.
-proc scan_hop_buffer {flop net} {
-    set block [ord::get_db_block]
-    set name scan_hop_buffer_[string map {/ _ [ _ ] {} \\ {} $ _} [$flop getName]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer_master] $name]
-    set box [$flop getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set hop [odb::dbNet_create $block ${name}_out]
-    [$buffer findITerm Y] connect $hop
-    return $hop
-}
-
 # CHAIN STITCH WITH LOCKUP LATCHES
 # Where the clock changes along a chain, the QN of the last flop of one domain
 # passes through a latch that is transparent while that flop's clock is low,
@@ -164,9 +146,6 @@ proc scan_stitch_chain_with_lockups {in_port out_port chain} {
         }
         [$flop findITerm SI] connect $net
         set net [scan_output_net $flop]
-        if {[string match u_clock_gen/* [$flop getName]]} {
-            set net [scan_hop_buffer $flop $net]
-        }
         set previous $entry
     }
 

@@ -5,14 +5,17 @@ source $::env(PROJECT_ROOT)/flow/lib/scan.tcl
 set ::scan_enable_port scan_enable
 set ::scan_partition_chains 4
 set ::scan_top_chains {32 33 34 35}
-# Synchronizer stages stay plain flops, so that no chain starts or ends on one.
-# So do the two divider flops. They clock at the root of clk_core, about 400 ps
-# ahead of every register that a chain could hand them to, and their outputs
-# are kept clock nets: the hold repair left such a hop at -404.2 ps (run 30)
-# and stalled at -58.3 ps on the scan-out port behind them (run 34). In test
-# the bypass muxes take clk_core, so only the divider's own state goes
-# without a scan test.
-set ::scan_keep {*_sync*stage1* *_sync*stage2* u_clock_gen/div2_q* u_clock_gen/div4_q*}
+# A synchronizer's first stage stays a plain flop, so that no chain ends on
+# one (the crossing check fails such a chain). Its second stage takes the
+# name of the synchronizer's output and is scanned.
+# The clock generator's flops stay plain too. The divider flops clock at the
+# root of clk_core, about 400 ps ahead of every register that a chain could
+# hand them to, and the generator's cells and nets are kept: the hold repair
+# left such a hop at -404.2 ps (run 30), stalled at -58.3 ps on the scan-out
+# port behind them, and stopped on the kept driver of u_run_sync (RSZ-3009,
+# both in run 34). In test the bypass muxes take clk_core, so only the
+# generator's own nine flops go without a scan test.
+set ::scan_keep {*_sync*stage1* u_clock_gen/*}
 # Chains 32 to 34 carry the clk_core family and chain 35 the pclk flops.
 set ::scan_core_chains 3
 set ::scan_lockup_master DLLx1_ASAP7_75t_L
