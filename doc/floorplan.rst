@@ -667,9 +667,9 @@ The clock generator's nine flops (the run synchronizer, the phase count and the 
 stay plain flops. The divider flops clock at the root of ``clk_core``, about 400 ps ahead of its
 registers, and the generator's cells and nets are kept, so a hop from one of them into a register
 kept its hold miss (-404.2 ps at SS in run 30's tree). Closing a chain instead (7fcb2fa), they drove
-``scan_out[34]``, whose hold the repair left at -104 and -69 ps at FF in runs 32 and 33 and stalled
-on at -58.3 ps in run 34, and the same repair then stopped on the kept driver of the run
-synchronizer (RSZ-3009). In test the bypass muxes take ``clk_core``, so only the generator's own
+``scan_out[34]``, on whose hold the repair at FF stalled for thousands of iterations (-104.0 and
+-69.0 ps in runs 32 and 33, -58.3 ps in run 34), and in run 34 the same repair then stopped on the
+kept driver of the run synchronizer (RSZ-3009). In test the bypass muxes take ``clk_core``, so only the generator's own
 state goes without a scan test.
 
 Each scan-out port is driven by a ``BUFx4`` of its own beside its chain's last stage. Wired straight

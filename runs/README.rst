@@ -329,3 +329,27 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 111 tracks after the second global route
      - not routed
      - 44,210 cells, 68.8% of the rows
+   * - ``jaslo_cfr-32``
+     - second global route, in progress when recorded (RTL of 39f992b, spine logic pulled into the spine after global placement, scan-out port buffers; first attempt stopped in the tree stage, RSZ-3006)
+     - -475.4 (first route), -82.5 after its repair
+     - -105,231.8 (first route)
+     - -31.0 SS, -56.9 FF (tree, placement estimate)
+     - 169 tracks after the first global route (161 on M6)
+     - not routed
+     - 43,442 cells, 67.2% of the rows (tree)
+   * - ``jaslo_cfr-33``
+     - first global route, stopped in its repair (run 32 without the partition output buffers)
+     - -2,051.3 (first route)
+     - -385,204.1 (first route)
+     - not recorded
+     - 328 tracks after the first global route (311 on M6)
+     - not routed
+     - 42,955 cells, 66.7% of the rows (tree)
+   * - ``jaslo_cfr-34``
+     - first global route, in progress when recorded (SRAM straps 3.24 um from the pin edge, clone points, clock generator off the scan chains; three attempts stopped in the tree stage, FLW-0906 and RSZ-3009 twice)
+     - +0.3 (tree, placement estimate)
+     - 0.0 (tree)
+     - -13.8 SS, -38.6 FF (tree, placement estimate)
+     - not yet routed
+     - not routed
+     - 44,271 cells, 68.3% of the rows (tree)
