@@ -7,7 +7,7 @@ jaslo_cfr runs 32 and 33: the spine's logic kept in the spine, with and without 
 .. image:: jaslo_cfr-33.png
    :width: 320
 
-Runs 32 (left) and 33 on their first global routes (``5_1_0_first_grt.odb``): partitions grey,
+Runs 32 (above) and 33 on their first global routes (``5_1_0_first_grt.odb``): partitions grey,
 SRAMs blue, the route's overflowing gcells red.
 
 Run 30's global placement had put a cluster of 438 arbiter cells, the leaf state and its compares,
