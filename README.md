@@ -15,28 +15,33 @@ on-block 2:1 and 4:1 clocks.
 partition is signed off at the RTL of dd5e9ff: run `cfr_subcarrier-08` ends in `SIGNOFF PASS`.
 The latest routed top, run `jaslo_cfr-28`, went to GDS with 13 routing violations, all spacing or
 shorts to supply via stacks and rails, setup at SS -208.9 ps (run `jaslo_cfr-20`: -591.1 ps), hold
--16.7 ps at FF and static IR drop of 1.22%. Its sign-off ends in `SIGNOFF FAIL`. Besides the open
-items of `signoff/pending`, one clock gate clone of the tree that it reused (run 24's) has no clock
-net, which fails the structure, crossing, constraint, equivalence and RTL checks and two gate-level
-runs, and the three routing shorts fail LVS. Run `jaslo_cfr-20` is the last top that passed those
-checks. Every miss is listed with its figure in `signoff/pending`.
+-16.7 ps at FF and static IR drop of 1.22%. Its sign-off ends in `SIGNOFF FAIL`. Besides the timing,
+clock, routing and DRC items, one clock gate clone of the tree that it reused (run 24's) has no
+clock net, which fails the structure, crossing, constraint, equivalence and RTL checks and two
+gate-level runs, and the three routing shorts fail LVS. Every miss is listed with its figure and
+cause in `signoff/pending`.
 
-The write lanes from the partitions' saved words into the SRAMs and the load registers are the
-largest miss. The flow routes globally twice, with slew, capacitance and setup repaired on the
-first route's parasitics, and since 7b69c8f it sizes the gates on the final global routes
-(`route_size.tcl`), which took setup on run 26's routes from -264.1 to -127.2 ps without a cell. What
-remained came from the partitions' own output pins, which drove 48 to 70 fF of spine wire at 320 to
-460 ps of slew, because the repair's buffers at those pins stood over the partitions and were taken
-out. Since 9d5f2aa each partition output with far loads gets a buffer at its pin at placement. The
-MAC report's capture and its drop count are registered (39f992b), the divider flops close a scan
-chain so that no hold miss sits on a kept clock net (7fcb2fa), and the tree stage stops on an open
-clock pin (2f0c96f). Built from synthesis with these, run `jaslo_cfr-30` read -369.5 ps at SS on
-its global routes, which ended with 232 tracks of overflow: the pins are fixed, but the crossbar
-slices stand up to a row away from their partitions, and the chain's long hops run over the
-partitions where the repair cannot keep its buffers. Holding each slice beside its row is the next
-step. A delay of the write-backs by one `clk_div4` cycle with a
-multicycle on the saved words (15f6054) was withdrawn after its review found a STOP case that
-breaks it (design review, "Write-backs from the cycle after the save").
+The open clock pin has a known cause now: the tree builder drops one of two sinks that stand on the
+same point, and two gate clones had been placed on one centroid. Since 39ccab1 every clone gets a
+point of its own. Global placement had also put a cluster of arbiter cells in the west port strip,
+110 um from the spine, and since f70ae56 the context logic and the partition drives are moved back
+into the spine before legalization: run `jaslo_cfr-32`'s first global route ends with 169 tracks of
+overflow against run `jaslo_cfr-30`'s 231. Without the partition output buffers (run
+`jaslo_cfr-33`) it ends with 328 and setup on it reads -2,051.3 ps, so they stay. The clock
+generator's flops are off the scan chains and every scan-out port has a buffer of its own, since
+the divider flops clock about 400 ps ahead of the registers and their hops stalled hold repair. The
+SRAM grid's first strap pair moved off the pin edge (799db6c), where run 28's M6 violations stood.
+Run `jaslo_cfr-34` carries all of these toward detailed routing.
+
+The write lanes from the partitions' saved words into the SRAMs and the load registers remain the
+largest miss. The flow routes globally twice, repairs on the first route's parasitics and sizes
+the gates on the final routes, and the partition outputs are buffered at their pins, but the
+crossbar chain's long hops run over the partitions, where the repair cannot keep its buffers.
+Holding each crossbar slice beside its row was tried in run `jaslo_cfr-12` and drew the wider
+chain through every band (28,462 tracks of overflow), and global placement diverges with regions
+for the slices. A delay of the write-backs by one `clk_div4` cycle with a multicycle on the saved
+words (15f6054) was withdrawn after its review found a STOP case that breaks it (design review,
+"Write-backs from the cycle after the save").
 
 ## Targets and results
 
@@ -54,7 +59,7 @@ rests on the SRAMs' typical-only timing views (derated in the constraints), so t
 | Insertion delay at any flop | 595 ps `clk_core`, 714 ps divided | at SS 550.5 ps `clk_core`, 545.3 `clk_div2`, 602.9 `clk_div4` (passes) | `make clock-check`, runs `cfr_subcarrier-08` and `jaslo_cfr-28` |
 | Skew per domain, at crossing pairs | 100 ps, 60 ps | at SS 158.6 / 46.0 / 109.5 ps, crossing 88.6 ps | `make clock-check`, same runs |
 | Partition utilization | 58% | 60.0% | `make utilization`, `cfr_subcarrier-08` |
-| Top utilization of its free area (die less partitions and SRAMs) | 52% | 51.6% final (69.0% of its rows), 44.1% placed (58.9% of its rows) | `make utilization`, `jaslo_cfr-28`; floorplan check in CI on 21da2ba |
+| Top utilization of its free area (die less partitions and SRAMs) | 52% | 51.6% final (69.0% of its rows), 43.8% placed (58.5% of its rows) | `make utilization`, `jaslo_cfr-28`; floorplan check in CI on 43a9bec |
 | Channels between partitions | at most 12 um | 1.35 um | floorplan |
 | SLVT share | at most 25% of cells | partition 11.6%, top 20.9%, block 12.5% | `make slvt-share`, `cfr_subcarrier-08`, `jaslo_cfr-28` |
 | Flat timing, all eight partitions | no violation | func setup at SS -40.8 ps on `clk_core`, -106.0 ps on `clk_div2`, -200.9 ps on `clk_div4`; hold -6.9 ps at FF; shift hold -10.2 ps at FF | `make flat-timing`, `cfr_subcarrier-08`, `jaslo_cfr-28` |
@@ -68,7 +73,7 @@ rests on the SRAMs' typical-only timing views (derated in the constraints), so t
 | Coverage, lines and branches | 90% | top 99.5%, 97.0%; partition 100%, 93.7% | sign-off coverage check on the RTL of 4987172, in CI |
 | Mutants caught | sign-off bars | top 28 of 30 (19 of 20 control); partition 29 of 30 (20 of 20) | sign-off mutant check, RTL of 4987172 |
 | Partition cells | about 24,000 | 44,037 synthesized, 50,420 routed | `cfr_subcarrier-08` |
-| Top's own cells | about 15,000 (ceiling 30,000) | 31,747 synthesized, 42,121 routed | `jaslo_cfr-07`, `-09` |
+| Top's own cells | about 15,000 (ceiling 30,000) | 31,747 synthesized, 44,331 routed | `jaslo_cfr-07`, `-28` |
 
 Every miss stands in `signoff/pending` with its figure and cause. The partition is about 1.8 times
 the planned size (the Farrow interpolator is about 22,500 cells with `TAPS` = 4, the only size built).
