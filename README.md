@@ -59,7 +59,7 @@ rests on the SRAMs' typical-only timing views (derated in the constraints), so t
 | Insertion delay at any flop | 595 ps `clk_core`, 714 ps divided | at SS 550.5 ps `clk_core`, 545.3 `clk_div2`, 602.9 `clk_div4` (passes) | `make clock-check`, runs `cfr_subcarrier-08` and `jaslo_cfr-28` |
 | Skew per domain, at crossing pairs | 100 ps, 60 ps | at SS 158.6 / 46.0 / 109.5 ps, crossing 88.6 ps | `make clock-check`, same runs |
 | Partition utilization | 58% | 60.0% | `make utilization`, `cfr_subcarrier-08` |
-| Top utilization of its free area (die less partitions and SRAMs) | 52% | 51.6% final (69.0% of its rows), 43.8% placed (58.5% of its rows) | `make utilization`, `jaslo_cfr-28`; floorplan check in CI on 43a9bec |
+| Top utilization of its free area (die less partitions and SRAMs) | 52% | 51.6% final (69.0% of its rows), 43.8% placed (58.6% of its rows) | `make utilization`, `jaslo_cfr-28`; floorplan check in CI on 43a9bec |
 | Channels between partitions | at most 12 um | 1.35 um | floorplan |
 | SLVT share | at most 25% of cells | partition 11.6%, top 20.9%, block 12.5% | `make slvt-share`, `cfr_subcarrier-08`, `jaslo_cfr-28` |
 | Flat timing, all eight partitions | no violation | func setup at SS -40.8 ps on `clk_core`, -106.0 ps on `clk_div2`, -200.9 ps on `clk_div4`; hold -6.9 ps at FF; shift hold -10.2 ps at FF | `make flat-timing`, `cfr_subcarrier-08`, `jaslo_cfr-28` |
