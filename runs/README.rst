@@ -346,10 +346,10 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - not routed
      - 42,955 cells, 66.7% of the rows (tree)
    * - ``jaslo_cfr-34``
-     - first global route, in progress when recorded (SRAM straps 3.24 um from the pin edge, clone points, clock generator off the scan chains; three attempts stopped in the tree stage, FLW-0906 and RSZ-3009 twice)
-     - +0.3 (tree, placement estimate)
-     - 0.0 (tree)
+     - second global route, in progress when recorded (SRAM straps 3.24 um from the pin edge, clone points, clock generator off the scan chains; three attempts stopped in the tree stage, FLW-0906 and RSZ-3009 twice)
+     - -710.4 (first route)
+     - -165,055.2 (first route)
      - -13.8 SS, -38.6 FF (tree, placement estimate)
-     - not yet routed
+     - 138 tracks after the first global route (129 on M6)
      - not routed
      - 44,271 cells, 68.3% of the rows (tree)

@@ -102,5 +102,8 @@ was stopped before its placement ended. No run was built with the slices moved.
 Second route
 ------------
 
-Run 32 went on to its second global route with the repaired database. Its figures were not in when
-this record was written; they are added to the table of runs when the run ends.
+Run 32 went on to its second global route with the repaired database. When this record was
+written the route stood at its 33rd extra iteration, with 604, 303 and 126 overflowing gcells after
+the 10th, 20th and 30th (run 30's second route: 373, 142 and 102). A follow-up script starts its
+detailed routing (12 threads) and the final stage once the global-route stages end. Their figures
+were not in when this session's work landed.

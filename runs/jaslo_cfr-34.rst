@@ -1,11 +1,11 @@
 jaslo_cfr run 34: SRAM straps away from the pin edge, clone points, clock generator off the chains
 ===================================================================================================
 
-.. image:: jaslo_cfr-32.png
+.. image:: jaslo_cfr-34.png
    :width: 320
 
-No picture of its own yet: the run had not finished its first global route when this record was
-written. The picture is run 32's first route, whose placement flow run 34 shares.
+Run 34 on its first global route (``5_1_0_first_grt.odb``): partitions grey, SRAMs blue, the
+route's overflowing gcells red.
 
 Run 34 builds run 30's netlist (the RTL of 39f992b) from the floorplan with the SRAM grid of
 799db6c. Its first M5 pair over each SRAM stands 3.24 um from the pin edge instead of 1.08 um,
@@ -41,7 +41,7 @@ Attempts
        ``scan_out[34]`` and stopped on the same ``RSZ-3009``. Since 43a9bec the clock generator's
        nine flops stay plain flops off the chains, and the hop buffers went again.
    * - 43a9bec
-     - first global route, in progress
+     - second global route, in progress when this record was written
      - none so far
 
 Tree stage of the fourth attempt
@@ -76,3 +76,31 @@ Run 32's hold session at FF spent about 4,000 of its iterations on ``scan_out[34
 endpoints, the worst an equalizer input (-56.9 ps). With no chain hop out of a clock generator
 flop, run 34's left 90. The worst is the arbiter's ``guard_seen[2]`` (-38.6 ps on ``clk_div4``),
 and on ``clk_core`` a scan hop within the gearbox (``u_gearbox.word[234]``, -9.8 ps).
+
+First route
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure on the first global route
+     - Run 32
+     - Run 34
+   * - overflowing gcells after 10, 20, 30 and 40 iterations
+     - 676, 328, 104, 12
+     - 833, 346, 71, 15
+   * - final overflow, wirelength
+     - 169 tracks (161 on M6), 1,509,391 um
+     - 138 tracks (129 on M6), 1,621,192 um
+   * - overflow at the SRAM pin edge (x 122 to 128 um) and over the partitions, in the report
+     - 6 and 3 of 12 tracks
+     - 2 and 9 of 11 tracks
+   * - setup at SS: WNS, TNS
+     - -475.4 ps, -105,231.8 ps
+     - -710.4 ps, -165,055.2 ps
+
+With the first strap pair off the pin edge, the overflow at the SRAM pin edge falls from 6 tracks
+to 2 (run 30: 49), and the route's total overflow from 169 to 138 tracks. The wirelength is 7%
+higher and setup on the route 235 ps worse. The placements differ in more than the grid (812 cells
+pulled into the spine against 690, 715 gate clones against 690), and which of them sets the setup
+figure was not read. Whether the violations at the SRAM pin edge go is for the detailed route.
