@@ -31,7 +31,8 @@ overflow against run `jaslo_cfr-30`'s 231. Without the partition output buffers 
 generator's flops are off the scan chains and every scan-out port has a buffer of its own, since
 the divider flops clock about 400 ps ahead of the registers and their hops stalled hold repair. The
 SRAM grid's first strap pair moved off the pin edge (799db6c), where run 28's M6 violations stood.
-Run `jaslo_cfr-34` carries all of these toward detailed routing.
+Run `jaslo_cfr-34` carries all of these toward detailed routing. Its first global route ends with
+138 tracks of overflow, 2 of them at the SRAM pin edge (run 30: 49).
 
 The write lanes from the partitions' saved words into the SRAMs and the load registers remain the
 largest miss. The flow routes globally twice, repairs on the first route's parasitics and sizes
