@@ -7,9 +7,10 @@ power grid. It holds eight copies of the hardened partition ``cfr_subcarrier``, 
 registers are described in the interface note, and the behaviour behind them in the
 specification.
 
-Every figure below names the run that made it. Figures of run ``jaslo_cfr-09`` come from a first
-pass of the top that does not route clean (about 94,000 detailed-routing violations), and every
-timing figure at the top rests on the SRAMs' typical-only views, so they are estimates.
+Every figure below names the run that made it. The views and figures of the top come from run
+``jaslo_cfr-28``, the latest routed top, which is not signed off (13 routing violations and setup
+-208.9 ps at SS, see "Not signed off"). Every timing figure at the top rests on the SRAMs'
+typical-only views, so they are estimates.
 
 Outline and pins
 ----------------
@@ -20,7 +21,7 @@ stand in two columns of four, with the SRAMs and most of the top's logic in a 34
 them.
 
 Signal pins stand on the die edge and are spread over the span given in the table. The counts are
-those that the layout read-back of ``make handoff`` found in the abstract of run ``jaslo_cfr-09``.
+those that the layout read-back of ``make handoff`` found in the abstract of run ``jaslo_cfr-28``.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +81,8 @@ with every SRAM counted at 2 mW.
      - ``cfr_subcarrier-08`` sign-off
    * - top, supplies at the M9 pins
      - 2%
-     - 2.25% on VSS, 2.22% on VDD, an estimate (SRAMs at 2 mW)
-     - ``jaslo_cfr-09`` sign-off
+     - 1.09% on VSS, 1.22% on VDD, an estimate (SRAMs at 2 mW)
+     - ``jaslo_cfr-28`` sign-off
 
 Clocks
 ------
@@ -90,7 +91,7 @@ Clocks
 divider at the clock root, and they leave the block as ``fec_clk`` and ``mac_clk``, to which the
 FEC and MAC interfaces are timed. Phase 0 of the divider raises both divided clocks on the same
 ``clk_core`` edge, so every ``mac_clk`` rise starts with a ``fec_clk`` rise. At the ports
-``mac_clk`` follows by 87.7 ps at SS and 88.1 ps at FF (run ``jaslo_cfr-09``).
+``mac_clk`` follows by 77.8 ps at SS and 78.3 ps at FF (run ``jaslo_cfr-28``).
 
 .. list-table::
    :header-rows: 1
@@ -130,38 +131,39 @@ partitions flat.
      - FF greatest
      - Limit
    * - ``clk_core``
-     - 535.8 ps
-     - 669.4 ps
-     - 349.0 ps
-     - 459.1 ps
+     - 464.5 ps
+     - 550.5 ps
+     - 303.4 ps
+     - 350.7 ps
      - 595 ps
    * - ``clk_div2``
-     - 588.1 ps
-     - 678.0 ps
-     - 370.8 ps
-     - 454.4 ps
+     - 527.7 ps
+     - 545.3 ps
+     - 333.2 ps
+     - 354.0 ps
      - 714 ps
    * - ``clk_div4``
-     - 682.8 ps
-     - 779.5 ps
-     - 460.6 ps
-     - 553.7 ps
+     - 523.8 ps
+     - 602.9 ps
+     - 332.4 ps
+     - 404.0 ps
      - 714 ps
    * - ``pclk``
-     - 549.9 ps
-     - 628.8 ps
-     - 389.6 ps
-     - 452.2 ps
+     - 339.0 ps
+     - 371.7 ps
+     - 230.9 ps
+     - 254.4 ps
      -
 
-Means and the ``pclk`` figures are from the final report of run ``jaslo_cfr-09``, and the greatest
+Means and the ``pclk`` figures are from the final report of run ``jaslo_cfr-28``, and the greatest
 arrivals of the ``clk_core`` family from ``make clock-check`` on runs ``cfr_subcarrier-08`` and
-``jaslo_cfr-09``. ``clk_core`` reaches the partitions' clock pins at 387.3 to 424.2 ps at SS (273.3
-to 296.2 ps at FF), early by the partition's own insertion, which the SS model of run
+``jaslo_cfr-28``. ``clk_core`` reaches the partitions' clock pins at 354.3 to 381.8 ps at SS (220.1
+to 235.4 ps at FF), early by the partition's own insertion, which the SS model of run
 ``cfr_subcarrier-08`` gives as 132.6 to 170.9 ps.
 
 The forwarded clocks leave their ports after the clock edge at ``clk_core`` by the delays below,
-from the final report of run ``jaslo_cfr-09``.
+from the final report of run ``jaslo_cfr-28``. A negative figure in the last column means that the
+port leads the mean.
 
 .. list-table::
    :header-rows: 1
@@ -171,13 +173,13 @@ from the final report of run ``jaslo_cfr-09``.
      - FF
      - After the mean of its domain's registers, SS and FF
    * - ``fec_clk``
-     - 620.8 ps
-     - 395.9 ps
-     - 32.7 ps, 25.1 ps
+     - 502.2 ps
+     - 306.4 ps
+     - -25.5 ps, -26.8 ps
    * - ``mac_clk``
-     - 708.5 ps
-     - 484.0 ps
-     - 25.7 ps, 23.4 ps
+     - 580.0 ps
+     - 384.7 ps
+     - 56.2 ps, 52.3 ps
 
 Port budgets
 ------------
@@ -222,10 +224,11 @@ In ``shift`` the equalizer ports count from the mean ``clk_core`` arrival, as in
 constraints. The resets are bounded to one period of the clock behind them (941.176 ps for
 ``rst_core_n``, 10 ns for ``presetn``, 10 ns for both in ``shift``) and have no hold check.
 
-The block's ``clk_core`` registers clock at 535.8 ps on average at SS, not at the 400 ps that the
-equalizer budgets assume. Against the 400 ps reference, ``eq_error`` misses setup by 1.0 ps and
-``eq_sample`` misses hold by 91.4 ps at SS (``make eq-reference``, runs ``cfr_subcarrier-08`` and
-``jaslo_cfr-09``). The equalizer side must allow for this until the tree is rebuilt.
+The block's ``clk_core`` registers clock at 464.5 ps on average at SS, not at the 400 ps that the
+equalizer budgets assume, while the equalizer port registers themselves clock near 392 ps. Against
+the 400 ps reference, ``eq_error`` misses setup by 11.9 ps and ``eq_sample`` misses hold by 39.5 ps
+at SS (``make eq-reference``, runs ``cfr_subcarrier-08`` and ``jaslo_cfr-28``). The equalizer side
+must allow for this until the tree is rebuilt.
 
 Resets
 ------
@@ -283,9 +286,11 @@ capture mode in this release's constraints.
      - ``pclk``
      - 503
 
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, all on the south edge. Lengths are from the
-scan reports of runs ``cfr_subcarrier-08`` and ``jaslo_cfr-09``, and ``make scan-check`` shifts all
-36 chains of their final netlists.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, all on the south edge. Lengths are those
+that ``make scan-check`` traced in the final netlists of runs ``cfr_subcarrier-08`` and
+``jaslo_cfr-28``. It shifts 35 of the 36 chains. Chain 33 fails there (64 of 64 bits wrong),
+because it passes through the three gearbox registers that have no clock in run 28 (see "Not signed
+off"). On run ``jaslo_cfr-20`` all 36 chains shifted.
 
 SRAMs
 -----
@@ -315,7 +320,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff`` from the final databases
-(today runs ``cfr_subcarrier-08`` and ``jaslo_cfr-09``) and reads each one back. GDS and LEF are
+(today runs ``cfr_subcarrier-08`` and ``jaslo_cfr-28``) and reads each one back. GDS and LEF are
 read in KLayout, which also checks every pin against its edge and layer in "Outline and pins", and the
 netlist, timing models, SPEF and SDC are read in OpenSTA. The target fails on a missing or
 unreadable file. It runs no flow stage.
@@ -353,9 +358,9 @@ virtual clock ``clk_core_equalizer`` with 400 ps of source latency, where the sp
 the equalizer's flops. Every other budget and exception is carried over with its comment, and every
 real clock is propagated. Read with the final netlists and SPEF at SS, the hand-off SDC gives the
 partition +16.5 ps of setup slack (sign-off read +16.8 ps on its own extraction) and the top
--284.9 ps, as its final report does. The equalizer paths of the top come out at -1.0 ps
-(``eq_error`` setup) and -91.4 ps (``eq_sample`` hold), as ``make eq-reference`` gives them on runs
-``cfr_subcarrier-08`` and ``jaslo_cfr-09``.
+-208.9 ps, as its final report does. The equalizer paths of the top come out at -11.9 ps
+(``eq_error`` setup) and -39.5 ps (``eq_sample`` hold), as ``make eq-reference`` gives them on runs
+``cfr_subcarrier-08`` and ``jaslo_cfr-28``.
 
 The top's timing models carry the arcs of the equalizer, APB and reset ports and of most scan
 ports. They carry none for the FEC and MAC ports, for ``fec_clk`` and ``mac_clk``, or for
@@ -429,6 +434,10 @@ Every miss below has a row in the project's pending list.
    * - gate-level simulation
      - 22 of 24 runs pass. ``reset_min`` and ``backpressure`` fail from every start on FEC words.
      - ``jaslo_cfr-28`` sign-off
+   * - scan
+     - chain 33 of the top does not shift (64 of 64 bits wrong), through the three registers
+       without a clock. The other 35 chains shift.
+     - ``make scan-check``, ``cfr_subcarrier-08`` and ``jaslo_cfr-28``
    * - utilization
      - 51.6% of the top's free area against 52% within 3 points, which passes, and 69.0% of its rows
      - ``make utilization``, ``jaslo_cfr-28``
@@ -444,8 +453,9 @@ clock tree of run ``jaslo_cfr-24``, which run 28 reused. The tree builder drops 
 that stand on the same point, and clone 544 had been placed on the same centroid as clone 433. Since
 commit 39ccab1 every clone is given a point of its own, and no routed run has been signed off with
 that fix yet. The tree stage also stops on any open clock pin (commit 2f0c96f). The two failing
-gate-level runs fail on FEC words, where those bits go, and were not traced further.
+gate-level runs fail on FEC words, where those bits go, and were not traced further. Scan chain
+33 runs through the same registers.
 
-The hand-off views of the top are still those of run ``jaslo_cfr-09``, a first pass. The top's
+The hand-off views of the top are those of run ``jaslo_cfr-28``, with the misses above. The top's
 timing models carry no FEC or MAC arcs, as above, and no view has been read by an integrator's own
 tools.

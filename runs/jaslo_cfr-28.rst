@@ -221,6 +221,33 @@ passes at FF. Flat timing, all eight partitions flat, reads setup at SS -40.8 ps
 -6.2 ps on ``clk_div4``, and shift hold -6.2 ps at SS and -10.2 ps at FF. The SLVT share and the
 utilization pass (top free area 51.6% against 52% within 3 points).
 
+Hand-off views and scan shift
+-----------------------------
+
+Later, ``make handoff`` and ``make scan-check`` ran on the final databases of runs
+``cfr_subcarrier-08`` and ``jaslo_cfr-28``, from a worktree at ef3a36f, whose constraints and
+hand-off scripts are those of the run's commit. Every view was written and read back:
+
+::
+
+    PASS  jaslo_cfr LEF .../jaslo_cfr.lef: 258 x 387 um, 1344 pins on their edges and layers
+    PASS  jaslo_cfr GDS .../jaslo_cfr.gds: 258 x 387 um, 302 cells
+    PASS  constraints .../jaslo_cfr.func.sdc: 7 clocks, worst setup slack -208.9 ps
+    PASS  constraints .../jaslo_cfr.shift.sdc: 4 clocks, worst setup slack 4039.6 ps
+    PASS  hand-off views in .../build/handoff
+
+With the hand-off SDC, netlist and SS parasitics in OpenSTA, ``eq_error[195]`` misses setup by
+11.92 ps against the equalizer's virtual clock and ``u_eq_port/sample_e0[270]`` misses hold by
+39.47 ps, the figures of ``make eq-reference``. The scan shift fails one chain:
+
+::
+
+    chain 33: FAIL, 1990 flops, 64 of 64 bits wrong
+    SCAN FAIL: 1 of 36 chains
+
+The trace of chain 33 crosses three flops with no clock ("unconnected"), the registers of clone 544,
+so the chain breaks there. The other 35 chains shift, and chain lengths are as in run 20.
+
 Conclusion
 ----------
 

@@ -65,7 +65,7 @@ rests on the SRAMs' typical-only timing views (derated in the constraints), so t
 | SLVT share | at most 25% of cells | partition 11.6%, top 20.9%, block 12.5% | `make slvt-share`, `cfr_subcarrier-08`, `jaslo_cfr-28` |
 | Flat timing, all eight partitions | no violation | func setup at SS -40.8 ps on `clk_core`, -106.0 ps on `clk_div2`, -200.9 ps on `clk_div4`; hold -6.9 ps at FF; shift hold -10.2 ps at FF | `make flat-timing`, `cfr_subcarrier-08`, `jaslo_cfr-28` |
 | Equalizer paths against a 400 ps reference | no violation | eq_error setup -11.9 ps, eq_sample hold -39.5 ps at SS; FF passes | `make eq-reference`, `cfr_subcarrier-08`, `jaslo_cfr-28` |
-| Scan chains | every chain shifts | 36 of 36 on the final netlists | `make scan-check`, `cfr_subcarrier-08`, `jaslo_cfr-20` |
+| Scan chains | every chain shifts | 35 of 36 on the final netlists of `jaslo_cfr-28` (chain 33 passes the three registers without a clock), 36 of 36 on `jaslo_cfr-20` | `make scan-check`, `cfr_subcarrier-08` with `jaslo_cfr-28` and `-20` |
 | Four-state run | no control output unknown after reset | passes | `make four-state`, RTL of dd5e9ff |
 | Static IR drop | 1% partition, 2% top | partition 0.35%; top 1.09% VSS, 1.22% VDD (supplies at the M9 pins, SRAMs at 2 mW, an estimate) | `cfr_subcarrier-08`, `jaslo_cfr-28` sign-off |
 | DRC, LVS | no class beyond a stock block's; clean | partition 0 and clean; top 2 markers of M6.S.1 and LVS clean in `jaslo_cfr-20`, 4 markers (M6.AUX.3, M6.S.1) and 3 shorts in `jaslo_cfr-28`, all at supply via stacks, on 203 of 1,014 windows | `cfr_subcarrier-08`, `jaslo_cfr-20` and `-28` sign-off |
