@@ -104,3 +104,34 @@ to 2 (run 30: 49), and the route's total overflow from 169 to 138 tracks. The wi
 higher and setup on the route 235 ps worse. The placements differ in more than the grid (812 cells
 pulled into the spine against 690, 715 gate clones against 690), and which of them sets the setup
 figure was not read. Whether the violations at the SRAM pin edge go is for the detailed route.
+
+Checks on the repaired netlist
+------------------------------
+
+While the second global route ran, sign-off's logic and gate-level checks ran on the database that
+the repair on the first route writes (``4_5_repaired.odb``), from a worktree at the run's commit
+with that database standing in for the final one (``signoff run signoff/jaslo_cfr.toml --only
+structure,crossings,constrained,equiv,rtl,gatesim -j 6``). Its netlist has the tree, the gate
+clones and the scan chains. Only the hold sessions, the detailed route and the ECO come after it.
+
+::
+
+    FAIL  structure    7 of 8 items passed, 32 s
+            fail pending/*: nothing fails under the pending row jaslo_cfr:structure: remove the row
+    FAIL  equiv        6 of 7 items passed, 34 s
+            fail pending/*: nothing fails under the pending row jaslo_cfr:equiv: remove the row
+    FAIL  crossings    7 of 8 items passed, 36 s
+    FAIL  rtl          6 of 7 items passed, 63 s
+    FAIL  gatesim      24 of 25 items passed, 290 s
+    OPEN  constrained  0 of 1 items passed, 4 s
+            error run: extraction found no routed net
+
+Every item passes but the pending rows of run 28, which now have nothing under them. ``equiv``
+proves 6,512 of 6,512 registers' clocks and edges equal to the synthesized netlist, ``rtl`` decides
+every register (run 28 left two undecided), and all 24 gate-level runs pass from the three random
+starts and from all ones, among them ``reset_min`` and ``backpressure``, which failed in run 28.
+``constrained`` needs routed wires and did not run. ``make scan-check`` on the same netlist
+(written by ``write_verilog``) shifts all 36 chains (``SCAN PASS: 36 chains``), where run 28's
+chain 33 failed. The clone points of 39ccab1 therefore cure the open clock pin on this netlist. The
+rows stay in the pending list until a routed run is signed off with them.
+
