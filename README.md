@@ -79,6 +79,40 @@ rests on the SRAMs' typical-only timing views (derated in the constraints), so t
 Every miss stands in `signoff/pending` with its figure and cause. The partition is about 1.8 times
 the planned size (the Farrow interpolator is about 22,500 cells with `TAPS` = 4, the only size built).
 
+## Open items
+
+Release 1.0 has not been made. It is one `make signoff` from a clean checkout, and the top alone
+takes about ten hours of it: each of its two global routes runs 40 extra iterations against
+overflow (over two hours each in run `jaslo_cfr-34`), and detailed routing about two and a half
+(run `jaslo_cfr-28`). No such run has been made from one checkout. The hand-off views and the
+integration notes are built from the best routed top, run `jaslo_cfr-28`, which is not signed off.
+These are the rows of `signoff/pending`, each with its best figure:
+
+- The partition is 44,037 cells synthesized against the planned 24,000 (`partition_cells`), and
+  the top's own logic 31,747 against the 30,000 ceiling (`top_cells`). The Farrow interpolator and
+  the context arbiter are most of the excess.
+- Clock skew at SS (`clock_skew`, run 28): 158.6 ps on `clk_core`, 109.5 ps on `clk_div4` and 88.6
+  ps at crossing pairs against 100 and 60 ps. The equalizer port registers are aimed at 400 ps and
+  the divided trees arrive late. Port skew on `clk_core` reads 72.6 ps against 47.1 ps for the same
+  reason (`jaslo_cfr:clocks`).
+- Setup at SS (`jaslo_cfr:slack`, run 28): -208.9 ps on the write lanes from the partitions' saved
+  words into the SRAMs and load registers, which run over the partitions where no repeater can
+  stand. Flat timing with all eight partitions reads the same misses (`flat_timing`), and the
+  equalizer paths against the 400 ps reference miss by 11.9 ps (setup) and 39.5 ps (input hold)
+  (`equalizer_reference`).
+- Slew and capacitance (`jaslo_cfr:electrical`, run 28): 3,181 pins over the slew limit and 24 over
+  capacitance, on the same long nets.
+- Routing, DRC and LVS (`top_routing`, `jaslo_cfr:routing`, `:drc`, `:lvs`, run 28): 13 routing
+  violations at supply via stacks by the SRAM pin edge and the west column's spine edge, 4 DRC
+  markers there and 3 LVS shorts. The SRAM grid's first strap pair has moved off the pin edge
+  (run 34), which no detailed route has judged yet.
+- One clock gate clone of run 28 has no clock, which fails `structure`, `crossings`,
+  `constrained`, `equiv`, `rtl`, two gate-level runs (`gatesim`) and one scan chain
+  (`scan_chains`). The cause is known and fixed. On run 34's repaired netlist all of these pass.
+- The placed top fills 43.8% of its free area against 52% within 3 points
+  (`floorplan_jaslo_cfr_utilization`), because the tree and repair come later. The routed top of
+  run 28 reads 51.6%.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, together with OpenROAD,
