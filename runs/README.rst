@@ -330,7 +330,7 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - not routed
      - 44,210 cells, 68.8% of the rows
    * - ``jaslo_cfr-32``
-     - second global route, in progress when recorded (RTL of 39f992b, spine logic pulled into the spine after global placement, scan-out port buffers; first attempt stopped in the tree stage, RSZ-3006)
+     - second global route, stopped unfinished at its 37th extra iteration (RTL of 39f992b, spine logic pulled into the spine after global placement, scan-out port buffers; first attempt stopped in the tree stage, RSZ-3006)
      - -475.4 (first route), -82.5 after its repair
      - -105,231.8 (first route)
      - -31.0 SS, -56.9 FF (tree, placement estimate)

@@ -105,5 +105,6 @@ Second route
 Run 32 went on to its second global route with the repaired database. When this record was
 written the route stood at its 33rd extra iteration, with 604, 303 and 126 overflowing gcells after
 the 10th, 20th and 30th (run 30's second route: 373, 142 and 102). A follow-up script starts its
-detailed routing (12 threads) and the final stage once the global-route stages end. Their figures
-were not in when this session's work landed.
+detailed routing (12 threads) and the final stage once the global-route stages end. The route was
+stopped unfinished at its 37th extra iteration, and no detailed route or final stage ran. Run 34,
+which carries run 32's changes and the later fixes, was routed next.
