@@ -198,16 +198,17 @@ $(TOP_REPORTS)/cts_summary_slow.txt: $(TOP_RESULTS)/4_cts.odb $(TOP_SUMMARY_TCL)
 # the routing resources and the clock nets' rules (route_prepare.tcl), then the
 # guides with the clock trees balanced again on them (global_route.tcl and
 # clock_balance.tcl), with the slow corner alone. The first route
-# (5_1_0_first_grt.odb) serves only the repair of slew, capacitance and setup
-# on its parasitics (route_repair.tcl), and the repaired database is routed
-# again from the start (5_1_0_grt.odb). The balance starts from that route in
+# (5_1_0_first_grt.odb), without extra iterations against overflow, serves
+# only the repair of slew, capacitance and setup on its parasitics
+# (route_repair.tcl), and the repaired database is routed again from the
+# start with 40 of them (5_1_0_grt.odb). The balance starts from that route in
 # a session of its own (route_balance.tcl), and setup is repaired on those
 # routes by sizing alone (route_size.tcl). Hold is then repaired on the
 # global routes, at FF and at SS in sessions of their own (route_hold.tcl).
 TOP_GLOBAL_ROUTE = $(TOP_BACKEND) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/global_route.tcl
 $(TOP_RESULTS)/5_1_0_first_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/jaslo_cfr/route_prepare.tcl \
     flow/jaslo_cfr/global_route.tcl
-	$(TOP_GLOBAL_ROUTE) ROUTE_INPUT=4_cts.odb ROUTE_OUTPUT=5_1_0_first_grt.odb \
+	$(TOP_GLOBAL_ROUTE) ROUTE_INPUT=4_cts.odb ROUTE_OUTPUT=5_1_0_first_grt.odb ROUTE_ITERATIONS=0 \
 	    ROUTE_REPORT=congestion_first.rpt RUN_LOG_NAME_STEM=5_1_0_first_grt
 
 $(TOP_RESULTS)/4_5_repaired.odb: $(TOP_RESULTS)/5_1_0_first_grt.odb flow/jaslo_cfr/route_repair.tcl
@@ -216,7 +217,7 @@ $(TOP_RESULTS)/4_5_repaired.odb: $(TOP_RESULTS)/5_1_0_first_grt.odb flow/jaslo_c
 
 $(TOP_RESULTS)/5_1_0_grt.odb: $(TOP_RESULTS)/4_5_repaired.odb flow/jaslo_cfr/route_prepare.tcl \
     flow/jaslo_cfr/global_route.tcl
-	$(TOP_GLOBAL_ROUTE) ROUTE_INPUT=4_5_repaired.odb ROUTE_OUTPUT=5_1_0_grt.odb \
+	$(TOP_GLOBAL_ROUTE) ROUTE_INPUT=4_5_repaired.odb ROUTE_OUTPUT=5_1_0_grt.odb ROUTE_ITERATIONS=40 \
 	    ROUTE_REPORT=congestion.rpt RUN_LOG_NAME_STEM=5_1_grt
 
 TOP_ROUTE_HOLD = $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/route_hold.tcl

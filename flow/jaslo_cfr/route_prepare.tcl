@@ -69,11 +69,6 @@ proc free_spine_tracks {obstructions} {
     }
 }
 
-# Extra iterations of rip-up and reroute, which end early once nothing
-# overflows. On run 15's tree with the partitions' M6 counted in full, five
-# left 914 tracks of overflow and ten left 181.
-set ::global_route_iterations 40
-
 # CLOCK LAYERS
 # The tree is estimated on M5 and balanced on that estimate, so its nets are
 # routed on M5 to M7 only. Left on every layer, the divided trees were routed
