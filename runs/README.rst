@@ -346,10 +346,26 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - not routed
      - 42,955 cells, 66.7% of the rows (tree)
    * - ``jaslo_cfr-34``
-     - second global route, in progress when recorded (SRAM straps 3.24 um from the pin edge, clone points, clock generator off the scan chains; three attempts stopped in the tree stage, FLW-0906 and RSZ-3009 twice)
-     - -710.4 (first route)
-     - -165,055.2 (first route)
-     - -13.8 SS, -38.6 FF (tree, placement estimate)
-     - 138 tracks after the first global route (129 on M6)
+     - detailed routing stopped in its seventh iteration at 16,697 violations (SRAM straps 3.24 um from the pin edge, clone points, clock generator off the scan chains; three attempts stopped in the tree stage, FLW-0906 and RSZ-3009 twice)
+     - -262.5 (second route; -710.4 on the first)
+     - -23,541.6 (second route)
+     - +3.5 SS, -10.7 FF (second route)
+     - 138 tracks after the first global route, 189 after the second (180 on M6); 93,808 and 17,635 detailed-routing violations after iterations 0 and 5
      - not routed
-     - 44,271 cells, 68.3% of the rows (tree)
+     - 45,364 cells, 70.0% of the rows (second route)
+   * - ``jaslo_cfr-35``
+     - second global route with its stages (run 34's tree, first route without extra iterations)
+     - -120.2 (second route)
+     - -6,448.9 (second route)
+     - +8.8 SS, -3.7 FF (second route)
+     - 162,805 tracks after the first global route (no extra iterations), 238 after the second
+     - not routed
+     - 45,359 cells, 69.7% of the rows (second route)
+   * - ``jaslo_cfr-36``
+     - second global route with its stages (run 34's tree, first route with 10 extra iterations)
+     - -282.8 (second route)
+     - -31,559.5 (second route)
+     - +9.3 SS, -3.4 FF (second route)
+     - 1,081 tracks after the first global route, 157 after the second
+     - not routed
+     - 45,520 cells, 70.0% of the rows (second route)

@@ -158,8 +158,8 @@ other global routes on the machine), and the stages after it about six minutes.
      - -262.5 ps, -23,541.6 ps, 190
    * - worst ``clk_core``, ``clk_div2``, ``clk_div4``
      - +2.1 ps, -230.5 ps (``clock_gate_clone_357/ENA``), -262.5 ps (``u_arbiter/open_leaf[53]``)
-   * - hold at SS, FF
-     - +3.5 ps, +8.3 ps (hold session's last figure at SS)
+   * - hold at SS, FF (failing endpoints)
+     - +3.5 ps, -10.7 ps (89)
    * - setup at FF
      - -26.5 ps
    * - cells, share of the rows
@@ -169,4 +169,63 @@ Run 28 read -127.2 ps at the same point. The route still overflows, so the detai
 above the bar that milestone 3 sets for it (no overflow, setup within 20 ps). It was started all
 the same, because it alone tells whether the strap move clears the violations at the SRAM pin edge
 and whether the routed netlist keeps every clock pin.
+
+Detailed route
+--------------
+
+Detailed routing (13 threads, from 06:52) converged far more slowly than run 28's and was stopped
+during its seventh iteration, when it could no longer end before the machine's runs were stopped.
+
+.. list-table:: Detailed-routing violations
+   :header-rows: 1
+
+   * - Iteration
+     - Run 28
+     - Run 34
+   * - 0
+     - 56,850
+     - 93,808
+   * - 1
+     - 24,485
+     - 54,252
+   * - 2
+     - not recorded
+     - 50,871
+   * - 3
+     - 5,999
+     - 26,219
+   * - 5
+     - 2,584
+     - 17,635
+   * - 6
+     - not recorded
+     - 16,697 at 80% of the iteration, stopped
+
+.. image:: jaslo_cfr-34-drc5.png
+   :width: 320
+
+The report after the fifth iteration (``5_route_drc.rpt-5.rpt``), drawn on the second route's
+database, places 11,530 of the 17,635 violations at x 140 to 150 um, the 7 um strip between the
+SRAM column and the east column, and 8,641 of those at y 340 to 380 um, the spine's north end
+above the north SRAM group. Another 4,241 stand at x 110 to 120 um, the west column's spine edge.
+By layer, 5,851 are on M3, 3,600 on M4, 2,933 on M2 and 2,300 on M5: short local wiring and pin
+access, not the long lanes. The placement shows why. The spine's north end holds 1,033 of the
+gearbox's 2,097 named cells (y 320 to 400 um), with 4,067 arbiter cells and the MAC report, while
+the plan puts the gearbox at mid-height. The gearbox's FIFO registers and their gate clones are
+spread from the south end to the north end, so each entry's clock-gate enable runs the length of
+the spine: the ``clk_div2`` miss of the second route is the enable of ``clock_gate_clone_357`` at
+(136.7, 349.1) um, driven from logic at y 11 to 34 um through a BUFx24 that drives 170 fF (565.7 ps
+on the next repeater). The band of the SRAM pin edge (x 120 to 130 um) holds 324 of the violations, so the
+strap move cannot be judged against run 28's 13 from this route.
+
+Conclusion
+----------
+
+The clone points hold: every logic and gate-level check and the scan shift pass on the repaired
+netlist. The placement is what this run does not carry to a clean route. With the spine logic pulled
+into the spine but free along its length, the global placer left a third of the gearbox and much
+of the arbiter at the north end, and the detailed router started at 93,808 violations. The next
+placement keeps the gearbox in a band at mid-height, as the plan has it. Most of its logic is
+flattened and nameless in the netlist (synthesis flattens it before ABC), so the band must take
+cells by their connections to the gearbox's registers, not by name.
 
