@@ -623,7 +623,7 @@ doubled the buffers of the whole spine and did not route.
 The flow therefore routes twice. The first route serves only a repair of slew, capacitance and
 setup on its parasitics (``route_repair.tcl``), and the repaired database is routed again from the
 start, so that the stripes and the router plan every net with the new buffers in place. The second
-route costs another 75 to 100 minutes. When only the repair's changes were routed, incrementally,
+route costs another two to two and a half hours (runs 32 to 34). When only the repair's changes were routed, incrementally,
 the detailed router began at 139,453 violations (run 22). With the fresh route it began at 54,774
 (run 26), against 51,183 without any repair (run 24).
 
@@ -641,6 +641,15 @@ for 12 ps (run 16). On run 26's final routes the sizing took setup at SS from -2
 with 288 gates resized in 34 seconds, and run ``jaslo_cfr-28`` routed from there ended at -208.9 ps.
 Kept beside the partitions' edges instead of taken out, the buffers near a partition's edge left
 111 tracks of overflow on the second route (run 31).
+
+The detours themselves come from the first route's extra iterations against overflow. Without
+them the first route leaves the long nets in the spine, far over its capacity (162,805 tracks of
+overflow, mostly M3 and M5), and the repair on it keeps all but 34 of its buffers in the spine's
+rows, where 40 iterations had put 1,266 over the partitions (runs ``jaslo_cfr-35`` and ``-34``,
+one tree). The second route, with its 40 iterations, then reads -120.2 ps at SS after the sizing
+against -262.5 ps, with 238 tracks of overflow against 189. Ten iterations on the first route
+(run 36) read -282.8 ps. The first route therefore runs without extra iterations, and with its
+repair it takes 23 minutes instead of 2 h 42 min.
 
 Among the buffers taken out were those of the partitions' output pins, which stand just inside a
 partition's outline. A partition output slews 270 ps into 46 fF at SS, and on run 26's routes the

@@ -23,16 +23,16 @@ cause in `signoff/pending`.
 
 The open clock pin has a known cause now: the tree builder drops one of two sinks that stand on the
 same point, and two gate clones had been placed on one centroid. Since 39ccab1 every clone gets a
-point of its own. Global placement had also put a cluster of arbiter cells in the west port strip,
-110 um from the spine, and since f70ae56 the context logic and the partition drives are moved back
-into the spine before legalization: run `jaslo_cfr-32`'s first global route ends with 169 tracks of
-overflow against run `jaslo_cfr-30`'s 231. Without the partition output buffers (run
-`jaslo_cfr-33`) it ends with 328 and setup on it reads -2,051.3 ps, so they stay. The clock
-generator's flops are off the scan chains and every scan-out port has a buffer of its own, since
-the divider flops clock about 400 ps ahead of the registers and their hops stalled hold repair. The
-SRAM grid's first strap pair moved off the pin edge (799db6c), where run 28's M6 violations stood.
-Run `jaslo_cfr-34` carries all of these toward detailed routing. Its first global route ends with
-138 tracks of overflow, 2 of them at the SRAM pin edge (run 30: 49).
+point of its own, and on run `jaslo_cfr-34`'s repaired netlist the structure, crossing,
+equivalence, RTL and all 24 gate-level runs pass, and all 36 scan chains shift. Run 34 (spine logic
+pulled into the spine, partition outputs buffered, clock generator off the scan chains, SRAM straps
+off the pin edge) did not route cleanly: its detailed route began at 93,808 violations and was
+stopped at 16,697, most of them at the spine's north end, where global placement had put a third
+of the gearbox and much of the arbiter. The gearbox belongs at mid-height, and its FIFO gate
+enables, spread over the spine's length, miss by up to 230 ps. The first global route now runs
+without extra iterations (1a9e4d4): on run 34's tree the repair then keeps its buffers in the
+spine, and the second route reads -120.2 ps at SS against -262.5 ps (run `jaslo_cfr-35`), while
+the first route and repair take 23 minutes instead of 2 h 42 min.
 
 The write lanes from the partitions' saved words into the SRAMs and the load registers remain the
 largest miss. The flow routes globally twice, repairs on the first route's parasitics and sizes
@@ -82,10 +82,12 @@ the planned size (the Farrow interpolator is about 22,500 cells with `TAPS` = 4,
 ## Open items
 
 Release 1.0 has not been made. It is one `make signoff` from a clean checkout, and the top alone
-takes about ten hours of it: each of its two global routes runs 40 extra iterations against
-overflow (over two hours each in run `jaslo_cfr-34`), and detailed routing about two and a half
-(run `jaslo_cfr-28`). No such run has been made from one checkout. The hand-off views and the
-integration notes are built from the best routed top, run `jaslo_cfr-28`, which is not signed off.
+takes about seven and a half hours of it, an estimate from the stage times of runs 28, 34 and 35:
+the second global route runs 40 extra iterations against overflow (2 h 36 min in run
+`jaslo_cfr-34`), detailed routing takes about two and a half hours (run `jaslo_cfr-28`), and the
+first route and its repair 23 minutes since 1a9e4d4 (run `jaslo_cfr-35`). No such run has been
+made from one checkout. The hand-off views and the integration notes are built from the best
+routed top, run `jaslo_cfr-28`, which is not signed off.
 These are the rows of `signoff/pending`, each with its best figure:
 
 - The partition is 44,037 cells synthesized against the planned 24,000 (`partition_cells`), and
