@@ -138,8 +138,9 @@ rows stay in the pending list until a routed run is signed off with them.
 Second route
 ------------
 
-The second global route of the repaired database took 2 h 36 min with its pin access (40 extra iterations, with up to three
-other global routes on the machine), and the stages after it about six minutes.
+The second global route of the repaired database took 2 h 36 min with its pin access (40 extra
+iterations, with up to three other global routes on the machine), and the stages after it about six
+minutes.
 
 .. list-table::
    :header-rows: 1
@@ -205,18 +206,18 @@ during its seventh iteration, when it could no longer end before the machine's r
    :width: 320
 
 The report after the fifth iteration (``5_route_drc.rpt-5.rpt``), drawn on the second route's
-database, places 11,530 of the 17,635 violations at x 140 to 150 um, the 7 um strip between the
-SRAM column and the east column, and 8,641 of those at y 340 to 380 um, the spine's north end
-above the north SRAM group. Another 4,241 stand at x 110 to 120 um, the west column's spine edge.
-By layer, 5,851 are on M3, 3,600 on M4, 2,933 on M2 and 2,300 on M5: short local wiring and pin
-access, not the long lanes. The placement shows why. The spine's north end holds 1,033 of the
-gearbox's 2,097 named cells (y 320 to 400 um), with 4,067 arbiter cells and the MAC report, while
-the plan puts the gearbox at mid-height. The gearbox's FIFO registers and their gate clones are
-spread from the south end to the north end, so each entry's clock-gate enable runs the length of
-the spine: the ``clk_div2`` miss of the second route is the enable of ``clock_gate_clone_357`` at
-(136.7, 349.1) um, driven from logic at y 11 to 34 um through a BUFx24 that drives 170 fF (565.7 ps
-on the next repeater). The band of the SRAM pin edge (x 120 to 130 um) holds 324 of the violations, so the
-strap move cannot be judged against run 28's 13 from this route.
+database, places 11,530 of the 17,635 violations at x 140 to 150 um, the 7 um strip between the SRAM
+column and the east column, and 8,641 of those at y 340 to 380 um, the spine's north end above the
+north SRAM group. Another 4,241 stand at x 110 to 120 um, the west column's spine edge. By layer,
+5,851 are on M3, 3,600 on M4, 2,933 on M2 and 2,300 on M5, which is where local wiring and pin
+access run, and only 879 on M6 and 281 on M7. The placement shows why. The spine's north end holds
+1,033 of the gearbox's 2,097 named cells (y 320 to 400 um), with 4,067 arbiter cells and the MAC
+report, while the plan puts the gearbox at mid-height. The gearbox's FIFO registers and their gate
+clones are spread from the south end to the north end, so each entry's clock-gate enable runs the
+length of the spine: the ``clk_div2`` miss of the second route is the enable of
+``clock_gate_clone_357`` at (136.7, 349.1) um, driven from logic at y 11 to 34 um through a BUFx24
+that drives 170 fF (565.7 ps on the next repeater). The band of the SRAM pin edge (x 120 to 130 um)
+holds 324 of the violations, so the strap move cannot be judged against run 28's 13 from this route.
 
 Conclusion
 ----------
