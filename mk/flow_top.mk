@@ -201,7 +201,7 @@ $(TOP_REPORTS)/cts_summary_slow.txt: $(TOP_RESULTS)/4_cts.odb $(TOP_SUMMARY_TCL)
 # (5_1_0_first_grt.odb), without extra iterations against overflow, serves
 # only the repair of slew, capacitance and setup on its parasitics
 # (route_repair.tcl), and the repaired database is routed again from the
-# start with 40 of them (5_1_0_grt.odb). The balance starts from that route in
+# start with 40 of them (5_1_0_grt.odb, TOP_ROUTE_ITERATIONS). The balance starts from that route in
 # a session of its own (route_balance.tcl), and setup is repaired on those
 # routes by sizing alone (route_size.tcl). Hold is then repaired on the
 # global routes, at FF and at SS in sessions of their own (route_hold.tcl).
@@ -215,9 +215,10 @@ $(TOP_RESULTS)/4_5_repaired.odb: $(TOP_RESULTS)/5_1_0_first_grt.odb flow/jaslo_c
 	$(TOP_BACKEND) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/route_repair.tcl \
 	    RUN_LOG_NAME_STEM=5_1_0_repair
 
+TOP_ROUTE_ITERATIONS ?= 40
 $(TOP_RESULTS)/5_1_0_grt.odb: $(TOP_RESULTS)/4_5_repaired.odb flow/jaslo_cfr/route_prepare.tcl \
     flow/jaslo_cfr/global_route.tcl
-	$(TOP_GLOBAL_ROUTE) ROUTE_INPUT=4_5_repaired.odb ROUTE_OUTPUT=5_1_0_grt.odb ROUTE_ITERATIONS=40 \
+	$(TOP_GLOBAL_ROUTE) ROUTE_INPUT=4_5_repaired.odb ROUTE_OUTPUT=5_1_0_grt.odb ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
 	    ROUTE_REPORT=congestion.rpt RUN_LOG_NAME_STEM=5_1_grt
 
 TOP_ROUTE_HOLD = $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/jaslo_cfr/route_hold.tcl
