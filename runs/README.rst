@@ -369,3 +369,35 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 1,081 tracks after the first global route, 157 after the second
      - not routed
      - 45,520 cells, 70.0% of the rows (second route)
+   * - ``jaslo_cfr-37``
+     - second global route stopped at its 19th iteration (gearbox FIFO control at mid-height, 45c3a0c)
+     - -1.9 after the repair on the first route (-180.1 before it)
+     - -1.9 (repair)
+     - -3.6 SS (tree, placement estimate)
+     - 171,388 tracks after the first global route (no extra iterations), 993 gcells after 10 iterations of the second
+     - not routed
+     - 44,264 cells, 68.4% of the rows (tree)
+   * - ``jaslo_cfr-38``
+     - second global route of run 35's repaired database with the CUGR router, stopped
+     - not judged
+     - not judged
+     - not judged
+     - 24,757 nets with overflow, total wire overflow 53,055
+     - not routed
+     - as run 35
+   * - ``jaslo_cfr-39``
+     - second global route of run 35's repaired database with 100 iterations, stopped at the 29th
+     - not judged
+     - not judged
+     - not judged
+     - 985 and 577 gcells after 10 and 20 iterations (as run 35)
+     - not routed
+     - as run 35
+   * - ``jaslo_cfr-40``
+     - second global route of run 35's repaired database without the M5 stripes, stopped at the 33rd iteration
+     - not judged
+     - not judged
+     - not judged
+     - 563, 76 and 81 gcells after 10, 20 and 30 iterations
+     - not routed
+     - as run 35
