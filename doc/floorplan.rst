@@ -186,6 +186,13 @@ Keep-outs, rows and channels
   to the spine's nearer edge at its own height before legalization (``spine_pull.tcl``, 690 cells
   in runs 32 and 33). On run 30's global placement the legalized total displacement was the same
   with and without the move (77,409 and 78,165 um), and no context cell was left outside the spine.
+- The gearbox's FIFO control (the packed word's valid flags, the count, both pointers and the decode
+  of each entry gate's enable) is moved to the clock zone at mid-height in the same step, 96 cells
+  found as the fan-in of the gates' enables and of those registers. Its enables reach gate clones
+  along the whole spine within one ``clk_core`` period from the packed word. Left to global
+  placement it sat at the south end beside the drop counter, and run 35's worst paths were clone
+  enables 350 um from it (-120.2 ps at SS). From mid-height the repair on run 37's first route
+  ended at -1.9 ps, against -78.9 ps in run 35 (run record 37).
 
 Power grid
 ----------
@@ -609,6 +616,16 @@ and 9 after the twentieth, where run 18 still had 900 after nineteen. The first 
 75 minutes instead of 10, because its extra iterations no longer end early, and it leaves a small
 overflow on M6 beside the north SRAM group (99 in its final total). The lanes that climb to M7 are
 longer, and the worst write lane into an SRAM lost about 110 ps of setup on the global routes.
+
+Since run 30 the second route has not ended without overflow (189 to 238 tracks in runs 34 to 36,
+against none in run 28). The overflow is on M6 at the west column's spine edge and at the SRAM pin
+edge beside the north group, where the lanes that leave the spine for M7 over the column cross
+over the partition. On run 35's routes the M6 guides across x = 110 um number 148 per 10 um of
+height between 200 and 290 um (run 28: 132), against 156 tracks less the supply via stacks. More
+iterations do not clear it (run 39), nor does the CUGR router (run 38). Without the M5 stripes
+the second route converges faster (76 overflowing gcells after 20 iterations against 577) but stalls
+there (81 after 30, runs 40 and 41), and whether the strips' pin access then holds in detailed
+routing has not been judged (run record 38).
 
 Repair on the first route
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -373,7 +373,7 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - second global route stopped at its 19th iteration (gearbox FIFO control at mid-height, 45c3a0c)
      - -1.9 after the repair on the first route (-180.1 before it)
      - -1.9 (repair)
-     - -3.6 SS (tree, placement estimate)
+     - -3.6 SS, -13.7 FF (tree, placement estimate)
      - 171,388 tracks after the first global route (no extra iterations), 993 gcells after 10 iterations of the second
      - not routed
      - 44,264 cells, 68.4% of the rows (tree)
@@ -401,3 +401,19 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 563, 76 and 81 gcells after 10, 20 and 30 iterations
      - not routed
      - as run 35
+   * - ``jaslo_cfr-41``
+     - second global route of run 37's repaired database without the M5 stripes, stopped at the 32nd of 100 iterations
+     - not judged
+     - not judged
+     - not judged
+     - 574, 134 and 69 gcells after 10, 20 and 30 iterations
+     - not routed
+     - as run 37
+   * - ``jaslo_cfr-42``
+     - second global route of run 37's repaired database without the M5 stripes, 20 iterations, with its stages; detailed route stopped before its first iteration
+     - -258.0 (second route)
+     - -28,808.9 (second route)
+     - +9.2 SS (second route)
+     - 396 tracks after the second global route (325 on M6)
+     - not routed
+     - 45,404 cells, 69.8% of the rows (second route)
