@@ -27,12 +27,16 @@ point of its own, and on run `jaslo_cfr-34`'s repaired netlist the structure, cr
 equivalence, RTL and all 24 gate-level runs pass, and all 36 scan chains shift. Run 34 (spine logic
 pulled into the spine, partition outputs buffered, clock generator off the scan chains, SRAM straps
 off the pin edge) did not route cleanly: its detailed route began at 93,808 violations and was
-stopped at 16,697, most of them at the spine's north end, where global placement had put a third
-of the gearbox and much of the arbiter. The gearbox belongs at mid-height, and its FIFO gate
-enables, spread over the spine's length, miss by up to 230 ps. The first global route now runs
-without extra iterations (1a9e4d4): on run 34's tree the repair then keeps its buffers in the
-spine, and the second route reads -120.2 ps at SS against -262.5 ps (run `jaslo_cfr-35`), while
-the first route and repair take 23 minutes instead of 2 h 42 min.
+stopped at 16,697, most of them at the spine's north end. Run 28's placement held as many gearbox
+and arbiter cells there, but run 28's second global route had no overflow, and every second route
+since run 30 has had some (111 to 396 tracks). The overflow is on M6 at the west column's spine
+edge and the SRAM pin edge beside the north SRAM group, where lanes leave the spine for M7 over the
+partitions. More iterations, the CUGR router and a route without the M5 stripes beside the SRAMs
+(runs `jaslo_cfr-38` to `-42`) do not clear it, so the spine's vertical demand there must come
+down. The first global route runs without extra iterations (1a9e4d4), and the gearbox's FIFO
+control stands at mid-height (45c3a0c): on run 37's first route the repair then ends at -1.9 ps at
+SS, against -78.9 ps on run 35's, while run 35's second route read -120.2 ps with the gate clone
+enables worst.
 
 The write lanes from the partitions' saved words into the SRAMs and the load registers remain the
 largest miss. The flow routes globally twice, repairs on the first route's parasitics and sizes
