@@ -101,3 +101,44 @@ other class got worse as well (``bank_load`` -245.8 ps against -97.4 ps in run 3
 -224.8 ps against -67.4 ps), so the loss belongs to the route with 20 iterations and without the
 M5 stripes, not to the pull. Run 42 missed both bars for detailed routing (overflow, and setup
 within 20 ps), and its detailed route was stopped before its first iteration.
+
+Slices held in their rows, a placement probe
+--------------------------------------------
+
+On run 34's legal placement, whose global placement run 37 repeats, the crossbar slices of rows 0
+and 1 overlap: 630 of row 0's 1,635 slice cells
+stand at y 200 to 300 um, below its partitions, and 255 of row 1's at 300 to 340 um, above its own.
+Holding every slice cell within its row's height after global placement, then legalizing (run 37's
+``3_3_place_gp.odb`` in a scratch session, 1,726 cells moved, not taken further), raised the nets
+that cross the spine's cuts (``spine_cuts.tcl``) instead of lowering them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut (um)
+     - 122
+     - 193
+     - 240
+     - 265
+     - 289
+     - 336
+   * - Legalized as placed
+     - 1,802
+     - 1,816
+     - 2,229
+     - 2,273
+     - 2,082
+     - 1,208
+   * - Slices held in their rows
+     - 2,364
+     - 1,842
+     - 2,291
+     - 2,388
+     - 2,427
+     - 1,190
+
+This agrees with run 12, where slices fixed beside their rows drew every lane through each row's
+band. The lanes along the spine, 512 load and 512 write-back wires beside each SRAM group by the
+track budget, are what fill it, and only fewer lanes (for example 64-bit lanes over two
+``clk_div4`` cycles, an architecture change with its own review) would free the M6 crossings at
+the spine's edges.
