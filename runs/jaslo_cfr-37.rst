@@ -106,11 +106,11 @@ Slices held in their rows, a placement probe
 --------------------------------------------
 
 On run 34's legal placement, whose global placement run 37 repeats, the crossbar slices of rows 0
-and 1 overlap: 630 of row 0's 1,635 slice cells
-stand at y 200 to 300 um, below its partitions, and 255 of row 1's at 300 to 340 um, above its own.
-Holding every slice cell within its row's height after global placement, then legalizing (run 37's
-``3_3_place_gp.odb`` in a scratch session, 1,726 cells moved, not taken further), raised the nets
-that cross the spine's cuts (``spine_cuts.tcl``) instead of lowering them:
+and 1 overlap: 630 of row 0's 1,635 slice cells stand at y 200 to 300 um, below its partitions, and
+255 of row 1's at 300 to 340 um, above its own. Holding every slice cell within its row's height
+after global placement, then legalizing (run 37's ``3_3_place_gp.odb`` in a scratch session, 1,726
+cells moved, not taken further), raised the nets that cross the spine's cuts (``spine_cuts.tcl``)
+instead of lowering them:
 
 .. list-table::
    :header-rows: 1
