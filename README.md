@@ -64,7 +64,7 @@ rests on the SRAMs' typical-only timing views (derated in the constraints), so t
 | Insertion delay at any flop | 595 ps `clk_core`, 714 ps divided | at SS 550.5 ps `clk_core`, 545.3 `clk_div2`, 602.9 `clk_div4` (passes) | `make clock-check`, runs `cfr_subcarrier-08` and `jaslo_cfr-28` |
 | Skew per domain, at crossing pairs | 100 ps, 60 ps | at SS 158.6 / 46.0 / 109.5 ps, crossing 88.6 ps | `make clock-check`, same runs |
 | Partition utilization | 58% | 60.0% | `make utilization`, `cfr_subcarrier-08` |
-| Top utilization of its free area (die less partitions and SRAMs) | 52% | 51.6% final (69.0% of its rows), 43.8% placed (58.6% of its rows) | `make utilization`, `jaslo_cfr-28`; floorplan check in CI on 43a9bec |
+| Top utilization of its free area (die less partitions and SRAMs) | 52% | 51.6% final (69.0% of its rows), 44.0% placed (58.8% of its rows) | `make utilization`, `jaslo_cfr-28`; floorplan check in CI on 6cbaa15 |
 | Channels between partitions | at most 12 um | 1.35 um | floorplan |
 | SLVT share | at most 25% of cells | partition 11.6%, top 20.9%, block 12.5% | `make slvt-share`, `cfr_subcarrier-08`, `jaslo_cfr-28` |
 | Flat timing, all eight partitions | no violation | func setup at SS -40.8 ps on `clk_core`, -106.0 ps on `clk_div2`, -200.9 ps on `clk_div4`; hold -6.9 ps at FF; shift hold -10.2 ps at FF | `make flat-timing`, `cfr_subcarrier-08`, `jaslo_cfr-28` |
@@ -129,7 +129,7 @@ Icarus Verilog and KLayout. `make model` needs Debian's `rumur`, which it instal
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command (CI): `signoff` lock, design, bench, coverage and mutant checks on both levels, the partition's flow through global placement with `signoff run --early` and its estimated views, the top's synthesis with its early check, and the top's placement with the floorplan check; 21 min 35 s on a clean clone of 1a9e4d4 with the machine's 15 cores |
+| `make check` | the test command (CI): `signoff` lock, design, bench, coverage and mutant checks on both levels, the partition's flow through global placement with `signoff run --early` and its estimated views, the top's synthesis with its early check, and the top's placement with the floorplan check; 23 min 23 s on a clean clone of 6cbaa15 with the machine's 15 cores and one global route beside it |
 | `make signoff` | both levels from RTL to GDS, the top laid out on the routed partition's views (`TOP_VIEWS=routed`), `signoff` on the partition and then the top, and the project's own checks below; hours, outside CI |
 | `make final-cfr_subcarrier`, `make views-cfr_subcarrier` | the partition to GDS, and its LEF and Liberty views, one corner a session |
 | `make place-jaslo_cfr`, `cts-`, `grt-`, `route-`, `final-jaslo_cfr` | the top's flow stage by stage, each from the stage whose inputs changed |
