@@ -115,7 +115,7 @@ These are the rows of `signoff/pending`, each with its best figure:
 - One clock gate clone of run 28 has no clock, which fails `structure`, `crossings`,
   `constrained`, `equiv`, `rtl`, two gate-level runs (`gatesim`) and one scan chain
   (`scan_chains`). The cause is known and fixed. On run 34's repaired netlist all of these pass.
-- The placed top fills 43.8% of its free area against 52% within 3 points
+- The placed top fills 44.0% of its free area against 52% within 3 points
   (`floorplan_jaslo_cfr_utilization`), because the tree and repair come later. The routed top of
   run 28 reads 51.6%.
 
