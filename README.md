@@ -111,7 +111,8 @@ These are the rows of `signoff/pending`, each with its best figure:
 - Routing, DRC and LVS (`top_routing`, `jaslo_cfr:routing`, `:drc`, `:lvs`, run 28): 13 routing
   violations at supply via stacks by the SRAM pin edge and the west column's spine edge, 4 DRC
   markers there and 3 LVS shorts. The SRAM grid's first strap pair has moved off the pin edge
-  (run 34), which no detailed route has judged yet.
+  (run 34), which no detailed route has judged yet. No second global route since run 30 has ended
+  without overflow (111 to 396 tracks, runs 30 to 42), so none has been routed to the end.
 - One clock gate clone of run 28 has no clock, which fails `structure`, `crossings`,
   `constrained`, `equiv`, `rtl`, two gate-level runs (`gatesim`) and one scan chain
   (`scan_chains`). The cause is known and fixed. On run 34's repaired netlist all of these pass.
