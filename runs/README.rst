@@ -417,3 +417,19 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 396 tracks after the second global route (325 on M6)
      - not routed
      - 45,404 cells, 69.8% of the rows (second route)
+   * - ``jaslo_cfr-43``
+     - second global route of run 37's repaired database as committed, 30 iterations, with its stages
+     - -1,670.5 (second route)
+     - -62,972.8 (second route)
+     - +10.2 SS, -8.0 FF (second route)
+     - 376 tracks after the second global route (317 on M6)
+     - not routed
+     - 45,216 cells, 69.8% of the rows (second route)
+   * - ``jaslo_cfr-44``
+     - second global route of run 37's repaired database as committed, 40 iterations, stopped at the 19th
+     - not judged
+     - not judged
+     - not judged
+     - 993 gcells after 10 iterations (as run 43)
+     - not routed
+     - as run 37

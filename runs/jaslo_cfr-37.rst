@@ -86,12 +86,14 @@ Second routes
        at SS
    * - 43
      - as committed (stripes on M3 and M5), 30 iterations
-     - see below
-     - see below
+     - 993, 602, 221
+     - 376 tracks of overflow (317 on M6), 1,682,809 um; setup at SS -1,771.8 ps after the balance
+       and -1,670.5 ps after the sizing (1,031 cells), TNS -62,972.8 ps on 445 endpoints; hold
+       +10.2 ps at SS, -8.0 ps at FF (21)
    * - 44
      - as committed, 40 iterations
-     - see below
-     - see below
+     - as run 43 to iteration 30
+     - stopped at iteration 19, since it could not end in the session
 
 Run 42's second route undid the pull's gain. Its worst path is again a clone enable (-258.0 ps,
 ``clock_gate_clone_507/ENA``), now from the decode at mid-height: the repeater of the first
@@ -142,3 +144,14 @@ band. The lanes along the spine, 512 load and 512 write-back wires beside each S
 track budget, are what fill it, and only fewer lanes (for example 64-bit lanes over two
 ``clk_div4`` cycles, an architecture change with its own review) would free the M6 crossings at
 the spine's edges.
+
+Run 43 shows where the loss comes from. Its worst path is the same enable net as run 42's: the
+repair on the first route left ``clone29587`` (a BUFx24 at mid-height) driving the enables of 22
+gate clones of entry 3 along the spine. On the unrippled first route that net was short enough; on
+the second route it carries 258.8 fF and the wire to ``clock_gate_clone_469`` takes 1,451 ps at
+4,370 ps of slew, and the sizing that follows may not buffer. The enables of the gate clones need a
+buffer tree of their own, built with the clones in the tree stage, before any route: a net that
+spans the spine with 22 loads depends on whatever detour the second route gives it. Run 43 had
+more overflow than run 35 after 30 iterations (221 gcells against 228 at its 30th, 376 tracks at
+the end), so it was not taken to detailed routing either.
+
