@@ -35,8 +35,9 @@ partitions. More iterations, the CUGR router and a route without the M5 stripes 
 (runs `jaslo_cfr-38` to `-42`) do not clear it, so the spine's vertical demand there must come
 down. The first global route runs without extra iterations (1a9e4d4), and the gearbox's FIFO
 control stands at mid-height (45c3a0c): on run 37's first route the repair then ends at -1.9 ps at
-SS, against -78.9 ps on run 35's, while run 35's second route read -120.2 ps with the gate clone
-enables worst.
+SS, against -78.9 ps on run 35's. On the second route, though, one enable net that the repair
+left driving 22 gate clones along the spine read -1,670.5 ps (run `jaslo_cfr-43`, 30 iterations),
+so the clone enables need a buffer tree of their own in the tree stage.
 
 The write lanes from the partitions' saved words into the SRAMs and the load registers remain the
 largest miss. The flow routes globally twice, repairs on the first route's parasitics and sizes
