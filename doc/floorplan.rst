@@ -192,7 +192,10 @@ Keep-outs, rows and channels
   along the whole spine within one ``clk_core`` period from the packed word. Left to global
   placement it sat at the south end beside the drop counter, and run 35's worst paths were clone
   enables 350 um from it (-120.2 ps at SS). From mid-height the repair on run 37's first route
-  ended at -1.9 ps, against -78.9 ps in run 35 (run record 37).
+  ended at -1.9 ps, against -78.9 ps in run 35 (run record 37). The enables still reach the clones
+  through whatever buffers that repair gives them, and on run 43's second route one repeater that
+  drives 22 clones along the spine read -1,670.5 ps, so the clone enables need a buffer tree of
+  their own, built with the clones before any route.
 
 Power grid
 ----------
