@@ -624,11 +624,12 @@ Since run 30 the second route has not ended without overflow (189 to 238 tracks 
 against none in run 28). The overflow is on M6 at the west column's spine edge and at the SRAM pin
 edge beside the north group, where the lanes that leave the spine for M7 over the column cross
 over the partition. On run 35's routes the M6 guides across x = 110 um number 148 per 10 um of
-height between 200 and 290 um (run 28: 132), against 156 tracks less the supply via stacks. More
-iterations do not clear it (run 39), nor does the CUGR router (run 38). Without the M5 stripes
-the second route converges faster (76 overflowing gcells after 20 iterations against 577) but stalls
-there (81 after 30, runs 40 and 41), and whether the strips' pin access then holds in detailed
-routing has not been judged (run record 38).
+height between 200 and 290 um (run 28: 132), against 156 tracks less the supply via stacks. The
+CUGR router left far more (run 38), and 100 iterations could not be judged in a session, since
+they slow to 5 min each after the 20th (run 39). Without the M5 stripes the overflow falls faster
+(76 overflowing gcells after 20 iterations against 577) but had not reached zero after 30 (81 in
+run 40, 69 in run 41), and whether the strips' pin access then holds in detailed routing has not
+been judged (run record 38).
 
 Repair on the first route
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -84,12 +84,12 @@ Runs
      - 238 tracks
 
 Without the M5 stripes the route reaches 76 gcells after 20 iterations, where run 35 had 577, but
-it does not go below that: 81 after 30, against run 35's 48 after 40. The gcells that remain are
-single-track overflows spread over both spine edges and the SRAM pin edge from y 160 to 290 um,
-and along the top of bank 2 (y 165 um, vertical). None of the three changes clears the route.
-More iterations and another router only move the same shortfall, so the demand across the spine
-beside the north SRAM group has to fall: fewer lanes along the spine there, or more of its
-crossings at heights where M6 is free.
+81 after 30, against run 35's 48 after 40. The gcells that remain are single-track overflows spread
+over both spine edges and the SRAM pin edge from y 160 to 290 um, and along the top of bank 2
+(y 165 um, vertical). None of the three changes cleared the route within the session. Whether
+more than 40 iterations would could not be judged, since each takes about 5 min by then. The
+shortfall is the demand across the spine beside the north SRAM group, which has to fall: fewer
+lanes along the spine there, or more of its crossings at heights where M6 is free.
 
 Neither run 39 nor run 40 reached the end of its route, so neither has timing, a database or a
 detailed route.

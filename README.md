@@ -31,9 +31,9 @@ stopped at 16,697, most of them at the spine's north end. Run 28's placement hel
 and arbiter cells there, but run 28's second global route had no overflow, and every second route
 since run 30 has had some (111 to 396 tracks). The overflow is on M6 at the west column's spine
 edge and the SRAM pin edge beside the north SRAM group, where lanes leave the spine for M7 over the
-partitions. More iterations, the CUGR router and a route without the M5 stripes beside the SRAMs
-(runs `jaslo_cfr-38` to `-42`) do not clear it, so the spine's vertical demand there must come
-down. The first global route runs without extra iterations (1a9e4d4), and the gearbox's FIFO
+partitions. The CUGR router, 100 iterations (too slow to end in a session) and a route without
+the M5 stripes beside the SRAMs (69 overflowing gcells at best) did not clear it (runs
+`jaslo_cfr-38` to `-42`), so the spine's vertical demand there must come down. The first global route runs without extra iterations (1a9e4d4), and the gearbox's FIFO
 control stands at mid-height (45c3a0c): on run 37's first route the repair then ends at -1.9 ps at
 SS, against -78.9 ps on run 35's. On the second route, though, one enable net that the repair
 left driving 22 gate clones along the spine read -1,670.5 ps (run `jaslo_cfr-43`, 30 iterations),
