@@ -235,10 +235,10 @@ against the forwarded clock.
 Partition budgets
 -----------------
 
-Every partition port faces a top-level ``clk_core`` register, and the partition
-registers its side of every port. The top delivers ``clk_core`` to the
-partition's clock pin early by the partition's own insertion delay (about 150 to
-200 ps), so that the partition's registers, the top's ``clk_core`` registers and
+Every partition port faces a top-level register of the ``clk_core`` family, and
+the partition registers its side of every port. The top delivers ``clk_core`` to
+the partition's clock pin early by the partition's own insertion delay (about 150
+to 200 ps), so that the partition's registers, the top's ``clk_core`` registers and
 the divided domains all clock at about 400 ps at SS. Both ends of a boundary
 path then clock at the same mean arrival, and a port budget counted from the
 partition's mean is the top's share of one period.
@@ -267,7 +267,11 @@ register and that register's setup (about 30 ps), which together need under
 200 ps. Outputs are split the same way: the partition has 413 ps from its
 register to its pin, and the top 500 ps from the pin to its own register. The
 partition's SDC therefore sets 500 ps of input and output delay on every port
-but the clock, counted with ``at_mean_arrival clk_core``.
+but the clock, counted with ``at_mean_arrival clk_core``. The top captures
+``ctx_save_data`` and ``rpt_status`` on ``clk_div4``, in the SRAMs through the
+bank write lanes, in the load registers and in the MAC buffer. These captures
+carry the 113 ps setup uncertainty of ``clk_div4``, so on those two ports the top
+has 941.2 - 113 - 413 = 415 ps.
 
 Minimum delays are 0, so the partition holds its inputs against its own mean
 arrival. The top's registers may clock up to the domain skew away from that

@@ -451,6 +451,6 @@ Requests that meet
    * - one leaf named by two partitions in one slot
      - schedule error, the slot runs idle
    * - ``fec_ready`` low
-     - words wait in the four-word FIFO, a word that finds it full is dropped and counted
+     - words wait in the five-word ring, a word that finds it full is dropped and counted
    * - ``mac_ready`` low across a save
      - the new slot's report words are dropped whole and counted

@@ -647,9 +647,10 @@ head, so the FEC sees flops and not the ring's read mux. The register takes the 
 is taken, and the arriving word when the ring is empty. Its input select is decoded one ``clk_div2``
 cycle ahead and registered in one copy for each 32-bit lane of ``fec_data`` and one for the flags, so
 that no select register drives more than 32 mux inputs. A word that finds the ring full is dropped
-whole and counted in ``FEC_DROPS``. Without back-pressure a word is
-on ``fec_data`` four ``clk_core`` cycles (two ``clk_div2`` cycles) after the later of its two symbols
-left the partitions' output registers.
+whole and counted in ``FEC_DROPS``. Without back-pressure, the symbols that the partitions' output
+registers hold after a ``clk_div2`` rising edge R and after the next ``clk_core`` edge R+1 share a
+word, which is on ``fec_data`` from ``clk_core`` edge R+4, two ``clk_core`` cycles after the later
+symbol left the register.
 
 MAC report
 ----------
