@@ -49,8 +49,9 @@ later.
     mailbox access completes with ``apb_pslverr`` while the context clear runs. After that, a mailbox
     write to a leaf that is in service completes with ``apb_pslverr`` and is not done. A leaf is in
     service while the current or the next slot's entry names it, while a partition holds it in its
-    live state or ``ctx_next``, and while a write-back or prefetch of it is queued. A write that is
-    accepted becomes the leaf's latest state, and the next load of the leaf delivers it.
+    live state (until the resume edge of a slot in which the partition is idle or runs another leaf)
+    or ``ctx_next``, and while a write-back or prefetch of it is queued. A write that is accepted
+    becomes the leaf's latest state, and the next load of the leaf delivers it.
 
 Rule 10 is stricter than a software rule based on the slot count, because the write-back of a leaf
 that left in the last slot is queued three cycles after the slot count changes. The counterexample

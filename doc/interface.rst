@@ -275,15 +275,18 @@ APB registers
 
 The APB interface follows AMBA APB with wait states. An access completes on the ``pclk`` edge at
 which ``apb_psel``, ``apb_penable`` and ``apb_pready`` are high. Registers in the ``pclk`` domain
-complete in the access phase without wait states. Registers marked *core* live in the ``clk_div4``
-domain, and an access to them is carried by a four-phase request and acknowledge through
-synchronizers, with wait states until it is done (about 10 ``pclk`` cycles). Reserved bits read as
-zero and ignore writes. An address that is not listed reads zero and completes with
-``apb_pslverr``. Reading a write-only register returns zero and starts nothing, and a write to a
-read-only register is ignored, both without error. An access starts on any idle ``pclk`` cycle with
-``apb_psel`` high. A core read takes five wait states and a core write seven, and a write completes
-only once its effect (ARM, STOP, a new ``SCHED_LAST``) is visible to the commit check. When ARM and
-STOP are written together, only STOP takes effect.
+complete in the access phase without wait states, except an access whose setup phase is the first
+``pclk`` cycle after ``presetn`` rises, which takes one wait state while the reset synchronizer
+releases. Registers marked *core* live in the ``clk_div4`` domain, and an access to them is carried
+by a four-phase request and acknowledge through synchronizers, with wait states until it is done
+(about 10 ``pclk`` cycles). Reserved bits read as zero and ignore writes. An address that is not
+listed reads zero and completes with ``apb_pslverr``. Reading a write-only register returns zero and
+starts nothing, and a write to a read-only register is ignored, both without error. An access starts
+on any idle ``pclk`` cycle with ``apb_psel`` high. A core read takes five wait states and a core
+write seven, and a write completes only once its effect (ARM, STOP, a new ``SCHED_LAST``) is visible
+to the commit check. A mailbox command completes once the arbiter has done or refused it, after five
+or six wait states on an idle bank and more behind accesses queued in its bank. When ARM and STOP
+are written together, only STOP takes effect.
 
 A *core* access completes at once with ``apb_pslverr``, and with no effect, while the core reset is
 active as seen in the ``pclk`` domain. A mailbox command also does so while ``STATUS.CLEAR_BUSY`` is
@@ -317,7 +320,8 @@ high.
      - RO
      - 0
      - bit 0 ``RUNNING``, bit 1 ``ARMED`` (waiting for ``eq_slot_start``), bit 2 ``CLEAR_BUSY``,
-       bits 14:8 the current schedule entry, bits 31:16 the slot count
+       bits 14:8 the current schedule entry (0 after a reset and while armed; while stopped, the
+       entry of the latest slot that began), bits 31:16 the slot count
    * - 0x00C
      - ``SCHED_LAST``
      - core
@@ -409,7 +413,9 @@ cycle. While the timer is armed or runs, a commit to the current entry or to one
 ``SCHED_LAST`` + 1) completes with ``apb_pslverr`` and writes nothing, because the sequencer may be
 reading that row. The current entry is seen in the ``pclk`` domain through a Gray-coded count and a
 synchronizer, so it can lag by one slot, and the window of four entries covers that lag and the two
-entries that the sequencer reads ahead. Any other commit, and every commit while the timer is stopped,
+entries that the sequencer reads ahead. The window is judged on the ``pclk`` view of the current
+entry, so a commit to the entry before the current one, or to the third entry after it, may be
+refused or written. Any other commit, and every commit while the timer is stopped,
 is written. Because the sequencer reads entries 0 to 2 as soon as it is armed, the window also
 applies while armed.
 
@@ -423,7 +429,8 @@ takes it, behind every access already queued, and a read returns the stored word
 
 A mailbox write to a leaf that is in service completes with ``apb_pslverr`` and is not done. A leaf
 is in service while the current or the next slot's entry names it, while a partition holds it in its
-live state or ``ctx_next``, and while a write-back or prefetch of it is queued. An accepted write
+live state (until the resume edge of a slot in which the partition is idle or runs another leaf) or
+``ctx_next``, and while a write-back or prefetch of it is queued. An accepted write
 becomes the leaf's latest state, and the next load of the leaf delivers it. The rules are those of
 the note "Context save and restore protocol".
 
