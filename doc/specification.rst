@@ -555,26 +555,35 @@ The slot timer counts words at E0. Software programs the schedule, sets ``SCHED_
 the first guard word of schedule entry 0, and counts slots from the schedule's lengths from then on.
 The entries run from 0 to ``SCHED_LAST`` and wrap. While the timer runs, a word with
 ``eq_slot_start`` high that is not the first word of a slot counts in ``ALIGN_ERRORS`` and changes
-nothing. ``CONTROL.STOP`` stops the timer at once. While the timer is stopped or armed, ``slot_guard`` is high
-for every partition, so the guard of entry 0 is already high when its first word arrives and runs to
-its word 31. ARM lowers the guard for one word and raises it again, which opens a guard with entry 0's
-``slot_active`` and ``slot_keep``, so the partitions take the prefetched leaves at its resume edge.
-The guard then stays high until the word with ``eq_slot_start``. Because an ARM write completes on
-APB only after its effect, that word comes well after the resume edge. STOP opens such a guard at once (after one word with the guard low, if it was high), so
-the leaves that were running are saved, written back and reported at its save. A partition whose
+nothing. ``CONTROL.STOP`` stops the timer at once.
+
+While the timer is stopped or armed, ``slot_guard`` is high for every partition, so the guard of
+entry 0 is already high when its first word arrives and runs to its word 31. ARM lowers the guard
+for one word and raises it again, which opens an ARM guard with entry 0's ``slot_active`` and
+``slot_keep``, so the partitions take the prefetched leaves at its resume edge. The ARM guard's save
+writes back and reports nothing. The guard then stays high until the word with ``eq_slot_start``.
+Because an ARM write completes on APB only after its effect, that word comes well after the resume
+edge.
+
+STOP opens such a guard at once (after one word with the guard low, if it was high), so the leaves
+that were running are saved, written back and reported at its save. A STOP while the timer is armed
+writes back the leaves that the ARM guard resumed and reports none of them. A partition whose
 ``ctx_next`` still holds an unused load is given ``slot_active`` in that guard and uses it up, so
-that no later load meets a full ``ctx_next``. When the stop guard's G falls on or before the resume
-edge (G+33) of the guard that it cuts, that resume does not happen. This includes a STOP that reaches
-the timer with word 32 at E0, finds the guard already low and raises it at once. The one word with
-the guard low is then a burst symbol for the leaves still live, so they are written back again at
-the stop guard's save, and not reported again on the MAC port. When the stop guard's G falls on or
-before the save (G+11) of the guard that it cuts, that save does not happen, so the stop guard's
-save writes back and reports the leaves instead, under the number of the slot in which they ran.
-A partition that is idle in a slot is given
-the next slot's prefetch only after that slot's resume edge, so a STOP that cuts a guard before its
-resume never finds a load of a later slot in ``ctx_next``. ARM clears the slot count, the first slot after ARM is
-slot 1, and a MAC report word carries the number of the slot that it describes. ARM is ignored while
-the timer is armed or running.
+that no later load meets a full ``ctx_next``. A load whose bank access has started when the
+sequencer takes the STOP counts as held there, and a prefetch not yet started is dropped. When the
+stop guard's G falls on or before the resume edge (G+33) of the guard that it cuts, that resume does
+not happen. This includes a STOP that reaches the timer with word 32 at E0, finds the guard already
+low and raises it at once. The one word with the guard low is then a burst symbol for the leaves
+still live, so they are written back again at the stop guard's save, and not reported again on the
+MAC port. When the stop guard's G falls on or before the save (G+11) of the guard that it cuts, that
+save does not happen, so the stop guard's save writes back and reports the leaves instead, under the
+number of the slot in which they ran. A partition that is idle in a slot is given the next slot's
+prefetch only after that slot's resume edge, so a STOP that cuts a guard before its resume never
+finds a load of a later slot in ``ctx_next``.
+
+ARM clears the slot count, the first slot after ARM is slot 1, and a MAC report word carries the
+number of the slot that it describes. ARM is ignored while the timer is armed or running. A STOP
+while the timer is stopped does nothing.
 
 Schedule entry
 ~~~~~~~~~~~~~~
@@ -641,7 +650,8 @@ valid symbol is not sent.
 
 Words pass through a five-word ring to the valid/ready interface on ``fec_clk``. A word is taken on a
 ``fec_clk`` edge with ``fec_valid`` and ``fec_ready`` high. ``fec_ready`` may be low for at most four
-``clk_div2`` cycles in a slot. With every partition in a burst, four low cycles drop nothing and each
+``clk_div2`` cycles in a slot, counted from one slot's first word on ``fec_data`` to the next slot's.
+With every partition in a burst, four low cycles drop nothing and each
 further low cycle drops one word. The port is driven from a register that holds a copy of the ring's
 head, so the FEC sees flops and not the ring's read mux. The register takes the next entry when a word
 is taken, and the arriving word when the ring is empty. Its input select is decoded one ``clk_div2``
@@ -672,7 +682,7 @@ throughout.
    * - 47:32
      - ``carrier_integrator`` bits 23:8
    * - 56:48
-     - leaf
+     - leaf, bits 121:113 of the saved context word
    * - 59:57
      - partition
    * - 63:60
@@ -680,7 +690,7 @@ throughout.
 
 Words leave in partition order on the valid/ready interface on ``mac_clk``. When the buffer still
 holds words of the slot before at a capture, the new slot's words are dropped whole and counted in
-``MAC_DROPS``.
+``MAC_DROPS``. A word on ``mac_report`` counts as held unless it is taken at the capture's edge.
 
 Clock tree and port timing
 --------------------------
