@@ -72,7 +72,7 @@ names the test or run that covers it and whether that has been run.
      - ``fec_ready`` low for ten cycles in a burst leaves words nowhere to go. The MAC report reads
        ``ctx_save`` after the next guard has replaced it.
      - high
-     - ``fec_ready`` may be low four ``clk_div2`` cycles in a slot, a four-word FIFO, whole-word
+     - ``fec_ready`` may be low four ``clk_div2`` cycles in a slot, a five-word ring, whole-word
        drops counted. The MAC report has its own buffer and drops whole slots.
      - bench run ``backpressure``
    * - DR9
