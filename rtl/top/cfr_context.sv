@@ -147,7 +147,7 @@ module cfr_context (
     .prefetch_mask      (prefetch_mask),
     .timer_running      (timer_running),
     .timer_armed        (timer_armed),
-    .current_entry      (current_entry),
+    .status_entry       (current_entry),
     .entry_gray         (entry_gray),
     .sched_errors       (sched_errors)
   );

@@ -42,7 +42,7 @@ module cfr_schedule (
   // STATUS
   output logic         timer_running,
   output logic         timer_armed,
-  output logic [6:0]   current_entry,
+  output logic [6:0]   status_entry,       // entry of the slot that the timer's count names
   output logic [6:0]   entry_gray,
   output logic [31:0]  sched_errors
 );
@@ -336,16 +336,24 @@ module cfr_schedule (
   end
 
   // CURRENT ENTRY
+  // The slot count has moved by the time the guard is seen, so STATUS takes the
+  // entry that the register takes at this edge. ARM leaves the entry to the first
+  // guard, as the timer leaves the count, and clears only the commit window's copy.
+  logic [6:0] current_entry;
+
+  assign status_entry = guard_open ? next_index : current_entry;
+
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
       current_entry <= '0;
       entry_gray <= '0;
-    end else if (arm_accept) begin
-      current_entry <= '0;
-      entry_gray <= '0;
-    end else if (guard_open) begin
-      current_entry <= next_index;
-      entry_gray <= next_index ^ (next_index >> 1);
+    end else begin
+      current_entry <= status_entry;
+      if (arm_accept) begin
+        entry_gray <= '0;
+      end else if (guard_open) begin
+        entry_gray <= next_index ^ (next_index >> 1);
+      end
     end
   end
 

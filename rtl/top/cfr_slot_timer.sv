@@ -173,7 +173,8 @@ module cfr_slot_timer (
       words_left <= words_left_next;
       guard_left <= guard_left_next;
       first_word <= first_word_next;
-      running <= mode_next == RUNNING;
+      // A first slot that begins on a clk_div4 edge runs from the edge after, with its count.
+      running <= mode_next == RUNNING && !(first_slot && div_phase == 2'd3);
     end
   end
 
@@ -304,14 +305,21 @@ module cfr_slot_timer (
 
   // SLOT COUNT
   // The count restarts when the first guard after ARM rises, and the first slot is slot 1.
+  // A slot that begins on a clk_div4 edge is counted one edge later, as its guard is,
+  // so that clk_div4 never samples the count as it changes and sees it move with the
+  // guard count.
+  logic slot_late;
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_sync_n) begin
       slot_count <= '0;
+      slot_late <= 1'b0;
       report_slot <= '0;
     end else begin
+      slot_late <= slot_begin && div4_edge;
       if (mode == STOPPED && mode_next == WAITING) begin
         slot_count <= '0;
-      end else if (slot_begin) begin
+      end else if ((slot_begin && !div4_edge) || slot_late) begin
         slot_count <= slot_count + 16'd1;
       end
       if (first_slot) begin
