@@ -174,6 +174,10 @@ module cfr_apb_regs (
   // the last agreed state stands in between. That covers the wrap of entry_gray
   // from SCHED_LAST to 0, which may change several bits, and the first cycles
   // after a core reset, before the timer state is cleared.
+  //
+  // The two registers are cleared by the core reset as seen here, and not by
+  // presetn, so that they follow the timer through a pclk reset. The sequencer
+  // may take a commit in the first cycle after that reset.
   logic [15:0] state_previous;
   logic [15:0] state_stable;
   logic [15:0] window_state;
@@ -181,7 +185,7 @@ module cfr_apb_regs (
   assign window_state = (core_state_seen == state_previous) ? core_state_seen : state_stable;
 
   always_ff @(posedge pclk) begin
-    if (!rst_pclk_n) begin
+    if (core_in_reset) begin
       state_previous <= '0;
       state_stable <= '0;
     end else begin
