@@ -337,8 +337,7 @@ module cfr_schedule (
 
   // CURRENT ENTRY
   // The slot count has moved by the time the guard is seen, so STATUS takes the
-  // entry that the register takes at this edge. ARM leaves the entry to the first
-  // guard, as the timer leaves the count, and clears only the commit window's copy.
+  // entry that the register takes at this edge.
   logic [6:0] current_entry;
 
   assign status_entry = guard_open ? next_index : current_entry;
@@ -347,13 +346,12 @@ module cfr_schedule (
     if (!rst_div4_n) begin
       current_entry <= '0;
       entry_gray <= '0;
-    end else begin
-      current_entry <= status_entry;
-      if (arm_accept) begin
-        entry_gray <= '0;
-      end else if (guard_open) begin
-        entry_gray <= next_index ^ (next_index >> 1);
-      end
+    end else if (arm_accept) begin
+      current_entry <= '0;
+      entry_gray <= '0;
+    end else if (guard_open) begin
+      current_entry <= next_index;
+      entry_gray <= next_index ^ (next_index >> 1);
     end
   end
 
