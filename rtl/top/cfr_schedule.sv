@@ -42,7 +42,7 @@ module cfr_schedule (
   // STATUS
   output logic         timer_running,
   output logic         timer_armed,
-  output logic [6:0]   current_entry,
+  output logic [6:0]   status_entry,       // entry of the slot that the timer's count names
   output logic [6:0]   entry_gray,
   output logic [31:0]  sched_errors
 );
@@ -336,6 +336,12 @@ module cfr_schedule (
   end
 
   // CURRENT ENTRY
+  // The slot count has moved by the time the guard is seen, so STATUS takes the
+  // entry that the register takes at this edge.
+  logic [6:0] current_entry;
+
+  assign status_entry = guard_open ? next_index : current_entry;
+
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
       current_entry <= '0;
