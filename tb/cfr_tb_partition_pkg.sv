@@ -32,6 +32,8 @@ package cfr_tb_partition_pkg;
     longint cycle;
     int slot;                    // slot count and word of the bench's timer in this step
     int word_index;
+    cfr_partition_model holding;               // the copy that still waits for a late load, else null
+    cfr_partition_model alternatives [$];      // other states that a stop guard may have left
   endclass
 
   // The bench's copy of one partition. Where a load may come after the resume edge, the arbiter's
@@ -97,6 +99,13 @@ package cfr_tb_partition_pkg;
     function void start_spawning();
       if (!resolved())
         spawning = 1;
+    endfunction
+
+    function cfr_partition_model holding_model();
+      foreach (candidates[i])
+        if (candidates[i].released == 0)
+          return candidates[i].model;
+      return null;
     endfunction
 
     function void step(logic [63:0] sample_word, bit guard, bit slot_active, bit slot_keep,
@@ -191,15 +200,19 @@ package cfr_tb_partition_pkg;
     endfunction
 
     // Takes a model replayed from an earlier step. The symbols held back from that step on are
-    // replaced by the replayed ones.
+    // replaced by the replayed ones, and the replay settles any late load.
     function void rewrite(cfr_partition_model model, int first, symbol_t replayed [$]);
       symbol_t kept [$];
       for (int i = 0; i < first && i < candidates[0].symbols.size(); i++)
         kept.push_back(candidates[0].symbols[i]);
       foreach (replayed[i])
         kept.push_back(replayed[i]);
+      candidates = candidates[0:0];
       candidates[0].model = model;
       candidates[0].symbols = kept;
+      candidates[0].released = -1;
+      spawning = 0;
+      first_nonzero = -1;
     endfunction
 
     // Forces a choice when a partition is still unresolved where its state must be known.

@@ -188,6 +188,7 @@ module jaslo_cfr_tb;
   bit stop_resume_cut = 0;                // it came before the resume edge of a guard
   longint stop_expected_cycle = -1;       // step of the STOP's word from a known delay, else -1
   int stop_twin = -1;                     // step that opens the same guard as the STOP's, else -1
+  int waiting_at_stop = 0;                // partitions that still waited for a late load at a stop guard
   longint arm_setup_cycle = 0;
   longint arm_effect_cycle = 0;
   bit save_deferred = 0;                  // the save of this guard waits until the STOP is placed
@@ -207,6 +208,8 @@ module jaslo_cfr_tb;
   int ran_leaf [PARTITIONS];              // leaf run in the slot before, -1 when idle
   int leaf_before_save [PARTITIONS];      // ran_leaf before the last save
   int held_leaf [PARTITIONS];             // leaf taken in a stop guard and held while stopped
+  cfr_partition_model stop_alternatives [PARTITIONS][$];  // other states after a stop guard, until ARM
+  int alternative_leaf [PARTITIONS][$];   // and the leaf that each holds
   bit plan_active [PARTITIONS];
   bit plan_keep [PARTITIONS];
   int plan_source [PARTITIONS];           // partition that forwards the load, -1 for a prefetch
@@ -342,6 +345,7 @@ module jaslo_cfr_tb;
       cfr_tb_step record;
       if (replay_window) begin
         cfr_partition_model model = partition[p].model();
+        cfr_partition_model holding = partition[p].holding_model();
         record = new();
         record.state = new model;
         record.word = words[p];
@@ -349,9 +353,16 @@ module jaslo_cfr_tb;
         record.cycle = core_cycle;
         record.slot = slot_number;
         record.word_index = word_index;
+        if (holding != null)
+          record.holding = new holding;
+        foreach (stop_alternatives[p][a]) begin
+          cfr_partition_model alternative = new stop_alternatives[p][a];
+          record.alternatives.push_back(alternative);
+        end
       end
       partition[p].step(words[p], guard, guard && plan_active[p], guard && plan_keep[p], load_now,
                         load_word, core_cycle);
+      step_alternatives(p, words[p], guard, load_now, load_word, seen);
       if (replay_window) begin
         record.expected = partition[p].model().eq_error;
         record.seen = seen;
@@ -367,7 +378,8 @@ module jaslo_cfr_tb;
       arm_loaded = 1;
     if (timer_running && word_index == SAVE_WORD)
       save_slot();
-    if (timer_running && word_index == RESUME_WORD)
+    // While a STOP may have cut the slot, late loads are placed by the replay.
+    if (timer_running && word_index == RESUME_WORD && !replay_window)
       for (int p = 0; p < PARTITIONS; p++)
         if (plan_late[p])
           partition[p].start_spawning();
@@ -557,18 +569,50 @@ module jaslo_cfr_tb;
   // partitions on as if nothing had happened and records every step. Afterwards it looks for the
   // first step from which the guard that the write opened explains eq_error of every partition.
   // That guard is low for its first word if it was high already, and high from then on.
-  function automatic bit replay_guard(int p, int first, bit active, bit give_load, logic [127:0] load_word,
-                                      output cfr_partition_model model, output symbol_t symbols [$]);
-    bit gap = first == 0 ? replay_guard_before : replay_steps[p][first - 1].guard;
+
+  // How a partition met the guard that the replay placed
+  localparam int MET_PLANNED = 0;         // as the bench planned the slot
+  localparam int MET_LATE = 1;            // its late load came before the stop guard
+  localparam int MET_WAITING = 2;         // still held at the stop guard, which takes the load
+
+  typedef struct {
+    int kind;
+    int first;                            // replayed from this step
+    bit holding;                          // from the copy that waits for its late load
+    int alternative;                      // from a state that a stop guard may have left, else -1
+    int late_step;                        // late load taken in this step, else -1
+    bit active;                           // slot_active in the new guard
+    int load_step;                        // load given in this step, else -1
+    logic [127:0] load_word;
+  } path_t;
+
+  path_t chosen_path [PARTITIONS];
+
+  // Replays one partition along a path, with the new guard from guard_step on. A quick replay
+  // stops at the first eq_error that differs from what was seen.
+  function automatic bit replay_path(int p, int guard_step, path_t path, bit quick,
+                                     output cfr_partition_model model, output symbol_t symbols [$]);
+    bit gap = guard_step == 0 ? replay_guard_before : replay_steps[p][guard_step - 1].guard;
     bit fits = 1;
-    model = new replay_steps[p][first].state;
+    cfr_tb_step start = replay_steps[p][path.first];
+    if (path.alternative >= 0)
+      model = new start.alternatives[path.alternative];
+    else if (path.holding)
+      model = new start.holding;
+    else
+      model = new start.state;
     symbols.delete();
-    for (int i = first; i < replay_steps[p].size(); i++) begin
+    for (int i = path.first; i < replay_steps[p].size(); i++) begin
       symbol_t symbol;
-      bit guard = !(gap && i == first);
-      model.step(replay_steps[p][i].word, guard, guard && active, 0, give_load && i == first, load_word);
-      if (model.eq_error !== replay_steps[p][i].seen)
+      bit guard = i < guard_step ? replay_steps[p][i].guard : !(gap && i == guard_step);
+      bit late = i == path.late_step;
+      model.step(replay_steps[p][i].word, guard, i >= guard_step && guard && path.active, 0,
+                 late || i == path.load_step, late ? partition[p].late_word : path.load_word);
+      if (model.eq_error !== replay_steps[p][i].seen) begin
         fits = 0;
+        if (quick)
+          return 0;
+      end
       symbol.valid = model.sym_valid;
       symbol.start = model.sym_burst_start;
       symbol.data = model.sym_data;
@@ -590,14 +634,111 @@ module jaslo_cfr_tb;
            guard_edge_word(first) <= RESUME_WORD;
   endfunction
 
+  // A forwarded load exists only once the save of the cut guard has queued its write-back.
   function automatic void guard_flags(bit arm_guard, int first, int p, output bit active,
                                       output bit give_load, output logic [127:0] load_word);
     if (arm_guard)
       active = plan_active[p];
     else
-      active = stop_cuts_resume(first) && plan_active[p] && !plan_keep[p];
+      active = stop_cuts_resume(first) && plan_active[p] && !plan_keep[p] &&
+               (plan_source[p] < 0 || guard_edge_word(first) > SAVE_WORD - 1);
     give_load = active;
     load_word = active ? load_for(p) : '0;
+  endfunction
+
+  function automatic path_t planned_path(bit arm_guard, int first, int p);
+    path_t path;
+    bit give_load;
+    path.kind = MET_PLANNED;
+    path.first = first;
+    path.holding = 0;
+    path.alternative = -1;
+    path.late_step = -1;
+    guard_flags(arm_guard, first, p, path.active, give_load, path.load_word);
+    path.load_step = give_load ? first : -1;
+    return path;
+  endfunction
+
+  // Step of the slot's word LOAD_WORD when the partition's load may be late in the slot that a
+  // STOP at step first ends after its resume edge, else -1.
+  function automatic int late_fork(int p, int first);
+    if (!plan_late[p] || stop_cuts_resume(first) || replay_steps[p][first].slot != slot_number)
+      return -1;
+    for (int i = 0; i <= first; i++)
+      if (replay_steps[p][i].holding != null && replay_steps[p][i].slot == slot_number)
+        return i;
+    return -1;
+  endfunction
+
+  // Finds a path of partition p that explains eq_error with the guard placed at step first and
+  // leaves it in chosen_path. A partition whose load was late when the STOP came is replayed
+  // from the slot's word LOAD_WORD, since it may have taken the load on time, in any step before
+  // the stop guard, or not yet, and then the stop guard's edge G sends it to ctx_next. After an
+  // ARM a partition may be in any state that its stop guard left.
+  function automatic bit fit_partition(bit arm_guard, int first, int p);
+    path_t path = planned_path(arm_guard, first, p);
+    cfr_partition_model model;
+    symbol_t symbols [$];
+    int fork_step = arm_guard ? -1 : late_fork(p, first);
+    chosen_path[p] = path;
+    if (fork_step < 0 && replay_path(p, first, path, 1, model, symbols))
+      return 1;
+    if (arm_guard) begin
+      for (int a = 0; a < replay_steps[p][first].alternatives.size(); a++) begin
+        path.alternative = a;
+        if (replay_path(p, first, path, 1, model, symbols)) begin
+          chosen_path[p] = path;
+          return 1;
+        end
+      end
+      return 0;
+    end
+    if (fork_step < 0)
+      return 0;
+
+    path.first = fork_step;
+    path.holding = 1;
+    for (int j = fork_step; j <= first; j++) begin
+      if (j == fork_step + 1)
+        continue;
+      path.kind = j == fork_step ? MET_PLANNED : MET_LATE;
+      path.late_step = j;
+      if (replay_path(p, first, path, 1, model, symbols)) begin
+        chosen_path[p] = path;
+        return 1;
+      end
+    end
+
+    path.kind = MET_WAITING;
+    path.late_step = -1;
+    path.active = 1;
+    path.load_step = first + 1;
+    path.load_word = partition[p].late_word;
+    if (replay_path(p, first, path, 1, model, symbols)) begin
+      chosen_path[p] = path;
+      return 1;
+    end
+    chosen_path[p] = planned_path(arm_guard, first, p);
+    return 0;
+  endfunction
+
+  // A STOP or ARM shows first where eq_error leaves the running model. A partition whose load
+  // may be late has no single running model, so the end of its last burst bounds the step.
+  function automatic int visible_change(int p);
+    int steps = replay_steps[p].size();
+    int fork_step = -1;
+    int last_busy = -1;
+    for (int i = 0; i < steps - 1; i++) begin
+      if (fork_step < 0 && replay_steps[p][i].holding != null)
+        fork_step = i;
+      if (fork_step < 0 && replay_steps[p][i].seen !== replay_steps[p][i].expected)
+        return i;
+      if (fork_step >= 0 && replay_steps[p][i].seen !== '0)
+        last_busy = i;
+    end
+    if (fork_step >= 0 && last_busy >= 0)
+      return last_busy + 1;
+    return steps - 1;
   endfunction
 
   // A STOP is placed only in the slot that was running when its window closed, from its second
@@ -608,6 +749,18 @@ module jaslo_cfr_tb;
     return replay_steps[0][first].slot == slot_number && replay_steps[0][first].word_index >= 1;
   endfunction
 
+  function automatic bit fit_all(bit arm_guard, int first);
+    bit fits = guard_may_open(arm_guard, first);
+    // partitions with one path first, since they rule a step out fastest
+    for (int p = 0; p < PARTITIONS && fits; p++)
+      if (!plan_late[p])
+        fits = fit_partition(arm_guard, first, p);
+    for (int p = 0; p < PARTITIONS && fits; p++)
+      if (plan_late[p])
+        fits = fit_partition(arm_guard, first, p);
+    return fits;
+  endfunction
+
   // Returns the chosen step and leaves its models in replayed and replay_symbols. The guard can
   // have risen at most 16 words before eq_error first left the running models.
   function automatic int place_guard(bit arm_guard, string what);
@@ -615,22 +768,14 @@ module jaslo_cfr_tb;
     int first_change = steps - 1;
     int chosen = -1;
     guard_placed = 1;
-    for (int p = 0; p < PARTITIONS; p++)
-      for (int i = 0; i < first_change; i++)
-        if (replay_steps[p][i].seen !== replay_steps[p][i].expected)
-          first_change = i;
-    for (int k = first_change > 16 ? first_change - 16 : 0; k <= first_change && chosen < 0; k++) begin
-      bit fits = guard_may_open(arm_guard, k);
-      for (int p = 0; p < PARTITIONS && fits; p++) begin
-        bit active;
-        bit give_load;
-        logic [127:0] load_word;
-        guard_flags(arm_guard, k, p, active, give_load, load_word);
-        fits = replay_guard(p, k, active, give_load, load_word, replayed[p], replay_symbols[p]);
-      end
-      if (fits)
-        chosen = k;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int change = visible_change(p);
+      if (change < first_change)
+        first_change = change;
     end
+    for (int k = first_change > 16 ? first_change - 16 : 0; k <= first_change && chosen < 0; k++)
+      if (fit_all(arm_guard, k))
+        chosen = k;
     if (chosen < 0) begin
       guard_placed = 0;
       bench_behind++;
@@ -638,13 +783,9 @@ module jaslo_cfr_tb;
                      what, replay_steps[0][first_change].cycle, replay_steps[0][first_change].slot,
                      replay_steps[0][first_change].word_index));
       chosen = first_change;
-      for (int p = 0; p < PARTITIONS; p++) begin
-        bit active;
-        bit give_load;
-        logic [127:0] load_word;
-        guard_flags(arm_guard, chosen, p, active, give_load, load_word);
-        void'(replay_guard(p, chosen, active, give_load, load_word, replayed[p], replay_symbols[p]));
-      end
+      for (int p = 0; p < PARTITIONS; p++)
+        if (!fit_partition(arm_guard, chosen, p))
+          chosen_path[p] = planned_path(arm_guard, chosen, p);
     end
 
     // A gap at a word that was low already changes nothing, so a STOP that reached the timer
@@ -657,18 +798,15 @@ module jaslo_cfr_tb;
       if (replay_steps[0][chosen + 1].cycle == stop_expected_cycle) begin
         stop_twin = chosen;
         chosen++;
-        for (int p = 0; p < PARTITIONS; p++) begin
-          bit active;
-          bit give_load;
-          logic [127:0] load_word;
-          guard_flags(arm_guard, chosen, p, active, give_load, load_word);
-          void'(replay_guard(p, chosen, active, give_load, load_word, replayed[p], replay_symbols[p]));
-        end
+        for (int p = 0; p < PARTITIONS; p++)
+          if (!fit_partition(arm_guard, chosen, p))
+            chosen_path[p] = planned_path(arm_guard, chosen, p);
       end
     end
 
     for (int p = 0; p < PARTITIONS; p++) begin
-      partition[p].rewrite(replayed[p], chosen, replay_symbols[p]);
+      void'(replay_path(p, chosen, chosen_path[p], 0, replayed[p], replay_symbols[p]));
+      partition[p].rewrite(replayed[p], chosen_path[p].first, replay_symbols[p]);
       if (replayed[p].load_error)
         fail($sformatf("partition %0d: the load of the guard that %s opened met a full ctx_next", p, what));
     end
@@ -683,15 +821,52 @@ module jaslo_cfr_tb;
     arm_resolve = 0;
   endfunction
 
+  // A state that only the next ARM tells apart, replayed along the chosen path with a change.
+  function automatic void add_alternative(int p, int first, path_t path, int leaf);
+    cfr_partition_model model;
+    symbol_t symbols [$];
+    if (!replay_path(p, first, path, 0, model, symbols)) begin
+      trace($sformatf("partition %0d: alternative with leaf %0d contradicts eq_error", p, leaf));
+      return;
+    end
+    stop_alternatives[p].push_back(model);
+    alternative_leaf[p].push_back(leaf);
+  endfunction
+
+  // The sequencer prefetches the next slot's leaf of a partition that has its state once the
+  // slot's resume edge has passed, unless the leaf stays or runs somewhere in this slot.
+  function automatic bit next_prefetch(entry_t next, int p);
+    return entry_runs(next, p) && !(plan_active[p] && slot_entry.leaf[p] == next.leaf[p]) &&
+           !entry_names(slot_entry, next.leaf[p]);
+  endfunction
+
+  function automatic void step_alternatives(int p, logic [63:0] word, bit guard, bit load_now,
+                                            logic [127:0] load_word, logic [39:0] seen);
+    for (int a = stop_alternatives[p].size() - 1; a >= 0; a--) begin
+      stop_alternatives[p][a].step(word, guard, guard && plan_active[p], guard && plan_keep[p], load_now,
+                                   load_word);
+      if (!replay_window && stop_alternatives[p][a].eq_error !== seen) begin
+        trace($sformatf("partition %0d: eq_error rules out that it holds leaf %0d", p, alternative_leaf[p][a]));
+        stop_alternatives[p].delete(a);
+        alternative_leaf[p].delete(a);
+      end
+    end
+  endfunction
+
   // The stop guard's save writes back every leaf that was live. A STOP that came before the
   // save of the guard that it cut reports them, one that came after it does not report them
   // again. Partitions that took an unused load in the stop guard hold that leaf from then on.
+  // A partition that still waited for its late load at the stop guard's edge G never received
+  // its leaf in the slot, so it skips the write-back and the report and takes the load in the
+  // stop guard.
   function automatic void resolve_stop();
     int chosen = place_guard(0, "STOP");
     longint effect_cycle = replay_steps[0][chosen].cycle;
     bit resume_cut = stop_cuts_resume(chosen);
     bit save_cut = resume_cut && guard_edge_word(chosen) <= SAVE_WORD - 1;
     bit report = !resume_cut || save_cut;
+    entry_t next = schedule[(entry_index >= sched_last) ? 0 : entry_index + 1];
+    logic [127:0] stop_saves [PARTITIONS];
     mac_group_t group;
 
     stop_word = replay_steps[0][chosen].word_index;
@@ -707,14 +882,49 @@ module jaslo_cfr_tb;
     status.set(effect_cycle, {entry_index[6:0], 8'h00});
     entry_free = 1;
 
+    // States that the ports show only at the next ARM. A forwarded write-back that its bank
+    // serves after the stop guard's save carries that save. A prefetch for the next slot may
+    // have reached ctx_next before the STOP, and the stop guard then uses it up.
+    for (int p = 0; p < PARTITIONS; p++) begin
+      stop_saves[p] = partition[p].model().ctx_save;
+      stop_alternatives[p].delete();
+      alternative_leaf[p].delete();
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      path_t path = chosen_path[p];
+      if (resume_cut && path.load_step >= 0 && plan_source[p] >= 0 &&
+          stop_saves[plan_source[p]] !== path.load_word) begin
+        path.load_word = stop_saves[plan_source[p]];
+        add_alternative(p, chosen, path, slot_entry.leaf[p]);
+      end
+      path = chosen_path[p];
+      if (!resume_cut && path.kind != MET_WAITING && next_prefetch(next, p)) begin
+        path.active = 1;
+        path.load_step = chosen + 1;
+        path.load_word = store.latest_word(next.leaf[p]);
+        add_alternative(p, chosen, path, next.leaf[p]);
+      end
+    end
+
     group.slot = resume_cut ? slot_number - 1 : slot_number;
     group.cycle = core_cycle;
     for (int p = 0; p < PARTITIONS; p++) begin
-      logic [127:0] save = partition[p].model().ctx_save;
+      logic [127:0] save = stop_saves[p];
       int leaf = (resume_cut && !save_cut) ? leaf_before_save[p] : ran_leaf[p];
-      if (resume_cut && plan_active[p] && !plan_keep[p] && plan_source[p] >= 0)
-        fail($sformatf("partition %0d: the bench does not follow a forwarded load into a stop guard", p));
-      held_leaf[p] = (resume_cut && plan_active[p] && !plan_keep[p]) ? slot_entry.leaf[p] : -1;
+      if (chosen_path[p].kind != MET_PLANNED) begin
+        // held at the resume edge, so the load counts as late
+        partition[p].late_loads++;
+        if (chosen_path[p].kind == MET_LATE)
+          note($sformatf("partition %0d took its late load of leaf %0d with slot word %0d, before the stop guard",
+                         p, slot_entry.leaf[p], replay_steps[p][chosen_path[p].late_step].word_index));
+        else begin
+          note($sformatf("partition %0d still waited for leaf %0d at the stop guard, which takes it", p,
+                         slot_entry.leaf[p]));
+          waiting_at_stop++;
+          leaf = -1;
+        end
+      end
+      held_leaf[p] = chosen_path[p].active ? slot_entry.leaf[p] : -1;
       ran_leaf[p] = -1;
       plan_active[p] = 0;
       plan_keep[p] = 0;
@@ -738,10 +948,17 @@ module jaslo_cfr_tb;
     arm_effect_cycle = replay_steps[0][chosen].cycle;
     note($sformatf("ARM set up in cycle %0d took effect with the word of cycle %0d", arm_setup_cycle,
                    arm_effect_cycle));
+    for (int p = 0; p < PARTITIONS; p++)
+      if (chosen_path[p].alternative >= 0)
+        note($sformatf("partition %0d held leaf %0d from the stop guard", p,
+                       alternative_leaf[p][chosen_path[p].alternative]));
     arm_words = steps - chosen - 2;
     arm_loaded = 1;
-    for (int p = 0; p < PARTITIONS; p++)
+    for (int p = 0; p < PARTITIONS; p++) begin
       held_leaf[p] = -1;
+      stop_alternatives[p].delete();
+      alternative_leaf[p].delete();
+    end
     close_window();
   endfunction
 
@@ -847,6 +1064,8 @@ module jaslo_cfr_tb;
       partition[p].reset();
       ran_leaf[p] = -1;
       held_leaf[p] = -1;
+      stop_alternatives[p].delete();
+      alternative_leaf[p].delete();
       plan_active[p] = 0;
       plan_keep[p] = 0;
       plan_source[p] = -1;
@@ -871,9 +1090,13 @@ module jaslo_cfr_tb;
   endfunction
 
   function automatic void apply_config();
-    for (int p = 0; p < PARTITIONS; p++)
+    for (int p = 0; p < PARTITIONS; p++) begin
       partition[p].set_config(timing_gain & 15, (timing_gain >> 4) & 15, carrier_gain & 15,
                               (carrier_gain >> 4) & 15, pilot_threshold & 16'hFFFF);
+      foreach (stop_alternatives[p][a])
+        stop_alternatives[p][a].set_config(timing_gain & 15, (timing_gain >> 4) & 15, carrier_gain & 15,
+                                           (carrier_gain >> 4) & 15, pilot_threshold & 16'hFFFF);
+    end
   endfunction
 
   // Asserts rst_core_n a fraction of a period after a clk_core edge and holds it for the given
@@ -1124,11 +1347,22 @@ module jaslo_cfr_tb;
     int after_entry = (next_entry >= sched_last) ? 0 : next_entry + 1;
     bit in_window = 0;
     bit named_now;
+    // A leaf that a stop guard may or may not have given a partition may go either way.
     if (!timer_running && !timer_armed) begin
-      for (int p = 0; p < PARTITIONS; p++)
-        if (held_leaf[p] == leaf)
+      int outcome = store.write_pending(leaf, start) ? 2 : 0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        bit always_held = held_leaf[p] == leaf;
+        bit maybe_held = always_held;
+        foreach (alternative_leaf[p][a]) begin
+          always_held &= alternative_leaf[p][a] == leaf;
+          maybe_held |= alternative_leaf[p][a] == leaf;
+        end
+        if (always_held)
           return 1;
-      return store.write_pending(leaf, start) ? 2 : 0;
+        if (maybe_held)
+          outcome = 2;
+      end
+      return outcome;
     end
     named_now = entry_names(slot_entry, leaf) || entry_names(schedule[next_entry], leaf);
     for (int i = 0; i < slot_start_cycles.size(); i++)
@@ -1264,8 +1498,8 @@ module jaslo_cfr_tb;
   endtask
 
   // ARM is ignored while the timer is armed or running. It clears the slot count. When a
-  // partition still holds a leaf from a stop guard, the word with the guard low is a burst
-  // symbol for it, so the bench places that word from eq_error as for a STOP.
+  // partition still holds a leaf from a stop guard, or may hold one, the word with the guard low
+  // is a burst symbol for it, so the bench places that word from eq_error as for a STOP.
   task automatic arm();
     logic [31:0] data;
     bit error;
@@ -1273,7 +1507,7 @@ module jaslo_cfr_tb;
     guard_placed = 1;
     if (!timer_armed && !timer_running)
       foreach (partition[p])
-        if (partition[p].resolved() && partition[p].model().view_live)
+        if (partition[p].resolved() && (partition[p].model().view_live || stop_alternatives[p].size() > 0))
           placed = 1;
     if (placed) begin
       replay_guard_before = 1;
