@@ -2774,6 +2774,121 @@ module jaslo_cfr_tb;
     end
   endtask
 
+  // STOP AT THE RESUME EDGE, ARM AGAIN
+  // Entries 0 and 1 run eight leaves and differ only on partition 0, whose leaf of entry 1 is
+  // prefetched into ctx_next during slot 1. Each round stops slot 2 near its resume edge, where
+  // that load is taken and the prefetch for entry 0 follows, and arms again 400 cycles later.
+  // Every active partition must then run its leaf in slot 1.
+  bit watch_first_slot = 0;
+  bit first_slot_busy [PARTITIONS];
+
+  always @(negedge clk_core)
+    if (watch_first_slot && rst_core_n && timer_running && slot_number == 1 && word_index >= 40)
+      for (int p = 0; p < PARTITIONS; p++)
+        if (eq_error[40 * p +: 40] != '0)
+          first_slot_busy[p] = 1;
+
+  task automatic arm_and_watch();
+    for (int p = 0; p < PARTITIONS; p++)
+      first_slot_busy[p] = 0;
+    watch_first_slot = 1;
+    arm();
+  endtask
+
+  // Called once slot 1 has ended. The message is repeated as a note, because the eq_error
+  // mismatches before it may have used up the printed errors.
+  task automatic check_first_slot(entry_t entry, string after);
+    for (int p = 0; p < PARTITIONS; p++)
+      if (entry_runs(entry, p) && !first_slot_busy[p]) begin
+        string message = $sformatf("partition %0d: eq_error zero from word 40 to the end of slot 1 after %s, leaf %0d never ran",
+                                   p, after, entry.leaf[p]);
+        fail(message);
+        if (printed_count > PRINT_LIMIT)
+          note(message);
+      end
+    watch_first_slot = 0;
+  endtask
+
+  task automatic rearm_after_miss(int leaves [$], int last_entry);
+    restart_after_miss();
+    load_leaves(leaves);
+    write_config(ADDR_SCHED_LAST, 32'(last_entry));
+  endtask
+
+  task automatic test_stop_resume();
+    int pool [$];
+    entry_t entries [$];
+    entry_t first = idle_entry(300);
+    entry_t second;
+    int targets [$] = '{20, 34, 35, 36, 37, 33, 38, 32, 39, 31, 40, 30, 41};
+    int hits [$];
+    int behind_before;
+    string after = "the first ARM";
+
+    bring_up();
+    make_pool(9, 50, 30, 40, pool);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      first.active[p] = 1;
+      first.leaf[p] = pool[p];
+    end
+    second = first;
+    second.leaf[0] = pool[8];
+    entries.push_back(first);
+    entries.push_back(second);
+    load_leaves(pool);
+    program_schedule(entries);
+
+    for (int round = 0; round < targets.size(); round++) begin
+      behind_before = bench_behind;
+      arm_and_watch();
+      if (!guard_placed) begin
+        note($sformatf("round %0d: ARM after the STOP at word %0d not placed", round, stop_word));
+        rearm_after_miss(pool, 1);
+        arm_and_watch();
+      end
+      start_and_stop(first.length, targets[round]);
+      check_first_slot(first, after);
+      after = $sformatf("the STOP at slot 2 word %0d", stop_word);
+      // A round that follows a failed one may miss its word, so words 34 to 37 are tried again.
+      if (guard_placed)
+        hits.push_back(stop_word);
+      if (targets[round] >= 34 && targets[round] <= 37 && (!guard_placed || stop_word != targets[round]) &&
+          targets.size() < 20)
+        targets.push_back(targets[round]);
+
+      repeat (400) @(posedge clk_core);
+      foreach (pool[i])
+        check_leaf(pool[i]);
+      check_status();
+      note($sformatf("round %0d: STOP aimed at word %0d took effect with word %0d, %0d errors so far", round,
+                     targets[round], stop_word, error_count));
+      if (bench_behind != behind_before)
+        rearm_after_miss(pool, 1);
+    end
+
+    // The last STOP is judged by one more start
+    arm_and_watch();
+    start_request = 0;
+    repeat (120) @(posedge clk_core);
+    start_request = 1;
+    wait (timer_running);
+    wait_slots(1);
+    check_first_slot(first, after);
+    wait_word(200);
+    check_counters();
+    check_status();
+    drain();
+    final_checks();
+
+    for (int word = 34; word <= 37; word++) begin
+      bit hit = 0;
+      foreach (hits[i])
+        hit |= hits[i] == word;
+      if (!hit)
+        fail($sformatf("no STOP took effect with word %0d", word));
+    end
+  endtask
+
   initial begin
     for (int p = 0; p < PARTITIONS; p++)
       last_integer[p] = 99;
@@ -2792,6 +2907,7 @@ module jaslo_cfr_tb;
       "schedule": test_schedule();
       "registers": test_registers();
       "stop_guard": test_stop_guard();
+      "stop_resume": test_stop_resume();
       default: begin
         fail($sformatf("unknown test %s", test));
       end
