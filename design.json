@@ -58,7 +58,8 @@
       "+test=registers +seed=10",
       "+test=workload +seed=11",
       "+test=stop_guard +seed=12",
-      "+test=stop_resume +seed=13"
+      "+test=stop_resume +seed=13",
+      "+test=stop_late_load +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

@@ -152,6 +152,15 @@ Runs
        entry 0's prefetch for partition 0 in ``ctx_next``, and the ARM's low word shows whether the
        stop guard used it. The run fails unless STOPs took effect with words 34 to 37.
      - "Slot timing in the top" (STOP and ARM), "Context switch", protocol rules 6, 8 and 9
+   * - ``stop_late_load``
+     - Eight leaves of bank 0, each written with its own leaf number, run on their own partitions in
+       entry 0 and one partition down in entry 1, so the guard of slot 2 forwards eight write-backs
+       in one bank and the last loads are late. Each round stops slot 2 with one word from 20 to 70,
+       before the resume edge and among the late loads, and reads every leaf back. A stored context
+       must keep its own state and leaf number. A partition that still waits for its load at the
+       stop guard's edge G is neither written back nor reported, and the stop guard must use its
+       load up, which the next ARM's low word shows. The run fails unless such a partition occurred.
+     - "Context switch", "MAC report", "Slot inputs", protocol rules 5, 7 and 8
 
 Readings of the specification
 -----------------------------

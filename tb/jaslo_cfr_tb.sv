@@ -2889,6 +2889,104 @@ module jaslo_cfr_tb;
     end
   endtask
 
+  // STOP AMONG LATE LOADS
+  // Eight leaves of bank 0 run on their own partitions in entry 0 and move one partition down in
+  // entry 1, so the guard of slot 2 forwards eight write-backs in one bank and the last loads
+  // arrive after the resume edge. Each round stops slot 2 at another word among those loads and
+  // reads every leaf back. A stored context must keep its own state and leaf number.
+  task automatic check_leaf_number(int leaf);
+    logic [31:0] data;
+    logic [127:0] word;
+    bit error;
+    longint start = core_cycle;
+    apb_access(1, ADDR_CTX_COMMAND, 32'(leaf), data, error);
+    if (apb.abandoned)
+      return;
+    if (error) begin
+      fail($sformatf("mailbox read of leaf %0d completed with apb_pslverr", leaf));
+      return;
+    end
+    for (int i = 0; i < 4; i++) begin
+      apb_access(0, ADDR_CTX_DATA0 + 12'(4 * i), '0, data, error);
+      word[32 * i +: 32] = data;
+    end
+    if (word[121:113] != 9'(leaf)) begin
+      bench_behind++;
+      fail($sformatf("mailbox read of leaf %0d: the stored context carries leaf number %0d, 0x%032h (expected 0x%032h)",
+                     leaf, word[121:113], word, store.latest_word(leaf)));
+    end else if (!store.read_allowed(leaf, word, start, core_cycle)) begin
+      bench_behind++;
+      fail($sformatf("mailbox read of leaf %0d: expected 0x%032h, seen 0x%032h", leaf,
+                     store.latest_word(leaf), word));
+    end
+  endtask
+
+  task automatic test_stop_late_load();
+    int leaves [$];
+    entry_t entries [$];
+    entry_t first = idle_entry(300);
+    entry_t second = idle_entry(300);
+    int targets [$] = '{20, 36, 38, 40, 42, 44, 46, 25, 30, 33, 48, 52, 60, 70};
+    int hits [$];
+    int behind_before;
+
+    bring_up();
+    for (int i = 0; i < PARTITIONS; i++) begin
+      leaves.push_back(4 * (20 + 9 * i));
+      make_leaf(leaves[i], rng.chance(50), real'(rng.range(-20, 20)), 0.0, 1.5);
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      first.active[p] = 1;
+      first.leaf[p] = leaves[p];
+      second.active[p] = 1;
+      second.leaf[p] = leaves[(p + 1) % PARTITIONS];
+    end
+    entries.push_back(first);
+    entries.push_back(second);
+    load_leaves(leaves);
+    program_schedule(entries);
+
+    for (int round = 0; round < targets.size(); round++) begin
+      behind_before = bench_behind;
+      arm();
+      if (!guard_placed) begin
+        note($sformatf("round %0d: ARM after the STOP at word %0d not placed", round, stop_word));
+        rearm_after_miss(leaves, 1);
+        arm();
+      end
+      start_and_stop(first.length, targets[round]);
+      if (guard_placed)
+        hits.push_back(stop_word);
+      repeat (WRITE_BACK_CYCLES) @(posedge clk_core);
+      foreach (leaves[i])
+        check_leaf_number(leaves[i]);
+      check_status();
+      // Whether a load still on its way at the stop guard counts as late is not specified.
+      write_config(ADDR_BANK_CONFLICTS, '0);
+      note($sformatf("round %0d: STOP aimed at word %0d took effect with word %0d, %0d errors so far", round,
+                     targets[round], stop_word, error_count));
+      if (bench_behind != behind_before)
+        rearm_after_miss(leaves, 1);
+    end
+
+    // The last stop guard's loads are judged by one more start
+    start_timer();
+    wait_slots(2);
+    wait_word(100);
+    check_counters();
+    check_status();
+    drain();
+    final_checks();
+
+    if (waiting_at_stop == 0)
+      fail("no stop guard met a partition that still waited for its late load");
+    else
+      note($sformatf("%0d partitions still waited for a late load at a stop guard", waiting_at_stop));
+    hits.sort();
+    if (hits.size() == 0 || hits[0] > 24 || hits[hits.size() - 1] < 60)
+      fail($sformatf("the STOPs took effect with words %p, not from about word 20 to word 70", hits));
+  endtask
+
   initial begin
     for (int p = 0; p < PARTITIONS; p++)
       last_integer[p] = 99;
@@ -2908,6 +3006,7 @@ module jaslo_cfr_tb;
       "registers": test_registers();
       "stop_guard": test_stop_guard();
       "stop_resume": test_stop_resume();
+      "stop_late_load": test_stop_late_load();
       default: begin
         fail($sformatf("unknown test %s", test));
       end
