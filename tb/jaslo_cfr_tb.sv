@@ -2926,7 +2926,7 @@ module jaslo_cfr_tb;
     entry_t entries [$];
     entry_t first = idle_entry(300);
     entry_t second = idle_entry(300);
-    int targets [$] = '{20, 36, 38, 40, 42, 44, 46, 25, 30, 33, 48, 52, 60, 70};
+    int targets [$] = '{20, 34, 36, 38, 40, 42, 44, 46, 25, 30, 33, 35, 48, 52, 60, 70};
     int hits [$];
     int behind_before;
 
