@@ -144,9 +144,10 @@ Runs
        block ends with a core reset.
      - "Slot timing in the top" (STOP and ARM), "Slot inputs", protocol rules 4, 6, 7 and 10
    * - ``stop_resume``
-     - Entries 0 and 1 of 300 words run eight leaves and differ only on partition 0, whose leaf of
-       entry 1 is prefetched into ``ctx_next`` during slot 1. Each round stops slot 2 with one word
-       from 30 to 41, around its resume edge, and arms again 400 cycles later. The run checks the
+     - Entries 0 and 1 of 300 words run eight leaves and differ only in the leaf of partition 0,
+       which is prefetched into ``ctx_next`` during slot 1. The first round measures the STOP's delay
+       at word 20 of slot 2, and each further round stops slot 2 with one word from 30 to 41, around
+       its resume edge. Each round arms again 400 cycles after the STOP. The run checks the
        stop guard's write-backs and MAC report, mailbox reads of every leaf, and that every active
        partition runs its leaf in slot 1 after each ARM. A STOP after the resume edge may find
        entry 0's prefetch for partition 0 in ``ctx_next``, and the ARM's low word shows whether the
