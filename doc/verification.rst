@@ -143,6 +143,25 @@ Runs
        leaf and a refused write to a held leaf. A round after which the bench no longer follows the
        block ends with a core reset.
      - "Slot timing in the top" (STOP and ARM), "Slot inputs", protocol rules 4, 6, 7 and 10
+   * - ``stop_resume``
+     - Entries 0 and 1 of 300 words run eight leaves and differ only in the leaf of partition 0,
+       which is prefetched into ``ctx_next`` during slot 1. The first round measures the STOP's delay
+       at word 20 of slot 2, and each further round stops slot 2 with one word from 30 to 41, around
+       its resume edge. Each round arms again 400 cycles after the STOP. The run checks the
+       stop guard's write-backs and MAC report, mailbox reads of every leaf, and that every active
+       partition runs its leaf in slot 1 after each ARM. A STOP after the resume edge may find
+       entry 0's prefetch for partition 0 in ``ctx_next``, and the ARM's low word shows whether the
+       stop guard used it. The run fails unless STOPs took effect with words 34 to 37.
+     - "Slot timing in the top" (STOP and ARM), "Context switch", protocol rules 6, 8 and 9
+   * - ``stop_late_load``
+     - Eight leaves of bank 0, each written with its own leaf number, run on their own partitions in
+       entry 0 and one partition down in entry 1, so the guard of slot 2 forwards eight write-backs
+       in one bank and the last loads are late. Each round stops slot 2 with one word from 20 to 70,
+       before the resume edge and among the late loads, and reads every leaf back. A stored context
+       must keep its own state and leaf number. A partition that still waits for its load at the
+       stop guard's edge G is neither written back nor reported, and the stop guard must use its
+       load up, which the next ARM's low word shows. The run fails unless such a partition occurred.
+     - "Context switch", "MAC report", "Slot inputs", protocol rules 5, 7 and 8
 
 Readings of the specification
 -----------------------------
