@@ -144,7 +144,8 @@ A core reset alone does the following:
   ``apb_pslverr`` until the context clear has ended.
 
 A ``pclk`` reset alone clears the APB registers of the ``pclk`` domain (schedule and mailbox staging)
-and abandons a core access in flight. The core side finishes that access and drops its acknowledge
+and abandons a core access in flight. It leaves the commit window's copy of the timer state, which
+the core reset clears, so a commit in the first cycle after it is judged as before the reset. The core side finishes that access and drops its acknowledge
 when it sees the request fall. The ``pclk`` side starts no new core access until the acknowledge is
 low. A mailbox write that was in flight may or may not have been done.
 
