@@ -674,7 +674,9 @@ module cfr_context_arbiter (
     end
   end
 
-  assign flush_mask = next_full | load_busy;
+  // A resume seen in this cycle empties ctx_next before a stop guard opened
+  // from this mask can rise, so its partitions get no slot_active there.
+  assign flush_mask = (next_full & ~({8{resume_now}} & needs_state)) | load_busy;
   assign quiet = !clear_busy && settled && writeback_request == '0 && load_busy == '0
                  && prefetch_request == '0 && prefetch_wait == '0;
 
