@@ -71,6 +71,7 @@ module cfr_context (
   logic [2:0]  guard_events;
   logic        guard_stop;
   logic        guard_cut;
+  logic        guard_early;
   logic [2:0]  save_events;
   logic [2:0]  resume_events;
   logic        timer_run;
@@ -91,6 +92,7 @@ module cfr_context (
     .guard_events       (guard_events),
     .guard_stop         (guard_stop),
     .guard_cut          (guard_cut),
+    .guard_early        (guard_early),
     .save_events        (save_events),
     .resume_events      (resume_events),
     .running            (timer_run),
@@ -181,6 +183,7 @@ module cfr_context (
     .div_phase            (div_phase),
     .guard_events         (guard_events),
     .guard_cut            (guard_cut),
+    .guard_early          (guard_early),
     .save_events          (save_events),
     .resume_events        (resume_events),
     .halt                 (halt),

@@ -10,6 +10,7 @@ module cfr_context_arbiter (
   // SLOT TIMER, CLK_CORE REGISTERS
   input  logic [2:0]    guard_events,
   input  logic          guard_cut,         // the latest guard cancelled the save counted before it
+  input  logic          guard_early,       // a guard was counted at the first clk_core edge of this cycle
   input  logic [2:0]    save_events,
   input  logic [2:0]    resume_events,
 
@@ -418,6 +419,7 @@ module cfr_context_arbiter (
   // A forwarded write-back reaches its partition in the cycle of the write, a
   // read one cycle after it.
   logic [7:0]   deliver;
+  logic [7:0]   load_fire;      // deliveries registered at the last edge
   logic [31:0]  deliver_bank;   // bit 4q+b: partition q loads from bank b
   logic [3:0]   forwarding;
   logic [511:0] bank_data;
@@ -441,7 +443,12 @@ module cfr_context_arbiter (
 
   // A load is late when the partition has passed its resume edge without it. A
   // guard that has risen since ends the hold, and the load then goes to ctx_next.
+  // A guard that rises on the clk_div4 edge of the delivery or on the edge after
+  // is seen only in the next cycle, although it reaches the partition before the
+  // strobe. The load is then taken back from the live state into ctx_next.
   logic [7:0] late;
+  logic [7:0] late_taken;     // the load of the last edge went to the live state
+  logic [7:0] late_undone;
   logic [7:0] needs_state;
 
   always_comb begin
@@ -451,8 +458,12 @@ module cfr_context_arbiter (
     end
   end
 
-  // The late loads are registered and counted one cycle later, to keep the
-  // count and the counter's adder off the paths from the timer's counters.
+  assign late_taken = load_fire & ~next_full;
+  assign late_undone = late_taken & {8{guard_now && guard_early}};
+
+  // The late loads are registered and counted one cycle after they are
+  // settled, to keep the count and the counter's adder off the paths from the
+  // timer's counters.
   logic [7:0] late_counted;
   logic [3:0] late_count;
 
@@ -460,7 +471,7 @@ module cfr_context_arbiter (
     if (!rst_div4_n) begin
       late_counted <= '0;
     end else begin
-      late_counted <= late & {8{!open_flush}};
+      late_counted <= late_taken & ~late_undone & {8{!open_flush}};
     end
   end
 
@@ -486,8 +497,6 @@ module cfr_context_arbiter (
   // kept per bank, and each partition reads the bank of its latest load. That
   // bank's register changes at its next delivery, at least one clk_div4 cycle
   // later, so the word is stable around the one-cycle ctx_load strobe.
-  logic [7:0]   load_fire;
-
   for (genvar b = 0; b < 4; b++) begin : g_load
     logic load_clock;
 
@@ -629,6 +638,11 @@ module cfr_context_arbiter (
 
         if (guard_now) begin
           hold[q] <= 1'b0;
+        end
+        if (late_undone[q]) begin
+          live_valid[q] <= 1'b0;
+          stop_held[q] <= 1'b0;
+          next_full[q] <= 1'b1;
         end
 
         // loads planned: forwards at the save, prefetches when granted

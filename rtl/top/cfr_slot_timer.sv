@@ -22,6 +22,7 @@ module cfr_slot_timer (
   output logic [2:0]  guard_events,
   output logic        guard_stop,         // the latest guard was opened by a stop
   output logic        guard_cut,          // and its edge G cancelled a save already counted
+  output logic        guard_early,        // a guard was counted at the first edge of this clk_div4 cycle
   output logic [2:0]  save_events,        // counted at G+7 for the save at G+11
   output logic [2:0]  resume_events,      // counted at G+31 for a resume at G+33
   output logic        running,
@@ -299,6 +300,17 @@ module cfr_slot_timer (
       if (resume_count) begin
         resume_events <= resume_events + 3'd1;
       end
+    end
+  end
+
+  // A guard counted at the first clk_core edge of a clk_div4 cycle rose at that
+  // edge or at the clk_div4 edge before it. It reaches the partitions before the
+  // strobe of a load launched from that clk_div4 edge, which then goes to ctx_next.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      guard_early <= 1'b0;
+    end else if (div_phase == 2'd0) begin
+      guard_early <= guard_count;
     end
   end
 
