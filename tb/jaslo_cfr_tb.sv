@@ -932,7 +932,8 @@ module jaslo_cfr_tb;
   real access_setup_ns;
 
   // Wait states: none in the pclk domain, five for a core read and seven for a core write. A core
-  // access refused in reset completes at once. Mailbox commands wait for their bank.
+  // access refused in reset completes at once. Mailbox commands wait for their bank. An ARM
+  // completes only once the timer waits for eq_slot_start, so it takes seven or more.
   task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
                             output bit error);
     logic [11:0] word_addr = {addr[11:2], 2'b00};
@@ -949,6 +950,12 @@ module jaslo_cfr_tb;
         expected_waits = write ? 7 : 5;
       else if (outcome == 1)
         expected_waits = 0;
+    end
+    if (word_addr == ADDR_CONTROL && write && wdata[1:0] == 2'b01 && expected_waits == 7) begin
+      if (apb.wait_states < expected_waits)
+        fail($sformatf("write of CONTROL.ARM took %0d wait states, expected %0d or more", apb.wait_states,
+                       expected_waits));
+      return;
     end
     if (expected_waits >= 0 && apb.wait_states != expected_waits)
       fail($sformatf("%s of 0x%03h took %0d wait states, expected %0d", write ? "write" : "read", addr,

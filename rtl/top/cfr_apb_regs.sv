@@ -51,6 +51,7 @@ module cfr_apb_regs (
   // STATUS AND COUNTERS, CLK_DIV4 AND CLK_DIV2
   input  logic           timer_running,
   input  logic           timer_armed,
+  input  logic           arm_busy,
   input  logic           clear_busy,
   input  logic [6:0]     current_entry,
   input  logic [6:0]     entry_gray,
@@ -124,6 +125,7 @@ module cfr_apb_regs (
     .mbx_read_data          (mbx_read_data),
     .timer_running          (timer_running),
     .timer_armed            (timer_armed),
+    .arm_busy               (arm_busy),
     .clear_busy             (clear_busy),
     .current_entry          (current_entry),
     .slot_count             (slot_count),

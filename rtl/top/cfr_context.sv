@@ -44,6 +44,7 @@ module cfr_context (
   // STATUS AND COUNTERS
   output logic          timer_running,
   output logic          timer_armed,
+  output logic          arm_busy,
   output logic          clear_busy,
   output logic [6:0]    current_entry,
   output logic [6:0]    entry_gray,
@@ -149,6 +150,7 @@ module cfr_context (
     .prefetch_mask      (prefetch_mask),
     .timer_running      (timer_running),
     .timer_armed        (timer_armed),
+    .arm_busy           (arm_busy),
     .current_entry      (current_entry),
     .entry_gray         (entry_gray),
     .sched_errors       (sched_errors)
@@ -187,7 +189,7 @@ module cfr_context (
     .save_events          (save_events),
     .resume_events        (resume_events),
     .halt                 (halt),
-    .timer_armed          (timer_armed),
+    .arm_busy             (arm_busy),
     .timer_running        (timer_running),
     .next_active          (next_active),
     .next_keep            (next_keep),

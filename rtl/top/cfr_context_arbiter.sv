@@ -16,7 +16,7 @@ module cfr_context_arbiter (
 
   // SCHEDULE
   input  logic          halt,
-  input  logic          timer_armed,
+  input  logic          arm_busy,
   input  logic          timer_running,
   input  logic [7:0]    next_active,
   input  logic [7:0]    next_keep,
@@ -570,7 +570,7 @@ module cfr_context_arbiter (
     end else begin
       if (timer_running) begin
         ran <= 1'b1;
-      end else if (timer_armed) begin
+      end else if (arm_busy) begin
         ran <= 1'b0;
       end
 

@@ -49,6 +49,7 @@ module cfr_core_regs (
   // STATUS AND COUNTERS
   input  logic           timer_running,
   input  logic           timer_armed,
+  input  logic           arm_busy,            // ARM taken, the timer does not wait yet
   input  logic           clear_busy,
   input  logic [6:0]     current_entry,
   input  logic [15:0]    slot_count,
@@ -85,7 +86,9 @@ module cfr_core_regs (
   // A write waits six cycles in SETTLE before it is acknowledged. A timer that
   // takes ARM or STOP within two cycles of the pulse has then shown its new
   // state for more than one pclk period, so the pclk side's commit window holds
-  // it by the time the access completes there.
+  // it by the time the access completes there. An ARM may wait longer in the
+  // sequencer (for the context clear, or for the loads and write-backs after a
+  // STOP), so the access also waits until the timer waits for eq_slot_start.
   typedef enum logic [2:0] {
     IDLE,
     EXECUTE,
@@ -117,7 +120,7 @@ module cfr_core_regs (
     case (state)
       EXECUTE: finish = mailbox_command && clear_busy;
       MAILBOX: finish = mbx_done;
-      SETTLE:  finish = settle_count == 3'd0;
+      SETTLE:  finish = settle_count == 3'd0 && !arm_busy;
       default: finish = 1'b0;
     endcase
   end
@@ -326,7 +329,7 @@ module cfr_core_regs (
     if (!rst_div4_n) begin
       timer_active <= 1'b0;
     end else begin
-      timer_active <= timer_running || timer_armed;
+      timer_active <= timer_running || timer_armed || arm_busy;
     end
   end
 

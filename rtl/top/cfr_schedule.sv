@@ -41,7 +41,8 @@ module cfr_schedule (
 
   // STATUS
   output logic         timer_running,
-  output logic         timer_armed,
+  output logic         timer_armed,        // the timer waits for eq_slot_start
+  output logic         arm_busy,           // ARM taken, the timer does not wait yet
   output logic [6:0]   current_entry,
   output logic [6:0]   entry_gray,
   output logic [31:0]  sched_errors
@@ -113,6 +114,7 @@ module cfr_schedule (
   logic       guard_now;
   logic       guard_open;            // a guard of the schedule rose (first or regular)
   logic       guard_closing;         // the stop guard rose
+  logic       start_ready_taken;     // the first guard has risen since ARM
 
   assign arm_accept = arm_pending && quiet && !ctrl_stop;
   assign stop_accept = ctrl_stop && (armed || timer_running) && !stopping;
@@ -130,10 +132,12 @@ module cfr_schedule (
       stop_request <= 1'b0;
       timer_running <= 1'b0;
       timer_armed <= 1'b0;
+      arm_busy <= 1'b0;
     end else begin
       guard_seen <= guard_events;
       timer_running <= timer_run;
-      timer_armed <= armed || arm_pending;
+      timer_armed <= armed && start_ready_taken && !timer_run;
+      arm_busy <= arm_pending || (armed && !start_ready_taken);
       if (ctrl_arm && !armed && !timer_running && !stopping) begin
         arm_pending <= 1'b1;
       end else if (arm_accept || ctrl_stop) begin
@@ -301,7 +305,6 @@ module cfr_schedule (
   // The next slot's prefetches go out once the latest guard's write-backs are queued.
   logic launched;
   logic saved;
-  logic start_ready_taken;           // the first guard has risen since ARM
 
   assign prefetch_launch = match_valid && !launched && saved && sequencing && !next_flush;
 

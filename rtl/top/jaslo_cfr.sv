@@ -634,6 +634,7 @@ module jaslo_cfr (
   logic [127:0] mbx_read_data;
   logic         timer_running;
   logic         timer_armed;
+  logic         arm_busy;
   logic         clear_busy;
   logic [6:0]   current_entry;
   logic [6:0]   entry_gray;
@@ -684,6 +685,7 @@ module jaslo_cfr (
     .mbx_read_data        (mbx_read_data),
     .timer_running        (timer_running),
     .timer_armed          (timer_armed),
+    .arm_busy             (arm_busy),
     .clear_busy           (clear_busy),
     .current_entry        (current_entry),
     .entry_gray           (entry_gray),
@@ -732,6 +734,7 @@ module jaslo_cfr (
     .mbx_read_data        (mbx_read_data),
     .timer_running        (timer_running),
     .timer_armed          (timer_armed),
+    .arm_busy             (arm_busy),
     .clear_busy           (clear_busy),
     .current_entry        (current_entry),
     .entry_gray           (entry_gray),
