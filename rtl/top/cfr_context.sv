@@ -44,6 +44,7 @@ module cfr_context (
   // STATUS AND COUNTERS
   output logic          timer_running,
   output logic          timer_armed,
+  output logic          arm_busy,
   output logic          clear_busy,
   output logic [6:0]    current_entry,
   output logic [6:0]    entry_gray,
@@ -71,6 +72,7 @@ module cfr_context (
   logic [2:0]  guard_events;
   logic        guard_stop;
   logic        guard_cut;
+  logic        guard_early;
   logic [2:0]  save_events;
   logic [2:0]  resume_events;
   logic        timer_run;
@@ -91,6 +93,7 @@ module cfr_context (
     .guard_events       (guard_events),
     .guard_stop         (guard_stop),
     .guard_cut          (guard_cut),
+    .guard_early        (guard_early),
     .save_events        (save_events),
     .resume_events      (resume_events),
     .running            (timer_run),
@@ -147,6 +150,7 @@ module cfr_context (
     .prefetch_mask      (prefetch_mask),
     .timer_running      (timer_running),
     .timer_armed        (timer_armed),
+    .arm_busy           (arm_busy),
     .status_entry       (current_entry),
     .entry_gray         (entry_gray),
     .sched_errors       (sched_errors)
@@ -181,10 +185,11 @@ module cfr_context (
     .div_phase            (div_phase),
     .guard_events         (guard_events),
     .guard_cut            (guard_cut),
+    .guard_early          (guard_early),
     .save_events          (save_events),
     .resume_events        (resume_events),
     .halt                 (halt),
-    .timer_armed          (timer_armed),
+    .arm_busy             (arm_busy),
     .timer_running        (timer_running),
     .next_active          (next_active),
     .next_keep            (next_keep),
