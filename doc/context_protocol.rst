@@ -40,7 +40,8 @@ later.
    edge, or at the load's arrival during a hold, and the flag clears. A ``ctx_load`` while the flag
    is set is a design error, and the testbench treats it as a failure.
 8. Hold. A partition without its state at the resume edge holds until its ``ctx_load`` arrives, and
-   the late load counts as a bank conflict. A legal slot is long enough for every load of the slot to
+   the late load counts as a bank conflict when it ends the hold. A load that arrives once the next
+   guard has risen goes to ``ctx_next`` and is not counted. A legal slot is long enough for every load of the slot to
    arrive and for every write-back to be done before the next save.
 9. Start. Once the timer is armed, the first slot's leaves are prefetched like those of any slot
    whose predecessor was idle. They may arrive at any time before the resume edge.

@@ -284,7 +284,9 @@ listed reads zero and completes with ``apb_pslverr``. Reading a write-only regis
 starts nothing, and a write to a read-only register is ignored, both without error. An access starts
 on any idle ``pclk`` cycle with ``apb_psel`` high. A core read takes five wait states and a core
 write seven, and a write completes only once its effect (ARM, STOP, a new ``SCHED_LAST``) is visible
-to the commit check. A mailbox command completes once the arbiter has done or refused it, after five
+to the commit check. A write of ``CONTROL.ARM`` that the timer takes completes only once the timer
+waits for ``eq_slot_start``, after about ten wait states when nothing is outstanding and later while
+the context clear runs or the write-backs and loads of a STOP are outstanding. A mailbox command completes once the arbiter has done or refused it, after five
 or six wait states on an idle bank and more behind accesses queued in its bank. When ARM and STOP
 are written together, only STOP takes effect.
 

@@ -563,8 +563,9 @@ entry 0 is already high when its first word arrives and runs to its word 31. ARM
 for one word and raises it again, which opens an ARM guard with entry 0's ``slot_active`` and
 ``slot_keep``, so the partitions take the prefetched leaves at its resume edge. The ARM guard's save
 writes back and reports nothing. The guard then stays high until the word with ``eq_slot_start``.
-Because an ARM write completes on APB only after its effect, that word comes well after the resume
-edge.
+An ARM write completes on APB once the timer waits for that word with entry 0's guard high, so the
+word may come before the ARM guard's resume edge. The guard then runs on to the 32nd word from it,
+and the partitions take their leaves at the resume edge as before.
 
 STOP opens such a guard at once (after one word with the guard low, if it was high), so the leaves
 that were running are saved, written back and reported at its save. A STOP while the timer is armed
@@ -624,7 +625,8 @@ The rules of prefetch, write-back and forwarding, and their order in each bank, 
   ``ctx_load`` in the cycle of its write-back.
 - A leaf that stays on its partition is neither written back nor loaded (``slot_keep``).
 - A partition whose state has not arrived by its resume edge holds, and the late load counts in
-  ``BANK_CONFLICTS``. A partition that never received its leaf's state in a slot skips the
+  ``BANK_CONFLICTS`` when it ends the hold. A load that arrives once the next guard has risen goes to
+  ``ctx_next`` and is not counted. A partition that never received its leaf's state in a slot skips the
   write-back at the next guard.
 - The first slot's leaves are prefetched when the timer is armed.
 
