@@ -57,7 +57,8 @@
       "+test=schedule +seed=9",
       "+test=registers +seed=10",
       "+test=workload +seed=11",
-      "+test=stop_guard +seed=12"
+      "+test=stop_guard +seed=12",
+      "+test=status_slot +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

@@ -133,6 +133,11 @@ Runs
        of a burst, mailbox reads of the leaves that it wrote back, and ARM from the stop guard into a
        schedule that loads those leaves again.
      - "APB registers", "Slot timing in the top" (STOP and ARM)
+   * - ``status_slot``
+     - Entries of 128, 168 and 208 words with one active partition each, and 320 reads of
+       ``STATUS`` back to back while the timer runs. Every value is checked field by field, and one
+       that shows the timer running must give the slot count and the entry of the same slot.
+     - "APB registers" (``STATUS``), "Slot timing in the top", the protocol note's start of slot s
    * - ``stop_guard``
      - Entry 0 runs slot 1, and a STOP cuts the guard of slot 2 (entry 1) at word 1, 9, 10, 11, 29,
        30, 31 or 32. In entry 1 four partitions take leaves prefetched into ``ctx_next``, two keep

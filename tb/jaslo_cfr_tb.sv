@@ -1068,6 +1068,7 @@ module jaslo_cfr_tb;
 
   // STATUS: RUNNING, ARMED, the entry and the slot count against the timer, CLEAR_BUSY against
   // the clear.
+  logic [31:0] status_seen;               // last value read, X when the read was not checked
 
   task automatic check_status();
     logic [31:0] data;
@@ -1075,6 +1076,7 @@ module jaslo_cfr_tb;
     longint start = core_cycle;
     longint stop;
     longint clear_age;
+    status_seen = 'x;
     apb_access(0, ADDR_STATUS, '0, data, error);
     stop = core_cycle;
     if (apb.abandoned || core_access_outcome(access_setup_ns, $realtime, 0) != 0)
@@ -1083,6 +1085,7 @@ module jaslo_cfr_tb;
       fail("read of STATUS completed with apb_pslverr");
       return;
     end
+    status_seen = data;
     // The entry that STATUS shows after a STOP is not specified, so it is taken as the bench's.
     if (entry_free && data[1:0] == 2'b00)
       data[14:8] = 7'(entry_index);
@@ -2283,6 +2286,52 @@ module jaslo_cfr_tb;
     final_checks();
   endtask
 
+  // STATUS ACROSS SLOT STARTS
+  // Three short entries with one active partition each, read back to back, so that many reads
+  // fall into the first cycles of a slot. A value that shows the timer running must give the
+  // count and the entry of one slot, where slot s runs entry (s-1) modulo (SCHED_LAST+1).
+  task automatic test_status_slot();
+    int leaves [$];
+    entry_t entries [$];
+    int lengths [3] = '{128, 168, 208};
+    int reads = 320;
+    int running = 0;
+    int mixed = 0;
+
+    bring_up();
+    make_pool(3, 50, 30, 40, leaves);
+    for (int e = 0; e < 3; e++) begin
+      entry_t entry = idle_entry(lengths[e]);
+      entry.active[3 * e] = 1;
+      entry.leaf[3 * e] = leaves[e];
+      entries.push_back(entry);
+    end
+    start_traffic(entries, leaves);
+
+    for (int i = 0; i < reads; i++) begin
+      int count;
+      int entry;
+      check_status();
+      if ($isunknown(status_seen) || !status_seen[0])
+        continue;
+      running++;
+      count = int'(status_seen[31:16]);
+      entry = int'(status_seen[14:8]);
+      if (count == 0 || entry != (count - 1) % (sched_last + 1)) begin
+        mixed++;
+        fail($sformatf("STATUS 0x%08h gives slot %0d beside entry %0d, but slot %0d runs entry %0d",
+                       status_seen, count, entry, count, count == 0 ? -1 : (count - 1) % (sched_last + 1)));
+      end
+    end
+    note($sformatf("%0d of %0d STATUS reads saw the timer running, %0d gave a count and an entry of two slots",
+                   running, reads, mixed));
+    if (running < reads - 8)
+      fail($sformatf("only %0d of %0d STATUS reads could be checked with the timer running", running, reads));
+    check_counters();
+    drain();
+    final_checks();
+  endtask
+
   // STOP IN A GUARD, ARM AFTER IT
   // Entry 0 runs for slot 1 and the STOP cuts the guard of slot 2 (entry 1) at a chosen word. In
   // entry 1, partitions 1, 2, 4 and 6 take new leaves that were prefetched into ctx_next during
@@ -2557,6 +2606,7 @@ module jaslo_cfr_tb;
       "backpressure": test_backpressure();
       "schedule": test_schedule();
       "registers": test_registers();
+      "status_slot": test_status_slot();
       "stop_guard": test_stop_guard();
       default: begin
         fail($sformatf("unknown test %s", test));
