@@ -1068,7 +1068,8 @@ module jaslo_cfr_tb;
 
   // STATUS: RUNNING, ARMED, the entry and the slot count against the timer, CLEAR_BUSY against
   // the clear.
-  logic [31:0] status_seen;               // last value read, X when the read was not checked
+  logic [31:0] status_seen;               // last value read
+  bit status_checked = 0;                 // and it was checked
 
   task automatic check_status();
     logic [31:0] data;
@@ -1076,7 +1077,7 @@ module jaslo_cfr_tb;
     longint start = core_cycle;
     longint stop;
     longint clear_age;
-    status_seen = 'x;
+    status_checked = 0;
     apb_access(0, ADDR_STATUS, '0, data, error);
     stop = core_cycle;
     if (apb.abandoned || core_access_outcome(access_setup_ns, $realtime, 0) != 0)
@@ -1086,6 +1087,7 @@ module jaslo_cfr_tb;
       return;
     end
     status_seen = data;
+    status_checked = 1;
     // The entry that STATUS shows after a STOP is not specified, so it is taken as the bench's.
     if (entry_free && data[1:0] == 2'b00)
       data[14:8] = 7'(entry_index);
@@ -2312,7 +2314,7 @@ module jaslo_cfr_tb;
       int count;
       int entry;
       check_status();
-      if ($isunknown(status_seen) || !status_seen[0])
+      if (!status_checked || !status_seen[0])
         continue;
       running++;
       count = int'(status_seen[31:16]);
