@@ -58,7 +58,8 @@
       "+test=registers +seed=10",
       "+test=workload +seed=11",
       "+test=stop_guard +seed=12",
-      "+test=status_slot +seed=15"
+      "+test=status_slot +seed=15",
+      "+test=arm_clear +seed=16"
     ]
   },
   "spec": "doc/specification.rst",

@@ -138,6 +138,14 @@ Runs
        ``STATUS`` back to back while the timer runs. Every value is checked field by field, and one
        that shows the timer running must give the slot count and the entry of the same slot.
      - "APB registers" (``STATUS``), "Slot timing in the top", the protocol note's start of slot s
+   * - ``arm_clear``
+     - A core reset of 64 to 100 cycles in mid-traffic, then ``SCHED_LAST`` and ARM as soon as
+       ``STATUS`` answers, with ``CLEAR_BUSY`` high, and ``eq_slot_start`` 2 to 58 cycles after the
+       ARM write completes or after a ``STATUS`` read that follows it. Seven rounds over reset
+       lengths and these timings, and one that arms after the clear. Entry 0 must run from that
+       ``eq_slot_start`` (``eq_error``, and ``STATUS`` in slot 1), and the read after the ARM must
+       show ARMED. The wait states of an ARM written in the clear are not checked.
+     - "Slot timing in the top" (ARM), "Resets", "APB registers" (``STATUS``)
    * - ``stop_guard``
      - Entry 0 runs slot 1, and a STOP cuts the guard of slot 2 (entry 1) at word 1, 9, 10, 11, 29,
        30, 31 or 32. In entry 1 four partitions take leaves prefetched into ``ctx_next``, two keep

@@ -930,9 +930,12 @@ module jaslo_cfr_tb;
   endfunction
 
   real access_setup_ns;
+  bit arm_in_clear = 0;                   // an ARM written while the context clear runs
 
   // Wait states: none in the pclk domain, five for a core read and seven for a core write. A core
-  // access refused in reset completes at once. Mailbox commands wait for their bank.
+  // access refused in reset completes at once. Mailbox commands wait for their bank. An ARM
+  // written during the clear completes only once it has taken effect, which may be after the
+  // clear, so its wait states are not checked.
   task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
                             output bit error);
     logic [11:0] word_addr = {addr[11:2], 2'b00};
@@ -950,6 +953,8 @@ module jaslo_cfr_tb;
       else if (outcome == 1)
         expected_waits = 0;
     end
+    if (arm_in_clear && word_addr == ADDR_CONTROL)
+      expected_waits = -1;
     if (expected_waits >= 0 && apb.wait_states != expected_waits)
       fail($sformatf("%s of 0x%03h took %0d wait states, expected %0d", write ? "write" : "read", addr,
                      apb.wait_states, expected_waits));
@@ -2334,6 +2339,113 @@ module jaslo_cfr_tb;
     final_checks();
   endtask
 
+  // ARM IN THE CONTEXT CLEAR
+  // A core reset in mid-traffic, then SCHED_LAST and ARM as soon as STATUS answers, while the
+  // clear still runs. An ARM write completes only after its effect, so the first eq_slot_start
+  // that follows it, within 60 words, must start entry 0. In some rounds a STATUS read follows the
+  // ARM, and ARMED high in it promises the same for an eq_slot_start after the read. A last round
+  // arms after the clear has ended. The bench lowers the guard for the word after the ARM write
+  // completes, so its eq_slot_start comes two cycles later at the earliest.
+  task automatic test_arm_clear();
+    int leaves [$];
+    entry_t entries [$];
+    int lengths [$] = '{64, 100, 77, 91, 70, 100, 84};   // clk_core cycles of the core reset
+    int delays [$] = '{2, 58, 20, 40, 8, 30, 58};        // clk_core cycles to the eq_slot_start
+    bit read_first [$] = '{0, 0, 1, 0, 1, 1, 0};
+    int missed = 0;
+
+    bring_up();
+    make_pool(16, 50, 30, 40, leaves);
+    busy_schedule(leaves, 3, 300, 400, entries);
+    start_traffic(entries, leaves);
+
+    for (int round = 0; round <= lengths.size(); round++) begin
+      bit in_clear = round < lengths.size();
+      int length = in_clear ? lengths[round] : 64 + rng.range(0, 36);
+      int delay = in_clear ? delays[round] : 2;
+      int errors_before;
+      logic [31:0] data;
+      logic [31:0] answer = '0;
+      logic [31:0] armed_value = '0;
+      bit armed_read = 0;
+      bit error;
+      int polls = 0;
+      longint answered;
+      longint armed;
+      longint promised;                   // ARM write or ARMED read completed
+      longint started;
+      string verdict;
+
+      wait_slots(1);
+      wait_word(rng.range(60, 250));
+      core_reset(length, real'(rng.range(10, 90)) / 100.0);
+      errors_before = error_count;
+
+      // First answer after the reset, the clear still running
+      if (in_clear) begin
+        do begin
+          apb_access(0, ADDR_STATUS, '0, data, error);
+          polls++;
+        end while (error && polls < 50);
+        if (error || !data[2])
+          fail($sformatf("round %0d: STATUS answered 0x%08h with apb_pslverr %b after the core reset, so the ARM does not meet the clear",
+                         round, data, error));
+        answer = data;
+      end else
+        wait_clear_done();
+      answered = edges_since_release;
+
+      write_config(ADDR_SCHED_LAST, 32'(entries.size() - 1));
+      arm_in_clear = in_clear;
+      arm();
+      arm_in_clear = 0;
+      armed = edges_since_release;
+
+      // ARMED read after the ARM
+      if (in_clear && read_first[round]) begin
+        apb_access(0, ADDR_STATUS, '0, data, error);
+        armed_value = data;
+        armed_read = !error;
+        if (error)
+          fail($sformatf("round %0d: STATUS after the ARM completed with apb_pslverr", round));
+        else if (data[1:0] != 2'b10)
+          fail($sformatf("round %0d: STATUS 0x%08h after the ARM write completed, expected ARMED alone",
+                         round, data));
+      end
+
+      promised = edges_since_release;
+      repeat (delay) @(posedge clk_core);
+      start_request = 1;
+      wait (timer_running);
+      started = edges_since_release;
+
+      // Entry 0 runs from that eq_slot_start
+      wait_word(GUARD_WORDS + 60);
+      check_status();
+      if (!status_checked)
+        fail($sformatf("round %0d: STATUS in slot 1 was not checked", round));
+      else if (status_seen[1:0] != 2'b01 || status_seen[31:16] != 16'd1 || status_seen[14:8] != 7'd0) begin
+        missed += in_clear;
+        fail($sformatf("round %0d: STATUS 0x%08h in word %0d of slot 1, the eq_slot_start %0d cycles after the %s did not start entry 0",
+                       round, status_seen, GUARD_WORDS + 60, started - promised,
+                       armed_read ? $sformatf("read of ARMED (0x%08h)", armed_value) : "ARM write"));
+      end
+      verdict = (status_checked && status_seen[1:0] == 2'b01) ? "running" : "entry 0 not started";
+      note($sformatf("round %0d: core reset of %0d cycles; cycles after the release: STATUS 0x%08h at %0d, ARM done at %0d%s, eq_slot_start at %0d; STATUS 0x%08h in slot 1, %s; %0d errors",
+                     round, length, answer, answered, armed,
+                     armed_read ? $sformatf(", STATUS 0x%08h at %0d", armed_value, promised) : "", started,
+                     status_seen, verdict, error_count - errors_before));
+    end
+
+    if (missed > 0)
+      fail($sformatf("the first eq_slot_start after an ARM in the clear was missed in %0d of %0d rounds",
+                     missed, lengths.size()));
+    wait_slots(2);
+    check_counters();
+    drain();
+    final_checks();
+  endtask
+
   // STOP IN A GUARD, ARM AFTER IT
   // Entry 0 runs for slot 1 and the STOP cuts the guard of slot 2 (entry 1) at a chosen word. In
   // entry 1, partitions 1, 2, 4 and 6 take new leaves that were prefetched into ctx_next during
@@ -2609,6 +2721,7 @@ module jaslo_cfr_tb;
       "schedule": test_schedule();
       "registers": test_registers();
       "status_slot": test_status_slot();
+      "arm_clear": test_arm_clear();
       "stop_guard": test_stop_guard();
       default: begin
         fail($sformatf("unknown test %s", test));
