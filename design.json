@@ -59,7 +59,8 @@
       "+test=workload +seed=11",
       "+test=stop_guard +seed=12",
       "+test=status_slot +seed=15",
-      "+test=arm_clear +seed=16"
+      "+test=arm_clear +seed=16",
+      "+test=commit_reset +seed=17"
     ]
   },
   "spec": "doc/specification.rst",

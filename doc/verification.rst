@@ -146,6 +146,14 @@ Runs
        ``eq_slot_start`` (``eq_error``, and ``STATUS`` in slot 1), and the read after the ARM must
        show ARMED. The wait states of an ARM written in the clear are not checked.
      - "Slot timing in the top" (ARM), "Resets", "APB registers" (``STATUS``)
+   * - ``commit_reset``
+     - Six entries of 400 to 600 words with the timer running. In mid-slot ``presetn`` is low for
+       four ``pclk`` cycles, and a ``SCHED_COMMIT`` of the entry one or two ahead has its setup
+       phase in the first ``pclk`` cycle after the release, in eight rounds. It must complete with
+       ``apb_pslverr``, as must the same commit 200 cycles later, and the entry must run unchanged.
+       A commit four ahead after such a reset must be written, and its zero entry then runs as a
+       schedule error.
+     - "Schedule commit", "Resets" (minimum lengths)
    * - ``stop_guard``
      - Entry 0 runs slot 1, and a STOP cuts the guard of slot 2 (entry 1) at word 1, 9, 10, 11, 29,
        30, 31 or 32. In entry 1 four partitions take leaves prefetched into ``ctx_next``, two keep

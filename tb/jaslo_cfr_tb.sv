@@ -2446,6 +2446,100 @@ module jaslo_cfr_tb;
     final_checks();
   endtask
 
+  // SCHEDULE COMMIT AFTER AN APB RESET
+  // presetn is low for its minimum of four pclk cycles in mid-slot, and the first access after
+  // the release commits the entry after the current one or the one after that. The reset has
+  // cleared the staging register, so a commit that got through would write a zero entry. A
+  // commit four entries ahead after such a reset must be written, and its zero entry then runs as
+  // a schedule error.
+  task automatic test_commit_reset();
+    int leaves [$];
+    entry_t entries [$];
+    int offsets [$] = '{1, 2, 2, 1, 1, 2, 2, 1};
+    int taken = 0;
+    int target;
+    bit written;
+    bit spoiled;
+
+    bring_up();
+    make_pool(24, 50, 30, 40, leaves);
+    busy_schedule(leaves, 6, 400, 600, entries);
+    start_traffic(entries, leaves);
+    wait_slots(1);
+
+    foreach (offsets[round]) begin
+      wait_word(rng.range(80, 150));
+      commit_after_reset(offsets[round], target, written);
+      taken += written;
+      spoiled = written;
+      note($sformatf("round %0d: commit of entry %0d at entry %0d after presetn rose %s", round, target,
+                     entry_index, written ? "was written" : "was refused"));
+
+      // The same commit later in the slot
+      repeat (200) @(posedge clk_core);
+      commit_staged(target, "200 cycles after presetn rose", written);
+      spoiled |= written;
+
+      // A row written inside the window is mended once the timer has left it.
+      if (spoiled) begin
+        wait_slots((target - entry_index + sched_last + 1) % (sched_last + 1) + 1);
+        commit_entry(target, entries[target], written);
+      end
+      wait_slots(1);
+    end
+    if (taken > 0)
+      fail($sformatf("%0d of %0d commits in the first pclk cycle after presetn rose were written inside the window",
+                     taken, offsets.size()));
+
+    // Far outside the window the commit is written.
+    wait_word(rng.range(80, 150));
+    commit_after_reset(4, target, written);
+    note($sformatf("commit of entry %0d at entry %0d after presetn rose %s", target, entry_index,
+                   written ? "was written" : "was refused"));
+    wait_slots(5);
+    check_counter(ADDR_SCHED_ERRORS, sched_errors);
+    check_counters();
+    drain();
+    final_checks();
+  endtask
+
+  // presetn low for four pclk cycles, then a commit in the first pclk cycle after the release
+  task automatic commit_after_reset(int offset, output int target, output bit written);
+    longint released;
+    target = (entry_index + offset) % (sched_last + 1);
+    @(posedge pclk);
+    #(real'(rng.range(1, 9)));
+    pclk_reset(40.0);
+    released = core_cycle;
+    commit_staged(target, "in the first pclk cycle after presetn rose", written);
+    if (apb.abandoned || apb.setup_cycle > released + 11)
+      fail($sformatf("commit of entry %0d did not start in the first pclk cycle after presetn rose", target));
+  endtask
+
+  // A commit of whatever the staging register holds, which is zero after an APB reset. The
+  // sequencer reads the next slot's entry while a slot runs, so a zero entry written one ahead
+  // shows only on the next pass.
+  task automatic commit_staged(int target, string when, output bit written);
+    logic [31:0] data;
+    bit error;
+    longint start = core_cycle;
+    int offset = (target - entry_index + sched_last + 1) % (sched_last + 1);
+    int outcome;
+    apb_access(1, ADDR_SCHED_COMMIT, 32'(target), data, error);
+    outcome = commit_outcome(target, start, core_cycle);
+    written = !apb.abandoned && !error;
+    if (outcome == 0 && !written)
+      fail($sformatf("commit of entry %0d, %0d ahead of entry %0d, %s completed with apb_pslverr", target,
+                     offset, entry_index, when));
+    if (outcome == 1 && written)
+      fail($sformatf("commit of entry %0d, %0d ahead of entry %0d, %s completed without apb_pslverr",
+                     target, offset, entry_index, when));
+    if (outcome == 2)
+      fail($sformatf("commit of entry %0d %s met a slot start, where either outcome is allowed", target, when));
+    if (written && offset >= 2)
+      schedule[target] = idle_entry(0);
+  endtask
+
   // STOP IN A GUARD, ARM AFTER IT
   // Entry 0 runs for slot 1 and the STOP cuts the guard of slot 2 (entry 1) at a chosen word. In
   // entry 1, partitions 1, 2, 4 and 6 take new leaves that were prefetched into ctx_next during
@@ -2722,6 +2816,7 @@ module jaslo_cfr_tb;
       "registers": test_registers();
       "status_slot": test_status_slot();
       "arm_clear": test_arm_clear();
+      "commit_reset": test_commit_reset();
       "stop_guard": test_stop_guard();
       default: begin
         fail($sformatf("unknown test %s", test));
