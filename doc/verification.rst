@@ -133,6 +133,27 @@ Runs
        of a burst, mailbox reads of the leaves that it wrote back, and ARM from the stop guard into a
        schedule that loads those leaves again.
      - "APB registers", "Slot timing in the top" (STOP and ARM)
+   * - ``status_slot``
+     - Entries of 128, 168 and 208 words with one active partition each, and 320 reads of
+       ``STATUS`` back to back while the timer runs. Every value is checked field by field, and one
+       that shows the timer running must give the slot count and the entry of the same slot.
+     - "APB registers" (``STATUS``), "Slot timing in the top", the protocol note's start of slot s
+   * - ``arm_clear``
+     - A core reset of 64 to 100 cycles in mid-traffic, then ``SCHED_LAST`` and ARM as soon as
+       ``STATUS`` answers, with ``CLEAR_BUSY`` high, and ``eq_slot_start`` 2 to 58 cycles after the
+       ARM write completes or after a ``STATUS`` read that follows it. Seven rounds over reset
+       lengths and these timings, and one that arms after the clear. Entry 0 must run from that
+       ``eq_slot_start`` (``eq_error``, and ``STATUS`` in slot 1), and the read after the ARM must
+       show ARMED. The wait states of an ARM written in the clear are not checked.
+     - "Slot timing in the top" (ARM), "Resets", "APB registers" (``STATUS``)
+   * - ``commit_reset``
+     - Six entries of 400 to 600 words with the timer running. In mid-slot ``presetn`` is low for
+       four ``pclk`` cycles, and a ``SCHED_COMMIT`` of the entry one or two ahead has its setup
+       phase in the first ``pclk`` cycle after the release, in eight rounds. It must complete with
+       ``apb_pslverr``, as must the same commit 200 cycles later, and the entry must run unchanged.
+       A commit four ahead after such a reset must be written, and its zero entry then runs as a
+       schedule error.
+     - "Schedule commit", "Resets" (minimum lengths)
    * - ``stop_guard``
      - Entry 0 runs slot 1, and a STOP cuts the guard of slot 2 (entry 1) at word 1, 9, 10, 11, 29,
        30, 31 or 32. In entry 1 four partitions take leaves prefetched into ``ctx_next``, two keep

@@ -1156,7 +1156,8 @@ module jaslo_cfr_tb;
 
   // Wait states: none in the pclk domain, five for a core read and seven for a core write. A core
   // access refused in reset completes at once. Mailbox commands wait for their bank. An ARM
-  // completes only once the timer waits for eq_slot_start, so it takes seven or more.
+  // completes only once the timer waits for eq_slot_start, so it takes seven or more, and more
+  // again when it is written during the clear.
   task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
                             output bit error);
     logic [11:0] word_addr = {addr[11:2], 2'b00};
@@ -1298,6 +1299,8 @@ module jaslo_cfr_tb;
 
   // STATUS: RUNNING, ARMED, the entry and the slot count against the timer, CLEAR_BUSY against
   // the clear.
+  logic [31:0] status_seen;               // last value read
+  bit status_checked = 0;                 // and it was checked
 
   task automatic check_status();
     logic [31:0] data;
@@ -1305,6 +1308,7 @@ module jaslo_cfr_tb;
     longint start = core_cycle;
     longint stop;
     longint clear_age;
+    status_checked = 0;
     apb_access(0, ADDR_STATUS, '0, data, error);
     stop = core_cycle;
     if (apb.abandoned || core_access_outcome(access_setup_ns, $realtime, 0) != 0)
@@ -1313,6 +1317,8 @@ module jaslo_cfr_tb;
       fail("read of STATUS completed with apb_pslverr");
       return;
     end
+    status_seen = data;
+    status_checked = 1;
     // The entry that STATUS shows after a STOP is not specified, so it is taken as the bench's.
     if (entry_free && data[1:0] == 2'b00)
       data[14:8] = 7'(entry_index);
@@ -2524,6 +2530,251 @@ module jaslo_cfr_tb;
     final_checks();
   endtask
 
+  // STATUS ACROSS SLOT STARTS
+  // Three short entries with one active partition each, read back to back, so that many reads
+  // fall into the first cycles of a slot. A value that shows the timer running must give the
+  // count and the entry of one slot, where slot s runs entry (s-1) modulo (SCHED_LAST+1).
+  task automatic test_status_slot();
+    int leaves [$];
+    entry_t entries [$];
+    int lengths [3] = '{128, 168, 208};
+    int reads = 320;
+    int running = 0;
+    int mixed = 0;
+
+    bring_up();
+    make_pool(3, 50, 30, 40, leaves);
+    for (int e = 0; e < 3; e++) begin
+      entry_t entry = idle_entry(lengths[e]);
+      entry.active[3 * e] = 1;
+      entry.leaf[3 * e] = leaves[e];
+      entries.push_back(entry);
+    end
+    start_traffic(entries, leaves);
+
+    for (int i = 0; i < reads; i++) begin
+      int count;
+      int entry;
+      check_status();
+      if (!status_checked || !status_seen[0])
+        continue;
+      running++;
+      count = int'(status_seen[31:16]);
+      entry = int'(status_seen[14:8]);
+      if (count == 0 || entry != (count - 1) % (sched_last + 1)) begin
+        mixed++;
+        fail($sformatf("STATUS 0x%08h gives slot %0d beside entry %0d, but slot %0d runs entry %0d",
+                       status_seen, count, entry, count, count == 0 ? -1 : (count - 1) % (sched_last + 1)));
+      end
+    end
+    note($sformatf("%0d of %0d STATUS reads saw the timer running, %0d gave a count and an entry of two slots",
+                   running, reads, mixed));
+    if (running < reads - 8)
+      fail($sformatf("only %0d of %0d STATUS reads could be checked with the timer running", running, reads));
+    check_counters();
+    drain();
+    final_checks();
+  endtask
+
+  // ARM IN THE CONTEXT CLEAR
+  // A core reset in mid-traffic, then SCHED_LAST and ARM as soon as STATUS answers, while the
+  // clear still runs. An ARM write completes only after its effect, so the first eq_slot_start
+  // that follows it, within 60 words, must start entry 0. In some rounds a STATUS read follows the
+  // ARM, and ARMED high in it promises the same for an eq_slot_start after the read. A last round
+  // arms after the clear has ended. The bench lowers the guard for the word after the ARM write
+  // completes, so its eq_slot_start comes two cycles later at the earliest.
+  task automatic test_arm_clear();
+    int leaves [$];
+    entry_t entries [$];
+    int lengths [$] = '{64, 100, 77, 91, 70, 100, 84};   // clk_core cycles of the core reset
+    int delays [$] = '{2, 58, 20, 40, 8, 30, 58};        // clk_core cycles to the eq_slot_start
+    bit read_first [$] = '{0, 0, 1, 0, 1, 1, 0};
+    int missed = 0;
+
+    bring_up();
+    make_pool(16, 50, 30, 40, leaves);
+    busy_schedule(leaves, 3, 300, 400, entries);
+    start_traffic(entries, leaves);
+
+    for (int round = 0; round <= lengths.size(); round++) begin
+      bit in_clear = round < lengths.size();
+      int length = in_clear ? lengths[round] : 64 + rng.range(0, 36);
+      int delay = in_clear ? delays[round] : 2;
+      int errors_before;
+      logic [31:0] data;
+      logic [31:0] answer = '0;
+      logic [31:0] armed_value = '0;
+      bit armed_read = 0;
+      bit error;
+      int polls = 0;
+      longint answered;
+      longint armed;
+      longint promised;                   // ARM write or ARMED read completed
+      longint started;
+      string verdict;
+
+      wait_slots(1);
+      wait_word(rng.range(60, 250));
+      core_reset(length, real'(rng.range(10, 90)) / 100.0);
+      errors_before = error_count;
+
+      // First answer after the reset, the clear still running
+      if (in_clear) begin
+        do begin
+          apb_access(0, ADDR_STATUS, '0, data, error);
+          polls++;
+        end while (error && polls < 50);
+        if (error || !data[2])
+          fail($sformatf("round %0d: STATUS answered 0x%08h with apb_pslverr %b after the core reset, so the ARM does not meet the clear",
+                         round, data, error));
+        answer = data;
+      end else
+        wait_clear_done();
+      answered = edges_since_release;
+
+      write_config(ADDR_SCHED_LAST, 32'(entries.size() - 1));
+      arm();
+      armed = edges_since_release;
+
+      // ARMED read after the ARM
+      if (in_clear && read_first[round]) begin
+        apb_access(0, ADDR_STATUS, '0, data, error);
+        armed_value = data;
+        armed_read = !error;
+        if (error)
+          fail($sformatf("round %0d: STATUS after the ARM completed with apb_pslverr", round));
+        else if (data[1:0] != 2'b10)
+          fail($sformatf("round %0d: STATUS 0x%08h after the ARM write completed, expected ARMED alone",
+                         round, data));
+      end
+
+      promised = edges_since_release;
+      repeat (delay) @(posedge clk_core);
+      start_request = 1;
+      wait (timer_running);
+      started = edges_since_release;
+
+      // Entry 0 runs from that eq_slot_start
+      wait_word(GUARD_WORDS + 60);
+      check_status();
+      if (!status_checked)
+        fail($sformatf("round %0d: STATUS in slot 1 was not checked", round));
+      else if (status_seen[1:0] != 2'b01 || status_seen[31:16] != 16'd1 || status_seen[14:8] != 7'd0) begin
+        missed += in_clear;
+        fail($sformatf("round %0d: STATUS 0x%08h in word %0d of slot 1, the eq_slot_start %0d cycles after the %s did not start entry 0",
+                       round, status_seen, GUARD_WORDS + 60, started - promised,
+                       armed_read ? $sformatf("read of ARMED (0x%08h)", armed_value) : "ARM write"));
+      end
+      verdict = (status_checked && status_seen[1:0] == 2'b01) ? "running" : "entry 0 not started";
+      note($sformatf("round %0d: core reset of %0d cycles; cycles after the release: STATUS 0x%08h at %0d, ARM done at %0d%s, eq_slot_start at %0d; STATUS 0x%08h in slot 1, %s; %0d errors",
+                     round, length, answer, answered, armed,
+                     armed_read ? $sformatf(", STATUS 0x%08h at %0d", armed_value, promised) : "", started,
+                     status_seen, verdict, error_count - errors_before));
+    end
+
+    if (missed > 0)
+      fail($sformatf("the first eq_slot_start after an ARM in the clear was missed in %0d of %0d rounds",
+                     missed, lengths.size()));
+    wait_slots(2);
+    check_counters();
+    drain();
+    final_checks();
+  endtask
+
+  // SCHEDULE COMMIT AFTER AN APB RESET
+  // presetn is low for its minimum of four pclk cycles in mid-slot, and the first access after
+  // the release commits the entry after the current one or the one after that. The reset has
+  // cleared the staging register, so a commit that got through would write a zero entry. A
+  // commit four entries ahead after such a reset must be written, and its zero entry then runs as
+  // a schedule error.
+  task automatic test_commit_reset();
+    int leaves [$];
+    entry_t entries [$];
+    int offsets [$] = '{1, 2, 2, 1, 1, 2, 2, 1};
+    int taken = 0;
+    int target;
+    bit written;
+    bit spoiled;
+
+    bring_up();
+    make_pool(24, 50, 30, 40, leaves);
+    busy_schedule(leaves, 6, 400, 600, entries);
+    start_traffic(entries, leaves);
+    wait_slots(1);
+
+    foreach (offsets[round]) begin
+      wait_word(rng.range(80, 150));
+      commit_after_reset(offsets[round], target, written);
+      taken += written;
+      spoiled = written;
+      note($sformatf("round %0d: commit of entry %0d at entry %0d after presetn rose %s", round, target,
+                     entry_index, written ? "was written" : "was refused"));
+
+      // The same commit later in the slot
+      repeat (200) @(posedge clk_core);
+      commit_staged(target, "200 cycles after presetn rose", written);
+      spoiled |= written;
+
+      // A row written inside the window is mended once the timer has left it.
+      if (spoiled) begin
+        wait_slots((target - entry_index + sched_last + 1) % (sched_last + 1) + 1);
+        commit_entry(target, entries[target], written);
+      end
+      wait_slots(1);
+    end
+    if (taken > 0)
+      fail($sformatf("%0d of %0d commits in the first pclk cycle after presetn rose were written inside the window",
+                     taken, offsets.size()));
+
+    // Far outside the window the commit is written.
+    wait_word(rng.range(80, 150));
+    commit_after_reset(4, target, written);
+    note($sformatf("commit of entry %0d at entry %0d after presetn rose %s", target, entry_index,
+                   written ? "was written" : "was refused"));
+    wait_slots(5);
+    check_counter(ADDR_SCHED_ERRORS, sched_errors);
+    check_counters();
+    drain();
+    final_checks();
+  endtask
+
+  // presetn low for four pclk cycles, then a commit in the first pclk cycle after the release
+  task automatic commit_after_reset(int offset, output int target, output bit written);
+    longint released;
+    target = (entry_index + offset) % (sched_last + 1);
+    @(posedge pclk);
+    #(real'(rng.range(1, 9)));
+    pclk_reset(40.0);
+    released = core_cycle;
+    commit_staged(target, "in the first pclk cycle after presetn rose", written);
+    if (apb.abandoned || apb.setup_cycle > released + 11)
+      fail($sformatf("commit of entry %0d did not start in the first pclk cycle after presetn rose", target));
+  endtask
+
+  // A commit of whatever the staging register holds, which is zero after an APB reset. The
+  // sequencer reads the next slot's entry while a slot runs, so a zero entry written one ahead
+  // shows only on the next pass.
+  task automatic commit_staged(int target, string when, output bit written);
+    logic [31:0] data;
+    bit error;
+    longint start = core_cycle;
+    int offset = (target - entry_index + sched_last + 1) % (sched_last + 1);
+    int outcome;
+    apb_access(1, ADDR_SCHED_COMMIT, 32'(target), data, error);
+    outcome = commit_outcome(target, start, core_cycle);
+    written = !apb.abandoned && !error;
+    if (outcome == 0 && !written)
+      fail($sformatf("commit of entry %0d, %0d ahead of entry %0d, %s completed with apb_pslverr", target,
+                     offset, entry_index, when));
+    if (outcome == 1 && written)
+      fail($sformatf("commit of entry %0d, %0d ahead of entry %0d, %s completed without apb_pslverr",
+                     target, offset, entry_index, when));
+    if (outcome == 2)
+      fail($sformatf("commit of entry %0d %s met a slot start, where either outcome is allowed", target, when));
+    if (written && offset >= 2)
+      schedule[target] = idle_entry(0);
+  endtask
+
   // STOP IN A GUARD, ARM AFTER IT
   // Entry 0 runs for slot 1 and the STOP cuts the guard of slot 2 (entry 1) at a chosen word. In
   // entry 1, partitions 1, 2, 4 and 6 take new leaves that were prefetched into ctx_next during
@@ -3011,6 +3262,9 @@ module jaslo_cfr_tb;
       "backpressure": test_backpressure();
       "schedule": test_schedule();
       "registers": test_registers();
+      "status_slot": test_status_slot();
+      "arm_clear": test_arm_clear();
+      "commit_reset": test_commit_reset();
       "stop_guard": test_stop_guard();
       "stop_resume": test_stop_resume();
       "stop_late_load": test_stop_late_load();
