@@ -210,6 +210,83 @@ proc clone_clock_gates {max_sinks span} {
     utl::info FLW 975 "Cloned $cloned clock gates into $clones more."
 }
 
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# CLONE ENABLES
+# After cloning, one enable net reaches every clone of its gate, up to 58
+# gates spread along the whole spine. Its loads, in order of height, are cut
+# into groups of at most max_loads within span um, and each group gets a
+# buffer at its centre. The net's loads are grouped again, with twice the
+# span, while it still has more than max_loads of them, so every enable ends
+# in a tree.
+proc buffer_clone_enables {max_loads span master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set counts {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm ENA] getNet]
+        if {$net ne "NULL"} {
+            dict incr counts [$net getName]
+        }
+    }
+    set buffers 0
+    set trees 0
+    dict for {net_name count} $counts {
+        if {$count <= $max_loads} {
+            continue
+        }
+        set net [$block findNet $net_name]
+        set reach $span
+        while {[llength [set loads [net_loads $net]]] > $max_loads} {
+            set limit [expr {round($reach * $dbu)}]
+            set members {}
+            foreach iterm $loads {
+                lassign [$iterm getAvgXY] found x y
+                lappend members [list $iterm $x $y]
+            }
+            set groups {}
+            set group {}
+            foreach member [lsort -integer -index 2 $members] {
+                lassign $member iterm x y
+                if {[llength $group] > 0} {
+                    lassign [lindex $group 0] first first_x first_y
+                    if {[llength $group] == $max_loads || $y - $first_y > $limit || abs($x - $first_x) > $limit} {
+                        lappend groups $group
+                        set group {}
+                    }
+                }
+                lappend group $member
+            }
+            lappend groups $group
+            foreach group $groups {
+                if {[llength $group] < 2} {
+                    continue
+                }
+                set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group]) / $dbu}]
+                set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / double([llength $group]) / $dbu}]
+                set pins [lmap member $group {get_pins [pin_name [lindex $member 0]]}]
+                insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
+                    -buffer_name clone_enable_buffer_$buffers -net_name clone_enable_$buffers
+                incr buffers
+            }
+            set reach [expr {$reach * 2.0}]
+        }
+        incr trees
+    }
+    utl::info FLW 964 "Buffered $trees clone enable nets with $buffers buffers."
+}
+
 # DELAY STAGES
 # Puts stages buffers in a chain ahead of the given pins (timer pins, which
 # share one net), at the first pin's place. Detailed placement legalizes
