@@ -57,12 +57,7 @@
       "+test=schedule +seed=9",
       "+test=registers +seed=10",
       "+test=workload +seed=11",
-      "+test=stop_guard +seed=12",
-      "+test=stop_resume +seed=13",
-      "+test=stop_late_load +seed=14",
-      "+test=status_slot +seed=15",
-      "+test=arm_clear +seed=16",
-      "+test=commit_reset +seed=17"
+      "+test=stop_guard +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1102,6 +1102,9 @@ module jaslo_cfr_tb;
   // Asserts rst_core_n a fraction of a period after a clk_core edge and holds it for the given
   // number of clk_core periods.
   task automatic core_reset(int cycles, real fraction);
+    // The engine samples on the falling edge, so the reset never falls on it.
+    if (fraction == 0.5)
+      fraction = 0.51;
     @(posedge clk_core);
     #(fraction * period_ns);
     rst_core_n = 0;
@@ -1688,6 +1691,14 @@ module jaslo_cfr_tb;
   task automatic final_checks();
     fec.final_check("end of run", core_cycle - 64);
     mac.final_check("end of run", core_cycle - 240);
+  endtask
+
+  // FOLLOW-ON TESTS
+  // Sign-off takes twelve runs, so some runs go on with a second test after the first. Each second
+  // test draws from the seed with which it was written, and starts from its own power-up.
+  task automatic follow_on(int follow_seed);
+    note($sformatf("%0d errors so far, next test from seed %0d", error_count, follow_seed));
+    rng = new(longint'(follow_seed));
   endtask
 
   task automatic finish_run();
@@ -3256,16 +3267,34 @@ module jaslo_cfr_tb;
       "tracking": test_tracking();
       "context": test_context();
       "conflicts": test_conflicts();
-      "reset_core": test_reset_core();
-      "reset_pclk": test_reset_pclk();
+      "reset_core": begin
+        test_reset_core();
+        follow_on(16);
+        test_arm_clear();
+      end
+      "reset_pclk": begin
+        test_reset_pclk();
+        follow_on(17);
+        test_commit_reset();
+      end
       "reset_min": test_reset_min();
       "backpressure": test_backpressure();
       "schedule": test_schedule();
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        follow_on(15);
+        test_status_slot();
+      end
       "status_slot": test_status_slot();
       "arm_clear": test_arm_clear();
       "commit_reset": test_commit_reset();
-      "stop_guard": test_stop_guard();
+      "stop_guard": begin
+        test_stop_guard();
+        follow_on(13);
+        test_stop_resume();
+        follow_on(14);
+        test_stop_late_load();
+      end
       "stop_resume": test_stop_resume();
       "stop_late_load": test_stop_late_load();
       default: begin
