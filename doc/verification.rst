@@ -104,14 +104,25 @@ Runs
        prefetched in the slot before and must be on time.
      - protocol rules 6 and 8; DR4
    * - ``reset_core``
-     - ``rst_core_n`` alone in mid-burst with both valids waiting, a mailbox write and a register read
-       in the first ``pclk`` cycle after it, the clear, the kept schedule. Then 16 minimum-length
-       resets at each divider phase and released one to four cycles later.
-     - "Resets"; DR7, DR14, R4
+     - ``rst_core_n`` alone in mid-burst with both valids waiting, a mailbox write and a register
+       read in the first ``pclk`` cycle after it, the clear, the kept schedule. Then 16
+       minimum-length resets at each divider phase and released one to four cycles later. Then,
+       from seed 16, a core reset of 64 to 100 cycles in mid-traffic, then ``SCHED_LAST`` and ARM as soon as
+       ``STATUS`` answers, with ``CLEAR_BUSY`` high, and ``eq_slot_start`` 2 to 58 cycles after the
+       ARM write completes or after a ``STATUS`` read that follows it. Seven rounds over reset
+       lengths and these timings, and one that arms after the clear. Entry 0 must run from that
+       ``eq_slot_start`` (``eq_error``, and ``STATUS`` in slot 1), and the read after the ARM must
+       show ARMED.
+     - "Resets", "Slot timing in the top" (ARM), "APB registers" (``STATUS``); DR7, DR14, R4
    * - ``reset_pclk``
      - ``presetn`` alone during core reads, mailbox reads and mailbox writes, with traffic running,
-       and an access in the first ``pclk`` cycle after it.
-     - "Resets"
+       and an access in the first ``pclk`` cycle after it. Then, from seed 17, six entries of 400 to
+       600 words with the timer running. In mid-slot ``presetn`` is low for four ``pclk`` cycles,
+       and a ``SCHED_COMMIT`` of the entry one or two ahead has its setup phase in the first
+       ``pclk`` cycle after the release, in eight rounds. It must complete with ``apb_pslverr``, as
+       must the same commit 200 cycles later, and the entry must run unchanged. A commit four ahead
+       after such a reset must be written, and its zero entry then runs as a schedule error.
+     - "Resets" (and minimum lengths), "Schedule commit"
    * - ``reset_min``
      - Each reset at its minimum length, alone and both together, in each of 12 ``pclk`` cycles of a
        core access, from random timer and ready states.
@@ -130,59 +141,39 @@ Runs
      - Reset values, read and write with reserved bits, byte offsets, write-only and read-only
        registers, counters cleared by a write, every unlisted range, ARM and STOP, mailbox in every
        bank. Then traffic with a pilot threshold of 0 and gain shifts of 9 and 10, STOP in the pilot
-       of a burst, mailbox reads of the leaves that it wrote back, and ARM from the stop guard into a
-       schedule that loads those leaves again.
-     - "APB registers", "Slot timing in the top" (STOP and ARM)
-   * - ``status_slot``
-     - Entries of 128, 168 and 208 words with one active partition each, and 320 reads of
-       ``STATUS`` back to back while the timer runs. Every value is checked field by field, and one
-       that shows the timer running must give the slot count and the entry of the same slot.
-     - "APB registers" (``STATUS``), "Slot timing in the top", the protocol note's start of slot s
-   * - ``arm_clear``
-     - A core reset of 64 to 100 cycles in mid-traffic, then ``SCHED_LAST`` and ARM as soon as
-       ``STATUS`` answers, with ``CLEAR_BUSY`` high, and ``eq_slot_start`` 2 to 58 cycles after the
-       ARM write completes or after a ``STATUS`` read that follows it. Seven rounds over reset
-       lengths and these timings, and one that arms after the clear. Entry 0 must run from that
-       ``eq_slot_start`` (``eq_error``, and ``STATUS`` in slot 1), and the read after the ARM must
-       show ARMED. The wait states of an ARM written in the clear are not checked.
-     - "Slot timing in the top" (ARM), "Resets", "APB registers" (``STATUS``)
-   * - ``commit_reset``
-     - Six entries of 400 to 600 words with the timer running. In mid-slot ``presetn`` is low for
-       four ``pclk`` cycles, and a ``SCHED_COMMIT`` of the entry one or two ahead has its setup
-       phase in the first ``pclk`` cycle after the release, in eight rounds. It must complete with
-       ``apb_pslverr``, as must the same commit 200 cycles later, and the entry must run unchanged.
-       A commit four ahead after such a reset must be written, and its zero entry then runs as a
-       schedule error.
-     - "Schedule commit", "Resets" (minimum lengths)
+       of a burst, mailbox reads of the leaves that it wrote back, and ARM from the stop guard into
+       a schedule that loads those leaves again. Then, from seed 15, entries of 128, 168 and 208
+       words with one active partition each, and 320 reads of ``STATUS`` back to back while the
+       timer runs. Every value is checked field by field, and one that shows the timer running must
+       give the slot count and the entry of the same slot.
+     - "APB registers" (and ``STATUS``), "Slot timing in the top" (STOP and ARM), the protocol
+       note's start of slot s
    * - ``stop_guard``
      - Entry 0 runs slot 1, and a STOP cuts the guard of slot 2 (entry 1) at word 1, 9, 10, 11, 29,
        30, 31 or 32. In entry 1 four partitions take leaves prefetched into ``ctx_next``, two keep
-       theirs, one becomes idle and one stays idle, and no leaf moves. The run checks the low word as
-       a burst symbol of the leaves still live, their second write-back without a MAC report, the
+       theirs, one becomes idle and one stays idle, and no leaf moves. The run checks the low word
+       as a burst symbol of the leaves still live, their second write-back without a MAC report, the
        ARM that follows at once or after mailbox checks while those four partitions are live, an
        entry 0 that names their leaves on the same, another or no partition, mailbox reads of every
        leaf and a refused write to a held leaf. A round after which the bench no longer follows the
-       block ends with a core reset.
-     - "Slot timing in the top" (STOP and ARM), "Slot inputs", protocol rules 4, 6, 7 and 10
-   * - ``stop_resume``
-     - Entries 0 and 1 of 300 words run eight leaves and differ only in the leaf of partition 0,
-       which is prefetched into ``ctx_next`` during slot 1. The first round measures the STOP's delay
-       at word 20 of slot 2, and each further round stops slot 2 with one word from 30 to 41, around
-       its resume edge. Each round arms again 400 cycles after the STOP. The run checks the
-       stop guard's write-backs and MAC report, mailbox reads of every leaf, and that every active
-       partition runs its leaf in slot 1 after each ARM. A STOP after the resume edge may find
-       entry 0's prefetch for partition 0 in ``ctx_next``, and the ARM's low word shows whether the
-       stop guard used it. The run fails unless STOPs took effect with words 34 to 37.
-     - "Slot timing in the top" (STOP and ARM), "Context switch", protocol rules 6, 8 and 9
-   * - ``stop_late_load``
-     - Eight leaves of bank 0, each written with its own leaf number, run on their own partitions in
-       entry 0 and one partition down in entry 1, so the guard of slot 2 forwards eight write-backs
-       in one bank and the last loads are late. Each round stops slot 2 with one word from 20 to 70,
-       before the resume edge and among the late loads, and reads every leaf back. A stored context
-       must keep its own state and leaf number. A partition that still waits for its load at the
-       stop guard's edge G is neither written back nor reported, and the stop guard must use its
-       load up, which the next ARM's low word shows. The run fails unless such a partition occurred.
-     - "Context switch", "MAC report", "Slot inputs", protocol rules 5, 7 and 8
+       block ends with a core reset. Then, from seed 13, entries 0 and 1 of 300 words run eight
+       leaves and differ only in the leaf of partition 0, which is prefetched into ``ctx_next``
+       during slot 1. The first round measures the STOP's delay at word 20 of slot 2, and each
+       further round stops slot 2 with one word from 30 to 41, around its resume edge. Each round
+       arms again 400 cycles after the STOP. The run checks the stop guard's write-backs and MAC
+       report, mailbox reads of every leaf, and that every active partition runs its leaf in slot 1
+       after each ARM. A STOP after the resume edge may find entry 0's prefetch for partition 0 in
+       ``ctx_next``, and the ARM's low word shows whether the stop guard used it. The run fails
+       unless STOPs took effect with words 34 to 37. Then, from seed 14, eight leaves of bank 0,
+       each written with its own leaf number, run on their own partitions in entry 0 and one
+       partition down in entry 1, so the guard of slot 2 forwards eight write-backs in one bank and
+       the last loads are late. Each round stops slot 2 with one word from 20 to 70, before the
+       resume edge and among the late loads, and reads every leaf back. A stored context must keep
+       its own state and leaf number. A partition that still waits for its load at the stop guard's
+       edge G is neither written back nor reported, and the stop guard must use its load up, which
+       the next ARM's low word shows. The run fails unless such a partition occurred.
+     - "Slot timing in the top" (STOP and ARM), "Slot inputs", "Context switch", "MAC report",
+       protocol rules 4 to 10
 
 Readings of the specification
 -----------------------------
