@@ -190,7 +190,9 @@ module jaslo_cfr_tb;
   int stop_twin = -1;                     // step that opens the same guard as the STOP's, else -1
   int waiting_at_stop = 0;                // partitions that still waited for a late load at a stop guard
   longint arm_setup_cycle = 0;
+  longint arm_done_cycle = 0;             // the ARM write completed in this cycle
   longint arm_effect_cycle = 0;
+  bit arm_seen = 0;                       // eq_error showed the ARM's low word
   bit save_deferred = 0;                  // the save of this guard waits until the STOP is placed
   logic [127:0] deferred_save [PARTITIONS];
   logic [15:0] deferred_status [PARTITIONS];
@@ -766,6 +768,8 @@ module jaslo_cfr_tb;
   function automatic int place_guard(bit arm_guard, string what);
     int steps = replay_steps[0].size();
     int first_change = steps - 1;
+    int latest = steps - 1;
+    int earliest;
     int chosen = -1;
     guard_placed = 1;
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -773,15 +777,31 @@ module jaslo_cfr_tb;
       if (change < first_change)
         first_change = change;
     end
-    for (int k = first_change > 16 ? first_change - 16 : 0; k <= first_change && chosen < 0; k++)
+
+    // An ARM write completes only once the timer waits with the guard high, so the low word
+    // came before that step. When eq_error shows no change, no partition was live at that
+    // word, and it is taken as the last word before the write completed.
+    if (arm_guard) begin
+      while (latest > 0 && replay_steps[0][latest].cycle >= arm_done_cycle)
+        latest--;
+      arm_seen = first_change < steps - 1;
+    end
+    if (first_change < latest)
+      latest = first_change;
+    earliest = latest > 16 ? latest - 16 : 0;
+    if (arm_guard && !arm_seen)
+      earliest = latest;
+
+    for (int k = earliest; k <= latest && chosen < 0; k++)
       if (fit_all(arm_guard, k))
         chosen = k;
     if (chosen < 0) begin
       guard_placed = 0;
       bench_behind++;
-      fail($sformatf("eq_error after %s fits no word at which its guard could have risen (first change in cycle %0d, slot %0d word %0d)",
+      fail($sformatf("eq_error after %s fits no word at which its guard could have risen (first change in cycle %0d, slot %0d word %0d%s)",
                      what, replay_steps[0][first_change].cycle, replay_steps[0][first_change].slot,
-                     replay_steps[0][first_change].word_index));
+                     replay_steps[0][first_change].word_index,
+                     arm_guard ? $sformatf(", write completed in cycle %0d", arm_done_cycle) : ""));
       chosen = first_change;
       for (int p = 0; p < PARTITIONS; p++)
         if (!fit_partition(arm_guard, chosen, p))
@@ -946,8 +966,12 @@ module jaslo_cfr_tb;
     int chosen = place_guard(1, "ARM");
     int steps = replay_steps[0].size();
     arm_effect_cycle = replay_steps[0][chosen].cycle;
-    note($sformatf("ARM set up in cycle %0d took effect with the word of cycle %0d", arm_setup_cycle,
-                   arm_effect_cycle));
+    if (arm_seen || !guard_placed)
+      note($sformatf("ARM set up in cycle %0d took effect with the word of cycle %0d", arm_setup_cycle,
+                     arm_effect_cycle));
+    else
+      note($sformatf("ARM set up in cycle %0d met no live partition, so its word is placed in cycle %0d, before the write completed",
+                     arm_setup_cycle, arm_effect_cycle));
     for (int p = 0; p < PARTITIONS; p++)
       if (chosen_path[p].alternative >= 0)
         note($sformatf("partition %0d held leaf %0d from the stop guard", p,
@@ -1531,6 +1555,7 @@ module jaslo_cfr_tb;
     end
     apb_access(1, ADDR_CONTROL, CONTROL_ARM, data, error);
     arm_setup_cycle = apb.setup_cycle;
+    arm_done_cycle = core_cycle;
     if (error) begin
       fail("write of CONTROL.ARM completed with apb_pslverr");
       if (placed)
