@@ -96,6 +96,7 @@ module jaslo_cfr_tb;
   localparam int WRITE_BACK_CYCLES = 160; // clk_core cycles in which a queued write-back is surely done
   localparam int READ_MARGIN = 80;        // clk_core cycles around a core access for its capture
   localparam int STOP_SETUP_WORD = -1;    // a STOP set up here lands about 41 words later, in the pilot
+  localparam int STOP_LEAD_WORDS = 12;    // the sequencer may take a STOP this long before its stop guard's G
 
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -189,6 +190,7 @@ module jaslo_cfr_tb;
   longint stop_expected_cycle = -1;       // step of the STOP's word from a known delay, else -1
   int stop_twin = -1;                     // step that opens the same guard as the STOP's, else -1
   int waiting_at_stop = 0;                // partitions that still waited for a late load at a stop guard
+  int unforwarded_stops = 0;              // stop guards that the forwards of the cut guard never reached
   longint arm_setup_cycle = 0;
   longint arm_done_cycle = 0;             // the ARM write completed in this cycle
   longint arm_effect_cycle = 0;
@@ -211,7 +213,8 @@ module jaslo_cfr_tb;
   int leaf_before_save [PARTITIONS];      // ran_leaf before the last save
   int held_leaf [PARTITIONS];             // leaf taken in a stop guard and held while stopped
   cfr_partition_model stop_alternatives [PARTITIONS][$];  // other states after a stop guard, until ARM
-  int alternative_leaf [PARTITIONS][$];   // and the leaf that each holds
+  int alternative_leaf [PARTITIONS][$];   // and the leaf that each holds, -1 for none
+  bit forward_doubt [PARTITIONS];         // its forwarded load may never have been queued
   bit plan_active [PARTITIONS];
   bit plan_keep [PARTITIONS];
   int plan_source [PARTITIONS];           // partition that forwards the load, -1 for a prefetch
@@ -909,6 +912,7 @@ module jaslo_cfr_tb;
       stop_saves[p] = partition[p].model().ctx_save;
       stop_alternatives[p].delete();
       alternative_leaf[p].delete();
+      forward_doubt[p] = 0;
     end
     for (int p = 0; p < PARTITIONS; p++) begin
       path_t path = chosen_path[p];
@@ -923,6 +927,20 @@ module jaslo_cfr_tb;
         path.load_step = chosen + 1;
         path.load_word = store.latest_word(next.leaf[p]);
         add_alternative(p, chosen, path, next.leaf[p]);
+      end
+
+      // A STOP that the sequencer took before the save of the guard that it cuts leaves that
+      // save's write-backs unforwarded, so the partition gets no load and no slot_active in
+      // the stop guard. The timer opens the stop guard some words later, so a G shortly after
+      // the save allows both.
+      path = chosen_path[p];
+      if (resume_cut && path.active && plan_source[p] >= 0 &&
+          guard_edge_word(chosen) <= SAVE_WORD - 1 + STOP_LEAD_WORDS) begin
+        path.active = 0;
+        path.load_step = -1;
+        path.load_word = '0;
+        forward_doubt[p] = 1;
+        add_alternative(p, chosen, path, -1);
       end
     end
 
@@ -965,6 +983,8 @@ module jaslo_cfr_tb;
   function automatic void resolve_arm();
     int chosen = place_guard(1, "ARM");
     int steps = replay_steps[0].size();
+    int doubted = 0;
+    int unforwarded = 0;
     arm_effect_cycle = replay_steps[0][chosen].cycle;
     if (arm_seen || !guard_placed)
       note($sformatf("ARM set up in cycle %0d took effect with the word of cycle %0d", arm_setup_cycle,
@@ -973,15 +993,33 @@ module jaslo_cfr_tb;
       note($sformatf("ARM set up in cycle %0d met no live partition, so its word is placed in cycle %0d, before the write completed",
                      arm_setup_cycle, arm_effect_cycle));
     for (int p = 0; p < PARTITIONS; p++)
-      if (chosen_path[p].alternative >= 0)
+      if (chosen_path[p].alternative >= 0 && alternative_leaf[p][chosen_path[p].alternative] >= 0)
         note($sformatf("partition %0d held leaf %0d from the stop guard", p,
                        alternative_leaf[p][chosen_path[p].alternative]));
+
+    // One save queues every write-back of its guard in the same cycle, so the STOP kept either
+    // all of its forwards from the stop guard or none.
+    for (int p = 0; p < PARTITIONS; p++)
+      if (forward_doubt[p]) begin
+        doubted++;
+        if (chosen_path[p].alternative >= 0 && alternative_leaf[p][chosen_path[p].alternative] < 0)
+          unforwarded++;
+      end
+    if (unforwarded > 0 && unforwarded < doubted)
+      fail($sformatf("after the ARM, %0d of the %0d partitions whose forwarded load the STOP may have kept from its stop guard held no leaf",
+                     unforwarded, doubted));
+    else if (unforwarded > 0) begin
+      note($sformatf("the last STOP reached the sequencer before the save of the guard that it cut, so %0d forwarded loads never came",
+                     unforwarded));
+      unforwarded_stops++;
+    end
     arm_words = steps - chosen - 2;
     arm_loaded = 1;
     for (int p = 0; p < PARTITIONS; p++) begin
       held_leaf[p] = -1;
       stop_alternatives[p].delete();
       alternative_leaf[p].delete();
+      forward_doubt[p] = 0;
     end
     close_window();
   endfunction
@@ -1090,6 +1128,7 @@ module jaslo_cfr_tb;
       held_leaf[p] = -1;
       stop_alternatives[p].delete();
       alternative_leaf[p].delete();
+      forward_doubt[p] = 0;
       plan_active[p] = 0;
       plan_keep[p] = 0;
       plan_source[p] = -1;
@@ -3276,6 +3315,7 @@ module jaslo_cfr_tb;
       fail("no stop guard met a partition that still waited for its late load");
     else
       note($sformatf("%0d partitions still waited for a late load at a stop guard", waiting_at_stop));
+    note($sformatf("%0d stop guards took none of the forwarded loads of the guard that they cut", unforwarded_stops));
     hits.sort();
     if (hits.size() == 0 || hits[0] > 24 || hits[hits.size() - 1] < 60)
       fail($sformatf("the STOPs took effect with words %p, not from about word 20 to word 70", hits));
