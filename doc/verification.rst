@@ -70,6 +70,13 @@ replayed step. The save of a guard that a STOP may cut waits until the STOP is p
 models then give the held-back FEC symbols, the saved contexts that are written back and the MAC
 report words.
 
+An ARM write completes only once the timer waits with the guard high, so its low word is placed only
+in a step before the one in which the write completed. When no partition is live at that word,
+``eq_error`` does not show it, and the bench places it in the last step before the write completed.
+A state that a stop guard may or may not have left, for example a prefetch of the next slot that
+reached ``ctx_next`` before the STOP, is kept as an alternative model until the next ARM's low word
+rules it in or out.
+
 Runs
 ----
 
@@ -182,6 +189,8 @@ Runs
        must keep its own state and leaf number. A partition that still waits for its load at the
        stop guard's edge G is neither written back nor reported, and the stop guard must use its
        load up, which the next ARM's low word shows. The run fails unless such a partition occurred.
+       A STOP that the sequencer takes before the save of slot 2's guard forwards nothing, and the
+       next ARM shows that no partition holds a leaf.
      - "Context switch", "MAC report", "Slot inputs", protocol rules 5, 7 and 8
 
 Readings of the specification
@@ -212,6 +221,13 @@ Where the documents leave a choice, the bench takes the reading below.
 - A partition that took its load in a stop guard holds that leaf in its live state until the next
   ARM guard resumes, so the leaf is in service for the mailbox (protocol rule 10). The ARM guard's
   save writes back and reports nothing (protocol rule 4).
+- A forwarded load reaches ``ctx_next`` only if the save of the guard that the STOP cuts queued its
+  write-back before the sequencer took the STOP ("Slot timing in the top", a load whose bank access
+  has started). The ports show when the timer opens the stop guard but not when the sequencer took
+  the STOP, which can be up to 12 words earlier. For a stop guard whose G falls from G+12 to G+23 of
+  the guard that it cuts, the bench therefore accepts either outcome, and the next ARM's low word
+  decides. One save queues all of its write-backs in one cycle, so every partition of that save
+  must agree, and the run fails if some hold the forwarded leaf and others do not.
 
 Checkers against planted faults
 -------------------------------
@@ -418,21 +434,21 @@ Every survivor is listed above.
 Misses
 ~~~~~~
 
-No bench run fails since 4987172. Before it, ``stop_guard`` (seed 12) failed with 8 errors, all in
-its round with the STOP at word 33 of slot 2. That STOP reaches the slot timer with word 32 at E0,
-finds the guard already low and raises it with word 33, so its G falls on G+33 of the guard that it
-cuts, which cancels that guard's resume. The slot timer had counted the resume two edges early,
-with word 31 at E0, and since that cycle ended on a ``clk_div4`` edge the count arrived one cycle
-late, in the same ``clk_div4`` cycle as the new guard. The arbiter then ran the resume with the old
-slot's partitions: partitions 1, 2, 4 and 6 took entry 1's leaves from ``ctx_next``, the stop
-guard's save was written back under leaves that never ran (344, 381, 202 and 487), leaves 9, 410,
-290 and 283 kept their save at G+11, and a MAC report of slot 2 was sent. The slot timer now drops
-a late-counted resume when a guard rises in the cycle in which it is counted, as it already did for
-the save. While the run failed, sign-off's mutant and coverage checks ended in errors, because every
-run must pass without a mutant. With the fix, on both configurations: 12 of 12 runs pass, coverage
-reaches 99.5% of lines and 97.0% of branches on the top and 100% and 93.7% on the partition, and
-the mutant check catches 28 of 30 and 19 of 20 (top) and 29 of 30 and 20 of 20 (partition), with
-the survivors listed above.
+No bench run failed from 4987172 until 152e09b. Before 4987172, ``stop_guard`` (seed 12) failed with
+8 errors, all in its round with the STOP at word 33 of slot 2. That STOP reaches the slot timer with
+word 32 at E0, finds the guard already low and raises it with word 33, so its G falls on G+33 of the
+guard that it cuts, which cancels that guard's resume. The slot timer had counted the resume two
+edges early, with word 31 at E0, and since that cycle ended on a ``clk_div4`` edge the count arrived
+one cycle late, in the same ``clk_div4`` cycle as the new guard. The arbiter then ran the resume
+with the old slot's partitions: partitions 1, 2, 4 and 6 took entry 1's leaves from ``ctx_next``,
+the stop guard's save was written back under leaves that never ran (344, 381, 202 and 487), leaves
+9, 410, 290 and 283 kept their save at G+11, and a MAC report of slot 2 was sent. The slot timer now
+drops a late-counted resume when a guard rises in the cycle in which it is counted, as it already
+did for the save. While the run failed, sign-off's mutant and coverage checks ended in errors,
+because every run must pass without a mutant. With the fix, on both configurations: 12 of 12 runs
+pass, coverage reaches 99.5% of lines and 97.0% of branches on the top and 100% and 93.7% on the
+partition, and the mutant check catches 28 of 30 and 19 of 20 (top) and 29 of 30 and 20 of 20
+(partition), with the survivors listed above.
 
 Every other round passes, and the STOPs take effect with words 23 (the first, which only measures
 the delay), 10, 29, 1, 9, 11, 30, 31, 32, 33, 47 and 48. The words 32 and 33 are told apart by the
@@ -461,10 +477,56 @@ of the RTL passes from all ones and seeds 1 to 12, and a Yosys netlist of the ne
 two starts (1 and 6) that failed. The top has not been built again on this RTL, so sign-off's
 gate-level runs on a routed netlist have not been repeated, and the row stays pending until then.
 
+``stop_guard`` (seed 12) failed again from 152e09b on, where ``stop_late_load`` runs at its end,
+with 8 errors in that part's round 0. Alone, ``stop_late_load`` failed from 13 of the seeds 1 to 20,
+each time in round 0, whose STOP takes effect with word 19, 20 or 21 of slot 2. With seed 1 the STOP
+took effect with word 20 (cycle 4099), so the stop guard's G fell on G+21 of slot 2's guard, after
+its save and before its resume. The sequencer had taken the STOP by the save, so the arbiter queued
+the save's eight write-backs without forwarding them, no ``ctx_load`` reached a partition, and the
+stop guard gave no partition ``slot_active``. Every partition was idle after the stop guard's
+resume. The bench had taken the forwards as given once the stop guard's G fell after the save, so it
+gave each partition its load and ``slot_active`` in the stop guard and expected a burst symbol from
+the next ARM's low word. That word came in cycle 6367, 70 cycles before the ARM write completed, and
+``eq_error`` stayed zero. Only the last steps of the window fitted, since their burst symbol would
+have shown after it, and the bench took cycle 6444 and then saw zero in cycle 6455 where it expected
+eight error words, followed by 135 FEC word mismatches. The ARM itself came in time, and the RTL keeps
+"Slot timing in the top".
+
+The bench now keeps the state without the forwarded load as an alternative for a stop guard whose G
+falls from G+12 to G+23, as the readings above state, and places an ARM's low word only before the
+step in which its write completed. With the second change alone, seed 1 fails at that ARM ("fits no
+word", write completed in cycle 6437) instead of one cycle after the window. STOPs that took effect
+with words 19 to 21 left the forwards out in every seed, and STOPs with words 22 and 23 (G+23 and
+G+24) forwarded them. In a scratch copy of the RTL whose arbiter forwarded a save's write-backs
+after the STOP to partitions 4 to 7 only, seed 1 failed at the next ARM with "4 of the 8 partitions
+... held no leaf", and that ARM was placed in cycle 6367, the cycle in which the block's guard fell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench of 152e09b
+     - Bench with both changes
+   * - the twelve sign-off runs
+     - 11 pass, ``stop_guard`` fails with 8 errors
+     - 12 pass (sign-off bench, 668 s)
+   * - ``stop_late_load``, seeds 1 to 20
+     - 7 pass, 13 fail with 143 errors each
+     - 20 pass, 13 of them with a stop guard that took no forwarded load
+
 Weaknesses of the run:
 
 - No load is forwarded into the guard that a STOP cuts. The bench does not follow that case and
   fails if it meets one.
+- The 12 words by which the sequencer may take a STOP ahead of its stop guard's G are the bench's
+  figure, not the specification's. In ``stop_late_load`` only round 0 falls in that window, with
+  STOPs at slot 2 words 19 to 23, and the RTL switched between words 21 and 22 (G+22 and G+23).
+- Which of the two stop guard states holds is not seen until the next ARM, and a mailbox write to a
+  leaf that a partition may or may not hold is allowed either outcome.
+- An ARM that meets no live partition changes no output, so the word of its guard is not checked.
+  ``stop_guard`` has nine such ARMs. Before the ARM's placement was bounded by its write, each was
+  placed in the last steps of its window, for example in cycle 103619 where the block's guard fell in
+  cycle 103549.
 - The bench places a STOP from word 1 of a slot on, and word 0, where the stop guard would coincide
   with the slot's own, is not tried. ``eq_error`` cannot tell a STOP at word 32 from one at word 33,
   so the word of either rests on the delay measured before, and neither teaches a delay.
