@@ -207,8 +207,8 @@ Where the documents leave a choice, the bench takes the reading below.
 - A STOP whose edge G falls on or before the save (G+11) of the guard that it cuts reports the
   leaves of the slot before at the stop guard's save, with that slot's number. One whose edge G
   falls after that save writes them back again and does not report them.
-- ``STATUS`` shows no defined entry while the timer is stopped, so the entry field is not checked
-  then.
+- ``STATUS``'s entry field is not checked while the timer is stopped, although the interface note
+  gives it there (the entry of the latest slot that began).
 - A partition that took its load in a stop guard holds that leaf in its live state until the next
   ARM guard resumes, so the leaf is in service for the mailbox (protocol rule 10). The ARM guard's
   save writes back and reports nothing (protocol rule 4).
@@ -507,8 +507,8 @@ after the STOP to partitions 4 to 7 only, seed 1 failed at the next ARM with "4 
 
 Weaknesses of the run:
 
-- No load is forwarded into the guard that a STOP cuts. The bench does not follow that case and
-  fails if it meets one.
+- A load forwarded into the guard that a STOP cuts is followed, and either saved word is allowed as
+  its content, since the ports do not tell which save the bank forwarded.
 - The 12 words by which the sequencer may take a STOP ahead of its stop guard's G are the bench's
   figure, not the specification's. In ``stop_late_load`` only round 0 falls in that window, with
   STOPs at slot 2 words 19 to 23, and the RTL switched between words 21 and 22 (G+22 and G+23).
@@ -522,13 +522,27 @@ Weaknesses of the run:
   with the slot's own, is not tried. ``eq_error`` cannot tell a STOP at word 32 from one at word 33,
   so the word of either rests on the delay measured before, and neither teaches a delay.
 - A STOP in a burst is run only where no ``ctx_next`` is full (one entry that repeats), at words 47
-  and 48 here and in the pilot in ``registers``. A STOP after the next slot's prefetch has arrived is
-  not run, and the bench gives that partition no ``slot_active`` in the stop guard.
+  and 48 here and in the pilot in ``registers``. The bench keeps a next slot's prefetch that may have
+  reached ``ctx_next`` before a STOP as an alternative, but no run has met that case.
 - An ARM whose guard would fall before the stop guard's resume, and so leave the load unused while
   entry 0's prefetch arrives, cannot be reached over APB. The documents do not say what happens then.
 - A stop guard whose G falls exactly on the save of the guard that it cuts (word 10) leaves that
   save's write-backs in place, which write the previous save's word until the stop guard's save writes
   over it. The bench reads the store only after both, so it does not see that word.
+- ``BANK_CONFLICTS`` is not checked across a STOP, because the documents do not say whether a load
+  that a stop guard takes counts. ``stop_late_load`` clears it after each STOP and checks it only in
+  its last slots.
+- The checks that ``stop_resume`` and ``stop_late_load`` reached their purpose (STOPs with words 34 to
+  37, a partition still waiting at a stop guard, STOPs from about word 20 to word 70) were not tried
+  with a planted fault.
+- ``status_slot`` finds a count and an entry of two slots only in the reads that fall in the
+  ``clk_div4`` cycle in which a slot begins (8 of 320 on the RTL of 9dd663b), and the check is made
+  only in that test, not in every read of ``STATUS``. ARMED is checked at three reads after an ARM,
+  not in every cycle.
+- ``commit_reset`` places the commit only in the first ``pclk`` cycle after ``presetn`` rises. On the
+  RTL of 9dd663b a commit in the second cycle was written too, which no run tries.
+- In ``arm_clear`` the leaves run from cleared contexts after each reset, because the mailbox is
+  refused during the clear.
 
 Four-state run
 --------------
