@@ -324,7 +324,7 @@ that the mutant changes, and each holds.
 - ``cfr_burst_control.sv:114`` changes ``take_port`` only for a ``ctx_load`` at the resume edge while
   ``ctx_next`` is valid. Protocol rules 6 and 7 exclude that load. This holds only as long as the top
   keeps those rules.
-- ``cfr_core_regs.sv:186`` loads ``command_select`` in every cycle but the capture, so ``EXECUTE``
+- ``cfr_core_regs.sv:189`` loads ``command_select`` in every cycle but the capture, so ``EXECUTE``
   sees the select of one ``clk_div4`` cycle before the capture. The select is read only in
   ``EXECUTE``. ``request_select`` is loaded when an access starts on the ``pclk`` side, at least one
   ``pclk`` cycle before the request rises and the synchronizer shows it, and is loaded again only by
@@ -421,6 +421,12 @@ checks on the RTL of dd5e9ff give:
      - ``cfr_pilot_correlator.sv:95``
 
 Every survivor is listed above.
+
+On the RTL of a503678, with the bench of 44fc44e (the five tests added for STOP, ARM, STATUS and the
+commit window inside the twelve runs), the top's configuration gives 12 of 12 runs (21.1 s
+together), 99.50% of lines (1,385 of 1,392) and 97.01% of branches (617 of 636), and 28 of 30
+mutants and 19 of 20 of control logic (one set aside). The survivors are the same three, with
+``cfr_core_regs.sv:186`` now at line 189. The partition's RTL did not change.
 
 Misses
 ~~~~~~
