@@ -62,14 +62,6 @@ foreach inst [divider_flops] {
 # on M2 to M4, and reached 78 to 112 ps of slew at TT (run 20).
 clone_clock_gates 8 20.0
 
-# CLONE ENABLE TREES
-# The repair on the first route left one BUFx24 driving the enables of 22
-# clones of a gearbox entry along the spine, and that net read 258.8 fF and
-# -1,670.5 ps at SS on the second route (run 43). Each enable that reaches
-# more than 8 gates gets a buffer tree here, a buffer for every 8 gates within
-# 40 um, so that no route sees the bare net and no repair starts from it.
-buffer_clone_enables 8 40.0 BUFx4f_ASAP7_75t_L
-
 # BYPASS MUXES
 # The muxes stayed as built through placement, since the SDC names their
 # pins. The tree builder must buffer the clk_core net at their test inputs.
