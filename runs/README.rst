@@ -433,3 +433,19 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 993 gcells after 10 iterations (as run 43)
      - not routed
      - as run 37
+   * - ``jaslo_cfr-45``
+     - second global route, 30 iterations (RTL of 9dd663b on the partition's placed views)
+     - -821.9 (second route)
+     - -227,940 (second route)
+     - not run
+     - 321 tracks after the second global route
+     - not routed
+     - 699 gate clones
+   * - ``jaslo_cfr-46``
+     - as run 45 with a buffer tree on the gate clones' enables (taken out)
+     - -1,105.7 (second route, a tree net of the enables)
+     - -376,841 (second route)
+     - not run
+     - 368 tracks after the second global route
+     - not routed
+     - 699 gate clones, 178 enable buffers
