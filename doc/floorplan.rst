@@ -194,8 +194,10 @@ Keep-outs, rows and channels
   enables 350 um from it (-120.2 ps at SS). From mid-height the repair on run 37's first route
   ended at -1.9 ps, against -78.9 ps in run 35 (run record 37). The enables still reach the clones
   through whatever buffers that repair gives them, and on run 43's second route one repeater that
-  drives 22 clones along the spine read -1,670.5 ps, so the clone enables need a buffer tree of
-  their own, built with the clones before any route.
+  drives 22 clones along the spine read -1,670.5 ps. A buffer tree built with the clones before any
+  route did not help (run record 45): its upper nets run the same length of spine, and one of them
+  read -1,105.7 ps on its second route. The long part of each enable has to stay off the spine's
+  crowded layers, or start from a register nearer each group of clones.
 
 Power grid
 ----------
