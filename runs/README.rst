@@ -449,3 +449,11 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 368 tracks after the second global route
      - not routed
      - 699 gate clones, 178 enable buffers
+   * - ``jaslo_cfr-47``
+     - second global route, 40 iterations (RTL of a503678 with the enable tree, routed partition views)
+     - -780.7 (second route, enables; write lanes -523.2)
+     - -138,107 (second route)
+     - not run
+     - 235 tracks after the second global route (217 on M6)
+     - not routed
+     - 44.1% of the free area placed, 719 gate clones, 172 enable buffers

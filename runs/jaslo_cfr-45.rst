@@ -81,5 +81,54 @@ Both second routes end with overflow, so neither was routed in detail. The pictu
 remaining overflow stands with the placed views: at the clock zone's two spine edges and at the
 inner ends of the SRAM groups, where the lanes to the north group leave the spine.
 
-Not run: hold on the second routes, the route balance, sizing and hold stages that follow the
-second route, and detailed routing.
+Run 47
+------
+
+.. image:: jaslo_cfr-47.png
+   :width: 320
+
+Run 47 after its second global route: the 20 gcells that still overflow stand at the north SRAM
+group's pin edge and the west column's spine edge beside it, as in runs 35 to 44.
+
+Run 47 lays out the RTL of a503678 (the mends at STOP, ARM, the commit window and STATUS) with
+d35aa5e's enable tree, on the routed partition views, from synthesis to the second route with 40
+iterations, eight threads. The tree stage cloned 719 gates and put 172 buffers on 19 enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 37 (RTL of 39f992b)
+     - Run 47
+   * - placed utilization of the free area, of the rows
+     - 44.0%, 58.8% (CI on 6cbaa15)
+     - 44.1%, 59.0%
+   * - setup at SS in the tree stage, after its last repair; hold at SS there
+     - +0.2 ps; -3.6 ps
+     - +1.4 ps; -7.4 ps
+   * - first route: overflow, wirelength
+     - 171,388 tracks, 1,214,192 um
+     - 154,009 tracks, 1,185,699 um
+   * - setup at SS on the first route, after repair_design, after repair_timing
+     - -180.1 ps, -231.6 ps, -1.9 ps
+     - -155.1 ps, -155.1 ps, -4.6 ps
+   * - second route: gcells over after 10, 20, 30, 40 iterations
+     - 993, 602, 221 (run 43), not reached
+     - 772, 410, 76, 21
+   * - second route: overflow (M6), wirelength
+     - 376 tracks (317) after 30 (run 43)
+     - 235 tracks (217), 1,594,871 um
+   * - setup at SS on the second route
+     - -1,670.5 ps (run 43, one enable net)
+     - -780.7 ps on 343 of 743 enables, -523.2 ps on the write lanes
+
+The worst paths on run 47's second route are again the enables, through the tree's upper nets
+(``clone_enable_buffer_156``, 105.5 fF, takes 736.0 ps of wire to the next buffer), from the
+divider phase register to the gates of ``clk_core``. The write lanes follow (``bank_load[340]``
+-523.2 ps, ``wd_in[20]`` of ``g_bank[2].u_high`` -482.4 ps). The new STATUS path from the slot
+timer's guard events into ``response_data`` meets setup with 126.6 ps. The second route took
+2 h 47 min beside other runs. Its overflow is the lowest since run 30, but not zero, so the run
+was not routed in detail, and the tree was taken out of the flow after run 46.
+
+Not run: the route balance, sizing and hold stages after the second routes (hold at SS reads
+-349.0 ps on run 47's second route before them), detailed routing and sign-off.

@@ -21,6 +21,20 @@ clock net, which fails the structure, crossing, constraint, equivalence and RTL 
 gate-level runs, and the three routing shorts fail LVS. Every miss is listed with its figure and
 cause in `signoff/pending`.
 
+The top's RTL changed at a503678, which mends five faults on legal input: `STATUS` could give a
+slot count and an entry of two different slots, a STOP in the cycle in which the arbiter saw the
+cut guard's resume left a partition held through the first slot of the next ARM, a STOP among late
+forwarded loads could write one leaf's state into another leaf's stored context, an ARM written
+during the context clear completed before it acted, and a schedule commit in the first `pclk`
+cycle after `presetn` was written inside the commit window. Each has a test in the bench runs
+`registers`, `reset_core`, `reset_pclk` and `stop_guard`, which fail on the RTL before the mends and
+pass on it, and the bench, coverage and mutant checks pass. The partition's RTL did not change. The
+top has not been laid out to GDS at this RTL: run `jaslo_cfr-47` took it through the second global
+route, which ended with 235 tracks of overflow (20 gcells on M6 beside the north SRAM group, the
+lowest since run 30) and -780.7 ps at SS on the gate clones' enables, through the enable tree that
+was taken out after run 46, so run 28 (the RTL of dd5e9ff)
+stays the latest routed top and the hand-off views come from it.
+
 The open clock pin has a known cause now: the tree builder drops one of two sinks that stand on the
 same point, and two gate clones had been placed on one centroid. Since 39ccab1 every clone gets a
 point of its own, and on run `jaslo_cfr-34`'s repaired netlist the structure, crossing,
@@ -29,15 +43,17 @@ pulled into the spine, partition outputs buffered, clock generator off the scan 
 off the pin edge) did not route cleanly: its detailed route began at 93,808 violations and was
 stopped at 16,697, most of them at the spine's north end. Run 28's placement held as many gearbox
 and arbiter cells there, but run 28's second global route had no overflow, and every second route
-since run 30 has had some (111 to 396 tracks). The overflow is on M6 at the west column's spine
+since run 30 has had some (111 to 396 tracks, 235 in run `jaslo_cfr-47`). The overflow is on M6 at the west column's spine
 edge and the SRAM pin edge beside the north SRAM group, where lanes leave the spine for M7 over the
 partitions. The CUGR router, 100 iterations (too slow to end in a session) and a route without
 the M5 stripes beside the SRAMs (69 overflowing gcells at best) did not clear it (runs
 `jaslo_cfr-38` to `-42`), so the spine's vertical demand there must come down. The first global route runs without extra iterations (1a9e4d4), and the gearbox's FIFO
 control stands at mid-height (45c3a0c): on run 37's first route the repair then ends at -1.9 ps at
 SS, against -78.9 ps on run 35's. On the second route, though, one enable net that the repair
-left driving 22 gate clones along the spine read -1,670.5 ps (run `jaslo_cfr-43`, 30 iterations),
-so the clone enables need a buffer tree of their own in the tree stage.
+left driving 22 gate clones along the spine read -1,670.5 ps (run `jaslo_cfr-43`, 30 iterations).
+A buffer tree for those enables, built in the tree stage, made them worse: its upper nets run the
+same distance along the crowded spine, and on run 46's second route one took 1,342.5 ps of wire
+(-1,105.7 ps, against -59.5 ps without the tree in run 45), so it was taken out again (c9c4861).
 
 The write lanes from the partitions' saved words into the SRAMs and the load registers remain the
 largest miss. The flow routes globally twice, repairs on the first route's parasitics and sizes
@@ -76,8 +92,8 @@ rests on the SRAMs' typical-only timing views (derated in the constraints), so t
 | DRC, LVS | no class beyond a stock block's; clean | partition 0 and clean; top 2 markers of M6.S.1 and LVS clean in `jaslo_cfr-20`, 4 markers (M6.AUX.3, M6.S.1) and 3 shorts in `jaslo_cfr-28`, all at supply via stacks, on 203 of 1,014 windows | `cfr_subcarrier-08`, `jaslo_cfr-20` and `-28` sign-off |
 | Gate-level simulation | every bench run on both netlists | partition passes every run from every start; top passes every run in `jaslo_cfr-20` and 22 of 24 in `jaslo_cfr-28`, whose tree left three gearbox registers without a clock | `cfr_subcarrier-08`, `jaslo_cfr-20` and `-28` sign-off |
 | Outline | 1.5 times as tall as wide, from the utilizations | computed 258.47 x 387.71 um (100,213 um2); built 258 x 387 um | specification, "RTL freeze and outline" |
-| Coverage, lines and branches | 90% | top 99.5%, 97.0%; partition 100%, 93.7% | sign-off coverage check on the RTL of 4987172, in CI |
-| Mutants caught | sign-off bars | top 28 of 30 (19 of 20 control); partition 29 of 30 (20 of 20) | sign-off mutant check, RTL of 4987172 |
+| Coverage, lines and branches | 90% | top 99.5%, 97.0%; partition 100%, 93.7% | sign-off coverage check, top on the RTL of a503678, partition on that of 4987172, in CI |
+| Mutants caught | sign-off bars | top 28 of 30 (19 of 20 control); partition 29 of 30 (20 of 20) | sign-off mutant check, top on the RTL of a503678, partition on that of 4987172 |
 | Partition cells | about 24,000 | 44,037 synthesized, 50,420 routed | `cfr_subcarrier-08` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 31,747 synthesized, 44,331 routed | `jaslo_cfr-07`, `-28` |
 
@@ -113,13 +129,27 @@ These are the rows of `signoff/pending`, each with its best figure:
   violations at supply via stacks by the SRAM pin edge and the west column's spine edge, 4 DRC
   markers there and 3 LVS shorts. The SRAM grid's first strap pair has moved off the pin edge
   (run 34), which no detailed route has judged yet. No second global route since run 30 has ended
-  without overflow (111 to 396 tracks, runs 30 to 42), so none has been routed to the end.
+  without overflow (111 to 396 tracks, runs 30 to 47), so none has been routed to the end.
 - One clock gate clone of run 28 has no clock, which fails `structure`, `crossings`,
   `constrained`, `equiv`, `rtl`, two gate-level runs (`gatesim`) and one scan chain
   (`scan_chains`). The cause is known and fixed. On run 34's repaired netlist all of these pass.
 - The placed top fills 44.0% of its free area against 52% within 3 points
   (`floorplan_jaslo_cfr_utilization`), because the tree and repair come later. The routed top of
   run 28 reads 51.6%.
+
+The mends of a503678 need the top laid out and signed off again, which waits for a second global
+route without overflow. Two weaknesses of the RTL were found while mending it and are not mended:
+
+- A partition that holds for a late load whose `ctx_load` comes at the `clk_div4` edge at which a
+  STOP request rises, while the timer's guard is already high, still gets `slot_active` in the stop
+  guard, and its hold would last into the next ARM. Only a hold during a high guard leads there,
+  which legal input does not give (a slot too short for its loads, or a first slot's load after
+  its resume edge). No run reaches it.
+- A partition that takes a late load of the cut slot in a stop guard is recorded by the arbiter
+  under the next entry's leaf, so the leaf that it holds is not in service for the mailbox and a
+  write to it is accepted, against rule 10 of the context protocol note. No stored word is changed,
+  since a stop guard's leaves are not written back. The same gap stood before at the other guard
+  phases.
 
 ## Tools
 
