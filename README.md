@@ -21,19 +21,14 @@ clock net, which fails the structure, crossing, constraint, equivalence and RTL 
 gate-level runs, and the three routing shorts fail LVS. Every miss is listed with its figure and
 cause in `signoff/pending`.
 
-The top's RTL changed at a503678, which mends five faults on legal input: `STATUS` could give a
-slot count and an entry of two different slots, a STOP in the cycle in which the arbiter saw the
-cut guard's resume left a partition held through the first slot of the next ARM, a STOP among late
-forwarded loads could write one leaf's state into another leaf's stored context, an ARM written
-during the context clear completed before it acted, and a schedule commit in the first `pclk`
-cycle after `presetn` was written inside the commit window. Each has a test in the bench runs
-`registers`, `reset_core`, `reset_pclk` and `stop_guard`, which fail on the RTL before the mends and
-pass on it, and the bench, coverage and mutant checks pass. The partition's RTL did not change. The
-top has not been laid out to GDS at this RTL: run `jaslo_cfr-47` took it through the second global
-route, which ended with 235 tracks of overflow (20 gcells on M6 beside the north SRAM group, the
-lowest since run 30) and -780.7 ps at SS on the gate clones' enables, through the enable tree that
-was taken out after run 46, so run 28 (the RTL of dd5e9ff)
-stays the latest routed top and the hand-off views come from it.
+The top's RTL changed at a503678, with mends at STOP, ARM, `STATUS` and the schedule commit
+window that the bench runs `registers`, `reset_core`, `reset_pclk` and `stop_guard` test. The bench,
+coverage and mutant checks pass on it, and the partition's RTL did not change. The top has not been
+laid out to GDS at this RTL: run `jaslo_cfr-47` took it through the second global route, which
+ended with 235 tracks of overflow (20 gcells on M6 beside the north SRAM group, the lowest since
+run 30) and -780.7 ps at SS on the gate clones' enables, through an enable tree that the flow no
+longer builds. Run 28 (the RTL of dd5e9ff) stays the latest routed top, and the hand-off views come
+from it.
 
 The open clock pin has a known cause now: the tree builder drops one of two sinks that stand on the
 same point, and two gate clones had been placed on one centroid. Since 39ccab1 every clone gets a
