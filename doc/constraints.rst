@@ -79,6 +79,7 @@ them can launch one ``clk_core`` cycle before the divided edge that samples it:
 - The slot timer's ``guard_events``, ``save_events`` and ``resume_events`` count
   at the edges that end phases 0, 1 and 2, so that they never change on a
   ``clk_div4`` edge. The count at the end of phase 2 is sampled one cycle later.
+  The slot count, ``running`` and ``guard_early`` change at the same edges.
 - A partition's save falls on any phase. The arbiter writes ``ctx_save_data``
   back, or forwards it to ``bank_load``, at the end of the ``clk_div4`` cycle
   that holds the save, which can be the next ``clk_core`` edge.
