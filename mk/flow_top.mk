@@ -290,3 +290,15 @@ PICTURE_STAGE ?= 3_place
 picture-jaslo_cfr:
 	PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb PICTURE_PNG=$(TOP_WORK)/$(PICTURE_STAGE).png \
 	    openroad -exit -no_init flow/jaslo_cfr/picture.tcl
+
+# CELL DENSITY
+# The densest 10 um squares of a database and the units that fill them, to
+# find where detailed routing will crowd: make density-jaslo_cfr
+# DENSITY_STAGE=5_1_grt.
+DENSITY_STAGE ?= 3_place
+.PHONY: density-jaslo_cfr
+density-jaslo_cfr:
+	test -s $(TOP_RESULTS)/$(DENSITY_STAGE).odb
+	DENSITY_ODB=$(TOP_RESULTS)/$(DENSITY_STAGE).odb openroad -exit -no_init -threads 1 flow/jaslo_cfr/density.tcl \
+	    > $(TOP_REPORTS)/density_$(DENSITY_STAGE).txt
+	cat $(TOP_REPORTS)/density_$(DENSITY_STAGE).txt
