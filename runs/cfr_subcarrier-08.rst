@@ -65,5 +65,6 @@ its views.
 Rebuilt from the partition's unchanged RTL and scripts in another build folder on 2026-12-28
 (``make final-cfr_subcarrier views-cfr_subcarrier``, 8 threads, 61 min to the routed views), the run
 gave the same figures: 50,420 cells, 6,004.8 um2 (59.6% of the core), setup +16.8 ps at SS and hold
-+18.3 ps at SS and +8.5 ps at FF in the final summaries. Sign-off was not run again on that
-rebuild.
++18.3 ps at SS and +8.5 ps at FF in the final summaries. Sign-off on that rebuild (``-j 6``, 40
+min beside the top's detailed route) ended in ``SIGNOFF PASS cfr_subcarrier: 27 passed``, with setup
++16.8 ps and hold +8.5 ps, as before.
