@@ -450,10 +450,18 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - not routed
      - 699 gate clones, 178 enable buffers
    * - ``jaslo_cfr-47``
-     - second global route, 40 iterations (RTL of a503678 with the enable tree, routed partition views)
-     - -780.7 (second route, enables; write lanes -523.2)
-     - -138,107 (second route)
-     - not run
-     - 235 tracks after the second global route (217 on M6)
+     - second global route, 40 iterations (RTL of a503678 with the enable tree, routed partition views), then sized and hold-repaired on it; detailed route stopped in its third iteration
+     - -780.7 (second route, enables; write lanes -523.2), -665.0 after the sizing
+     - -138,107 (second route), -57,882 after the sizing
+     - -12.2 SS, -29.7 FF (global routes)
+     - 235 tracks after the second global route (217 on M6); 111,014 and 73,090 routing violations after iterations 0 and 1
      - not routed
-     - 44.1% of the free area placed, 719 gate clones, 172 enable buffers
+     - 44.1% of the free area placed, 719 gate clones, 172 enable buffers; 45,396 cells, 69.9% of the rows
+   * - ``jaslo_cfr-48``
+     - second global route, stopped after 21 iterations (run 47's netlist and floorplan, one site of padding in global and detailed placement, density 0.66, no enable tree)
+     - +5.2 placed, -92.1 after the first route's repair
+     - not recorded
+     - not recorded
+     - 1,002 and 499 gcells after 10 and 20 iterations (run 47: 772, 410)
+     - not routed
+     - densest 10 um square 64.8% placed, 79.7% after the tree (run 47: 71.2%, 84.5%)
