@@ -27,8 +27,13 @@ coverage and mutant checks pass on it, and the partition's RTL did not change. T
 laid out to GDS at this RTL: run `jaslo_cfr-47` took it through the second global route, which
 ended with 235 tracks of overflow (20 gcells on M6 beside the north SRAM group, the lowest since
 run 30) and -780.7 ps at SS on the gate clones' enables, through an enable tree that the flow no
-longer builds. Run 28 (the RTL of dd5e9ff) stays the latest routed top, and the hand-off views come
-from it.
+longer builds. Carried on from there, its sizing reached -665.0 ps at SS and its detailed route
+began at 111,014 violations, 73,090 after the second iteration (run 28: 56,850 and 24,485), so it
+was stopped. Nine in ten of them are on M2 to M5 at the cells' pins, where the spine's cells fill
+up to 87.2% of a 10 um square at mid-height and 75.8% at its south end (`make density-jaslo_cfr`).
+A site of padding around every cell in placement (run `jaslo_cfr-48`) lowered those peaks but
+raised the second route's overflow, and was not kept. Run 28 (the RTL of dd5e9ff) stays the
+latest routed top, and the hand-off views come from it.
 
 The open clock pin has a known cause now: the tree builder drops one of two sinks that stand on the
 same point, and two gate clones had been placed on one centroid. Since 39ccab1 every clone gets a
@@ -132,8 +137,8 @@ These are the rows of `signoff/pending`, each with its best figure:
   (`floorplan_jaslo_cfr_utilization`), because the tree and repair come later. The routed top of
   run 28 reads 51.6%.
 
-The mends of a503678 need the top laid out and signed off again, which waits for a second global
-route without overflow. Two weaknesses of the RTL were found while mending it and are not mended:
+The mends of a503678 need the top laid out and signed off again, which waits for a placement
+whose spine the detailed router can finish, with a second global route without overflow. Two weaknesses of the RTL were found while mending it and are not mended:
 
 - A partition that holds for a late load whose `ctx_load` comes at the `clk_div4` edge at which a
   STOP request rises, while the timer's guard is already high, still gets `slot_active` in the stop
