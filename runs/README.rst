@@ -465,3 +465,11 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 1,002 and 499 gcells after 10 and 20 iterations (run 47: 772, 410)
      - not routed
      - densest 10 um square 64.8% placed, 79.7% after the tree (run 47: 71.2%, 84.5%)
+   * - ``jaslo_cfr-49``
+     - second global route, stopped after 10 iterations (run 47's global placement, one site of padding in every legalization)
+     - -261.3 after the first route's repair
+     - -1,898 after the first route's repair
+     - not recorded
+     - 2,502 gcells after 10 iterations (run 47: 772)
+     - not routed
+     - densest 10 um square 75.1% placed; 11 squares over 75% after the tree (run 47: 2)

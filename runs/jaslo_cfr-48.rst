@@ -66,8 +66,8 @@ Iteration 0 by kind and layer, from the router's table:
    eolKeepOut           0  15768      0  11350      0   8922      0   5117      0   1136      0    450
 
 Nine in ten are on M2 to M5, at the cells' pins and the local wiring, and few are on M6 and M7,
-where the global route had overflowed. The cause is the cells' density. ``make density-jaslo_cfr``
-(db2ca37) on the same database lists the densest 10 um squares:
+where the global route had overflowed, so the local wiring is what the router cannot finish.
+``make density-jaslo_cfr`` (db2ca37) on the same database lists the densest 10 um squares:
 
 ::
 
@@ -82,8 +82,7 @@ where the global route had overflowed. The cause is the cells' density. ``make d
 The same squares read 71.2% at most on the legal placement and 84.5% after the tree stage. In the
 three crowded bands (x 120 to 140 um at y 0 to 40, 170 to 200 and 330 to 390 um) the synthesized
 cells take 1,173 um2, hold buffers 85, clock delay buffers 67, repair buffers 54 and gate clones
-43, so the logic itself stands too close, and the tree and repairs add about a fifth. Every cell
-abuts its neighbours there, so pins on M1 reach M2 in the same few tracks.
+43, so most of the crowding is the logic itself, and the tree and repairs add about a fifth.
 
 Run 48: padding in global and detailed placement
 ------------------------------------------------
@@ -123,7 +122,59 @@ along the SRAM column's pin edge and at the spine's north end.
 
 The padding lowers the peaks, but the wider spread gives the global route more to carry at the
 SRAM pin edge, where runs 30 to 47 already overflowed, and the repair on the first route ends 88
-ps worse. Run 48 was stopped after 21 iterations of its second route, and the flow of main was
-left unpadded. A placement check in CI with the placed partition views also failed on this change:
-the incremental legalization after the placed setup repair left two cells against a neighbour's
-padding (``u_context/u_slot_timer/_1061_`` and a wire buffer of the arbiter).
+ps worse. Run 48 was stopped after 21 iterations of its second route. A placement check in CI with
+the placed partition views also failed on this change: the incremental legalization after the
+placed setup repair left two cells against a neighbour's padding (``u_context/u_slot_timer/_1061_``
+and a wire buffer of the arbiter).
+
+Run 49: padding in legalization alone
+-------------------------------------
+
+Run 49 keeps global placement as in run 47 (no padding, density 0.60, run 47's ``3_4`` database)
+and pads only the legalizations, whose pass after the placed setup repair becomes a full one (with
+that, CI passed on the branch in 30 min 39 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 47
+     - Run 49
+   * - densest square on the legal placement; squares over 70% and 75% after the tree
+     - 71.2%; 10 and 2
+     - 75.1%; 15 and 11
+   * - setup at SS after the first route's repair
+     - -4.6 ps
+     - -261.3 ps
+   * - second route: gcells over after 10 iterations
+     - 772
+     - 2,502
+
+Legalizing with gaps where the spine is already full moves cells further from their nets, so the
+squares beside the crowded ones fill up, the repair loses 257 ps and the second route overflows
+three times as much. Run 49 was stopped there. Neither padding was kept in the flow.
+
+What run 28's placement had
+---------------------------
+
+Run 28, the last top to route cleanly, was run 26's second route on run 24's tree. Run 24's flow
+(84a5aeb, the RTL of dd5e9ff) was run again from synthesis to the tree stage on the routed
+partition views and four threads, to compare the densities that the detailed router met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree stage
+     - Flow of run 24
+     - Run 47
+   * - densest square
+     - 76.7% (120, 10: schedule and APB registers)
+     - 84.5% (130, 190: arbiter and MAC report)
+   * - squares over 70%, 75%, 80%
+     - 8, 1, 0
+     - 10, 2, 1
+
+Run 47 is denser, most of all at mid-height, where the arbiter, the registered MAC report (39f992b)
+and the gearbox's FIFO control (45c3a0c) now meet the clock zone, but the difference is a few
+squares, not enough by itself to explain twice the violations of run 28. Where run 47's violations
+stand was not known when the route was stopped.
