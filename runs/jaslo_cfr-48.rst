@@ -176,5 +176,24 @@ partition views and four threads, to compare the densities that the detailed rou
 
 Run 47 is denser, most of all at mid-height, where the arbiter, the registered MAC report (39f992b)
 and the gearbox's FIFO control (45c3a0c) now meet the clock zone, but the difference is a few
-squares, not enough by itself to explain twice the violations of run 28. Where run 47's violations
-stand was not known when the route was stopped.
+squares, not enough by itself to explain twice the violations of run 28.
+
+Where run 47's violations stand
+-------------------------------
+
+.. image:: jaslo_cfr-47-drc1.png
+   :width: 320
+
+Run 47's second route with the markers of a detailed route cut after iteration 1 (red), run again
+from ``5_1_grt.odb`` on ten threads with ``DETAILED_ROUTE_END_ITERATION=1``. It gave the same
+counts (111,014 and 73,090), so the route does not depend on the thread count here.
+
+The report holds 42,489 markers. 22,754 of them (54%) stand at x 140 to 150 um, the 7 um strip
+between the SRAM column and the east column, along the whole height, and 11,975 (28%) at x 110 to
+120 um, the west column's spine edge. Both strips hold the partitions' spine-edge pins. The densest
+square of the list above (130, 190) holds only 724. Run 34 had shown the same strip (11,530 of its
+17,635 violations after iteration 5). The east strip holds 2,074 um2 of cells (1,157 of named
+logic, 729 of unnamed logic and buffers, 126 of hold buffers, 62 of partition drives). So the
+router fails at the partitions' pin edges, where the top's cells stand beside the partition pins,
+rather than at the densest squares. Which of the cells and wires there block the pins was not
+traced.

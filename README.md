@@ -29,10 +29,11 @@ ended with 235 tracks of overflow (20 gcells on M6 beside the north SRAM group, 
 run 30) and -780.7 ps at SS on the gate clones' enables, through an enable tree that the flow no
 longer builds. Carried on from there, its sizing reached -665.0 ps at SS and its detailed route
 began at 111,014 violations, 73,090 after the second iteration (run 28: 56,850 and 24,485), so it
-was stopped. Nine in ten of them are on M2 to M5 at the cells' pins, where the spine's cells fill
-up to 87.2% of a 10 um square at mid-height and 75.8% at its south end (`make density-jaslo_cfr`).
-A site of padding around every cell in placement (run `jaslo_cfr-48`) lowered those peaks but
-raised the second route's overflow, and was not kept. Run 28 (the RTL of dd5e9ff) stays the
+was stopped. Nine in ten of them are on M2 to M5, and 82% stand in the two strips beside the
+partitions' spine-edge pins (x 110 to 120 and 140 to 150 um), as in run 34, not in the densest
+squares of the spine (`make density-jaslo_cfr`: up to 87.2% of a 10 um square at mid-height). A
+site of padding around every cell in placement (runs `jaslo_cfr-48` and `-49`) lowered those
+peaks but raised the second route's overflow, and was not kept. Run 28 (the RTL of dd5e9ff) stays the
 latest routed top, and the hand-off views come from it.
 
 The open clock pin has a known cause now: the tree builder drops one of two sinks that stand on the
