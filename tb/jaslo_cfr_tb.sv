@@ -3321,6 +3321,126 @@ module jaslo_cfr_tb;
       fail($sformatf("the STOPs took effect with words %p, not from about word 20 to word 70", hits));
   endtask
 
+  // LEAVES HELD AFTER A STOP GUARD
+  // A partition that takes a load in a stop guard holds that leaf while the timer is stopped, so
+  // a mailbox write to it must be refused and leave the stored word, while a leaf of entry 0 that
+  // no partition holds must be written. In the first part entries 0 and 1 name other leaves on
+  // all eight partitions, so each is prefetched its leaf of entry 1 during slot 1, and a STOP
+  // between the save and the resume edge of slot 2's guard leaves all eight loads for the stop
+  // guard. In the second part eight leaves of bank 3 move one partition down from entry 0 to
+  // entry 1, and a STOP just after slot 2's resume edge meets the last forwarded loads still on
+  // their way, which the stop guard then takes.
+  task automatic write_held_leaves(int free_leaves [$]);
+    repeat (600) @(posedge clk_core);
+    for (int p = 0; p < PARTITIONS; p++)
+      if (held_leaf[p] >= 0) begin
+        write_leaf(held_leaf[p], initial_context(held_leaf[p]), 1);
+        check_leaf(held_leaf[p]);
+      end
+    foreach (free_leaves[i]) begin
+      write_leaf(free_leaves[i], initial_context(free_leaves[i]), 0);
+      check_leaf(free_leaves[i]);
+    end
+    check_status();
+  endtask
+
+  // The ARM's low word shows the held leaves, and entry 0 runs from the next eq_slot_start.
+  task automatic rearm_after_hold(entry_t first, int leaves [$]);
+    arm_and_watch();
+    start_request = 0;
+    repeat (120) @(posedge clk_core);
+    start_request = 1;
+    wait (timer_running);
+    wait_slots(1);
+    check_first_slot(first, "the ARM after the stop guard");
+    wait_slots(1);
+    wait_word(100);
+    foreach (leaves[i])
+      check_leaf(leaves[i]);
+    check_counters();
+    check_status();
+    drain();
+    final_checks();
+  endtask
+
+  task automatic test_stop_leaf();
+    int first_leaves [PARTITIONS] = '{389, 290, 480, 14, 230, 218, 189, 176};
+    int second_leaves [PARTITIONS] = '{386, 281, 508, 318, 25, 504, 306, 274};
+    int spare_leaf = 100;                 // named by no entry
+    int leaves [$];
+    entry_t entries [$];
+    entry_t first = idle_entry(300);
+    entry_t second = idle_entry(300);
+    int held = 0;
+    int free_leaves [$];
+
+    // PREFETCHED LOADS
+    bring_up();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      first.active[p] = 1;
+      first.leaf[p] = first_leaves[p];
+      second.active[p] = 1;
+      second.leaf[p] = second_leaves[p];
+      leaves.push_back(first_leaves[p]);
+      leaves.push_back(second_leaves[p]);
+    end
+    foreach (leaves[i])
+      make_leaf(leaves[i], rng.chance(50), real'(rng.range(-30, 30)), real'(rng.range(-40, 40)) * 1.0e-6, 1.5);
+    entries.push_back(first);
+    entries.push_back(second);
+    load_leaves(leaves);
+    load_leaves('{spare_leaf});
+    program_schedule(entries);
+
+    arm();
+    start_and_stop(first.length, 22);
+    for (int p = 0; p < PARTITIONS; p++)
+      held += held_leaf[p] == second.leaf[p];
+    if (!guard_placed || !stop_resume_cut || held < PARTITIONS)
+      fail($sformatf("STOP took effect with slot 2 word %0d, and %0d of 8 partitions hold their leaf of entry 1 after the stop guard",
+                     stop_word, held));
+    write_held_leaves('{first.leaf[0], spare_leaf});
+    check_counters();
+    rearm_after_hold(first, leaves);
+
+    // LATE FORWARDED LOADS
+    bring_up();
+    leaves.delete();
+    entries.delete();
+    for (int i = 0; i < PARTITIONS; i++) begin
+      leaves.push_back(4 * (30 + 5 * i) + 3);
+      make_leaf(leaves[i], rng.chance(50), real'(rng.range(-20, 20)), 0.0, 1.5);
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      first.leaf[p] = leaves[p];
+      second.leaf[p] = leaves[(p + 1) % PARTITIONS];
+    end
+    entries.push_back(first);
+    entries.push_back(second);
+    load_leaves(leaves);
+    program_schedule(entries);
+
+    arm();
+    start_and_stop(first.length, 35);
+    held = 0;
+    for (int p = 0; p < PARTITIONS; p++)
+      if (held_leaf[p] >= 0) begin
+        bit taken = 0;
+        held++;
+        foreach (held_leaf[q])
+          taken |= held_leaf[q] == first.leaf[p];
+        if (!taken && free_leaves.size() == 0)
+          free_leaves.push_back(first.leaf[p]);
+      end
+    if (!guard_placed || held == 0)
+      fail($sformatf("STOP took effect with slot 2 word %0d, and no partition still waited for its load at the stop guard",
+                     stop_word));
+    // Whether a load still on its way at the stop guard counts as late is not specified.
+    write_config(ADDR_BANK_CONFLICTS, '0);
+    write_held_leaves(free_leaves);
+    rearm_after_hold(first, leaves);
+  endtask
+
   initial begin
     for (int p = 0; p < PARTITIONS; p++)
       last_integer[p] = 99;
@@ -3362,6 +3482,7 @@ module jaslo_cfr_tb;
       end
       "stop_resume": test_stop_resume();
       "stop_late_load": test_stop_late_load();
+      "stop_leaf": test_stop_leaf();
       default: begin
         fail($sformatf("unknown test %s", test));
       end
