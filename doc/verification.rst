@@ -101,8 +101,17 @@ Runs
        inside one bank, a leaf that returns after one absent slot on another partition, idle
        partitions that become active at start and later. Mailbox reads of written-back leaves, and
        mailbox writes to a leaf that left in the last slot in each of the first clk_div4 cycles of a
-       slot.
-     - "Context switch", protocol rules 1 to 10 and its counterexamples; DR1, DR2, DR3, DR5, DR15
+       slot. Then, from seed 18, ``stop_leaf`` in two parts, each from its own power-up. Entries 0
+       and 1 of 300 words name other leaves on all eight partitions, and a STOP takes effect between
+       the save and the resume edge of slot 2's guard, so the stop guard uses up every partition's
+       prefetched load of entry 1. Then eight leaves of bank 3 move one partition down from entry 0
+       to entry 1, and a STOP at slot 2 word 35 meets the last forwarded loads on their way. 600
+       cycles after each STOP, a mailbox write to every leaf that a partition holds must complete
+       with ``apb_pslverr`` and leave the stored word, and a write to a leaf of entry 0 that no
+       partition holds (in the first part also to a leaf that no entry names) must be done. The next
+       ARM's low word must show the held leaves, and entry 0 must run in slot 1.
+     - "Context switch", "Context mailbox", "Slot timing in the top" (STOP), protocol rules 1 to 10
+       and its counterexamples; DR1, DR2, DR3, DR5, DR15
    * - ``conflicts``
      - Leaves of bank 0 rotating over the partitions, three, four, six and eight at one guard, and a
        swap in a minimum-length slot. Checks the hold, its release and ``BANK_CONFLICTS``, and fails
@@ -538,9 +547,12 @@ Weaknesses of the run:
 - ``BANK_CONFLICTS`` is not checked across a STOP, because the documents do not say whether a load
   that a stop guard takes counts. ``stop_late_load`` clears it after each STOP and checks it only in
   its last slots.
-- The checks that ``stop_resume`` and ``stop_late_load`` reached their purpose (STOPs with words 34 to
-  37, a partition still waiting at a stop guard, STOPs from about word 20 to word 70) were not tried
-  with a planted fault.
+- The checks that ``stop_resume``, ``stop_late_load`` and ``stop_leaf`` reached their purpose (STOPs
+  with words 34 to 37, a partition still waiting at a stop guard, STOPs from about word 20 to word
+  70, all eight partitions holding their leaf of entry 1) were not tried with a planted fault.
+- ``stop_leaf`` aims each STOP at one word from the delay that the bench takes for a first STOP, and
+  writes the held leaves once, 600 cycles after it. Which partitions still wait at the stop guard
+  in its second part depends on the word.
 - ``status_slot`` finds a count and an entry of two slots only in the reads that fall in the
   ``clk_div4`` cycle in which a slot begins (8 of 320 on the RTL of 9dd663b), and the check is made
   only in that test, not in every read of ``STATUS``. ARMED is checked at three reads after an ARM,
@@ -549,6 +561,16 @@ Weaknesses of the run:
   RTL of 9dd663b a commit in the second cycle was written too, which no run tries.
 - In ``arm_clear`` the leaves run from cleared contexts after each reset, because the mailbox is
   refused during the clear.
+
+``context`` (seed 3) fails on the RTL of e23afd1 with 11 errors, all in ``stop_leaf``, its part from
+seed 18. The STOP of the first part took effect with slot 2 word 24, and every partition held its
+leaf of entry 1. The writes to those eight leaves were accepted ("mailbox write of leaf 386 was
+accepted where it must be refused", and so for 281, 508, 318, 25, 504, 306 and 274), and the write
+to leaf 389, which entry 0 names on partition 0 and no partition holds, was refused. In the second
+part the STOP took effect with word 35, and partitions 4 to 6 still waited for leaves 223, 243 and
+263 at the stop guard. The write to leaf 263 was accepted and the write to leaf 203 (entry 0,
+partition 4) was refused. The writes to 223 and 243 were refused, as they must be. Both ARMs and the
+slots after them pass, and the eleven other runs pass.
 
 Four-state run
 --------------

@@ -3450,7 +3450,11 @@ module jaslo_cfr_tb;
     case (test)
       "workload": test_workload();
       "tracking": test_tracking();
-      "context": test_context();
+      "context": begin
+        test_context();
+        follow_on(18);
+        test_stop_leaf();
+      end
       "conflicts": test_conflicts();
       "reset_core": begin
         test_reset_core();
