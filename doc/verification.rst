@@ -547,12 +547,14 @@ Weaknesses of the run:
 - ``BANK_CONFLICTS`` is not checked across a STOP, because the documents do not say whether a load
   that a stop guard takes counts. ``stop_late_load`` clears it after each STOP and checks it only in
   its last slots.
-- The checks that ``stop_resume``, ``stop_late_load`` and ``stop_leaf`` reached their purpose (STOPs
-  with words 34 to 37, a partition still waiting at a stop guard, STOPs from about word 20 to word
-  70, all eight partitions holding their leaf of entry 1) were not tried with a planted fault.
+- The checks that ``stop_resume`` and ``stop_late_load`` reached their purpose (STOPs with words 34 to
+  37, a partition still waiting at a stop guard, STOPs from about word 20 to word 70) were not tried
+  with a planted fault.
 - ``stop_leaf`` aims each STOP at one word from the delay that the bench takes for a first STOP, and
   writes the held leaves once, 600 cycles after it. Which partitions still wait at the stop guard
-  in its second part depends on the word.
+  in its second part depends on the word. Its checks that every partition holds a leaf in the
+  first part and that one still waits in the second failed, as they must, in a scratch copy of the
+  bench whose STOPs took effect with words 40 and 63.
 - ``status_slot`` finds a count and an entry of two slots only in the reads that fall in the
   ``clk_div4`` cycle in which a slot begins (8 of 320 on the RTL of 9dd663b), and the check is made
   only in that test, not in every read of ``STATUS``. ARMED is checked at three reads after an ARM,
@@ -570,7 +572,8 @@ to leaf 389, which entry 0 names on partition 0 and no partition holds, was refu
 part the STOP took effect with word 35, and partitions 4 to 6 still waited for leaves 223, 243 and
 263 at the stop guard. The write to leaf 263 was accepted and the write to leaf 203 (entry 0,
 partition 4) was refused. The writes to 223 and 243 were refused, as they must be. Both ARMs and the
-slots after them pass, and the eleven other runs pass.
+slots after them pass, and the eleven other runs pass. In sign-off's bench the ``context`` run
+takes 1.7 s, against 4.2 s for ``stop_guard``.
 
 Four-state run
 --------------
