@@ -115,6 +115,7 @@ module cfr_context_arbiter (
   logic [7:0]  written;         // that leaf has been written back since it was taken
   logic [7:0]  reported;        // and reported to the MAC since it last resumed
   logic [7:0]  next_full;       // ctx_next valid flag
+  logic [71:0] load_leaf;       // leaf of the latest load planned for ctx_next
   logic [7:0]  load_busy;       // a load is queued or on its way
   logic [7:0]  hold;            // late hold, waiting for its load
   logic [7:0]  stop_held;       // live state holds the leaf taken in a stop guard
@@ -143,6 +144,7 @@ module cfr_context_arbiter (
   logic [7:0]  fallback;
   logic [7:0]  planned;
   logic [7:0]  forwarded_to;
+  logic [71:0] forwarded_leaf;
 
   // A stop that cuts a guard before its resume leaves the old leaves live, and
   // the one-word gap before the stop guard is a burst symbol for them. The stop
@@ -154,6 +156,7 @@ module cfr_context_arbiter (
 
   always_comb begin
     forwarded_to = '0;
+    forwarded_leaf = '0;
     for (int p = 0; p < 8; p++) begin
       writeback_new[p] = save_now && live_valid[p] && !open_keep[p] && (!written[p] || open_flush)
                          && !writeback_request[p];
@@ -164,6 +167,7 @@ module cfr_context_arbiter (
         if (target_hit[8*p + q]) begin
           target_new[3*p +: 3] = 3'(q);
           forwarded_to[q] = 1'b1;
+          forwarded_leaf[9*q +: 9] = live_leaf[9*p +: 9];
         end
       end
       forward_new[p] = target_hit[8*p +: 8] != '0;
@@ -602,7 +606,7 @@ module cfr_context_arbiter (
           end else if (needs_state[q] && next_full[q]) begin
             live_valid[q] <= !open_flush;
             stop_held[q] <= open_flush;
-            live_leaf[9*q +: 9] <= open_leaf[9*q +: 9];
+            live_leaf[9*q +: 9] <= load_leaf[9*q +: 9];
             written[q] <= 1'b0;
             next_full[q] <= 1'b0;
           end else if (needs_state[q]) begin
@@ -627,7 +631,7 @@ module cfr_context_arbiter (
           if (late[q]) begin
             live_valid[q] <= !open_flush;
             stop_held[q] <= open_flush;
-            live_leaf[9*q +: 9] <= open_leaf[9*q +: 9];
+            live_leaf[9*q +: 9] <= load_leaf[9*q +: 9];
             written[q] <= 1'b0;
             reported[q] <= 1'b0;
             hold[q] <= 1'b0;
@@ -648,8 +652,10 @@ module cfr_context_arbiter (
         // loads planned: forwards at the save, prefetches when granted
         if (prefetch_granted[q]) begin
           load_busy[q] <= 1'b1;
+          load_leaf[9*q +: 9] <= prefetch_leaf[9*q +: 9];
         end else if (forwarded_to[q]) begin
           load_busy[q] <= !deliver[q];
+          load_leaf[9*q +: 9] <= forwarded_leaf[9*q +: 9];
         end
 
         // write-back queue
@@ -822,6 +828,14 @@ module cfr_context_arbiter (
 
         // A prefetch goes only to a partition that has taken its state for the open slot.
         assert (!(prefetch_granted[q] && hold[q] && prefetch_leaf[9*q +: 9] != open_leaf[9*q +: 9]));
+
+        // A late load's leaf was recorded before the cycle of its delivery.
+        assert (!(deliver[q] && late[q] && forwarded_to[q]));
+
+        // Outside a stop guard the load taken is the open slot's leaf.
+        assert (!(resume_now && !open_flush && needs_state[q] && next_full[q]
+                  && load_leaf[9*q +: 9] != open_leaf[9*q +: 9]));
+        assert (!(deliver[q] && late[q] && !open_flush && load_leaf[9*q +: 9] != open_leaf[9*q +: 9]));
       end
     end
   end
