@@ -17,6 +17,10 @@ source $::env(PROJECT_ROOT)/flow/jaslo_cfr/clock_procs.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/jaslo_cfr.func.sdc
 set_propagated_clock [all_clocks]
+# The repairs route their changed nets again, and a fresh session's router
+# stops on congestion (GRT-0232, run 51's repair), while the guides that it
+# reads were written with overflow allowed.
+grt::set_allow_congestion 1
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
