@@ -564,16 +564,10 @@ Weaknesses of the run:
 - In ``arm_clear`` the leaves run from cleared contexts after each reset, because the mailbox is
   refused during the clear.
 
-``context`` (seed 3) fails on the RTL of e23afd1 with 11 errors, all in ``stop_leaf``, its part from
-seed 18. The STOP of the first part took effect with slot 2 word 24, and every partition held its
-leaf of entry 1. The writes to those eight leaves were accepted ("mailbox write of leaf 386 was
-accepted where it must be refused", and so for 281, 508, 318, 25, 504, 306 and 274), and the write
-to leaf 389, which entry 0 names on partition 0 and no partition holds, was refused. In the second
-part the STOP took effect with word 35, and partitions 4 to 6 still waited for leaves 223, 243 and
-263 at the stop guard. The write to leaf 263 was accepted and the write to leaf 203 (entry 0,
-partition 4) was refused. The writes to 223 and 243 were refused, as they must be. Both ARMs and the
-slots after them pass, and the eleven other runs pass. In sign-off's bench the ``context`` run
-takes 1.7 s, against 4.2 s for ``stop_guard``.
+Every run passes on the RTL of 8ff54fb, ``context`` with ``stop_leaf`` included, and
+``stop_leaf`` alone passes from seeds 1, 2, 5 and 7 (a Verilator build of the bench at -O0). In
+sign-off's bench on the RTL of e23afd1, where ``stop_leaf`` failed, the ``context`` run took 1.7 s,
+against 4.2 s for ``stop_guard``.
 
 Four-state run
 --------------

@@ -22,7 +22,10 @@ gate-level runs, and the three routing shorts fail LVS. Every miss is listed wit
 cause in `signoff/pending`.
 
 The top's RTL changed at a503678, with mends at STOP, ARM, `STATUS` and the schedule commit
-window that the bench runs `registers`, `reset_core`, `reset_pclk` and `stop_guard` test. The bench,
+window that the bench runs `registers`, `reset_core`, `reset_pclk` and `stop_guard` test, and at
+118888a, where the arbiter records for each partition the leaf of the load that it plans, so that
+a leaf held after a stop guard is in service for the mailbox (bench run `context`, test
+`stop_leaf`). The bench,
 coverage and mutant checks pass on it, and the partition's RTL did not change. The top has not been
 laid out to GDS at this RTL: run `jaslo_cfr-47` took it through the second global route, which
 ended with 235 tracks of overflow (20 gcells on M6 beside the north SRAM group, the lowest since
@@ -138,19 +141,14 @@ These are the rows of `signoff/pending`, each with its best figure:
   (`floorplan_jaslo_cfr_utilization`), because the tree and repair come later. The routed top of
   run 28 reads 51.6%.
 
-The mends of a503678 need the top laid out and signed off again, which waits for a placement
-whose spine the detailed router can finish, with a second global route without overflow. Two weaknesses of the RTL were found while mending it and are not mended:
+The mends of a503678 and 118888a need the top laid out and signed off again, which waits for a placement
+whose spine the detailed router can finish, with a second global route without overflow. One weakness of the RTL was found while mending it and is not mended:
 
 - A partition that holds for a late load whose `ctx_load` comes at the `clk_div4` edge at which a
   STOP request rises, while the timer's guard is already high, still gets `slot_active` in the stop
   guard, and its hold would last into the next ARM. Only a hold during a high guard leads there,
   which legal input does not give (a slot too short for its loads, or a first slot's load after
   its resume edge). No run reaches it.
-- A partition that takes a late load of the cut slot in a stop guard is recorded by the arbiter
-  under the next entry's leaf, so the leaf that it holds is not in service for the mailbox and a
-  write to it is accepted, against rule 10 of the context protocol note. No stored word is changed,
-  since a stop guard's leaves are not written back. The same gap stood before at the other guard
-  phases.
 
 ## Tools
 
