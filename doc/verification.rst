@@ -437,6 +437,11 @@ together), 99.50% of lines (1,385 of 1,392) and 97.01% of branches (617 of 636),
 mutants and 19 of 20 of control logic (one set aside). The survivors are the same three, with
 ``cfr_core_regs.sv:186`` now at line 189. The partition's RTL did not change.
 
+On the RTL of 8ff54fb (the arbiter's record of each planned load) with ``stop_leaf`` in the
+``context`` run, the top's configuration gives 12 of 12 runs, 99.50% of lines (1,392 of 1,399) and
+97.01% of branches (617 of 636), and 28 of 30 mutants and 19 of 20 of control logic (one set
+aside), with the same three survivors.
+
 Misses
 ~~~~~~
 

@@ -96,8 +96,8 @@ rests on the SRAMs' typical-only timing views (derated in the constraints), so t
 | DRC, LVS | no class beyond a stock block's; clean | partition 0 and clean; top 2 markers of M6.S.1 and LVS clean in `jaslo_cfr-20`, 4 markers (M6.AUX.3, M6.S.1) and 3 shorts in `jaslo_cfr-28`, all at supply via stacks, on 203 of 1,014 windows | `cfr_subcarrier-08`, `jaslo_cfr-20` and `-28` sign-off |
 | Gate-level simulation | every bench run on both netlists | partition passes every run from every start; top passes every run in `jaslo_cfr-20` and 22 of 24 in `jaslo_cfr-28`, whose tree left three gearbox registers without a clock | `cfr_subcarrier-08`, `jaslo_cfr-20` and `-28` sign-off |
 | Outline | 1.5 times as tall as wide, from the utilizations | computed 258.47 x 387.71 um (100,213 um2); built 258 x 387 um | specification, "RTL freeze and outline" |
-| Coverage, lines and branches | 90% | top 99.5%, 97.0%; partition 100%, 93.7% | sign-off coverage check, top on the RTL of a503678, partition on that of 4987172, in CI |
-| Mutants caught | sign-off bars | top 28 of 30 (19 of 20 control); partition 29 of 30 (20 of 20) | sign-off mutant check, top on the RTL of a503678, partition on that of 4987172 |
+| Coverage, lines and branches | 90% | top 99.5%, 97.0%; partition 100%, 93.7% | sign-off coverage check, top on the RTL of 8ff54fb, partition on that of 4987172, in CI |
+| Mutants caught | sign-off bars | top 28 of 30 (19 of 20 control); partition 29 of 30 (20 of 20) | sign-off mutant check, top on the RTL of 8ff54fb, partition on that of 4987172 |
 | Partition cells | about 24,000 | 44,037 synthesized, 50,420 routed | `cfr_subcarrier-08` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 31,747 synthesized, 44,331 routed | `jaslo_cfr-07`, `-28` |
 
