@@ -28,19 +28,20 @@ iterations and then with 40 on one thread.
    * - repair buffers kept, taken out over the partitions
      - 408, 44
      - 471, 21
-   * - second route, gcells over after 10, 20 and 30 iterations
-     - 772, 410, 76
-     - 652, 215, 26
-   * - after 10 iterations, tracks (M6)
-     - not recorded
-     - 818 (667)
+   * - second route, gcells over after 10, 20, 30 and 40 iterations
+     - 772, 410, 76, 21
+     - 652, 215, 26, 8
+   * - second route, tracks over after 10 and 40 iterations
+     - not recorded, 235
+     - 818 (667 on M6), 94
 
 The overflow stands in the same places in both (compare ``jaslo_cfr-50-grt10.png`` with the picture
 above): over the SRAM column and at its pin edge beside the north group. Run 24's placement gives
-about a sixth less, so the placement flow since run 24 (partition output buffers, the spine pull)
-and the RTL since dd5e9ff explain only that much. Run 28's route had its first pass with 40
-iterations, which moved long nets over the partitions, and 1,266 repair buffers were taken out
-there in the same set-up of run 34. Fewer buffers stayed in the spine, at the cost of slack.
+about a sixth less after 10 iterations and 94 tracks against 235 after 40, but not none. The
+placement flow since run 24 (partition output buffers, the spine pull) and the RTL since dd5e9ff
+explain only that much. Run 28's route had a first pass with 40 iterations, which moves long nets
+out over the partitions, where the repair's buffers are taken out again (1,266 of them in run 34
+with such a first pass). Fewer buffers then stay in the spine, at the cost of slack.
 
 Run 51: the RTL of 8ff54fb through the committed flow
 -----------------------------------------------------
