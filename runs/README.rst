@@ -473,3 +473,19 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 2,502 gcells after 10 iterations (run 47: 772)
      - not routed
      - densest 10 um square 75.1% placed; 11 squares over 75% after the tree (run 47: 2)
+   * - ``jaslo_cfr-50``
+     - second global route, 10 and then 40 iterations (run 24's placement and tree, rebuilt from 84a5aeb, through the route stages of e23afd1)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 652, 215, 26 and 8 gcells after 10 to 40 iterations, 94 tracks at the end (run 47: 772, 410, 76, 21; 235 tracks)
+     - not routed
+     - 471 repair buffers kept on the first route
+   * - ``jaslo_cfr-51``
+     - detailed route, 20 iterations (RTL of 8ff54fb, routed partition views, second route with 10 iterations, 13 threads)
+     - -115.2 (global routes)
+     - -6,167 (global routes)
+     - -17.9 SS (global routes)
+     - 734 tracks after the second global route; 67,370, 33,473 and 4,478 routing violations after iterations 0, 1 and 7
+     - not run
+     - 45,580 cells, 69.6% of the rows (global routes)
