@@ -25,19 +25,17 @@ The top's RTL changed at a503678, with mends at STOP, ARM, `STATUS` and the sche
 window that the bench runs `registers`, `reset_core`, `reset_pclk` and `stop_guard` test, and at
 118888a, where the arbiter records for each partition the leaf of the load that it plans, so that
 a leaf held after a stop guard is in service for the mailbox (bench run `context`, test
-`stop_leaf`). The bench,
-coverage and mutant checks pass on it, and the partition's RTL did not change. The top has not been
-laid out to GDS at this RTL: run `jaslo_cfr-47` took it through the second global route, which
-ended with 235 tracks of overflow (20 gcells on M6 beside the north SRAM group, the lowest since
-run 30) and -780.7 ps at SS on the gate clones' enables, through an enable tree that the flow no
-longer builds. Carried on from there, its sizing reached -665.0 ps at SS and its detailed route
-began at 111,014 violations, 73,090 after the second iteration (run 28: 56,850 and 24,485), so it
-was stopped. Nine in ten of them are on M2 to M5, and 82% stand in the two strips beside the
-partitions' spine-edge pins (x 110 to 120 and 140 to 150 um), as in run 34, not in the densest
-squares of the spine (`make density-jaslo_cfr`: up to 87.2% of a 10 um square at mid-height). A
-site of padding around every cell in placement (runs `jaslo_cfr-48` and `-49`) lowered those
-peaks but raised the second route's overflow, and was not kept. Run 28 (the RTL of dd5e9ff) stays the
-latest routed top, and the hand-off views come from it.
+`stop_leaf`). The bench, coverage and mutant checks pass on the RTL of 8ff54fb, and the
+partition's RTL did not change. Run `jaslo_cfr-51` lays that RTL out with the committed flow:
+setup at SS -115.2 ps and hold -17.9 ps on its global routes, 734 tracks of overflow after a
+second route cut to 10 iterations, and a detailed route that began at 67,370 violations and stood
+at 1,205 after its thirteenth iteration (run `jaslo_cfr-47`, with an enable tree that the flow no
+longer builds: 111,014 and 73,090 after two, stopped). Run 51 is capped at 20 iterations to reach
+GDS within a session, and it has not been through sign-off. Run 28 (the RTL of dd5e9ff) stays the
+latest top with GDS and a sign-off run, and the hand-off views come from it. Run 24's placement,
+carried through today's route stages (run `jaslo_cfr-50`), also overflows (94 tracks after 40
+iterations, run 47: 235), so its placement alone does not explain run 28's clean second route.
+Run 28's first route also had 40 iterations, after which fewer repair buffers stayed in the spine.
 
 The open clock pin has a known cause now: the tree builder drops one of two sinks that stand on the
 same point, and two gate clones had been placed on one centroid. Since 39ccab1 every clone gets a
