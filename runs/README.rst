@@ -482,10 +482,10 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - not routed
      - 471 repair buffers kept on the first route
    * - ``jaslo_cfr-51``
-     - detailed route, 20 iterations (RTL of 8ff54fb, routed partition views, second route with 10 iterations, 13 threads)
+     - detailed route to its fourteenth of 20 iterations (RTL of 8ff54fb, routed partition views, second route with 10 iterations, 13 threads)
      - -115.2 (global routes)
      - -6,167 (global routes)
      - -17.9 SS (global routes)
-     - 734 tracks after the second global route; 67,370, 33,473 and 4,478 routing violations after iterations 0, 1 and 7
+     - 734 tracks after the second global route; 67,370, 33,473, 4,478 and 1,078 routing violations after iterations 0, 1, 7 and 13
      - not run
      - 45,580 cells, 69.6% of the rows (global routes)

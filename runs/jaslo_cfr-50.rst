@@ -92,3 +92,25 @@ routes now set it (31d49b8), and the run went on from the first route.
 
 Without the enable tree the sizing has little to do, and the detailed route starts from about
 60% of run 47's count and halves it in one iteration, as run 28 did (56,850 and 24,485).
+
+Run 51's detailed route, violations after each iteration (13 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iterations
+     - Violations
+   * - 0 to 4
+     - 67,370; 33,473; 33,530; 14,383; 9,403
+   * - 5 to 9
+     - 6,992; 5,367; 4,478; 3,655; 3,022
+   * - 10 to 13
+     - 2,022; 1,431; 1,205; 1,078
+
+Iterations 3 to 11 took 6 to 9 minutes each, while a clean clone's CI ran beside them at low
+priority. Iterations 12 and 13 took 21 and 25 minutes at about three busy threads, as the router
+works on fewer, larger regions. At that pace the 20 iterations end after the session, so run 51
+has no GDS, ECO or sign-off yet. What was not run on it: the routed ECO, the finish and GDS,
+sign-off, and the project's own checks (clock, flat timing, scan shift, utilization, SLVT share).
+The bench, coverage and mutant checks of its RTL were run (verification plan), and the four-state
+run and the load phase check pass on it.

@@ -29,9 +29,9 @@ a leaf held after a stop guard is in service for the mailbox (bench run `context
 partition's RTL did not change. Run `jaslo_cfr-51` lays that RTL out with the committed flow:
 setup at SS -115.2 ps and hold -17.9 ps on its global routes, 734 tracks of overflow after a
 second route cut to 10 iterations, and a detailed route that began at 67,370 violations and stood
-at 1,205 after its thirteenth iteration (run `jaslo_cfr-47`, with an enable tree that the flow no
-longer builds: 111,014 and 73,090 after two, stopped). Run 51 is capped at 20 iterations to reach
-GDS within a session, and it has not been through sign-off. Run 28 (the RTL of dd5e9ff) stays the
+at 1,078 after its fourteenth iteration (run `jaslo_cfr-47`, with an enable tree that the flow no
+longer builds: 111,014 and 73,090 after two, stopped). Run 51 is capped at 20 iterations, whose last ones
+take over 20 minutes each, so it has reached neither GDS nor sign-off. Run 28 (the RTL of dd5e9ff) stays the
 latest top with GDS and a sign-off run, and the hand-off views come from it. Run 24's placement,
 carried through today's route stages (run `jaslo_cfr-50`), also overflows (94 tracks after 40
 iterations, run 47: 235), so its placement alone does not explain run 28's clean second route.
