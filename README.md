@@ -158,7 +158,7 @@ Icarus Verilog and KLayout. `make model` needs Debian's `rumur`, which it instal
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command (CI): `signoff` lock, design, bench, coverage and mutant checks on both levels, the partition's flow through global placement with `signoff run --early` and its estimated views, the top's synthesis with its early check, and the top's placement with the floorplan check; 29 min 52 s on a clean clone of b293b54 with the machine's 15 cores, where the top's function checks are the longest group since its bench runs hold five more tests (17 min 40 s on efcd808) |
+| `make check` | the test command (CI): `signoff` lock, design, bench, coverage and mutant checks on both levels, the partition's flow through global placement with `signoff run --early` and its estimated views, the top's synthesis with its early check, and the top's placement with the floorplan check; 26 min 24 s on a clean clone of 2c09201 at low priority beside a detailed route on 13 threads (29 min 52 s on b293b54 alone), where the top's function checks are the longest group |
 | `make signoff` | both levels from RTL to GDS, the top laid out on the routed partition's views (`TOP_VIEWS=routed`), `signoff` on the partition and then the top, and the project's own checks below; hours, outside CI |
 | `make final-cfr_subcarrier`, `make views-cfr_subcarrier` | the partition to GDS, and its LEF and Liberty views, one corner a session |
 | `make place-jaslo_cfr`, `cts-`, `grt-`, `route-`, `final-jaslo_cfr` | the top's flow stage by stage, each from the stage whose inputs changed |
