@@ -68,3 +68,14 @@ gave the same figures: 50,420 cells, 6,004.8 um2 (59.6% of the core), setup +16.
 +18.3 ps at SS and +8.5 ps at FF in the final summaries. Sign-off on that rebuild (``-j 6``, 40
 min beside the top's detailed route) ended in ``SIGNOFF PASS cfr_subcarrier: 27 passed``, with setup
 +16.8 ps and hold +8.5 ps, as before.
+
+Rebuilt once more on 2026-12-29, on a machine whose build folder had been emptied, from the
+checkout of 267d8ac (``make final-cfr_subcarrier views-cfr_subcarrier``, 8 threads, 42 min from
+synthesis to the routed views), the run gave the same figures again, and the routed picture above
+came out byte for byte the same. Sign-off on it (``-j 3``, 78 min beside the top's flow, not
+recorded to ``runs/signoff.csv``, whose figures it equals) ended in::
+
+   figures: ... setup_slack_ns=0.016757 hold_slack_ns=0.008516 timed_endpoints=9760 ...
+   SIGNOFF PASS cfr_subcarrier: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The top's run ``jaslo_cfr-52`` reads these views and merges this GDS.
