@@ -16,8 +16,13 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # (TOP_VIEWS=routed) uses the routed abstract and timing models from the
 # floorplan on, since sign-off reads the routed abstract, whose obstructions
 # differ from the placed one's (run 08). A change of the choice starts the
-# floorplan afresh.
-TOP_VIEWS ?= placed
+# floorplan afresh. A build keeps its choice: a make call that names no
+# TOP_VIEWS, such as a simulation check, takes the one that the build folder
+# holds, so that it never switches the views and restarts the floorplan.
+TOP_VIEW_CHOICE := $(TOP_WORK)/views.choice
+ifeq ($(origin TOP_VIEWS),undefined)
+TOP_VIEWS := $(or $(shell cat $(TOP_VIEW_CHOICE) 2>/dev/null),placed)
+endif
 ifeq ($(TOP_VIEWS),routed)
 TOP_VIEW_FILES = $(SUBCARRIER_ROUTED_VIEWS)
 TOP_ABSTRACT = $(SUBCARRIER_VIEW_DIR)/cfr_subcarrier.lef
@@ -32,7 +37,6 @@ else
 $(error TOP_VIEWS is placed or routed, not $(TOP_VIEWS))
 endif
 
-TOP_VIEW_CHOICE := $(TOP_WORK)/views.choice
 $(shell mkdir -p $(TOP_WORK) && { test "$$(cat $(TOP_VIEW_CHOICE) 2>/dev/null)" = "$(TOP_VIEWS)" || echo $(TOP_VIEWS) > $(TOP_VIEW_CHOICE); })
 
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
