@@ -489,3 +489,19 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 734 tracks after the second global route; 67,370, 33,473, 4,478 and 1,078 routing violations after iterations 0, 1, 7 and 13
      - not run
      - 45,580 cells, 69.6% of the rows (global routes)
+   * - ``jaslo_cfr-52``
+     - GDS after 15 detailed-route iterations and the routed ECO (clean build of 267d8ac, RTL of 8ff54fb, routed partition views, 13 threads); sign-off run, its log lost with the build folder
+     - -115.2 (global routes), -208.2 after the routed ECO, -208.4 at sign-off
+     - -6,167 (global routes)
+     - -15.6 SS after the routed ECO, -70.9 at sign-off
+     - 734 tracks after the second global route; 728 routing violations after iteration 15
+     - not known (sign-off log lost)
+     - 45,580 cells, 69.6% of the rows (global routes); 7,015.4 um2 of the top's own cells at sign-off
+   * - ``jaslo_cfr-53``
+     - second global route, 10 iterations (run 52 with 1,147 crossbar row gates moved to the SRAM column's pin edge after global placement; not kept)
+     - -370.4 (global routes, ``clk_div2`` gate clone enables)
+     - not recorded
+     - -8.8 SS (global routes)
+     - 2,496 tracks after the second global route (M4 380, M6 1,732), 1,492 gcells (run 52: 734, 459)
+     - not routed
+     - 44,815 cells after the tree stage

@@ -15,17 +15,17 @@ cfr_subcarrier,timed_endpoints,9760
 cfr_subcarrier,wire_length_um,149887
 jaslo_cfr,bench_error_latency_cycles,12
 jaslo_cfr,bench_symbols_per_cycle,8
-jaslo_cfr,cell_area_um2,6959.98
+jaslo_cfr,cell_area_um2,7015.41
 jaslo_cfr,core_area_um2,99583.8
 jaslo_cfr,die_area_um2,99846
-jaslo_cfr,excepted_endpoints,3578
+jaslo_cfr,excepted_endpoints,3570
 jaslo_cfr,exceptions,24
-jaslo_cfr,hold_slack_ns,-0.021628
+jaslo_cfr,hold_slack_ns,-0.07086
 jaslo_cfr,max_delays_ns,14.7059
 jaslo_cfr,multicycles,3
 jaslo_cfr,period_ns,0.941176
-jaslo_cfr,power_mw,217.106
-jaslo_cfr,setup_slack_ns,-0.208924
-jaslo_cfr,synth_cells,31513
-jaslo_cfr,timed_endpoints,34034
-jaslo_cfr,wire_length_um,1.37071e+06
+jaslo_cfr,power_mw,217.172
+jaslo_cfr,setup_slack_ns,-0.208406
+jaslo_cfr,synth_cells,32612
+jaslo_cfr,timed_endpoints,34408
+jaslo_cfr,wire_length_um,1.28178e+06
