@@ -68,7 +68,9 @@ word if the guard was high already, then high) and takes the first step from whi
 that it cut. In an ARM guard the flags follow entry 0, whose loads go to ``ctx_next`` with the first
 replayed step. The save of a guard that a STOP may cut waits until the STOP is placed. The replayed
 models then give the held-back FEC symbols, the saved contexts that are written back and the MAC
-report words.
+report words. When the bench's timer began a slot during the access and the STOP is placed in the
+burst of the slot before, that slot never began in the block, and the bench takes back its count,
+its schedule error and its save.
 
 An ARM write completes only once the timer waits with the guard high, so its low word is placed only
 in a step before the one in which the write completed. When no partition is live at that word,
@@ -161,9 +163,19 @@ Runs
        a schedule that loads those leaves again. Then, from seed 15, entries of 128, 168 and 208
        words with one active partition each, and 320 reads of ``STATUS`` back to back while the
        timer runs. Every value is checked field by field, and one that shows the timer running must
-       give the slot count and the entry of the same slot.
-     - "APB registers" (and ``STATUS``), "Slot timing in the top" (STOP and ARM), the protocol
-       note's start of slot s
+       give the slot count and the entry of the same slot. Then, from seed 19, ``stop_entry``.
+       Entries 0 to 2 of 200, 240 and 280 words run four to seven leaves each, and every slot starts
+       on a ``clk_div4`` edge. In 51 rounds the timer is armed, and a STOP is set up in slot 3 from
+       75 to 25 words before slot 4's first word, so the STOPs land from about word 250 of slot 3 to
+       word 21 of slot 4, among them some that the sequencer takes in the ``clk_div4`` cycle in which slot 4's
+       guard rises. 300 to 500 cycles after each STOP, ``STATUS`` must read exactly the slot count,
+       the entry of that slot, and zero in every other field, and ``SCHED_ERRORS`` must equal the
+       number of slots up to that count that began with an entry in error. 26 more rounds, with
+       STOPs set up 55 to 30 words before slot 4, make entry 0 a schedule error, by turns with a
+       leaf named twice and a length under 128 words. The run fails unless a STOP took effect with
+       slot 4 word 1 in both parts.
+     - "APB registers" (and ``STATUS``), "Slot timing in the top" (STOP and ARM), "Schedule
+       entry", the protocol note's start of slot s
    * - ``stop_guard``
      - Entry 0 runs slot 1, and a STOP cuts the guard of slot 2 (entry 1) at word 1, 9, 10, 11, 29,
        30, 31 or 32. In entry 1 four partitions take leaves prefetched into ``ctx_next``, two keep
@@ -210,14 +222,17 @@ Where the documents leave a choice, the bench takes the reading below.
   ``clk_core`` cycles that it packs".
 - The MAC report's leaf field comes from the saved context word, which software writes.
 - ``SCHED_ERRORS`` counts slots that ran with an error, so an entry that the sequencer read at ARM
-  but that never ran is not counted.
+  but that never ran is not counted. A slot counts once the slot count has reached it, even when a
+  STOP cuts its guard a word later.
 - Wait states are not checked for a core access that starts within 400 ns of the end of an APB
   reset, since the acknowledge of an abandoned access may still be pending.
 - A STOP whose edge G falls on or before the save (G+11) of the guard that it cuts reports the
   leaves of the slot before at the stop guard's save, with that slot's number. One whose edge G
   falls after that save writes them back again and does not report them.
-- ``STATUS``'s entry field is not checked while the timer is stopped, although the interface note
-  gives it there (the entry of the latest slot that began).
+- While the timer is stopped, ``STATUS``'s entry field is the entry of the latest slot that began,
+  and slot s runs entry (s-1) modulo (``SCHED_LAST`` + 1). ``stop_entry`` checks it after each of
+  its STOPs. The other runs still take the entry after a STOP from the bench's timer and do not
+  compare it.
 - A partition that took its load in a stop guard holds that leaf in its live state until the next
   ARM guard resumes, so the leaf is in service for the mailbox (protocol rule 10). The ARM guard's
   save writes back and reports nothing (protocol rule 4).
@@ -541,9 +556,12 @@ Weaknesses of the run:
 - The bench places a STOP from word 1 of a slot on, and word 0, where the stop guard would coincide
   with the slot's own, is not tried. ``eq_error`` cannot tell a STOP at word 32 from one at word 33,
   so the word of either rests on the delay measured before, and neither teaches a delay.
-- A STOP in a burst is run only where no ``ctx_next`` is full (one entry that repeats), at words 47
-  and 48 here and in the pilot in ``registers``. The bench keeps a next slot's prefetch that may have
-  reached ``ctx_next`` before a STOP as an alternative, but no run has met that case.
+- A STOP in a burst is run where no ``ctx_next`` is full (one entry that repeats), at words 47
+  and 48 here and in the pilot in ``registers``, and in the last words of slot 3 in ``stop_entry``.
+  There the next slot's prefetches have reached ``ctx_next``, the bench keeps them as alternatives,
+  and the next ARM's low word shows that the stop guard took them.
+- ``stop_entry`` starts every slot on a ``clk_div4`` edge, so its STOPs take effect only with every
+  fourth word, and never with the first word of a slot, which the documents leave open.
 - An ARM whose guard would fall before the stop guard's resume, and so leave the load unused while
   entry 0's prefetch arrives, cannot be reached over APB. The documents do not say what happens then.
 - A stop guard whose G falls exactly on the save of the guard that it cuts (word 10) leaves that
@@ -573,6 +591,15 @@ Every run passes on the RTL of 8ff54fb, ``context`` with ``stop_leaf`` included,
 ``stop_leaf`` alone passes from seeds 1, 2, 5 and 7 (a Verilator build of the bench at -O0). In
 sign-off's bench on the RTL of e23afd1, where ``stop_leaf`` failed, the ``context`` run took 1.7 s,
 against 4.2 s for ``stop_guard``.
+
+``stop_entry`` fails on the RTL of 6a5c6f9 from seeds 1 to 5 and 19 with 9 to 19 errors, and
+``registers`` with 12. Each error is a STOP that took effect with slot 4 word 1, where ``STATUS``
+reads 0x00040200 (slot 4 beside entry 2) and, with entry 0 in error, ``SCHED_ERRORS`` reads 1
+instead of 2. Every other STOP and every other check passes there. The sequencer's fix passes every
+seed, and 2 to 8 of 51 STOPs with legal entries and 3 to 7 of 26 with entry 0 in error took effect
+with slot 4 word 1. In a Verilator build at -O0, ``registers`` now takes 49 s (178 us simulated)
+against 13 s before, and ``stop_guard`` 42 s (163 us), so it is the longest run. ``stop_guard`` and
+``context`` give the same output as before the bench took back a slot.
 
 Four-state run
 --------------

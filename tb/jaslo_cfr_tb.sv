@@ -208,6 +208,21 @@ module jaslo_cfr_tb;
   longint slot_start_cycles [$];
   int slot_entries [$];
 
+  // The slot before, kept when the bench's timer begins a slot while a STOP may have come
+  typedef struct {
+    int entry_index;
+    entry_t entry;
+    int words;
+    longint first_cycle;
+    bit active [PARTITIONS];
+    bit keep [PARTITIONS];
+    int source [PARTITIONS];
+    bit late [PARTITIONS];
+  } slot_state_t;
+
+  slot_state_t slot_before;
+  bit slot_before_kept = 0;
+
   // Per-partition plan of the current slot
   int ran_leaf [PARTITIONS];              // leaf run in the slot before, -1 when idle
   int leaf_before_save [PARTITIONS];      // ran_leaf before the last save
@@ -295,6 +310,8 @@ module jaslo_cfr_tb;
     if (timer_running) begin
       word_index++;
       if (word_index == slot_words) begin
+        if (replay_window)
+          keep_slot_before();
         entry_index = (entry_index >= sched_last) ? 0 : entry_index + 1;
         arm_loaded = 0;
         begin_slot();
@@ -459,6 +476,41 @@ module jaslo_cfr_tb;
 
     if (plan_active[0])
       burst_cycles.push_back(slot_words - GUARD_WORDS);
+  endfunction
+
+  function automatic void keep_slot_before();
+    slot_before.entry_index = entry_index;
+    slot_before.entry = slot_entry;
+    slot_before.words = slot_words;
+    slot_before.first_cycle = slot_first_cycle;
+    slot_before.active = plan_active;
+    slot_before.keep = plan_keep;
+    slot_before.source = plan_source;
+    slot_before.late = plan_late;
+    slot_before_kept = 1;
+  endfunction
+
+  // A STOP in the last words of a slot that the bench resolves after its own timer began the
+  // next slot. That slot never began in the block, so the bench takes it back, with its count,
+  // its schedule error and the save that waited for the STOP.
+  function automatic void take_back_slot(longint cycle);
+    if (entry_has_error(slot_entry))
+      sched_errors.set(cycle, sched_errors.current() - 1);
+    if (plan_active[0] && burst_cycles.size() > 0)
+      void'(burst_cycles.pop_back());
+    void'(slot_start_cycles.pop_back());
+    void'(slot_entries.pop_back());
+    slot_number--;
+    slot_count.set(cycle, slot_number);
+    entry_index = slot_before.entry_index;
+    slot_entry = slot_before.entry;
+    slot_words = slot_before.words;
+    slot_first_cycle = slot_before.first_cycle;
+    plan_active = slot_before.active;
+    plan_keep = slot_before.keep;
+    plan_source = slot_before.source;
+    plan_late = slot_before.late;
+    save_deferred = 0;
   endfunction
 
   // G+11: every partition that ran a leaf in the slot before has saved it. The bench writes it
@@ -747,11 +799,15 @@ module jaslo_cfr_tb;
   endfunction
 
   // A STOP is placed only in the slot that was running when its window closed, from its second
-  // word on, and an ARM anywhere in its window.
+  // word on, and an ARM anywhere in its window. When the bench's timer began that slot inside
+  // the window, the burst of the slot before is allowed too.
   function automatic bit guard_may_open(bit arm_guard, int first);
     if (arm_guard)
       return 1;
-    return replay_steps[0][first].slot == slot_number && replay_steps[0][first].word_index >= 1;
+    if (replay_steps[0][first].slot == slot_number)
+      return replay_steps[0][first].word_index >= 1;
+    return slot_before_kept && replay_steps[0][first].slot == slot_number - 1 &&
+           replay_steps[0][first].word_index > RESUME_WORD;
   endfunction
 
   function automatic bit fit_all(bit arm_guard, int first);
@@ -842,6 +898,7 @@ module jaslo_cfr_tb;
     replay_window = 0;
     stop_resolve = 0;
     arm_resolve = 0;
+    slot_before_kept = 0;
   endfunction
 
   // A state that only the next ARM tells apart, replayed along the chosen path with a change.
@@ -885,13 +942,19 @@ module jaslo_cfr_tb;
   function automatic void resolve_stop();
     int chosen = place_guard(0, "STOP");
     longint effect_cycle = replay_steps[0][chosen].cycle;
-    bit resume_cut = stop_cuts_resume(chosen);
-    bit save_cut = resume_cut && guard_edge_word(chosen) <= SAVE_WORD - 1;
-    bit report = !resume_cut || save_cut;
-    entry_t next = schedule[(entry_index >= sched_last) ? 0 : entry_index + 1];
+    bit resume_cut;
+    bit save_cut;
+    bit report;
+    entry_t next;
     logic [127:0] stop_saves [PARTITIONS];
     mac_group_t group;
 
+    if (slot_before_kept && replay_steps[0][chosen].slot < slot_number)
+      take_back_slot(effect_cycle);
+    resume_cut = stop_cuts_resume(chosen);
+    save_cut = resume_cut && guard_edge_word(chosen) <= SAVE_WORD - 1;
+    report = !resume_cut || save_cut;
+    next = schedule[(entry_index >= sched_last) ? 0 : entry_index + 1];
     stop_word = replay_steps[0][chosen].word_index;
     stop_effect_cycle = effect_cycle;
     stop_resume_cut = resume_cut;
@@ -3441,6 +3504,167 @@ module jaslo_cfr_tb;
     rearm_after_hold(first, leaves);
   endtask
 
+  // STOP AT A SLOT START
+  // Entries 0 to 2 of 200, 240 and 280 words run four to seven leaves each. Slot 1 starts on a
+  // clk_div4 edge, and the lengths are multiples of four words, so every slot does. Each round
+  // arms the timer, sets up a STOP in slot 3 from 75 to 25 words before slot 4's first word, and
+  // so sweeps the STOP across the slot start, where the sequencer may take it in the clk_div4
+  // cycle in which slot 4's guard rises. 300 to 500 cycles after each STOP, STATUS must give the
+  // latest slot that began with the entry that it runs, and SCHED_ERRORS the slots up to that
+  // count that began with an entry in error. In the second part entry 0, which slot 4 runs, is a
+  // schedule error, by turns a leaf that two active partitions name and a length under 128 words.
+  function automatic void slot_start_entries(int pool [$], output entry_t entries [$]);
+    busy_schedule(pool, 3, 200, 200, entries);
+    foreach (entries[e]) begin
+      int idle = rng.range(1, 4);
+      entries[e].length = 200 + 40 * e;
+      while (idle > 0) begin
+        int p = rng.range(0, PARTITIONS - 1);
+        if (entries[e].active[p]) begin
+          entries[e].active[p] = 0;
+          idle--;
+        end
+      end
+    end
+  endfunction
+
+  function automatic entry_t broken_entry(entry_t entry, bit short_slot);
+    int first = -1;
+    if (short_slot) begin
+      entry.length = rng.range(64, MIN_SLOT_WORDS - 1);
+      return entry;
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      if (entry.active[p] && first < 0)
+        first = p;
+      else if (entry.active[p]) begin
+        entry.leaf[p] = entry.leaf[first];
+        break;
+      end
+    return entry;
+  endfunction
+
+  // The counter is read by the slot count that STATUS gives, so it must agree with STATUS even
+  // where STATUS itself is wrong.
+  task automatic check_stopped_status(output logic [31:0] errors_seen);
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit error;
+    int count;
+    int errors = 0;
+    string where = $sformatf("after the STOP at slot %0d word %0d", slot_number, stop_word);
+
+    apb_access(0, ADDR_STATUS, '0, data, error);
+    expected = {16'(slot_number), 1'b0, 7'((slot_number - 1) % (sched_last + 1)), 8'h00};
+    if (error)
+      fail($sformatf("read of STATUS %s completed with apb_pslverr", where));
+    else if (data !== expected)
+      fail($sformatf("STATUS %s: expected 0x%08h (slot %0d runs entry %0d), seen 0x%08h (slot %0d, entry %0d)",
+                     where, expected, slot_number, expected[14:8], data, data[31:16], data[14:8]));
+
+    count = int'(data[31:16]);
+    for (int s = 1; s <= count; s++)
+      errors += entry_has_error(schedule[(s - 1) % (sched_last + 1)]);
+    apb_access(0, ADDR_SCHED_ERRORS, '0, errors_seen, error);
+    if (error)
+      fail($sformatf("read of SCHED_ERRORS %s completed with apb_pslverr", where));
+    else if (errors_seen !== 32'(errors))
+      fail($sformatf("SCHED_ERRORS %s: expected %0d, the slots up to slot %0d that began with an entry in error, seen %0d",
+                     where, errors, count, errors_seen));
+  endtask
+
+  task automatic stop_at_slot_start(int offset, int leaves [$], ref int hits);
+    int behind_before = bench_behind;
+    longint slot_four;
+    longint setup;
+    longint read_cycle;
+    logic [31:0] errors_seen;
+
+    arm();
+    if (!guard_placed) begin
+      note($sformatf("ARM after the STOP at slot %0d word %0d not placed", slot_number, stop_word));
+      rearm_after_miss(leaves, 2);
+      arm();
+    end
+
+    // Slot 1 starts on a clk_div4 edge. The ARM completes on a pclk edge, so a random number of
+    // clk_div4 cycles is added to move the pclk edges against the slot start from round to round.
+    repeat (120 + 4 * rng.range(0, 15)) @(posedge clk_core);
+    do
+      @(posedge clk_core);
+    while (divider_phase != 2);
+    #(period_ns / 4.0);
+    start_request = 1;
+    wait (timer_running);
+
+    slot_four = slot_first_cycle;
+    for (int e = 0; e < 3; e++)
+      slot_four += entry_words(schedule[e]);
+    setup = slot_four - offset;
+    while (core_cycle < setup - 40)
+      @(posedge clk_core);
+    stop_in_burst(setup);
+    if (slot_number == 4 && stop_word == 1)
+      hits++;
+
+    read_cycle = stop_effect_cycle + rng.range(300, 500);
+    while (core_cycle < read_cycle)
+      @(posedge clk_core);
+    check_stopped_status(errors_seen);
+    note($sformatf("STOP aimed %0d and set up %0d words before slot 4 took effect with slot %0d word %0d, %0d errors so far",
+                   offset, slot_four - stop_setup_cycle, slot_number, stop_word, error_count));
+    if (errors_seen != 0)
+      write_config(ADDR_SCHED_ERRORS, '0);
+    if (bench_behind != behind_before)
+      rearm_after_miss(leaves, 2);
+  endtask
+
+  task automatic test_stop_entry();
+    int pool [$];
+    int leaves [$];
+    entry_t entries [$];
+    bit named [LEAVES];
+    bit written;
+    int legal_hits = 0;
+    int error_hits = 0;
+
+    bring_up();
+    make_pool(32, 50, 30, 40, pool);
+    slot_start_entries(pool, entries);
+    foreach (entries[e])
+      for (int p = 0; p < PARTITIONS; p++)
+        if (entries[e].active[p] && !named[entries[e].leaf[p]]) begin
+          named[entries[e].leaf[p]] = 1;
+          leaves.push_back(entries[e].leaf[p]);
+        end
+    load_leaves(leaves);
+    program_schedule(entries);
+
+    // LEGAL ENTRIES
+    for (int offset = 75; offset >= 25; offset--)
+      stop_at_slot_start(offset, leaves, legal_hits);
+
+    // ENTRY 0 IN ERROR
+    // A STOP lands about 42 cycles after its setup phase, so these offsets place it from the
+    // last words of slot 3 to the guard of slot 4.
+    for (int offset = 55; offset >= 30; offset--) begin
+      commit_entry(0, broken_entry(entries[0], offset % 2 == 1), written);
+      if (!written)
+        fail("commit of entry 0 with the timer stopped was refused");
+      stop_at_slot_start(offset, leaves, error_hits);
+    end
+
+    check_counters();
+    drain();
+    final_checks();
+
+    note($sformatf("%0d of 51 STOPs with legal entries and %0d of 26 with entry 0 in error took effect with slot 4 word 1",
+                   legal_hits, error_hits));
+    if (legal_hits == 0 || error_hits == 0)
+      fail($sformatf("no STOP took effect with slot 4 word 1 in %s",
+                     legal_hits == 0 ? "the legal entries" : "entry 0 in error"));
+  endtask
+
   initial begin
     for (int p = 0; p < PARTITIONS; p++)
       last_integer[p] = 99;
@@ -3473,6 +3697,8 @@ module jaslo_cfr_tb;
         test_registers();
         follow_on(15);
         test_status_slot();
+        follow_on(19);
+        test_stop_entry();
       end
       "status_slot": test_status_slot();
       "arm_clear": test_arm_clear();
@@ -3487,6 +3713,7 @@ module jaslo_cfr_tb;
       "stop_resume": test_stop_resume();
       "stop_late_load": test_stop_late_load();
       "stop_leaf": test_stop_leaf();
+      "stop_entry": test_stop_entry();
       default: begin
         fail($sformatf("unknown test %s", test));
       end
