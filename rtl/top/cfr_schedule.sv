@@ -112,6 +112,7 @@ module cfr_schedule (
   logic       stop_accept;
   logic [2:0] guard_seen;
   logic       guard_now;
+  logic       guard_pair;            // two guards counted since the last edge
   logic       guard_open;            // a guard of the schedule rose (first or regular)
   logic       guard_closing;         // the stop guard rose
   logic       start_ready_taken;     // the first guard has risen since ARM
@@ -120,7 +121,13 @@ module cfr_schedule (
   assign stop_accept = ctrl_stop && (armed || timer_running) && !stopping;
   assign halt = stop_accept || stopping;
   assign guard_now = guard_events != guard_seen;
-  assign guard_open = guard_now && !guard_stop;
+
+  // A slot's guard that rises on a clk_div4 edge is counted one clk_core edge
+  // later, and a stop that meets it drops it and raises the stop guard within
+  // the same clk_div4 cycle. guard_stop describes only the later of the two, so
+  // the slot's guard is recognized by the count.
+  assign guard_pair = guard_events != guard_seen + 3'd1;
+  assign guard_open = guard_now && (!guard_stop || guard_pair);
   assign guard_closing = guard_now && guard_stop;
 
   always_ff @(posedge clk_div4) begin
@@ -248,7 +255,6 @@ module cfr_schedule (
       next_active_raw <= flush_mask;
       next_named <= '0;
       next_length <= MIN_LENGTH;
-      next_error <= 1'b0;
     end else if (fetch_to_next) begin
       next_active_raw <= fetch_error ? '0 : fetch_active;
       next_named <= fetch_active;
@@ -360,14 +366,16 @@ module cfr_schedule (
 
   // SCHED_ERRORS
   // An entry in error is counted one cycle after its guard, to keep the
-  // counter's adder off the paths from the timer's guard count.
+  // counter's adder off the paths from the timer's guard count. A flush keeps
+  // next_error, because a slot's guard that rose on the edge of the flush ran
+  // the entry before it and is seen together with the stop guard.
   logic error_step;
 
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
       error_step <= 1'b0;
     end else begin
-      error_step <= guard_open && next_error && !next_flush;
+      error_step <= guard_open && next_error && (!next_flush || guard_pair);
     end
   end
 
