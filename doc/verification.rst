@@ -595,8 +595,8 @@ against 4.2 s for ``stop_guard``.
 ``stop_entry`` fails on the RTL of 6a5c6f9 from seeds 1 to 5 and 19 with 9 to 19 errors, and
 ``registers`` with 12. Each error is a STOP that took effect with slot 4 word 1, where ``STATUS``
 reads 0x00040200 (slot 4 beside entry 2) and, with entry 0 in error, ``SCHED_ERRORS`` reads 1
-instead of 2. Every other STOP and every other check passes there. The sequencer's fix passes every
-seed, and 2 to 8 of 51 STOPs with legal entries and 3 to 7 of 26 with entry 0 in error took effect
+instead of 2. Every other STOP and every other check passes there. The run passes every
+seed on the RTL of cfe3613, and 2 to 8 of 51 STOPs with legal entries and 3 to 7 of 26 with entry 0 in error took effect
 with slot 4 word 1. In a Verilator build at -O0, ``registers`` now takes 49 s (178 us simulated)
 against 13 s before, and ``stop_guard`` 42 s (163 us), so it is the longest run. ``stop_guard`` and
 ``context`` give the same output as before the bench took back a slot.
