@@ -505,3 +505,11 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 2,496 tracks after the second global route (M4 380, M6 1,732), 1,492 gcells (run 52: 734, 459)
      - not routed
      - 44,815 cells after the tree stage
+   * - ``jaslo_cfr-54``
+     - GDS after 15 detailed-route iterations and the routed ECO (RTL of cfe3613, flow of 6a5c6f9, routed partition views, 12/13/14 threads); sign-off run with ``--record``, its verdict and logs lost with the build folder
+     - -118.5 (global routes), -174.6 at sign-off
+     - -13,141 (global routes)
+     - -34.7 SS (global routes), -49.8 at sign-off
+     - 717 tracks after the second global route; 982 routing violations after iteration 15
+     - not known (sign-off log lost)
+     - 44,946 cells, 69.0% of the rows (global routes); 6,951.2 um2 of the top's own cells at sign-off
