@@ -8,9 +8,13 @@ registers are described in the interface note, and the behaviour behind them in 
 specification.
 
 Every figure below names the run that made it. The views and figures of the top come from run
-``jaslo_cfr-28``, the latest routed top, which is not signed off (13 routing violations and setup
--208.9 ps at SS, see "Not signed off"). Every timing figure at the top rests on the SRAMs'
-typical-only views, so they are estimates.
+``jaslo_cfr-28``, the last top whose detailed route ended, which is not signed off (13 routing
+violations and setup -208.9 ps at SS, see "Not signed off"). Run 28 is the RTL of dd5e9ff. The top's RTL
+has changed since, up to cfe3613 (among other changes the core reset synchronizer and the mends at
+STOP, ARM, ``STATUS``, the schedule commit window and mailbox rule 10), and none of those changes
+touches a port. The top at the RTL of cfe3613 (run ``jaslo_cfr-54``) reaches GDS with its detailed
+route unfinished, and no views are taken from it.
+Every timing figure at the top rests on the SRAMs' typical-only views, so they are estimates.
 
 Outline and pins
 ----------------
@@ -320,7 +324,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff`` from the final databases
-(today runs ``cfr_subcarrier-08`` and ``jaslo_cfr-28``) and reads each one back. GDS and LEF are
+in the build folder and reads each one back. The figures in these notes were read from the views of
+runs ``cfr_subcarrier-08`` and ``jaslo_cfr-28``. GDS and LEF are
 read in KLayout, which also checks every pin against its edge and layer in "Outline and pins", and the
 netlist, timing models, SPEF and SDC are read in OpenSTA. The target fails on a missing or
 unreadable file. It runs no flow stage.

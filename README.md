@@ -9,63 +9,28 @@ store in eight SRAMs, a 128-slot schedule in two two-clock SRAMs, the prefetch a
 the gearbox to the FEC, the MAC report and the APB registers. It is built in ASAP7 at 1.0625 GHz with
 on-block 2:1 and 4:1 clocks.
 
-![Top level after routing (run jaslo_cfr-28): two columns of four partitions around the SRAM spine](runs/jaslo_cfr-28.png)
+![Top level after routing (run jaslo_cfr-54): two columns of four partitions around the SRAM spine](runs/jaslo_cfr-54.png)
 
-**Status: milestone 3 (closure of the top) in progress. The block is not signed off.** The
-partition is signed off at the RTL of dd5e9ff: run `cfr_subcarrier-08` ends in `SIGNOFF PASS`.
-The latest routed top, run `jaslo_cfr-28`, went to GDS with 13 routing violations, all spacing or
-shorts to supply via stacks and rails, setup at SS -208.9 ps (run `jaslo_cfr-20`: -591.1 ps), hold
--16.7 ps at FF and static IR drop of 1.22%. Its sign-off ends in `SIGNOFF FAIL`. Besides the timing,
-clock, routing and DRC items, one clock gate clone of the tree that it reused (run 24's) has no
-clock net, which fails the structure, crossing, constraint, equivalence and RTL checks and two
-gate-level runs, and the three routing shorts fail LVS. Every miss is listed with its figure and
-cause in `signoff/pending`.
+**Status: milestone 3 (closure of the top) in progress. The block is not signed off.**
 
-The top's RTL changed at a503678, with mends at STOP, ARM, `STATUS` and the schedule commit
-window that the bench runs `registers`, `reset_core`, `reset_pclk` and `stop_guard` test, and at
-118888a, where the arbiter records for each partition the leaf of the load that it plans, so that
-a leaf held after a stop guard is in service for the mailbox (bench run `context`, test
-`stop_leaf`). The bench, coverage and mutant checks pass on the RTL of 8ff54fb, and the
-partition's RTL did not change. Run `jaslo_cfr-51` lays that RTL out with the committed flow:
-setup at SS -115.2 ps and hold -17.9 ps on its global routes, 734 tracks of overflow after a
-second route cut to 10 iterations, and a detailed route that began at 67,370 violations and stood
-at 1,078 after its fourteenth iteration (run `jaslo_cfr-47`, with an enable tree that the flow no
-longer builds: 111,014 and 73,090 after two, stopped). Run 51 is capped at 20 iterations, whose last ones
-take over 20 minutes each, so it has reached neither GDS nor sign-off. Run 28 (the RTL of dd5e9ff) stays the
-latest top with GDS and a sign-off run, and the hand-off views come from it. Run 24's placement,
-carried through today's route stages (run `jaslo_cfr-50`), also overflows (94 tracks after 40
-iterations, run 47: 235), so its placement alone does not explain run 28's clean second route.
-Run 28's first route also had 40 iterations, after which fewer repair buffers stayed in the spine.
+- The partition `cfr_subcarrier` is signed off. Run `cfr_subcarrier-08` (RTL of dd5e9ff, which
+  has not changed since) ends in `SIGNOFF PASS`.
+- The top's RTL of cfe3613 holds the mends of seven faults at STOP, ARM, `STATUS`, the schedule
+  commit window and mailbox rule 10. Each mend has a bench test that fails on the RTL before it
+  (`doc/verification.rst`).
+- Run `jaslo_cfr-54` lays out that RTL with the committed flow. It reaches GDS, but its layout does
+  not finish: the detailed route, capped at 15 iterations so that the run fits a session, leaves
+  982 violations. Its sign-off ran with `--record`: setup -174.6 ps and hold -49.8 ps (`runs/signoff.csv`). Its verdict, failing checks and logs were lost with the machine's build folder, and run `jaslo_cfr-55` repeats it from a clean build.
+- The cause of the unfinished route is known and not mended. The second global route overflows
+  (717 tracks, most of them on M6 beside the SRAM column). The crossbar's write lanes and the
+  east partitions' buses cross over the SRAM macros, where only M6 runs east to west (run record
+  52). Clearing it needs a crossbar or a floorplan that crosses the SRAM column less, which is an
+  RTL and plan change.
+- The last top whose detailed route ended is run `jaslo_cfr-28`, at the RTL of dd5e9ff, which
+  holds none of the seven mends. It left 13 routing violations, and its sign-off ended in
+  `SIGNOFF FAIL`. The hand-off views and the figures in `doc/integration.rst` come from run 28.
 
-The open clock pin has a known cause now: the tree builder drops one of two sinks that stand on the
-same point, and two gate clones had been placed on one centroid. Since 39ccab1 every clone gets a
-point of its own, and on run `jaslo_cfr-34`'s repaired netlist the structure, crossing,
-equivalence, RTL and all 24 gate-level runs pass, and all 36 scan chains shift. Run 34 (spine logic
-pulled into the spine, partition outputs buffered, clock generator off the scan chains, SRAM straps
-off the pin edge) did not route cleanly: its detailed route began at 93,808 violations and was
-stopped at 16,697, most of them at the spine's north end. Run 28's placement held as many gearbox
-and arbiter cells there, but run 28's second global route had no overflow, and every second route
-since run 30 has had some (111 to 396 tracks, 235 in run `jaslo_cfr-47`). The overflow is on M6 at the west column's spine
-edge and the SRAM pin edge beside the north SRAM group, where lanes leave the spine for M7 over the
-partitions. The CUGR router, 100 iterations (too slow to end in a session) and a route without
-the M5 stripes beside the SRAMs (69 overflowing gcells at best) did not clear it (runs
-`jaslo_cfr-38` to `-42`), so the spine's vertical demand there must come down. The first global route runs without extra iterations (1a9e4d4), and the gearbox's FIFO
-control stands at mid-height (45c3a0c): on run 37's first route the repair then ends at -1.9 ps at
-SS, against -78.9 ps on run 35's. On the second route, though, one enable net that the repair
-left driving 22 gate clones along the spine read -1,670.5 ps (run `jaslo_cfr-43`, 30 iterations).
-A buffer tree for those enables, built in the tree stage, made them worse: its upper nets run the
-same distance along the crowded spine, and on run 46's second route one took 1,342.5 ps of wire
-(-1,105.7 ps, against -59.5 ps without the tree in run 45), so it was taken out again (c9c4861).
-
-The write lanes from the partitions' saved words into the SRAMs and the load registers remain the
-largest miss. The flow routes globally twice, repairs on the first route's parasitics and sizes
-the gates on the final routes, and the partition outputs are buffered at their pins, but the
-crossbar chain's long hops run over the partitions, where the repair cannot keep its buffers.
-Holding each crossbar slice beside its row was tried in run `jaslo_cfr-12` and drew the wider
-chain through every band (28,462 tracks of overflow), and global placement diverges with regions
-for the slices. A delay of the write-backs by one `clk_div4` cycle with a multicycle on the saved
-words (15f6054) was withdrawn after its review found a STOP case that breaks it (design review,
-"Write-backs from the cycle after the save").
+Every miss is listed with its figure and cause in `signoff/pending`.
 
 ## Targets and results
 
@@ -79,7 +44,7 @@ rests on the SRAMs' typical-only timing views (derated in the constraints), so t
 | Error latency, `eq_sample` to `eq_error` | at most 12 cycles | 12 | bench `workload` in sign-off |
 | Timing and carrier loop delays | at most 9 cycles each | 8 and 7, bit-exact against the model | every bench run |
 | Partition setup and hold, both modes, SS/TT/FF | no violation | setup +16.8 ps at SS; hold +18.3 SS, +8.5 FF | `cfr_subcarrier-08` sign-off |
-| Top setup and hold, both modes | no violation | routed setup -208.9 ps at SS (327 endpoints, `clk_core` to `clk_div4` write lanes and the MAC drop counter), -14.5 ps at TT, FF passes; hold -2.2 ps at SS, -16.7 ps at FF (equalizer inputs), -17.9 ps in shift at FF | `jaslo_cfr-28` sign-off |
+| Top setup and hold, both modes | no violation | setup -174.6 ps, hold -49.8 ps (recorded rows; corners and paths lost with the logs) | `jaslo_cfr-54` sign-off |
 | Insertion delay at any flop | 595 ps `clk_core`, 714 ps divided | at SS 550.5 ps `clk_core`, 545.3 `clk_div2`, 602.9 `clk_div4` (passes) | `make clock-check`, runs `cfr_subcarrier-08` and `jaslo_cfr-28` |
 | Skew per domain, at crossing pairs | 100 ps, 60 ps | at SS 158.6 / 46.0 / 109.5 ps, crossing 88.6 ps | `make clock-check`, same runs |
 | Partition utilization | 58% | 60.0% | `make utilization`, `cfr_subcarrier-08` |
@@ -89,7 +54,7 @@ rests on the SRAMs' typical-only timing views (derated in the constraints), so t
 | Flat timing, all eight partitions | no violation | func setup at SS -40.8 ps on `clk_core`, -106.0 ps on `clk_div2`, -200.9 ps on `clk_div4`; hold -6.9 ps at FF; shift hold -10.2 ps at FF | `make flat-timing`, `cfr_subcarrier-08`, `jaslo_cfr-28` |
 | Equalizer paths against a 400 ps reference | no violation | eq_error setup -11.9 ps, eq_sample hold -39.5 ps at SS; FF passes | `make eq-reference`, `cfr_subcarrier-08`, `jaslo_cfr-28` |
 | Scan chains | every chain shifts | 35 of 36 on the final netlists of `jaslo_cfr-28` (chain 33 passes the three registers without a clock), 36 of 36 on `jaslo_cfr-20` | `make scan-check`, `cfr_subcarrier-08` with `jaslo_cfr-28` and `-20` |
-| Four-state run | no control output unknown after reset | passes | `make four-state`, RTL of dd5e9ff |
+| Four-state run | no control output unknown after reset | passes | `make four-state`, RTL of cfe3613 |
 | Static IR drop | 1% partition, 2% top | partition 0.35%; top 1.09% VSS, 1.22% VDD (supplies at the M9 pins, SRAMs at 2 mW, an estimate) | `cfr_subcarrier-08`, `jaslo_cfr-28` sign-off |
 | DRC, LVS | no class beyond a stock block's; clean | partition 0 and clean; top 2 markers of M6.S.1 and LVS clean in `jaslo_cfr-20`, 4 markers (M6.AUX.3, M6.S.1) and 3 shorts in `jaslo_cfr-28`, all at supply via stacks, on 203 of 1,014 windows | `cfr_subcarrier-08`, `jaslo_cfr-20` and `-28` sign-off |
 | Gate-level simulation | every bench run on both netlists | partition passes every run from every start; top passes every run in `jaslo_cfr-20` and 22 of 24 in `jaslo_cfr-28`, whose tree left three gearbox registers without a clock | `cfr_subcarrier-08`, `jaslo_cfr-20` and `-28` sign-off |
@@ -97,50 +62,36 @@ rests on the SRAMs' typical-only timing views (derated in the constraints), so t
 | Coverage, lines and branches | 90% | top 99.5%, 97.0%; partition 100%, 93.7% | sign-off coverage check, top on the RTL of 8ff54fb, partition on that of 4987172, in CI |
 | Mutants caught | sign-off bars | top 28 of 30 (19 of 20 control); partition 29 of 30 (20 of 20) | sign-off mutant check, top on the RTL of 8ff54fb, partition on that of 4987172 |
 | Partition cells | about 24,000 | 44,037 synthesized, 50,420 routed | `cfr_subcarrier-08` |
-| Top's own cells | about 15,000 (ceiling 30,000) | 31,747 synthesized, 44,331 routed | `jaslo_cfr-07`, `-28` |
+| Top's own cells | about 15,000 (ceiling 30,000) | 32,678 synthesized on the RTL of cfe3613 | `jaslo_cfr-54` sign-off |
 
 Every miss stands in `signoff/pending` with its figure and cause. The partition is about 1.8 times
 the planned size (the Farrow interpolator is about 22,500 cells with `TAPS` = 4, the only size built).
 
 ## Open items
 
-Release 1.0 has not been made. It is one `make signoff` from a clean checkout, and the top alone
-takes about seven and a half hours of it, an estimate from the stage times of runs 28, 34 and 35:
-the second global route runs 40 extra iterations against overflow (2 h 36 min in run
-`jaslo_cfr-34`), detailed routing takes about two and a half hours (run `jaslo_cfr-28`), and the
-first route and its repair 23 minutes since 1a9e4d4 (run `jaslo_cfr-35`). No such run has been
-made from one checkout. The hand-off views and the integration notes are built from the best
-routed top, run `jaslo_cfr-28`, which is not signed off.
-These are the rows of `signoff/pending`, each with its best figure:
+Release 1.0 has not been made. It is one `make signoff` from a clean checkout, which runs the
+second global route to 40 iterations and the detailed route to the router's own end, against 10
+and 15 in runs 54 and 55. No such run has been made.
+
+These are the rows of `signoff/pending`, each with its latest figure:
 
 - The partition is 44,037 cells synthesized against the planned 24,000 (`partition_cells`), and
-  the top's own logic 31,747 against the 30,000 ceiling (`top_cells`). The Farrow interpolator and
-  the context arbiter are most of the excess.
-- Clock skew at SS (`clock_skew`, run 28): 158.6 ps on `clk_core`, 109.5 ps on `clk_div4` and 88.6
-  ps at crossing pairs against 100 and 60 ps. The equalizer port registers are aimed at 400 ps and
-  the divided trees arrive late. Port skew on `clk_core` reads 72.6 ps against 47.1 ps for the same
-  reason (`jaslo_cfr:clocks`).
-- Setup at SS (`jaslo_cfr:slack`, run 28): -208.9 ps on the write lanes from the partitions' saved
-  words into the SRAMs and load registers, which run over the partitions where no repeater can
-  stand. Flat timing with all eight partitions reads the same misses (`flat_timing`), and the
-  equalizer paths against the 400 ps reference miss by 11.9 ps (setup) and 39.5 ps (input hold)
-  (`equalizer_reference`).
-- Slew and capacitance (`jaslo_cfr:electrical`, run 28): 3,181 pins over the slew limit and 24 over
-  capacitance, on the same long nets.
-- Routing, DRC and LVS (`top_routing`, `jaslo_cfr:routing`, `:drc`, `:lvs`, run 28): 13 routing
-  violations at supply via stacks by the SRAM pin edge and the west column's spine edge, 4 DRC
-  markers there and 3 LVS shorts. The SRAM grid's first strap pair has moved off the pin edge
-  (run 34), which no detailed route has judged yet. No second global route since run 30 has ended
-  without overflow (111 to 396 tracks, runs 30 to 47), so none has been routed to the end.
-- One clock gate clone of run 28 has no clock, which fails `structure`, `crossings`,
-  `constrained`, `equiv`, `rtl`, two gate-level runs (`gatesim`) and one scan chain
-  (`scan_chains`). The cause is known and fixed. On run 34's repaired netlist all of these pass.
+  the top's own logic 32,678 against the 30,000 ceiling on the RTL of cfe3613 (`top_cells`). The
+  Farrow interpolator and the context arbiter are most of the excess.
+- Routing (`top_routing`): run 54's detailed route leaves 982 violations after its 15 iterations,
+  on a second global route with 717 tracks of overflow (cause above).
+- Setup and hold (`jaslo_cfr:slack`): run 54's sign-off rows read -174.6 ps and -49.8 ps.
+- Run 28's sign-off (the RTL of dd5e9ff) is the latest whose failing checks are known: clock skew
+  and port skew (`clock_skew`, `jaslo_cfr:clocks`), slew and capacitance on the long spine nets
+  (`jaslo_cfr:electrical`), routing, DRC and LVS at supply via stacks (`jaslo_cfr:routing`, `:drc`,
+  `:lvs`), and one clock gate clone without a clock net (`jaslo_cfr:structure`, `:crossings`,
+  `:constrained`, `:equiv`, `:rtl`, `:gatesim`, `scan_chains`), whose cause is mended since
+  39ccab1. Flat timing (`flat_timing`) and the equalizer paths against the 400 ps reference
+  (`equalizer_reference`) miss on run 28's final data.
 - The placed top fills 44.0% of its free area against 52% within 3 points
-  (`floorplan_jaslo_cfr_utilization`), because the tree and repair come later. The routed top of
-  run 28 reads 51.6%.
+  (`floorplan_jaslo_cfr_utilization`), because the tree and repair come later.
 
-The mends of a503678 and 118888a need the top laid out and signed off again, which waits for a placement
-whose spine the detailed router can finish, with a second global route without overflow. One weakness of the RTL was found while mending it and is not mended:
+One weakness of the RTL is known and not mended:
 
 - A partition that holds for a late load whose `ctx_load` comes at the `clk_div4` edge at which a
   STOP request rises, while the timer's guard is already high, still gets `slot_active` in the stop
