@@ -71,7 +71,7 @@ reason = "byte address of word registers; bits 1:0 are ignored, as the interface
 scheme = "synchroniser"
 from = ["u_apb_regs.request", "u_apb_regs.u_core_regs.acknowledge", "u_apb_regs.u_core_regs.cfg_sched_last",
         "u_apb_regs.u_core_regs.timer_active", "u_context.u_arbiter.clear_busy",
-        "u_context.u_schedule.current_entry[6]", "u_context.u_schedule.entry_gray"]
+        "u_context.u_schedule.entry_gray"]
 reason = "handshake requests and acknowledges, and status bits or Gray counts that are read through two-flop synchronizers"
 
 [[crossing]]
