@@ -12,7 +12,7 @@ Every figure below names the run that made it. The views and figures of the top 
 violations and setup -208.9 ps at SS, see "Not signed off"). Run 28 is the RTL of dd5e9ff. The top's RTL
 has changed since, up to cfe3613 (among other changes the core reset synchronizer and the mends at
 STOP, ARM, ``STATUS``, the schedule commit window and mailbox rule 10), and none of those changes
-touches a port. The top at the RTL of cfe3613 (run ``jaslo_cfr-54``) reaches GDS with its detailed
+touches a port. The top at the RTL of cfe3613 (run ``jaslo_cfr-55``) reaches GDS with its detailed
 route unfinished, and no views are taken from it.
 Every timing figure at the top rests on the SRAMs' typical-only views, so they are estimates.
 

@@ -513,3 +513,11 @@ at placement rest on the SRAMs' typical-only views and on unrouted wires, so the
      - 717 tracks after the second global route; 982 routing violations after iteration 15
      - not known (sign-off log lost)
      - 44,946 cells, 69.0% of the rows (global routes); 6,951.2 um2 of the top's own cells at sign-off
+   * - ``jaslo_cfr-55``
+     - run 54 again from a clean build at the same thread counts, to GDS after 15 detailed-route iterations and the routed ECO; sign-off ``SIGNOFF FAIL`` (routing, DRC, LVS, slack, clocks, electrical open; five checks failed only on stale pending rows; crossings on a stale name, corrected)
+     - -118.5 (global routes), -174.6 at sign-off (443 endpoints)
+     - -13,141 (global routes), -33,576 (final)
+     - -34.7 SS (global routes); -34.3 SS, -32.6 FF, -49.8 shift FF at sign-off
+     - 717 tracks after the second global route; 982 routing violations after iteration 15, 963 read by sign-off
+     - 124 markers of 8 rules
+     - 44,946 cells, 69.0% of the rows; 6,951.2 um2 of the top's own cells
